@@ -1,0 +1,342 @@
+Beam-search processor specification
+===================================
+
+The beam-search processor (block ``bsp``) finds the best receive beam of the Ka-band user terminal. It correlates pilot snapshots of eight subarrays against codebook beams, decides each beam hypothesis with a sequential probability ratio test (SPRT), and descends a codebook tree of up to four levels, best beams first. Accepted beams leave as 32-bit commands to the phase-shifter serializer. The block is built flat on sky130hd at 76.8 MHz with seven SRAM macros, at the long-life grade of the terminal, which is sold for 15 years of continuous rooftop service.
+
+This specification is the reference for the RTL, the reference model and the testbench. The ports, registers and word formats are in the interface description (doc/interface.rst), and are not repeated here.
+
+Search
+------
+
+Codebook tree
+~~~~~~~~~~~~~
+
+The codebook holds up to 512 beams as a forest of R roots at level 0, with four children for every beam down to level 3. Beams are stored level by level. Level l starts at index base(l) = R(4^l - 1)/3, so base(0) = 0, base(1) = R, base(2) = 5R and base(3) = 21R. The children of beam b at level l are base(l+1) + 4(b - base(l)) + k for k = 0 to 3. With R = 6 the tree holds 510 beams. ``SETUP`` gives R and the deepest level D, and beams below level D are never tested.
+
+Hypothesis test
+~~~~~~~~~~~~~~~
+
+A hypothesis is one beam under test in one lane. For every complete snapshot that a hypothesis takes part in, its lane forms the beam sample
+
+  y = sum over k of x(k) conj(w(k)),   k = 0 to 7
+
+with x(k) the 12-bit sample of subarray k and w(k) the beam's 6-bit phasor. In parts, y_i = sum(x_i w_i + x_q w_q) and y_q = sum(x_q w_i - x_i w_q). Each part lies in [-2^20, 2^20] and is held in 22 bits. The energy unit rounds each part down by six bits (an arithmetic shift, so toward minus infinity) and squares:
+
+  E = (y_i >>> 6)^2 + (y_q >>> 6)^2
+
+E is below 2^30. The statistic S of the hypothesis starts at 0 and is updated by
+
+  S' = sat(S + (E >> SHIFT_l) - BIAS_l)
+
+where sat clamps to the signed 32-bit range and l is the beam's level. The snapshot count n goes up by one. The hypothesis then decides, in this order of precedence:
+
+1. accept, when S' >= ``ACCEPT_l``;
+2. reject, when S' <= ``REJECT_l``;
+3. truncation, when n' reaches ``MAX_SNAPSHOTS_l`` (0 acts as 1);
+4. otherwise it continues with the next snapshot.
+
+Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, the level, n' and the search number.
+
+Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and a bias or threshold can still be set in steps of one part in 2^29 of full scale.
+
+Expansion
+~~~~~~~~~
+
+An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region in index order. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
+
+When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
+
+Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule.
+
+Dispatch
+~~~~~~~~
+
+Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane whose active and shadow slots are both empty, or else to the lowest-numbered lane whose shadow slot is empty. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
+
+The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A hypothesis cannot become active without a free entry, so a serializer that holds ``cmd_ready`` low stops the search without loss.
+
+End of search
+~~~~~~~~~~~~~
+
+A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in the dispatch and codebook pipeline, or in a lane, because each of those is still counted.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``snapshot_in``
+     - Input registers at the west pins, subarray count, malformed-snapshot detection, and the registered broadcast of each sample and its subarray index to the lanes
+   * - ``lane`` (x ``LANES``)
+     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample
+   * - ``energy_unit``
+     - Two E pipelines shared by all lanes in round robin, two lanes a cycle, with the SPRT update and decision
+   * - ``scheduler``
+     - Decision collection, survivor ranker, child expander, queue regions with their pointers, live-hypothesis count, dispatch to lanes with queue bypass, command-queue credits, the search sequence and the search counters
+   * - ``codebook_fetch``
+     - Codebook address and capture registers at the three codebook macros, 96-bit phasor broadcast to the lanes, and AXI access to the codebook while no search runs
+   * - ``stats_unit``
+     - Statistics record writes through a write buffer, AXI reads of the records, and their collisions
+   * - ``command_out``
+     - 16-entry command queue and the registered output at the east pins
+   * - ``config_regs``
+     - Configuration and status registers, AXI request execution in the core clock, and the core reset sequence
+   * - ``axi_slave``
+     - AXI4-Lite protocol in the AXI clock, one read and one write in flight
+   * - ``clock_gate``, ``reset_sync``, ``sync_bit``
+     - Wrappers of sky130_fd_sc_hd__sdlclkp and of the synchronizer flops
+   * - ``sram_512x32``, ``sram_256x32``
+     - Wrappers of the SRAM macros, with port 1 tied off
+   * - ``bsp``
+     - Top level, wiring only
+
+``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes.
+
+Lane
+~~~~
+
+A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. The shadow hypothesis then becomes active, and if it was loaded before snapshot n+1 began, its accumulated sample of n+1 is its first update, so the lane loses no snapshot. Otherwise it starts with the first snapshot that begins after its load.
+
+One case still costs a snapshot. A hypothesis that decides on its first snapshot leaves the lane with an empty shadow, because the shadow taken at the previous decision is refilled during the following snapshot. The lane then misses the next snapshot. The throughput goal holds for hypotheses of two or more snapshots, and the sustained workload says which mix it used.
+
+Each lane has its own clock gate, which stops both slots while the lane holds no hypothesis.
+
+Energy unit
+~~~~~~~~~~~
+
+Lane j hands its beam sample to E pipeline j mod 2 in cycle floor(j/2) after the sample is complete. Each pipeline rounds, squares, updates S and decides in registered stages. Ten lanes are served in five cycles, well inside the eight cycles of the next snapshot.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler takes up to two decisions a cycle. It queues each accept's command at once and writes accepted survivors into the ranker. It sends every decision's record to ``stats_unit``. The ranker keeps its 16 entries in registers and keeps its best eligible survivor registered for the expander. The queue regions live in ``u_queue0`` (levels 0 and 2) and ``u_queue1`` (levels 1 and 3), so that a parent's region and its children's region are never in one macro. Each region has a read and a write pointer in registers.
+
+Pipeline and latency
+--------------------
+
+All times are in ``clk`` edges. Let t be the edge at which the last sample of a snapshot is taken at the ports. The decision of the hypothesis in lane j on that snapshot is registered at edge t + 7 + floor(j/2).
+
+.. list-table:: Accept to command and to child, from the accept at edge a
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Edge
+   * - Accept registered in the decision output
+     - a
+   * - Beam command registered in the scheduler, survivor written to the ranker
+     - a + 1
+   * - Command in the queue's output register, ``cmd_valid`` high
+     - a + 2 (bound a + 4)
+   * - Child index registered, ranker and queue bypassed
+     - a + 2
+   * - Codebook macros sample the address
+     - a + 3
+   * - Read data captured at the macros
+     - a + 4
+   * - Phasors, beam and level loaded into a free lane
+     - a + 5 (bound a + 7)
+
+These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded at edge E takes part in every snapshot whose first sample is taken at the ports at edge E or later. Through a non-empty queue a child takes three more edges.
+
+Throughput
+~~~~~~~~~~
+
+Every active hypothesis is updated by every complete snapshot, so ``LANES`` lanes make ``LANES`` updates every eight cycles when snapshots arrive back to back. ``UPDATE_COUNT`` counts only updates that enter a hypothesis's statistic. The sustained workload reads it with ``SNAPSHOT_COUNT`` and ``OCCUPANCY_COUNT`` over a window that includes decisions, and reports updates per snapshot with the lane occupancy.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Instances
+     - Macro
+     - Content
+   * - ``u_codebook0..2``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Word m of every beam's phasor vector
+   * - ``u_stats0..1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Words 0 and 1 of every beam's statistics record
+   * - ``u_queue0..1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the beam index
+
+Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
+
+Every macro input comes from a register without asynchronous reset. The chip select is held inactive by a synchronous reset, so a reset never writes a word.
+
+Half-cycle budget
+~~~~~~~~~~~~~~~~~
+
+The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Clock
+     - Source port
+     - Period
+     - Sinks
+   * - ``clk``
+     - ``clk``
+     - 13.020 ns (76.8 MHz) in mode ``func``, 50 ns in ``shift``
+     - All core logic and the seven macros
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 26.040 ns (38.4 MHz) in ``func``, 50 ns in ``shift``
+     - ``axi_slave`` and the reset synchronizers
+
+The AXI clock is divided from the core clock outside the block and rises with every second rising edge of ``clk``. The constraints declare both clocks with aligned edges, so every path between them is a 13.02 ns setup path, timed as a synchronous path. No asynchronous clock enters the block.
+
+Each clock has its own tree. The two trees share no buffer, so hold between them gets no pessimism removal. The AXI tree is therefore delayed at its root until its mean arrival lies within 0.3 ns of the core tree's at both corners.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The requirement caps the insertion delay at 3.5 ns to every register and macro clock pin, at every corner with its derates, because the front end and the serializer share the chip's tree. The core clock enters on met4 at the south edge just east of the statistics macros, the point nearest the centre that no macro blocks, so the farthest sink is about 1.5 mm away. The trunk above the leaf buffers runs on met3 and met4 at twice minimum width, whose lower resistance keeps a 1.5 mm trunk with repeaters under about 2 ns at the slow corner with the 12.35% derate. The leaf level takes the rest.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Mode
+     - ``scan_en``, ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0, 0
+     - ``clk`` 13.02 ns, ``axi_clk`` 26.04 ns
+   * - ``shift``
+     - 1, 1
+     - Both 50 ns (20 MHz)
+
+Every register is a scan register, in eight chains stitched by location. The ``axi_clk`` registers form chain 7 alone. No chain ends on the first stage of a synchronizer. The clock gates are sdlclkp cells with their test enable on ``scan_en``.
+
+Resets
+------
+
+Neither reset has an asynchronous effect inside the block. ``rst_n`` and ``s_axi_aresetn`` each pass a two-flop synchronizer (``reset_sync``) in ``axi_clk``, and every register that they clear is cleared synchronously. In scan mode the synchronizers are bypassed by the raw pins.
+
+``rst_n`` first closes the AXI side at an AXI edge, then holds the core in reset from one AXI cycle later. ``axi_slave`` answers a request that it took but did not hand over with SLVERR, and lets any response complete. On release the core leaves reset first and the AXI side opens one AXI cycle later. No port so accepts a transfer while the logic behind it is in reset, and a master never sees a handshake that the block did not count.
+
+``s_axi_aresetn`` clears only ``axi_slave``, synchronously, so the request registers that ``config_regs`` samples never change in the middle of a sample. A request that ``config_regs`` has taken is completed whole.
+
+The minimum lengths in the interface description follow from these chains. ``rst_n`` needs three AXI edges to close the AXI side, one AXI cycle before the core reset, and at least two core cycles of reset for the deepest pipeline (the command queue's output register and the macros' chip selects), which is five AXI cycles. Eight are required to leave margin for the release. ``s_axi_aresetn`` needs three AXI edges to reach the interface and one to clear it, which is four.
+
+Unit interfaces
+---------------
+
+``config_regs`` and ``axi_slave`` meet the rest of the core at the signals below. All are in the core clock unless marked. ``reset`` is the core's synchronous reset, active high, from ``config_regs``.
+
+.. list-table:: ``axi_slave`` to ``config_regs`` (four-phase handshake, both sampled synchronously)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - From
+     - Function
+   * - ``request_valid``
+     - axi
+     - A request is held. It stays high until ``request_done`` is seen high, then falls
+   * - ``request_write``, ``request_address[13:0]``, ``request_wdata[31:0]``, ``request_wstrb[3:0]``
+     - axi
+     - Stable while ``request_valid`` is high
+   * - ``request_done``
+     - core
+     - Rises when the request has been executed, falls after ``request_valid`` falls
+   * - ``request_resp[1:0]``, ``request_rdata[31:0]``
+     - core
+     - Stable while ``request_done`` is high
+   * - ``core_hold``
+     - axi
+     - Synchronized ``rst_n``, high while the core is to be held in reset
+   * - ``core_running``
+     - core
+     - High when the core is out of reset, so that ``axi_slave`` can open one AXI cycle later
+
+.. list-table:: ``config_regs`` to the core
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Signal
+     - Function
+   * - ``roots[2:0]``, ``deepest[1:0]``
+     - ``SETUP`` fields
+   * - ``accept_threshold[0:3][31:0]``, ``reject_threshold[0:3][31:0]``
+     - Level thresholds
+   * - ``bias[0:3][23:0]``, ``shift[0:3][4:0]``, ``max_snapshots[0:3][7:0]``
+     - Level update settings
+   * - ``search_start``
+     - One-cycle pulse on an accepted ``START``
+   * - ``search_number[15:0]``
+     - Number of the running or last search, raised at ``search_start``
+   * - ``search_busy`` (in)
+     - From the scheduler, high from the cycle after ``search_start`` until the end word is queued
+   * - counters (in)
+     - ``snapshot_count``, ``malformed_count``, ``update_count``, ``occupancy_count``, ``accept_count``, ``decision_count``, ``early_count``, each 32 bits, kept by the units that see the events
+   * - ``codebook_request``, ``codebook_write``, ``codebook_beam[8:0]``, ``codebook_word[1:0]``, ``codebook_wdata[31:0]``, ``codebook_wstrb[3:0]``
+     - Codebook access while no search runs. ``codebook_fetch`` takes it at once
+   * - ``codebook_rvalid``, ``codebook_rdata[31:0]`` (in)
+     - Read data, a fixed number of cycles later
+   * - ``stats_request``, ``stats_beam[8:0]``, ``stats_word``
+     - Statistics read, held until ``stats_rvalid``
+   * - ``stats_rvalid``, ``stats_rdata[31:0]`` (in)
+     - Read data, after any waiting record writes
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core area, as the sign-off placement figure counts it. It is taken at the floorplan with the synthesized netlist and its taps, and the outline is set for 46% with a 3:2 aspect ratio.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Macros
+     - Place
+     - Orientation
+   * - ``u_codebook0..2``
+     - North row, 50 um below the core edge, 60 um apart from x = 60 um
+     - R0, port 0 faces the lane array
+   * - ``u_queue0``
+     - East column, upper, below the codebook row, 50 um from the east edge
+     - MX, port 0 faces the free area to the north-east and west
+   * - ``u_queue1``
+     - East column, lower, 60 um below ``u_queue0``
+     - R0, port 0 faces south and west
+   * - ``u_stats0..1``
+     - South-west row, 50 um above the core edge, 60 um apart
+     - MX, port 0 faces north
+
+The lanes fill the middle band under the codebook row from west to east, with ``snapshot_in`` at the west pins and the snapshot bus running east along them. ``energy_unit`` sits at the centre of the lanes, ``scheduler`` between the lanes and the queues, and ``command_out`` at the south-east corner by its east pins. ``axi_slave`` and ``config_regs`` take the south span east of the statistics macros, where the south pins are. Soft blockages keep placement out of the channels between macros, and the channels keep their tap rows.
+
+Pins: 26 on the west edge (snapshot), 34 on the east edge (commands) and 138 on the south edge (clocks, resets, AXI4-Lite and scan). ``clk`` and ``s_axi_aclk`` are on met4.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps over the standard-cell area and met5 straps over the whole core. The met5 straps cross each macro's met4 supply rings and are the block's supply pins. Signals use met1 to met4 only. The static drop budget is 3% of each rail, 54 mV at 1.8 V, with 4 mW assumed for each SRAM macro. The block is flat, so the whole budget is its own, and the chip's grid above the met5 pins is budgeted at chip level.
+
+Long-life set-up
+----------------
+
+``scripts/longlife_setup.tcl`` reads the installed kit and writes the set-up that every stage and mode reads. It is also handed over for the next blocks on this grade.
+
+* Timing derates at both corners: late 1.05 x 1.07 = 1.1235 and early 0.95 on standard-cell delays, data and clock; late 1.10 x 1.07 = 1.177 and early 0.90 on the SRAM instances, which have a typical view only; 1.05 and 0.95 on nets.
+* Maximum transition 0.75 ns on data nets and 0.5 ns on clock nets.
+* A non-default rule of twice the technology LEF's minimum width and spacing on met3 and met4, for every clock net above the leaf buffers, which route on met3 and met4 only.
+
+The trunk report reads the routed design and lists every clock net above the leaf buffers with its segments, layers and widths. The via stack down to a cell pin may use met1 and met2 pieces of at most 1 um beside the pin. Every other segment must be on met3 or met4 at twice minimum width, on a net that carries the rule, and no shape of another net, supply or obstruction may lie closer to it than twice the minimum spacing of its layer.
