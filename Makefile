@@ -1,0 +1,134 @@
+# Beam-search processor build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+NUM_THREADS ?= 8
+BUILD := build
+FLOW := $(BUILD)/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CORE_SIZE ?=
+export NUM_THREADS CORE_SIZE
+export FLOW_DIR := $(FLOW)
+export FLOW_SDC := constraints/flow.sdc
+
+include tools/tools.mk
+
+# Inputs
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SOURCES := $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(macro).lef)
+KIT_VIEWS := $(foreach macro,$(MACROS),$(FLOW)/kit/$(macro)_TT_1p8V_25C.lib $(FLOW)/kit/$(macro).lef)
+LONGLIFE_SOURCES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(filter %.lib,$(KIT_SOURCES))
+CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
+FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
+
+.PHONY: all synth floorplan pdn place early check-floorplan check-sram-inputs check-cases ci versions clean FORCE
+
+all: place check-floorplan check-sram-inputs
+
+# Content stamps
+# A stamp lists the hashes of a stage's inputs and is rewritten only when one of them changes,
+# so a stage is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Time a step
+timed = TIMEFORMAT="$(@F): %R s"; time { $(1); }
+
+# Run-time views of the SRAM macros
+$(FLOW)/kit.stamp: scripts/kit_views.tcl $(KIT_SOURCES) FORCE
+	$(call stamp,scripts/kit_views.tcl $(KIT_SOURCES))
+
+$(KIT_VIEWS) &: $(FLOW)/kit.stamp
+	tclsh scripts/kit_views.tcl $(FLOW)/kit
+
+# Long-life set-up
+$(FLOW)/longlife.stamp: scripts/longlife_setup.tcl $(LONGLIFE_SOURCES) FORCE
+	$(call stamp,scripts/longlife_setup.tcl $(LONGLIFE_SOURCES))
+
+$(FLOW)/longlife.sdc $(FLOW)/longlife_trunk_rule.tcl &: $(FLOW)/longlife.stamp
+	tclsh scripts/longlife_setup.tcl $(FLOW)
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(FLOW)/longlife.sdc $(KIT_VIEWS)
+
+$(FLOW)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(FLOW)/synth/bsp.v: $(FLOW)/synth.stamp
+	@mkdir -p $(@D)
+	@$(call timed,$(call run_synthesis,$(@D),constraints/func.sdc,$(RTL_FILES)))
+
+synth: $(FLOW)/synth/bsp.v
+
+# Layout stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
+define layout_stage
+$(FLOW)/$(1).stamp: $(3) $(2) $(FLOW_INPUTS) FORCE
+	$$(call stamp,$(3) $(2) $(FLOW_INPUTS),$(4))
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
+	@echo "layout: $(1)"
+	@$$(call timed,$$(call run_layout,$(2),$(FLOW)/$(1).log))
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(FLOW)/synth/bsp.v,"CORE_SIZE=$(CORE_SIZE)"))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(FLOW)/1_floorplan.odb))
+$(eval $(call layout_stage,3_place,flow/place.tcl,$(FLOW)/2_pdn.odb))
+
+$(FLOW)/1_floorplan.odb: export NETLIST := $(FLOW)/synth/bsp.v
+
+floorplan: $(FLOW)/1_floorplan.odb
+pdn: $(FLOW)/2_pdn.odb
+place: $(FLOW)/3_place.odb
+
+# Early sign-off on the placed design
+early: $(FLOW)/3_place.odb
+	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/bsp.early)
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/3_place.odb
+	@$(call timed,CHECK_STAGE=floorplan $(call run_layout,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log))
+	@$(call timed,CHECK_STAGE=place $(call run_layout,scripts/check_floorplan.tcl,$(FLOW)/check_placed.log))
+
+# SRAM inputs free of asynchronous resets
+check-sram-inputs: $(FLOW)/synth/bsp.v $(KIT_VIEWS)
+	@$(call timed,NETLIST=$(FLOW)/synth/bsp.v $(call run_layout,scripts/check_sram_inputs.tcl,$(FLOW)/check_sram_inputs.log))
+
+# Bad inputs, each of which must fail its check for the reasons that it names
+check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
+	@for case in tests/cases/*.tcl; do \
+	    log=$(FLOW)/case_$$(basename $$case .tcl).log; \
+	    echo "check-cases: $$case must fail"; \
+	    case $$case in \
+	        */floorplan_*) script=scripts/check_floorplan.tcl ;; \
+	        */sram_inputs_*) script=scripts/check_sram_inputs.tcl ;; \
+	        */stage_*) script=$$case ;; \
+	        *) echo "check-cases: no check for $$case"; exit 1 ;; \
+	    esac; \
+	    if CHECK_CASE=$$case CHECK_STAGE=place NETLIST=$(FLOW)/synth/bsp.v $(call run_layout,$$script,$$log); then \
+	        echo "check-cases: $$case passed its check"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -E "$$expected" $$log || { echo "check-cases: $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	done
+	@echo "check-cases: every bad input failed as expected"
+
+# Continuous integration part of the flow
+ci: place check-floorplan check-sram-inputs check-cases early
+
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(FLOW)
+
+FORCE:

@@ -1,0 +1,12 @@
+# Beam-search processor, layout constraints
+
+# Functional constraints
+source constraints/func.sdc
+
+# Free scan controls
+# Placement and repair see the scan enable's tree and the shift paths only while scan_en and
+# scan_mode are free, so they carry the functional input budget here instead of a case value.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 5.9 $scan_controls
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_controls

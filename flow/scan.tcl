@@ -1,0 +1,314 @@
+# Scan insertion
+
+# Tell whether a master is a scan flop
+proc is_scan_master {name} {
+    regexp {^sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$} $name
+}
+
+# Tell whether a master has one signal input and one output, as buffers and inverters do
+proc is_repeater {name} {
+    if {![info exists ::repeaters($name)]} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                incr outputs
+            }
+        }
+        set ::repeaters($name) [expr {$inputs == 1 && $outputs == 1}]
+    }
+    return $::repeaters($name)
+}
+
+# Find the net on a pin, making one if the pin has none
+proc pin_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Replace an instance by one of another master with more pins, keeping its name and nets
+proc replace_master {inst master} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set replacement [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        set iterm [$replacement findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "scan: [$master getName] has no pin $pin for $name"
+        }
+        $iterm connect $net
+    }
+    return $replacement
+}
+
+# Swap every flop to its scan twin
+# The scan enable reaches every SCE pin at once. The chains are stitched after a first
+# placement, so SCD stays open until then.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $name -> kind]} {
+            continue
+        }
+        set twin [$database findMaster sky130_fd_sc_hd__s$kind]
+        if {$twin eq "NULL"} {
+            error "scan: $name of [$inst getName] has no scan twin"
+        }
+        set scan_flop [replace_master $inst $twin]
+        [$scan_flop findITerm SCE] connect $scan_enable
+        incr swapped
+    }
+
+    # Check that no plain flop is left
+    set plain {}
+    foreach cell [all_registers -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![[$inst getMaster] isBlock] && ![is_scan_master [[$inst getMaster] getName]]} {
+            lappend plain [$inst getName]
+        }
+    }
+    if {[llength $plain]} {
+        error "scan: [llength $plain] registers are no scan flops, such as [lindex $plain 0]"
+    }
+    puts "scan: swapped $swapped flops to their scan twins"
+}
+
+# Find the pin that drives a net
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Remove a net that only a tie cell still drives, and the tie cell once it drives nothing
+proc remove_dead_tie {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+        return
+    }
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {[[$tie getMaster] getName] ne $::tie_cell} {
+        return
+    }
+    odb::dbNet_destroy $net
+    foreach iterm [$tie getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            return
+        }
+    }
+    odb::dbInst_destroy $tie
+}
+
+# Tell whether a flop is the first stage of a synchronizer
+# A first stage samples an asynchronous input, a flop of the other clock, or a constant.
+proc first_sync_stage {inst domain_of} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::asynchronous_inputs} {
+                return 1
+            }
+        }
+        set driver [net_driver_pin $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {$master eq $::tie_cell} {
+            return 1
+        }
+        if {![is_repeater $master]} {
+            break
+        }
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set name [$source getName]
+    expr {[dict exists $domain_of $name] && [dict get $domain_of $name] ne [dict get $domain_of [$inst getName]]}
+}
+
+# Order flops along a U, up the west half of their stripe and down the east half, in bands
+proc order_u {flops} {
+    set placed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set band [expr {round($::scan_band * [[[ord::get_db_block] getTech] getDbUnitsPerMicron])}]
+    set order {}
+    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] direction {up down} {
+        set rows {}
+        foreach entry $part {
+            dict lappend rows [expr {[lindex $entry 2] / $band}] $entry
+        }
+        set keys [lsort -integer [dict keys $rows]]
+        if {$direction eq "down"} {
+            set keys [lreverse $keys]
+        }
+        set east 1
+        foreach key $keys {
+            set row [lsort -integer -index 1 [dict get $rows $key]]
+            if {!$east} {
+                set row [lreverse $row]
+            }
+            set east [expr {!$east}]
+            foreach entry $row {
+                lappend order [lindex $entry 0]
+            }
+        }
+    }
+    return $order
+}
+
+# Stitch the scan chains by location
+# The AXI clock's flops form the last chain alone, and the core's flops are shared out over the
+# others in stripes of equal count from west to east. No chain ends on a synchronizer's first
+# stage, whose output must reach its second stage only.
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set domain_of {}
+    foreach clock {clk axi_clk} {
+        foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[dict exists $domain_of $name]} {
+                error "scan: $name is clocked by both clocks"
+            }
+            dict set domain_of $name $clock
+        }
+        foreach cell [all_registers -fall_clock $clock -edge_triggered -cells] {
+            if {![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+                error "scan: [get_full_name $cell] takes the falling edge of $clock and would need a lockup latch"
+            }
+        }
+    }
+    set core_flops {}
+    set axi_flops {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![dict exists $domain_of [$inst getName]]} {
+            error "scan: [$inst getName] has no clock"
+        }
+        if {[dict get $domain_of [$inst getName]] eq "axi_clk"} {
+            lappend axi_flops $inst
+        } else {
+            lappend core_flops $inst
+        }
+    }
+
+    # Share the core flops out in stripes
+    set stripes [expr {$::scan_chains - 1}]
+    set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $core_flops]
+    set chains {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set first [expr {$stripe * [llength $by_x] / $stripes}]
+        set last [expr {($stripe + 1) * [llength $by_x] / $stripes - 1}]
+        lappend chains [order_u [lrange $by_x $first $last]]
+    }
+    lappend chains [order_u $axi_flops]
+
+    # Keep synchronizer first stages off the chain ends
+    set ordered {}
+    foreach chain $chains {
+        set end [expr {[llength $chain] - 1}]
+        while {$end >= 0 && [first_sync_stage [lindex $chain $end] $domain_of]} {
+            incr end -1
+        }
+        if {$end < 0} {
+            error "scan: a chain holds only synchronizer stages"
+        }
+        set tail [lindex $chain $end]
+        lappend ordered [concat [lreplace $chain $end $end] [list $tail]]
+    }
+
+    # Connect the chains
+    set report [open $::report_dir/scan_chains.txt w]
+    set index 0
+    foreach chain $ordered {
+        set input [$block findBTerm "scan_in\[$index\]"]
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$index\]"]
+            $input connect $net
+        }
+        set length 0
+        set previous ""
+        foreach inst $chain {
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $net
+            if {$previous ne ""} {
+                lassign [$previous getLocation] x1 y1
+                lassign [$inst getLocation] x2 y2
+                incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            }
+            set net [pin_net [$inst findITerm Q] "scan_chain${index}_[$inst getName]"]
+            set previous $inst
+        }
+
+        # Drive the scan output through a buffer
+        # The RTL ties the scan outputs low. A port buffer that synthesis put there is reused,
+        # and a bare tie is replaced by a buffer of its own.
+        set output [$block findBTerm "scan_out\[$index\]"]
+        set port_net [$output getNet]
+        set driver [expr {$port_net eq "NULL" ? "" : [net_driver_pin $port_net]}]
+        if {$driver ne "" && [regexp {__buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            $input disconnect
+            $input connect $net
+        } else {
+            if {$port_net ne "NULL"} {
+                $output disconnect
+                remove_dead_tie $port_net
+            }
+            set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+            $output connect $port_net
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$index"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $port_net
+        }
+        puts $report [format "chain %d clock %s flops %d length_um %.0f first %s last %s" $index \
+            [dict get $domain_of [[lindex $chain 0] getName]] [llength $chain] [expr {double($length) / $units}] \
+            [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+    close $report
+    puts "scan: stitched $index chains"
+}

@@ -1,0 +1,104 @@
+# Clock insertion check
+
+source flow/settings.tcl
+source flow/common.tcl
+set design $::env(CHECK_DESIGN)
+set report [open $::env(CHECK_REPORT) w]
+load_design $design
+set ::clock_tree_built 1
+read_constraints
+puts "insertion: reading $design"
+
+# Apply a bad case
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "insertion: applying $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+# Extract the routed wires
+set spef [file rootname $::env(CHECK_REPORT)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts "insertion: parasitics extracted into $spef"
+
+# Limits
+set insertion_limit 3.5
+set balance_limit 0.3
+set failures 0
+set means {}
+proc failure {text} {
+    incr ::failures
+    puts $::report "FAIL $text"
+    puts "insertion: FAIL $text"
+}
+
+# Measure every register and macro clock pin of each clock at each corner
+# The late arrival carries the slow derates. The mean arrival takes each pin midway between its
+# early and late arrival, as the port budgets count it.
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach corner $corners {
+    foreach clock $clocks {
+        set pins [all_registers -rise_clock $clock -clock_pins]
+        if {[llength $pins] == 0} {
+            failure "$clock reaches no register clock pin at $corner"
+            continue
+        }
+        set head "($clock ^) r "
+        set total 0.0
+        set count 0
+        set over 0
+        set latest_pin ""
+        set latest -1e9
+        foreach pin $pins {
+            sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                failure "no arrival of $clock at [get_full_name $pin] at $corner"
+                continue
+            }
+            incr count
+            set total [expr {$total + ($early + $late) / 2}]
+            if {$late > $latest} {
+                set latest $late
+                set latest_pin [get_full_name $pin]
+            }
+            if {$late > $insertion_limit} {
+                incr over
+                puts $report [format "over %s %s %s late %.3f" $corner $clock [get_full_name $pin] $late]
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set mean [expr {$total / $count}]
+        dict set means $corner $clock $mean
+        set line [format "%s %s sinks %d latest %.3f at %s mean %.3f" $corner $clock $count $latest $latest_pin $mean]
+        puts $report $line
+        puts "insertion: $line"
+        if {$over} {
+            failure [format "%s at %s: %d sinks above %.2f ns, latest %.3f ns" $clock $corner $over $insertion_limit $latest]
+        }
+    }
+
+    # Compare the tree means
+    if {[dict exists $means $corner clk] && [dict exists $means $corner axi_clk]} {
+        set gap [expr {[dict get $means $corner axi_clk] - [dict get $means $corner clk]}]
+        set line [format "%s axi_clk minus clk mean arrival %.3f" $corner $gap]
+        puts $report $line
+        puts "insertion: $line"
+        if {abs($gap) > $balance_limit} {
+            failure [format "trees %.3f ns apart at %s, limit %.2f ns" $gap $corner $balance_limit]
+        }
+    } else {
+        failure "no mean arrival of both trees at $corner"
+    }
+}
+
+# Verdict
+close $report
+puts "insertion: report in $::env(CHECK_REPORT)"
+if {$failures} {
+    error "insertion: $failures failures"
+}
+puts "insertion: every sink within $insertion_limit ns and the trees within $balance_limit ns at [join $corners { and }]"
