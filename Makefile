@@ -15,6 +15,7 @@ export FLOW_DIR := $(FLOW)
 export FLOW_SDC := constraints/flow.sdc
 
 include tools/tools.mk
+-include flow/backend.mk
 
 # Inputs
 KIT := $(PDK_ROOT)/sky130A/libs.ref

@@ -249,7 +249,7 @@ Level l runs from 0 to 3 and beam b from 0 to 511. ``ACCEPT_COUNT``, ``DECISION_
 Access rules
 ~~~~~~~~~~~~
 
-Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECERR (11).
+Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECERR (11). Where several rows below apply, the first one in this order decides: DECERR for an unmapped address, SLVERR for a write to a read-only register or the statistics, SLVERR for a refusal during a search, and SLVERR for an invalid ``ROOTS``.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECE
      - OKAY
      - As the map says
 
-A write changes only the bytes whose ``wstrb`` bit is set. A codebook write passes the strobes to the memory's byte mask. The block takes one write (address and data, in either order or together) and one read at a time. It takes no new write address or data until the previous write response has been taken, and no new read address until the previous read data has been taken. When a read and a write are both waiting, the write is executed first.
+A write to ``CONTROL`` while no search runs and with ``START`` at 0, or with ``wstrb[0]`` low, is answered OKAY and starts nothing. A write changes only the bytes whose ``wstrb`` bit is set. ``SETUP`` has both its fields in byte 0. In ``LIMITS_l``, byte 0 holds ``SHIFT`` and byte 1 ``MAX_SNAPSHOTS``. A codebook write passes the strobes to the memory's byte mask. The block takes one write (address and data, in either order or together) and one read at a time. It takes no new write address or data until the previous write response has been taken, and no new read address until the previous read data has been taken. When a read and a write are both waiting, the write is executed first. The inputs of the port are registered, so the ready outputs are offered in every second AXI cycle. A register access takes about five AXI cycles from its last address or data handshake to its response.
 
 Statistics record
 -----------------
@@ -360,12 +360,13 @@ Both clocks must run during a reset. Neither reset changes the memories' content
 
 * Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is low. A is at most three AXI edges after ``rst_n`` falls. From A on, ``awready``, ``wready`` and ``arready`` are low, so no address or data handshake completes. A read or write that was taken but not yet executed is answered with SLVERR. The core enters reset one AXI cycle after A. ``cmd_valid`` is then low and snapshots are ignored. A response that is waiting at A still completes its handshake normally.
 * Release. Let D be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is high. The core leaves reset at D, and the AXI interface takes new requests from one AXI cycle after D. The first access after the reset therefore sees the reset values.
+* A write whose address and data handshakes fall on both sides of a core reset is answered with SLVERR and has no effect.
 * Minimum length: 8 cycles of ``s_axi_aclk`` (16 of ``clk``) low.
 
 ``s_axi_aresetn`` resets only the AXI interface.
 
-* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``s_axi_aresetn`` is low. A is at most three AXI edges after the pin falls. From A on, every ready and valid output of the AXI port is low and no handshake completes. A request that the core has already taken is completed inside the block, whole, and its response is dropped. A request that was taken but not handed to the core is dropped.
+* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``s_axi_aresetn`` is low. A is at most three AXI edges after the pin falls. From A on, every ready and valid output of the AXI port is low and no handshake completes. A request that the core has already taken is completed inside the block, whole, and its response is dropped. A request that was taken but not handed to the core is dropped. Until a request in the core has completed, the channel that carried it offers no ready, and the other channel works normally.
 * Release. From the first AXI edge at which the synchronized ``s_axi_aresetn`` is high, the interface takes new requests.
 * Minimum length: 4 cycles of ``s_axi_aclk`` low.
 
-Both resets together act as each alone. A reset shorter than its minimum is not supported.
+Both resets together act as each alone, except that a request in the core is then dropped, because the core executes nothing while it is in reset. A reset shorter than its minimum is not supported. At power-up you must apply both resets, because ``rst_n`` does not clear the AXI interface.

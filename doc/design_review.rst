@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan of the beam-search processor was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan and the requirements. Each finding below gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it. Bench tests are named by their run (``+test=NAME``) and by the progress line that the test prints. A cover marked "not run yet" names a check that exists but has not been run on a routed design.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With all lanes busy, survivor A (S = accept + 3) was expanded at once and survivor B (S = accept + 200), accepted a snapshot later, had its children queued behind A's. Levels 1 and 3 also shared one queue.
+     - high
+     - The ranker releases the best survivor of the deepest level whose region holds fewer than four entries. Each level has its own 128-entry region.
+     - ``review``: "O1 dispatch order with a later, better survivor while lanes are busy"
+   * - O2
+     - A decision comes 3 to 9 cycles after a snapshot and the next hypothesis reached its lane after the next snapshot had begun, so a lane idled two snapshots per hypothesis (6.7 updates per snapshot at four snapshots a hypothesis).
+     - medium
+     - Each lane has a shadow slot filled before the decision. The shadow also accumulates every snapshot (see R5).
+     - ``workload``: ``FIGURE updates_per_snapshot`` and ``FIGURE lane_occupancy``
+   * - O3
+     - Only accepts were written and nothing cleared the statistics, so a beam accepted in search 1 and rejected in search 2 read "accepted".
+     - medium
+     - Every final decision writes a record with the search number, through an 8-record write buffer.
+     - ``review``: "O3 statistics over two searches"
+   * - O4
+     - All lanes rejected while one queued hypothesis was still in the queue and codebook pipeline, so the end word passed it.
+     - high
+     - A live-hypothesis count ends the search.
+     - ``review``: "O4 end word after hypotheses in flight"
+   * - O5
+     - With ``cmd_ready`` low, ten accepts in one snapshot filled an 8-entry queue, and the next command had nowhere to go.
+     - high
+     - A 16-entry queue with credits, one reserved by the end word and one by each active hypothesis.
+     - ``backpressure``: "O5 cmd_ready held low for 80 snapshots, then released"
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``rst_n`` reached the AXI side two AXI cycles after the core, so the port accepted handshakes for up to 52 ns while the logic behind it was in reset.
+     - high
+     - The AXI side closes at an AXI edge before the core enters reset, a request taken but not executed is answered with SLVERR, and the AXI side opens after the core leaves reset (changed again by R1).
+     - ``resets``: "L1 rst_n asserted in each cycle of an AXI read" and "... of an AXI write", with the protocol checker's assertion that no handshake completes while the core is held
+   * - L2
+     - Reset skew cleared an address bit before the clock edge and the write enable after it, so another word was overwritten.
+     - medium
+     - No register has an asynchronous reset, and the chip selects are held inactive by a synchronous reset.
+     - ``resets``: "L2 rst_n during codebook writes", with the whole codebook read back; the netlist check ``make check-sram-inputs``
+   * - L3
+     - Writing R from 1 to 6 during a search made a level-2 beam expand to another beam's children.
+     - medium
+     - Every configuration and codebook write is refused with SLVERR while a search runs.
+     - ``review``: "L3 configuration and codebook writes during a search"
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Every clock net ends on met1 cell pins through met1 and met2, so a trunk check that allows only met3 and met4 could never pass.
+     - high
+     - The trunk report allows the via stack with met1 and met2 pieces of at most 1 um at a cell pin. Clock pins are on met4.
+     - Trunk report on the routed design (not run yet)
+   * - B2
+     - A registered ``cmd_ready`` let a word transfer twice, and registered ``bready`` and ``rready`` repeated B and R beats.
+     - high
+     - The three ready inputs drive the output enables and pops directly.
+     - Protocol checkers on the command and AXI channels under random ready, in every run
+   * - B3
+     - A 42-bit E needed four 21-bit squarers, about 5,500 cells, not 3,500.
+     - medium
+     - The specification rounds each part of y by six bits before squaring, so the squarers take 15 bits of magnitude.
+     - First synthesis, cells by unit in runs/
+   * - B4
+     - Separate trees with no common buffer left a hold gap of 1.5 to 2.3 ns on every AXI-to-core bit.
+     - medium
+     - The AXI tree's root is delayed until its mean arrival is within 0.3 ns of the core tree's at both corners.
+     - Insertion script after the clock tree (not run yet)
+   * - B5
+     - ``u_queue0``'s port faced the blocked channel between the queues, so its capture registers could not sit at the pins.
+     - medium
+     - ``u_queue0`` is placed MX.
+     - ``make check-floorplan``
+   * - B6
+     - Taps were left out of the utilization, so a core sized without them read 47%.
+     - low
+     - Utilization counts cells, taps and macros at the floorplan.
+     - ``make check-floorplan``
+   * - B7
+     - The SRAM address and mask pins carry a 0.04 ns transition limit that no cell meets.
+     - low
+     - The pins are listed as macro pins with that reason and held to the constraints' limit.
+     - Sign-off electrical check (not run yet)
+   * - B8
+     - A clock pin in the east half of the south edge added about 0.35 ns of insertion delay, and the south pin count was wrong.
+     - low
+     - ``clk`` enters just east of the statistics macros, and the south edge has 138 pins.
+     - ``make check-floorplan``; insertion script (not run yet)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` fell 5 ns before an AXI edge with ``arvalid`` and ``arready`` high. The ready flag cleared at once, so the block saw no handshake while the master, which samples ``arready`` up to 12.5 ns later, counted one and waited for ever.
+     - high
+     - ``rst_n`` passes a synchronizer in the AXI clock, and the ready flags clear at an AXI edge, so both sides see the same handshakes. The core reset starts one AXI cycle later, and the minimum length is 8 AXI cycles.
+     - ``resets``: "L1 rst_n asserted in each cycle of an AXI read" and "... of an AXI write"
+   * - R2
+     - ``s_axi_aresetn`` cleared the request flag, address and data flops at different times just before the core sampled them, so a wrong register or word could be written.
+     - high
+     - ``axi_slave`` is reset synchronously from a synchronized ``s_axi_aresetn``. A request that the core has taken completes whole.
+     - ``resets``: "s_axi_aresetn asserted in each cycle of an executing write"
+   * - R3
+     - With R = 6, LANES = 10 and every beam accepted on its first snapshot, the 16-entry ranker dropped at least four survivors by the third round, and their subtrees were never tested.
+     - high
+     - A survivor that meets a full ranker is expanded at once if it is the worst, or else the ranker's worst is. Nothing is dropped.
+     - ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
+   * - R4
+     - A signal wire at the ordinary 0.3 um spacing beside a met3 trunk passed both DRC and a trunk report that checked only layer, width and the rule.
+     - medium
+     - The trunk report measures the distance from every trunk shape to other nets' shapes and fails below twice the minimum spacing.
+     - Trunk report, with its failing case at minimum spacing (not run yet)
+   * - R5
+     - With back-to-back snapshots, the decision on snapshot 4 arrived during snapshot 5, which the lane still accumulated with the old phasors, so ten lanes made eight useful updates per snapshot at four snapshots a hypothesis.
+     - high
+     - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. A hypothesis decided on its first snapshot still costs its lane one snapshot, and this remains open.
+     - ``workload``: "sustained search, hypotheses of 2 to 4 snapshots" and "... a third of the hypotheses decided on their first snapshot"
+   * - R6
+     - With the credit taken when a hypothesis enters a lane, ten active and ten shadow hypotheses need 20 entries of a 16-entry queue, so five lanes had no shadow and lost a snapshot at every decision.
+     - high
+     - A hypothesis takes its credit when it becomes active. A shadow holds none.
+     - ``workload``: ``FIGURE updates_per_snapshot``
+   * - R7
+     - Ten decisions in five cycles meet one write port for the statistics.
+     - medium
+     - An 8-record write buffer. A lane decides at most once per snapshot and not twice in a row on first snapshots, so at most ten records arrive per eight cycles in a burst and fewer on average. An assertion guards overflow.
+     - Assertion in ``stats_unit``, in every run

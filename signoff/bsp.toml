@@ -1,0 +1,42 @@
+# Beam-search processor sign-off
+
+include = "signoff/bsp.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/bsp.v"
+def = "build/backend/final/bsp.def"
+gds = "build/backend/final/bsp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The run-time LEF copies add an antenna gate area to each input pin, which the kit's lack.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# SRAM pins with a limit no cell meets
+[[timing.macro_pin]]
+name = ["*macro/addr0*", "*macro/wmask0*"]
+reason = "The macros' typical view sets a 0.04 ns transition limit on the address and mask pins, which even buf_12 driving only the 6.9 fF pin misses (0.042 ns at the slow corner); these pins are held to the constraints' 0.75 ns data limit instead."
+
+[power]
+workload = "test=workload"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops become scan flops after the floorplan and the chains are stitched by location after the first global placement; scan_out is tied low in the RTL."
