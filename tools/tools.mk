@@ -17,3 +17,7 @@ run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(NUM_THREADS) -l
 
 # Tool versions, as each prints them
 tool_versions = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL); do $$tool --version 2>&1 | head -1; done
+
+# Equivalence and simulation steps
+-include tools/equivalence.mk
+-include tools/simulation.mk
