@@ -5,6 +5,11 @@ proc is_scan_master {name} {
     regexp {^sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$} $name
 }
 
+# Tell whether a pin is the chain input of a scan output gate
+proc is_scan_out_gate {iterm} {
+    expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
 # Tell whether a master has one signal input and one output, as buffers and inverters do
 proc is_repeater {name} {
     if {![info exists ::repeaters($name)]} {
@@ -283,26 +288,28 @@ proc stitch_scan_chains {} {
             set previous $inst
         }
 
-        # Drive the scan output through a buffer
-        # The RTL ties the scan outputs low. A port buffer that synthesis put there is reused,
-        # and a bare tie is replaced by a buffer of its own.
+        # Gate the scan output with scan_mode
+        # The RTL ties the scan outputs low, so in function mode the port must stay 0 rather than
+        # show the last flop of the chain, which may hold no reset value. A port buffer that
+        # synthesis put there is kept behind the gate, and a bare tie is removed.
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$index"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+        set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm X] connect $gated_net
         set output [$block findBTerm "scan_out\[$index\]"]
         set port_net [$output getNet]
         set driver [expr {$port_net eq "NULL" ? "" : [net_driver_pin $port_net]}]
         if {$driver ne "" && [regexp {__buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
             set input [[$driver getInst] findITerm A]
             $input disconnect
-            $input connect $net
+            $input connect $gated_net
         } else {
             if {$port_net ne "NULL"} {
                 $output disconnect
                 remove_dead_tie $port_net
             }
-            set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-            $output connect $port_net
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$index"]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $port_net
+            $output connect $gated_net
         }
         puts $report [format "chain %d clock %s flops %d length_um %.0f first %s last %s" $index \
             [dict get $domain_of [[lindex $chain 0] getName]] [llength $chain] [expr {double($length) / $units}] \

@@ -65,7 +65,7 @@ set top_strap_pitch 27.2
 # Scan
 set scan_chains 8
 set scan_band 60
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_out_gate sky130_fd_sc_hd__and2_2
 
 # Placement
 set place_density 0.62

@@ -249,8 +249,8 @@ check {$layers eq $target_signal_layers} "layers: signals on [join $layers -]"
 check {$clock_layers_set eq $target_clock_layers} "layers: clock trunks on [join $clock_layers_set -]"
 
 # Check the scan chains
-# Each chain runs from its scan_in port through the SCD pins, past buffers and inverter pairs, to
-# its scan_out port.
+# Each chain runs from its scan_in port through the SCD pins, past buffers and inverter pairs and
+# the scan output gate, to its scan_out port.
 proc scan_loads {net} {
     set loads {}
     set output ""
@@ -270,7 +270,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend loads $inst
-            } elseif {[is_repeater [[$inst getMaster] getName]]} {
+            } elseif {[is_repeater [[$inst getMaster] getName]] || [is_scan_out_gate $iterm]} {
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend pending [$other getNet]
