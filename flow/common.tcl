@@ -56,6 +56,18 @@ proc read_constraints {} {
 # bounded path. The first stages of their synchronizers have no hold check and count as
 # constrained when their setup path is that bound. The SRAMs' second port is tied off, so its clock pin is held constant. Before
 # the chains are stitched, the open scan data pins are left out.
+# Tell whether a name is an input port that drives no pin
+# The RTL leaves the AXI address bits 1:0 and the protection bits unread, and once the tree is
+# built the timer lists such ports as unconstrained endpoints.
+proc unloaded_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
+}
+
 proc check_constraints {{stitched 1}} {
     sta::with_output_to_variable text {
         check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
@@ -81,6 +93,10 @@ proc check_constraints {{stitched 1}} {
             continue
         }
         if {[string match "*unconstrained*" $kind] && [bounded_asynchronous $name]} {
+            continue
+        }
+        if {[string match "*unconstrained*" $kind] && [unloaded_input $name]} {
+            puts "constraints: $name drives nothing, left out"
             continue
         }
         lappend faults "$kind: $name"
