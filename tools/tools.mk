@@ -21,3 +21,9 @@ tool_versions = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) 
 # Equivalence and simulation steps
 -include tools/equivalence.mk
 -include tools/simulation.mk
+
+# Tree builder's skew bound: SKEW_NS
+clock_tree_skew = -max_skew $(1)
+
+# Hooks of the router, sourced by the routing stage
+export ROUTER_HOOKS := tools/router_hooks.tcl
