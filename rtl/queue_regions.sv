@@ -1,0 +1,169 @@
+// Queue regions
+
+module queue_regions (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        write_valid,
+    input  logic [1:0]  write_level,
+    input  logic [8:0]  write_beam,
+    output logic        write_ready,
+    input  logic        pop_valid,
+    input  logic [1:0]  pop_level,
+    output logic [3:0]  region_empty,
+    output logic [3:0]  region_open,
+    output logic [3:0]  head_valid,
+    output logic [8:0]  head_beam [0:3],
+    output logic [1:0]  select_n,
+    output logic [1:0]  write_n,
+    output logic [7:0]  address [0:1],
+    output logic [8:0]  wdata [0:1],
+    input  logic [8:0]  rdata [0:1]
+);
+
+    localparam int BUFFER = 7;
+
+    // Region bookkeeping
+    logic [7:0]  total [0:3];
+    logic [7:0]  stored [0:3];
+    logic [6:0]  write_pointer [0:3];
+    logic [6:0]  read_pointer [0:3];
+    logic [2:0]  flight [0:3];
+    logic [2:0]  buffered [0:3];
+    logic [8:0]  buffer [0:3][0:BUFFER-1];
+
+    // Decisions of this cycle
+    logic [3:0]  direct;
+    logic [3:0]  memory_write;
+    logic [3:0]  issue;
+    logic [3:0]  arrive;
+    logic [3:0]  pop;
+    logic [1:0]  port_busy;
+    logic [3:0]  direct_possible;
+
+    // Read pipeline, one per macro
+    logic [1:0]  issued;
+    logic [1:0]  issued_upper;
+    logic [1:0]  sampled;
+    logic [1:0]  sampled_upper;
+    logic [1:0]  captured;
+    logic [1:0]  captured_upper;
+    logic [8:0]  capture [0:1];
+
+    for (genvar r = 0; r < 4; r++) begin : g_region
+
+        logic       room;
+        logic [2:0] buffered_after_pop;
+
+        // Keep a child out of the memory while nothing of its region is there
+        assign direct_possible[r] = stored[r] == 8'd0 && flight[r] == 3'd0 && buffered[r] != 3'(BUFFER);
+        assign direct[r]          = write_valid && write_level == 2'(r) && direct_possible[r];
+        assign memory_write[r]    = write_valid && write_level == 2'(r) && !direct[r] && !port_busy[r % 2];
+        assign pop[r]          = pop_valid && pop_level == 2'(r);
+        assign arrive[r]       = captured[r % 2] && captured_upper[r % 2] == (r >= 2);
+
+        // Prefetch while the buffer and the reads in flight leave room, the deeper region first
+        assign room     = 4'(buffered[r]) + 4'(flight[r]) < 4'(BUFFER);
+        assign issue[r] = stored[r] != 8'd0 && room && (r >= 2 || !(stored[r + 2] != 8'd0 && 4'(buffered[(r + 2) % 4]) + 4'(flight[(r + 2) % 4]) < 4'(BUFFER)));
+
+        assign buffered_after_pop = buffered[r] - 3'(pop[r]);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                total[r]         <= 8'd0;
+                stored[r]        <= 8'd0;
+                write_pointer[r] <= 7'd0;
+                read_pointer[r]  <= 7'd0;
+                flight[r]        <= 3'd0;
+                buffered[r]      <= 3'd0;
+            end else begin
+                total[r]    <= total[r] + 8'(direct[r] || memory_write[r]) - 8'(pop[r]);
+                stored[r]   <= stored[r] + 8'(memory_write[r]) - 8'(issue[r]);
+                flight[r]   <= flight[r] + 3'(issue[r]) - 3'(arrive[r]);
+                buffered[r] <= buffered_after_pop + 3'(direct[r] || arrive[r]);
+                if (memory_write[r]) begin
+                    write_pointer[r] <= write_pointer[r] + 7'd1;
+                end
+                if (issue[r]) begin
+                    read_pointer[r] <= read_pointer[r] + 7'd1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            for (int b = 0; b < BUFFER; b++) begin
+                if ((direct[r] || arrive[r]) && buffered_after_pop == 3'(b)) begin
+                    buffer[r][b] <= direct[r] ? write_beam : capture[r % 2];
+                end else if (pop[r] && b + 1 < BUFFER) begin
+                    buffer[r][b] <= buffer[r][(b + 1) % BUFFER];
+                end
+            end
+        end
+
+        assign region_empty[r] = total[r] == 8'd0;
+        assign region_open[r]  = total[r] < 8'd4;
+        assign head_valid[r]   = buffered[r] != 3'd0;
+        assign head_beam[r]    = buffer[r][0];
+
+        // A region never overflows, as the specification shows
+        always_ff @(posedge clk) begin
+            assert (reset !== 1'b0 || total[r] <= 8'd128);
+            assert (reset !== 1'b0 || !pop[r] || buffered[r] != 3'd0);
+        end
+
+    end
+
+    // Let a prefetch read go ahead of a write, since lanes may be waiting for it, and hold the write back
+    assign port_busy[0] = issue[0] || issue[2];
+    assign port_busy[1] = issue[1] || issue[3];
+    assign write_ready  = direct_possible[write_level] || !port_busy[write_level[0]];
+
+    // Drive each macro
+    for (genvar m = 0; m < 2; m++) begin : g_macro
+
+        logic       write_here;
+        logic       write_upper;
+        logic       read_upper;
+        logic [6:0] pointer;
+
+        assign write_here  = memory_write[m] || memory_write[m + 2];
+        assign write_upper = memory_write[m + 2];
+        assign read_upper  = issue[m + 2];
+        assign pointer     = write_here ? (write_upper ? write_pointer[m + 2] : write_pointer[m]) : (read_upper ? read_pointer[m + 2] : read_pointer[m]);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                select_n[m] <= 1'b1;
+            end else begin
+                select_n[m] <= !(write_here || issue[m] || issue[m + 2]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            write_n[m] <= !write_here;
+            address[m] <= {write_here ? write_upper : read_upper, pointer};
+            wdata[m]   <= write_beam;
+        end
+
+        // Follow the read to its capture register at the macro
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                issued[m]   <= 1'b0;
+                sampled[m]  <= 1'b0;
+                captured[m] <= 1'b0;
+            end else begin
+                issued[m]   <= issue[m] || issue[m + 2];
+                sampled[m]  <= issued[m];
+                captured[m] <= sampled[m];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            issued_upper[m]   <= read_upper;
+            sampled_upper[m]  <= issued_upper[m];
+            captured_upper[m] <= sampled_upper[m];
+            capture[m]        <= rdata[m];
+        end
+
+    end
+
+endmodule

@@ -1,0 +1,460 @@
+// Scheduler
+
+module scheduler #(
+    parameter int LANES = 10
+) (
+    input  logic                     clk,
+    input  logic                     reset,
+    input  logic                     scan_en,
+    input  logic [2:0]               roots,
+    input  logic [1:0]               deepest,
+    input  logic                     search_start,
+    input  logic [15:0]              search_number,
+    output logic                     search_busy,
+    input  logic [1:0]               decision_final,
+    input  logic [1:0]               decision_kind [0:1],
+    input  logic [$clog2(LANES)-1:0] decision_lane [0:1],
+    input  logic [8:0]               decision_beam [0:1],
+    input  logic [1:0]               decision_level [0:1],
+    input  logic [31:0]              decision_statistic [0:1],
+    input  logic [7:0]               decision_snapshots [0:1],
+    output logic                     push0_valid,
+    output logic [31:0]              push0_data,
+    output logic                     push1_valid,
+    output logic [31:0]              push1_data,
+    input  logic                     pop,
+    output logic                     record0_valid,
+    output logic [8:0]               record0_beam,
+    output logic [31:0]              record0_statistic,
+    output logic [1:0]               record0_decision,
+    output logic [1:0]               record0_level,
+    output logic [7:0]               record0_snapshots,
+    output logic                     record1_valid,
+    output logic [8:0]               record1_beam,
+    output logic [31:0]              record1_statistic,
+    output logic [1:0]               record1_decision,
+    output logic [1:0]               record1_level,
+    output logic [7:0]               record1_snapshots,
+    input  logic                     stats_busy,
+    output logic [LANES-1:0]         lane_credited,
+    output logic                     fetch_valid,
+    output logic [8:0]               fetch_beam,
+    output logic [1:0]               fetch_level,
+    output logic [LANES-1:0]         fetch_lane,
+    output logic [31:0]              accept_count,
+    output logic [31:0]              decision_count,
+    output logic [31:0]              early_count
+);
+
+    localparam int          INDEX_BITS  = $clog2(LANES);
+    localparam int          CREDITS     = 16;
+    localparam logic [1:0]  ACCEPT      = 2'b01;
+
+    // Decisions
+    logic [1:0]             accepted;
+    logic [1:0]             returned;
+    logic [1:0]             survivor;
+    logic [1:0]             final_count;
+    logic [31:0]            command [0:1];
+    logic [8:0]             first_child [0:1];
+    logic [1:0]             child_level [0:1];
+    logic [LANES-1:0]       decided;
+    logic [1:0]             lane_now [0:LANES-1];
+
+    // Search
+    logic                   busy;
+    logic                   start_pending;
+    logic [9:0]             live;
+    logic                   end_reserved;
+    logic                   finish;
+    logic                   ending;
+    logic [9:0]             accepted_in_search;
+    logic [31:0]            end_word;
+
+    // Ranker
+    logic                   early_valid;
+    logic [8:0]             early_child;
+    logic [1:0]             early_level;
+    logic                   offer_valid;
+    logic [8:0]             offer_child;
+    logic [1:0]             offer_level;
+    logic [1:0]             early_events;
+    logic [1:0]             early_counted;
+    logic [5:0]             room;
+    logic                   ranker_idle;
+
+    // Expander
+    logic                   expanding;
+    logic [8:0]             next_child;
+    logic [1:0]             expand_level;
+    logic [2:0]             remaining;
+    logic                   take_root;
+    logic                   take_early;
+    logic                   take_offer;
+    logic                   take;
+    logic [8:0]             job_child;
+    logic [1:0]             job_level;
+    logic [2:0]             job_count;
+    logic                   emit_valid;
+    logic                   emit_done;
+    logic                   write_ready;
+    logic                   wants_early;
+    logic                   wants_offer;
+    logic [8:0]             emit_child;
+    logic [1:0]             emit_level;
+
+    // Queue regions
+    logic [3:0]             region_empty;
+    logic [3:0]             region_open;
+    logic [3:0]             head_valid;
+    logic [8:0]             head_beam [0:3];
+    logic [1:0]             queue_select_n;
+    logic [1:0]             queue_write_n;
+    logic [7:0]             queue_address [0:1];
+    logic [8:0]             queue_wdata [0:1];
+    logic [31:0]            queue_rdata [0:1];
+    logic [8:0]             queue_entry [0:1];
+
+    // Dispatch
+    logic                   bypass;
+    logic [1:0]             deepest_region;
+    logic                   queued;
+    logic [LANES-1:0]       empty_lanes;
+    logic [LANES-1:0]       shadow_lanes;
+    logic [LANES-1:0]       empty_pick;
+    logic [LANES-1:0]       shadow_pick;
+    logic                   use_empty;
+    logic [LANES-1:0]       target;
+    logic                   throttle;
+    logic                   dispatch;
+    logic                   activate;
+
+    // Lanes and credits
+    logic [1:0]             lane_count [0:LANES-1];
+    logic [LANES-1:0]       waiting;
+    logic [LANES-1:0]       grant_first;
+    logic [LANES-1:0]       grant_second;
+    logic [LANES-1:0]       grant;
+    logic [5:0]             candidates;
+    logic [1:0]             final_candidates;
+    logic [4:0]             free;
+    logic                   reserve_end;
+    logic [4:0]             available;
+    logic                   activation_allowed;
+    logic                   grant_one;
+    logic                   grant_two;
+    logic [1:0]             grant_count;
+    logic                   credit_for_dispatch;
+    logic [5:0]             free_next;
+
+    // Classify the two decisions of this edge
+    for (genvar p = 0; p < 2; p++) begin : g_decision
+        assign accepted[p]    = decision_final[p] && decision_kind[p] == ACCEPT;
+        assign returned[p]    = decision_final[p] && decision_kind[p] != ACCEPT;
+        assign survivor[p]    = accepted[p] && decision_level[p] < deepest;
+        assign command[p]     = {2'b01, decision_level[p], 3'b000, decision_beam[p], decision_snapshots[p], search_number[7:0]};
+        assign first_child[p] = 9'({decision_beam[p], 2'b00} + 11'(roots));
+        assign child_level[p] = decision_level[p] + 2'd1;
+    end
+
+    assign final_count      = 2'(decision_final[0]) + 2'(decision_final[1]);
+    assign final_candidates = 2'(decision_final[0] && decision_level[0] < deepest) + 2'(decision_final[1] && decision_level[1] < deepest);
+
+    for (genvar j = 0; j < LANES; j++) begin : g_decided
+        assign decided[j] = (decision_final[j % 2] && decision_lane[j % 2] == INDEX_BITS'(j));
+    end
+
+    // Queue the commands, the lower lane first, and the end word last
+    assign accepted_in_search = accept_count[31:10] != 22'd0 ? 10'h3FF : accept_count[9:0];
+    assign end_word           = {2'b10, 4'b0000, accepted_in_search, search_number};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            push0_valid <= 1'b0;
+            push1_valid <= 1'b0;
+        end else begin
+            push0_valid <= accepted != 2'b00 || finish;
+            push1_valid <= accepted == 2'b11;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accepted[0]) begin
+            push0_data <= command[0];
+        end else if (accepted[1]) begin
+            push0_data <= command[1];
+        end else begin
+            push0_data <= end_word;
+        end
+        push1_data <= command[1];
+    end
+
+    // Send every final decision to the statistics
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            record0_valid <= 1'b0;
+            record1_valid <= 1'b0;
+        end else begin
+            record0_valid <= decision_final != 2'b00;
+            record1_valid <= decision_final == 2'b11;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (decision_final[0]) begin
+            record0_beam      <= decision_beam[0];
+            record0_statistic <= decision_statistic[0];
+            record0_decision  <= decision_kind[0];
+            record0_level     <= decision_level[0];
+            record0_snapshots <= decision_snapshots[0];
+        end else begin
+            record0_beam      <= decision_beam[1];
+            record0_statistic <= decision_statistic[1];
+            record0_decision  <= decision_kind[1];
+            record0_level     <= decision_level[1];
+            record0_snapshots <= decision_snapshots[1];
+        end
+        record1_beam      <= decision_beam[1];
+        record1_statistic <= decision_statistic[1];
+        record1_decision  <= decision_kind[1];
+        record1_level     <= decision_level[1];
+        record1_snapshots <= decision_snapshots[1];
+    end
+
+    // Count the search, the early expansions one edge late to keep the ranker's path short
+    always_ff @(posedge clk) begin
+        if (reset || search_start) begin
+            accept_count   <= 32'd0;
+            decision_count <= 32'd0;
+            early_count    <= 32'd0;
+            early_counted  <= 2'd0;
+        end else begin
+            accept_count   <= accept_count + 32'(accepted[0]) + 32'(accepted[1]);
+            decision_count <= decision_count + 32'(final_count);
+            early_count    <= early_count + 32'(early_counted);
+            early_counted  <= early_events;
+        end
+    end
+
+    // Rank the accepted survivors
+    survivor_ranker #(
+        .LANES (LANES)
+    ) u_ranker (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .arrival_valid (survivor),
+        .arrival_score (decision_statistic),
+        .arrival_child (first_child),
+        .arrival_level (child_level),
+        .region_open   (region_open),
+        .take_early    (take_early),
+        .take_offer    (take_offer),
+        .early_valid   (early_valid),
+        .early_child   (early_child),
+        .early_level   (early_level),
+        .offer_valid   (offer_valid),
+        .offer_child   (offer_child),
+        .offer_level   (offer_level),
+        .early_events  (early_events),
+        .room          (room),
+        .idle          (ranker_idle)
+    );
+
+    // Expand the roots at the start, then early expansions, then released survivors
+    assign wants_early = !expanding && !start_pending && early_valid;
+    assign wants_offer = !expanding && !start_pending && !early_valid && offer_valid && region_open[offer_level];
+    assign job_child   = start_pending ? 9'd0 : wants_early ? early_child : offer_child;
+    assign job_level   = start_pending ? 2'd0 : wants_early ? early_level : offer_level;
+    assign job_count   = start_pending ? roots : 3'd4;
+    assign emit_valid  = expanding || start_pending || wants_early || wants_offer;
+    assign emit_child  = expanding ? next_child : job_child;
+    assign emit_level  = expanding ? expand_level : job_level;
+
+    // Emit a child when its region could take it, else hold the expander for a cycle
+    assign emit_done  = emit_valid && write_ready;
+    assign take_root  = start_pending && emit_done;
+    assign take_early = wants_early && emit_done;
+    assign take_offer = wants_offer && emit_done;
+    assign take       = take_root || take_early || take_offer;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            expanding <= 1'b0;
+        end else if (take) begin
+            expanding <= job_count > 3'd1;
+        end else if (expanding && emit_done) begin
+            expanding <= remaining > 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            next_child   <= job_child + 9'd1;
+            expand_level <= job_level;
+            remaining    <= job_count - 3'd1;
+        end else if (expanding && emit_done) begin
+            next_child   <= next_child + 9'd1;
+            remaining    <= remaining - 3'd1;
+        end
+    end
+
+    // Hold the queue regions
+    queue_regions u_regions (
+        .clk          (clk),
+        .reset        (reset),
+        .write_valid  (emit_valid && !(dispatch && bypass)),
+        .write_level  (emit_level),
+        .write_beam   (emit_child),
+        .write_ready  (write_ready),
+        .pop_valid    (dispatch && !bypass),
+        .pop_level    (deepest_region),
+        .region_empty (region_empty),
+        .region_open  (region_open),
+        .head_valid   (head_valid),
+        .head_beam    (head_beam),
+        .select_n     (queue_select_n),
+        .write_n      (queue_write_n),
+        .address      (queue_address),
+        .wdata        (queue_wdata),
+        .rdata        (queue_entry)
+    );
+
+    sram_256x32 u_queue0 (
+        .clk      (clk),
+        .select_n (queue_select_n[0]),
+        .write_n  (queue_write_n[0]),
+        .mask     (4'hF),
+        .address  (queue_address[0]),
+        .wdata    ({23'd0, queue_wdata[0]}),
+        .rdata    (queue_rdata[0])
+    );
+
+    sram_256x32 u_queue1 (
+        .clk      (clk),
+        .select_n (queue_select_n[1]),
+        .write_n  (queue_write_n[1]),
+        .mask     (4'hF),
+        .address  (queue_address[1]),
+        .wdata    ({23'd0, queue_wdata[1]}),
+        .rdata    (queue_rdata[1])
+    );
+
+    assign queue_entry[0] = queue_rdata[0][8:0];
+    assign queue_entry[1] = queue_rdata[1][8:0];
+
+    // Dispatch the deepest waiting hypothesis, straight from the expander when its region is empty
+    assign bypass         = emit_valid && region_empty[emit_level] && (~region_empty >> (3'(emit_level) + 3'd1)) == 4'd0;
+    assign deepest_region = !region_empty[3] ? 2'd3 : !region_empty[2] ? 2'd2 : !region_empty[1] ? 2'd1 : 2'd0;
+    assign queued         = !bypass && region_empty != 4'hF && head_valid[deepest_region];
+
+    // Choose a lane with both slots empty, or else a lane with an empty shadow slot, counting the decisions of this edge as gone
+    for (genvar j = 0; j < LANES; j++) begin : g_lane_state
+        assign lane_now[j]     = lane_count[j] - 2'(decided[j]);
+        assign empty_lanes[j]  = lane_now[j] == 2'd0;
+        assign shadow_lanes[j] = lane_now[j] == 2'd1;
+        assign waiting[j]      = lane_count[j] != 2'd0 && !lane_credited[j];
+    end
+
+    assign empty_pick   = empty_lanes & (~empty_lanes + LANES'(1));
+    assign shadow_pick  = shadow_lanes & (~shadow_lanes + LANES'(1));
+    assign use_empty    = empty_lanes != '0;
+    assign target       = use_empty ? empty_pick : shadow_pick;
+
+    // Activate waiting hypotheses, two at most, once the end word has its entry
+    assign reserve_end        = busy && !ending && !end_reserved && free != 5'd0;
+    assign available          = free - 5'(reserve_end);
+    assign activation_allowed = end_reserved || reserve_end;
+    assign grant_first        = waiting & (~waiting + LANES'(1));
+    assign grant_second       = (waiting & ~grant_first) & (~(waiting & ~grant_first) + LANES'(1));
+    assign grant_one          = activation_allowed && available != 5'd0 && grant_first != '0;
+    assign grant_two          = activation_allowed && available >= 5'd2 && grant_second != '0;
+    assign grant              = (grant_one ? grant_first : '0) | (grant_two ? grant_second : '0);
+    assign grant_count        = 2'(grant_one) + 2'(grant_two);
+    assign credit_for_dispatch = activation_allowed && 6'(available) > 6'(grant_count);
+
+    // Hold back a hypothesis that could become a survivor while the ranker has no room for it
+    assign throttle = fetch_level < deepest && candidates >= room;
+
+    assign dispatch = busy && (bypass || queued) && (use_empty || shadow_lanes != '0) && (!use_empty || credit_for_dispatch) && !throttle;
+    assign activate = dispatch && use_empty;
+
+    assign fetch_valid = dispatch;
+    assign fetch_beam  = bypass ? emit_child : head_beam[deepest_region];
+    assign fetch_level = bypass ? emit_level : deepest_region;
+    assign fetch_lane  = target;
+
+    // Keep the hypotheses and credit of every lane
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int j = 0; j < LANES; j++) begin
+                lane_count[j] <= 2'd0;
+            end
+            lane_credited <= '0;
+            candidates    <= 6'd0;
+        end else begin
+            for (int j = 0; j < LANES; j++) begin
+                lane_count[j] <= lane_count[j] + 2'(dispatch && target[j]) - 2'(decided[j]);
+                if (grant[j] || (activate && target[j])) begin
+                    lane_credited[j] <= 1'b1;
+                end else if (decided[j]) begin
+                    lane_credited[j] <= 1'b0;
+                end
+            end
+            candidates <= candidates + 6'(dispatch && fetch_level < deepest) - 6'(final_candidates);
+        end
+    end
+
+    // Count the free command queue entries
+    assign free_next = 6'(free) - 6'(reserve_end) - 6'(grant_count) - 6'(activate) + 6'(returned[0]) + 6'(returned[1]) + 6'(pop);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free <= 5'(CREDITS);
+        end else begin
+            free <= free_next[4:0];
+        end
+    end
+
+    // Run the search until nothing is left to decide or expand, and stay busy until the end word is in the queue
+    assign finish = busy && !ending && !start_pending && live == 10'd0 && ranker_idle && !expanding && end_reserved && !stats_busy && !record0_valid && !record1_valid;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            busy          <= 1'b0;
+            ending        <= 1'b0;
+            start_pending <= 1'b0;
+            end_reserved  <= 1'b0;
+            live          <= 10'd0;
+        end else begin
+            start_pending <= search_start || (start_pending && !take_root);
+            ending        <= finish;
+            if (search_start) begin
+                busy <= 1'b1;
+            end else if (ending) begin
+                busy <= 1'b0;
+            end
+            if (reserve_end) begin
+                end_reserved <= 1'b1;
+            end else if (finish) begin
+                end_reserved <= 1'b0;
+            end
+            if (search_start) begin
+                live <= 10'(roots);
+            end else begin
+                live <= live + (take_early || take_offer ? 10'd4 : 10'd0) - 10'(final_count);
+            end
+        end
+    end
+
+    assign search_busy = busy;
+
+    // Check the credit and lane bookkeeping
+    always_ff @(posedge clk) begin
+        assert (reset !== 1'b0 || free_next <= 6'(CREDITS));
+        assert (reset !== 1'b0 || !dispatch || target != '0);
+        assert (reset !== 1'b0 || candidates <= 6'(2 * LANES));
+        assert (reset !== 1'b0 || search_start || live >= 10'(final_count));
+    end
+
+endmodule
