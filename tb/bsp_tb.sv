@@ -1,0 +1,1801 @@
+// Beam-search processor testbench
+
+module bsp_tb;
+
+  import bsp_model_pkg::*;
+  import bsp_stimulus_pkg::*;
+
+  localparam int AXI_TIMEOUT = 600;
+
+  // Ports
+  logic clk;
+  logic s_axi_aclk;
+  logic rst_n;
+  logic s_axi_aresetn;
+  logic snap_valid;
+  logic snap_start;
+  logic [11:0] snap_i;
+  logic [11:0] snap_q;
+  wire cmd_valid;
+  wire [31:0] cmd_data;
+  logic cmd_ready;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [13:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  logic [13:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  bsp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .snap_valid(snap_valid),
+    .snap_start(snap_start),
+    .snap_i(snap_i),
+    .snap_q(snap_q),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_ready(cmd_ready),
+    .s_axi_aclk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Protocol checks on every run
+  logic check_enable;
+  int protocol_errors;
+  int command_transfers;
+  int write_transfers;
+  int read_transfers;
+
+  bsp_protocol_check check (
+    .enable(check_enable),
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_ready(cmd_ready),
+    .s_axi_aclk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .errors(protocol_errors),
+    .command_transfers(command_transfers),
+    .write_transfers(write_transfers),
+    .read_transfers(read_transfers)
+  );
+
+  bsp_model model;
+  string test_name;
+  int errors;
+  real period_ns;
+  longint cycle;
+
+  // Clocks, the AXI clock rising with every second core edge
+  initial begin
+    period_ns = 13.02;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle = 0;
+    clk = 0;
+    s_axi_aclk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1;
+      s_axi_aclk = !s_axi_aclk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 3000000;
+    void'($value$plusargs("watchdog_cycles=%d", limit));
+    #1;
+    #(period_ns * limit);
+    $display("BENCH FAIL: %s: watchdog after %0d cycles", test_name, limit);
+    $finish;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s: %s (cycle %0d)", test_name, message, cycle);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void progress(string message);
+    $display("test %s: %s", test_name, message);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Step to the core falling edge just after an AXI rising edge
+  task automatic axi_tick();
+    @(posedge s_axi_aclk);
+    @(negedge clk);
+  endtask
+
+  task automatic axi_align();
+    if (!(clk == 1'b0 && s_axi_aclk == 1'b1)) axi_tick();
+  endtask
+
+  task automatic axi_cycles(int count);
+    axi_align();
+    repeat (count) axi_tick();
+  endtask
+
+  // ---------------------------------------------------------------
+  // AXI4-Lite master
+
+  int axi_ready_percent;
+  int axi_order;
+  bit axi_abort;
+
+  // Each channel has one server process, and the access tasks only queue a
+  // request and wait for it. Inlining the whole handshake into every call
+  // made the simulation build take many minutes.
+  localparam int ACCESS_RAW = 0;
+  localparam int ACCESS_CHECKED = 1;
+  localparam int ACCESS_OKAY = 2;
+
+  typedef struct {
+    int address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int mode;
+  } axi_request_t;
+
+  axi_request_t write_requests[$];
+  axi_request_t read_requests[$];
+  int write_issued;
+  int write_served;
+  bit [1:0] write_resp;
+  bit write_done;
+  int read_issued;
+  int read_served;
+  bit [31:0] read_data;
+  bit [1:0] read_resp;
+  bit read_done;
+  event write_request_event;
+  event write_served_event;
+  event read_request_event;
+  event read_served_event;
+
+  task automatic axi_write_raw(input int address, input bit [31:0] data, input bit [3:0] strobe,
+                               output bit [1:0] resp, output bit done, input int mode = ACCESS_RAW);
+    int ticket;
+    ticket = write_issued;
+    write_issued++;
+    write_requests.push_back('{address, data, strobe, mode});
+    -> write_request_event;
+    while (write_served <= ticket) @(write_served_event);
+    resp = write_resp;
+    done = write_done;
+  endtask
+
+  task automatic axi_read_raw(input int address, output bit [31:0] data, output bit [1:0] resp,
+                              output bit done, input int mode = ACCESS_RAW);
+    int ticket;
+    ticket = read_issued;
+    read_issued++;
+    read_requests.push_back('{address, 0, 0, mode});
+    -> read_request_event;
+    while (read_served <= ticket) @(read_served_event);
+    data = read_data;
+    resp = read_resp;
+    done = read_done;
+  endtask
+
+  // Write channel server
+  initial begin
+    axi_request_t request;
+    int order;
+    int aw_delay;
+    int w_delay;
+    bit aw_open;
+    bit w_open;
+    bit aw_taken;
+    bit w_taken;
+    bit b_taken;
+    int waited;
+    bit [1:0] expected;
+    write_issued = 0;
+    write_served = 0;
+    forever begin
+      while (write_requests.size() == 0) @(write_request_event);
+      request = write_requests[0];
+      if (request.mode == ACCESS_CHECKED) expected = model.write(request.address, request.data, request.strobe);
+      write_done = 0;
+      write_resp = 2'b00;
+      axi_align();
+      order = (axi_order < 0) ? stimulus::random_range(0, 2) : axi_order;
+      aw_delay = (order == 2) ? stimulus::random_range(1, 3) : 0;
+      w_delay = (order == 1) ? stimulus::random_range(1, 3) : 0;
+      aw_open = 1;
+      w_open = 1;
+      waited = 0;
+      while (aw_open || w_open) begin
+        if (axi_abort || waited > AXI_TIMEOUT) break;
+        if (aw_open) begin
+          if (aw_delay > 0) aw_delay--;
+          else begin
+            s_axi_awvalid = 1;
+            s_axi_awaddr = 14'(request.address);
+            s_axi_awprot = 3'(stimulus::random_range(0, 7));
+          end
+        end
+        if (w_open) begin
+          if (w_delay > 0) w_delay--;
+          else begin
+            s_axi_wvalid = 1;
+            s_axi_wdata = request.data;
+            s_axi_wstrb = request.strobe;
+          end
+        end
+        aw_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+        w_taken = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+        axi_tick();
+        if (aw_taken) begin
+          aw_open = 0;
+          s_axi_awvalid = 0;
+          s_axi_awaddr = 14'(stimulus::random_word());
+        end
+        if (w_taken) begin
+          w_open = 0;
+          s_axi_wvalid = 0;
+          s_axi_wdata = stimulus::random_word();
+          s_axi_wstrb = 4'(stimulus::random_word());
+        end
+        waited++;
+      end
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      while (!aw_open && !w_open && !axi_abort && waited <= AXI_TIMEOUT) begin
+        s_axi_bready = stimulus::random_chance(axi_ready_percent);
+        b_taken = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+        write_resp = s_axi_bresp;
+        axi_tick();
+        s_axi_bready = 0;
+        if (b_taken) begin
+          write_done = 1;
+          break;
+        end
+        waited++;
+      end
+      s_axi_bready = 0;
+      if (waited > AXI_TIMEOUT) fail($sformatf("write to 0x%h hangs", request.address));
+      if (request.mode == ACCESS_CHECKED) begin
+        if (!write_done) fail($sformatf("write to 0x%h not answered", request.address));
+        else if (write_resp !== expected)
+          fail($sformatf("write 0x%h to 0x%h strobe %b: response %b, expected %b",
+                         request.data, request.address, request.strobe, write_resp, expected));
+      end
+      void'(write_requests.pop_front());
+      write_served++;
+      -> write_served_event;
+    end
+  end
+
+  // Read channel server
+  initial begin
+    axi_request_t request;
+    bit ar_taken;
+    bit r_taken;
+    int waited;
+    access_t expected;
+    int a;
+    read_issued = 0;
+    read_served = 0;
+    forever begin
+      while (read_requests.size() == 0) @(read_request_event);
+      request = read_requests[0];
+      if (request.mode == ACCESS_CHECKED) expected = model.read(request.address);
+      read_done = 0;
+      read_resp = 2'b00;
+      read_data = 0;
+      axi_align();
+      waited = 0;
+      ar_taken = 0;
+      while (!ar_taken && !axi_abort && waited <= AXI_TIMEOUT) begin
+        s_axi_arvalid = 1;
+        s_axi_araddr = 14'(request.address);
+        s_axi_arprot = 3'(stimulus::random_range(0, 7));
+        ar_taken = s_axi_arready === 1'b1;
+        axi_tick();
+        waited++;
+      end
+      s_axi_arvalid = 0;
+      s_axi_araddr = 14'(stimulus::random_word());
+      while (ar_taken && !axi_abort && waited <= AXI_TIMEOUT) begin
+        s_axi_rready = stimulus::random_chance(axi_ready_percent);
+        r_taken = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+        read_data = s_axi_rdata;
+        read_resp = s_axi_rresp;
+        axi_tick();
+        s_axi_rready = 0;
+        if (r_taken) begin
+          read_done = 1;
+          break;
+        end
+        waited++;
+      end
+      s_axi_rready = 0;
+      if (waited > AXI_TIMEOUT) fail($sformatf("read of 0x%h hangs", request.address));
+      if (!read_done) read_data = 0;
+      a = request.address & 'h3FFC;
+      if (request.mode == ACCESS_OKAY && (!read_done || read_resp != RESP_OKAY))
+        fail($sformatf("read of 0x%h: response %b", request.address, read_resp));
+      if (request.mode == ACCESS_CHECKED) begin
+        if (!read_done) fail($sformatf("read of 0x%h not answered", request.address));
+        else if (read_resp !== expected.resp)
+          fail($sformatf("read of 0x%h: response %b, expected %b", request.address, read_resp, expected.resp));
+        else if (read_resp != RESP_OKAY && read_data !== 0)
+          fail($sformatf("read of 0x%h: refused with data 0x%h, expected 0", request.address, read_data));
+        else if (expected.known && read_data !== expected.data)
+          fail($sformatf("read of 0x%h: 0x%h, expected 0x%h", request.address, read_data, expected.data));
+        else if (!expected.known && read_resp == RESP_OKAY && !model.busy) begin
+          if (a >= ADDR_STATS && a < ADDR_CODEBOOK) model.stats_learn((a - ADDR_STATS) / 8, ((a - ADDR_STATS) % 8) / 4, read_data);
+          if (a >= ADDR_CODEBOOK && (a % 16) < 12) model.codebook_learn((a - ADDR_CODEBOOK) / 16, (a % 16) / 4, read_data);
+        end
+      end
+      void'(read_requests.pop_front());
+      read_served++;
+      -> read_served_event;
+    end
+  end
+
+  // Write and read against the model
+  task automatic reg_write(input int address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
+    bit [1:0] resp;
+    bit done;
+    axi_write_raw(address, data, strobe, resp, done, ACCESS_CHECKED);
+  endtask
+
+  task automatic reg_read(input int address, output bit [31:0] data);
+    bit [1:0] resp;
+    bit done;
+    axi_read_raw(address, data, resp, done, ACCESS_CHECKED);
+  endtask
+
+  task automatic reg_check(input int address);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    axi_read_raw(address, data, resp, done, ACCESS_CHECKED);
+  endtask
+
+  task automatic raw_read(input int address, output bit [31:0] data);
+    bit [1:0] resp;
+    bit done;
+    axi_read_raw(address, data, resp, done, ACCESS_OKAY);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Snapshot source
+
+  bit stream_enable;
+  bit stream_active;
+  bit stream_count_enable;
+  int stream_gap;
+  int stream_inner_gap_percent;
+  int stream_malformed_percent;
+  int stream_sent;
+  event stream_event;
+  snapshot_t stream_sample;
+  longint snapshot_first_edge;
+  longint snapshot_last_edge;
+
+  // Drive one sample for the next core edge
+  task automatic drive_sample(bit start, int i, int q);
+    snap_valid = 1;
+    snap_start = start;
+    snap_i = 12'(i);
+    snap_q = 12'(q);
+    @(negedge clk);
+    snap_valid = 0;
+    snap_start = 0;
+    snap_i = 12'(stimulus::random_word());
+    snap_q = 12'(stimulus::random_word());
+  endtask
+
+  task automatic send_snapshot(snapshot_t x, int inner_gap_percent);
+    for (int k = 0; k < 8; k++) begin
+      while (inner_gap_percent > 0 && stimulus::random_chance(inner_gap_percent)) @(negedge clk);
+      if (k == 0) snapshot_first_edge = cycle + 1;
+      if (k == 7) snapshot_last_edge = cycle + 1;
+      drive_sample(k == 0, x[k].i, x[k].q);
+    end
+    if (stream_count_enable) model.snapshot_complete();
+  endtask
+
+  // Send the samples of a snapshot that a restart cuts short
+  task automatic send_partial(int count);
+    for (int k = 0; k < count; k++) drive_sample(k == 0, stimulus::random_range(-2048, 2047), stimulus::random_range(-2048, 2047));
+  endtask
+
+  task automatic send_orphan();
+    drive_sample(0, stimulus::random_range(-2048, 2047), stimulus::random_range(-2048, 2047));
+    if (stream_count_enable) model.snapshot_malformed();
+  endtask
+
+  initial begin
+    stream_enable = 0;
+    stream_active = 0;
+    stream_count_enable = 1;
+    stream_gap = 0;
+    stream_inner_gap_percent = 0;
+    stream_malformed_percent = 0;
+    stream_sent = 0;
+    snap_valid = 0;
+    snap_start = 0;
+    snap_i = 0;
+    snap_q = 0;
+    @(negedge clk);
+    forever begin
+      if (stream_enable) begin
+        stream_active = 1;
+        if (stream_malformed_percent > 0 && stimulus::random_chance(stream_malformed_percent)) begin
+          repeat (stimulus::random_range(0, 2)) send_orphan();
+          send_partial(stimulus::random_range(1, 7));
+          if (stream_count_enable) model.snapshot_malformed();
+        end
+        send_snapshot(stream_sample, stream_inner_gap_percent);
+        stream_sent++;
+        -> stream_event;
+        repeat (stream_gap) @(negedge clk);
+        stream_active = 0;
+      end
+      else @(negedge clk);
+    end
+  end
+
+  task automatic stream_stop();
+    stream_enable = 0;
+    while (stream_active) @(negedge clk);
+    wait_cycles(2);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Command sink
+
+  typedef struct {
+    bit [31:0] word;
+    longint edge_index;
+  } command_t;
+
+  command_t cmd_log[$];
+  longint cmd_rise_edges[$];
+  int cmd_ready_percent;
+  bit cmd_hold;
+  logic cmd_valid_before;
+
+  initial begin
+    cmd_ready = 0;
+    cmd_ready_percent = 100;
+    cmd_hold = 0;
+    forever begin
+      @(negedge clk);
+      cmd_ready = !cmd_hold && stimulus::random_chance(cmd_ready_percent);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmd_valid === 1'b1 && cmd_ready === 1'b1) cmd_log.push_back('{cmd_data, cycle});
+    if (cmd_valid === 1'b1 && cmd_valid_before !== 1'b1) cmd_rise_edges.push_back(cycle - 1);
+    cmd_valid_before <= cmd_valid;
+  end
+
+  function automatic bit end_word_seen();
+    foreach (cmd_log[i])
+      if (cmd_log[i].word[31:30] == 2'b10) return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Resets
+
+  // Hold rst_n low for a number of AXI cycles
+  task automatic core_reset(int length);
+    axi_align();
+    rst_n = 0;
+    stream_count_enable = 0;
+    model.abort_search();
+    model.reset_core();
+    repeat (length) axi_tick();
+    rst_n = 1;
+    stream_count_enable = 1;
+  endtask
+
+  task automatic axi_reset(int length);
+    axi_align();
+    s_axi_aresetn = 0;
+    axi_abort = 1;
+    repeat (length) axi_tick();
+    s_axi_aresetn = 1;
+    axi_abort = 0;
+  endtask
+
+  // Apply both resets together at their minimum lengths
+  task automatic reset_both();
+    axi_align();
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    axi_abort = 1;
+    stream_count_enable = 0;
+    model.abort_search();
+    model.reset_core();
+    repeat (4) axi_tick();
+    s_axi_aresetn = 1;
+    axi_abort = 0;
+    repeat (4) axi_tick();
+    rst_n = 1;
+    stream_count_enable = 1;
+  endtask
+
+  task automatic power_up();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    s_axi_awaddr = 0;
+    s_axi_awprot = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_araddr = 0;
+    s_axi_arprot = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    check_enable = 0;
+    reset_both();
+    check_enable = 1;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration and codebook
+
+  task automatic program_setup(int roots, int deepest);
+    reg_write(ADDR_SETUP, {26'b0, 2'(deepest), 1'b0, 3'(roots)});
+  endtask
+
+  task automatic program_level(int level, bit [31:0] accept, bit [31:0] reject, int bias, int shift, int limit);
+    reg_write(ADDR_LEVEL + 16 * level, accept);
+    reg_write(ADDR_LEVEL + 16 * level + 4, reject);
+    reg_write(ADDR_LEVEL + 16 * level + 8, bias);
+    reg_write(ADDR_LEVEL + 16 * level + 12, {16'b0, 8'(limit), 3'b0, 5'(shift)});
+  endtask
+
+  // Set every level for quadrant steering, step E - 50000 against thresholds of 30000
+  task automatic program_steered_levels(int limit);
+    for (int l = 0; l < 4; l++) program_level(l, 30000, -30000, 50000, 0, limit);
+  endtask
+
+  task automatic load_vector(int beam, bit [95:0] vector);
+    for (int m = 0; m < 3; m++) reg_write(ADDR_CODEBOOK + 16 * beam + 4 * m, vector[32 * m +: 32]);
+  endtask
+
+  // Outcome wanted for each beam of a steered search
+  int plan_decision[BEAMS];
+  int plan_count[BEAMS];
+  int plan_mode[BEAMS];
+  int plan_phase[8];
+
+  function automatic void plan_clear();
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_decision[b] = DECISION_REJECT;
+      plan_count[b] = 1;
+      plan_mode[b] = MODE_ANY;
+    end
+  endfunction
+
+  function automatic int beam_level(int beam);
+    for (int l = 3; l >= 0; l--)
+      if (beam >= level_base(model.roots(), l)) return l;
+    return 0;
+  endfunction
+
+  // Load phasors that steer every beam of the tree to its planned outcome
+  task automatic load_plan();
+    int beams[$];
+    bit [95:0] vectors[$];
+    string problem;
+    problem = stimulus::plan_vectors(model, plan_decision, plan_count, plan_mode, plan_phase, beams, vectors);
+    if (problem != "") fail(problem);
+    foreach (beams[i]) load_vector(beams[i], vectors[i]);
+  endtask
+
+  function automatic void check_plan();
+    string problem;
+    problem = stimulus::check_plan(model, plan_decision, plan_count);
+    if (problem != "") fail(problem);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Searches
+
+  task automatic search_begin(snapshot_t x);
+    if (cmd_log.size() != 0) fail($sformatf("%0d commands arrived outside a search", cmd_log.size()));
+    cmd_log.delete();
+    cmd_rise_edges.delete();
+    stream_sample = x;
+    reg_write(ADDR_CONTROL, 1);
+    model.predict_search(x);
+    if (model.prediction_error) fail("model lacks phasors of a tested beam");
+  endtask
+
+  task automatic search_wait_end(int timeout);
+    int waited;
+    waited = 0;
+    while (!end_word_seen()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("search %0d does not end within %0d cycles", model.search_number, timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int command_beam(bit [31:0] word);
+    return int'(word[24:16]);
+  endfunction
+
+  // Compare the commands of the search with the model, as a set with its order rules
+  function automatic void check_commands();
+    bit [31:0] words[$];
+    foreach (cmd_log[i]) words.push_back(cmd_log[i].word);
+    model.check_commands(words);
+    foreach (model.problems[i]) fail(model.problems[i]);
+  endfunction
+
+  task automatic check_counters();
+    bit [31:0] updates;
+    bit [31:0] occupancy;
+    bit [31:0] snapshots;
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_ACCEPT_COUNT);
+    reg_check(ADDR_DECISION_COUNT);
+    reg_check(ADDR_EARLY_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+    reg_read(ADDR_UPDATE_COUNT, updates);
+    reg_read(ADDR_SNAPSHOT_COUNT, snapshots);
+    raw_read(ADDR_OCCUPANCY_COUNT, occupancy);
+    if (occupancy < updates || occupancy > LANES * snapshots)
+      fail($sformatf("OCCUPANCY_COUNT %0d outside %0d to %0d", occupancy, updates, LANES * snapshots));
+  endtask
+
+  task automatic check_records();
+    foreach (model.expected[i]) begin
+      reg_check(ADDR_STATS + 8 * model.expected[i].beam);
+      reg_check(ADDR_STATS + 8 * model.expected[i].beam + 4);
+    end
+  endtask
+
+  // Take the end of a search and check it whole
+  task automatic search_check();
+    model.finish_search();
+    check_commands();
+    check_counters();
+    check_records();
+    cmd_log.delete();
+  endtask
+
+  task automatic run_search(snapshot_t x, int timeout);
+    search_begin(x);
+    stream_enable = 1;
+    search_wait_end(timeout);
+    stream_stop();
+    search_check();
+  endtask
+
+  function automatic string search_summary();
+    int accepts;
+    int updates;
+    accepts = model.expected_commands.size();
+    updates = 0;
+    foreach (model.expected[i]) updates += model.expected[i].snapshots;
+    return $sformatf("search %0d, R %0d, D %0d: %0d hypotheses, %0d accepted, %0d updates",
+                     model.search_number, model.roots(), model.deepest(), model.expected.size(), accepts, updates);
+  endfunction
+
+  // Plan a tree in which every beam above the deepest level accepts
+  function automatic void plan_full_tree(int low, int high, int leaf_accept_percent);
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_count[b] = stimulus::random_range(low, high);
+      plan_mode[b] = MODE_ANY;
+      if (beam_level(b) < model.deepest() || stimulus::random_chance(leaf_accept_percent)) plan_decision[b] = DECISION_ACCEPT;
+      else plan_decision[b] = DECISION_REJECT;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Shared checks
+
+  task automatic check_register_file();
+    reg_check(ADDR_ID);
+    reg_check(ADDR_CONTROL);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SETUP);
+    reg_check(ADDR_SNAPSHOT_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+    reg_check(ADDR_UPDATE_COUNT);
+    reg_check(ADDR_ACCEPT_COUNT);
+    reg_check(ADDR_DECISION_COUNT);
+    reg_check(ADDR_EARLY_COUNT);
+    for (int l = 0; l < 4; l++)
+      for (int r = 0; r < 4; r++) reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+  endtask
+
+  // Check every register right after a core reset
+  task automatic check_reset_values();
+    bit [31:0] occupancy;
+    check_register_file();
+    raw_read(ADDR_OCCUPANCY_COUNT, occupancy);
+    if (occupancy != 0) fail($sformatf("OCCUPANCY_COUNT %0d after reset", occupancy));
+  endtask
+
+  // Load random words into the whole codebook
+  task automatic load_random_codebook();
+    for (int b = 0; b < BEAMS; b++) load_vector(b, stimulus::random_vector());
+  endtask
+
+  // Read back the whole codebook, with word 3 of every beam
+  task automatic check_codebook();
+    for (int b = 0; b < BEAMS; b++)
+      for (int m = 0; m < 4; m++) reg_check(ADDR_CODEBOOK + 16 * b + 4 * m);
+  endtask
+
+  task automatic check_all_records();
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_check(ADDR_STATS + 8 * b);
+      reg_check(ADDR_STATS + 8 * b + 4);
+    end
+  endtask
+
+  function automatic void random_phases();
+    for (int k = 0; k < 8; k++) plan_phase[k] = stimulus::random_range(0, 3);
+  endfunction
+
+  // Plan and run a steered search
+  task automatic run_planned(int timeout);
+    load_plan();
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    progress(search_summary());
+    stream_enable = 1;
+    search_wait_end(timeout);
+    stream_stop();
+    search_check();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test registers: reset values, read and write with byte strobes,
+  // refused and unmapped accesses, codebook, statistics, write-before-read
+  task automatic test_registers();
+    int writable[$];
+    int unmapped[$];
+    progress("reset values");
+    check_reset_values();
+
+    progress("read and write with byte strobes");
+    writable.push_back(ADDR_SETUP);
+    for (int l = 0; l < 4; l++)
+      for (int r = 0; r < 4; r++) writable.push_back(ADDR_LEVEL + 16 * l + 4 * r);
+    axi_order = -1;
+    axi_ready_percent = 60;
+    repeat (300) begin
+      int address;
+      bit [31:0] data;
+      address = writable[stimulus::random_range(0, writable.size() - 1)];
+      data = stimulus::random_word();
+      if (address == ADDR_SETUP && stimulus::random_chance(70)) data[2:0] = 3'(stimulus::random_range(1, 6));
+      reg_write(address | stimulus::random_range(0, 3), data, 4'(stimulus::random_range(0, 15)));
+      reg_check(address | stimulus::random_range(0, 3));
+    end
+
+    progress("SETUP with ROOTS 0 and 7 refused");
+    reg_write(ADDR_SETUP, 32'h0000_0010);
+    reg_write(ADDR_SETUP, 32'h0000_0017);
+    reg_write(ADDR_SETUP, 32'hFFFF_FF00, 4'b1110);
+    reg_write(ADDR_SETUP, 32'h0000_0000, 4'b0001);
+    reg_check(ADDR_SETUP);
+
+    progress("read-only, statistics and unmapped writes refused");
+    for (int a = ADDR_ID; a <= ADDR_EARLY_COUNT; a += 4)
+      if (a != ADDR_CONTROL && a != ADDR_SETUP) begin
+        reg_write(a, stimulus::random_word(), 4'(stimulus::random_range(0, 15)));
+        if (a != ADDR_OCCUPANCY_COUNT) reg_check(a);
+      end
+    repeat (16) reg_write(ADDR_STATS + 4 * stimulus::random_range(0, 1023), stimulus::random_word());
+    unmapped = '{'h02C, 'h030, 'h0F8, 'h0FC, 'h140, 'h144, 'h1FC, 'h200, 'h7FC, 'h800, 'hFFC};
+    repeat (12) unmapped.push_back(stimulus::random_chance(50) ? stimulus::random_range('h02C, 'h0FF) : stimulus::random_range('h140, 'hFFF));
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], stimulus::random_word());
+      reg_check(unmapped[i]);
+    end
+
+    progress("CONTROL reads 0 and starts nothing without START");
+    reg_check(ADDR_CONTROL);
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    wait_cycles(20);
+    reg_check(ADDR_STATUS);
+
+    progress("codebook write and read back");
+    axi_ready_percent = 100;
+    axi_order = 0;
+    load_random_codebook();
+    for (int b = 0; b < BEAMS; b++) reg_write(ADDR_CODEBOOK + 16 * b + 12, stimulus::random_word());
+    check_codebook();
+    repeat (100) begin
+      int address;
+      address = ADDR_CODEBOOK + 16 * stimulus::random_range(0, 511) + 4 * stimulus::random_range(0, 3);
+      reg_write(address, stimulus::random_word(), 4'(stimulus::random_range(0, 15)));
+      reg_check(address);
+    end
+
+    progress("write before read");
+    axi_order = 0;
+    repeat (24) begin
+      int address;
+      bit [31:0] data;
+      bit [1:0] write_resp;
+      bit [1:0] read_resp;
+      bit [1:0] expected;
+      bit write_done;
+      bit read_done;
+      bit [31:0] read_data;
+      address = writable[stimulus::random_range(1, writable.size() - 1)];
+      if (stimulus::random_chance(30)) address = ADDR_CODEBOOK + 16 * stimulus::random_range(0, 511) + 4 * stimulus::random_range(0, 2);
+      data = stimulus::random_word();
+      axi_align();
+      expected = model.write(address, data, 4'hF);
+      fork
+        axi_write_raw(address, data, 4'hF, write_resp, write_done);
+        axi_read_raw(address, read_data, read_resp, read_done);
+      join
+      if (!write_done || !read_done || write_resp != expected || read_resp != RESP_OKAY)
+        fail($sformatf("write and read of 0x%h together not answered OKAY", address));
+      else if (read_data != model.read(address).data)
+        fail($sformatf("read of 0x%h waiting with a write returned 0x%h, expected the written 0x%h", address, read_data, model.read(address).data));
+    end
+
+    progress("statistics records of a search");
+    program_setup(2, 1);
+    program_steered_levels(6);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_decision[b] = stimulus::random_range(1, 3);
+      plan_count[b] = (plan_decision[b] == DECISION_TRUNCATE) ? 6 : stimulus::random_range(1, 5);
+    end
+    plan_decision[0] = DECISION_ACCEPT;
+    run_planned(20000);
+    reg_write(ADDR_STATS + 8 * model.expected[0].beam, stimulus::random_word());
+    reg_check(ADDR_STATS + 8 * model.expected[0].beam);
+    check_register_file();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test snapshots: malformed snapshots (restart, orphan samples, gaps) and counters
+  task automatic test_snapshots();
+    snapshot_t x;
+    progress("complete snapshots with gaps");
+    repeat (6) send_snapshot(stimulus::random_snapshot(2048), 30);
+    wait_cycles(12);
+    reg_check(ADDR_SNAPSHOT_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+
+    progress("restart in mid-snapshot after 1 to 7 samples");
+    for (int count = 1; count <= 7; count++) begin
+      send_partial(count);
+      model.snapshot_malformed();
+      if (stimulus::random_chance(50)) wait_cycles(stimulus::random_range(1, 3));
+      send_snapshot(stimulus::random_snapshot(2048), 20);
+    end
+    wait_cycles(12);
+    reg_check(ADDR_SNAPSHOT_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+
+    progress("orphan samples");
+    send_orphan();
+    wait_cycles(3);
+    send_orphan();
+    send_orphan();
+    send_snapshot(stimulus::random_snapshot(2048), 0);
+    send_orphan();
+    send_snapshot(stimulus::random_snapshot(2048), 50);
+    wait_cycles(2);
+    send_orphan();
+    wait_cycles(12);
+    reg_check(ADDR_SNAPSHOT_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+
+    progress("restart and orphans mixed, back to back");
+    repeat (20) begin
+      case (stimulus::random_range(0, 2))
+        0: send_orphan();
+        1: begin
+          send_partial(stimulus::random_range(1, 7));
+          model.snapshot_malformed();
+          send_snapshot(stimulus::random_snapshot(2048), 0);
+        end
+        default: send_snapshot(stimulus::random_snapshot(2048), 10);
+      endcase
+    end
+    wait_cycles(12);
+    reg_check(ADDR_SNAPSHOT_COUNT);
+    reg_check(ADDR_MALFORMED_COUNT);
+
+    progress("search under malformed traffic and gaps");
+    program_setup(4, 2);
+    program_steered_levels(6);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_decision[b] = (beam_level(b) < 2 && stimulus::random_chance(60)) ? DECISION_ACCEPT : stimulus::random_range(1, 3);
+      plan_count[b] = (plan_decision[b] == DECISION_TRUNCATE) ? 6 : stimulus::random_range(1, 5);
+    end
+    stream_malformed_percent = 40;
+    stream_inner_gap_percent = 25;
+    stream_gap = 2;
+    run_planned(60000);
+    stream_malformed_percent = 0;
+    stream_inner_gap_percent = 0;
+    stream_gap = 0;
+
+    progress("second search, back to back snapshots");
+    random_phases();
+    run_planned(60000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test latency: accept to command and accept to child without contention,
+  // R = 1 with the root in lane 0. The accept is registered at edge t + 7, and
+  // a child loaded at edge L takes part in every snapshot starting at L or later.
+  task automatic test_latency();
+    snapshot_t x;
+    snapshot_t zero;
+    bit [95:0] vector;
+    longint child_energy[4];
+    int first_taken[4];
+    int last_missed[4];
+    int command_latency;
+    int child_latency;
+    bit [31:0] score;
+    program_setup(1, 1);
+    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(1, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    zero = stimulus::zero_snapshot();
+    load_vector(0, stimulus::quadrant_vector(plan_phase, 120, 35));
+    for (int k = 0; k < 4; k++) begin
+      vector = stimulus::quadrant_vector(plan_phase, 40 + 15 * k, 10);
+      load_vector(1 + k, vector);
+      child_energy[k] = beam_energy(x, vector);
+      first_taken[k] = -1;
+      last_missed[k] = 0;
+    end
+    command_latency = -1;
+    for (int gap = 1; gap <= 16; gap++) begin
+      longint last_edge;
+      search_begin(x);
+      wait_cycles(40);
+      send_snapshot(x, 0);
+      last_edge = snapshot_last_edge;
+
+      // Start the next snapshot at edge t + gap
+      while (cycle + 1 < last_edge + gap) @(negedge clk);
+      send_snapshot(x, 0);
+      repeat (8) begin
+        if (end_word_seen()) break;
+        wait_cycles(4);
+        send_snapshot(zero, 0);
+      end
+      search_wait_end(600);
+      wait_cycles(8);
+      if (cmd_rise_edges.size() == 0) fail("no command offered");
+      else begin
+        int latency;
+        latency = int'(cmd_rise_edges[0] - (last_edge + 7));
+        if (command_latency >= 0 && latency != command_latency)
+          fail($sformatf("accept to command varies: %0d, then %0d", command_latency, latency));
+        if (latency > command_latency) command_latency = latency;
+      end
+
+      // See which children took part in the snapshot that began at t + gap
+      for (int k = 0; k < 4; k++) begin
+        int i;
+        i = model.find_expected(1 + k);
+        raw_read(ADDR_STATS + 8 * (1 + k), score);
+        if (i < 0) fail($sformatf("child %0d not predicted", 1 + k));
+        else if (score == 32'(child_energy[k])) begin
+          if (first_taken[k] < 0) first_taken[k] = gap;
+        end
+        else if (score == 0) begin
+          model.expected[i].score = 0;
+          if (first_taken[k] >= 0) fail($sformatf("child %0d took part at gap %0d but not at gap %0d", 1 + k, first_taken[k], gap));
+          last_missed[k] = gap;
+        end
+        else fail($sformatf("child %0d record S %0d is neither snapshot", 1 + k, score));
+      end
+      search_check();
+    end
+    child_latency = 99;
+    for (int k = 0; k < 4; k++) begin
+      if (first_taken[k] < 0) fail($sformatf("child %0d never loaded within 16 cycles of the snapshot end", 1 + k));
+      else begin
+        progress($sformatf("child %0d loaded at a + %0d", 1 + k, first_taken[k] - 7));
+        if (first_taken[k] - 7 < child_latency) child_latency = first_taken[k] - 7;
+      end
+    end
+    $display("FIGURE accept_to_command_cycles %0d", command_latency);
+    $display("FIGURE accept_to_child_cycles %0d", child_latency);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test workload: sustained search with snapshots back to back, measured
+  // over a window inside the search; also the power workload
+  task automatic measure_search(string figure, int timeout, output real rate, output real occupancy);
+    int total;
+    int duration;
+    int first;
+    int last;
+    bit [31:0] updates[2];
+    bit [31:0] snapshots[2];
+    bit [31:0] occupied[2];
+    bit [31:0] decisions[2];
+    load_plan();
+    stream_gap = 0;
+    stream_inner_gap_percent = 0;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    progress(search_summary());
+    total = 0;
+    foreach (model.expected[i]) total += model.expected[i].snapshots;
+    duration = total / LANES;
+    // Measure where the tree keeps every lane supplied, away from its start and its last leaves
+    first = stream_sent + (15 * duration) / 100;
+    last = stream_sent + (60 * duration) / 100;
+    stream_enable = 1;
+    for (int w = 0; w < 2; w++) begin
+      while (stream_sent != ((w == 0) ? first : last)) @(stream_event);
+      raw_read(ADDR_UPDATE_COUNT, updates[w]);
+      raw_read(ADDR_SNAPSHOT_COUNT, snapshots[w]);
+      raw_read(ADDR_OCCUPANCY_COUNT, occupied[w]);
+      raw_read(ADDR_DECISION_COUNT, decisions[w]);
+    end
+    if (end_word_seen()) fail("search ended inside the window");
+    if (snapshots[1] - snapshots[0] != last - first)
+      fail($sformatf("SNAPSHOT_COUNT rose by %0d over %0d snapshots", snapshots[1] - snapshots[0], last - first));
+    rate = real'(updates[1] - updates[0]) / real'(snapshots[1] - snapshots[0]);
+    occupancy = real'(occupied[1] - occupied[0]) / real'(LANES * (snapshots[1] - snapshots[0]));
+    progress($sformatf("window of %0d snapshots: %0d updates, %0d decisions, occupancy %0.3f",
+                       snapshots[1] - snapshots[0], updates[1] - updates[0], decisions[1] - decisions[0], occupancy));
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (decisions[1] == decisions[0]) fail("no decision inside the window");
+    search_wait_end(timeout);
+    stream_stop();
+    search_check();
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    real occupancy;
+    real mix_rate;
+    real mix_occupancy;
+    program_setup(6, 3);
+    program_steered_levels(8);
+    random_phases();
+
+    progress("sustained search, hypotheses of 2 to 4 snapshots");
+    plan_full_tree(2, 4, 50);
+    measure_search("updates_per_snapshot", 100000, rate, occupancy);
+    $display("FIGURE lane_occupancy %0.3f", occupancy);
+
+    progress("sustained search, a third of the hypotheses decided on their first snapshot");
+    random_phases();
+    plan_full_tree(2, 4, 50);
+    for (int b = 0; b < BEAMS; b++)
+      if (stimulus::random_chance(33)) plan_count[b] = 1;
+    measure_search("updates_per_snapshot_one_snapshot_mix", 100000, mix_rate, mix_occupancy);
+    $display("FIGURE lane_occupancy_one_snapshot_mix %0.3f", mix_occupancy);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test backpressure: ranker overflow with early expansion, queue regions,
+  // and O5, cmd_ready held low for many snapshots then released
+  task automatic test_backpressure();
+    bit [31:0] early;
+    bit [31:0] accepted;
+    bit [31:0] decided;
+    int start;
+    program_setup(6, 3);
+    program_steered_levels(8);
+    axi_ready_percent = 50;
+    axi_order = -1;
+
+    // Ranker overflow: R = 6, D = 3, every beam accepted on its first snapshot
+    progress("ranker overflow, every one of 510 beams accepted on its first snapshot");
+    random_phases();
+    plan_full_tree(1, 1, 100);
+    cmd_ready_percent = 70;
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+    if (early == 0) fail("ranker overflow without early expansion");
+
+    // Queue regions: every region wraps, mixed lengths
+    progress("queue regions wrap in a second deep search");
+    random_phases();
+    plan_full_tree(1, 2, 40);
+    cmd_ready_percent = 90;
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+
+    // O5: cmd_ready held low for many snapshots, then released
+    progress("O5 cmd_ready held low for 80 snapshots, then released");
+    program_setup(6, 2);
+    random_phases();
+    plan_full_tree(1, 2, 100);
+    load_plan();
+    cmd_hold = 1;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    progress(search_summary());
+    start = stream_sent;
+    stream_enable = 1;
+    while (stream_sent != start + 60) @(stream_event);
+    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+    if (cmd_valid !== 1'b1) fail("no command offered while the search is stopped");
+    raw_read(ADDR_ACCEPT_COUNT, accepted);
+    raw_read(ADDR_DECISION_COUNT, decided);
+    if (accepted != 15 || decided != 15)
+      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 15 of each", accepted, decided));
+    while (stream_sent != start + 80) @(stream_event);
+    raw_read(ADDR_ACCEPT_COUNT, accepted);
+    if (accepted != 15) fail($sformatf("search went on to %0d accepts while cmd_ready was low", accepted));
+    cmd_ready_percent = 40;
+    cmd_hold = 0;
+    search_wait_end(40000);
+    stream_stop();
+    search_check();
+    cmd_ready_percent = 100;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test resets: each reset alone in mid-traffic, both together, minimum
+  // lengths, L1 (rst_n in each cycle of an AXI read and write), L2 (rst_n
+  // during codebook writes) and s_axi_aresetn during an executing write
+
+  // Hold rst_n low from this very cycle for a number of AXI cycles
+  task automatic core_reset_now(int length);
+    rst_n = 0;
+    stream_count_enable = 0;
+    model.abort_search();
+    model.reset_core();
+    wait_cycles(2 * length);
+    rst_n = 1;
+    stream_count_enable = 1;
+  endtask
+
+  task automatic axi_reset_now(int length);
+    s_axi_aresetn = 0;
+    axi_abort = 1;
+    wait_cycles(2 * length);
+    s_axi_aresetn = 1;
+    axi_abort = 0;
+  endtask
+
+  bit traffic_stop;
+
+  // Issue refused writes until told to stop or aborted
+  task automatic refused_writes();
+    while (!traffic_stop) begin
+      bit [1:0] resp;
+      bit done;
+      int address;
+      address = stimulus::random_chance(50) ? ADDR_ID : ADDR_STATS + 4 * stimulus::random_range(0, 1023);
+      axi_write_raw(address, stimulus::random_word(), 4'hF, resp, done);
+      if (!done) break;
+      if (resp != RESP_SLVERR) fail($sformatf("write to read-only 0x%h answered %b", address, resp));
+    end
+  endtask
+
+  task automatic status_reads();
+    while (!traffic_stop) begin
+      bit [1:0] resp;
+      bit done;
+      bit [31:0] data;
+      axi_read_raw(ADDR_ID, data, resp, done);
+      if (!done) break;
+      if (resp == RESP_OKAY && data != ID_VALUE) fail($sformatf("ID read 0x%h in traffic", data));
+      if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("ID read answered %b in traffic", resp));
+    end
+  endtask
+
+  task automatic check_no_commands(int cycles);
+    int count_before;
+    count_before = cmd_log.size();
+    wait_cycles(cycles);
+    if (cmd_log.size() != count_before) fail("command after the core reset");
+    cmd_log.delete();
+  endtask
+
+  task automatic start_long_search();
+    program_setup(6, 3);
+    program_steered_levels(8);
+    random_phases();
+    plan_full_tree(2, 4, 50);
+    load_plan();
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    stream_enable = 1;
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    progress("access in the first cycle after both resets at minimum length from the start state");
+    reg_check(ADDR_SETUP);
+    check_reset_values();
+
+    progress("rst_n alone at minimum length during a search and AXI writes");
+    start_long_search();
+    wait_cycles(400);
+    traffic_stop = 0;
+    fork
+      refused_writes();
+      begin
+        wait_cycles(stimulus::random_range(5, 40));
+        fork
+          core_reset_now(8);
+          begin
+            wait_cycles(2);
+            stream_stop();
+          end
+        join
+        reg_check(ADDR_SETUP);
+        traffic_stop = 1;
+      end
+    join
+    check_no_commands(300);
+    check_reset_values();
+    repeat (40) reg_check(ADDR_CODEBOOK + 16 * stimulus::random_range(0, 509) + 4 * stimulus::random_range(0, 2));
+
+    progress("search after the core reset");
+    program_setup(3, 1);
+    program_steered_levels(6);
+    random_phases();
+    plan_full_tree(1, 3, 50);
+    run_planned(20000);
+
+    progress("s_axi_aresetn alone at minimum length during a search and AXI traffic");
+    start_long_search();
+    wait_cycles(300);
+    traffic_stop = 0;
+    fork
+      refused_writes();
+      status_reads();
+      begin
+        wait_cycles(stimulus::random_range(10, 60));
+        axi_reset_now(4);
+        raw_read(ADDR_STATUS, data);
+        if (data[0] != 1'b1) fail("search stopped by s_axi_aresetn");
+        traffic_stop = 1;
+      end
+    join
+    search_wait_end(60000);
+    stream_stop();
+    search_check();
+
+    // L1: rst_n asserted in each cycle of an AXI read and of an AXI write
+    progress("L1 rst_n asserted in each cycle of an AXI read");
+    for (int offset = 0; offset < 32; offset++) begin
+      bit [1:0] resp;
+      bit done;
+      bit [31:0] value;
+      program_setup(3, 0);
+      axi_align();
+      fork
+        axi_read_raw(ADDR_SETUP, value, resp, done);
+        begin
+          wait_cycles(offset);
+          core_reset_now(8);
+          reg_write(ADDR_LEVEL, stimulus::random_word());
+        end
+      join
+      if (!done) fail($sformatf("read with reset at %0d not answered", offset));
+      else if (resp == RESP_OKAY && value != 3 && value != 1)
+        fail($sformatf("read with reset at %0d returned 0x%h", offset, value));
+      else if (resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("read with reset at %0d answered %b", offset, resp));
+      reg_check(ADDR_LEVEL);
+      reg_check(ADDR_SETUP);
+    end
+
+    progress("L1 rst_n asserted in each cycle of an AXI write");
+    for (int offset = 0; offset < 32; offset++) begin
+      bit [1:0] resp;
+      bit done;
+      bit [31:0] value;
+      program_setup(3, 0);
+      axi_align();
+      fork
+        axi_write_raw(ADDR_SETUP, 5, 4'hF, resp, done);
+        begin
+          wait_cycles(offset);
+          core_reset_now(8);
+          reg_check(ADDR_ID);
+        end
+      join
+      raw_read(ADDR_SETUP, value);
+      if (!done) fail($sformatf("write with reset at %0d not answered", offset));
+      else if (resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("write with reset at %0d answered %b", offset, resp));
+      else if (value != 1 && !(value == 5 && resp == RESP_OKAY))
+        fail($sformatf("write with reset at %0d left SETUP 0x%h, response %b", offset, value, resp));
+      model.setup = value;
+    end
+
+    // L2: rst_n during codebook writes, then the whole codebook read back
+    progress("L2 rst_n during codebook writes");
+    axi_ready_percent = 100;
+    load_random_codebook();
+    repeat (6) begin
+      int beam[16];
+      int word[16];
+      bit [31:0] old_value[16];
+      bit [31:0] new_value[16];
+      bit [1:0] resp[16];
+      bit done[16];
+      for (int j = 0; j < 16; j++) begin
+        beam[j] = stimulus::random_range(0, 31) * 16 + j;
+        word[j] = stimulus::random_range(0, 2);
+        old_value[j] = model.codebook[beam[j]][word[j]];
+        new_value[j] = stimulus::random_word();
+      end
+      fork
+        begin
+          for (int j = 0; j < 16; j++)
+            axi_write_raw(ADDR_CODEBOOK + 16 * beam[j] + 4 * word[j], new_value[j], 4'hF, resp[j], done[j]);
+        end
+        begin
+          wait_cycles(stimulus::random_range(4, 160));
+          core_reset_now(8);
+        end
+      join
+      for (int j = 0; j < 16; j++) begin
+        if (!done[j]) fail($sformatf("codebook write %0d not answered", j));
+        else if (resp[j] == RESP_OKAY) model.codebook[beam[j]][word[j]] = new_value[j];
+        else if (resp[j] == RESP_SLVERR) begin
+          bit [31:0] value;
+          raw_read(ADDR_CODEBOOK + 16 * beam[j] + 4 * word[j], value);
+          if (value != old_value[j] && value != new_value[j])
+            fail($sformatf("interrupted codebook write left beam %0d word %0d 0x%h", beam[j], word[j], value));
+          model.codebook[beam[j]][word[j]] = value;
+        end
+        else fail($sformatf("codebook write answered %b", resp[j]));
+      end
+    end
+    check_codebook();
+
+    progress("s_axi_aresetn asserted in each cycle of an executing write");
+    for (int offset = 0; offset < 24; offset++) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] value;
+      bit [1:0] resp;
+      bit done;
+      old_value = stimulus::random_word();
+      new_value = ~old_value;
+      reg_write(ADDR_LEVEL + 16, old_value);
+      axi_align();
+      fork
+        axi_write_raw(ADDR_LEVEL + 16, new_value, 4'hF, resp, done);
+        begin
+          wait_cycles(offset);
+          axi_reset_now(4);
+          reg_check(ADDR_ID);
+        end
+      join
+      wait_cycles(20);
+      raw_read(ADDR_LEVEL + 16, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("write cut by s_axi_aresetn at %0d left 0x%h", offset, value));
+      if (done && value != new_value) fail("write answered OKAY without effect");
+      model.accept_reg[1] = value;
+    end
+
+    progress("both resets together at minimum length during a search and AXI writes");
+    start_long_search();
+    wait_cycles(250);
+    traffic_stop = 0;
+    fork
+      refused_writes();
+      begin
+        wait_cycles(stimulus::random_range(5, 40));
+        rst_n = 0;
+        stream_count_enable = 0;
+        model.abort_search();
+        model.reset_core();
+        fork
+          axi_reset_now(4);
+          stream_stop();
+          wait_cycles(16);
+        join
+        rst_n = 1;
+        stream_count_enable = 1;
+        reg_check(ADDR_SETUP);
+        traffic_stop = 1;
+      end
+    join
+    check_no_commands(300);
+    check_reset_values();
+    progress("search after both resets");
+    program_setup(2, 2);
+    program_steered_levels(6);
+    random_phases();
+    plan_full_tree(1, 3, 50);
+    run_planned(20000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test review: the design-review findings O1, O3, O4 and L3
+
+  // O1: a later, better survivor is expanded first while lanes are busy.
+  // R = 2, D = 2, one snapshot at a time. Roots 0 and 1 accept at once, and
+  // six of their children accept at once too, so that 24 level-2 blockers
+  // fill all 20 lane slots and leave 6 in the level-2 region. Survivor A
+  // (beam 8, barely over the threshold) accepts on its third snapshot and
+  // B (beam 9, well over) on its fifth, while the region holds at least four.
+  // B's children must then be dispatched, and decided, before A's.
+  task automatic test_o1();
+    int first_a;
+    int first_b;
+    int a_score;
+    int b_score;
+    progress("O1 dispatch order with a later, better survivor while lanes are busy");
+    program_setup(2, 2);
+    program_level(0, 30000, -30000, 50000, 0, 8);
+    program_level(1, 30000, -30000, 50000, 0, 8);
+    program_level(2, 30000, -30000, 50000, 0, 10);
+    random_phases();
+    plan_clear();
+    plan_decision[0] = DECISION_ACCEPT;
+    plan_mode[0] = MODE_HIGH;
+    plan_decision[1] = DECISION_ACCEPT;
+    plan_mode[1] = MODE_LOW;
+    for (int b = 2; b <= 7; b++) plan_decision[b] = DECISION_ACCEPT;
+    plan_decision[8] = DECISION_ACCEPT;
+    plan_count[8] = 3;
+    plan_mode[8] = MODE_LOW;
+    plan_decision[9] = DECISION_ACCEPT;
+    plan_count[9] = 5;
+    plan_mode[9] = MODE_HIGH;
+    for (int b = 10; b <= 33; b++) begin
+      plan_decision[b] = DECISION_TRUNCATE;
+      plan_count[b] = 10;
+    end
+    for (int b = 34; b <= 41; b++) plan_decision[b] = DECISION_ACCEPT;
+    load_plan();
+    stream_gap = 64;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    a_score = model.expected[model.find_expected(8)].score;
+    b_score = model.expected[model.find_expected(9)].score;
+    if (b_score <= a_score) fail($sformatf("stimulus gives B score %0d, not above A's %0d", b_score, a_score));
+    progress($sformatf("%s, score A %0d, score B %0d", search_summary(), a_score, b_score));
+    stream_enable = 1;
+    search_wait_end(40000);
+    stream_stop();
+    stream_gap = 0;
+    first_a = -1;
+    first_b = -1;
+    foreach (cmd_log[i]) begin
+      int beam;
+      beam = command_beam(cmd_log[i].word);
+      if (cmd_log[i].word[31:30] != 2'b01) continue;
+      if (beam >= 34 && beam <= 37 && first_a < 0) first_a = i;
+      if (beam >= 38 && beam <= 41 && first_b < 0) first_b = i;
+    end
+    progress($sformatf("first child command of B at position %0d, of A at %0d", first_b, first_a));
+    if (first_a < 0 || first_b < 0 || first_b > first_a)
+      fail("children of the later, better survivor were not dispatched first");
+    search_check();
+  endtask
+
+  // O3: statistics over two searches, with rejected, accepted and unvisited beams
+  task automatic test_o3();
+    int first_number;
+    progress("O3 statistics over two searches");
+    check_all_records();
+    program_setup(3, 2);
+    program_steered_levels(6);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_decision[b] = stimulus::random_range(1, 3);
+      plan_count[b] = (plan_decision[b] == DECISION_TRUNCATE) ? 6 : stimulus::random_range(1, 4);
+    end
+    plan_decision[0] = DECISION_ACCEPT;
+    plan_decision[1] = DECISION_REJECT;
+    plan_decision[2] = DECISION_ACCEPT;
+    run_planned(30000);
+    first_number = model.search_number;
+
+    random_phases();
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_decision[b] = stimulus::random_range(1, 3);
+      plan_count[b] = (plan_decision[b] == DECISION_TRUNCATE) ? 6 : stimulus::random_range(1, 4);
+    end
+    plan_decision[0] = DECISION_REJECT;
+    plan_decision[1] = DECISION_ACCEPT;
+    plan_decision[2] = DECISION_ACCEPT;
+    run_planned(30000);
+    progress($sformatf("all records after searches %0d and %0d", first_number, model.search_number));
+    check_all_records();
+  endtask
+
+  // O4: the end word comes after a hypothesis still in flight. All lanes
+  // reject on one snapshot while the survivor accepted on it sends its
+  // children through the expander and codebook pipeline.
+  task automatic test_o4();
+    progress("O4 end word after hypotheses in flight");
+    program_steered_levels(4);
+    for (int survivor = 0; survivor < 6; survivor++) begin
+      program_setup(6, (survivor % 2 == 0) ? 1 : 2);
+      random_phases();
+      plan_clear();
+      plan_decision[survivor] = DECISION_ACCEPT;
+      for (int k = 0; k < 4; k++) begin
+        int child;
+        child = child_beam(6, survivor, 0, k);
+        plan_decision[child] = (k == 0 || model.deepest() == 1) ? DECISION_ACCEPT : DECISION_REJECT;
+        for (int g = 0; g < 4; g++) plan_decision[child_beam(6, child, 1, g)] = DECISION_ACCEPT;
+      end
+      stream_gap = (survivor >= 4) ? 30 : 0;
+      run_planned(20000);
+    end
+    stream_gap = 0;
+  endtask
+
+  // L3: writes to SETUP, thresholds, the codebook and CONTROL during a search
+  // are answered SLVERR and change nothing
+  task automatic test_l3();
+    int start;
+    int tested_beam;
+    progress("L3 configuration and codebook writes during a search");
+    program_setup(4, 2);
+    program_steered_levels(6);
+    random_phases();
+    plan_full_tree(2, 4, 50);
+    load_plan();
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    start = stream_sent;
+    stream_enable = 1;
+    while (stream_sent != start + 6) @(stream_event);
+    stream_stop();
+    tested_beam = model.expected[model.expected.size() - 1].beam;
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_SETUP, 32'h0000_0031);
+    reg_write(ADDR_SETUP, 32'h0000_0006, 4'b0001);
+    for (int l = 0; l < 4; l++) begin
+      reg_write(ADDR_LEVEL + 16 * l, stimulus::random_word());
+      reg_write(ADDR_LEVEL + 16 * l + 4, stimulus::random_word(), 4'(stimulus::random_range(1, 15)));
+      reg_write(ADDR_LEVEL + 16 * l + 8, stimulus::random_word());
+      reg_write(ADDR_LEVEL + 16 * l + 12, stimulus::random_word());
+    end
+    for (int m = 0; m < 4; m++) begin
+      reg_write(ADDR_CODEBOOK + 16 * tested_beam + 4 * m, stimulus::random_word());
+      reg_write(ADDR_CODEBOOK + 16 * 0 + 4 * m, stimulus::random_word(), 4'(stimulus::random_range(1, 15)));
+      reg_check(ADDR_CODEBOOK + 16 * tested_beam + 4 * m);
+    end
+    reg_write(ADDR_CONTROL, 1);
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_STATS + 8 * tested_beam, stimulus::random_word());
+    reg_write('h0FC, stimulus::random_word());
+    reg_check('h0FC);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_SETUP);
+    reg_check(ADDR_LEVEL + 4);
+    reg_check(ADDR_STATS + 8 * tested_beam + 4);
+    reg_check(ADDR_STATUS);
+    stream_enable = 1;
+    search_wait_end(60000);
+    stream_stop();
+    search_check();
+    reg_check(ADDR_SETUP);
+    for (int l = 0; l < 4; l++)
+      for (int r = 0; r < 4; r++) reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+    for (int m = 0; m < 4; m++) begin
+      reg_check(ADDR_CODEBOOK + 16 * tested_beam + 4 * m);
+      reg_check(ADDR_CODEBOOK + 4 * m);
+    end
+  endtask
+
+  task automatic test_review();
+    test_o1();
+    test_o3();
+    test_o4();
+    test_l3();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test random: full-scale snapshots and phasors, levels set from the
+  // energies, random ready on every channel, and the saturation limits
+
+  // Set each level from the energies of its beams, so that most have a positive drift
+  task automatic random_levels(snapshot_t x, int roots, int deepest);
+    for (int l = 0; l <= deepest; l++) begin
+      longint energy[$];
+      int shift;
+      longint bias;
+      longint high;
+      longint low;
+      int first;
+      int count;
+      first = level_base(roots, l);
+      count = level_base(roots, l + 1) - first;
+      for (int b = first; b < first + count; b++) energy.push_back(beam_energy(x, model.phasors(b)));
+      energy.sort();
+      shift = 0;
+      while ((energy[count - 1] >> shift) >= (1 << 22)) shift++;
+      shift += stimulus::random_range(0, 2);
+      bias = energy[(count * stimulus::random_range(10, 40)) / 100] >> shift;
+      high = (energy[(count * 9) / 10] >> shift) - bias + 1;
+      low = bias - (energy[count / 20] >> shift) + 1;
+      program_level(l, 32'((high * stimulus::random_range(2, 6)) / 4), 32'(-(low * stimulus::random_range(2, 6)) / 4),
+                    int'(bias), shift, stimulus::random_range(0, 8));
+    end
+  endtask
+
+  task automatic test_random();
+    snapshot_t x;
+    for (int search = 0; search < 5; search++) begin
+      int roots;
+      int deepest;
+      roots = stimulus::random_range(1, 6);
+      deepest = stimulus::random_range(0, 3);
+      while (level_base(roots, deepest + 1) > 170) deepest--;
+      progress($sformatf("random search %0d", search));
+      program_setup(roots, deepest);
+      for (int b = 0; b < level_base(roots, deepest + 1); b++) load_vector(b, stimulus::random_vector());
+      x = stimulus::random_snapshot(2048);
+      random_levels(x, roots, deepest);
+      cmd_ready_percent = stimulus::random_range(30, 100);
+      axi_ready_percent = stimulus::random_range(40, 100);
+      axi_order = -1;
+      stream_gap = stimulus::random_range(0, 4);
+      stream_inner_gap_percent = stimulus::random_range(0, 20);
+      search_begin(x);
+      progress(search_summary());
+      stream_enable = 1;
+      search_wait_end(60000);
+      stream_stop();
+      search_check();
+    end
+    stream_gap = 0;
+    stream_inner_gap_percent = 0;
+
+    // Saturate S at both ends of the signed range
+    progress("statistic saturation at both ends");
+    program_setup(2, 0);
+    program_level(0, 32'h7FFF_FFFF, 32'h8000_0000, 24'hFF_FFFF, 0, 255);
+    for (int k = 0; k < 8; k++) begin
+      x[k].i = -2048;
+      x[k].q = -2048;
+    end
+    load_vector(0, {8{6'b100000, 6'b100000}});
+    load_vector(1, 96'b0);
+    search_begin(x);
+    progress(search_summary());
+    stream_enable = 1;
+    search_wait_end(20000);
+    stream_stop();
+    search_check();
+    cmd_ready_percent = 100;
+    axi_ready_percent = 100;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run
+
+  initial begin
+    int seed;
+    model = new();
+    errors = 0;
+    axi_ready_percent = 100;
+    axi_order = 0;
+    axi_abort = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    stimulus::random_seed(seed);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    $display("bsp_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+
+    // Let the core leave reset before the first sample, except where the first cycle is the test
+    if (test_name != "resets") axi_cycles(4);
+    case (test_name)
+      "registers": test_registers();
+      "snapshots": test_snapshots();
+      "workload": test_workload();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "review": test_review();
+      "random": test_random();
+      default: fail("unknown test");
+    endcase
+    wait_cycles(20);
+    errors += protocol_errors;
+    $display("bsp_tb: %0d commands, %0d AXI writes and %0d AXI reads transferred", command_transfers, write_transfers, read_transfers);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
