@@ -96,12 +96,54 @@ Units
 
 ``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes.
 
+Size
+~~~~
+
+The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The table gives a synthesis of the whole design with its hierarchy kept, and of each periphery unit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Note
+   * - ``lane``
+     - 3,046 each
+     - 30,460 for ten lanes
+   * - ``energy_unit``
+     - 6,128
+     -
+   * - ``scheduler``
+     - 11,245
+     - Ranker 7,943, queue regions 1,902
+   * - ``codebook_fetch``
+     - 361
+     -
+   * - ``command_out``
+     - 2,089
+     - Unit alone
+   * - ``config_regs``
+     - 1,923
+     - Unit alone
+   * - ``stats_unit``
+     - 1,689
+     - Unit alone
+   * - ``snapshot_in``
+     - 362
+     - Unit alone
+   * - ``axi_slave``
+     - 335
+     - Unit alone
+
+The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 24 survivors waiting for early expansion.
+
 Lane
 ~~~~
 
 A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. The shadow hypothesis then becomes active, and if it was loaded before snapshot n+1 began, its accumulated sample of n+1 is its first update, so the lane loses no snapshot. Otherwise it starts with the first snapshot that begins after its load.
 
-One case still costs a snapshot. A hypothesis that decides on its first snapshot leaves the lane with an empty shadow, because the shadow taken at the previous decision is refilled during the following snapshot. The lane then misses the next snapshot. The throughput goal holds for hypotheses of two or more snapshots, and the sustained workload says which mix it used.
+Two cases still cost a snapshot. A hypothesis that decides on its first snapshot leaves the lane with an empty shadow, because the shadow taken at the previous decision is refilled during the following snapshot, and the lane then misses the next snapshot. Refills also share one codebook fetch a cycle. When all ten lanes decide on one snapshot, only about six shadows can be refilled before the snapshot after next begins, so hypotheses of exactly two snapshots that stay in step lose snapshots too. The designer's own runs measured about 9.2 updates per snapshot with hypotheses of exactly two snapshots, and every lane updated on every snapshot with hypotheses of three. The sustained workload of the testbench mixes hypotheses of two to four snapshots and says which mix it used.
 
 Each lane has its own clock gate, which stops both slots while the lane holds no hypothesis.
 
@@ -141,7 +183,7 @@ All times are in ``clk`` edges. Let t be the edge at which the last sample of a 
    * - Phasors, beam and level loaded into a free lane
      - a + 5 (bound a + 7)
 
-These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded at edge E takes part in every snapshot whose first sample is taken at the ports at edge E or later. Through a non-empty queue a child takes three more edges.
+These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded at edge E takes part in every snapshot whose first sample is taken at the ports at edge E or later. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
 
 Throughput
 ~~~~~~~~~~
