@@ -27,7 +27,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
 FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
-.PHONY: all synth floorplan pdn place early check-floorplan check-sram-inputs check-cases ci versions clean FORCE
+.PHONY: all synth floorplan pdn place early function check-floorplan check-sram-inputs check-cases ci versions clean FORCE
 
 all: place check-floorplan check-sram-inputs
 
@@ -123,8 +123,14 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 	done
 	@echo "check-cases: every bad input failed as expected"
 
-# Continuous integration part of the flow
-ci: place check-floorplan check-sram-inputs check-cases early
+# Sign-off of the sources
+# The lock, the design description, every bench run, coverage and mutants need no layout.
+function:
+	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bsp.function)
+
+# Continuous integration
+ci: function place check-floorplan check-sram-inputs check-cases early equivalence equivalence-case \
+    scan-sim scan-sim-case xcheck xcheck-case
 
 versions:
 	@$(tool_versions)
