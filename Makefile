@@ -125,8 +125,10 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 
 # Sign-off of the sources
 # The lock, the design description, every bench run, coverage and mutants need no layout.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function:
-	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bsp.function)
+	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/bsp.function)
 
 # Continuous integration
 ci: function place check-floorplan check-sram-inputs check-cases early equivalence equivalence-case \
