@@ -33,7 +33,8 @@ proc scan_reach {net} {
             if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_master $master]} {
                 lappend reached [list flop $inst $inversions]
             } elseif {[is_repeater $master] || [is_scan_out_gate $iterm]} {
-                set step [regexp {__(clk)?inv[a-z]*_[0-9]+$} $master]
+                # Count bufinv cells too, which invert despite their name
+                set step [regexp {__(clk|buf)?inv[a-z]*_[0-9]+$} $master]
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend pending [$other getNet] [expr {$inversions + $step}]
