@@ -1,0 +1,34 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at ss_100C_1v60 with the long-life derates and 0.4 ns of setup uncertainty, on the functional constraints. Before the clock tree the clocks are ideal and hold is not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 8 8 10 8 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Utilization
+   * - 001
+     - 00898a2
+     - placement
+     - 64,569
+     - +0.342
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 46.02% at the floorplan, 48.10% placed
+
+Records
+-------
+
+* 001-trial-placement.rst: first synthesis and placement of the full design, cells by unit, choice of ``LANES``.
