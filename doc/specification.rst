@@ -343,6 +343,8 @@ Floorplan
 
 Utilization is the area of standard cells, taps and macros over the core area, as the sign-off placement figure counts it. It is taken at the floorplan with the synthesized netlist and its taps, and the outline is set for 46% with a 3:2 aspect ratio.
 
+The floorplan stage derives the outline in two passes, because the tap area depends on the rows and so on the outline. The first pass sizes the core for cells and macros alone, lays out the rows, macros and taps, and measures the taps' share of the row area. The second solves for the core that puts cells, taps and macros at 46%, and the width and height are rounded to the site (0.46 um) and row (2.72 um) grid. In run 001 the synthesized cells took 537,803 um2, the seven macros 1,804,118 um2 and the taps 56,025 um2, so the core is 2,796.34 x 1,863.20 um (5.21 mm2, aspect 1.501) at 46.02%. The die adds a margin of 10.12 um in x and 10.88 um in y, for a die of 2,816.58 x 1,884.96 um. Scan flops and placement repair then raise the figure to 48.1% with the outline unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 46 30
