@@ -6,8 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/bsp.v"
-def = "build/backend/final/bsp.def"
-gds = "build/backend/final/bsp.gds"
+def = "build/backend/6_final.def"
+gds = "build/backend/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,8 +28,8 @@ lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # SRAM pins with a limit no cell meets
 [[timing.macro_pin]]
-name = ["*macro/addr0*", "*macro/wmask0*"]
-reason = "The macros' typical view sets a 0.04 ns transition limit on the address and mask pins, which even buf_12 driving only the 6.9 fF pin misses (0.042 ns at the slow corner); these pins are held to the constraints' 0.75 ns data limit instead."
+name = ["*macro/addr0*", "*macro/wmask0*", "*macro/addr1*"]
+reason = "The macros' typical view sets a 0.04 ns transition limit on the address and mask pins, which even buf_12 driving only the 6.9 fF pin misses (0.042 ns at the slow corner); these pins are held to the constraints' 0.75 ns data limit instead. The tied-off addr1 pins carry the same limit."
 
 [power]
 workload = "test=workload"
@@ -40,3 +40,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flops become scan flops after the floorplan and the chains are stitched by location after the first global placement; scan_out is tied low in the RTL."
+
+# Asynchronous reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "Both reset pins are asynchronous to the clocks; each enters a two-flop synchronizer in the AXI clock, and every register that they clear is cleared synchronously."
+
+# Inputs that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "The registers are 32-bit words, so address bits 1:0 select nothing, and the interface ignores the protection bits."
