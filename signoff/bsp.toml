@@ -6,8 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/bsp.v"
-def = "build/backend/6_final.def"
-gds = "build/backend/6_final.gds"
+def = "build/backend/final/bsp.def"
+gds = "build/backend/final/bsp.gds"
 
 [[mode]]
 name = "func"
