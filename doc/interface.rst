@@ -197,7 +197,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - ``OCCUPANCY_COUNT``
      - RO
      - 0
-     - Sum over complete snapshots of the lanes that held an active hypothesis for that snapshot, wrapping
+     - Sum over complete snapshots of the lanes that held an active hypothesis when the snapshot completed, wrapping. A hypothesis loaded after the snapshot began counts here but not in ``UPDATE_COUNT``
    * - 0x020
      - ``ACCEPT_COUNT``
      - RO

@@ -88,6 +88,7 @@ module bsp_protocol_check (
   int core_low_edges;
   int core_high_edges;
   int core_last_low_edges;
+  int axi_last_low_edges;
 
   initial begin
     b_held = 0;
@@ -100,6 +101,7 @@ module bsp_protocol_check (
     core_low_edges = 0;
     core_high_edges = 100;
     core_last_low_edges = 0;
+    axi_last_low_edges = 0;
   end
 
   always @(posedge s_axi_aclk) begin
@@ -125,9 +127,11 @@ module bsp_protocol_check (
     core_low_edges <= core_low;
     core_high_edges <= core_high;
     if (!rst_n) core_last_low_edges <= core_low;
+    if (!s_axi_aresetn) axi_last_low_edges <= low_edges;
 
-    // The AXI side is closed from the fourth edge of a reset pin low until two edges after it rises
-    axi_quiet = low_edges >= 4 || (s_axi_aresetn && high_edges <= 1 && axi_low_edges >= 4);
+    // Keep the AXI side closed from the fourth edge of a reset pin low until the
+    // synchronizer passes its release, two edges after the pin rises
+    axi_quiet = low_edges >= 4 || (s_axi_aresetn && high_edges <= 2 && axi_last_low_edges >= 4);
     core_closed = core_low >= 4 || (rst_n && core_high <= 2 && core_last_low_edges >= 4);
 
     aw_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
@@ -137,7 +141,7 @@ module bsp_protocol_check (
     r_taken = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
 
     if (enable) begin
-      if (s_axi_aresetn && high_edges > 1) begin
+      if (s_axi_aresetn && high_edges > 2) begin
         if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
           report("AXI ready or valid output unknown");
         if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) report("bresp unknown");

@@ -54,11 +54,6 @@ package bsp_stimulus_pkg;
       return x;
     endfunction
 
-    static function snapshot_t random_quadrant_snapshot(output int phase[8]);
-      for (int k = 0; k < 8; k++) phase[k] = random_range(0, 3);
-      return quadrant_snapshot(phase);
-    endfunction
-
     static function snapshot_t random_snapshot(int amplitude);
       snapshot_t x;
       for (int k = 0; k < 8; k++) begin

@@ -81,7 +81,7 @@ module bsp_tb;
   );
 
   // Protocol checks on every run
-  logic check_enable;
+  logic check_enable = 0;
   int protocol_errors;
   int command_transfers;
   int write_transfers;
@@ -117,15 +117,13 @@ module bsp_tb;
 
   bsp_model model;
   string test_name;
-  int errors;
-  real period_ns;
-  longint cycle;
+  int errors = 0;
+  real period_ns = 13.02;
+  longint cycle = 0;
 
   // Clocks, the AXI clock rising with every second core edge
   initial begin
-    period_ns = 13.02;
     void'($value$plusargs("period_ns=%f", period_ns));
-    cycle = 0;
     clk = 0;
     s_axi_aclk = 0;
     forever begin
@@ -141,7 +139,7 @@ module bsp_tb;
   // Watchdog
   initial begin
     longint limit;
-    limit = 3000000;
+    limit = 400000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
     #1;
     #(period_ns * limit);
@@ -184,9 +182,9 @@ module bsp_tb;
   // ---------------------------------------------------------------
   // AXI4-Lite master
 
-  int axi_ready_percent;
-  int axi_order;
-  bit axi_abort;
+  int axi_ready_percent = 100;
+  int axi_order = 0;
+  bit axi_abort = 0;
 
   // Each channel has one server process, and the access tasks only queue a
   // request and wait for it. Inlining the whole handshake into every call
@@ -204,12 +202,12 @@ module bsp_tb;
 
   axi_request_t write_requests[$];
   axi_request_t read_requests[$];
-  int write_issued;
-  int write_served;
+  int write_issued = 0;
+  int write_served = 0;
   bit [1:0] write_resp;
   bit write_done;
-  int read_issued;
-  int read_served;
+  int read_issued = 0;
+  int read_served = 0;
   bit [31:0] read_data;
   bit [1:0] read_resp;
   bit read_done;
@@ -256,8 +254,6 @@ module bsp_tb;
     bit b_taken;
     int waited;
     bit [1:0] expected;
-    write_issued = 0;
-    write_served = 0;
     forever begin
       while (write_requests.size() == 0) @(write_request_event);
       request = write_requests[0];
@@ -341,8 +337,6 @@ module bsp_tb;
     int waited;
     access_t expected;
     int a;
-    read_issued = 0;
-    read_served = 0;
     forever begin
       while (read_requests.size() == 0) @(read_request_event);
       request = read_requests[0];
@@ -430,16 +424,15 @@ module bsp_tb;
   // ---------------------------------------------------------------
   // Snapshot source
 
-  bit stream_enable;
-  bit stream_active;
-  bit stream_count_enable;
-  int stream_gap;
-  int stream_inner_gap_percent;
-  int stream_malformed_percent;
-  int stream_sent;
+  bit stream_enable = 0;
+  bit stream_active = 0;
+  bit stream_count_enable = 1;
+  int stream_gap = 0;
+  int stream_inner_gap_percent = 0;
+  int stream_malformed_percent = 0;
+  int stream_sent = 0;
   event stream_event;
   snapshot_t stream_sample;
-  longint snapshot_first_edge;
   longint snapshot_last_edge;
 
   // Drive one sample for the next core edge
@@ -458,7 +451,6 @@ module bsp_tb;
   task automatic send_snapshot(snapshot_t x, int inner_gap_percent);
     for (int k = 0; k < 8; k++) begin
       while (inner_gap_percent > 0 && stimulus::random_chance(inner_gap_percent)) @(negedge clk);
-      if (k == 0) snapshot_first_edge = cycle + 1;
       if (k == 7) snapshot_last_edge = cycle + 1;
       drive_sample(k == 0, x[k].i, x[k].q);
     end
@@ -476,13 +468,6 @@ module bsp_tb;
   endtask
 
   initial begin
-    stream_enable = 0;
-    stream_active = 0;
-    stream_count_enable = 1;
-    stream_gap = 0;
-    stream_inner_gap_percent = 0;
-    stream_malformed_percent = 0;
-    stream_sent = 0;
     snap_valid = 0;
     snap_start = 0;
     snap_i = 0;
@@ -522,23 +507,22 @@ module bsp_tb;
 
   command_t cmd_log[$];
   longint cmd_rise_edges[$];
-  int cmd_ready_percent;
-  bit cmd_hold;
+  int cmd_ready_percent = 100;
+  bit cmd_hold = 0;
   logic cmd_valid_before;
 
   initial begin
     cmd_ready = 0;
-    cmd_ready_percent = 100;
-    cmd_hold = 0;
     forever begin
       @(negedge clk);
       cmd_ready = !cmd_hold && stimulus::random_chance(cmd_ready_percent);
     end
   end
 
+  // Take commands only once the power-up reset has acted
   always @(posedge clk) begin
-    if (cmd_valid === 1'b1 && cmd_ready === 1'b1) cmd_log.push_back('{cmd_data, cycle});
-    if (cmd_valid === 1'b1 && cmd_valid_before !== 1'b1) cmd_rise_edges.push_back(cycle - 1);
+    if (check_enable && cmd_valid === 1'b1 && cmd_ready === 1'b1) cmd_log.push_back('{cmd_data, cycle});
+    if (check_enable && cmd_valid === 1'b1 && cmd_valid_before !== 1'b1) cmd_rise_edges.push_back(cycle - 1);
     cmd_valid_before <= cmd_valid;
   end
 
@@ -550,27 +534,6 @@ module bsp_tb;
 
   // ---------------------------------------------------------------
   // Resets
-
-  // Hold rst_n low for a number of AXI cycles
-  task automatic core_reset(int length);
-    axi_align();
-    rst_n = 0;
-    stream_count_enable = 0;
-    model.abort_search();
-    model.reset_core();
-    repeat (length) axi_tick();
-    rst_n = 1;
-    stream_count_enable = 1;
-  endtask
-
-  task automatic axi_reset(int length);
-    axi_align();
-    s_axi_aresetn = 0;
-    axi_abort = 1;
-    repeat (length) axi_tick();
-    s_axi_aresetn = 1;
-    axi_abort = 0;
-  endtask
 
   // Apply both resets together at their minimum lengths
   task automatic reset_both();
@@ -590,6 +553,9 @@ module bsp_tb;
   endtask
 
   task automatic power_up();
+    // Hold the design's assertions off until both resets have acted
+    // From a random start state the internal invariants hold only after the first reset.
+    $assertoff;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_bready = 0;
@@ -608,6 +574,7 @@ module bsp_tb;
     s_axi_aresetn = 0;
     check_enable = 0;
     reset_both();
+    $asserton;
     check_enable = 1;
   endtask
 
@@ -674,13 +641,24 @@ module bsp_tb;
   // Searches
 
   task automatic search_begin(snapshot_t x);
-    if (cmd_log.size() != 0) fail($sformatf("%0d commands arrived outside a search", cmd_log.size()));
+    foreach (cmd_log[i]) fail($sformatf("command 0x%h arrived at edge %0d, outside a search", cmd_log[i].word, cmd_log[i].edge_index));
     cmd_log.delete();
     cmd_rise_edges.delete();
     stream_sample = x;
     reg_write(ADDR_CONTROL, 1);
     model.predict_search(x);
     if (model.prediction_error) fail("model lacks phasors of a tested beam");
+  endtask
+
+  // Poll STATUS until BUSY clears, which can come before the end word is taken
+  task automatic wait_busy_clear(int timeout);
+    bit [31:0] status;
+    int start;
+    start = int'(cycle);
+    status = 1;
+    while (status[0] && int'(cycle) - start < timeout) raw_read(ADDR_STATUS, status);
+    if (status[0]) fail("BUSY does not clear");
+    else model.busy = 0;
   endtask
 
   task automatic search_wait_end(int timeout);
@@ -738,14 +716,6 @@ module bsp_tb;
     check_counters();
     check_records();
     cmd_log.delete();
-  endtask
-
-  task automatic run_search(snapshot_t x, int timeout);
-    search_begin(x);
-    stream_enable = 1;
-    search_wait_end(timeout);
-    stream_stop();
-    search_check();
   endtask
 
   function automatic string search_summary();
@@ -920,6 +890,36 @@ module bsp_tb;
         fail($sformatf("read of 0x%h waiting with a write returned 0x%h, expected the written 0x%h", address, read_data, model.read(address).data));
     end
 
+    progress("write arriving while a codebook read is executed");
+    repeat (12) begin
+      int address;
+      int word_address;
+      bit [31:0] data;
+      bit [1:0] write_resp;
+      bit [1:0] read_resp;
+      bit [1:0] expected;
+      bit write_done;
+      bit read_done;
+      bit [31:0] read_data;
+      address = writable[stimulus::random_range(1, writable.size() - 1)];
+      word_address = ADDR_CODEBOOK + 16 * stimulus::random_range(0, 511) + 4 * stimulus::random_range(0, 2);
+      data = stimulus::random_word();
+      axi_align();
+      expected = model.write(address, data, 4'hF);
+      fork
+        axi_read_raw(word_address, read_data, read_resp, read_done);
+        begin
+          axi_tick();
+          axi_write_raw(address, data, 4'hF, write_resp, write_done);
+        end
+      join
+      if (!write_done || !read_done || write_resp != expected || read_resp != RESP_OKAY)
+        fail($sformatf("codebook read of 0x%h and write of 0x%h not answered OKAY", word_address, address));
+      else if (read_data != model.read(word_address).data)
+        fail($sformatf("codebook read of 0x%h returned 0x%h beside a write", word_address, read_data));
+      reg_check(address);
+    end
+
     progress("statistics records of a search");
     program_setup(2, 1);
     program_steered_levels(6);
@@ -934,6 +934,22 @@ module bsp_tb;
     reg_write(ADDR_STATS + 8 * model.expected[0].beam, stimulus::random_word());
     reg_check(ADDR_STATS + 8 * model.expected[0].beam);
     check_register_file();
+
+    // Count searches past bit 5 of the search number, one beam each
+    progress("search numbers of 40 short searches");
+    program_setup(1, 0);
+    repeat (40) begin
+      plan_decision[0] = stimulus::random_range(1, 3);
+      plan_count[0] = (plan_decision[0] == DECISION_TRUNCATE) ? 6 : stimulus::random_range(1, 3);
+      load_plan();
+      search_begin(stimulus::quadrant_snapshot(plan_phase));
+      check_plan();
+      stream_enable = 1;
+      search_wait_end(2000);
+      stream_stop();
+      search_check();
+    end
+    progress(search_summary());
   endtask
 
   // ---------------------------------------------------------------
@@ -1092,12 +1108,14 @@ module bsp_tb;
     end
     $display("FIGURE accept_to_command_cycles %0d", command_latency);
     $display("FIGURE accept_to_child_cycles %0d", child_latency);
+    if (command_latency != 2) fail($sformatf("command at a + %0d, not a + 2", command_latency));
+    if (child_latency != 5) fail($sformatf("first child loaded at a + %0d, not a + 5", child_latency));
   endtask
 
   // ---------------------------------------------------------------
   // Test workload: sustained search with snapshots back to back, measured
   // over a window inside the search; also the power workload
-  task automatic measure_search(string figure, int timeout, output real rate, output real occupancy);
+  task automatic measure_search(string figure, int timeout, bit require_full_rate, output real rate, output real occupancy);
     int total;
     int duration;
     int first;
@@ -1135,6 +1153,8 @@ module bsp_tb;
                        snapshots[1] - snapshots[0], updates[1] - updates[0], decisions[1] - decisions[0], occupancy));
     $display("FIGURE %s %0.3f", figure, rate);
     if (decisions[1] == decisions[0]) fail("no decision inside the window");
+    if (require_full_rate && updates[1] - updates[0] != LANES * (snapshots[1] - snapshots[0]))
+      fail($sformatf("%0d updates over %0d snapshots, below one per lane and snapshot", updates[1] - updates[0], snapshots[1] - snapshots[0]));
     search_wait_end(timeout);
     stream_stop();
     search_check();
@@ -1151,7 +1171,7 @@ module bsp_tb;
 
     progress("sustained search, hypotheses of 2 to 4 snapshots");
     plan_full_tree(2, 4, 50);
-    measure_search("updates_per_snapshot", 100000, rate, occupancy);
+    measure_search("updates_per_snapshot", 100000, 1, rate, occupancy);
     $display("FIGURE lane_occupancy %0.3f", occupancy);
 
     progress("sustained search, a third of the hypotheses decided on their first snapshot");
@@ -1159,20 +1179,24 @@ module bsp_tb;
     plan_full_tree(2, 4, 50);
     for (int b = 0; b < BEAMS; b++)
       if (stimulus::random_chance(33)) plan_count[b] = 1;
-    measure_search("updates_per_snapshot_one_snapshot_mix", 100000, mix_rate, mix_occupancy);
+    measure_search("updates_per_snapshot_one_snapshot_mix", 100000, 0, mix_rate, mix_occupancy);
     $display("FIGURE lane_occupancy_one_snapshot_mix %0.3f", mix_occupancy);
   endtask
 
   // ---------------------------------------------------------------
   // Test backpressure: ranker overflow with early expansion, queue regions,
-  // and O5, cmd_ready held low for many snapshots then released
+  // O5 (cmd_ready held low for many snapshots, then released) and B2
   task automatic test_backpressure();
+    bit [31:0] held_words[$];
     bit [31:0] early;
     bit [31:0] accepted;
     bit [31:0] decided;
     int start;
     program_setup(6, 3);
     program_steered_levels(8);
+
+    // B2: random ready on the command and AXI channels, under the protocol checks of every run
+    progress("B2 random cmd_ready, bready and rready, write address and data in any order");
     axi_ready_percent = 50;
     axi_order = -1;
 
@@ -1194,6 +1218,71 @@ module bsp_tb;
     run_planned(40000);
     raw_read(ADDR_EARLY_COUNT, early);
     progress($sformatf("EARLY_COUNT %0d", early));
+
+    // Queue regions beyond four entries: early expansions while long leaves hold
+    // the lanes, and a late root with a low score
+    progress("queue regions filled by early expansions while leaves hold the lanes");
+    program_level(3, 30000, -30000, 50000, 0, 6);
+    random_phases();
+    plan_full_tree(1, 1, 0);
+    for (int b = 0; b < BEAMS; b++)
+      if (beam_level(b) == 3) begin
+        plan_decision[b] = DECISION_TRUNCATE;
+        plan_count[b] = 6;
+      end
+    plan_count[5] = 6;
+    plan_mode[5] = MODE_LOW;
+    cmd_ready_percent = 100;
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+    if (early == 0) fail("no early expansion");
+    program_level(3, 30000, -30000, 50000, 0, 8);
+
+    // A search started while the words of the last one fill the command queue,
+    // so that its roots wait in their queue region for entries. The last search
+    // leaves 14 accepts and its end word, and the new end word takes the last entry.
+    progress("search started while the last search's words fill the command queue");
+    program_setup(6, 1);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < 6; b++) plan_decision[b] = DECISION_ACCEPT;
+    for (int b = 6; b < 14; b++) plan_decision[b] = DECISION_ACCEPT;
+    load_plan();
+    cmd_hold = 1;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    progress(search_summary());
+    held_words = model.expected_commands;
+    held_words.push_back(model.expected_end);
+    stream_enable = 1;
+    wait_busy_clear(20000);
+    stream_stop();
+    model.finish_search();
+    check_records();
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    stream_enable = 1;
+    wait_cycles(300);
+    raw_read(ADDR_DECISION_COUNT, decided);
+    if (decided != 0) fail($sformatf("%0d decisions without a free command entry", decided));
+    cmd_ready_percent = 50;
+    cmd_hold = 0;
+    while (cmd_log.size() < held_words.size()) @(negedge clk);
+    for (int i = 0; i < held_words.size(); i++) begin
+      bit found;
+      found = 0;
+      if (i >= cmd_log.size()) break;
+      foreach (held_words[j])
+        if (held_words[j] == cmd_log[i].word) found = 1;
+      if (!found) fail($sformatf("word 0x%h of the next search passed a held word", cmd_log[i].word));
+    end
+    if (cmd_log.size() < held_words.size() || cmd_log[held_words.size() - 1].word != held_words[held_words.size() - 1])
+      fail("held end word not last of its search");
+    for (int i = 0; i < held_words.size(); i++) void'(cmd_log.pop_front());
+    search_wait_end(20000);
+    stream_stop();
+    search_check();
+    cmd_ready_percent = 100;
 
     // O5: cmd_ready held low for many snapshots, then released
     progress("O5 cmd_ready held low for 80 snapshots, then released");
@@ -1249,7 +1338,7 @@ module bsp_tb;
     axi_abort = 0;
   endtask
 
-  bit traffic_stop;
+  bit traffic_stop = 0;
 
   // Issue refused writes until told to stop or aborted
   task automatic refused_writes();
@@ -1301,9 +1390,11 @@ module bsp_tb;
     reg_check(ADDR_SETUP);
     check_reset_values();
 
-    progress("rst_n alone at minimum length during a search and AXI writes");
+    progress("rst_n alone at minimum length during a search, AXI writes and held commands");
     start_long_search();
-    wait_cycles(400);
+    wait_cycles(300);
+    cmd_hold = 1;
+    wait_cycles(100);
     traffic_stop = 0;
     fork
       refused_writes();
@@ -1320,6 +1411,8 @@ module bsp_tb;
         traffic_stop = 1;
       end
     join
+    cmd_log.delete();
+    cmd_hold = 0;
     check_no_commands(300);
     check_reset_values();
     repeat (40) reg_check(ADDR_CODEBOOK + 16 * stimulus::random_range(0, 509) + 4 * stimulus::random_range(0, 2));
@@ -1714,12 +1807,12 @@ module bsp_tb;
 
   task automatic test_random();
     snapshot_t x;
-    for (int search = 0; search < 5; search++) begin
+    for (int search = 0; search < 8; search++) begin
       int roots;
       int deepest;
       roots = stimulus::random_range(1, 6);
       deepest = stimulus::random_range(0, 3);
-      while (level_base(roots, deepest + 1) > 170) deepest--;
+      while (level_base(roots, deepest + 1) > 340) deepest--;
       progress($sformatf("random search %0d", search));
       program_setup(roots, deepest);
       for (int b = 0; b < level_base(roots, deepest + 1); b++) load_vector(b, stimulus::random_vector());
@@ -1766,16 +1859,12 @@ module bsp_tb;
   initial begin
     int seed;
     model = new();
-    errors = 0;
-    axi_ready_percent = 100;
-    axi_order = 0;
-    axi_abort = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     stimulus::random_seed(seed);
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
-    $display("bsp_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     power_up();
+    $display("bsp_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     // Let the core leave reset before the first sample, except where the first cycle is the test
     if (test_name != "resets") axi_cycles(4);
