@@ -15,12 +15,19 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }
 
-# Extract the routed wires
-set spef [file rootname $::env(CHECK_REPORT)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-puts "insertion: parasitics extracted into $spef"
+# Extract the routed wires at each corner's RC
+# The slow corner takes the kit's maximum RC rules and the fast one its minimum rules.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach corner $corners rc {max min} {
+    set spef [file rootname $::env(CHECK_REPORT)].$corner.spef
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $spef
+    dict set spefs $corner $spef
+    puts "insertion: $corner parasitics extracted with the $rc rules into $spef"
+}
+dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+}
 
 # Limits
 set insertion_limit 3.5

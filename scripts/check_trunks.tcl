@@ -19,7 +19,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 
 # Trunk layers at twice the minimum width and spacing
 set trunk_layers {met3 met4}
-set pin_piece_layers {li1 met1 met2}
+set pin_piece_layers {met1 met2}
 set pin_piece_length [expr {1.0 * $units}]
 foreach name $trunk_layers {
     set layer [[$block getTech] findLayer $name]
@@ -35,7 +35,7 @@ set exceptions 0
 proc exception {text} {
     incr ::exceptions
     puts $::report "  EXCEPTION $text"
-    if {$::exceptions <= 20} {
+    if {$::exceptions <= 100} {
         puts "trunks: exception $text"
     }
 }
@@ -75,7 +75,7 @@ foreach clock [all_clocks] {
                 }
             }
             if {!$leaf} {
-                dict set trunk_clock $name [get_name $clock]
+                dict set trunk_clock [[sta::sta_to_db_net $net] getName] [get_name $clock]
             }
         }
         set front $next
@@ -126,7 +126,103 @@ proc shape_boxes {shape} {
     return $boxes
 }
 
+# Cut one box out of another
+proc cut {box cutter} {
+    lassign $box x1 y1 x2 y2
+    lassign $cutter c1 d1 c2 d2
+    if {$c1 >= $x2 || $c2 <= $x1 || $d1 >= $y2 || $d2 <= $y1} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$c1 > $x1} {
+        lappend pieces [list $x1 $y1 $c1 $y2]
+    }
+    if {$c2 < $x2} {
+        lappend pieces [list $c2 $y1 $x2 $y2]
+    }
+    set middle_x1 [expr {max($x1, $c1)}]
+    set middle_x2 [expr {min($x2, $c2)}]
+    if {$d1 > $y1} {
+        lappend pieces [list $middle_x1 $y1 $middle_x2 $d1]
+    }
+    if {$d2 < $y2} {
+        lappend pieces [list $middle_x1 $d2 $middle_x2 $y2]
+    }
+    return $pieces
+}
+
+# Tell whether a box lies wholly within others
+proc covered {box covers} {
+    set left [list $box]
+    foreach cover $covers {
+        set next {}
+        foreach piece $left {
+            lappend next {*}[cut $piece $cover]
+        }
+        set left $next
+        if {![llength $left]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Decode a wire into segments and vias
+# A segment is {layer width x1 y1 x2 y2 box}, its box extended at each end by half its width
+# or by the extension that the wire gives. A via is {name x y boxes}, with {layer box} boxes.
+proc decode {wire} {
+    set segments {}
+    set vias {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set width 0
+    set point {}
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set point {}
+        } elseif {$code == $odb::dbWireDecoder_RULE} {
+            set width [[$decoder getRule] getWidth]
+        } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$code == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lassign $point x y
+            set boxes {}
+            foreach box [$via getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+            }
+            lappend vias [list [$via getName] $x $y $boxes]
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+        } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint_ext] x y extension
+            if {$code == $odb::dbWireDecoder_POINT} {
+                set extension [expr {$width / 2}]
+            }
+            set here [list $x $y $extension]
+            if {[llength $point] && [lrange $here 0 1] ne [lrange $point 0 1]} {
+                lassign $point x1 y1 extension1
+                set half [expr {$width / 2}]
+                if {$y1 == $y} {
+                    set box [list [expr {min($x1, $x) - ($x1 < $x ? $extension1 : $extension)}] [expr {$y - $half}] \
+                        [expr {max($x1, $x) + ($x1 < $x ? $extension : $extension1)}] [expr {$y + $half}]]
+                } else {
+                    set box [list [expr {$x - $half}] [expr {min($y1, $y) - ($y1 < $y ? $extension1 : $extension)}] \
+                        [expr {$x + $half}] [expr {max($y1, $y) + ($y1 < $y ? $extension : $extension1)}]]
+                }
+                lappend segments [list [$layer getName] $width $x1 $y1 $x $y $box]
+            }
+            set point $here
+        }
+    }
+    list $segments $vias
+}
+
 # List the segments of each trunk net and check their layers and widths
+# A narrow piece on a trunk layer that lies wholly within the net's own via pads and full-width
+# segments adds no metal of its own, so it is listed as covered and not counted.
 set trunk_shapes {}
 foreach name [lsort -dictionary [dict keys $trunk_clock]] {
     set net [$block findNet $name]
@@ -150,76 +246,58 @@ foreach name [lsort -dictionary [dict keys $trunk_clock]] {
         continue
     }
     set pins [pin_boxes $net]
+    lassign [decode $wire] segments vias
 
-    # Decode the wire into segments
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set width 0
-    set point {}
-    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $code \
-            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-                set layer [$decoder getLayer]
-                set width [$layer getWidth]
-                set point {}
-            } \
-            $odb::dbWireDecoder_RULE {
-                set width [[$decoder getRule] getWidth]
-            } \
-            $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-                set via [expr {$code == $odb::dbWireDecoder_VIA ? [[$decoder getVia] getName] : [[$decoder getTechVia] getName]}]
-                puts $report "  via $via at ([um [lindex $point 0]] [um [lindex $point 1]])"
-                set layer [$decoder getLayer]
-                set width [$layer getWidth]
-            } \
-            $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-                set here [lrange [$decoder getPoint_ext] 0 1]
-                if {[llength $point] && $here ne $point} {
-                    lassign $point x1 y1
-                    lassign $here x2 y2
-                    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-                    set layer_name [$layer getName]
-                    set where "([um $x1] [um $y1])-([um $x2] [um $y2])"
-                    puts $report "  $layer_name width [um $width] length [um $length] $where"
-                    if {$layer_name in $trunk_layers} {
-                        if {$width < [dict get $wanted_width $layer_name]} {
-                            exception "$name $layer_name segment $where is [um $width] um wide"
-                        }
-                    } elseif {$layer_name in $pin_piece_layers} {
-                        set half [expr {$width / 2}]
-                        set box [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-                            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
-                        set beside 0
-                        foreach pin $pins {
-                            lassign $pin px1 py1 px2 py2
-                            lassign $box bx1 by1 bx2 by2
-                            if {$bx1 >= $px1 - $pin_piece_length && $by1 >= $py1 - $pin_piece_length &&
-                                $bx2 <= $px2 + $pin_piece_length && $by2 <= $py2 + $pin_piece_length} {
-                                set beside 1
-                                break
-                            }
-                        }
-                        if {$length > $pin_piece_length || !$beside} {
-                            exception "$name $layer_name segment $where of [um $length] um is no via stack piece beside a pin"
-                        }
-                    } else {
-                        exception "$name segment $where on $layer_name"
-                    }
-                }
-                set point $here
-            }
+    # Gather the metal that a narrow piece may lie within
+    set covers {}
+    foreach via $vias {
+        lassign $via via_name x y boxes
+        puts $report "  via $via_name at ([um $x] [um $y])"
+        foreach entry $boxes {
+            dict lappend covers {*}$entry
+        }
+    }
+    foreach segment $segments {
+        lassign $segment layer_name width x1 y1 x2 y2 box
+        if {$layer_name in $trunk_layers && $width >= [dict get $wanted_width $layer_name]} {
+            dict lappend covers $layer_name $box
+            lappend trunk_shapes [list $name $layer_name {*}$box]
+        }
     }
 
-    # Collect the net's shapes on the trunk layers
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        foreach box [shape_boxes $shape] {
-            if {[lindex $box 0] in $trunk_layers} {
-                lappend trunk_shapes [list $name {*}$box]
+    # Judge each segment
+    foreach segment $segments {
+        lassign $segment layer_name width x1 y1 x2 y2 box
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        set where "([um $x1] [um $y1])-([um $x2] [um $y2])"
+        set line "  $layer_name width [um $width] length [um $length] $where"
+        if {$layer_name in $trunk_layers} {
+            if {$width >= [dict get $wanted_width $layer_name]} {
+                puts $report $line
+            } elseif {[dict exists $covers $layer_name] && [covered $box [dict get $covers $layer_name]]} {
+                puts $report "$line covered"
+            } else {
+                puts $report $line
+                exception "$name $layer_name segment $where is [um $width] um wide"
             }
+        } elseif {$layer_name in $pin_piece_layers} {
+            puts $report $line
+            set beside 0
+            lassign $box bx1 by1 bx2 by2
+            foreach pin $pins {
+                lassign $pin px1 py1 px2 py2
+                if {$bx1 >= $px1 - $pin_piece_length && $by1 >= $py1 - $pin_piece_length &&
+                    $bx2 <= $px2 + $pin_piece_length && $by2 <= $py2 + $pin_piece_length} {
+                    set beside 1
+                    break
+                }
+            }
+            if {$length > $pin_piece_length || !$beside} {
+                exception "$name $layer_name segment $where of [um $length] um is no via stack piece beside a pin"
+            }
+        } else {
+            puts $report $line
+            exception "$name segment $where on $layer_name"
         }
     }
 }
@@ -278,6 +356,8 @@ proc neighbour {owner layer x1 y1 x2 y2} {
 }
 
 # Check the spacing to every other net's wires
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 set count 0
 foreach net [$block getNets] {
     set wire [$net getWire]

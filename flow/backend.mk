@@ -1,0 +1,99 @@
+# Back end: clock tree, routing, finish and the post-route checks
+
+# Every rule here is read before the flow's own lists, so prerequisites name files directly
+# and the recipes use the flow's stamp, timed and run_layout, which expand when they run.
+BACKEND := $(BUILD)/backend
+FINAL := $(BACKEND)/final
+export BACKEND_DIR := $(BACKEND)
+export CLOCK_TREE_OPTIONS := $(call clock_tree_skew,0.3)
+BACKEND_SCRIPTS := flow/settings.tcl flow/common.tcl flow/backend.tcl flow/trunks.tcl
+BACKEND_INPUTS := $(BACKEND_SCRIPTS) $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc $(FLOW)/longlife_trunk_rule.tcl \
+    $(ROUTER_HOOKS)
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref
+GDS_LEFS = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_VIEWS))
+GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+    $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+.PHONY: cts route finish gds picture check-trunks check-insertion check-utilization check-backend check-backend-cases
+
+# Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
+define backend_stage
+$(BACKEND)/$(1).stamp: $(3) $(2) $(BACKEND_INPUTS) FORCE
+	$$(call stamp,$(3) $(2) $(BACKEND_INPUTS),$(4))
+
+$(BACKEND)/$(1).odb: $(BACKEND)/$(1).stamp
+	@echo "layout: $(1)"
+	@$$(call timed,$$(call run_layout,$(2),$(BACKEND)/$(1).log))
+endef
+
+$(eval $(call backend_stage,4_cts,flow/cts.tcl,$(FLOW)/3_place.odb,"CLOCK_TREE_OPTIONS=$(CLOCK_TREE_OPTIONS)"))
+$(eval $(call backend_stage,5_route,flow/route.tcl,$(BACKEND)/4_cts.odb))
+$(eval $(call backend_stage,6_final,flow/finish.tcl,$(BACKEND)/5_route.odb))
+
+cts: $(BACKEND)/4_cts.odb
+route: $(BACKEND)/5_route.odb
+finish: $(FINAL)/bsp.gds $(FINAL)/bsp.png
+
+# Merge the GDS
+# The design's DEF is streamed with the kit's cell layouts, and the port shapes are copied to
+# the drawing layers.
+$(BACKEND)/gds.stamp: $(BACKEND)/6_final.odb flow/merge_gds.py $(GDS_CELLS) FORCE
+	$(call stamp,$(FINAL)/bsp.def flow/merge_gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(FINAL)/bsp.gds: $(BACKEND)/gds.stamp
+	@$(call timed,klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt -rd design=$(FINAL)/bsp.def \
+	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd out=$@ 2>&1 | tee $(BACKEND)/gds.log | $(progress))
+
+gds: $(FINAL)/bsp.gds
+
+# Draw the routed block
+$(BACKEND)/picture.stamp: $(BACKEND)/6_final.odb flow/picture.tcl FORCE
+	$(call stamp,$(FINAL)/bsp.def flow/picture.tcl)
+
+$(FINAL)/bsp.png: $(BACKEND)/picture.stamp
+	@$(call timed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/bsp.def PICTURE=$@ \
+	    openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(BACKEND)/picture.log | $(progress))
+
+picture: $(FINAL)/bsp.png
+
+# Post-route checks
+check-trunks: $(BACKEND)/6_final.odb
+	@$(call timed,CHECK_DESIGN=$< CHECK_REPORT=$(BACKEND)/reports/trunks.txt \
+	    $(call run_layout,scripts/check_trunks.tcl,$(BACKEND)/check_trunks.log))
+
+check-insertion: $(BACKEND)/6_final.odb
+	@$(call timed,CHECK_DESIGN=$< CHECK_REPORT=$(BACKEND)/reports/insertion.txt \
+	    $(call run_layout,scripts/check_insertion.tcl,$(BACKEND)/check_insertion.log))
+
+check-utilization: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
+	@$(call timed,CHECK_DESIGN=$(FLOW)/1_1_floorplan.odb CHECK_STAGE=floorplan \
+	    $(call run_layout,scripts/check_utilization.tcl,$(BACKEND)/check_utilization_floorplan.log))
+	@$(call timed,CHECK_DESIGN=$< CHECK_STAGE=final \
+	    $(call run_layout,scripts/check_utilization.tcl,$(BACKEND)/check_utilization_final.log))
+
+check-backend: check-trunks check-insertion check-utilization
+
+# Bad inputs of the post-route checks, each of which must fail for the reasons that it names
+check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
+	@mkdir -p $(BACKEND)/reports
+	@for case in tests/cases/routed/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    log=$(BACKEND)/case_$$name.log; \
+	    echo "check-backend-cases: $$case must fail"; \
+	    case $$name in \
+	        trunks_*) script=scripts/check_trunks.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
+	        insertion_*) script=scripts/check_insertion.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
+	        utilization_*) script=scripts/check_utilization.tcl; design=$(FLOW)/1_1_floorplan.odb; stage=floorplan ;; \
+	        *) echo "check-backend-cases: no check for $$case"; exit 1 ;; \
+	    esac; \
+	    if CHECK_CASE=$$case CHECK_DESIGN=$$design CHECK_STAGE=$$stage CHECK_REPORT=$(BACKEND)/reports/case_$$name.txt \
+	        $(call run_layout,$$script,$$log); then \
+	        echo "check-backend-cases: $$case passed its check"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -E "$$expected" $$log || { echo "check-backend-cases: $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	done
+	@echo "check-backend-cases: every bad input failed as expected"

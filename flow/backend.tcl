@@ -1,0 +1,221 @@
+# Shared back-end steps
+
+# Back-end folders
+# The shared stage reports of the flow go to the back end's folder as well.
+set backend_dir $::env(BACKEND_DIR)
+set backend_report_dir $backend_dir/reports
+set report_dir $backend_report_dir
+file mkdir $backend_report_dir
+
+# Clock tree cells
+# Inverters give the tree about one stage delay less per level than buffers, which keeps the
+# slow corner's insertion delay under its cap across the lane band.
+set clock_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkinv_16
+
+# Find the clock networks
+# Walks from each clock's source port through buffers, inverters and clock gates. A net that
+# reaches a register or macro clock pin is a leaf net. Every other net of the network lies
+# above the leaf buffers and is a trunk net. Returns a dict of clock name to its trunk and leaf
+# nets in the database, and its trunk nets for the timer.
+proc clock_networks {} {
+    set found {}
+    foreach clock [all_clocks] {
+        set trunk {}
+        set trunk_timer {}
+        set leaf {}
+        set front [get_nets -of_objects [get_property $clock sources]]
+        set seen {}
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                set net_name [get_full_name $net]
+                if {[dict exists $seen $net_name]} {
+                    continue
+                }
+                dict set seen $net_name 1
+                set is_leaf 0
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    if {[get_property $pin is_register_clock]} {
+                        set is_leaf 1
+                        continue
+                    }
+                    set inst [get_property $pin instance]
+                    if {[get_property $inst is_buffer] || [get_property $inst is_inverter] || [get_property $inst is_clock_gate]} {
+                        foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                            set output_net [get_nets -quiet -of_objects $output]
+                            if {$output_net ne "NULL" && [llength $output_net]} {
+                                lappend next $output_net
+                            }
+                        }
+                    }
+                }
+                if {$is_leaf} {
+                    lappend leaf [sta::sta_to_db_net $net]
+                } else {
+                    lappend trunk [sta::sta_to_db_net $net]
+                    lappend trunk_timer $net
+                }
+            }
+            set front $next
+        }
+        dict set found [get_name $clock] [dict create trunk $trunk leaf $leaf trunk_timer $trunk_timer]
+    }
+    return $found
+}
+
+# Give every trunk net the long-life rule
+# Every net of the networks is typed as a clock, because the global router keeps only clock nets
+# to the clock layers. Leaf nets carry no rule, and a leaf net that carried one loses it, so that
+# repairs that move the leaves leave no stale rule behind.
+proc rule_trunks {} {
+    set rule [[ord::get_db_block] findNonDefaultRule $::trunk_rule]
+    dict for {clock nets} [clock_networks] {
+        foreach net [dict get $nets trunk] {
+            $net setSigType CLOCK
+            $net setNonDefaultRule $rule
+        }
+        foreach net [dict get $nets leaf] {
+            $net setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+            }
+        }
+        puts [format "trunks: %s has %d trunk nets with rule %s and %d leaf nets" \
+            $clock [llength [dict get $nets trunk]] $::trunk_rule [llength [dict get $nets leaf]]]
+    }
+}
+
+# Take the clock trees out again
+# Every buffer and inverter of the clock networks goes, and each register, macro and clock
+# gate clock pin is joined again to its root, the clock's port or the clock gate above it.
+# With every inverter gone, each sink sees the clock as it did before the tree was built.
+proc tear_down_trees {} {
+    set tree {}
+    set count 0
+    foreach clock [all_clocks] {
+        set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property $clock sources]]]
+        set front [list [list [get_nets -of_objects [get_property $clock sources]] $source_net]]
+        while {[llength $front]} {
+            set next {}
+            foreach entry $front {
+                lassign $entry net root
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set inst [get_property $pin instance]
+                    set output_net ""
+                    foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                        set output_net [get_nets -quiet -of_objects $output]
+                    }
+                    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+                        dict set tree [get_full_name $inst] [sta::sta_to_db_inst $inst]
+                        if {$output_net ne "" && $output_net ne "NULL"} {
+                            lappend next [list $output_net $root]
+                        }
+                        continue
+                    }
+                    set iterm [sta::sta_to_db_pin $pin]
+                    if {[$iterm getNet] ne $root} {
+                        $iterm disconnect
+                        $iterm connect $root
+                    }
+                    if {[get_property $inst is_clock_gate] && $output_net ne "" && $output_net ne "NULL"} {
+                        lappend next [list $output_net [sta::sta_to_db_net $output_net]]
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    dict for {name inst} $tree {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr count
+    }
+    puts "trees: $count buffers and inverters taken out"
+}
+
+# Measure the clock arrival at the sinks of a clock
+# Returns the late arrival of the worst sink and the mean arrival, midway between early and late,
+# over the register and macro clock pins that the clock reaches at its rising edge.
+proc clock_arrival {clock corner} {
+    set head "($clock ^) r "
+    set count 0
+    set total 0.0
+    set latest -1e9
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            continue
+        }
+        incr count
+        set total [expr {$total + ($early + $late) / 2}]
+        set latest [expr {max($latest, $late)}]
+    }
+    if {$count == 0} {
+        error "clock_arrival: $clock reaches no register at $corner"
+    }
+    list $latest [expr {$total / $count}] $count
+}
+
+# Report each clock's insertion delay at each corner
+proc report_insertion {stage} {
+    set channel [open $::backend_report_dir/$stage.insertion.txt w]
+    foreach corner $::corners {
+        foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+            lassign [clock_arrival $clock $corner] latest mean count
+            set line [format "%s %s %s sinks %d latest %.3f mean %.3f" $stage $corner $clock $count $latest $mean]
+            puts $channel $line
+            puts "insertion: $line"
+        }
+    }
+    close $channel
+}
+
+# Report setup and hold at each corner
+proc report_corner_timing {stage} {
+    set channel [open $::backend_report_dir/$stage.timing.txt w]
+    foreach corner $::corners {
+        set line [format "%s %s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $stage $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        puts $channel $line
+        puts "timing: $line"
+    }
+    close $channel
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+        > $::backend_report_dir/$stage.setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+        > $::backend_report_dir/$stage.hold_paths.txt
+}
+
+# Extract the routed wires for each corner
+# The slow corner takes the kit's maximum RC rules and the fast corner its minimum ones. Each
+# corner's SPEF file is written beside the stem and read for that corner alone.
+proc extract_corners {stem} {
+    foreach corner $::corners rc {max min} {
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+        write_spef $stem.$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $stem.$corner.spef
+    }
+    puts "extraction: [join [lmap corner $::corners {file tail $stem.$corner.spef}] {, }]"
+}
+
+# Write a back-end checkpoint and its DEF
+proc save_backend_stage {name} {
+    write_db $::backend_dir/$name.odb
+    write_def $::backend_dir/$name.def
+    puts "checkpoint: $::backend_dir/$name.odb"
+}

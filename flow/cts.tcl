@@ -1,0 +1,154 @@
+# Clock tree
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/backend.tcl
+load_design $flow_dir/3_place.odb
+read_constraints
+
+# Trunk rule and layers
+# Nets above the leaf buffers route on met3 and met4 only, at twice the minimum width and spacing.
+source $flow_dir/longlife_trunk_rule.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+
+# Build the trees
+# The builder's insertion delay moves by some tenths of a nanosecond with the leaf cluster size.
+# The trees are built with each size in turn and measured at the slow corner, and the first
+# whose latest sink lies under the aim stays. Routing and the slow corner's maximum RC have
+# added up to 0.45 ns to the placement estimate, so the aim stays that far under the cap. A
+# tree that misses it is taken out again, and if none meets it, the best size is built once
+# more. The rule goes on by net afterwards, because the builder's own choice of levels would
+# also rule some leaf nets and miss the nets between clock gates and leaf buffers.
+set insertion_aim 2.95
+set cluster_sizes {24 16 32 48}
+set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)]
+set slow_corner [lindex $corners 0]
+set best_size ""
+set best_latest 1e9
+foreach size [concat $cluster_sizes retry] {
+    if {$size eq "retry"} {
+        set size $best_size
+    }
+    estimate_parasitics -placement
+    clock_tree_synthesis {*}$tree_options -sink_clustering_size $size
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
+    puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s" $size $latest $slow_corner]
+    if {$latest <= $insertion_aim || $size == $best_size} {
+        break
+    }
+    if {$latest < $best_latest} {
+        set best_latest $latest
+        set best_size $size
+    }
+    tear_down_trees
+}
+puts "tree: kept the tree with leaf clusters of $size"
+rule_trunks
+report_cts -out_file $backend_report_dir/4_cts.tree.txt
+
+# Delay the AXI tree's root
+# The two trees share no buffer, so hold between them gets no pessimism removal. Delay cells at
+# the root of the small AXI tree bring its mean arrival near the core tree's at both corners.
+# Routing adds about 0.2 ns more to the long core trunks than to the small AXI tree at the slow
+# corner, so the AXI tree aims a tenth of a nanosecond past the core tree, within a third of the
+# limit. A cell that overshoots is swapped for the next faster one. The fastest is no smaller
+# than clkbuf_4, whose output pin stands far enough from its input pin for a via stack on each.
+set balance_offset 0.1
+set balance_aim 0.1
+set balance_limit 0.3
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_4}
+set axi_port s_axi_aclk
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_box [[[ord::get_db_block] findBTerm $axi_port] getBBox]
+set axi_root_location [list [expr {double([$port_box xCenter]) / $units}] [expr {double([$port_box yCenter]) / $units + 5}]]
+set delay_inst ""
+estimate_parasitics -placement
+for {set added 0} {1} {} {
+    set gaps {}
+    foreach corner $corners {
+        lassign [clock_arrival clk $corner] - core_mean
+        lassign [clock_arrival axi_clk $corner] - axi_mean
+        dict set gaps $corner [expr {$core_mean - $axi_mean}]
+    }
+    puts "balance: $added delay cells, core minus AXI mean arrival [dict map {corner gap} $gaps {format %.3f $gap}]"
+    set smallest [expr {[tcl::mathfunc::min {*}[dict values $gaps]] + $balance_offset}]
+    set largest [expr {[tcl::mathfunc::max {*}[dict values $gaps]] + $balance_offset}]
+    if {$smallest >= -$balance_aim && $largest <= $balance_aim} {
+        break
+    }
+    if {$smallest < -$balance_aim} {
+        set faster ""
+        if {$delay_inst ne ""} {
+            set master [[$delay_inst getMaster] getName]
+            set faster [lindex $delay_cells [expr {[lsearch $delay_cells $master] + 1}]]
+        }
+        if {$faster eq ""} {
+            if {$smallest - $balance_offset >= -$balance_limit && $largest - $balance_offset <= $balance_limit} {
+                break
+            }
+            error "balance: the AXI tree ends more than $balance_limit ns after the core tree"
+        }
+        $delay_inst swapMaster [[ord::get_db] findMaster $faster]
+        puts "balance: [$delay_inst getName] swapped from $master to $faster"
+    } else {
+        if {$added >= 12} {
+            error "balance: 12 delay cells leave the AXI tree short of the core tree"
+        }
+        set delay_inst [insert_buffer -net [get_nets -of_objects [get_ports $axi_port]] \
+            -buffer_cell [lindex $delay_cells 0] -location $axi_root_location \
+            -buffer_name axi_clock_delay -net_name axi_clock_delayed]
+        set delay_inst [[ord::get_db_block] findInst [get_full_name $delay_inst]]
+        incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+rule_trunks
+
+# Time the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_insertion 4_cts_tree
+report_corner_timing 4_cts_tree
+
+# Repair setup and hold
+# Setup binds at the slow corner and hold at the fast one; repair_timing sees both.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+rule_trunks
+
+# Clear the trunk pins of the supply grid
+# A clock cell whose trunk pin lies under the grid's via stacks leaves no room for the stack
+# that the routing stage puts on the pin. Such cells move along their rows and are held there
+# while the rows are legalized around them.
+source flow/trunks.tcl
+set trunk_nets {}
+dict for {clock nets} [clock_networks] {
+    lappend trunk_nets {*}[dict get $nets trunk]
+}
+prepare_stacks
+index_obstacles [pin_tiles $trunk_nets] 0 {}
+set moved [clear_trunk_cells $trunk_nets 20]
+foreach inst $moved {
+    $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# Report
+estimate_parasitics -placement
+check_constraints
+report_insertion 4_cts
+report_corner_timing 4_cts
+report_stage_area 4_cts
+save_backend_stage 4_cts
