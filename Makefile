@@ -27,7 +27,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
 FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
-.PHONY: all synth floorplan pdn place early function check-floorplan check-sram-inputs check-cases ci versions clean FORCE
+.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases ci versions clean FORCE
 
 all: place check-floorplan check-sram-inputs
 
@@ -133,6 +133,17 @@ function:
 # Continuous integration
 ci: function place check-floorplan check-sram-inputs check-cases early equivalence equivalence-case \
     scan-sim scan-sim-case xcheck xcheck-case
+
+# Whole sign-off
+# Every stage is built from the sources, then the sign-off command and the own checks judge the
+# final layout. Each runs even when one before it fails, and the target fails if any did.
+signoff: finish
+	@status=0; \
+	$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS)) || status=1; \
+	$(MAKE) --no-print-directory check-backend || status=1; \
+	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BUILD)/backend/6_final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
+	echo "signoff: every check ran to its verdict"
 
 versions:
 	@$(tool_versions)
