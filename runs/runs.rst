@@ -27,8 +27,19 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not routed
      - not routed
      - 46.02% at the floorplan, 48.10% placed
+   * - 002
+     - uncommitted back end of 00:40
+     - sign-off
+     - 66,377
+     - +0.331
+     - 0
+     - +0.062
+     - none
+     - 2,505 (misplaced macros in the GDS)
+     - 48.43%
 
 Records
 -------
 
 * 001-trial-placement.rst: first synthesis and placement of the full design, cells by unit, choice of ``LANES``.
+* 002-first-signoff.rst: the first whole sign-off of a routed layout, and the GDS merge of mirrored macros.
