@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the beam-search processor was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan and the requirements. Each finding below gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it. Bench tests are named by their run (``+test=NAME``) and by the progress line that the test prints. A cover marked "not run yet" names a check that exists but has not been run on a routed design.
+The plan of the beam-search processor was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan and the requirements. Each finding below gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it. Bench tests are named by their run (``+test=NAME``) and by the progress line that the test prints. The own checks of the routed design ran on the committed back end, and runs/002 records the first whole sign-off.
 
 Ordinary operation
 ------------------
@@ -85,7 +85,7 @@ Budgets
      - Every clock net ends on met1 cell pins through met1 and met2, so a trunk check that allows only met3 and met4 could never pass.
      - high
      - The trunk report allows the via stack with met1 and met2 pieces of at most 1 um at a cell pin. Clock pins are on met4.
-     - Trunk report on the routed design (not run yet)
+     - ``make check-trunks`` on the routed design, with its failing case ``tests/cases/routed/trunks_met2_detour.tcl``
    * - B2
      - A registered ``cmd_ready`` let a word transfer twice, and registered ``bready`` and ``rready`` repeated B and R beats.
      - high
@@ -100,7 +100,7 @@ Budgets
      - Separate trees with no common buffer left a hold gap of 1.5 to 2.3 ns on every AXI-to-core bit.
      - medium
      - The AXI tree's root is delayed until its mean arrival is within 0.3 ns of the core tree's at both corners.
-     - Insertion script after the clock tree (not run yet)
+     - ``make check-insertion`` at both corners, with its failing case ``tests/cases/routed/insertion_late_leaf.tcl``
    * - B5
      - ``u_queue0``'s port faced the blocked channel between the queues, so its capture registers could not sit at the pins.
      - medium
@@ -115,12 +115,12 @@ Budgets
      - The SRAM address and mask pins carry a 0.04 ns transition limit that no cell meets.
      - low
      - The pins are listed as macro pins with that reason and held to the constraints' limit.
-     - Sign-off electrical check (not run yet)
+     - Sign-off electrical check, passed in runs/002
    * - B8
      - A clock pin in the east half of the south edge added about 0.35 ns of insertion delay, and the south pin count was wrong.
      - low
      - ``clk`` enters just east of the statistics macros, and the south edge has 138 pins.
-     - ``make check-floorplan``; insertion script (not run yet)
+     - ``make check-floorplan``; ``make check-insertion``
 
 Second reading
 --------------
@@ -153,7 +153,7 @@ Second reading
      - A signal wire at the ordinary 0.3 um spacing beside a met3 trunk passed both DRC and a trunk report that checked only layer, width and the rule.
      - medium
      - The trunk report measures the distance from every trunk shape to other nets' shapes and fails below twice the minimum spacing.
-     - Trunk report, with its failing case at minimum spacing (not run yet)
+     - ``make check-trunks``, with its failing case ``tests/cases/routed/trunks_neighbour_at_minimum.tcl``
    * - R5
      - With back-to-back snapshots, the decision on snapshot 4 arrived during snapshot 5, which the lane still accumulated with the old phasors, so ten lanes made eight useful updates per snapshot at four snapshots a hypothesis.
      - high
