@@ -9,7 +9,8 @@ NUM_THREADS ?= 8
 BUILD := build
 FLOW := $(BUILD)/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-CORE_SIZE ?=
+# Outline frozen at RTL freeze, from the derivation of run 001
+CORE_SIZE ?= 2796.34 1863.20
 export NUM_THREADS CORE_SIZE
 export FLOW_DIR := $(FLOW)
 export FLOW_SDC := constraints/flow.sdc

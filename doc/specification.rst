@@ -338,6 +338,11 @@ Unit interfaces
    * - ``stats_rvalid``, ``stats_rdata[31:0]`` (in)
      - Read data, after any waiting record writes
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the sign-off configuration holds as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+
 Floorplan
 ---------
 
