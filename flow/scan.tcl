@@ -5,9 +5,10 @@ proc is_scan_master {name} {
     regexp {^sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$} $name
 }
 
-# Tell whether a pin is the chain input of a scan output gate
+# Tell whether a pin is an input of a scan output gate
+# Timing repair may swap the gate's two inputs, so either one can carry the chain.
 proc is_scan_out_gate {iterm} {
-    expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}
+    expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [$iterm isInputSignal]}
 }
 
 # Tell whether a master has one signal input and one output, as buffers and inverters do

@@ -37,9 +37,20 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 2,505 (misplaced macros in the GDS)
      - 48.43%
+   * - 003
+     - a24e586
+     - sign-off from a clean checkout
+     - 66,374
+     - +0.332
+     - 0
+     - +0.063
+     - none
+     - 8 (npc.2)
+     - 48.43%
 
 Records
 -------
 
 * 001-trial-placement.rst: first synthesis and placement of the full design, cells by unit, choice of ``LANES``.
 * 002-first-signoff.rst: the first whole sign-off of a routed layout, and the GDS merge of mirrored macros.
+* 003-clean-signoff.rst: ``make signoff`` from a clean checkout, with the merge mended.
