@@ -11,11 +11,12 @@ set_thread_count $threads
 
 # Libraries, macros last
 # Scan flops, enable flops and flops without a scan twin are barred. The floorplan swaps every
-# flop to its scan twin, and the scan twin of an enable flop is slow.
+# flop to its scan twin, and the scan twin of an enable flop is slow. The and2_0 breaks the npc.2
+# implant spacing beside several common cells.
 read_liberty -dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb*
-    sky130_fd_sc_hd__dl* sky130_fd_sc_hd__clk*
+    sky130_fd_sc_hd__dl* sky130_fd_sc_hd__clk* sky130_fd_sc_hd__and2_0
 } $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty [lsort [glob $kit_views/*.lib]]
 read_lef [list $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef {*}[lsort [glob $kit_views/*.lef]]]
