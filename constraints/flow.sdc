@@ -10,3 +10,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}[at_mean_arrival clk] -max 5.9 $scan_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_controls
+
+# Clock edges for the tree builder
+# Sign-off holds register clock pins to 0.15 ns at the typical corner, where edges are about 1.7
+# times as fast as at the slow corner that the tree is built for. The library limit of 0.5 ns let
+# leaf drivers reach 0.29 ns here, so the tree aims at 0.26 ns.
+set_max_transition -clock_path 0.26 [all_clocks]

@@ -17,8 +17,10 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
+# The and2_0 layout's implant edge breaks the npc.2 spacing beside several common cells (o21ai_0,
+# a21boi_0, buf_1), so repair must not size gates down to it.
 set dont_use {
-    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
 }
