@@ -248,6 +248,10 @@ Insertion budget
 
 The requirement caps the insertion delay at 3.5 ns to every register and macro clock pin, at every corner with its derates, because the front end and the serializer share the chip's tree. The core clock enters on met4 at the south edge just east of the statistics macros, the point nearest the centre that no macro blocks, so the farthest sink is about 1.5 mm away. The trunk above the leaf buffers runs on met3 and met4 at twice minimum width, whose lower resistance keeps a 1.5 mm trunk with repeaters under about 2 ns at the slow corner with the 12.35% derate. The leaf level takes the rest.
 
+The twelve clock gates (one for each lane, the ranker and the configuration registers) each drive 400 to 1,000 registers. The trees below the gates are built before the trees from the clock ports, so that the tree builder knows the delay behind each gate and taps the gates early, at about 1.1 ns at the slow corner. Built in one pass, the gates were tapped at the depth of the registers, and the gated registers came about 0.4 ns later than the others.
+
+Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps two free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
+
 Modes
 ~~~~~
 

@@ -11,6 +11,7 @@ read_constraints
 source $flow_dir/longlife_trunk_rule.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding
 
 # Build the trees
 # The builder's insertion delay moves by some tenths of a nanosecond with the leaf cluster size.
@@ -20,10 +21,23 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 # tree that misses it is taken out again, and if none meets it, the best size is built once
 # more. The rule goes on by net afterwards, because the builder's own choice of levels would
 # also rule some leaf nets and miss the nets between clock gates and leaf buffers.
+#
+# The trees below the clock gates are built first, and then the trees from the clock ports. The
+# builder then knows the delay behind each gate and taps the gates early. Built in one pass, it
+# tapped them at the depth of the registers and added the gate and its tree below that, so the
+# gated registers came about 0.4 ns later.
 set insertion_aim 2.95
-set cluster_sizes {24 16 32 48}
+set cluster_sizes {48 32 24 40}
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)]
 set slow_corner [lindex $corners 0]
+set gate_nets {}
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_clock_gate]} {
+        lappend gate_nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    }
+}
+set port_nets [get_nets -of_objects [lmap clock [all_clocks] {get_property $clock sources}]]
+puts "tree: [llength $gate_nets] clock gates"
 set best_size ""
 set best_latest 1e9
 foreach size [concat $cluster_sizes retry] {
@@ -31,7 +45,9 @@ foreach size [concat $cluster_sizes retry] {
         set size $best_size
     }
     estimate_parasitics -placement
-    clock_tree_synthesis {*}$tree_options -sink_clustering_size $size
+    clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $gate_nets
+    estimate_parasitics -placement
+    clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $port_nets
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
     puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s" $size $latest $slow_corner]

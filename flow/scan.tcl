@@ -293,10 +293,7 @@ proc stitch_scan_chains {} {
         # The RTL ties the scan outputs low, so in function mode the port must stay 0 rather than
         # show the last flop of the chain, which may hold no reset value. A port buffer that
         # synthesis put there is kept behind the gate, and a bare tie is removed.
-        # Keep the gate from repair, which may otherwise remap it into a gate with an inverted input
-        # that the chain tracer of the shift simulation does not follow.
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$index"]
-        $gate setDoNotTouch 1
         [$gate findITerm A] connect $net
         [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
         set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
@@ -315,6 +312,10 @@ proc stitch_scan_chains {} {
             }
             $output connect $gated_net
         }
+
+        # Keep the gate from repair, which may otherwise remap it into a gate with an inverted input
+        # that the chain tracer of the shift simulation does not follow.
+        $gate setDoNotTouch 1
         puts $report [format "chain %d clock %s flops %d length_um %.0f first %s last %s" $index \
             [dict get $domain_of [[lindex $chain 0] getName]] [llength $chain] [expr {double($length) / $units}] \
             [[lindex $chain 0] getName] [[lindex $chain end] getName]]

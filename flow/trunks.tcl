@@ -272,8 +272,8 @@ proc lift_pins {nets} {
 # Move the clock cells whose trunk pins have no room for a stack
 # A trunk pin under the supply grid's via stacks leaves no room. Such a cell moves along its
 # row, a site at a time and at most the given count of sites each way, to the nearest place
-# clear of taps, macros and other fixed cells where every one of its trunk pins has room. The
-# moved cells are returned, to be held while the rows are legalized around them.
+# that keeps the clock cells' padding clear of taps, macros and other fixed cells, and where
+# every one of its trunk pins has room. The moved cells are returned, to be held while the rows are legalized around them.
 proc clear_trunk_cells {nets sites} {
     global stacks
     set block [ord::get_db_block]
@@ -303,6 +303,7 @@ proc clear_trunk_cells {nets sites} {
         }
     }
     set moved {}
+    set margin [expr {$::clock_cell_padding * $site_width}]
     dict for {name iterms} $trunk_pins {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x0 y0
@@ -311,14 +312,14 @@ proc clear_trunk_cells {nets sites} {
             $inst setLocation [expr {$x0 + $step * $site_width}] $y0
             set box [$inst getBBox]
             set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
-            for {set i [expr {[$box xMin] / $::tile}]} {$inside && $i <= [$box xMax] / $::tile} {incr i} {
+            for {set i [expr {([$box xMin] - $margin) / $::tile}]} {$inside && $i <= ([$box xMax] + $margin) / $::tile} {incr i} {
                 for {set j [expr {[$box yMin] / $::tile}]} {$j <= [$box yMax] / $::tile} {incr j} {
                     if {![dict exists $fixed $i,$j]} {
                         continue
                     }
                     foreach other [dict get $fixed $i,$j] {
                         lassign $other x1 y1 x2 y2
-                        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                        if {[$box xMin] - $margin < $x2 && [$box xMax] + $margin > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
                             set inside 0
                         }
                     }
@@ -422,7 +423,7 @@ proc nearest_pin {net point} {
 # Tries places in its own row and the two rows on each side, taking each row's orientation, a
 # site at a time from the first count of sites up to the last each way, inside the row and a
 # site clear of every other cell, since some cells' pins come too close to a neighbour's when
-# they abut out of the legalizer's order. The cell's nets lose their wires at the new place.
+# they abut out of the legalizer's order. Fixed cells stay the clock cells' padding away. The cell's nets lose their wires at the new place.
 # Returns the cell's trunk nets if it moved. The obstacle index must hold the routed wires
 # around the cell.
 proc shift_cell {inst first sites trunk_names} {
@@ -450,7 +451,8 @@ proc shift_cell {inst first sites trunk_names} {
         set other_box [$other getBBox]
         if {[$other_box yMax] > [$box yMin] - 2 * $height && [$other_box yMin] < [$box yMax] + 2 * $height &&
             [$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
-            lappend others [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+            set clearance [expr {[$other getPlacementStatus] in {FIRM FIXED LOCKED COVER} ? max(1, $::clock_cell_padding) : 1}]
+            lappend others [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax] [expr {$clearance * $site_width}]]
         }
     }
     set trunk_pins {}
@@ -470,8 +472,8 @@ proc shift_cell {inst first sites trunk_names} {
                 }
                 set free 1
                 foreach other $others {
-                    lassign $other o1 p1 o2 p2
-                    if {$x1 - $site_width < $o2 && $x2 + $site_width > $o1 && $row_y < $p2 && $row_y + $height > $p1} {
+                    lassign $other o1 p1 o2 p2 clearance
+                    if {$x1 - $clearance < $o2 && $x2 + $clearance > $o1 && $row_y < $p2 && $row_y + $height > $p1} {
                         set free 0
                         break
                     }
