@@ -138,9 +138,11 @@ ci: function place check-floorplan check-sram-inputs check-cases early equivalen
 # Whole sign-off
 # Every stage is built from the sources, then the sign-off command and the own checks judge the
 # final layout. Each runs even when one before it fails, and the target fails if any did.
-signoff: finish
+# SIGNOFF_OPTIONS passes options to the sign-off command, such as --record.
+SIGNOFF_OPTIONS ?=
+signoff: finish views
 	@status=0; \
-	$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS)) || status=1; \
+	$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) $(SIGNOFF_OPTIONS)) || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BUILD)/backend/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \

@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route finish gds picture check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route finish gds picture views check-trunks check-insertion check-utilization check-backend check-backend-cases
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -57,6 +57,24 @@ $(FINAL)/bsp.png: $(BACKEND)/picture.stamp
 	    openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(BACKEND)/picture.log | $(progress))
 
 picture: $(FINAL)/bsp.png
+
+# Hand-off views
+# Each timing model is written in a session of its own, with one corner loaded, from the
+# functional constraints without the board's driving cell.
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_FILES := $(FINAL)/bsp.lef $(FINAL)/bsp.func.sdc $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).lib)
+
+$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,$(FINAL)/bsp.def flow/views.tcl constraints/func.sdc $(BACKEND_SCRIPTS))
+
+$(VIEW_FILES) &: $(BACKEND)/views.stamp
+	@sed '/^set_driving_cell/d' constraints/func.sdc > $(BACKEND)/model.sdc
+	@$(call timed,VIEW=abstract $(call run_layout,flow/views.tcl,$(BACKEND)/views_abstract.log))
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW=$$corner VIEW_SDC=$(BACKEND)/model.sdc $(call run_layout,flow/views.tcl,$(BACKEND)/views_$$corner.log) || exit 1; \
+	done
+
+views: $(VIEW_FILES)
 
 # Post-route checks
 check-trunks: $(BACKEND)/6_final.odb
