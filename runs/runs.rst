@@ -47,6 +47,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 8 (npc.2)
      - 48.43%
+   * - 004
+     - working tree of 17aac53
+     - GDS, clocks only in sign-off
+     - 66,204
+     - +0.808 (flow)
+     - 0
+     - +0.082 (flow)
+     - none
+     - no npc.2 pair (probe)
+     - 48.87%
+   * - 005
+     - 500a087
+     - SIGNOFF PASS from a clean checkout
+     - 66,204
+     - +0.989
+     - 0
+     - +0.073
+     - none
+     - 0
+     - 48.87%
 
 Records
 -------
@@ -54,3 +74,7 @@ Records
 * 001-trial-placement.rst: first synthesis and placement of the full design, cells by unit, choice of ``LANES``.
 * 002-first-signoff.rst: the first whole sign-off of a routed layout, and the GDS merge of mirrored macros.
 * 003-clean-signoff.rst: ``make signoff`` from a clean checkout, with the merge mended.
+* 004-clock-edges-and-gate-trees.rst: clock-pin slew, the gate trees built first, clock cell padding, and the cause of the npc.2 markers.
+* 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
+
+runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.

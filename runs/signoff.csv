@@ -1,0 +1,20 @@
+name,figure,value
+bsp,bench_accept_to_child_cycles,5
+bsp,bench_accept_to_command_cycles,2
+bsp,bench_lane_occupancy,1
+bsp,bench_lane_occupancy_one_snapshot_mix,1
+bsp,bench_updates_per_snapshot,10
+bsp,bench_updates_per_snapshot_one_snapshot_mix,9.2
+bsp,cell_area_um2,686171
+bsp,core_area_um2,5.21014e+06
+bsp,die_area_um2,5.30914e+06
+bsp,excepted_endpoints,124
+bsp,exceptions,8
+bsp,hold_slack_ns,0.073448
+bsp,max_delays_ns,6.51
+bsp,period_ns,13.02
+bsp,power_mw,60.8449
+bsp,setup_slack_ns,0.98858
+bsp,synth_cells,54763
+bsp,timed_endpoints,39100
+bsp,wire_length_um,2.9135e+06
