@@ -1,0 +1,106 @@
+# Timing ECO
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/backend.tcl
+load_design $backend_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+foreach corner $corners {
+    read_spef -corner $corner $backend_dir/5_route.$corner.spef
+}
+
+# Trunk rule and layers
+source $flow_dir/longlife_trunk_rule.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+}
+
+# Judge the extracted slack
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach corner $::corners {
+        set setup [expr {min($setup, [worst_slack -max -scene $corner])}]
+        set hold [expr {min($hold, [worst_slack -min -scene $corner])}]
+    }
+    list $setup $hold
+}
+lassign [worst_slacks] setup hold
+puts [format "eco: routed setup %.3f ns, hold %.3f ns over %s" $setup $hold $corners]
+if {$setup >= 0 && $hold >= 0} {
+    puts "eco: no violation, the routed design goes on unchanged"
+    foreach corner $corners {
+        file copy -force $backend_dir/5_route.$corner.spef $backend_dir/5_eco.$corner.spef
+    }
+    save_backend_stage 5_eco
+} else {
+
+    # Repair on the routed parasitics
+    # New and resized cells are placed while every other cell stays locked, and only the nets on
+    # changed cells lose their wires before the router lays them again.
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.02
+    repair_timing -hold -hold_margin 0.02
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set cleared 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "eco: [llength $changed] new or changed cells, $cleared nets to route again"
+    check_placement -verbose
+    global_connect
+
+    # Route the changed nets
+    set drc_report $backend_report_dir/5_eco.drc.rpt
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1
+    set antenna_count [check_antennas -report_file $backend_report_dir/5_eco.antenna.rpt]
+    drt::check_drc -output_file $drc_report
+    set channel [open $drc_report]
+    set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: $drc_count rule violations, $antenna_count antenna violations"
+
+    # Report
+    extract_corners $backend_dir/5_eco
+    lassign [worst_slacks] setup hold
+    puts [format "eco: repaired setup %.3f ns, hold %.3f ns" $setup $hold]
+    report_insertion 5_eco
+    report_corner_timing 5_eco
+    report_stage_area 5_eco
+    save_backend_stage 5_eco
+    if {$drc_count != 0 || $antenna_count != 0} {
+        error "eco: $drc_count rule violations and $antenna_count antenna violations remain"
+    }
+}
