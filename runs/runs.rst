@@ -67,6 +67,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 48.87%
+   * - 006
+     - 477935f
+     - SIGNOFF PASS from a clean checkout, with the ECO stage
+     - 66,204
+     - +0.989
+     - 0
+     - +0.073
+     - none
+     - 0
+     - 48.87%
 
 Records
 -------
@@ -76,5 +86,6 @@ Records
 * 003-clean-signoff.rst: ``make signoff`` from a clean checkout, with the merge mended.
 * 004-clock-edges-and-gate-trees.rst: clock-pin slew, the gate trees built first, clock cell padding, and the cause of the npc.2 markers.
 * 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
+* 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
 
 runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
