@@ -1,4 +1,4 @@
-// Beam-search processor stimulus helpers
+// Beam-search processor stimulus functions
 
 package bsp_stimulus_pkg;
 
@@ -11,7 +11,7 @@ package bsp_stimulus_pkg;
   // Largest energy that a quadrant snapshot of amplitude 64 can give
   localparam longint QUADRANT_ENERGY_LIMIT = 2 * 248 * 248;
 
-  // Static helpers, kept in a class so that each stays one function in the simulation build
+  // Static functions, kept in a class so that each stays one function in the simulation build
   class stimulus;
 
     static bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
