@@ -80,3 +80,8 @@ max = 4
 [[goal]]
 figure = "bench_accept_to_child_cycles"
 max = 7
+
+# Outline frozen with the RTL, 3:2 at 46%, die 2816.58 x 1884.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 5309141

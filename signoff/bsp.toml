@@ -53,8 +53,3 @@ reason = "Both reset pins are asynchronous to the clocks; each enters a two-flop
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "The registers are 32-bit words, so address bits 1:0 select nothing, and the interface ignores the protection bits."
-
-# Outline frozen at RTL freeze, die 2816.58 x 1884.96 um
-[[goal]]
-figure = "die_area_um2"
-max = 5309141
