@@ -46,12 +46,12 @@ An accepted beam sends one beam command. If its level is above D it also becomes
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule.
+Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. The count of parents in lanes stays at two a lane although a lane holds three hypotheses, because a hypothesis above level D is dispatched only while fewer than 2 x ``LANES`` such hypotheses are in lanes or in the fetch pipeline.
 
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane whose active and shadow slots are both empty, or else to the lowest-numbered lane whose shadow slot is empty. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
+Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane whose active and shadow slots are both empty, or else to the lowest-numbered lane whose shadow slot is empty, or else to the lowest-numbered lane whose prefetch register is empty. A lane so holds up to three hypotheses. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
 
 The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A hypothesis cannot become active without a free entry, so a serializer that holds ``cmd_ready`` low stops the search without loss.
 
@@ -70,9 +70,9 @@ Units
    * - Unit
      - Function
    * - ``snapshot_in``
-     - Input registers at the west pins, subarray count, malformed-snapshot detection, and the registered broadcast of each sample and its subarray index to the lanes
+     - Input registers at the west pins, subarray count, malformed-snapshot detection, and the registered broadcast of each sample and its subarray index to the lanes, delayed by one more register stage for each lane pair
    * - ``lane`` (x ``LANES``)
-     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample
+     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate, and a prefetch register that holds a third hypothesis's beam, level and phasors. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample
    * - ``energy_unit``
      - Two E pipelines shared by all lanes in round robin, two lanes a cycle, with the SPRT update and decision
    * - ``scheduler``
@@ -141,16 +141,20 @@ The ranker is the main excess over the plan. It inserts up to two survivors a cy
 Lane
 ~~~~
 
-A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. The shadow hypothesis then becomes active, and if it was loaded before snapshot n+1 began, its accumulated sample of n+1 is its first update, so the lane loses no snapshot. Otherwise it starts with the first snapshot that begins after its load.
+A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register.
 
-Two cases still cost a snapshot. A hypothesis that decides on its first snapshot leaves the lane with an empty shadow, because the shadow taken at the previous decision is refilled during the following snapshot, and the lane then misses the next snapshot. Refills also share one codebook fetch a cycle. When all ten lanes decide on one snapshot, only about six shadows can be refilled before the snapshot after next begins, so hypotheses of exactly two snapshots that stay in step lose snapshots too. The designer's own runs measured about 9.2 updates per snapshot with hypotheses of exactly two snapshots, and every lane updated on every snapshot with hypotheses of three. The sustained workload of the testbench mixes hypotheses of two to four snapshots and says which mix it used.
+When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. On a final decision the shadow hypothesis becomes active, and its accumulated sample of n+1 is its first update if it was loaded before n+1 began. In the same edge the prefetch register moves into the freed slot, which becomes the new shadow and accumulates from snapshot n+2 on. A hypothesis that decides on its first snapshot therefore finds a shadow that has accumulated the next snapshot, and the lane loses no snapshot, as long as the prefetch register was refilled in time.
+
+Lane pair c (lanes 2c and 2c+1) receives the broadcast samples c edges after lane pair 0, through one register stage per pair in ``snapshot_in``. Each pair so completes its beam samples in the edge in which the energy unit takes them, and every lane sees its own decision 5 edges after its own last sample, whatever its number. The move from the prefetch register then always lands one edge before the first sample of snapshot n+2 reaches the lane. Without the delay, lanes 4 to 9 would decide one to three edges too late for the move. The register stages also break the snapshot bus into five shorter segments, one for each lane pair.
+
+A load arriving in the edge in which the lane frees a slot goes to the position that the rule gives after the move, so a lane never drops a load. A final decision with an empty prefetch register leaves the shadow slot empty, and the next load goes there.
 
 Each lane has its own clock gate, which stops both slots while the lane holds no hypothesis.
 
 Energy unit
 ~~~~~~~~~~~
 
-Lane j hands its beam sample to E pipeline j mod 2 in cycle floor(j/2) after the sample is complete. Each pipeline rounds, squares, updates S and decides in registered stages. Ten lanes are served in five cycles, well inside the eight cycles of the next snapshot.
+Lane j hands its beam sample to E pipeline j mod 2 in cycle floor(j/2) after lane pair 0's sample is complete, which is the edge at which lane j's own sample completes. Each pipeline rounds, squares, updates S and decides in registered stages. Ten lanes are served in five cycles, well inside the eight cycles of the next snapshot.
 
 Scheduler
 ~~~~~~~~~
@@ -183,12 +187,20 @@ All times are in ``clk`` edges. Let t be the edge at which the last sample of a 
    * - Phasors, beam and level loaded into a free lane
      - a + 5 (bound a + 7)
 
-These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded at edge E takes part in every snapshot whose first sample is taken at the ports at edge E or later. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
+These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded into lane j at edge E takes part in every snapshot whose first sample is taken at the ports at edge E - floor(j/2) or later, because lane j sees the samples floor(j/2) edges late. A hypothesis that moves from the prefetch register into a slot at edge E takes part by the same rule. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
 
 Throughput
 ~~~~~~~~~~
 
-Every active hypothesis is updated by every complete snapshot, so ``LANES`` lanes make ``LANES`` updates every eight cycles when snapshots arrive back to back. ``UPDATE_COUNT`` counts only updates that enter a hypothesis's statistic. The sustained workload reads it with ``SNAPSHOT_COUNT`` and ``OCCUPANCY_COUNT`` over a window that includes decisions, and reports updates per snapshot with the lane occupancy.
+Every active hypothesis is updated by every complete snapshot, so ``LANES`` lanes make ``LANES`` updates every eight cycles when snapshots arrive back to back and no lane waits for a hypothesis. ``UPDATE_COUNT`` counts only updates that enter a hypothesis's statistic. The sustained workload reads it with ``SNAPSHOT_COUNT`` and ``OCCUPANCY_COUNT`` over windows that include decisions, and reports updates per snapshot with the lane occupancy.
+
+A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
+
+The refills share one codebook fetch a cycle, and every hypothesis but a root is written by the expander, one child a cycle. The block so starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot. In the first snapshot of such a run every lane still has its prefetched hypothesis, so the loss starts one snapshot later.
+
+In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14, so one snapshot of first-snapshot decisions in step loses nothing. A second one directly after it finds the fetch still busy and loses updates in the last lanes. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
+
+The old arrangement, without the prefetch register, lost a snapshot after every first-snapshot decision, and about six shadows were refilled in time when ten lanes decided together. Run 005 measured 9.2 updates per snapshot with a third of the hypotheses deciding on their first snapshot.
 
 Memories
 --------
