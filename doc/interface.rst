@@ -197,7 +197,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - ``OCCUPANCY_COUNT``
      - RO
      - 0
-     - Sum over complete snapshots of the lanes that held an active hypothesis when the snapshot completed, wrapping. A hypothesis loaded after the snapshot began counts here but not in ``UPDATE_COUNT``
+     - Sum over complete snapshots of the lanes whose active hypothesis held a command-queue entry when the lane's sample of the snapshot was complete, wrapping. Lane j completes its sample floor(j/2) edges after lane 0. A hypothesis that did not take part in the whole snapshot counts here but not in ``UPDATE_COUNT``
    * - 0x020
      - ``ACCEPT_COUNT``
      - RO
@@ -347,7 +347,7 @@ Requests that meet
    * - Two accepts at one edge
      - Both commands are queued, the lower lane number first
    * - Command queue full
-     - Lanes take no new hypothesis until an entry is free. No decision waits and no command is lost
+     - A dispatch to an empty lane waits, and a hypothesis that becomes active waits for an entry before its first update. No decision waits and no command is lost
    * - Read and write waiting together
      - The write is executed first
 

@@ -46,14 +46,18 @@ An accepted beam sends one beam command. If its level is above D it also becomes
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. The count of parents in lanes stays at two a lane although a lane holds three hypotheses, because a hypothesis above level D is dispatched only while fewer than 2 x ``LANES`` such hypotheses are in lanes or in the fetch pipeline.
+Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. A lane holds three hypotheses, so the parents in lanes are bounded by a cap instead. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (28 + 2) + 7 = 127 entries. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+
+Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipeline to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
 
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane whose active and shadow slots are both empty, or else to the lowest-numbered lane whose shadow slot is empty, or else to the lowest-numbered lane whose prefetch register is empty. A lane so holds up to three hypotheses. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
+Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
 
-The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A hypothesis cannot become active without a free entry, so a serializer that holds ``cmd_ready`` low stops the search without loss.
+The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
+
+A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane held two hypotheses when it was dispatched. It can lengthen the end of a search, and loses no hypothesis.
 
 End of search
 ~~~~~~~~~~~~~
@@ -143,9 +147,9 @@ Lane
 
 A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register.
 
-When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. On a final decision the shadow hypothesis becomes active, and its accumulated sample of n+1 is its first update if it was loaded before n+1 began. In the same edge the prefetch register moves into the freed slot, which becomes the new shadow and accumulates from snapshot n+2 on. A hypothesis that decides on its first snapshot therefore finds a shadow that has accumulated the next snapshot, and the lane loses no snapshot, as long as the prefetch register was refilled in time.
+When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. On a final decision, registered in the energy unit at edge d, the lane takes the decision at edge d + 1. The shadow hypothesis then becomes active, and its accumulated sample of n+1 is its first update if it was loaded before n+1 began. At the same edge d + 1 the prefetch register moves into the freed slot, which becomes the new shadow and accumulates from snapshot n+2 on. A hypothesis that decides on its first snapshot therefore finds a shadow that has accumulated the next snapshot, and the lane loses no snapshot, as long as the prefetch register was refilled in time.
 
-Lane pair c (lanes 2c and 2c+1) receives the broadcast samples c edges after lane pair 0, through one register stage per pair in ``snapshot_in``. Each pair so completes its beam samples in the edge in which the energy unit takes them, and every lane sees its own decision 5 edges after its own last sample, whatever its number. The move from the prefetch register then always lands one edge before the first sample of snapshot n+2 reaches the lane. Without the delay, lanes 4 to 9 would decide one to three edges too late for the move. The register stages also break the snapshot bus into five shorter segments, one for each lane pair.
+Lane pair c (lanes 2c and 2c+1) receives the broadcast samples c edges after lane pair 0, through one register stage per pair in ``snapshot_in``. Each pair so completes its beam samples in the edge in which the energy unit takes them, and every lane sees its own decision 5 edges after its own last sample, whatever its number. The move from the prefetch register then always lands one edge before the first sample of snapshot n+2 reaches the lane. Without the delay, lanes 4 to 9 would decide one to three edges too late for the move. The register stages also break the snapshot bus into five shorter segments, one for each lane pair. Their valid bits are cleared by the core reset, like the broadcast register, so no sample from before a reset reaches a lane after it.
 
 A load arriving in the edge in which the lane frees a slot goes to the position that the rule gives after the move, so a lane never drops a load. A final decision with an empty prefetch register leaves the shadow slot empty, and the next load goes there.
 
@@ -196,11 +200,15 @@ Every active hypothesis is updated by every complete snapshot, so ``LANES`` lane
 
 A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
 
-The refills share one codebook fetch a cycle, and every hypothesis but a root is written by the expander, one child a cycle. The block so starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot. In the first snapshot of such a run every lane still has its prefetched hypothesis, so the loss starts one snapshot later.
+The refills share one codebook fetch a cycle, and every hypothesis but a root is written by the expander, one child a cycle. The block so starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off, and an expander that queues a parent's four children as one entry.
 
-In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14, so one snapshot of first-snapshot decisions in step loses nothing. A second one directly after it finds the fetch still busy and loses updates in the last lanes. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
+In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
 
-The old arrangement, without the prefetch register, lost a snapshot after every first-snapshot decision, and about six shadows were refilled in time when ten lanes decided together. Run 005 measured 9.2 updates per snapshot with a third of the hypotheses deciding on their first snapshot.
+This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers and refills them from its macro one read a cycle, reads ahead of the expander's writes, and the expander writes a child straight into the registers when they have room. A region so supplies one hypothesis a cycle for as long as it holds entries.
+
+The command queue bounds the accepts. While every lane is active, the end word and the ten active hypotheses hold 11 of the 16 entries. An accept keeps its entry until the serializer takes the command, at most one a cycle, so when more than five lanes accept on one snapshot the later ones wait for entries, and with ten accepts in step lane 9 can miss one update. The serializer also limits accepts to 8 per snapshot in sustained work. Rejects and truncations return their entries at once.
+
+The old arrangement, without the prefetch register, lost a snapshot after every first-snapshot decision, and about six shadows were refilled in time when ten lanes decided together. In run 005 the bench measured 9.2 updates per snapshot in a search in which a third of the hypotheses decided on their first snapshot and the rest after two to four.
 
 Memories
 --------
