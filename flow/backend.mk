@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco finish gds picture views check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route eco finish gds picture views refresh-views check-trunks check-insertion check-utilization check-backend check-backend-cases
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -61,22 +61,44 @@ $(FINAL)/bsp.png: $(BACKEND)/picture.stamp
 picture: $(FINAL)/bsp.png
 
 # Hand-off views
-# Each timing model is written in a session of its own, with one corner loaded, from the
-# functional constraints without the board's driving cell.
+# The netlist and the parasitics come from the final stage. The abstract, each mode's constraints
+# and the timing models are written in sessions of their own, each model with one corner loaded
+# and from the functional constraints without the board's driving cell.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-VIEW_FILES := $(FINAL)/bsp.lef $(FINAL)/bsp.func.sdc $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(FINAL)/bsp.lef $(foreach mode,$(VIEW_MODES),$(FINAL)/bsp.$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).lib)
+FINAL_FILES := $(FINAL)/bsp.v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).spef)
 
-$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc FORCE
-	$(call stamp,$(FINAL)/bsp.def flow/views.tcl constraints/func.sdc $(BACKEND_SCRIPTS))
+$(FINAL_FILES): $(BACKEND)/6_final.odb
+	@test -s $@ || { echo "views: the final stage left no $@"; exit 1; }
+
+$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc FORCE
+	$(call stamp,$(FINAL)/bsp.def $(FINAL_FILES) flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc \
+	    $(KIT_VIEWS) $(BACKEND_SCRIPTS))
 
 $(VIEW_FILES) &: $(BACKEND)/views.stamp
 	@sed '/^set_driving_cell/d' constraints/func.sdc > $(BACKEND)/model.sdc
-	@$(call timed,VIEW=abstract $(call run_layout,flow/views.tcl,$(BACKEND)/views_abstract.log))
-	@for corner in $(VIEW_CORNERS); do \
-	    VIEW=$$corner VIEW_SDC=$(BACKEND)/model.sdc $(call run_layout,flow/views.tcl,$(BACKEND)/views_$$corner.log) || exit 1; \
+	@for view in abstract $(VIEW_MODES) $(VIEW_CORNERS); do \
+	    case $$view in \
+	        abstract) sdc= ;; \
+	        func|shift) sdc=constraints/$$view.sdc ;; \
+	        *) sdc=$(BACKEND)/model.sdc ;; \
+	    esac; \
+	    VIEW=$$view VIEW_SDC=$$sdc $(call run_layout,flow/views.tcl,$(BACKEND)/views_$$view.log) || exit 1; \
 	done
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(FINAL_FILES) $(FINAL)/bsp.gds
+
+# Copy the abstract and the timing models to views/
+# The built files already carry their generator's line, so the copies stay equal to them.
+COMMITTED_VIEWS := bsp.lef $(foreach corner,$(VIEW_CORNERS),bsp.$(corner).lib)
+
+refresh-views: views
+	@mkdir -p views
+	@for view in $(COMMITTED_VIEWS); do \
+	    cp $(FINAL)/$$view views/$$view && echo "refresh-views: views/$$view"; \
+	done
 
 # Post-route checks
 check-trunks: $(BACKEND)/6_final.odb
