@@ -34,6 +34,15 @@ reason = "The macros' typical view sets a 0.04 ns transition limit on the addres
 [power]
 workload = "test=workload"
 
+# Committed hand-off views, refreshed by make refresh-views
+[[rebuilt]]
+committed = "views/bsp.lef"
+built = "build/backend/final/bsp.lef"
+
+[[rebuilt]]
+committed = "views/bsp.*.lib"
+built = "build/backend/final/bsp.*.lib"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
