@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco finish gds picture views refresh-views check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -99,6 +99,40 @@ refresh-views: views
 	@for view in $(COMMITTED_VIEWS); do \
 	    cp $(FINAL)/$$view views/$$view && echo "refresh-views: views/$$view"; \
 	done
+
+# Check the views as the chip's top uses them
+# The abstract's outline and pins are checked first. Then, at each corner, the routed netlist
+# with its parasitics is timed, and the model is timed in a small top around the abstract, and
+# every arc is compared. The views are those just built, or those in CHECK_VIEWS_DIR, and the
+# logs and tables go to CHECK_VIEWS_OUT.
+CHECK_VIEWS_DIR ?= $(FINAL)
+CHECK_VIEWS_OUT ?= $(BACKEND)/reports/views
+
+check-views:
+	@mkdir -p $(CHECK_VIEWS_OUT)
+	@export CHECK_VIEWS_DIR=$(CHECK_VIEWS_DIR) CHECK_REPORT_DIR=$(CHECK_VIEWS_OUT); \
+	CHECK_VIEW=abstract $(call run_layout,scripts/check_views.tcl,$(CHECK_VIEWS_OUT)/abstract.log) || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in block model; do \
+	        CHECK_VIEW=$$side CHECK_CORNER=$$corner \
+	            $(call run_layout,scripts/check_views.tcl,$(CHECK_VIEWS_OUT)/$${side}_$$corner.log) || exit 1; \
+	    done; \
+	done
+
+# Bad views, each of which must fail the view check for the reason that it names
+check-views-cases:
+	@for case in tests/cases/views/*.tcl; do \
+	    out=$(BACKEND)/cases/views_$$(basename $$case .tcl); \
+	    echo "check-views-cases: $$case must fail"; \
+	    rm -rf $$out && mkdir -p $$out && cp $(FINAL)/bsp.lef $(FINAL)/bsp.*.lib $$out/ && tclsh $$case $$out || exit 1; \
+	    if $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$$out CHECK_VIEWS_OUT=$$out > $$out/check.log 2>&1; then \
+	        echo "check-views-cases: $$case passed the check"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -F "$$expected" $$out/check.log || { echo "check-views-cases: $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	done
+	@echo "check-views-cases: every bad view failed as expected"
 
 # Post-route checks
 check-trunks: $(BACKEND)/6_final.odb

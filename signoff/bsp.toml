@@ -43,6 +43,14 @@ built = "build/backend/final/bsp.lef"
 committed = "views/bsp.*.lib"
 built = "build/backend/final/bsp.*.lib"
 
+# The view check must miss no arc of the model
+[[fault]]
+name = "dropped_arc"
+build = "tclsh tests/cases/views/model_arc_dropped.tcl"
+command = "make check-views"
+says = "arc missing from the model"
+needs = ["build/backend/final/bsp.v", "build/backend/final/bsp.ss_100C_1v60.spef", "build/backend/final/bsp.ff_n40C_1v95.spef"]
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
