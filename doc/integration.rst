@@ -1,7 +1,7 @@
 Beam-search processor integration notes
 =======================================
 
-``bsp`` is delivered as a hardened flat block of 2,816.58 x 1,884.96 um for the chip's top level. This note lists what you receive, and the figures that the top must allow for. The ports and their behaviour are in doc/interface.rst.
+``bsp`` is delivered as a hardened flat block of 2,816.58 x 1,884.96 um for the chip's top level. This note lists what you receive, how the top should read it, and the figures that the top must allow for. The ports and their behaviour are in the interface document.
 
 Views
 -----
@@ -10,34 +10,175 @@ Views
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 44 30
 
    * - File
      - Contents
+     - Written by
    * - ``bsp.gds``
      - Layout with the kit's cells and the seven SRAM macros merged, port shapes on the drawing layers
-   * - ``bsp.lef``
-     - Abstract: outline, pins, and every used layer blocked over the die
-   * - ``bsp.def``, ``bsp.v``
-     - Placed and routed design, and its netlist without fill and taps
+     - the GDS merge (``flow/merge_gds.py``) from the final DEF
+   * - ``bsp.def``
+     - Placed and routed design
+     - the final stage (``flow/finish.tcl``)
+   * - ``bsp.v``
+     - Netlist without fill and taps
+     - the final stage (``flow/finish.tcl``)
    * - ``bsp.ss_100C_1v60.spef``, ``bsp.ff_n40C_1v95.spef``
      - Parasitics extracted with the kit's maximum and minimum RC rules
+     - the final stage (``flow/finish.tcl``)
+   * - ``bsp.lef``
+     - Abstract: outline, pins, and every used layer blocked over the die
+     - ``flow/views.tcl`` (``write_abstract_lef``)
    * - ``bsp.ss_100C_1v60.lib``, ``bsp.ff_n40C_1v95.lib``
      - Timing model of the block at each corner, with the long-life derates and the clocks' insertion delays
-   * - ``bsp.func.sdc``
-     - The functional constraints, written out flat with the port budgets resolved
+     - ``flow/views.tcl`` (``write_timing_model``), one session for each corner
+   * - ``bsp.func.sdc``, ``bsp.shift.sdc``
+     - The functional and scan-shift constraints, written out flat
+     - ``flow/views.tcl`` (``write_sdc``), one session for each mode
+
+The abstract and the two timing models are also kept in the repository under ``views/``. Every file that ``flow/views.tcl`` writes begins with a comment line that names its generator, and the copies under ``views/`` equal the built files byte for byte. The sign-off's rebuilt check fails when a committed view differs from the one just built (the abstract as text, the models within 1% or 0.5 ps). After a change to the design, refresh them with one command and commit the result::
+
+    make refresh-views
+
+It builds the views where they are out of date and copies ``bsp.lef`` and both models to ``views/``.
 
 Each timing model is written in a session with its own corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The models are written from the functional constraints without the board's driving cell, which would otherwise be counted into every input arc. The SRAM macros have a typical view only, so every figure that passes through them is an estimate with the wider derate of the long-life set-up.
+
+The constraint views resolve each port budget to the register clock pin whose arrival lies nearest the mean (``-reference_pin``). They therefore serve a flat timing run of the block, and tell a top that sees the block as a macro its budgets in each mode.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - West
+     - snapshot
+     - 26
+     - met3
+   * - East
+     - beam commands
+     - 34
+     - met3
+   * - South
+     - ``clk``, ``s_axi_aclk``
+     - 2
+     - met4
+   * - South
+     - resets, AXI4-Lite, scan
+     - 136
+     - met2
+
+Using the timing models
+-----------------------
+
+Time the top with propagated clocks and with the long-life set-up, as every block of this grade does (see the long-life set-up notes). The models hold their output delays and clock tree delays without the cell derates, and the top's derates then apply to them as to any cell. Their setup, hold, period and pulse-width limits already carry the derates, which the top does not scale again. Timed without the derates, the output delays read about a tenth short. With ideal clocks the timer takes the block's registers as clocked ideally and moves the block's clock pins earlier by the insertion that the model carries.
+
+The models are of the functional mode. They carry setup and hold arcs on ``scan_in``, because the scan flops check their scan data in every mode, but no arc on ``scan_en``, ``scan_mode`` or ``scan_out``, which the mode holds constant, and none on the AXI address bits 1:0 and protection bits, which drive nothing. The scan-shift constraints give the block's shift budgets, and no shift-mode model is delivered, so a top cannot time scan paths through the block from these views.
+
+The arcs of ``rst_n`` and ``s_axi_aresetn`` are setup checks against ``s_axi_aclk`` that count from the clock pin, so they include the block's insertion (-1.74 ns at ss_100C_1v60). The block's own sign-off holds its bound of 6.51 ns from each pin to its synchronizer. A top that bounds the same pins with ``set_max_delay -ignore_clock_latency``, as the block's constraints do, reads them about 2.4 ns easier than that bound.
+
+The sign-off command reads a block's views only at a level above it. There, a ``[[macro]]`` entry that gives the abstract, the GDS and a model for each corner lets its macros check hold the abstract's, the models' and the RTL's pins and directions to agree, and its corners check fails a fast model that took the slow corner's clock-to-output delays. It does not judge the block's models against the block's layout, and it times the top by the models as they are. Its models kind judges characterised cell libraries against fresh transistor-level simulations of each cell, which an extracted model of a block of 66,000 cells cannot be given, so that kind does not apply here. In this repository the sign-off command therefore judges the views through the rebuilt check alone, and the view check below compares the models with the layout. The chip's configuration can name the block like this::
+
+    [[macro]]
+    name = "bsp"
+    lef = "views/bsp.lef"
+    gds = "build/backend/final/bsp.gds"
+    lib = { slow = "views/bsp.ss_100C_1v60.lib", fast = "views/bsp.ff_n40C_1v95.lib" }
+
+No model of the typical corner (tt_025C_1v80) is delivered, so a top that is signed off at the typical corner as well has no view of the block there.
+
+Checking the views
+------------------
+
+``make check-views`` checks the built views as the chip's top uses them, in three kinds of session, and ``make signoff`` runs it after the post-route checks. The first reads the abstract and holds it to the frozen die of 2,816.58 x 1,884.96 um and to the pin table above: every signal pin on its edge and layer, the count on each edge, and ``VDD`` and ``VSS`` on met5. Then, at each corner, one session times the routed netlist with its parasitics under the functional constraints, and the next reads the abstract and the model into a small top that instantiates the block. That top declares the clocks at the block's pins, the long-life set-up, a buf_4 driver and 20 fF load on every port and the budgets of the table below, each counted from the block's mean clock arrival. Both sessions then measure every arc in the same way:
+
+* for each input, its setup and hold time against its clock, from the data at the pin to the capturing register, less the clock's latency from its pin;
+* for each output, its latest and earliest delay from the clock at its pin;
+* for each clock, its earliest and latest insertion to the register clock pins, its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
+
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 11 ps. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+
+In run 007, on the layout of run 006, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Input setup
+     - 102
+     - 1.3 ps (``snap_q[0]``)
+     - 0.5 ps
+   * - Input hold
+     - 100
+     - 1.6 ps (``snap_valid``)
+     - 0.7 ps
+   * - Output delay, latest
+     - 74
+     - +10.8 ps (``cmd_data[3]``)
+     - +5.5 ps
+   * - Output delay, earliest
+     - 74
+     - 4.1 ps
+     - 0.5 ps
+   * - Clock insertion
+     - 4
+     - +7.1 ps (``clk``, latest)
+     - +4.2 ps
+   * - Period limit
+     - 2
+     - 0.0 ps
+     - 0.1 ps
+   * - Pulse width
+     - 4
+     - 43.8 ps (``clk``, high)
+     - 19.8 ps
+
+.. list-table:: Clock figures of run 007, model and block, in ns
+   :header-rows: 1
+
+   * - Clock
+     - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - ``clk``
+     - insertion, earliest and latest
+     - 2.097 / 2.951 and 2.095 / 2.944
+     - 0.785 / 1.110 and 0.784 / 1.105
+   * - ``clk``
+     - period limit
+     - 12.213 and 12.213
+     - 4.332 and 4.332
+   * - ``s_axi_aclk``
+     - insertion, earliest and latest
+     - 2.383 / 2.827 and 2.382 / 2.825
+     - 0.925 / 1.099 and 0.925 / 1.097
+   * - ``s_axi_aclk``
+     - period limit
+     - 5.621 and 5.621
+     - 1.926 and 1.926
+
+The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
+
+Not checked: the models at any corner but the two, the scan-shift mode, input edges other than the buf_4's, and loads other than 20 fF.
 
 Long-life set-up
 ----------------
 
-``scripts/longlife_setup.tcl`` writes the timing derates, transition limits and the clock trunk rule of this grade from the installed kit. Every mode's constraints source its output, and the next blocks of this grade can use it unchanged. The figures are in the specification's section Long-life set-up.
+``scripts/longlife_setup.tcl`` writes the timing derates, transition limits and the clock trunk rule of this grade from the installed kit. Every mode's constraints source its output. The long-life set-up notes say how the next blocks of this grade use it and the trunk report, and the figures are in the specification's section Long-life set-up.
 
 Clocks
 ------
 
-Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layout of run 005. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
+Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layout of run 005, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +238,4 @@ Minimum delays are 0 everywhere. ``rst_n`` and ``s_axi_aresetn`` are asynchronou
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the met5 straps over the whole core, 1.6 um wide at a pitch of 27.2 um. The top joins them from above. The block's own static drop is budgeted at 3% of each rail, and the sign-off figure for the workload is in the README.
+``VDD`` and ``VSS`` are the met5 straps over the core, 1.6 um wide at a pitch of 27.2 um, from x = 10.12 um to 2,806.46 um. The kit has no metal above met5, and the abstract blocks met5 over the whole die, straps included, so the top's grid must meet the straps with met5 of its own where they lie. That connection has not been tried at a top. The block's own static drop is budgeted at 3% of each rail, and the sign-off figure for the workload is in the README.

@@ -77,3 +77,5 @@ Own checks
      - A four-state simulation of the RTL and of the netlist from an unknown state, in which no control output is unknown after both resets. Fails when the core reset is left out
    * - ``make equivalence``
      - The placed netlist is proved equal to the RTL with the scan controls at 0. Fails on a netlist with one gate swapped
+   * - ``make check-views``
+     - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``

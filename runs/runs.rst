@@ -77,6 +77,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 48.87%
+   * - 007
+     - f72aa70
+     - views and view check on the layout of run 006
+     - 66,204 (layout of 006)
+     - not timed again
+     - not timed again
+     - not timed again
+     - not routed again
+     - not run
+     - 48.87% (layout of 006)
 
 Records
 -------
@@ -87,5 +97,6 @@ Records
 * 004-clock-edges-and-gate-trees.rst: clock-pin slew, the gate trees built first, clock cell padding, and the cause of the npc.2 markers.
 * 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
+* 007-handoff-views.rst: the functional and shift constraint views, the committed views held to the build, and the check of the abstract and the timing models against the routed block.
 
 runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
