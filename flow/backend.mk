@@ -103,8 +103,8 @@ refresh-views: views
 # Check the views as the chip's top uses them
 # The abstract's outline and pins are checked first. Then, at each corner, the routed netlist
 # with its parasitics is timed, and the model is timed in a small top around the abstract, and
-# every arc is compared. The views are those just built, or those in CHECK_VIEWS_DIR, and the
-# logs and tables go to CHECK_VIEWS_OUT.
+# every arc is compared. It builds nothing: it reads the views as make views last wrote them,
+# or those in CHECK_VIEWS_DIR, and fails on a missing file. Logs and tables go to CHECK_VIEWS_OUT.
 CHECK_VIEWS_DIR ?= $(FINAL)
 CHECK_VIEWS_OUT ?= $(BACKEND)/reports/views
 
