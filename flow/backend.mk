@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco finish gds picture views check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -61,22 +61,78 @@ $(FINAL)/bsp.png: $(BACKEND)/picture.stamp
 picture: $(FINAL)/bsp.png
 
 # Hand-off views
-# Each timing model is written in a session of its own, with one corner loaded, from the
-# functional constraints without the board's driving cell.
+# The netlist and the parasitics come from the final stage. The abstract, each mode's constraints
+# and the timing models are written in sessions of their own, each model with one corner loaded
+# and from the functional constraints without the board's driving cell.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-VIEW_FILES := $(FINAL)/bsp.lef $(FINAL)/bsp.func.sdc $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(FINAL)/bsp.lef $(foreach mode,$(VIEW_MODES),$(FINAL)/bsp.$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).lib)
+FINAL_FILES := $(FINAL)/bsp.v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(corner).spef)
 
-$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc FORCE
-	$(call stamp,$(FINAL)/bsp.def flow/views.tcl constraints/func.sdc $(BACKEND_SCRIPTS))
+$(FINAL_FILES): $(BACKEND)/6_final.odb
+	@test -s $@ || { echo "views: the final stage left no $@"; exit 1; }
+
+$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc FORCE
+	$(call stamp,$(FINAL)/bsp.def $(FINAL_FILES) flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc \
+	    $(KIT_VIEWS) $(BACKEND_SCRIPTS))
 
 $(VIEW_FILES) &: $(BACKEND)/views.stamp
 	@sed '/^set_driving_cell/d' constraints/func.sdc > $(BACKEND)/model.sdc
-	@$(call timed,VIEW=abstract $(call run_layout,flow/views.tcl,$(BACKEND)/views_abstract.log))
-	@for corner in $(VIEW_CORNERS); do \
-	    VIEW=$$corner VIEW_SDC=$(BACKEND)/model.sdc $(call run_layout,flow/views.tcl,$(BACKEND)/views_$$corner.log) || exit 1; \
+	@for view in abstract $(VIEW_MODES) $(VIEW_CORNERS); do \
+	    case $$view in \
+	        abstract) sdc= ;; \
+	        func|shift) sdc=constraints/$$view.sdc ;; \
+	        *) sdc=$(BACKEND)/model.sdc ;; \
+	    esac; \
+	    VIEW=$$view VIEW_SDC=$$sdc $(call run_layout,flow/views.tcl,$(BACKEND)/views_$$view.log) || exit 1; \
 	done
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(FINAL_FILES) $(FINAL)/bsp.gds
+
+# Copy the abstract and the timing models to views/
+# The built files already carry their generator's line, so the copies stay equal to them.
+COMMITTED_VIEWS := bsp.lef $(foreach corner,$(VIEW_CORNERS),bsp.$(corner).lib)
+
+refresh-views: views
+	@mkdir -p views
+	@for view in $(COMMITTED_VIEWS); do \
+	    cp $(FINAL)/$$view views/$$view && echo "refresh-views: views/$$view"; \
+	done
+
+# Check the views as the chip's top uses them
+# The abstract's outline and pins are checked first. Then, at each corner, the routed netlist
+# with its parasitics is timed, and the model is timed in a small top around the abstract, and
+# every arc is compared. It builds nothing: it reads the views as make views last wrote them,
+# or those in CHECK_VIEWS_DIR, and fails on a missing file. Logs and tables go to CHECK_VIEWS_OUT.
+CHECK_VIEWS_DIR ?= $(FINAL)
+CHECK_VIEWS_OUT ?= $(BACKEND)/reports/views
+
+check-views:
+	@mkdir -p $(CHECK_VIEWS_OUT)
+	@export CHECK_VIEWS_DIR=$(CHECK_VIEWS_DIR) CHECK_REPORT_DIR=$(CHECK_VIEWS_OUT); \
+	CHECK_VIEW=abstract $(call run_layout,scripts/check_views.tcl,$(CHECK_VIEWS_OUT)/abstract.log) || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in block model; do \
+	        CHECK_VIEW=$$side CHECK_CORNER=$$corner \
+	            $(call run_layout,scripts/check_views.tcl,$(CHECK_VIEWS_OUT)/$${side}_$$corner.log) || exit 1; \
+	    done; \
+	done
+
+# Bad views, each of which must fail the view check for the reason that it names
+check-views-cases:
+	@for case in tests/cases/views/*.tcl; do \
+	    out=$(BACKEND)/cases/views_$$(basename $$case .tcl); \
+	    echo "check-views-cases: $$case must fail"; \
+	    rm -rf $$out && mkdir -p $$out && cp $(FINAL)/bsp.lef $(FINAL)/bsp.*.lib $$out/ && tclsh $$case $$out || exit 1; \
+	    if $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$$out CHECK_VIEWS_OUT=$$out > $$out/check.log 2>&1; then \
+	        echo "check-views-cases: $$case passed the check"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -F "$$expected" $$out/check.log || { echo "check-views-cases: $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	done
+	@echo "check-views-cases: every bad view failed as expected"
 
 # Post-route checks
 check-trunks: $(BACKEND)/6_final.odb
