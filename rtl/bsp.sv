@@ -40,6 +40,7 @@ module bsp #(
 );
 
     localparam int INDEX_BITS = $clog2(LANES);
+    localparam int ROUNDS     = (LANES + 1) / 2;
 
     // Request handshake between the clocks
     logic                  request_valid;
@@ -91,11 +92,11 @@ module bsp #(
     logic [31:0]           stats_rdata;
     logic                  stats_busy;
 
-    // Snapshot broadcast
-    logic                  sample_valid;
-    logic [2:0]            sample_index;
-    logic signed [11:0]    sample_i;
-    logic signed [11:0]    sample_q;
+    // Snapshot broadcast, one copy for each lane pair
+    logic [ROUNDS-1:0]     sample_valid;
+    logic [2:0]            sample_index [0:ROUNDS-1];
+    logic signed [11:0]    sample_i [0:ROUNDS-1];
+    logic signed [11:0]    sample_q [0:ROUNDS-1];
     logic                  sample_last;
 
     // Lanes
@@ -233,7 +234,9 @@ module bsp #(
         .stats_rdata      (stats_rdata)
     );
 
-    snapshot_in u_snapshot_in (
+    snapshot_in #(
+        .ROUNDS (ROUNDS)
+    ) u_snapshot_in (
         .clk             (clk),
         .reset           (reset),
         .snap_valid      (snap_valid),
@@ -254,10 +257,10 @@ module bsp #(
             .clk                (clk),
             .reset              (reset),
             .scan_en            (scan_en),
-            .sample_valid       (sample_valid),
-            .sample_index       (sample_index),
-            .sample_i           (sample_i),
-            .sample_q           (sample_q),
+            .sample_valid       (sample_valid[j / 2]),
+            .sample_index       (sample_index[j / 2]),
+            .sample_i           (sample_i[j / 2]),
+            .sample_q           (sample_q[j / 2]),
             .load_enable        (load_enable[j]),
             .load_beam          (load_beam),
             .load_level         (load_level),

@@ -35,9 +35,22 @@ module lane (
     logic [8:0]         slot_beam [0:1];
     logic [1:0]         slot_level [0:1];
     logic [95:0]        slot_phasors [0:1];
-    logic               free;
-    logic               target;
     logic [1:0]         clear;
+
+    // Prefetch register
+    logic               prefetch_valid;
+    logic [8:0]         prefetch_beam;
+    logic [1:0]         prefetch_level;
+    logic [95:0]        prefetch_phasors;
+
+    // Positions after this edge's move
+    logic               free;
+    logic               next_active;
+    logic [1:0]         move;
+    logic [1:0]         occupied;
+    logic               target;
+    logic               load_slot;
+    logic               load_prefetch;
 
     // Input stage
     logic               input_valid;
@@ -55,7 +68,7 @@ module lane (
     logic signed [15:0] held_q [0:1];
 
     // Run the lane only while it holds or takes a hypothesis, and in reset so that the reset reaches it
-    assign clock_enable = reset || load_enable || slot_valid[0] || slot_valid[1];
+    assign clock_enable = reset || load_enable || slot_valid[0] || slot_valid[1] || prefetch_valid;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -64,9 +77,19 @@ module lane (
         .gated_clk   (gated_clk)
     );
 
-    // Choose the slot for a load and the slot that a final decision frees
-    assign free   = decision_valid && decision_final;
-    assign target = slot_valid[active] ? !active : active;
+    // Free the active slot at a final decision and move the prefetched hypothesis into it
+    assign free        = decision_valid && decision_final;
+    assign next_active = free ? !active : active;
+
+    for (genvar s = 0; s < 2; s++) begin : g_move
+        assign move[s]     = free && active == 1'(s) && prefetch_valid;
+        assign occupied[s] = (free && active == 1'(s)) ? prefetch_valid : slot_valid[s];
+    end
+
+    // Place a load by the positions after the move, the active slot first, then the shadow slot, then the prefetch register
+    assign target        = occupied[next_active] ? !next_active : next_active;
+    assign load_slot     = load_enable && occupied != 2'b11;
+    assign load_prefetch = load_enable && occupied == 2'b11;
 
     // Track the active and shadow slots
     always_ff @(posedge gated_clk) begin
@@ -75,25 +98,40 @@ module lane (
             active     <= 1'b0;
         end else begin
             for (int s = 0; s < 2; s++) begin
-                if (load_enable && target == 1'(s)) begin
-                    slot_valid[s] <= 1'b1;
-                end else if (free && active == 1'(s)) begin
-                    slot_valid[s] <= 1'b0;
-                end
+                slot_valid[s] <= occupied[s] || (load_slot && target == 1'(s));
             end
-            if (free) begin
-                active <= !active;
-            end
+            active <= next_active;
         end
     end
 
     always_ff @(posedge gated_clk) begin
         for (int s = 0; s < 2; s++) begin
-            if (load_enable && target == 1'(s)) begin
+            if (load_slot && target == 1'(s)) begin
                 slot_beam[s]    <= load_beam;
                 slot_level[s]   <= load_level;
                 slot_phasors[s] <= load_phasors;
+            end else if (move[s]) begin
+                slot_beam[s]    <= prefetch_beam;
+                slot_level[s]   <= prefetch_level;
+                slot_phasors[s] <= prefetch_phasors;
             end
+        end
+    end
+
+    // Hold the third hypothesis
+    always_ff @(posedge gated_clk) begin
+        if (reset) begin
+            prefetch_valid <= 1'b0;
+        end else begin
+            prefetch_valid <= (prefetch_valid && !free) || load_prefetch;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (load_prefetch) begin
+            prefetch_beam    <= load_beam;
+            prefetch_level   <= load_level;
+            prefetch_phasors <= load_phasors;
         end
     end
 
@@ -140,7 +178,7 @@ module lane (
         logic signed [21:0] sum_i;
         logic signed [21:0] sum_q;
 
-        assign clear[s] = (free && active == 1'(s)) || (load_enable && target == 1'(s));
+        assign clear[s] = (free && active == 1'(s)) || (load_slot && target == 1'(s));
 
         // Select the phasor of the incoming subarray
         always_ff @(posedge gated_clk) begin
@@ -201,5 +239,12 @@ module lane (
     assign beam_sample_q = held_q[active];
     assign beam          = slot_beam[active];
     assign level         = slot_level[active];
+
+    // Check that the positions fill in order and that no load finds them all held
+    always_ff @(posedge clk) begin
+        assert (reset !== 1'b0 || !prefetch_valid || slot_valid == 2'b11);
+        assert (reset !== 1'b0 || !load_prefetch || free || !prefetch_valid);
+        assert (reset !== 1'b0 || !decision_valid || slot_valid[active]);
+    end
 
 endmodule

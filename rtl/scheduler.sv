@@ -48,6 +48,7 @@ module scheduler #(
 
     localparam int          INDEX_BITS  = $clog2(LANES);
     localparam int          CREDITS     = 16;
+    localparam int          CANDIDATES  = 28;
     localparam logic [1:0]  ACCEPT      = 2'b01;
 
     // Decisions
@@ -121,9 +122,12 @@ module scheduler #(
     logic                   queued;
     logic [LANES-1:0]       empty_lanes;
     logic [LANES-1:0]       shadow_lanes;
+    logic [LANES-1:0]       prefetch_lanes;
     logic [LANES-1:0]       empty_pick;
     logic [LANES-1:0]       shadow_pick;
+    logic [LANES-1:0]       prefetch_pick;
     logic                   use_empty;
+    logic                   use_shadow;
     logic [LANES-1:0]       target;
     logic                   throttle;
     logic                   dispatch;
@@ -238,7 +242,7 @@ module scheduler #(
 
     // Rank the accepted survivors
     survivor_ranker #(
-        .LANES (LANES)
+        .EARLY_DEPTH (CANDIDATES + 4)
     ) u_ranker (
         .clk           (clk),
         .reset         (reset),
@@ -348,18 +352,21 @@ module scheduler #(
     assign deepest_region = !region_empty[3] ? 2'd3 : !region_empty[2] ? 2'd2 : !region_empty[1] ? 2'd1 : 2'd0;
     assign queued         = !bypass && region_empty != 4'hF && head_valid[deepest_region];
 
-    // Choose a lane with both slots empty, or else a lane with an empty shadow slot, counting the decisions of this edge as gone
+    // Choose the lowest lane with the fewest hypotheses, at most two, counting loads in flight and this edge's decisions as gone
     for (genvar j = 0; j < LANES; j++) begin : g_lane_state
-        assign lane_now[j]     = lane_count[j] - 2'(decided[j]);
-        assign empty_lanes[j]  = lane_now[j] == 2'd0;
-        assign shadow_lanes[j] = lane_now[j] == 2'd1;
-        assign waiting[j]      = lane_count[j] != 2'd0 && !lane_credited[j];
+        assign lane_now[j]       = lane_count[j] - 2'(decided[j]);
+        assign empty_lanes[j]    = lane_now[j] == 2'd0;
+        assign shadow_lanes[j]   = lane_now[j] == 2'd1;
+        assign prefetch_lanes[j] = lane_now[j] == 2'd2;
+        assign waiting[j]        = lane_count[j] != 2'd0 && !lane_credited[j];
     end
 
-    assign empty_pick   = empty_lanes & (~empty_lanes + LANES'(1));
-    assign shadow_pick  = shadow_lanes & (~shadow_lanes + LANES'(1));
-    assign use_empty    = empty_lanes != '0;
-    assign target       = use_empty ? empty_pick : shadow_pick;
+    assign empty_pick    = empty_lanes & (~empty_lanes + LANES'(1));
+    assign shadow_pick   = shadow_lanes & (~shadow_lanes + LANES'(1));
+    assign prefetch_pick = prefetch_lanes & (~prefetch_lanes + LANES'(1));
+    assign use_empty     = empty_lanes != '0;
+    assign use_shadow    = shadow_lanes != '0;
+    assign target        = use_empty ? empty_pick : use_shadow ? shadow_pick : prefetch_pick;
 
     // Activate waiting hypotheses, two at most, once the end word has its entry
     assign reserve_end        = busy && !ending && !end_reserved && free != 5'd0;
@@ -373,10 +380,10 @@ module scheduler #(
     assign grant_count        = 2'(grant_one) + 2'(grant_two);
     assign credit_for_dispatch = activation_allowed && 6'(available) > 6'(grant_count);
 
-    // Hold back a hypothesis that could become a survivor while the ranker has no room for it
-    assign throttle = fetch_level < deepest && candidates >= room;
+    // Hold back a hypothesis that could become a survivor while the ranker has no room for it or the cap is reached
+    assign throttle = fetch_level < deepest && (candidates >= room || candidates >= 6'(CANDIDATES));
 
-    assign dispatch = busy && (bypass || queued) && (use_empty || shadow_lanes != '0) && (!use_empty || credit_for_dispatch) && !throttle;
+    assign dispatch = busy && (bypass || queued) && (use_empty || use_shadow || prefetch_lanes != '0) && (!use_empty || credit_for_dispatch) && !throttle;
     assign activate = dispatch && use_empty;
 
     assign fetch_valid = dispatch;
@@ -453,7 +460,7 @@ module scheduler #(
     always_ff @(posedge clk) begin
         assert (reset !== 1'b0 || free_next <= 6'(CREDITS));
         assert (reset !== 1'b0 || !dispatch || target != '0);
-        assert (reset !== 1'b0 || candidates <= 6'(2 * LANES));
+        assert (reset !== 1'b0 || candidates <= 6'(CANDIDATES));
         assert (reset !== 1'b0 || search_start || live >= 10'(final_count));
     end
 

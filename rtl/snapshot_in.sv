@@ -1,16 +1,18 @@
 // Snapshot input
 
-module snapshot_in (
+module snapshot_in #(
+    parameter int ROUNDS = 5
+) (
     input  logic               clk,
     input  logic               reset,
     input  logic               snap_valid,
     input  logic               snap_start,
     input  logic [11:0]        snap_i,
     input  logic [11:0]        snap_q,
-    output logic               sample_valid,
-    output logic [2:0]         sample_index,
-    output logic signed [11:0] sample_i,
-    output logic signed [11:0] sample_q,
+    output logic [ROUNDS-1:0]  sample_valid,
+    output logic [2:0]         sample_index [0:ROUNDS-1],
+    output logic signed [11:0] sample_i [0:ROUNDS-1],
+    output logic signed [11:0] sample_q [0:ROUNDS-1],
     output logic               sample_last,
     output logic [31:0]        snapshot_count,
     output logic [31:0]        malformed_count
@@ -54,22 +56,28 @@ module snapshot_in (
         end
     end
 
-    // Broadcast to the lanes
+    // Broadcast to the lanes, one stage later for each lane pair
+    // Pair c so completes its sample in the energy unit's turn c and sees its decision in time to move its prefetched hypothesis.
     always_ff @(posedge clk) begin
         if (reset) begin
-            sample_valid <= 1'b0;
+            sample_valid <= '0;
             sample_last  <= 1'b0;
         end else begin
-            sample_valid <= accepted;
+            sample_valid <= {sample_valid[ROUNDS-2:0], accepted};
             sample_last  <= accepted && index == 3'd7;
         end
     end
 
     always_ff @(posedge clk) begin
         if (accepted) begin
-            sample_index <= index;
-            sample_i     <= i_in;
-            sample_q     <= q_in;
+            sample_index[0] <= index;
+            sample_i[0]     <= i_in;
+            sample_q[0]     <= q_in;
+        end
+        for (int c = 1; c < ROUNDS; c++) begin
+            sample_index[c] <= sample_index[c-1];
+            sample_i[c]     <= sample_i[c-1];
+            sample_q[c]     <= sample_q[c-1];
         end
     end
 

@@ -1,7 +1,7 @@
 // Survivor ranker
 
 module survivor_ranker #(
-    parameter int LANES = 10
+    parameter int EARLY_DEPTH = 32
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -24,9 +24,8 @@ module survivor_ranker #(
     output logic        idle
 );
 
-    localparam int SIZE        = 16;
-    localparam int EARLY_DEPTH = 2 * LANES + 4;
-    localparam int FILL_BITS   = $clog2(EARLY_DEPTH + 1);
+    localparam int SIZE      = 16;
+    localparam int FILL_BITS = $clog2(EARLY_DEPTH + 1);
 
     logic                 gated_clk;
     logic                 clock_enable;
