@@ -103,7 +103,7 @@ Units
 Size
 ~~~~
 
-The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The table gives a synthesis of the whole design with its hierarchy kept, and of each periphery unit alone.
+The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The prefetch registers and the broadcast stages added after the RTL freeze raise the flat synthesis to 58,618 cells, of which 10,886 are registers, and placement to 70,043 cells besides the taps (``make synth`` and ``make place`` at commit 4f4d00a). The table gives a synthesis of the whole design at that commit with the hierarchy of every unit kept, 60,746 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -113,34 +113,37 @@ The plan expected about 39,000 cells as placed. The first synthesis of the full 
      - Cells
      - Note
    * - ``lane``
-     - 3,046 each
-     - 30,460 for ten lanes
+     - 3,484 each
+     - 34,840 for ten lanes
    * - ``energy_unit``
-     - 6,128
+     - 6,193
      -
    * - ``scheduler``
-     - 11,245
-     - Ranker 7,943, queue regions 1,902
+     - 12,144
+     - Ranker 8,589, queue regions 2,042
    * - ``codebook_fetch``
-     - 361
+     - 346
      -
    * - ``command_out``
-     - 2,089
-     - Unit alone
+     - 2,112
+     -
    * - ``config_regs``
-     - 1,923
-     - Unit alone
+     - 1,947
+     -
    * - ``stats_unit``
-     - 1,689
-     - Unit alone
+     - 2,150
+     -
    * - ``snapshot_in``
-     - 362
-     - Unit alone
+     - 531
+     - Four delayed copies of the broadcast
    * - ``axi_slave``
-     - 335
-     - Unit alone
+     - 333
+     -
+   * - ``bsp``
+     - 150
+     - Top level
 
-The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 24 survivors waiting for early expansion.
+The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 32 survivors waiting for early expansion.
 
 Lane
 ~~~~
@@ -366,6 +369,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the sign-off configuration holds as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+
+Commit 4f4d00a gives each lane a prefetch register and delays the broadcast by one register stage for each lane pair, and the scheduler now fills a lane with up to three hypotheses. The old lanes lost a snapshot after every decision on a first snapshot and refilled only about six shadows in time when ten lanes decided together, so some decision mixes stayed below ten updates per snapshot (finding R5 of the design review). The Throughput section derives the gain. At commit b0287d9, whose dispatch-order test fills the 30 lane positions, the bench measured 10.0 updates per snapshot in the sustained mix and 10.0 in the mix with a third of the hypotheses deciding on their first snapshot, against 10.0 and 9.2 before, with the latencies unchanged at a + 2 and a + 5 (``signoff run --only lock,design,bench``). The Size section gives the cells. With the frozen outline the floorplan utilization rises from the 46.02% of run 001 to 46.99%, and to 49.40% after placement (``make place`` at commit 4f4d00a).
+
+Two points of this change are open. The floorplan figure is outside the 0.5% around 46% that the utilization check allows, and stands in the pending list. With hypotheses that decide on their first snapshot, every lane can now decide on three or more snapshots in a row, so ten records can reach the statistics on each of them, and the 8-record write buffer can then overflow.
 
 Floorplan
 ---------
