@@ -1598,12 +1598,11 @@ module bsp_tb;
   // Test review: the design-review findings O1, O3, O4 and L3
 
   // O1: a later, better survivor is expanded first while lanes are busy.
-  // R = 3, D = 2, one snapshot at a time. The roots accept at once, and eight
-  // of their children accept at once too, so that 32 level-2 blockers, two
-  // level-1 holders (beams 13 and 14) and A and B fill all 30 lane positions
-  // and leave 6 blockers in the level-2 region. Survivor A (beam 11, barely
-  // over the threshold) accepts on its third snapshot and B (beam 12, well
-  // over) on its fifth, while the region holds at least four.
+  // R = 2, D = 2, one snapshot at a time. Roots 0 and 1 accept at once, and
+  // six of their children accept at once too, so that 24 level-2 blockers
+  // fill all 20 lane slots and leave 6 in the level-2 region. Survivor A
+  // (beam 8, barely over the threshold) accepts on its third snapshot and
+  // B (beam 9, well over) on its fifth, while the region holds at least four.
   // B's children must then be dispatched, and decided, before A's.
   task automatic test_o1();
     int first_a;
@@ -1611,37 +1610,34 @@ module bsp_tb;
     int a_score;
     int b_score;
     progress("O1 dispatch order with a later, better survivor while lanes are busy");
-    program_setup(3, 2);
+    program_setup(2, 2);
     program_level(0, 30000, -30000, 50000, 0, 8);
     program_level(1, 30000, -30000, 50000, 0, 8);
     program_level(2, 30000, -30000, 50000, 0, 10);
     random_phases();
     plan_clear();
-    for (int b = 0; b <= 2; b++) plan_decision[b] = DECISION_ACCEPT;
+    plan_decision[0] = DECISION_ACCEPT;
     plan_mode[0] = MODE_HIGH;
+    plan_decision[1] = DECISION_ACCEPT;
     plan_mode[1] = MODE_LOW;
-    for (int b = 3; b <= 10; b++) plan_decision[b] = DECISION_ACCEPT;
-    plan_decision[11] = DECISION_ACCEPT;
-    plan_count[11] = 3;
-    plan_mode[11] = MODE_LOW;
-    plan_decision[12] = DECISION_ACCEPT;
-    plan_count[12] = 5;
-    plan_mode[12] = MODE_HIGH;
-    for (int b = 13; b <= 14; b++) begin
-      plan_decision[b] = DECISION_TRUNCATE;
-      plan_count[b] = 8;
-    end
-    for (int b = 15; b <= 46; b++) begin
+    for (int b = 2; b <= 7; b++) plan_decision[b] = DECISION_ACCEPT;
+    plan_decision[8] = DECISION_ACCEPT;
+    plan_count[8] = 3;
+    plan_mode[8] = MODE_LOW;
+    plan_decision[9] = DECISION_ACCEPT;
+    plan_count[9] = 5;
+    plan_mode[9] = MODE_HIGH;
+    for (int b = 10; b <= 33; b++) begin
       plan_decision[b] = DECISION_TRUNCATE;
       plan_count[b] = 10;
     end
-    for (int b = 47; b <= 54; b++) plan_decision[b] = DECISION_ACCEPT;
+    for (int b = 34; b <= 41; b++) plan_decision[b] = DECISION_ACCEPT;
     load_plan();
     stream_gap = 64;
     search_begin(stimulus::quadrant_snapshot(plan_phase));
     check_plan();
-    a_score = model.expected[model.find_expected(11)].score;
-    b_score = model.expected[model.find_expected(12)].score;
+    a_score = model.expected[model.find_expected(8)].score;
+    b_score = model.expected[model.find_expected(9)].score;
     if (b_score <= a_score) fail($sformatf("stimulus gives B score %0d, not above A's %0d", b_score, a_score));
     progress($sformatf("%s, score A %0d, score B %0d", search_summary(), a_score, b_score));
     stream_enable = 1;
@@ -1654,8 +1650,8 @@ module bsp_tb;
       int beam;
       beam = command_beam(cmd_log[i].word);
       if (cmd_log[i].word[31:30] != 2'b01) continue;
-      if (beam >= 47 && beam <= 50 && first_a < 0) first_a = i;
-      if (beam >= 51 && beam <= 54 && first_b < 0) first_b = i;
+      if (beam >= 34 && beam <= 37 && first_a < 0) first_a = i;
+      if (beam >= 38 && beam <= 41 && first_b < 0) first_b = i;
     end
     progress($sformatf("first child command of B at position %0d, of A at %0d", first_b, first_a));
     if (first_a < 0 || first_b < 0 || first_b > first_a)
