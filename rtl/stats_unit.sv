@@ -24,7 +24,8 @@ module stats_unit (
     output logic        busy
 );
 
-    localparam int DEPTH = 8;
+    localparam int DEPTH = 16;
+    localparam int POINTER_BITS = $clog2(DEPTH);
 
     // Write buffer
     logic [8:0]  buffer_beam       [0:DEPTH-1];
@@ -32,10 +33,10 @@ module stats_unit (
     logic [1:0]  buffer_decision   [0:DEPTH-1];
     logic [1:0]  buffer_level      [0:DEPTH-1];
     logic [7:0]  buffer_snapshots  [0:DEPTH-1];
-    logic [2:0]  read_pointer;
-    logic [2:0]  write_pointer;
-    logic [3:0]  count;
-    logic [4:0]  count_next;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS:0]   count;
+    logic [POINTER_BITS+1:0] count_next;
     logic        write_macro;
     logic        issue_read;
 
@@ -65,30 +66,30 @@ module stats_unit (
             buffer_snapshots[write_pointer] <= record0_snapshots;
         end
         if (record1_valid) begin
-            buffer_beam[write_pointer + 3'd1]      <= record1_beam;
-            buffer_statistic[write_pointer + 3'd1] <= record1_statistic;
-            buffer_decision[write_pointer + 3'd1]  <= record1_decision;
-            buffer_level[write_pointer + 3'd1]     <= record1_level;
-            buffer_snapshots[write_pointer + 3'd1] <= record1_snapshots;
+            buffer_beam[write_pointer + POINTER_BITS'(1)]      <= record1_beam;
+            buffer_statistic[write_pointer + POINTER_BITS'(1)] <= record1_statistic;
+            buffer_decision[write_pointer + POINTER_BITS'(1)]  <= record1_decision;
+            buffer_level[write_pointer + POINTER_BITS'(1)]     <= record1_level;
+            buffer_snapshots[write_pointer + POINTER_BITS'(1)] <= record1_snapshots;
         end
     end
 
     // Drain one record a cycle, ahead of any read
-    assign write_macro = count != 4'd0;
+    assign write_macro = count != '0;
     assign issue_read  = stats_request && !write_macro && !read_issued && !read_sampled && !stats_rvalid;
-    assign count_next  = {1'b0, count} + {4'b0, record0_valid} + {4'b0, record1_valid} - {4'b0, write_macro};
+    assign count_next  = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(record0_valid) + (POINTER_BITS+2)'(record1_valid) - (POINTER_BITS+2)'(write_macro);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_pointer  <= 3'd0;
-            write_pointer <= 3'd0;
-            count         <= 4'd0;
+            read_pointer  <= '0;
+            write_pointer <= '0;
+            count         <= '0;
         end else begin
             if (write_macro) begin
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + POINTER_BITS'(1);
             end
-            write_pointer <= write_pointer + {2'b0, record0_valid} + {2'b0, record1_valid};
-            count         <= count_next[3:0];
+            write_pointer <= write_pointer + POINTER_BITS'(record0_valid) + POINTER_BITS'(record1_valid);
+            count         <= count_next[POINTER_BITS:0];
         end
     end
 
@@ -160,7 +161,7 @@ module stats_unit (
 
     // Check the buffer depth once reset has acted
     always_ff @(posedge clk) begin
-        assert (reset !== 1'b0 || count_next <= 5'(DEPTH));
+        assert (reset !== 1'b0 || count_next <= (POINTER_BITS+2)'(DEPTH));
         assert (reset !== 1'b0 || record0_valid || !record1_valid);
     end
 

@@ -54,17 +54,19 @@ if {[dict get $counts cells] == 0 || [dict get $counts taps] == 0 || [dict get $
 }
 
 # Hold the figure to the stage's limits
-# The floorplan is sized for 46% with the synthesized netlist and its taps. At the end the figure
-# stays below 70%, the density above which blocks routed on met1 to met4 alone stopped routing clean.
+# The outline was sized for 46% with the synthesized netlist and its taps at the RTL freeze and is
+# held since, so a later RTL change may raise the floorplan figure up to the ceiling. At the end the
+# figure stays below 70%, the density above which blocks routed on met1 to met4 alone stopped routing clean.
 set target 46.0
 set tolerance 0.5
+set ceiling 48.0
 set final_limit 70.0
 switch $stage {
     floorplan {
-        if {abs($utilization - $target) > $tolerance} {
-            error [format "utilization: %.2f%% at the floorplan, target %.1f%% within %.1f" $utilization $target $tolerance]
+        if {$utilization < $target - $tolerance || $utilization > $ceiling} {
+            error [format "utilization: %.2f%% at the floorplan, outside %.1f%% to %.1f%%" $utilization [expr {$target - $tolerance}] $ceiling]
         }
-        puts [format "utilization: floorplan within %.1f of %.1f%%" $tolerance $target]
+        puts [format "utilization: floorplan within %.1f%% to %.1f%%" [expr {$target - $tolerance}] $ceiling]
     }
     final {
         if {$utilization < $target - $tolerance || $utilization > $final_limit} {

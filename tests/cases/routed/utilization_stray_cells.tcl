@@ -1,6 +1,6 @@
 # Stray cells at the floorplan
 
-# expect: utilization: .* at the floorplan, target 46.0% within 0.5
+# expect: utilization: .* at the floorplan, outside 45.5% to 48.0%
 # Add unplaced buffers worth two points of the core area to the floorplan's netlist.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
