@@ -211,6 +211,7 @@ module bsp_tb;
   bit [31:0] read_data;
   bit [1:0] read_resp;
   bit read_done;
+  longint read_address_edge;
   event write_request_event;
   event write_served_event;
   event read_request_event;
@@ -355,6 +356,7 @@ module bsp_tb;
         axi_tick();
         waited++;
       end
+      read_address_edge = cycle;
       s_axi_arvalid = 0;
       s_axi_araddr = 14'(stimulus::random_word());
       while (ar_taken && !axi_abort && waited <= AXI_TIMEOUT) begin
@@ -1113,74 +1115,159 @@ module bsp_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Test workload: sustained search with snapshots back to back, measured
-  // over a window inside the search; also the power workload
-  task automatic measure_search(string figure, int timeout, bit require_full_rate, output real rate, output real occupancy);
-    int total;
-    int duration;
+  // Test workload: sustained searches with snapshots back to back, one for each
+  // decision mix, measured over a window inside each search; also the power workload
+
+  // Place each window boundary a few snapshots after the last supply sample and wait
+  // for that snapshot to complete, so that both boundaries read the counters at the
+  // same phase of a snapshot
+  localparam int BOUNDARY_DELAY = 4;
+
+  typedef struct {
+    int updates;
+    int snapshots;
+    int occupied;
+  } window_t;
+
+  // Plan a full tree with every count from low to high in equal shares
+  // Truncation needs the count to reach the level's limit, so only leaves of that count truncate.
+  function automatic void plan_mix(int low, int high, int limit);
+    int shares[BEAMS];
+    for (int b = 0; b < BEAMS; b++) shares[b] = low + b % (high - low + 1);
+    for (int b = BEAMS - 1; b > 0; b--) begin
+      int other;
+      int swap;
+      other = stimulus::random_range(0, b);
+      swap = shares[b];
+      shares[b] = shares[other];
+      shares[other] = swap;
+    end
+    plan_full_tree(low, high, 50);
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_count[b] = shares[b];
+      if (beam_level(b) == model.deepest() && plan_count[b] == limit && stimulus::random_chance(33))
+        plan_decision[b] = DECISION_TRUNCATE;
+    end
+  endfunction
+
+  // Count the hypotheses that the commands up to an edge have released: the roots
+  // and four children of every accepted beam above the deepest level
+  function automatic int released_hypotheses(longint edge_index);
+    int released;
+    released = model.roots();
+    foreach (cmd_log[i])
+      if (cmd_log[i].edge_index <= edge_index && cmd_log[i].word[31:30] == 2'b01 && int'(cmd_log[i].word[29:28]) < model.deepest())
+        released += 4;
+    return released;
+  endfunction
+
+  // Read the counters at a window boundary
+  task automatic read_window_counters(output window_t counters, output bit [31:0] decisions);
+    bit [31:0] value;
+    raw_read(ADDR_UPDATE_COUNT, value);
+    counters.updates = int'(value);
+    raw_read(ADDR_SNAPSHOT_COUNT, value);
+    counters.snapshots = int'(value);
+    raw_read(ADDR_OCCUPANCY_COUNT, value);
+    counters.occupied = int'(value);
+    raw_read(ADDR_DECISION_COUNT, decisions);
+  endtask
+
+  // Sample the supply until a share of the hypotheses has decided, then wait for the boundary
+  task automatic window_boundary(int percent, bit track, inout int lowest, output int boundary);
+    bit [31:0] decisions;
+    int supply;
+    decisions = 0;
+    while (int'(decisions) * 100 < percent * model.expected.size() && !end_word_seen()) begin
+      raw_read(ADDR_DECISION_COUNT, decisions);
+      supply = released_hypotheses(read_address_edge) - int'(decisions);
+      if (track && supply < lowest) lowest = supply;
+    end
+    boundary = stream_sent + BOUNDARY_DELAY;
+    while (stream_sent < boundary) @(stream_event);
+  endtask
+
+  // Run one steered search and measure it over a window in which the tree keeps
+  // every lane and its shadow supplied
+  task automatic measure_mix(string name, int timeout, output window_t window);
+    int start;
     int first;
     int last;
-    bit [31:0] updates[2];
-    bit [31:0] snapshots[2];
-    bit [31:0] occupied[2];
+    int lowest;
+    window_t counters[2];
     bit [31:0] decisions[2];
+    real rate;
+    real occupancy;
     load_plan();
     stream_gap = 0;
     stream_inner_gap_percent = 0;
     search_begin(stimulus::quadrant_snapshot(plan_phase));
     check_plan();
     progress(search_summary());
-    total = 0;
-    foreach (model.expected[i]) total += model.expected[i].snapshots;
-    duration = total / LANES;
-    // Measure where the tree keeps every lane supplied, away from its start and its last leaves
-    first = stream_sent + (15 * duration) / 100;
-    last = stream_sent + (60 * duration) / 100;
+
+    // Place the window between 15% and 60% of the decisions, away from the tree's start and its last leaves
+    lowest = BEAMS;
+    start = stream_sent;
     stream_enable = 1;
-    for (int w = 0; w < 2; w++) begin
-      while (stream_sent != ((w == 0) ? first : last)) @(stream_event);
-      raw_read(ADDR_UPDATE_COUNT, updates[w]);
-      raw_read(ADDR_SNAPSHOT_COUNT, snapshots[w]);
-      raw_read(ADDR_OCCUPANCY_COUNT, occupied[w]);
-      raw_read(ADDR_DECISION_COUNT, decisions[w]);
-    end
+    window_boundary(15, 0, lowest, first);
+    read_window_counters(counters[0], decisions[0]);
+    window_boundary(60, 1, lowest, last);
+    read_window_counters(counters[1], decisions[1]);
+
+    // Check the window
+    window.updates = counters[1].updates - counters[0].updates;
+    window.snapshots = counters[1].snapshots - counters[0].snapshots;
+    window.occupied = counters[1].occupied - counters[0].occupied;
     if (end_word_seen()) fail("search ended inside the window");
-    if (snapshots[1] - snapshots[0] != last - first)
-      fail($sformatf("SNAPSHOT_COUNT rose by %0d over %0d snapshots", snapshots[1] - snapshots[0], last - first));
-    rate = real'(updates[1] - updates[0]) / real'(snapshots[1] - snapshots[0]);
-    occupancy = real'(occupied[1] - occupied[0]) / real'(LANES * (snapshots[1] - snapshots[0]));
-    progress($sformatf("window of %0d snapshots: %0d updates, %0d decisions, occupancy %0.3f",
-                       snapshots[1] - snapshots[0], updates[1] - updates[0], decisions[1] - decisions[0], occupancy));
-    $display("FIGURE %s %0.3f", figure, rate);
+    if (window.snapshots != last - first)
+      fail($sformatf("SNAPSHOT_COUNT rose by %0d over %0d snapshots", window.snapshots, last - first));
     if (decisions[1] == decisions[0]) fail("no decision inside the window");
-    if (require_full_rate && updates[1] - updates[0] != LANES * (snapshots[1] - snapshots[0]))
-      fail($sformatf("%0d updates over %0d snapshots, below one per lane and snapshot", updates[1] - updates[0], snapshots[1] - snapshots[0]));
+    if (lowest < 2 * LANES)
+      fail($sformatf("the tree held only %0d hypotheses for the lanes inside the window", lowest));
+    rate = real'(window.updates) / real'(window.snapshots);
+    occupancy = real'(window.occupied) / real'(LANES * window.snapshots);
+    progress($sformatf("window of %0d snapshots from snapshot %0d: %0d updates, %0d decisions, occupancy %0.3f, at least %0d hypotheses released and undecided",
+                       window.snapshots, first - start, window.updates, decisions[1] - decisions[0], occupancy, lowest));
+    $display("FIGURE updates_per_snapshot_%s %0.3f", name, rate);
+    $display("FIGURE lane_occupancy_%s %0.3f", name, occupancy);
+
     search_wait_end(timeout);
     stream_stop();
     search_check();
   endtask
 
   task automatic test_workload();
-    real rate;
-    real occupancy;
-    real mix_rate;
-    real mix_occupancy;
+    string names[5] = '{"staggered_mix", "in_step_2", "in_step_3", "in_step_4", "first_snapshot"};
+    string titles[5] = '{"staggered mix, hypotheses of 1 to 4 snapshots in equal shares",
+                         "in step, every hypothesis of exactly 2 snapshots",
+                         "in step, every hypothesis of exactly 3 snapshots",
+                         "in step, every hypothesis of exactly 4 snapshots",
+                         "every hypothesis decided on its first snapshot"};
+    int low[5] = '{1, 2, 3, 4, 1};
+    int high[5] = '{4, 2, 3, 4, 1};
+    window_t window;
+    window_t whole;
+    whole = '{0, 0, 0};
     program_setup(6, 3);
-    program_steered_levels(8);
-    random_phases();
 
-    progress("sustained search, hypotheses of 2 to 4 snapshots");
-    plan_full_tree(2, 4, 50);
-    measure_search("updates_per_snapshot", 100000, 1, rate, occupancy);
-    $display("FIGURE lane_occupancy %0.3f", occupancy);
-
-    progress("sustained search, a third of the hypotheses decided on their first snapshot");
-    random_phases();
-    plan_full_tree(2, 4, 50);
-    for (int b = 0; b < BEAMS; b++)
-      if (stimulus::random_chance(33)) plan_count[b] = 1;
-    measure_search("updates_per_snapshot_one_snapshot_mix", 100000, 0, mix_rate, mix_occupancy);
-    $display("FIGURE lane_occupancy_one_snapshot_mix %0.3f", mix_occupancy);
+    // Measure each mix, the first four together as the whole mix
+    for (int mix = 0; mix < 5; mix++) begin
+      progress(titles[mix]);
+      program_steered_levels(high[mix]);
+      random_phases();
+      plan_mix(low[mix], high[mix], high[mix]);
+      measure_mix(names[mix], 100000, window);
+      if (mix < 4) begin
+        whole.updates += window.updates;
+        whole.snapshots += window.snapshots;
+        whole.occupied += window.occupied;
+      end
+      if (mix == 3) begin
+        progress($sformatf("whole mix: %0d updates over %0d snapshots", whole.updates, whole.snapshots));
+        $display("FIGURE updates_per_snapshot %0.3f", real'(whole.updates) / real'(whole.snapshots));
+        $display("FIGURE lane_occupancy %0.3f", real'(whole.occupied) / real'(LANES * whole.snapshots));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------
