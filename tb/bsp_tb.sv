@@ -1205,13 +1205,13 @@ module bsp_tb;
     check_plan();
     progress(search_summary());
 
-    // Place the window between 15% and 60% of the decisions, away from the tree's start and its last leaves
+    // Place the window between 10% and 50% of the decisions, away from the tree's start and its last leaves
     lowest = BEAMS;
     start = stream_sent;
     stream_enable = 1;
-    window_boundary(15, 0, lowest, first);
+    window_boundary(10, 0, lowest, first);
     read_window_counters(counters[0], decisions[0]);
-    window_boundary(60, 1, lowest, last);
+    window_boundary(50, 1, lowest, last);
     read_window_counters(counters[1], decisions[1]);
 
     // Check the window
