@@ -1236,6 +1236,44 @@ module bsp_tb;
     search_check();
   endtask
 
+  // Check that a search with ten long hypotheses at hand fills every lane
+  // Roots 0 and 1 accept on their first snapshot, and their eight children and roots 2 to 5
+  // truncate after eight. The children find six lanes with both slots empty and two shadows,
+  // so the dispatch rule puts ten hypotheses in the active slots and each snapshot from the
+  // second to the seventh makes exactly ten updates. Snapshots are sent one at a time, with
+  // UPDATE_COUNT read between them.
+  task automatic check_dispatch_fills_lanes();
+    snapshot_t x;
+    bit [31:0] updates;
+    bit [31:0] previous;
+    program_setup(6, 1);
+    program_steered_levels(8);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < 14; b++) begin
+      plan_decision[b] = (b < 2) ? DECISION_ACCEPT : DECISION_TRUNCATE;
+      plan_count[b] = (b < 2) ? 1 : 8;
+    end
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    progress(search_summary());
+    raw_read(ADDR_UPDATE_COUNT, previous);
+    for (int n = 1; n <= 7; n++) begin
+      send_snapshot(x, 0);
+      wait_cycles(40);
+      raw_read(ADDR_UPDATE_COUNT, updates);
+      if (n >= 2 && updates - previous != LANES)
+        fail($sformatf("snapshot %0d made %0d updates with ten hypotheses at hand, not %0d", n, updates - previous, LANES));
+      previous = updates;
+    end
+    stream_enable = 1;
+    search_wait_end(20000);
+    stream_stop();
+    search_check();
+  endtask
+
   task automatic test_workload();
     string names[5] = '{"staggered_mix", "in_step_2", "in_step_3", "in_step_4", "first_snapshot"};
     string titles[5] = '{"staggered mix, hypotheses of 1 to 4 snapshots in equal shares",
@@ -1248,6 +1286,8 @@ module bsp_tb;
     window_t window;
     window_t whole;
     whole = '{0, 0, 0};
+    progress("dispatch with ten long hypotheses at hand");
+    check_dispatch_fills_lanes();
     program_setup(6, 3);
 
     // Measure each mix, the first four together as the whole mix
