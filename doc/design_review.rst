@@ -158,7 +158,7 @@ Second reading
      - With back-to-back snapshots, the decision on snapshot 4 arrived during snapshot 5, which the lane still accumulated with the old phasors, so ten lanes made eight useful updates per snapshot at four snapshots a hypothesis.
      - high
      - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. Two losses remain open. A hypothesis decided on its first snapshot still costs its lane one snapshot, and with hypotheses of exactly two snapshots that decide in step, one codebook fetch a cycle refills only about six shadows in time (about 9.2 updates per snapshot in the designer's runs).
-     - ``workload``: "sustained search, hypotheses of 2 to 4 snapshots" and "... a third of the hypotheses decided on their first snapshot"
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``, ``FIGURE updates_per_snapshot_staggered_mix`` and ``FIGURE updates_per_snapshot_in_step_2``
    * - R6
      - With the credit taken when a hypothesis enters a lane, ten active and ten shadow hypotheses need 20 entries of a 16-entry queue, so five lanes had no shadow and lost a snapshot at every decision.
      - high
