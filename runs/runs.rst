@@ -88,4 +88,4 @@ Records
 * 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
 
-runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
+runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. The testbench figures were renewed from the bench check of commit d9782cd (``signoff run signoff/bsp.toml --only bench --record``), when the workload came to measure every decision mix, and the two rows of the figures that it dropped were removed.

@@ -2,9 +2,17 @@ name,figure,value
 bsp,bench_accept_to_child_cycles,5
 bsp,bench_accept_to_command_cycles,2
 bsp,bench_lane_occupancy,1
-bsp,bench_lane_occupancy_one_snapshot_mix,1
-bsp,bench_updates_per_snapshot,10
-bsp,bench_updates_per_snapshot_one_snapshot_mix,9.2
+bsp,bench_lane_occupancy_first_snapshot,0.997
+bsp,bench_lane_occupancy_in_step_2,1
+bsp,bench_lane_occupancy_in_step_3,1
+bsp,bench_lane_occupancy_in_step_4,1
+bsp,bench_lane_occupancy_staggered_mix,1
+bsp,bench_updates_per_snapshot,9.815
+bsp,bench_updates_per_snapshot_first_snapshot,6.303
+bsp,bench_updates_per_snapshot_in_step_2,9.951
+bsp,bench_updates_per_snapshot_in_step_3,10
+bsp,bench_updates_per_snapshot_in_step_4,10
+bsp,bench_updates_per_snapshot_staggered_mix,9.263
 bsp,cell_area_um2,686171
 bsp,core_area_um2,5.21014e+06
 bsp,die_area_um2,5.30914e+06
