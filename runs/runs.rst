@@ -99,4 +99,4 @@ Records
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
 * 007-handoff-views.rst: the functional and shift constraint views, the committed views held to the build, and the check of the abstract and the timing models against the routed block.
 
-runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
+runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. The testbench figures were renewed from the bench check of commit d9782cd (``signoff run signoff/bsp.toml --only bench --record``), when the workload came to measure every decision mix, and the two rows of the figures that it dropped were removed.
