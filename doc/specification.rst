@@ -42,18 +42,18 @@ Dropping six bits before squaring loses nothing that matters to the test. The sq
 Expansion
 ~~~~~~~~~
 
-An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region in index order. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
+An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region as one entry, which holds the first child's index and the count of four, in one cycle. The roots are queued the same way, as one entry of R. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. A lane holds three hypotheses, so the parents in lanes are bounded by a cap instead. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (28 + 2) + 7 = 127 entries. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+Each level has its own queue region of 128 entries. An entry stands for one to four hypotheses of consecutive beam indices, so a region holds no more entries than hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. A lane holds three hypotheses, so the parents in lanes are bounded by a cap instead. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (28 + 2) + 7 = 127 entries. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
 
 Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipeline to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
 
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region is empty, a child that the expander writes into it can go straight to a waiting lane (queue bypass).
+Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued, one at a time from the region's oldest entry, whose first index and count then step on. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region is empty, the first child of an entry that the expander writes into it can go straight to a waiting lane (queue bypass), and the entry is queued with the other three.
 
 The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
 
@@ -208,11 +208,11 @@ Every active hypothesis is updated by every complete snapshot, so ``LANES`` lane
 
 A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
 
-The refills share one codebook fetch a cycle, and every hypothesis but a root is written by the expander, one child a cycle. The block so starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off, and an expander that queues a parent's four children as one entry.
+The refills share one codebook fetch a cycle, and the expander writes a parent's four children as one entry in a cycle. The fetch is therefore the limit, and the block starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off.
 
 In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
 
-This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers and refills them from its macro one read a cycle, reads ahead of the expander's writes, and the expander writes a child straight into the registers when they have room. A region so supplies one hypothesis a cycle for as long as it holds entries.
+This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers, up to 28 hypotheses, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Through the macro an entry takes one write and one read of the macro's single port, so a region served from its macro still supplies up to two hypotheses a cycle, twice the fetch rate. Early expansions fill a region beyond its registers whenever the ranker is full, and in the bench's workload region 3 held up to 42 hypotheses. Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
 
 The command queue bounds the accepts. While every lane is active, the end word and the ten active hypotheses hold 11 of the 16 entries. An accept keeps its entry until the serializer takes the command, at most one a cycle, so when more than five lanes accept on one snapshot the later ones wait for entries, and with ten accepts in step lane 9 can miss one update. The serializer also limits accepts to 8 per snapshot in sustained work. Rejects and truncations return their entries at once.
 
@@ -236,7 +236,7 @@ Memories
      - Words 0 and 1 of every beam's statistics record
    * - ``u_queue0..1``
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the beam index
+     - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the first beam index and bits 11:9 the count of hypotheses
 
 Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
 
