@@ -16,7 +16,7 @@ SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
     $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 # Progress lines of the testbenches and the simulator's errors
-sim_progress = awk '/^(scan|xcheck|case): |ERROR|FATAL/ { print; fflush() }'
+sim_progress = awk '/^(scan|xcheck|case|ranker|test [a-z]+): |^BENCH|ERROR|FATAL/ { print; fflush() }'
 
 # Four-state simulation: LOG SOURCES
 # The cell models run in their functional view with a unit delay on every register output, so
