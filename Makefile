@@ -28,7 +28,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
 FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
-.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases ci versions clean FORCE
+.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case ci versions clean FORCE
 
 all: place check-floorplan check-sram-inputs
 
@@ -124,6 +124,35 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 	done
 	@echo "check-cases: every bad input failed as expected"
 
+# Ranker order in every bench run that makes survivors
+# The scoreboard is bound into the scheduler, which the sign-off bench may not look into, so it runs here.
+# RANKER_RUNS lists the plusargs of each run, with a colon between them. The order run must also fill
+# region 1 past its seven registers.
+RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
+RANKER_BENCH := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv tb/ranker_scoreboard.sv
+RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
+RANKER_CASE_RTL := $(SIMCHECKS)/ranker_case
+
+check-ranker: $(RTL_FILES) $(RANKER_BENCH)
+	@mkdir -p $(SIMCHECKS)
+	@status=0; \
+	for run in $(RANKER_RUNS); do \
+	    log=$(SIMCHECKS)/ranker_$${run//[:=]/_}.log; \
+	    echo "check-ranker: +test=$${run//:/ +}"; \
+	    ( $(call simulate_pass,check-ranker,$$log,$(RTL_FILES) $(RANKER_BENCH) --top bsp_tb +test=$${run//:/ +} +period_ns=13.02,^ranker: [1-9][0-9]* releases) ) || status=1; \
+	    grep -q "^BENCH PASS" $$log || { echo "check-ranker: FAIL, the bench did not pass in $$log"; status=1; }; \
+	done; \
+	grep -q -E "regions held at most [0-9]+ ([89]|[1-9][0-9]+) " $(SIMCHECKS)/ranker_order.log || \
+	    { echo "check-ranker: FAIL, region 1 stayed inside its register buffer in the order run"; status=1; }; \
+	exit $$status
+
+# Ranker scoreboard on a ranker with ties to the later arrival, which must fail
+check-ranker-case: $(RTL_FILES) $(RANKER_BENCH) $(RANKER_CASE)
+	@echo "check-ranker-case: $(RANKER_CASE) must fail"
+	@rm -rf $(RANKER_CASE_RTL) && mkdir -p $(RANKER_CASE_RTL) && cp -r rtl $(RANKER_CASE_RTL)/
+	@patch --quiet -d $(RANKER_CASE_RTL) -p1 < $(RANKER_CASE)
+	@$(call simulate_fail,check-ranker-case,$(SIMCHECKS)/case_ranker.log,$(addprefix $(RANKER_CASE_RTL)/,$(RTL_FILES)) $(RANKER_BENCH) --top bsp_tb +test=backpressure +period_ns=13.02,$(RANKER_CASE))
+
 # Sign-off of the sources
 # The lock, the design description, every bench run, coverage and mutants need no layout.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -132,8 +161,8 @@ function:
 	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/bsp.function)
 
 # Continuous integration
-ci: function place check-floorplan check-sram-inputs check-cases early equivalence equivalence-case \
-    scan-sim scan-sim-case xcheck xcheck-case
+ci: function check-ranker check-ranker-case place check-floorplan check-sram-inputs check-cases early equivalence \
+    equivalence-case scan-sim scan-sim-case xcheck xcheck-case
 
 # Whole sign-off
 # Every stage is built from the sources, then the sign-off command and the own checks judge the
