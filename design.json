@@ -66,7 +66,8 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1854,6 +1854,200 @@ module bsp_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test order: release order of the ranker seen at the ports, region 1
+  // beyond its register buffer, a full command queue and credits that
+  // return two at a time
+
+  // Find phasors whose beam sample under the quadrant snapshot has exactly this energy
+  function automatic bit energy_vector(int energy, output bit [95:0] vector);
+    vector = 0;
+    for (int yi = 248; yi >= 0; yi--) begin
+      int rest;
+      int yq;
+      rest = energy - yi * yi;
+      if (rest < 0) continue;
+      yq = int'($sqrt(real'(rest)));
+      while (yq * yq > rest) yq--;
+      while ((yq + 1) * (yq + 1) <= rest) yq++;
+      if (yq <= 248 && yq * yq == rest) begin
+        vector = stimulus::quadrant_vector(plan_phase, yi, yq);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic load_energy(int beam, int energy);
+    bit [95:0] vector;
+    if (!energy_vector(energy, vector)) fail($sformatf("no phasors give energy %0d", energy));
+    load_vector(beam, vector);
+  endtask
+
+  // Six roots accept on one snapshot, with gaps long enough that every
+  // dispatch ends before the next snapshot. Roots 0 and 1 arrive first and
+  // the better of them is released at once; the other four follow, all of
+  // them waiting, best first and ties to the lower lane. Each release
+  // fills the next four lane slots in lane order, so the children's
+  // commands leave in release order.
+  task automatic order_wave(string name, int snapshots, bit [31:0] accept, int energy[6]);
+    int score[6];
+    int release_order[$];
+    int expected[$];
+    int observed[$];
+    bit taken[6];
+    string text;
+    progress(name);
+    program_setup(6, 1);
+    program_level(0, accept, 32'h8000_0000, 0, 0, snapshots);
+    program_level(1, 1, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    for (int r = 0; r < 6; r++) begin
+      load_energy(r, energy[r]);
+      score[r] = snapshots * energy[r];
+      taken[r] = 0;
+    end
+    for (int b = 6; b < 30; b++) load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+
+    // Predict the release order
+    release_order.push_back((score[1] > score[0]) ? 1 : 0);
+    taken[release_order[0]] = 1;
+    repeat (5) begin
+      int best;
+      best = -1;
+      for (int r = 0; r < 6; r++)
+        if (!taken[r] && (best < 0 || score[r] > score[best])) best = r;
+      release_order.push_back(best);
+      taken[best] = 1;
+    end
+    for (int r = 0; r < 6; r++) expected.push_back(r);
+    foreach (release_order[i])
+      for (int k = 0; k < 4; k++) expected.push_back(child_beam(6, release_order[i], 0, k));
+
+    stream_gap = 80;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    text = "";
+    foreach (release_order[i]) text = {text, $sformatf(" %0d (S %0d)", release_order[i], score[release_order[i]])};
+    progress($sformatf("%s, expected release order%s", search_summary(), text));
+
+    // Let every root reach its lane before the first snapshot
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(20000);
+    stream_stop();
+    stream_gap = 0;
+    foreach (cmd_log[i])
+      if (cmd_log[i].word[31:30] == 2'b01) observed.push_back(command_beam(cmd_log[i].word));
+    if (observed != expected) begin
+      text = "";
+      foreach (observed[i]) text = {text, $sformatf(" %0d", observed[i])};
+      fail($sformatf("commands in the order%s, not in the release order", text));
+    end
+    search_check();
+  endtask
+
+  // Region 1 past its seven registers. Roots 2 to 5 accept on their eighth
+  // snapshot with the lowest scores, so the full ranker expands them early
+  // one by one while the deeper regions keep the lanes, and their children
+  // pile up in region 1.
+  task automatic order_region_memory();
+    bit [31:0] early;
+    progress("region 1 beyond its register buffer, read back from its queue memory");
+    program_setup(6, 3);
+    program_steered_levels(8);
+    random_phases();
+    plan_full_tree(1, 1, 100);
+    for (int b = 0; b < BEAMS; b++) plan_mode[b] = MODE_HIGH;
+    for (int b = 2; b < 6; b++) begin
+      plan_count[b] = 8;
+      plan_mode[b] = MODE_LOW;
+    end
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+    if (early < 4) fail("too few early expansions to fill region 1");
+  endtask
+
+  // Fifteen accepts and the end word fill all sixteen entries while cmd_ready is low
+  task automatic order_full_queue();
+    progress("command queue holding sixteen words while cmd_ready is low");
+    program_setup(3, 1);
+    program_steered_levels(4);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < 15; b++) plan_decision[b] = DECISION_ACCEPT;
+    load_plan();
+    cmd_hold = 1;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    progress(search_summary());
+    stream_enable = 1;
+    wait_busy_clear(20000);
+    stream_stop();
+    wait_cycles(300);
+    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+    cmd_hold = 0;
+    search_wait_end(2000);
+    search_check();
+  endtask
+
+  // Credits that come back two at a time to many waiting lanes. With
+  // cmd_ready low the roots and the first ten children use every entry.
+  // Lanes 0 to 7 then accept and keep theirs, and lanes 8 and 9 reject on
+  // one edge, which frees two entries for ten waiting shadows.
+  task automatic order_credit_pairs();
+    int start;
+    bit [31:0] accepted;
+    bit [31:0] decided;
+    progress("two entries freed at once with ten lanes waiting");
+    program_setup(6, 1);
+    program_steered_levels(4);
+    random_phases();
+    load_energy(0, 120050);
+    load_energy(1, 114865);
+    load_energy(2, 110005);
+    load_energy(3, 105010);
+    load_energy(4, 99989);
+    load_energy(5, 10000);
+    for (int b = 6; b < 26; b++) load_energy(b, (b == 14 || b == 15) ? 10000 : 90000);
+    cmd_hold = 1;
+    stream_gap = 80;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    wait_cycles(40);
+    start = stream_sent;
+    stream_enable = 1;
+    while (stream_sent != start + 6) @(stream_event);
+
+    // Count what the held entries allowed: fifteen accepts, and the three rejects
+    raw_read(ADDR_ACCEPT_COUNT, accepted);
+    raw_read(ADDR_DECISION_COUNT, decided);
+    progress($sformatf("stopped at %0d accepts and %0d decisions", accepted, decided));
+    if (accepted != 15 || decided != 18)
+      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 15 and 18", accepted, decided));
+    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+    cmd_hold = 0;
+    search_wait_end(20000);
+    stream_stop();
+    stream_gap = 0;
+    search_check();
+  endtask
+
+  task automatic test_order();
+    int wave[6];
+
+    // Near scores within 32 of each other, and a tie between lanes 3 and 4
+    wave = '{60025, 40016, 40000, 45000, 45000, 50000};
+    order_wave("release order of five waiting roots with a tie", 1, 1, wave);
+
+    // Scores above 2^17, where a root moved down one place keeps its score
+    wave = '{120050, 90000, 99989, 80000, 85000, 94994};
+    order_wave("release order of five waiting roots with scores above 2^17", 2, 140000, wave);
+
+    order_region_memory();
+    order_full_queue();
+    order_credit_pairs();
+  endtask
+  // ---------------------------------------------------------------
   // Run
 
   initial begin
@@ -1877,6 +2071,7 @@ module bsp_tb;
       "resets": test_resets();
       "review": test_review();
       "random": test_random();
+      "order": test_order();
       default: fail("unknown test");
     endcase
     wait_cycles(20);
