@@ -2048,6 +2048,131 @@ module bsp_tb;
     order_credit_pairs();
   endtask
   // ---------------------------------------------------------------
+  // AXI requests that meet an executing read or a core reset
+
+  // Watch the AXI handshakes, noting the core edge of each
+  longint watch_read_taken;
+  longint watch_write_taken;
+  longint watch_read_answered;
+  bit watch_enable = 0;
+
+  always @(posedge s_axi_aclk) begin
+    if (watch_enable) begin
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) watch_read_taken = cycle;
+      if ((s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) || (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)) watch_write_taken = cycle;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) watch_read_answered = cycle;
+    end
+  end
+
+  // A write to the word that a read is executing waits for the read, which
+  // returns the word as it was. A write that is waiting when the read is
+  // taken goes first. The write starts one AXI cycle later each time.
+  task automatic test_write_behind_read();
+    int behind;
+    bit old_seen;
+    progress("write arriving while a read of the same codebook word executes");
+    axi_ready_percent = 100;
+    axi_order = 0;
+    behind = 0;
+    old_seen = 0;
+    for (int delay = 0; delay < 14; delay++) begin
+      int beam;
+      int word;
+      int address;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] read_data;
+      bit [31:0] value;
+      bit [1:0] read_resp;
+      bit [1:0] write_resp;
+      bit read_done;
+      bit write_done;
+      beam = stimulus::random_range(0, 511);
+      word = stimulus::random_range(0, 2);
+      address = ADDR_CODEBOOK + 16 * beam + 4 * word;
+      old_value = stimulus::random_word();
+      new_value = ~old_value;
+      reg_write(address, old_value);
+      axi_align();
+      watch_read_taken = -1;
+      watch_write_taken = -1;
+      watch_read_answered = -1;
+      watch_enable = 1;
+      fork
+        axi_read_raw(address, read_data, read_resp, read_done);
+        begin
+          axi_cycles(delay);
+          axi_write_raw(address, new_value, 4'hF, write_resp, write_done);
+        end
+      join
+      watch_enable = 0;
+      raw_read(address, value);
+      model.codebook_learn(beam, word, value);
+      if (!read_done || !write_done || read_resp != RESP_OKAY || write_resp != RESP_OKAY)
+        fail($sformatf("read and write of 0x%h, the write %0d AXI cycles later, not answered OKAY", address, delay));
+      else if (value != new_value)
+        fail($sformatf("write of 0x%h %0d AXI cycles behind a read left 0x%h", address, delay, value));
+      else if (read_data != old_value && read_data != new_value)
+        fail($sformatf("read of 0x%h with a write %0d AXI cycles later returned 0x%h", address, delay, read_data));
+      else if (read_data == new_value && old_seen)
+        fail($sformatf("read of 0x%h returned the later write at delay %0d, after earlier delays returned the old word", address, delay));
+      else if (read_data == old_value) begin
+        old_seen = 1;
+        if (watch_write_taken >= 0 && watch_write_taken > watch_read_taken && watch_write_taken < watch_read_answered) behind++;
+      end
+    end
+    progress($sformatf("%0d writes taken while the read executed", behind));
+    if (behind == 0) fail("no write was taken while a read executed");
+  endtask
+
+  // A read handed to the core just before rst_n acts may still be waiting
+  // for its memory when the core enters reset. It is answered once, OKAY
+  // with the word or SLVERR with 0, and the port works after the reset.
+  task automatic test_request_in_reset();
+    int answered;
+    int refused;
+    progress("rst_n asserted in each cycle of a codebook read");
+    answered = 0;
+    refused = 0;
+    axi_ready_percent = 100;
+    for (int offset = 0; offset < 40; offset++) begin
+      int beam;
+      int word;
+      int address;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit [1:0] resp;
+      bit done;
+      beam = stimulus::random_range(0, 511);
+      word = stimulus::random_range(0, 2);
+      address = ADDR_CODEBOOK + 16 * beam + 4 * word;
+      value = stimulus::random_word();
+      reg_write(address, value);
+      axi_align();
+      fork
+        axi_read_raw(address, data, resp, done);
+        begin
+          wait_cycles(offset);
+          core_reset_now(8);
+        end
+      join
+      if (!done) fail($sformatf("codebook read with rst_n at %0d not answered", offset));
+      else if (resp == RESP_OKAY) begin
+        answered++;
+        if (data != value) fail($sformatf("codebook read with rst_n at %0d returned 0x%h, expected 0x%h", offset, data, value));
+      end
+      else if (resp == RESP_SLVERR) begin
+        refused++;
+        if (data != 0) fail($sformatf("codebook read refused with rst_n at %0d returned 0x%h", offset, data));
+      end
+      else fail($sformatf("codebook read with rst_n at %0d answered %b", offset, resp));
+      reg_check(ADDR_SETUP);
+      reg_check(address);
+    end
+    progress($sformatf("%0d reads answered OKAY and %0d refused", answered, refused));
+    if (answered == 0 || refused == 0) fail("the resets did not fall on both sides of the reads");
+  endtask
+  // ---------------------------------------------------------------
   // Run
 
   initial begin
@@ -2063,12 +2188,18 @@ module bsp_tb;
     // Let the core leave reset before the first sample, except where the first cycle is the test
     if (test_name != "resets") axi_cycles(4);
     case (test_name)
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_write_behind_read();
+      end
       "snapshots": test_snapshots();
       "workload": test_workload();
       "latency": test_latency();
       "backpressure": test_backpressure();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_request_in_reset();
+      end
       "review": test_review();
       "random": test_random();
       "order": test_order();
