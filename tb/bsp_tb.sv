@@ -1945,6 +1945,32 @@ module bsp_tb;
     search_check();
   endtask
 
+  // Twenty-four level-1 survivors with scores above 2^17 arrive in pairs over
+  // two snapshots and pass each other in the ranker
+  task automatic order_deep_scores();
+    progress("level-1 survivors with scores above 2^17 arriving in pairs");
+    program_setup(6, 2);
+    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(1, 140000, 32'h8000_0000, 0, 0, 2);
+    program_level(2, 1, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    for (int b = 0; b < 6; b++)
+      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+    for (int b = 6; b < 30; b++)
+      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(200, 248), stimulus::random_range(180, 248)));
+    for (int b = 30; b < 126; b++)
+      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+    stream_gap = 40;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(40000);
+    stream_stop();
+    stream_gap = 0;
+    search_check();
+  endtask
+
   // Region 1 past its seven registers. Roots 2 to 5 accept on their eighth
   // snapshot with the lowest scores, so the full ranker expands them early
   // one by one while the deeper regions keep the lanes, and their children
@@ -1967,27 +1993,31 @@ module bsp_tb;
     if (early < 4) fail("too few early expansions to fill region 1");
   endtask
 
-  // Fifteen accepts and the end word fill all sixteen entries while cmd_ready is low
+  // Fifteen accepts and the end word fill all sixteen entries while cmd_ready
+  // is low. Sixteen words a search move the queue's wrap point by one, so
+  // fifteen searches leave the full queue at every place in its storage.
   task automatic order_full_queue();
-    progress("command queue holding sixteen words while cmd_ready is low");
+    progress("command queue holding sixteen words while cmd_ready is low, fifteen times");
     program_setup(3, 1);
     program_steered_levels(4);
-    random_phases();
-    plan_clear();
-    for (int b = 0; b < 15; b++) plan_decision[b] = DECISION_ACCEPT;
-    load_plan();
-    cmd_hold = 1;
-    search_begin(stimulus::quadrant_snapshot(plan_phase));
-    check_plan();
+    repeat (15) begin
+      random_phases();
+      plan_clear();
+      for (int b = 0; b < 15; b++) plan_decision[b] = DECISION_ACCEPT;
+      load_plan();
+      cmd_hold = 1;
+      search_begin(stimulus::quadrant_snapshot(plan_phase));
+      check_plan();
+      stream_enable = 1;
+      wait_busy_clear(20000);
+      stream_stop();
+      wait_cycles(20);
+      if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+      cmd_hold = 0;
+      search_wait_end(2000);
+      search_check();
+    end
     progress(search_summary());
-    stream_enable = 1;
-    wait_busy_clear(20000);
-    stream_stop();
-    wait_cycles(300);
-    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
-    cmd_hold = 0;
-    search_wait_end(2000);
-    search_check();
   endtask
 
   // Credits that come back two at a time to many waiting lanes. With
@@ -2043,6 +2073,7 @@ module bsp_tb;
     wave = '{120050, 90000, 99989, 80000, 85000, 94994};
     order_wave("release order of five waiting roots with scores above 2^17", 2, 140000, wave);
 
+    order_deep_scores();
     order_region_memory();
     order_full_queue();
     order_credit_pairs();
