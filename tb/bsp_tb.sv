@@ -1877,6 +1877,16 @@ module bsp_tb;
     return 0;
   endfunction
 
+  // Draw the two parts one after the other, since the order in which a simulator
+  // evaluates function arguments is not defined
+  function automatic bit [95:0] drawn_vector(int low_i, int high_i, int low_q, int high_q);
+    int yi;
+    int yq;
+    yi = stimulus::random_range(low_i, high_i);
+    yq = stimulus::random_range(low_q, high_q);
+    return stimulus::quadrant_vector(plan_phase, yi, yq);
+  endfunction
+
   task automatic load_energy(int beam, int energy);
     bit [95:0] vector;
     if (!energy_vector(energy, vector)) fail($sformatf("no phasors give energy %0d", energy));
@@ -1906,7 +1916,7 @@ module bsp_tb;
       score[r] = snapshots * energy[r];
       taken[r] = 0;
     end
-    for (int b = 6; b < 30; b++) load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+    for (int b = 6; b < 30; b++) load_vector(b, drawn_vector(40, 240, 0, 240));
 
     // Predict the release order
     release_order.push_back((score[1] > score[0]) ? 1 : 0);
@@ -1955,11 +1965,11 @@ module bsp_tb;
     program_level(2, 1, 32'h8000_0000, 0, 0, 1);
     random_phases();
     for (int b = 0; b < 6; b++)
-      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+      load_vector(b, drawn_vector(40, 240, 0, 240));
     for (int b = 6; b < 30; b++)
-      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(200, 248), stimulus::random_range(180, 248)));
+      load_vector(b, drawn_vector(200, 248, 180, 248));
     for (int b = 30; b < 126; b++)
-      load_vector(b, stimulus::quadrant_vector(plan_phase, stimulus::random_range(40, 240), stimulus::random_range(0, 240)));
+      load_vector(b, drawn_vector(40, 240, 0, 240));
     stream_gap = 40;
     search_begin(stimulus::quadrant_snapshot(plan_phase));
     progress(search_summary());
