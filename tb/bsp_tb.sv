@@ -2072,6 +2072,75 @@ module bsp_tb;
     search_check();
   endtask
 
+  // Accept to child without contention from lane 1, the odd E pipeline. Root 0
+  // truncates in lane 0 on the same snapshot, and root 1 accepts. Its first
+  // child must take part in a snapshot that starts at a + 5, as from lane 0.
+  task automatic order_odd_lane_latency();
+    snapshot_t x;
+    snapshot_t zero;
+    longint child_energy[4];
+    int first_taken[4];
+    int child_latency;
+    bit [31:0] score;
+    progress("accept to child without contention from lane 1");
+    program_setup(2, 1);
+    program_level(0, 1, 32'h8000_0000, 20000, 0, 1);
+    program_level(1, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    zero = stimulus::zero_snapshot();
+    load_vector(0, stimulus::quadrant_vector(plan_phase, 100, 0));
+    load_vector(1, stimulus::quadrant_vector(plan_phase, 200, 30));
+    for (int k = 0; k < 4; k++) begin
+      load_vector(6 + k, stimulus::quadrant_vector(plan_phase, 40 + 15 * k, 10));
+      child_energy[k] = beam_energy(x, model.phasors(6 + k));
+      first_taken[k] = -1;
+    end
+    for (int gap = 1; gap <= 12; gap++) begin
+      longint last_edge;
+      search_begin(x);
+      wait_cycles(40);
+      send_snapshot(x, 0);
+      last_edge = snapshot_last_edge;
+
+      // Start the next snapshot at edge t + gap
+      while (cycle + 1 < last_edge + gap) @(negedge clk);
+      send_snapshot(x, 0);
+      repeat (8) begin
+        if (end_word_seen()) break;
+        wait_cycles(4);
+        send_snapshot(zero, 0);
+      end
+      search_wait_end(600);
+      wait_cycles(8);
+
+      // See which children took part in the snapshot that began at t + gap
+      for (int k = 0; k < 4; k++) begin
+        int i;
+        i = model.find_expected(6 + k);
+        raw_read(ADDR_STATS + 8 * (6 + k), score);
+        if (i < 0) fail($sformatf("child %0d not predicted", 6 + k));
+        else if (score == 32'(child_energy[k])) begin
+          if (first_taken[k] < 0) first_taken[k] = gap;
+        end
+        else if (score == 0) begin
+          model.expected[i].score = 0;
+          if (first_taken[k] >= 0) fail($sformatf("child %0d took part at gap %0d but not at gap %0d", 6 + k, first_taken[k], gap));
+        end
+        else fail($sformatf("child %0d record S %0d is neither snapshot", 6 + k, score));
+      end
+      search_check();
+    end
+    child_latency = 99;
+    for (int k = 0; k < 4; k++)
+      if (first_taken[k] >= 0 && first_taken[k] - 7 < child_latency) child_latency = first_taken[k] - 7;
+    if (child_latency == 99) fail("no child of lane 1 loaded within 12 cycles of the snapshot end");
+    else begin
+      progress($sformatf("first child of lane 1 loaded at a + %0d", child_latency));
+      if (child_latency != 5) fail($sformatf("first child of lane 1 loaded at a + %0d, not a + 5", child_latency));
+    end
+  endtask
+
   task automatic test_order();
     int wave[6];
 
@@ -2083,6 +2152,7 @@ module bsp_tb;
     wave = '{120050, 90000, 99989, 80000, 85000, 94994};
     order_wave("release order of five waiting roots with scores above 2^17", 2, 140000, wave);
 
+    order_odd_lane_latency();
     order_deep_scores();
     order_region_memory();
     order_full_queue();
