@@ -278,6 +278,8 @@ Neither reset has an asynchronous effect inside the block. ``rst_n`` and ``s_axi
 
 ``rst_n`` first closes the AXI side at an AXI edge, then holds the core in reset from one AXI cycle later. ``axi_slave`` answers a request that it took but did not hand over with SLVERR, and lets any response complete. On release the core leaves reset first and the AXI side opens one AXI cycle later. No port so accepts a transfer while the logic behind it is in reset, and a master never sees a handshake that the block did not count.
 
+No request is handed to ``config_regs`` while the core is in reset. ``axi_slave`` hands a request over only at an AXI edge at which it is open, and it is closed after the closing edge A until one AXI cycle after the release edge D, while the core is held only from one AXI cycle after A until D. A request handed over at A or earlier can still be in the core when the reset begins, because a codebook or statistics read waits for its memory, whereas a register access ends before the reset begins. Such a request was taken but not executed, so it is answered with SLVERR and read data 0, as the interface description states in its section Resets.
+
 ``s_axi_aresetn`` clears only ``axi_slave``, synchronously, so the request registers that ``config_regs`` samples never change in the middle of a sample. A request that ``config_regs`` has taken is completed whole.
 
 The minimum lengths in the interface description follow from these chains. ``rst_n`` needs three AXI edges to close the AXI side, one AXI cycle before the core reset, and at least two core cycles of reset for the deepest pipeline (the command queue's output register and the macros' chip selects), which is five AXI cycles. Eight are required to leave margin for the release. ``s_axi_aresetn`` needs three AXI edges to reach the interface and one to clear it, which is four.
