@@ -1854,9 +1854,9 @@ module bsp_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Test order: release order of the ranker seen at the ports, region 1
-  // beyond its register buffer, a full command queue and credits that
-  // return two at a time
+  // Test order: the ranker's release order seen at the ports, accept to
+  // child from lane 1, big scores passing each other, region 1 beyond its
+  // register buffer, a full command queue and entries freed two at a time
 
   // Find phasors whose beam sample under the quadrant snapshot has exactly this energy
   function automatic bit energy_vector(int energy, output bit [95:0] vector);
@@ -1894,9 +1894,9 @@ module bsp_tb;
   endtask
 
   // Six roots accept on one snapshot, with gaps long enough that every
-  // dispatch ends before the next snapshot. Roots 0 and 1 arrive first and
-  // the better of them is released at once; the other four follow, all of
-  // them waiting, best first and ties to the lower lane. Each release
+  // dispatch ends before the next snapshot. Roots 0 and 1 arrive first, and
+  // the better of them is released at once. The other four follow while all
+  // of them wait, best first and ties to the earlier arrival. Each release
   // fills the next four lane slots in lane order, so the children's
   // commands leave in release order.
   task automatic order_wave(string name, int snapshots, bit [31:0] accept, int energy[6]);
