@@ -19,7 +19,7 @@ Ordinary operation
      - With all lanes busy, survivor A (S = accept + 3) was expanded at once and survivor B (S = accept + 200), accepted a snapshot later, had its children queued behind A's. Levels 1 and 3 also shared one queue.
      - high
      - The ranker releases the best survivor of the deepest level whose region holds fewer than four entries. Each level has its own 128-entry region.
-     - ``review``: "O1 dispatch order with a later, better survivor while lanes are busy"
+     - ``review``: "O1 dispatch order with a later, better survivor while lanes are busy"; ``order``: "release order of five waiting roots with a tie"; ``make check-ranker`` on every release
    * - O2
      - A decision comes 3 to 9 cycles after a snapshot and the next hypothesis reached its lane after the next snapshot had begun, so a lane idled two snapshots per hypothesis (6.7 updates per snapshot at four snapshots a hypothesis).
      - medium
@@ -148,7 +148,7 @@ Second reading
      - With R = 6, LANES = 10 and every beam accepted on its first snapshot, the 16-entry ranker dropped at least four survivors by the third round, and their subtrees were never tested.
      - high
      - A survivor that meets a full ranker is expanded at once if it is the worst, or else the ranker's worst is. Nothing is dropped.
-     - ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
+     - ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"; ``make check-ranker`` on every early expansion and ``EARLY_COUNT``
    * - R4
      - A signal wire at the ordinary 0.3 um spacing beside a met3 trunk passed both DRC and a trunk report that checked only layer, width and the rule.
      - medium

@@ -6,7 +6,7 @@ The block is verified by a self-checking top-level testbench written from the sp
 Testbench
 ---------
 
-The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``tb/bsp_model.sv``) predicts every search bit for bit where the specification makes the outcome independent of timing. Each search uses one snapshot repeated, so every beam's energy is fixed, and the codebook and thresholds steer each beam to accept, reject or truncate after a chosen number of snapshots. The model then gives the set of hypotheses tested, each one's statistic, decision and snapshot count, the statistics records, the set of commands and the end word. Command order is checked against the rules that the specification states: the end word comes last and a parent's command precedes its children's. Protocol checkers on the command and AXI channels run in every run, and check that each transfer happens exactly once and that no address or data handshake completes while the core is held in reset.
+The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``tb/bsp_model.sv``) predicts every search bit for bit where the specification makes the outcome independent of timing. Each search uses one snapshot repeated, so every beam's energy is fixed, and the codebook and thresholds steer each beam to accept, reject or truncate after a chosen number of snapshots. The model then gives the set of hypotheses tested, each one's statistic, decision and snapshot count, the statistics records, the set of commands and the end word. Command order is checked against the rules that the specification states: the end word comes last and a parent's command precedes its children's. Where the specification fixes the whole order, as in the order run, the commands are compared in sequence. Protocol checkers on the command and AXI channels run in every run, and check that each transfer happens exactly once and that no address or data handshake completes while the core is held in reset.
 
 .. list-table::
    :header-rows: 1
@@ -19,42 +19,226 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=latency``
      - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them
    * - ``+test=registers``
-     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read
+     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes
    * - ``+test=snapshots``
      - Gaps, restarts in mid-snapshot after one to seven samples, orphan samples, counters, searches under malformed traffic
    * - ``+test=backpressure``
      - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, an access in the first cycle after each reset
+     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset
    * - ``+test=resets +seed=7`` from a random start state
      - The same from a random state of every register. The design's assertions are held off until both resets have acted, since its invariants hold only from then
    * - ``+test=review``
      - The review findings O1, O3, O4 and L3
    * - ``+test=random`` (seeds 1 to 3)
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
+   * - ``+test=order``
+     - Release order at the ports. Six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. The commands must match the specification's order exactly, in one search with scores 16 apart and a tie and in one with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 1 filled past its seven registers by early expansions of four late roots, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
 
 The figures measured on commit 9a23d62 and after are 10.0 updates per snapshot (lane occupancy 1.0), 9.2 updates per snapshot with the first-snapshot mix, 2 cycles from accept to command and 5 from accept to child.
+
+Ranker scoreboard
+-----------------
+
+At the ports the ranker's order shows only in the order and timing of hypotheses, which the specification fixes in a few arrangements only. A scoreboard (``tb/ranker_scoreboard.sv``) is therefore bound into ``scheduler``, where it watches the survivors reaching the ranker, the releases, the early expansions, the region writes and dispatches and ``EARLY_COUNT``. It keeps its own model of the 16-entry ranker from the arrivals and checks every event against the specification's rules:
+
+* A release takes the survivor that is ahead of every other settled survivor whose region was open at this edge and the one before. A survivor is ahead of another when its level is deeper, or at one level when its score is higher, or with equal scores when it arrived first. The released survivor's region must hold fewer than four entries, and no early expansion may be waiting.
+* An early expansion takes the survivor that met a full ranker, the lower-scored of the newcomer and the worst survivor held. Ties go against the newcomer, and the worst of several equal scores is the latest arrival.
+* The expander may not stay free for two edges while a settled survivor could go or an early expansion waits.
+* Each region reads as open exactly when it holds fewer than four entries, counting entries written and not yet dispatched.
+* At the end of every search ``EARLY_COUNT`` equals the model's count, and the ranker is empty.
+
+The specification leaves some timing and order open, and the scoreboard assumes the following:
+
+* A survivor settles three edges after it reaches the ranker's inputs. A release may take a survivor that has not settled, but is never faulted for passing one over.
+* Two survivors that reach the ranker at one edge arrive in the order of their lanes, lower first, as their commands leave. This decides a tie between them and which of them meets a full ranker first.
+* Two survivors expanded early at one edge may leave in either order. The design expands the higher-scored one first.
+* A survivor takes its place one edge after it reaches the ranker's inputs, and a release at that edge makes room for it first. Whether it met a full ranker is judged then.
+
+``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in about 24 s. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and the order run must also fill region 1 past its seven registers. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
+
+.. list-table:: Scoreboard results, ``make check-ranker`` on commit b71cd92
+   :header-rows: 1
+   :widths: 28 14 16 14 12 16
+
+   * - Run
+     - Releases
+     - Early expansions
+     - Searches
+     - Most held
+     - Region maxima
+   * - ``workload``
+     - 212
+     - 40
+     - 2
+     - 16
+     - 0 6 40 22
+   * - ``latency``
+     - 16
+     - 0
+     - 16
+     - 0
+     - 0 0 0 0
+   * - ``registers``
+     - 1
+     - 0
+     - 41
+     - 0
+     - 0 0 0 0
+   * - ``snapshots``
+     - 10
+     - 0
+     - 2
+     - 0
+     - 0 0 0 0
+   * - ``backpressure``
+     - 298
+     - 122
+     - 6
+     - 16
+     - 6 7 37 48
+   * - ``resets``
+     - 159
+     - 68
+     - 3
+     - 16
+     - 0 4 41 19
+   * - ``review``
+     - 48
+     - 0
+     - 10
+     - 9
+     - 0 0 7 0
+   * - ``order``
+     - 172
+     - 46
+     - 20
+     - 16
+     - 0 13 16 7
+   * - ``random`` seeds 1, 2, 3
+     - 26, 16, 31
+     - 0
+     - 9 each
+     - 2, 2, 5
+     - at most 7
 
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check passes with all runs: 99.7% of lines and 98.8% of branches in a run without the random start, and above the 90% bars with it. Its mutant check passes the bars. In the default draw two mutants survive, and no test can catch either, because neither changes an output:
+Sign-off's coverage check passes with all twelve runs on commit b71cd92: 100% of lines (912 of 912) and 99.8% of branches (404 of 405). The one branch not reached is the scan-mode bypass in ``reset_sync``.
+
+The mutant check passes its bars in the default draw, which is the one that sign-off judges. The table gives the mutants caught in each draw that was run, against bars of 26 of 30 for the whole design and 14 of 20 for the control logic.
+
+.. list-table:: Mutants caught, ``signoff run --only mutants`` with ``--seed`` as given
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Draw
+     - Whole design, commit 84cad73
+     - Whole design, this bench
+     - Control, commit 84cad73
+     - Control, this bench
+   * - default
+     - passed, count not recorded
+     - 29 of 30 (51bd62a)
+     - passed, count not recorded
+     - 19 of 20 (51bd62a)
+   * - seed 2
+     - not recorded
+     - 28 of 30, 2 set aside (51bd62a)
+     - not recorded
+     - 16 of 20, 1 proved equivalent (51bd62a)
+   * - seed 3
+     - 20 of 30, fails
+     - 22 of 30, fails (b71cd92)
+     - 17 of 20
+     - 18 of 20 (b71cd92)
+   * - seed 4
+     - 28 of 30
+     - 29 of 30 (b71cd92)
+     - 18 of 20
+     - 18 of 20 (b71cd92)
+
+In the default draw two mutants survive, and no test can catch either, because neither changes an output:
 
 * Survivor 16 holds off region 0's write to its queue memory. Region 0 holds at most six roots, which its seven-entry register buffer always takes, so the memory path of region 0 is never used.
 * Survivor 103 holds the chip select of ``u_queue1`` active. It adds reads of the idle memory whose data nothing uses.
 
-A draw with ``--seed 2`` left survivors in the ranker's ordering logic and in bit 5 of the search number. A test of 40 searches was added for the search number. The ranker's ordering among more than two waiting survivors is still not checked exactly.
+The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad73 and again after the tests below were added. With ``--seed 4`` the check passes its bars. With ``--seed 3`` it still fails the bar of the whole-design draw, because five of its eight survivors cannot change an output and three are caught only by the ranker scoreboard. Sign-off's proof replaces a mutant that changes no output, but it did not decide these within its time. The table gives each survivor of the first runs and its answer. Numbers are those of sign-off's ``mutants.csv``, where a mutant of a two-entry array sometimes names the other entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Draw, number
+     - Mutant
+     - Answer
+   * - 3, 2
+     - Bit 0 of the lane index of E pipeline 1 stuck at 1 (sign-off names it ``decision_lane[0]``, and it is compared with the odd lanes only)
+     - Cannot change an output. Pipeline 1 serves the odd lanes alone, and its lane index is an OR of odd numbers, so bit 0 is 1 whenever a decision of that pipeline is valid
+   * - 3, 3
+     - Bit 5 of region 0's write pointer stuck at 0 at ``u_queue0``'s address
+     - Cannot change an output. Region 0 never writes its memory, as for survivor 16 of the default draw
+   * - 3, 8
+     - Clock gate of lane 7 always enabled
+     - Cannot change an output. While a lane holds no hypothesis its registers only take samples and flags that a load clears or overwrites: the load clears the slot's snapshot flags, the accumulator restarts at every first sample and the held sample is written at every last one. The gate only saves power
+   * - 3, 10
+     - Command queue storage entry 12 written at every edge
+     - Caught by ``+test=order`` ("command queue holding sixteen words ... fifteen times"), which holds the full queue at every place of its storage
+   * - 3, 16
+     - Ranker sees the level of place 9 as that of place 8
+     - Caught by ``make check-ranker`` (workload run). At the ports it changes only which of two survivors is released first
+   * - 3, 18
+     - Arrival compared with place 11 as if bit 5 of its score were set
+     - Caught by ``make check-ranker`` (backpressure run), not at the ports
+   * - 3, 19
+     - Ranker clock gate enabled at every edge
+     - Cannot change an output. Without an arrival, release or early expansion, the merge writes every entry back in its place and keeps the fill and the early queue, and places beyond the count only ever take 0. The gate only saves power
+   * - 3, 22
+     - Bit 2 of region 0's prefetch room inverted
+     - Cannot change an output. Region 0 stores nothing in memory, so it never prefetches
+   * - 3, 23
+     - Ranker ignores place 13 when it looks for the levels present
+     - Caught by ``make check-ranker`` (backpressure and resets runs), not at the ports
+   * - 3, 27
+     - The second grant of a free entry also takes lane 6
+     - Caught by ``+test=order`` ("two entries freed at once with ten lanes waiting"): the search stops at 16 accepts instead of 15
+   * - 3, 104
+     - The pair offer takes the second input's region as open
+     - Not caught. It delays a release by two edges when two survivors reach an empty ranker together and the second is deeper with its region full. The specification gives no latency for a release after two arrivals, so no test written from it can tell, and the scoreboard does not either
+   * - 3, 106
+     - The end word's entry is taken also in the edge in which the search ends
+     - Cannot change an output. The next search's end word then takes its entry at the end of the previous search instead of at its start. No hypothesis can take an entry between searches, and a search whose end word holds its entry activates hypotheses from its first edge either way, so every search runs with the same free entries
+   * - 3, 110
+     - Region 1 never writes a word read from its memory into its buffer
+     - Caught by ``+test=order`` ("region 1 beyond its register buffer"), which leaves up to 13 entries in region 1
+   * - 4, 18
+     - An entry that moves from place 1 to place 2 loses bit 17 of its score
+     - Caught by ``+test=order`` ("level-1 survivors with scores above 2^17 arriving in pairs")
+   * - 4, 27
+     - Bit 25 of ``OCCUPANCY_COUNT`` inverted at its register
+     - Cannot change an output. The inverted bit also feeds the adder, so the count reads right at every second core edge and 2^25 too high at the others. Every register read samples the count at the same phase of the AXI clock, which is the right one, because the core reset and every request move at AXI edges
+   * - 4, 94
+     - Lane 6's slot flag ``aged`` not cleared at a load or final decision
+     - Cannot change an output. The flag follows the slot's valid bit one edge later anyway, so it stays high for one edge after the slot is freed and passes that on to ``settled`` for one more. A slot is loaded at least three edges after it is freed, because the codebook read lies between, and the load clears ``settled`` and the snapshot flags that it may have set while the slot was empty
+   * - 4, 97
+     - Region 0's buffer written at every edge without an arrival
+     - Cannot change an output. The write goes to the first free place of the buffer, so it changes only places that hold no entry, and every entry written later is written by its own arrival
+
+The rerun of ``--seed 2`` on commit b71cd92 left mutants 28 and 29 of the whole draw and 91, 92, 93, 105 and 106 of the control draw. Mutant 106 (the pair offer ignores the second input) is now caught by the order run's accept to child from lane 1 (run of commit 51bd62a), and mutant 29 (``EARLY_COUNT`` counts two early expansions at one edge as three) by the scoreboard. Mutant 93 holds the ranker's clock enabled and cannot change an output, as mutant 19 of seed 3. Mutant 28 (place 14 takes its own score when place 15 moves up) is caught neither by the bench nor by the scoreboard, and 91, 92 and 105 have not been analysed.
 
 Not covered
 -----------
 
 * Counter wrap-around, the search number's wrap, and the end word's saturation at 1023, which a search of at most 510 beams cannot reach.
-* The exact ``EARLY_COUNT``, and which survivor is expanded early. The count is checked to be above zero.
-* Best-first order among more than two waiting survivors.
-* Region 1 overflowing its register buffer into its queue memory.
-* A request that reaches the core while it is in reset, and a write waiting behind an executing read.
+* At the ports, ``EARLY_COUNT`` is predicted only where it must be 0, and checked to be above zero after an overflow. The scoreboard checks it exactly in every search of its runs.
+* At the ports, the release order is compared exactly only for six roots released on one snapshot. Longer queues of waiting survivors, mixed levels and early expansions are checked by the scoreboard alone, under the assumptions stated above. Its timing allowances (a survivor settles in three edges, the expander may stay free for one edge) are the scoreboard's, not the specification's.
+* Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw and mutant 28 of the seed-2 draw are not caught.
+* The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
 * Scan mode, which the scan-shift simulation covers for shifting only.
+
+A request cannot reach the core for the first time while the core is in reset, as the specification shows in its section Resets, so that case has no test. A read that is still in the core when the reset begins is tested in the resets run.
 
 Own checks
 ----------
@@ -77,3 +261,7 @@ Own checks
      - A four-state simulation of the RTL and of the netlist from an unknown state, in which no control output is unknown after both resets. Fails when the core reset is left out
    * - ``make equivalence``
      - The placed netlist is proved equal to the RTL with the scan controls at 0. Fails on a netlist with one gate swapped
+   * - ``make check-ranker``
+     - The ranker scoreboard in every bench run that makes survivors, as described above, and region 1 past its register buffer in the order run
+   * - ``make check-ranker-case``
+     - The scoreboard fails the backpressure run on a ranker whose ties go to the later arrival, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``
