@@ -55,9 +55,9 @@ The specification leaves some timing and order open, and the scoreboard assumes 
 * Two survivors expanded early at one edge may leave in either order. The design expands the higher-scored one first.
 * A survivor takes its place one edge after it reaches the ranker's inputs, and a release at that edge makes room for it first. Whether it met a full ranker is judged then.
 
-``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in about 24 s. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and the order run must also fill region 1 past its seven registers. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
+``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and the order run must also fill region 1 past its seven registers. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
 
-.. list-table:: Scoreboard results, ``make check-ranker`` on commit b71cd92
+.. list-table:: Scoreboard results, ``make check-ranker`` on commit 6c18a4d
    :header-rows: 1
    :widths: 28 14 16 14 12 16
 
@@ -110,9 +110,9 @@ The specification leaves some timing and order open, and the scoreboard assumes 
      - 9
      - 0 0 7 0
    * - ``order``
-     - 172
+     - 184
      - 46
-     - 20
+     - 32
      - 16
      - 0 13 16 7
    * - ``random`` seeds 1, 2, 3
@@ -125,7 +125,7 @@ The specification leaves some timing and order open, and the scoreboard assumes 
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check passes with all twelve runs on commit b71cd92: 100% of lines (912 of 912) and 99.8% of branches (404 of 405). The one branch not reached is the scan-mode bypass in ``reset_sync``.
+Sign-off's coverage check passes with all twelve runs on commit 6c18a4d: 100% of lines (912 of 912) and 99.8% of branches (404 of 405). The one branch not reached is the scan-mode bypass in ``reset_sync``.
 
 The mutant check passes its bars in the default draw, which is the one that sign-off judges. The table gives the mutants caught in each draw that was run, against bars of 26 of 30 for the whole design and 14 of 20 for the control logic.
 
