@@ -1981,6 +1981,436 @@ module bsp_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test order: the ranker's release order seen at the ports, accept to
+  // child from lane 1, big scores passing each other, region 1 beyond its
+  // register buffer, a full command queue and entries freed two at a time
+
+  // Find phasors whose beam sample under the quadrant snapshot has exactly this energy
+  function automatic bit energy_vector(int energy, output bit [95:0] vector);
+    vector = 0;
+    for (int yi = 248; yi >= 0; yi--) begin
+      int rest;
+      int yq;
+      rest = energy - yi * yi;
+      if (rest < 0) continue;
+      yq = int'($sqrt(real'(rest)));
+      while (yq * yq > rest) yq--;
+      while ((yq + 1) * (yq + 1) <= rest) yq++;
+      if (yq <= 248 && yq * yq == rest) begin
+        vector = stimulus::quadrant_vector(plan_phase, yi, yq);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Draw the two parts one after the other, since the order in which a simulator
+  // evaluates function arguments is not defined
+  function automatic bit [95:0] drawn_vector(int low_i, int high_i, int low_q, int high_q);
+    int yi;
+    int yq;
+    yi = stimulus::random_range(low_i, high_i);
+    yq = stimulus::random_range(low_q, high_q);
+    return stimulus::quadrant_vector(plan_phase, yi, yq);
+  endfunction
+
+  task automatic load_energy(int beam, int energy);
+    bit [95:0] vector;
+    if (!energy_vector(energy, vector)) fail($sformatf("no phasors give energy %0d", energy));
+    load_vector(beam, vector);
+  endtask
+
+  // Six roots accept on one snapshot, with gaps long enough that every
+  // dispatch ends before the next snapshot. Roots 0 and 1 arrive first, and
+  // the better of them is released at once. The other four follow while all
+  // of them wait, best first and ties to the earlier arrival. Each release
+  // fills the next four lane slots in lane order, so the children's
+  // commands leave in release order.
+  task automatic order_wave(string name, int snapshots, bit [31:0] accept, int energy[6]);
+    int score[6];
+    int release_order[$];
+    int expected[$];
+    int observed[$];
+    bit taken[6];
+    string text;
+    progress(name);
+    program_setup(6, 1);
+    program_level(0, accept, 32'h8000_0000, 0, 0, snapshots);
+    program_level(1, 1, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    for (int r = 0; r < 6; r++) begin
+      load_energy(r, energy[r]);
+      score[r] = snapshots * energy[r];
+      taken[r] = 0;
+    end
+    for (int b = 6; b < 30; b++) load_vector(b, drawn_vector(40, 240, 0, 240));
+
+    // Predict the release order
+    release_order.push_back((score[1] > score[0]) ? 1 : 0);
+    taken[release_order[0]] = 1;
+    repeat (5) begin
+      int best;
+      best = -1;
+      for (int r = 0; r < 6; r++)
+        if (!taken[r] && (best < 0 || score[r] > score[best])) best = r;
+      release_order.push_back(best);
+      taken[best] = 1;
+    end
+    for (int r = 0; r < 6; r++) expected.push_back(r);
+    foreach (release_order[i])
+      for (int k = 0; k < 4; k++) expected.push_back(child_beam(6, release_order[i], 0, k));
+
+    stream_gap = 80;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    text = "";
+    foreach (release_order[i]) text = {text, $sformatf(" %0d (S %0d)", release_order[i], score[release_order[i]])};
+    progress($sformatf("%s, expected release order%s", search_summary(), text));
+
+    // Let every root reach its lane before the first snapshot
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(20000);
+    stream_stop();
+    stream_gap = 0;
+    foreach (cmd_log[i])
+      if (cmd_log[i].word[31:30] == 2'b01) observed.push_back(command_beam(cmd_log[i].word));
+    if (observed != expected) begin
+      text = "";
+      foreach (observed[i]) text = {text, $sformatf(" %0d", observed[i])};
+      fail($sformatf("commands in the order%s, not in the release order", text));
+    end
+    search_check();
+  endtask
+
+  // Twenty-four level-1 survivors with scores above 2^17 arrive in pairs over
+  // two snapshots and pass each other in the ranker
+  task automatic order_deep_scores();
+    progress("level-1 survivors with scores above 2^17 arriving in pairs");
+    program_setup(6, 2);
+    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(1, 140000, 32'h8000_0000, 0, 0, 2);
+    program_level(2, 1, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    for (int b = 0; b < 6; b++)
+      load_vector(b, drawn_vector(40, 240, 0, 240));
+    for (int b = 6; b < 30; b++)
+      load_vector(b, drawn_vector(200, 248, 180, 248));
+    for (int b = 30; b < 126; b++)
+      load_vector(b, drawn_vector(40, 240, 0, 240));
+    stream_gap = 40;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(40000);
+    stream_stop();
+    stream_gap = 0;
+    search_check();
+  endtask
+
+  // Region 1 past its seven registers. Roots 2 to 5 accept on their eighth
+  // snapshot with the lowest scores, so the full ranker expands them early
+  // one by one while the deeper regions keep the lanes, and their children
+  // pile up in region 1.
+  task automatic order_region_memory();
+    bit [31:0] early;
+    progress("region 1 beyond its register buffer, read back from its queue memory");
+    program_setup(6, 3);
+    program_steered_levels(8);
+    random_phases();
+    plan_full_tree(1, 1, 100);
+    for (int b = 0; b < BEAMS; b++) plan_mode[b] = MODE_HIGH;
+    for (int b = 2; b < 6; b++) begin
+      plan_count[b] = 8;
+      plan_mode[b] = MODE_LOW;
+    end
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+    if (early < 4) fail("too few early expansions to fill region 1");
+  endtask
+
+  // Fifteen accepts and the end word fill all sixteen entries while cmd_ready
+  // is low. Sixteen words a search move the queue's wrap point by one, so
+  // fifteen searches leave the full queue at every place in its storage.
+  task automatic order_full_queue();
+    progress("command queue holding sixteen words while cmd_ready is low, fifteen times");
+    program_setup(3, 1);
+    program_steered_levels(4);
+    repeat (15) begin
+      random_phases();
+      plan_clear();
+      for (int b = 0; b < 15; b++) plan_decision[b] = DECISION_ACCEPT;
+      load_plan();
+      cmd_hold = 1;
+      search_begin(stimulus::quadrant_snapshot(plan_phase));
+      check_plan();
+      stream_enable = 1;
+      wait_busy_clear(20000);
+      stream_stop();
+      wait_cycles(20);
+      if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+      cmd_hold = 0;
+      search_wait_end(2000);
+      search_check();
+    end
+    progress(search_summary());
+  endtask
+
+  // Credits that come back two at a time to many waiting lanes. With
+  // cmd_ready low the roots and the first ten children use every entry.
+  // Lanes 0 to 7 then accept and keep theirs, and lanes 8 and 9 reject on
+  // one edge, which frees two entries for ten waiting shadows.
+  task automatic order_credit_pairs();
+    int start;
+    bit [31:0] accepted;
+    bit [31:0] decided;
+    progress("two entries freed at once with ten lanes waiting");
+    program_setup(6, 1);
+    program_steered_levels(4);
+    random_phases();
+    load_energy(0, 120050);
+    load_energy(1, 114865);
+    load_energy(2, 110005);
+    load_energy(3, 105010);
+    load_energy(4, 99989);
+    load_energy(5, 10000);
+    for (int b = 6; b < 26; b++) load_energy(b, (b == 14 || b == 15) ? 10000 : 90000);
+    cmd_hold = 1;
+    stream_gap = 80;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    wait_cycles(40);
+    start = stream_sent;
+    stream_enable = 1;
+    while (stream_sent != start + 6) @(stream_event);
+
+    // Count what the held entries allowed: fifteen accepts, and the three rejects
+    raw_read(ADDR_ACCEPT_COUNT, accepted);
+    raw_read(ADDR_DECISION_COUNT, decided);
+    progress($sformatf("stopped at %0d accepts and %0d decisions", accepted, decided));
+    if (accepted != 15 || decided != 18)
+      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 15 and 18", accepted, decided));
+    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+    cmd_hold = 0;
+    search_wait_end(20000);
+    stream_stop();
+    stream_gap = 0;
+    search_check();
+  endtask
+
+  // Accept to child without contention from lane 1, the odd E pipeline. Root 0
+  // truncates in lane 0 on the same snapshot, and root 1 accepts. Its first
+  // child must take part in a snapshot that starts at a + 5, as from lane 0.
+  task automatic order_odd_lane_latency();
+    snapshot_t x;
+    snapshot_t zero;
+    longint child_energy[4];
+    int first_taken[4];
+    int child_latency;
+    bit [31:0] score;
+    progress("accept to child without contention from lane 1");
+    program_setup(2, 1);
+    program_level(0, 1, 32'h8000_0000, 20000, 0, 1);
+    program_level(1, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    zero = stimulus::zero_snapshot();
+    load_vector(0, stimulus::quadrant_vector(plan_phase, 100, 0));
+    load_vector(1, stimulus::quadrant_vector(plan_phase, 200, 30));
+    for (int k = 0; k < 4; k++) begin
+      load_vector(6 + k, stimulus::quadrant_vector(plan_phase, 40 + 15 * k, 10));
+      child_energy[k] = beam_energy(x, model.phasors(6 + k));
+      first_taken[k] = -1;
+    end
+    for (int gap = 1; gap <= 12; gap++) begin
+      longint last_edge;
+      search_begin(x);
+      wait_cycles(40);
+      send_snapshot(x, 0);
+      last_edge = snapshot_last_edge;
+
+      // Start the next snapshot at edge t + gap
+      while (cycle + 1 < last_edge + gap) @(negedge clk);
+      send_snapshot(x, 0);
+      repeat (8) begin
+        if (end_word_seen()) break;
+        wait_cycles(4);
+        send_snapshot(zero, 0);
+      end
+      search_wait_end(600);
+      wait_cycles(8);
+
+      // See which children took part in the snapshot that began at t + gap
+      for (int k = 0; k < 4; k++) begin
+        int i;
+        i = model.find_expected(6 + k);
+        raw_read(ADDR_STATS + 8 * (6 + k), score);
+        if (i < 0) fail($sformatf("child %0d not predicted", 6 + k));
+        else if (score == 32'(child_energy[k])) begin
+          if (first_taken[k] < 0) first_taken[k] = gap;
+        end
+        else if (score == 0) begin
+          model.expected[i].score = 0;
+          if (first_taken[k] >= 0) fail($sformatf("child %0d took part at gap %0d but not at gap %0d", 6 + k, first_taken[k], gap));
+        end
+        else fail($sformatf("child %0d record S %0d is neither snapshot", 6 + k, score));
+      end
+      search_check();
+    end
+    child_latency = 99;
+    for (int k = 0; k < 4; k++)
+      if (first_taken[k] >= 0 && first_taken[k] - 7 < child_latency) child_latency = first_taken[k] - 7;
+    if (child_latency == 99) fail("no child of lane 1 loaded within 12 cycles of the snapshot end");
+    else begin
+      progress($sformatf("first child of lane 1 loaded at a + %0d", child_latency));
+      if (child_latency != 5) fail($sformatf("first child of lane 1 loaded at a + %0d, not a + 5", child_latency));
+    end
+  endtask
+
+  task automatic test_order();
+    int wave[6];
+
+    // Near scores within 32 of each other, and a tie between lanes 3 and 4
+    wave = '{60025, 40016, 40000, 45000, 45000, 50000};
+    order_wave("release order of five waiting roots with a tie", 1, 1, wave);
+
+    // Scores above 2^17, where a root moved down one place keeps its score
+    wave = '{120050, 90000, 99989, 80000, 85000, 94994};
+    order_wave("release order of five waiting roots with scores above 2^17", 2, 140000, wave);
+
+    order_odd_lane_latency();
+    order_deep_scores();
+    order_region_memory();
+    order_full_queue();
+    order_credit_pairs();
+  endtask
+  // ---------------------------------------------------------------
+  // AXI requests that meet an executing read or a core reset
+
+  // Watch the AXI handshakes, noting the core edge of each
+  longint watch_read_taken;
+  longint watch_write_taken;
+  longint watch_read_answered;
+  bit watch_enable = 0;
+
+  always @(posedge s_axi_aclk) begin
+    if (watch_enable) begin
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) watch_read_taken = cycle;
+      if ((s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) || (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)) watch_write_taken = cycle;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) watch_read_answered = cycle;
+    end
+  end
+
+  // A write to the word that a read is executing waits for the read, which
+  // returns the word as it was. A write that is waiting when the read is
+  // taken goes first. The write starts one AXI cycle later each time.
+  task automatic test_write_behind_read();
+    int behind;
+    bit old_seen;
+    progress("write arriving while a read of the same codebook word executes");
+    axi_ready_percent = 100;
+    axi_order = 0;
+    behind = 0;
+    old_seen = 0;
+    for (int delay = 0; delay < 14; delay++) begin
+      int beam;
+      int word;
+      int address;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] read_data;
+      bit [31:0] value;
+      bit [1:0] read_resp;
+      bit [1:0] write_resp;
+      bit read_done;
+      bit write_done;
+      beam = stimulus::random_range(0, 511);
+      word = stimulus::random_range(0, 2);
+      address = ADDR_CODEBOOK + 16 * beam + 4 * word;
+      old_value = stimulus::random_word();
+      new_value = ~old_value;
+      reg_write(address, old_value);
+      axi_align();
+      watch_read_taken = -1;
+      watch_write_taken = -1;
+      watch_read_answered = -1;
+      watch_enable = 1;
+      fork
+        axi_read_raw(address, read_data, read_resp, read_done);
+        begin
+          axi_cycles(delay);
+          axi_write_raw(address, new_value, 4'hF, write_resp, write_done);
+        end
+      join
+      watch_enable = 0;
+      raw_read(address, value);
+      model.codebook_learn(beam, word, value);
+      if (!read_done || !write_done || read_resp != RESP_OKAY || write_resp != RESP_OKAY)
+        fail($sformatf("read and write of 0x%h, the write %0d AXI cycles later, not answered OKAY", address, delay));
+      else if (value != new_value)
+        fail($sformatf("write of 0x%h %0d AXI cycles behind a read left 0x%h", address, delay, value));
+      else if (read_data != old_value && read_data != new_value)
+        fail($sformatf("read of 0x%h with a write %0d AXI cycles later returned 0x%h", address, delay, read_data));
+      else if (read_data == new_value && old_seen)
+        fail($sformatf("read of 0x%h returned the later write at delay %0d, after earlier delays returned the old word", address, delay));
+      else if (read_data == old_value) begin
+        old_seen = 1;
+        if (watch_write_taken >= 0 && watch_write_taken > watch_read_taken && watch_write_taken < watch_read_answered) behind++;
+      end
+    end
+    progress($sformatf("%0d writes taken while the read executed", behind));
+    if (behind == 0) fail("no write was taken while a read executed");
+  endtask
+
+  // A read handed to the core just before rst_n acts may still be waiting
+  // for its memory when the core enters reset. It is answered once, OKAY
+  // with the word or SLVERR with 0, and the port works after the reset.
+  task automatic test_request_in_reset();
+    int answered;
+    int refused;
+    progress("rst_n asserted in each cycle of a codebook read");
+    answered = 0;
+    refused = 0;
+    axi_ready_percent = 100;
+    for (int offset = 0; offset < 40; offset++) begin
+      int beam;
+      int word;
+      int address;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit [1:0] resp;
+      bit done;
+      beam = stimulus::random_range(0, 511);
+      word = stimulus::random_range(0, 2);
+      address = ADDR_CODEBOOK + 16 * beam + 4 * word;
+      value = stimulus::random_word();
+      reg_write(address, value);
+      axi_align();
+      fork
+        axi_read_raw(address, data, resp, done);
+        begin
+          wait_cycles(offset);
+          core_reset_now(8);
+        end
+      join
+      if (!done) fail($sformatf("codebook read with rst_n at %0d not answered", offset));
+      else if (resp == RESP_OKAY) begin
+        answered++;
+        if (data != value) fail($sformatf("codebook read with rst_n at %0d returned 0x%h, expected 0x%h", offset, data, value));
+      end
+      else if (resp == RESP_SLVERR) begin
+        refused++;
+        if (data != 0) fail($sformatf("codebook read refused with rst_n at %0d returned 0x%h", offset, data));
+      end
+      else fail($sformatf("codebook read with rst_n at %0d answered %b", offset, resp));
+      reg_check(ADDR_SETUP);
+      reg_check(address);
+    end
+    progress($sformatf("%0d reads answered OKAY and %0d refused", answered, refused));
+    if (answered == 0 || refused == 0) fail("the resets did not fall on both sides of the reads");
+  endtask
+  // ---------------------------------------------------------------
   // Run
 
   initial begin
@@ -1996,14 +2426,21 @@ module bsp_tb;
     // Let the core leave reset before the first sample, except where the first cycle is the test
     if (test_name != "resets") axi_cycles(4);
     case (test_name)
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_write_behind_read();
+      end
       "snapshots": test_snapshots();
       "workload": test_workload();
       "latency": test_latency();
       "backpressure": test_backpressure();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_request_in_reset();
+      end
       "review": test_review();
       "random": test_random();
+      "order": test_order();
       default: fail("unknown test");
     endcase
     wait_cycles(20);
