@@ -42,18 +42,18 @@ Dropping six bits before squaring loses nothing that matters to the test. The sq
 Expansion
 ~~~~~~~~~
 
-An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region as one entry, which holds the first child's index and the count of four, in one cycle. The roots are queued the same way, as one entry of R. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
+An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region as one entry, which holds the first child's index and the count of four, in one cycle. The roots are queued the same way, as one entry of R. The rule counts the hypotheses of a region, including the rest of a partly dispatched entry and the four children of a survivor that the expander has taken but not yet written, so that a release in one cycle sees the release of the cycle before. Two survivors that arrive at one edge arrive in lane order, the lower lane first. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. An entry stands for one to four hypotheses of consecutive beam indices, so a region holds no more entries than hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain entries only while its parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the four entries that the release rule allows only by early expansions of parents that were in lanes, at most 4 x (2 x 12 + 2) = 104 entries, plus 7 from the release rule. A lane holds three hypotheses, so the parents in lanes are bounded by a cap instead. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (28 + 2) + 7 = 127 entries. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipeline. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
 
 Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipeline to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
 
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued, one at a time from the region's oldest entry, whose first index and count then step on. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region is empty, the first child of an entry that the expander writes into it can go straight to a waiting lane (queue bypass), and the entry is queued with the other three.
+Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued, one at a time from the region's oldest entry, whose first index and count then step on. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region and every deeper region are empty, the first child of an entry that the expander writes can go straight to a waiting lane (queue bypass), and the entry is queued with the rest of its count, or not at all if its count was one. The bypass is a dispatch and needs what a dispatch needs, the cap, room in the ranker and its buffer, and a free command-queue entry for an empty lane. Otherwise the whole entry is queued. The roots never take the bypass.
 
 The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
 
@@ -212,7 +212,7 @@ The refills share one codebook fetch a cycle, and the expander writes a parent's
 
 In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
 
-This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers, up to 28 hypotheses, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Through the macro an entry takes one write and one read of the macro's single port, so a region served from its macro still supplies up to two hypotheses a cycle, twice the fetch rate. Early expansions fill a region beyond its registers whenever the ranker is full, and in the bench's workload region 3 held up to 42 hypotheses. Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
+This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Through the macro an entry takes one write and one read of the macro's single port, so a region served from its macro still supplies up to two hypotheses a cycle, twice the fetch rate. Early expansions fill a region beyond its registers whenever the ranker is full, and in the bench's workload region 3 held up to 42 hypotheses. Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
 
 The command queue bounds the accepts. While every lane is active, the end word and the ten active hypotheses hold 11 of the 16 entries. An accept keeps its entry until the serializer takes the command, at most one a cycle, so when more than five lanes accept on one snapshot the later ones wait for entries, and with ten accepts in step lane 9 can miss one update. The serializer also limits accepts to 8 per snapshot in sustained work. Rejects and truncations return their entries at once.
 
@@ -236,7 +236,7 @@ Memories
      - Words 0 and 1 of every beam's statistics record
    * - ``u_queue0..1``
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the first beam index and bits 11:9 the count of hypotheses
+     - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the first beam index and bits 11:9 the count of hypotheses, 1 to 6, never 0
 
 Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
 
