@@ -24,6 +24,7 @@ module command_out (
     logic        output_free;
     logic        stored;
     logic        take;
+    logic [31:0] stored_word;
     logic [3:0]  read_next;
     logic [3:0]  write_plus_one;
     logic [3:0]  write_plus_two;
@@ -79,9 +80,19 @@ module command_out (
         end
     end
 
+    // Read the storage by entry, because a 4-bit index could name a sixteenth entry
+    always_comb begin
+        stored_word = 32'd0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            if (read_pointer == 4'(entry)) begin
+                stored_word = storage[entry];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (take) begin
-            cmd_data <= stored ? storage[read_pointer] : push0_data;
+            cmd_data <= stored ? stored_word : push0_data;
         end
     end
 
