@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the beam-search processor was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan and the requirements. Each finding below gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it. Bench tests are named by their run (``+test=NAME``) and by the progress line that the test prints. The own checks of the routed design ran on the committed back end, and runs/002 records the first whole sign-off.
+The plan of the beam-search processor was reviewed before design work, with only the requirements and the plan as input, and a second set of cases came later from a reading of the plan and the requirements. Each finding below gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it. Bench tests are named by their run (``+test=NAME``) and by the progress line that the test prints. The own checks of the routed design ran on the committed back end, and runs/002 records the first whole sign-off.
 
 Ordinary operation
 ------------------
@@ -157,7 +157,7 @@ Second reading
    * - R5
      - With back-to-back snapshots, the decision on snapshot 4 arrived during snapshot 5, which the lane still accumulated with the old phasors, so ten lanes made eight useful updates per snapshot at four snapshots a hypothesis.
      - high
-     - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. Two losses remain open. A hypothesis decided on its first snapshot still costs its lane one snapshot, and with hypotheses of exactly two snapshots that decide in step, one codebook fetch a cycle refills only about six shadows in time (about 9.2 updates per snapshot in the designer's runs).
+     - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. Two losses remain open. A hypothesis decided on its first snapshot still costs its lane one snapshot (9.2 updates per snapshot when a third of the hypotheses decide on their first, in the workload run of runs 005 and 006). With hypotheses of exactly two snapshots that decide in step, one codebook fetch a cycle refills only about six shadows in time, and no bench run measures that case.
      - ``workload``: "sustained search, hypotheses of 2 to 4 snapshots" and "... a third of the hypotheses decided on their first snapshot"
    * - R6
      - With the credit taken when a hypothesis enters a lane, ten active and ten shadow hypotheses need 20 entries of a 16-entry queue, so five lanes had no shadow and lost a snapshot at every decision.

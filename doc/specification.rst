@@ -99,7 +99,9 @@ Units
 Size
 ~~~~
 
-The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The table gives a synthesis of the whole design with its hierarchy kept, and of each periphery unit alone.
+The requirement expects about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps (run 001). Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from 39,000, so ``LANES`` stays at 10 and the plan is about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. Run 006 synthesized 54,763 cells and placed 66,204. The cell count in the specification's limits, 78,000, is a ceiling at twice the requirement's 39,000 and not a planned size.
+
+The table gives a synthesis of the whole design with its hierarchy kept, and of each periphery unit alone.
 
 .. list-table::
    :header-rows: 1
