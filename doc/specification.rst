@@ -380,10 +380,95 @@ The lanes fill the middle band under the codebook row from west to east, with ``
 
 Pins: 26 on the west edge (snapshot), 34 on the east edge (commands) and 138 on the south edge (clocks, resets, AXI4-Lite and scan). ``clk`` and ``s_axi_aclk`` are on met4.
 
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placer spreads the cells until no bin holds more than the target density of 0.62. The outline follows from the 46% utilization, which counts the macros, so the cells leave most of the area between the macros free. In run 006 the placer counted 2.94 mm2 of free area for 0.598 mm2 of cells, a minimum feasible density of 0.204. A target of 0.62, three times that, lets each unit stay compact beside its macros and pins instead of spreading over the whole core, which keeps the snapshot, phasor and command buses short.
+
+Routing bounds the target from above, because signals have only met1 to met4, and met4 loses 18% of its tracks to the grid. At 0.62 the placer's routing estimate put its worst 5% of tiles 1% over capacity horizontally and its worst 1% 11% over (run 006). The global router then left 249 tile edges over the adjusted capacity, each with free tracks, and detailed routing ended with no violation. The density has held at 0.62 since the first layout (run 001), and no other value was tried in a recorded run.
+
 Power grid
 ----------
 
 The grid has met1 rails, met4 straps over the standard-cell area and met5 straps over the whole core. The met5 straps cross each macro's met4 supply rings and are the block's supply pins. Signals use met1 to met4 only. The static drop budget is 3% of each rail, 54 mV at 1.8 V, with 4 mW assumed for each SRAM macro. The block is flat, so the whole budget is its own, and the chip's grid above the met5 pins is budgeted at chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Use
+   * - met1
+     - 0.48 um
+     - every second row boundary
+     - Rails along the rows, joined to every met4 strap by a via stack
+   * - met4
+     - 1.6 um
+     - 27.14 um (59 sites)
+     - Vertical straps over the standard cells, VDD and VSS alternating
+   * - met5
+     - 1.6 um
+     - 27.2 um (10 rows)
+     - Horizontal straps over the whole core, 68 for VDD and 69 for VSS, the block's supply pins
+
+Current
+~~~~~~~
+
+Sign-off put the block at 60.8 mW on the sustained workload at tt_025C_1v80 in run 005. Of this, 19.2 mW is in the standard cells, 13.7 mW is what the SRAM views give, and 28 mW is the 4 mW assumed for each of the seven macros (instance table of run 006, whose layout is that of run 005). At 1.6 V, the lowest supply of the corners, 60.8 mW is 38 mA in each rail. The standard cells draw 12 mA of it, about 4 nA per um2 over the 2.94 mm2 of free area that placement counted in run 006. A 2 kbyte macro draws 3.8 mA under the assumption (6.14 mW).
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The technology LEF of sky130_fd_sc_hd gives the average current limits (DCCURRENTDENSITY, at a junction temperature of 90 C) used below. The table compares each element with the largest current that it sees in this grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 24 18
+
+   * - Element
+     - Limit
+     - Current
+     - Share
+   * - met5 strap, 1.6 um at 10.17 mA/um
+     - 16.3 mA
+     - 0.56 mA (38 mA over 68 straps)
+     - 3.4%
+   * - via4 into a macro ring, one 0.8 um cut
+     - 2.49 mA
+     - 0.13 mA (3.8 mA over 15 straps, each crossing both sides of the ring)
+     - 5%
+   * - met4 strap, 1.6 um at 6.8 mA/um
+     - 10.9 mA
+     - 3 uA (the cells of one 27.14 x 27.2 um tile)
+     - below 0.1%
+   * - met1 rail, 0.48 um at 2.8 mA/um
+     - 1.34 mA
+     - 0.3 uA (the cells along 27.14 um of two half rows)
+     - below 0.1%
+   * - via stack from met1 to met4, 1 x 5 and 1 x 4 cuts
+     - 1.45 mA
+     - 0.3 uA
+     - below 0.1%
+
+Even at three times the average cell density, the local peak that the placement density allows, no element goes above about 5% of its limit, so electromigration sets none of the widths.
+
+IR drop
+~~~~~~~
+
+Sign-off's static analysis gave 0.03% (0.55 mV) in each rail in run 005, against the 3% budget of 54 mV. The worst point lies at a macro (``u_stats0`` for VDD and ``u_codebook0`` for VSS in run 006), where the assumed 4 mW enters through the ring's via4 cuts. In the cell area the drop is in microvolts. A met1 rail segment of 27.14 um has 7.1 ohm (0.125 ohm per square), and fed from both ends with its 0.3 uA it drops below 1 uV. A met4 segment of 27.2 um has 0.8 ohm and carries 3 uA. The drop grows with the current, so the budget would hold about 100 times the present load.
+
+Widths and pitches
+~~~~~~~~~~~~~~~~~~
+
+Current and drop would allow a far sparser grid, so the widths follow the layers and the pitches follow the routing:
+
+* met5 is 1.6 um wide, its minimum width. Its pitch of 27.2 um is ten rows and eight met5 tracks, so every strap sits at the same place in the row pattern. met5 carries no signal, so the straps cost no routing, and the pitch gives the chip's grid 68 and 69 pin shapes and each macro ring about 15 straps of each net.
+* met4 is 1.6 um wide, the width that lands one 0.8 um via4 cut with its enclosure and matches the met5 straps, so each crossing is a square of one cut.
+* met4 is also the top signal layer and carries the clock trunks at twice minimum width and spacing. A 1.6 um strap with its spacing blocks about 2.7 of the met4 tracks (0.92 um pitch), so the VDD and VSS straps at 27.14 um take about 18% of the met4 tracks over the cells. Run 006 routed with that share, with no overflow left after global routing (249 tile edges over the adjusted capacity, each with free tracks) and no violation after detailed routing, and met4 carried 371 mm of signal wire, the least of the four signal layers. A doubled pitch would return about 9% of met4, which routing did not need. A halved one would take 36%.
+
+These widths and pitches have held since the first layout (run 001), and no other grid was tried in a recorded run.
 
 Long-life set-up
 ----------------
