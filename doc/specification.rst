@@ -347,7 +347,18 @@ Unit interfaces
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the sign-off configuration holds as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the specification's limits hold as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Change
+     - Reason
+     - Record
+   * - ``command_out`` reads its 15 storage entries by comparing the read pointer with each entry, and gives zero for the pointer value 15, which never occurs. Synthesis grows by 57 cells to 54,820.
+     - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks (finding ``x Index``). Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
+     - run 007
 
 Floorplan
 ---------
