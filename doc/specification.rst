@@ -219,7 +219,57 @@ Every macro input comes from a register without asynchronous reset. The chip sel
 Half-cycle budget
 ~~~~~~~~~~~~~~~~~
 
-The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period.
+The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The read delay is an extrapolated estimate, as the next section explains.
+
+Input transitions
+~~~~~~~~~~~~~~~~~
+
+The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and the tied-off ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
+
+The worst transitions at ss_100C_1v60 on the routed layout, with its extracted parasitics and the long-life derates, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Run 006, 0.75 ns limit
+     - Run 007, 0.2 ns limit
+     - Pin of the worst figure in run 007
+   * - ``addr0``
+     - 0.535 ns (0.30 to 0.53 over the macros)
+     - 0.159 ns (0.125 to 0.159)
+     - ``u_queue0``, ``addr0[7]``
+   * - ``wmask0`` (codebook macros)
+     - 0.405 ns
+     - 0.154 ns
+     - ``u_codebook0``, ``wmask0[3]``
+   * - ``addr1``, tied off
+     - 0.001 ns
+     - 0.001 ns
+     -
+   * - ``din0``
+     - 0.569 ns
+     - 0.554 ns
+     - ``u_codebook1``, ``din0[26]``
+   * - ``csb0``
+     - 0.321 ns
+     - 0.422 ns
+     - ``u_codebook2``
+   * - ``web0``
+     - 0.429 ns
+     - 0.423 ns
+     - ``u_stats1``
+   * - ``clk0``
+     -
+     - 0.102 to 0.186 ns
+     - ``u_stats0``
+
+In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction of that layout gave 0.565 ns at ``u_stats1`` ``addr0[1]``.
+
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 007 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
+
+Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
 Clocks
 ------

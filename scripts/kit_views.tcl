@@ -24,19 +24,23 @@ proc write_file {path text} {
     file rename -force $path.part $path
 }
 
+# Address and mask pin limit
+# The timer takes no transition limit on a pin from the constraints, so the layout reads the
+# bound of these pins from their views.
+set address_slew 0.2
+
 foreach macro $macros {
-    # Drop the 0.04 ns input slew limit
-    # No driver in the library meets it, and repair stops at the slow corner while it stands. The
-    # constraints' own transition limit still holds at these pins.
+    # Raise the 0.04 ns input slew limit
+    # No driver in the library meets it, and repair stops at the slow corner while it stands.
     set source [file join $kit lib ${macro}_TT_1p8V_25C.lib]
     set text [read_file $source]
-    set count [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text]
+    set count [regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text "\\1$address_slew\\2" text]
     if {$count == 0} {
         puts stderr "kit_views: no 0.04 ns slew limit found in $source"
         exit 1
     }
     write_file [file join $output_folder [file tail $source]] $text
-    puts "kit_views: $macro Liberty without $count input slew limits"
+    puts "kit_views: $macro Liberty with $count input slew limits raised to $address_slew ns"
 
     # Give input pins a gate area
     # The kit's LEF has no antenna figures, so long nets into the macro would pass the antenna
