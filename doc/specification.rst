@@ -407,7 +407,7 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
      - Reason
      - Record
    * - ``command_out`` reads its 15 storage entries by comparing the read pointer with each entry, and gives zero for the pointer value 15, which never occurs. Synthesis grows by 57 cells to 54,820.
-     - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks (finding ``x Index``). Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
+     - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks. Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
      - run 007
 
 Floorplan

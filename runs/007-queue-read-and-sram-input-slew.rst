@@ -6,20 +6,10 @@ Two changes followed run 006. The reference of the equivalence check flagged the
 Command queue read
 ------------------
 
-``command_out`` read ``storage[read_pointer]`` from 15 entries with a 4-bit pointer. The pointer wraps at 14, but the proof leaves registers free, and the reference gave x for the value 15, which ``golden_x: dont_care`` let the netlist fill with anything. Before the change, on the placed netlist of run 006:
+``command_out`` read ``storage[read_pointer]`` from 15 entries with a 4-bit pointer. The pointer wraps at 14, but the proof leaves registers free, and the reference gave x for the value 15, where the proof lets the netlist take any value. On the placed netlist of run 006 the reference carried two kinds of x, one of them this read (line 84 of ``rtl/command_out.sv``, a read that can pass the end of entries 0 to 14). The read now compares the pointer with each entry and gives zero for 15. On the placed netlist of this run the reference carried one kind of x, and the proof passed:
 
 .. code-block:: text
 
-   equivalence: reference findings: warning 2 x 2
-   x Index in bsp
-   warning rtl/command_out.sv:84: this read of storage can pass the end of [0:14]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
-
-The read now compares the pointer with each entry and gives zero for 15. On the placed netlist of this run:
-
-.. code-block:: text
-
-   equivalence: reference findings: warning 1 x 1
-   x Const in bsp
    equivalence: PASS bsp_compared.v equals the RTL (33 s)
 
 The remaining x are multiplexer defaults behind register enables. Synthesis grew by 57 cells to 54,820, the same with the macro views of run 006, so the RTL change accounts for all of it. ``signoff run --only bench`` passed 15 of 15 runs with the figures of run 006 (10.0 and 9.2 updates per snapshot, 2 and 5 cycles).
@@ -27,7 +17,7 @@ The remaining x are multiplexer defaults behind register enables. Synthesis grew
 SRAM input transitions
 ----------------------
 
-The measurement read every macro input at ss_100C_1v60 from the routed DEF and the flow's SPEF, with the functional constraints and the long-life derates.
+An OpenROAD session, which the repository does not keep, read the transition at every macro input at ss_100C_1v60 from the routed DEF and the flow's SPEF, with the functional constraints and the long-life derates.
 
 .. list-table::
    :header-rows: 1
