@@ -93,7 +93,7 @@ Layout
      - pass
      - pass
 
-The trunk repair of the route stage ended its twelve rounds with 10 trunk nets still faulty, and the report then found tapers of 0.3 um on met3, met1 and met2 pieces longer than 1 um beside pins, and two trunk shapes 0.600 um from a supply strap. The layout with the RTL change alone failed the same way, and the one with the pin limit alone closed. Run 004 met the same failure of the repair to converge, so the repair rather than either change is at fault, and any change to the netlist can bring it back.
+The trunk repair of the route stage ended its twelve rounds with 10 trunk nets still faulty, and the report then found tapers of 0.3 um on met3, met1 and met2 pieces longer than 1 um beside pins, and two trunk shapes 0.600 um from a supply strap. The same sources built with 8 threads, as ``make signoff`` runs them, gave the same trunk faults and the same insertion delay. The layout with the RTL change alone failed the same way, and the one with the pin limit alone closed. Run 004 met the same failure of the repair to converge, so the repair rather than either change is at fault, and any change to the netlist can bring it back.
 
 The nine slew faults of sign-off lie on two nets of ``energy_unit`` (worst ``rebuffer1564/A`` at 0.878 ns), away from the macros. Neither layout of a single change showed them. The worst setup path of the layout with the pin limit alone also lies in ``energy_unit``, between its first and second stages, and not at a macro. Each of the three layouts passed sign-off's slack, clocks, sdc, constrained, exceptions, corners and parasitics checks, and the insertion check where it ran.
 
