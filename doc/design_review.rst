@@ -115,7 +115,7 @@ Budgets
      - The SRAM address and mask pins carry a 0.04 ns transition limit that no cell meets.
      - low
      - The pins are listed as macro pins with that reason, and sign-off holds them to the constraints' limit. The layout holds them to 0.2 ns through its run-time macro views.
-     - Sign-off electrical check, passed in runs/002, and the pin figures of runs/007
+     - Sign-off electrical check, passed in runs/002, and the pin figures of runs/008
    * - B8
      - A clock pin in the east half of the south edge added about 0.35 ns of insertion delay, and the south pin count was wrong.
      - low

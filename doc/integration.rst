@@ -27,7 +27,7 @@ Views
    * - ``bsp.func.sdc``
      - The functional constraints, written out flat with the port budgets resolved
 
-Each timing model is written in a session with its own corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The models are written from the functional constraints without the board's driving cell, which would otherwise be counted into every input arc. The SRAM macros have a typical view only, so every figure that passes through them is an estimate with the wider derate of the long-life set-up. Their views are also characterized only for input transitions up to 0.04 ns, which no edge at the macro pins reaches at the slow corner. The address and mask pins are held to 0.2 ns, and the data, select and clock pins reached 0.10 to 0.55 ns in run 007, so the setup and hold checks at the macros and their read delays are extrapolated estimates as well. The specification's Memories section gives the figures.
+Each timing model is written in a session with its own corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The models are written from the functional constraints without the board's driving cell, which would otherwise be counted into every input arc. The SRAM macros have a typical view only, so every figure that passes through them is an estimate with the wider derate of the long-life set-up. Their views are also characterized only for input transitions up to 0.04 ns, which no edge at the macro pins reaches at the slow corner. The address and mask pins are held to 0.2 ns, and the data, select and clock pins reached 0.10 to 0.55 ns in run 008, so the setup and hold checks at the macros and their read delays are extrapolated estimates as well. The specification's Memories section gives the figures.
 
 Long-life set-up
 ----------------

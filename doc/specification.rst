@@ -234,8 +234,8 @@ The worst transitions at ss_100C_1v60 on the routed layout, with its extracted p
 
    * - Pins
      - Run 006, 0.75 ns limit
-     - Run 007, 0.2 ns limit
-     - Pin of the worst figure in run 007
+     - Run 008, 0.2 ns limit
+     - Pin of the worst figure in run 008
    * - ``addr0``
      - 0.535 ns (0.30 to 0.53 over the macros)
      - 0.159 ns (0.125 to 0.159)
@@ -265,9 +265,9 @@ The worst transitions at ss_100C_1v60 on the routed layout, with its extracted p
      - 0.102 to 0.186 ns
      - ``u_stats0``
 
-In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 007.
+In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
-The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 007 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
 
 Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
@@ -408,7 +408,7 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
      - Record
    * - ``command_out`` reads its 15 storage entries by comparing the read pointer with each entry, and gives zero for the pointer value 15, which never occurs. Synthesis grows by 57 cells to 54,820.
      - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks. Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
-     - run 007
+     - run 008
 
 Floorplan
 ---------

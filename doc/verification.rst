@@ -55,7 +55,7 @@ Not covered
 * A request that reaches the core while it is in reset, and a write waiting behind an executing read.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
 * Scan mode, which the scan-shift simulation covers for shifting only.
-* In the equivalence proof, the defaults of multiplexers behind register enables, which the reference gives as x and the netlist may fill with any value. The command queue's read gave x beyond its last entry as well until run 007.
+* In the equivalence proof, the defaults of multiplexers behind register enables, which the reference gives as x and the netlist may fill with any value. The command queue's read gave x beyond its last entry as well until run 008.
 
 Own checks
 ----------

@@ -77,7 +77,7 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 48.87%
-   * - 007
+   * - 008
      - sources of 7040c7b
      - GDS, sign-off timing only, trunk report failed
      - 66,743
@@ -97,6 +97,6 @@ Records
 * 004-clock-edges-and-gate-trees.rst: clock-pin slew, the gate trees built first, clock cell padding, and the cause of the npc.2 markers.
 * 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
-* 007-queue-read-and-sram-input-slew.rst: the command queue read that the equivalence reference flagged, the 0.2 ns limit on the SRAM address and mask pins, and the trunk repair that failed to converge after the RTL change.
+* 008-queue-read-and-sram-input-slew.rst: the command queue read that the equivalence reference flagged, the 0.2 ns limit on the SRAM address and mask pins, and the trunk repair that failed to converge after the RTL change.
 
 runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.

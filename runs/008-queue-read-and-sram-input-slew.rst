@@ -1,4 +1,4 @@
-Run 007: the command queue read and the SRAM address pin limit
+Run 008: the command queue read and the SRAM address pin limit
 ==============================================================
 
 Two changes followed run 006. The reference of the equivalence check flagged the command queue's indexed read, and the SRAM address and mask pins were held only to the 0.75 ns data limit while the macros' view is characterized up to 0.04 ns. ``make finish equivalence NUM_THREADS=4`` ran in the working tree on the sources that 7040c7b commits, from synthesis to GDS in 20 minutes, followed by the own back-end checks, ``signoff run --only timing`` and ``signoff run --only bench``. Two more layouts took each change alone, to tell their effects apart. The sign-off command did not run in full, and DRC, LVS, IR drop and power were not run on any of the three layouts.
@@ -24,7 +24,7 @@ An OpenROAD session, which the repository does not keep, read the transition at 
 
    * - Pins, worst of seven macros
      - Run 006
-     - Run 007
+     - Run 008
    * - ``addr0``
      - 0.535 ns
      - 0.159 ns
@@ -54,7 +54,7 @@ Layout
 
    * - Figure
      - Run 006
-     - Run 007
+     - Run 008
      - RTL change alone
      - Pin limit alone
    * - Placed cells, final
