@@ -103,7 +103,9 @@ Units
 Size
 ~~~~
 
-The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The prefetch registers and the broadcast stages added after the RTL freeze raise the flat synthesis to 58,618 cells, of which 10,886 are registers, and placement to 70,043 cells besides the taps (``make synth`` and ``make place`` at commit 4f4d00a). The table gives a synthesis of the whole design at that commit with the hierarchy of every unit kept, 60,746 cells in all.
+The requirement expects about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps (run 001). Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from 39,000, so ``LANES`` stays at 10 and the plan is about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. Run 006 synthesized 54,763 cells and placed 66,204. The cell count in the specification's limits, 78,000, is a ceiling at twice the requirement's 39,000 and not a planned size. The prefetch registers and the broadcast stages added after the RTL freeze raise the flat synthesis to 58,618 cells, of which 10,886 are registers, and placement to 70,043 cells besides the taps (``make synth`` and ``make place`` at commit 4f4d00a).
+
+The table gives a synthesis of the whole design at commit 4f4d00a with the hierarchy of every unit kept, 60,746 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,57 @@ Every macro input comes from a register without asynchronous reset. The chip sel
 Half-cycle budget
 ~~~~~~~~~~~~~~~~~
 
-The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period.
+The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The read delay is an extrapolated estimate, as the next section explains.
+
+Input transitions
+~~~~~~~~~~~~~~~~~
+
+The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and the tied-off ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
+
+The worst transitions at ss_100C_1v60 on the routed layout, with its extracted parasitics and the long-life derates, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Run 006, 0.75 ns limit
+     - Run 008, 0.2 ns limit
+     - Pin of the worst figure in run 008
+   * - ``addr0``
+     - 0.535 ns (0.30 to 0.53 over the macros)
+     - 0.159 ns (0.125 to 0.159)
+     - ``u_queue0``, ``addr0[7]``
+   * - ``wmask0`` (codebook macros)
+     - 0.405 ns
+     - 0.154 ns
+     - ``u_codebook0``, ``wmask0[3]``
+   * - ``addr1``, tied off
+     - 0.001 ns
+     - 0.001 ns
+     -
+   * - ``din0``
+     - 0.569 ns
+     - 0.554 ns
+     - ``u_codebook1``, ``din0[26]``
+   * - ``csb0``
+     - 0.321 ns
+     - 0.422 ns
+     - ``u_codebook2``
+   * - ``web0``
+     - 0.429 ns
+     - 0.423 ns
+     - ``u_stats1``
+   * - ``clk0``
+     -
+     - 0.102 to 0.186 ns
+     - ``u_stats0``
+
+In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
+
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
+
+Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
 Clocks
 ------
@@ -375,7 +427,18 @@ Unit interfaces
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the sign-off configuration holds as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+The RTL is frozen at commit 73dd30e, the first whose testbench passed in full and whose layout was placed, routed and judged by sign-off (runs 001 and 002). The outline that the 46% starting utilization gave is frozen with it: a core of 2,796.34 x 1,863.20 um and a die of 2,816.58 x 1,884.96 um (5,309,141 um2), which the specification's limits hold as a goal on die_area_um2. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and runs/ records it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Change
+     - Reason
+     - Record
+   * - ``command_out`` reads its 15 storage entries by comparing the read pointer with each entry, and gives zero for the pointer value 15, which never occurs. Synthesis grows by 57 cells to 54,820.
+     - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks. Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
+     - run 008
 
 Commit 4f4d00a gives each lane a prefetch register and delays the broadcast by one register stage for each lane pair, and the scheduler now fills a lane with up to three hypotheses. The old lanes lost a snapshot after every decision on a first snapshot and refilled only about six shadows in time when ten lanes decided together, so some decision mixes stayed below ten updates per snapshot (finding R5 of the design review). The Throughput section derives the gain. At commit b0287d9, whose dispatch-order test fills the 30 lane positions, the bench measured 10.0 updates per snapshot in the sustained mix and 10.0 in the mix with a third of the hypotheses deciding on their first snapshot, against 10.0 and 9.2 before, with the latencies unchanged at a + 2 and a + 5 (``signoff run --only lock,design,bench``). The Size section gives the cells. With the frozen outline the floorplan utilization rises from the 46.02% of run 001 to 46.99%, and to 49.40% after placement (``make place`` at commit 4f4d00a).
 
@@ -412,10 +475,95 @@ The lanes fill the middle band under the codebook row from west to east, with ``
 
 Pins: 26 on the west edge (snapshot), 34 on the east edge (commands) and 138 on the south edge (clocks, resets, AXI4-Lite and scan). ``clk`` and ``s_axi_aclk`` are on met4.
 
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placer spreads the cells until no bin holds more than the target density of 0.62. The outline follows from the 46% utilization, which counts the macros, so the cells leave most of the area between the macros free. In run 006 the placer counted 2.94 mm2 of free area for 0.598 mm2 of cells, a minimum feasible density of 0.204. A target of 0.62, three times that, lets each unit stay compact beside its macros and pins instead of spreading over the whole core, which keeps the snapshot, phasor and command buses short.
+
+Routing bounds the target from above, because signals have only met1 to met4, and met4 loses 18% of its tracks to the grid. At 0.62 the placer's routing estimate put its worst 5% of tiles 1% over capacity horizontally and its worst 1% 11% over (run 006). The global router then left 249 tile edges over the adjusted capacity, each with free tracks, and detailed routing ended with no violation. The density has held at 0.62 since the first layout (run 001), and no other value was tried in a recorded run.
+
 Power grid
 ----------
 
 The grid has met1 rails, met4 straps over the standard-cell area and met5 straps over the whole core. The met5 straps cross each macro's met4 supply rings and are the block's supply pins. Signals use met1 to met4 only. The static drop budget is 3% of each rail, 54 mV at 1.8 V, with 4 mW assumed for each SRAM macro. The block is flat, so the whole budget is its own, and the chip's grid above the met5 pins is budgeted at chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Use
+   * - met1
+     - 0.48 um
+     - every second row boundary
+     - Rails along the rows, joined to every met4 strap by a via stack
+   * - met4
+     - 1.6 um
+     - 27.14 um (59 sites)
+     - Vertical straps over the standard cells, VDD and VSS alternating
+   * - met5
+     - 1.6 um
+     - 27.2 um (10 rows)
+     - Horizontal straps over the whole core, 68 for VDD and 69 for VSS, the block's supply pins
+
+Current
+~~~~~~~
+
+Sign-off put the block at 60.8 mW on the sustained workload at tt_025C_1v80 in run 005. Of this, 19.2 mW is in the standard cells, 13.7 mW is what the SRAM views give, and 28 mW is the 4 mW assumed for each of the seven macros (instance table of run 006, whose layout is that of run 005). At 1.6 V, the lowest supply of the corners, 60.8 mW is 38 mA in each rail. The standard cells draw 12 mA of it, about 4 nA per um2 over the 2.94 mm2 of free area that placement counted in run 006. A 2 kbyte macro draws 3.8 mA under the assumption (6.14 mW).
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The technology LEF of sky130_fd_sc_hd gives the average current limits (DCCURRENTDENSITY, at a junction temperature of 90 C) used below. The table compares each element with the largest current that it sees in this grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 24 18
+
+   * - Element
+     - Limit
+     - Current
+     - Share
+   * - met5 strap, 1.6 um at 10.17 mA/um
+     - 16.3 mA
+     - 0.56 mA (38 mA over 68 straps)
+     - 3.4%
+   * - via4 into a macro ring, one 0.8 um cut
+     - 2.49 mA
+     - 0.13 mA (3.8 mA over 15 straps, each crossing both sides of the ring)
+     - 5%
+   * - met4 strap, 1.6 um at 6.8 mA/um
+     - 10.9 mA
+     - 3 uA (the cells of one 27.14 x 27.2 um tile)
+     - below 0.1%
+   * - met1 rail, 0.48 um at 2.8 mA/um
+     - 1.34 mA
+     - 0.3 uA (the cells along 27.14 um of two half rows)
+     - below 0.1%
+   * - via stack from met1 to met4, 1 x 5 and 1 x 4 cuts
+     - 1.45 mA
+     - 0.3 uA
+     - below 0.1%
+
+Even at three times the average cell density, the local peak that the placement density allows, no element goes above about 5% of its limit, so electromigration sets none of the widths.
+
+IR drop
+~~~~~~~
+
+Sign-off's static analysis gave 0.03% (0.55 mV) in each rail in run 005, against the 3% budget of 54 mV. The worst point lies at a macro (``u_stats0`` for VDD and ``u_codebook0`` for VSS in run 006), where the assumed 4 mW enters through the ring's via4 cuts. In the cell area the drop is in microvolts. A met1 rail segment of 27.14 um has 7.1 ohm (0.125 ohm per square), and fed from both ends with its 0.3 uA it drops below 1 uV. A met4 segment of 27.2 um has 0.8 ohm and carries 3 uA. The drop grows with the current, so the budget would hold about 100 times the present load.
+
+Widths and pitches
+~~~~~~~~~~~~~~~~~~
+
+Current and drop would allow a far sparser grid, so the widths follow the layers and the pitches follow the routing:
+
+* met5 is 1.6 um wide, its minimum width. Its pitch of 27.2 um is ten rows and eight met5 tracks, so every strap sits at the same place in the row pattern. met5 carries no signal, so the straps cost no routing, and the pitch gives the chip's grid 68 and 69 pin shapes and each macro ring about 15 straps of each net.
+* met4 is 1.6 um wide, the width that lands one 0.8 um via4 cut with its enclosure and matches the met5 straps, so each crossing is a square of one cut.
+* met4 is also the top signal layer and carries the clock trunks at twice minimum width and spacing. A 1.6 um strap with its spacing blocks about 2.7 of the met4 tracks (0.92 um pitch), so the VDD and VSS straps at 27.14 um take about 18% of the met4 tracks over the cells. Run 006 routed with that share, with no overflow left after global routing (249 tile edges over the adjusted capacity, each with free tracks) and no violation after detailed routing, and met4 carried 371 mm of signal wire, the least of the four signal layers. A doubled pitch would return about 9% of met4, which routing did not need. A halved one would take 36%.
+
+These widths and pitches have held since the first layout (run 001), and no other grid was tried in a recorded run.
 
 Long-life set-up
 ----------------

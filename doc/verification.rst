@@ -292,6 +292,7 @@ Not covered
 * A drop in sustained throughput fails no bench run unless it takes a whole lane out of the dispatch check. Only the sign-off goal on ``updates_per_snapshot`` judges it, and the other mix figures have no bound.
 * The throughput figures come from one draw of each mix. ``in_step_2`` moves by about 1 update a snapshot between draws.
 * Scan mode, which the scan-shift simulation covers for shifting only.
+* In the equivalence proof, the defaults of multiplexers behind register enables, which the reference gives as x and the netlist may fill with any value. The command queue's read gave x beyond its last entry as well until run 008.
 
 A request cannot reach the core for the first time while the core is in reset, as the specification shows in its section Resets, so that case has no test. A read that is still in the core when the reset begins is tested in the resets run.
 

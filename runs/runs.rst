@@ -87,6 +87,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not routed again
      - not run
      - 48.87% (layout of 006)
+   * - 008
+     - sources of 7040c7b
+     - GDS, sign-off timing only, trunk report failed
+     - 66,743
+     - +0.857
+     - 0
+     - +0.086
+     - none
+     - not run (router 0)
+     - 48.86%
 
 Records
 -------
@@ -98,5 +108,6 @@ Records
 * 005-clean-signoff-pass.rst: ``make signoff`` from a clean checkout, with SIGNOFF PASS.
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
 * 007-handoff-views.rst: the functional and shift constraint views, the committed views held to the build, and the check of the abstract and the timing models against the routed block.
+* 008-queue-read-and-sram-input-slew.rst: the command queue read that the equivalence reference flagged, the 0.2 ns limit on the SRAM address and mask pins, and the trunk repair that failed to converge after the RTL change.
 
 runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. The testbench figures were renewed from the bench check of commit d9782cd (``signoff run signoff/bsp.toml --only bench --record``), when the workload came to measure every decision mix, and the two rows of the figures that it dropped were removed.
