@@ -5,7 +5,8 @@ module queue_regions (
     input  logic        reset,
     input  logic        write_valid,
     input  logic [1:0]  write_level,
-    input  logic [8:0]  write_beam,
+    input  logic [8:0]  write_first,
+    input  logic [2:0]  write_count,
     output logic        write_ready,
     input  logic        pop_valid,
     input  logic [1:0]  pop_level,
@@ -16,20 +17,22 @@ module queue_regions (
     output logic [1:0]  select_n,
     output logic [1:0]  write_n,
     output logic [7:0]  address [0:1],
-    output logic [8:0]  wdata [0:1],
-    input  logic [8:0]  rdata [0:1]
+    output logic [11:0] wdata [0:1],
+    input  logic [11:0] rdata [0:1]
 );
 
     localparam int BUFFER = 7;
+    localparam int LIMIT  = 127;
 
-    // Region bookkeeping
-    logic [7:0]  total [0:3];
-    logic [7:0]  stored [0:3];
+    // Region bookkeeping, hypotheses in total and entries by place
+    logic [6:0]  hypotheses [0:3];
+    logic [6:0]  stored [0:3];
     logic [6:0]  write_pointer [0:3];
     logic [6:0]  read_pointer [0:3];
     logic [2:0]  flight [0:3];
     logic [2:0]  buffered [0:3];
-    logic [8:0]  buffer [0:3][0:BUFFER-1];
+    logic [8:0]  buffer_first [0:3][0:BUFFER-1];
+    logic [2:0]  buffer_count [0:3][0:BUFFER-1];
 
     // Decisions of this cycle
     logic [3:0]  direct;
@@ -37,6 +40,7 @@ module queue_regions (
     logic [3:0]  issue;
     logic [3:0]  arrive;
     logic [3:0]  pop;
+    logic [3:0]  retire;
     logic [1:0]  port_busy;
     logic [3:0]  direct_possible;
 
@@ -47,39 +51,50 @@ module queue_regions (
     logic [1:0]  sampled_upper;
     logic [1:0]  captured;
     logic [1:0]  captured_upper;
-    logic [8:0]  capture [0:1];
+    logic [11:0] capture [0:1];
 
     for (genvar r = 0; r < 4; r++) begin : g_region
 
         logic       room;
+        logic       load;
         logic [2:0] buffered_after_pop;
+        logic [8:0] load_first;
+        logic [2:0] load_count;
+        logic [7:0] hypotheses_next;
 
-        // Keep a child out of the memory while nothing of its region is there
-        assign direct_possible[r] = stored[r] == 8'd0 && flight[r] == 3'd0 && buffered[r] != 3'(BUFFER);
+        // Keep an entry out of the memory while nothing of its region is there
+        assign direct_possible[r] = stored[r] == 7'd0 && flight[r] == 3'd0 && buffered[r] != 3'(BUFFER);
         assign direct[r]          = write_valid && write_level == 2'(r) && direct_possible[r];
         assign memory_write[r]    = write_valid && write_level == 2'(r) && !direct[r] && !port_busy[r % 2];
-        assign pop[r]          = pop_valid && pop_level == 2'(r);
-        assign arrive[r]       = captured[r % 2] && captured_upper[r % 2] == (r >= 2);
+        assign arrive[r]          = captured[r % 2] && captured_upper[r % 2] == (r >= 2);
+
+        // Take one hypothesis from the head entry, and retire the entry with its last one
+        assign pop[r]    = pop_valid && pop_level == 2'(r);
+        assign retire[r] = pop[r] && buffer_count[r][0] == 3'd1;
 
         // Prefetch while the buffer and the reads in flight leave room, the deeper region first
         assign room     = 4'(buffered[r]) + 4'(flight[r]) < 4'(BUFFER);
-        assign issue[r] = stored[r] != 8'd0 && room && (r >= 2 || !(stored[r + 2] != 8'd0 && 4'(buffered[(r + 2) % 4]) + 4'(flight[(r + 2) % 4]) < 4'(BUFFER)));
+        assign issue[r] = stored[r] != 7'd0 && room && (r >= 2 || !(stored[r + 2] != 7'd0 && 4'(buffered[(r + 2) % 4]) + 4'(flight[(r + 2) % 4]) < 4'(BUFFER)));
 
-        assign buffered_after_pop = buffered[r] - 3'(pop[r]);
+        assign buffered_after_pop = buffered[r] - 3'(retire[r]);
+        assign load               = direct[r] || arrive[r];
+        assign load_first         = direct[r] ? write_first : capture[r % 2][8:0];
+        assign load_count         = direct[r] ? write_count : capture[r % 2][11:9];
+        assign hypotheses_next    = 8'(hypotheses[r]) + (direct[r] || memory_write[r] ? 8'(write_count) : 8'd0) - 8'(pop[r]);
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                total[r]         <= 8'd0;
-                stored[r]        <= 8'd0;
+                hypotheses[r]    <= 7'd0;
+                stored[r]        <= 7'd0;
                 write_pointer[r] <= 7'd0;
                 read_pointer[r]  <= 7'd0;
                 flight[r]        <= 3'd0;
                 buffered[r]      <= 3'd0;
             end else begin
-                total[r]    <= total[r] + 8'(direct[r] || memory_write[r]) - 8'(pop[r]);
-                stored[r]   <= stored[r] + 8'(memory_write[r]) - 8'(issue[r]);
-                flight[r]   <= flight[r] + 3'(issue[r]) - 3'(arrive[r]);
-                buffered[r] <= buffered_after_pop + 3'(direct[r] || arrive[r]);
+                hypotheses[r] <= hypotheses_next[6:0];
+                stored[r]     <= stored[r] + 7'(memory_write[r]) - 7'(issue[r]);
+                flight[r]     <= flight[r] + 3'(issue[r]) - 3'(arrive[r]);
+                buffered[r]   <= buffered_after_pop + 3'(load);
                 if (memory_write[r]) begin
                     write_pointer[r] <= write_pointer[r] + 7'd1;
                 end
@@ -91,23 +106,33 @@ module queue_regions (
 
         always_ff @(posedge clk) begin
             for (int b = 0; b < BUFFER; b++) begin
-                if ((direct[r] || arrive[r]) && buffered_after_pop == 3'(b)) begin
-                    buffer[r][b] <= direct[r] ? write_beam : capture[r % 2];
-                end else if (pop[r] && b + 1 < BUFFER) begin
-                    buffer[r][b] <= buffer[r][(b + 1) % BUFFER];
+                if (load && buffered_after_pop == 3'(b)) begin
+                    buffer_first[r][b] <= load_first;
+                    buffer_count[r][b] <= load_count;
+                end else if (retire[r] && b + 1 < BUFFER) begin
+                    buffer_first[r][b] <= buffer_first[r][(b + 1) % BUFFER];
+                    buffer_count[r][b] <= buffer_count[r][(b + 1) % BUFFER];
+                end else if (pop[r] && b == 0) begin
+                    buffer_first[r][b] <= buffer_first[r][b] + 9'd1;
+                    buffer_count[r][b] <= buffer_count[r][b] - 3'd1;
                 end
             end
         end
 
-        assign region_empty[r] = total[r] == 8'd0;
-        assign region_open[r]  = total[r] < 8'd4;
+        assign region_empty[r] = hypotheses[r] == 7'd0;
+        assign region_open[r]  = hypotheses[r] < 7'd4;
         assign head_valid[r]   = buffered[r] != 3'd0;
-        assign head_beam[r]    = buffer[r][0];
+        assign head_beam[r]    = buffer_first[r][0];
 
-        // A region never overflows, as the specification shows
+        // Check the region bounds of the specification and the entry format
         always_ff @(posedge clk) begin
-            assert (reset !== 1'b0 || total[r] <= 8'd128);
+            assert (reset !== 1'b0 || hypotheses_next <= 8'(LIMIT));
             assert (reset !== 1'b0 || !pop[r] || buffered[r] != 3'd0);
+            assert (reset !== 1'b0 || !(direct[r] || memory_write[r]) || write_count != 3'd0);
+            assert (reset !== 1'b0 || !arrive[r] || capture[r % 2][11:9] != 3'd0);
+            assert (reset !== 1'b0 || buffered[r] == 3'd0 || buffer_count[r][0] != 3'd0);
+            assert (reset !== 1'b0 || region_empty[r] == (buffered[r] == 3'd0 && stored[r] == 7'd0 && flight[r] == 3'd0));
+            assert (reset !== 1'b0 || 8'(stored[r]) + 8'(flight[r]) + 8'(buffered[r]) <= 8'(hypotheses[r]));
         end
 
     end
@@ -141,7 +166,7 @@ module queue_regions (
         always_ff @(posedge clk) begin
             write_n[m] <= !write_here;
             address[m] <= {write_here ? write_upper : read_upper, pointer};
-            wdata[m]   <= write_beam;
+            wdata[m]   <= {write_count, write_first};
         end
 
         // Follow the read to its capture register at the macro

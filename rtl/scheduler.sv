@@ -85,17 +85,9 @@ module scheduler #(
     logic                   ranker_idle;
 
     // Expander
-    logic                   expanding;
-    logic [8:0]             next_child;
-    logic [1:0]             expand_level;
-    logic [2:0]             remaining;
     logic                   take_root;
     logic                   take_early;
     logic                   take_offer;
-    logic                   take;
-    logic [8:0]             job_child;
-    logic [1:0]             job_level;
-    logic [2:0]             job_count;
     logic                   emit_valid;
     logic                   emit_done;
     logic                   write_ready;
@@ -103,6 +95,9 @@ module scheduler #(
     logic                   wants_offer;
     logic [8:0]             emit_child;
     logic [1:0]             emit_level;
+    logic [2:0]             emit_count;
+    logic [8:0]             queue_first;
+    logic [2:0]             queue_count;
 
     // Queue regions
     logic [3:0]             region_empty;
@@ -112,12 +107,13 @@ module scheduler #(
     logic [1:0]             queue_select_n;
     logic [1:0]             queue_write_n;
     logic [7:0]             queue_address [0:1];
-    logic [8:0]             queue_wdata [0:1];
+    logic [11:0]            queue_wdata [0:1];
     logic [31:0]            queue_rdata [0:1];
-    logic [8:0]             queue_entry [0:1];
+    logic [11:0]            queue_entry [0:1];
 
     // Dispatch
     logic                   bypass;
+    logic                   bypassed;
     logic [1:0]             deepest_region;
     logic                   queued;
     logic [LANES-1:0]       empty_lanes;
@@ -265,51 +261,33 @@ module scheduler #(
         .idle          (ranker_idle)
     );
 
-    // Expand the roots at the start, then early expansions, then released survivors
-    assign wants_early = !expanding && !start_pending && early_valid;
-    assign wants_offer = !expanding && !start_pending && !early_valid && offer_valid && region_open[offer_level];
-    assign job_child   = start_pending ? 9'd0 : wants_early ? early_child : offer_child;
-    assign job_level   = start_pending ? 2'd0 : wants_early ? early_level : offer_level;
-    assign job_count   = start_pending ? roots : 3'd4;
-    assign emit_valid  = expanding || start_pending || wants_early || wants_offer;
-    assign emit_child  = expanding ? next_child : job_child;
-    assign emit_level  = expanding ? expand_level : job_level;
+    // Expand the roots at the start, then early expansions, then released survivors, a whole family a cycle
+    assign wants_early = !start_pending && early_valid;
+    assign wants_offer = !start_pending && !early_valid && offer_valid && region_open[offer_level];
+    assign emit_valid  = start_pending || wants_early || wants_offer;
+    assign emit_child  = start_pending ? 9'd0 : wants_early ? early_child : offer_child;
+    assign emit_level  = start_pending ? 2'd0 : wants_early ? early_level : offer_level;
+    assign emit_count  = start_pending ? roots : 3'd4;
 
-    // Emit a child when its region could take it, else hold the expander for a cycle
+    // Write the family when its region could take it, else hold the expander for a cycle
     assign emit_done  = emit_valid && write_ready;
     assign take_root  = start_pending && emit_done;
     assign take_early = wants_early && emit_done;
     assign take_offer = wants_offer && emit_done;
-    assign take       = take_root || take_early || take_offer;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            expanding <= 1'b0;
-        end else if (take) begin
-            expanding <= job_count > 3'd1;
-        end else if (expanding && emit_done) begin
-            expanding <= remaining > 3'd1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (take) begin
-            next_child   <= job_child + 9'd1;
-            expand_level <= job_level;
-            remaining    <= job_count - 3'd1;
-        end else if (expanding && emit_done) begin
-            next_child   <= next_child + 9'd1;
-            remaining    <= remaining - 3'd1;
-        end
-    end
+    // Queue the family, less its first child when that child bypasses the regions
+    assign bypassed    = dispatch && bypass;
+    assign queue_first = bypassed ? emit_child + 9'd1 : emit_child;
+    assign queue_count = bypassed ? emit_count - 3'd1 : emit_count;
 
     // Hold the queue regions
     queue_regions u_regions (
         .clk          (clk),
         .reset        (reset),
-        .write_valid  (emit_valid && !(dispatch && bypass)),
+        .write_valid  (emit_valid),
         .write_level  (emit_level),
-        .write_beam   (emit_child),
+        .write_first  (queue_first),
+        .write_count  (queue_count),
         .write_ready  (write_ready),
         .pop_valid    (dispatch && !bypass),
         .pop_level    (deepest_region),
@@ -330,7 +308,7 @@ module scheduler #(
         .write_n  (queue_write_n[0]),
         .mask     (4'hF),
         .address  (queue_address[0]),
-        .wdata    ({23'd0, queue_wdata[0]}),
+        .wdata    ({20'd0, queue_wdata[0]}),
         .rdata    (queue_rdata[0])
     );
 
@@ -340,15 +318,16 @@ module scheduler #(
         .write_n  (queue_write_n[1]),
         .mask     (4'hF),
         .address  (queue_address[1]),
-        .wdata    ({23'd0, queue_wdata[1]}),
+        .wdata    ({20'd0, queue_wdata[1]}),
         .rdata    (queue_rdata[1])
     );
 
-    assign queue_entry[0] = queue_rdata[0][8:0];
-    assign queue_entry[1] = queue_rdata[1][8:0];
+    assign queue_entry[0] = queue_rdata[0][11:0];
+    assign queue_entry[1] = queue_rdata[1][11:0];
 
-    // Dispatch the deepest waiting hypothesis, straight from the expander when its region is empty
-    assign bypass         = emit_valid && region_empty[emit_level] && (~region_empty >> (3'(emit_level) + 3'd1)) == 4'd0;
+    // Dispatch the deepest waiting hypothesis, straight from the expander when its region and every deeper one are empty
+    // The bypass also waits for write_ready, which an empty region always gives, so that no child leaves before its family is taken.
+    assign bypass         = emit_valid && write_ready && !start_pending && region_empty[emit_level] && (~region_empty >> (3'(emit_level) + 3'd1)) == 4'd0;
     assign deepest_region = !region_empty[3] ? 2'd3 : !region_empty[2] ? 2'd2 : !region_empty[1] ? 2'd1 : 2'd0;
     assign queued         = !bypass && region_empty != 4'hF && head_valid[deepest_region];
 
@@ -424,7 +403,7 @@ module scheduler #(
     end
 
     // Run the search until nothing is left to decide or expand, and stay busy until the end word is in the queue
-    assign finish = busy && !ending && !start_pending && live == 10'd0 && ranker_idle && !expanding && end_reserved && !stats_busy && !record0_valid && !record1_valid;
+    assign finish = busy && !ending && !start_pending && live == 10'd0 && ranker_idle && end_reserved && !stats_busy && !record0_valid && !record1_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -462,6 +441,8 @@ module scheduler #(
         assert (reset !== 1'b0 || !dispatch || target != '0);
         assert (reset !== 1'b0 || candidates <= 6'(CANDIDATES));
         assert (reset !== 1'b0 || search_start || live >= 10'(final_count));
+        assert (reset !== 1'b0 || !bypassed || (emit_done && emit_count > 3'd1));
+        assert (reset !== 1'b0 || !take_root || roots != 3'd0);
     end
 
 endmodule
