@@ -103,7 +103,7 @@ Units
 Size
 ~~~~
 
-The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The prefetch registers and the broadcast stages added after the RTL freeze raise the flat synthesis to 58,618 cells, of which 10,886 are registers, and placement to 70,043 cells besides the taps (``make synth`` and ``make place`` at commit 4f4d00a). The table gives a synthesis of the whole design at that commit with the hierarchy of every unit kept, 60,746 cells in all.
+The plan expected about 39,000 cells as placed. The first synthesis of the full design with ten lanes gave 54,686 cells, of which 9,605 are registers (flat synthesis at ss_100C_1v60, kept registers), and placement with scan flops and repair buffers gave 64,569 cells besides the taps. Ten lanes are the fewest that meet the throughput, and 11 or 12 would move the size further from the plan, so ``LANES`` stays at 10 and the planned size is corrected to about 55,000 cells from synthesis and 65,000 as placed. The function is unchanged. The prefetch registers and the broadcast stages added after the RTL freeze raise the flat synthesis to 58,618 cells, of which 10,886 are registers, and placement to 70,043 cells besides the taps (``make synth`` and ``make place`` at commit 4f4d00a). With the larger statistics buffer and the queue entries of whole families, the flat synthesis gives 61,302 cells, of which 11,386 are registers, and placement 72,921 cells besides the taps (``make synth`` and ``make place`` at commit 4b5084d). The table gives a synthesis of the whole design at commit 4b5084d with the hierarchy of every unit kept, 62,241 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -113,34 +113,34 @@ The plan expected about 39,000 cells as placed. The first synthesis of the full 
      - Cells
      - Note
    * - ``lane``
-     - 3,484 each
-     - 34,840 for ten lanes
+     - 3,456 each
+     - 34,560 for ten lanes
    * - ``energy_unit``
-     - 6,193
+     - 6,183
      -
    * - ``scheduler``
-     - 12,144
-     - Ranker 8,589, queue regions 2,042
+     - 12,336
+     - Ranker 8,469, queue regions 2,459
    * - ``codebook_fetch``
-     - 346
+     - 343
      -
    * - ``command_out``
-     - 2,112
+     - 2,108
      -
    * - ``config_regs``
-     - 1,947
+     - 2,081
      -
    * - ``stats_unit``
-     - 2,150
-     -
+     - 3,632
+     - Write buffer of 16 records
    * - ``snapshot_in``
-     - 531
+     - 523
      - Four delayed copies of the broadcast
    * - ``axi_slave``
-     - 333
+     - 337
      -
    * - ``bsp``
-     - 150
+     - 138
      - Top level
 
 The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 32 survivors waiting for early expansion.
@@ -380,6 +380,8 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
 Commit 4f4d00a gives each lane a prefetch register and delays the broadcast by one register stage for each lane pair, and the scheduler now fills a lane with up to three hypotheses. The old lanes lost a snapshot after every decision on a first snapshot and refilled only about six shadows in time when ten lanes decided together, so some decision mixes stayed below ten updates per snapshot (finding R5 of the design review). The Throughput section derives the gain. At commit b0287d9, whose dispatch-order test fills the 30 lane positions, the bench measured 10.0 updates per snapshot in the sustained mix and 10.0 in the mix with a third of the hypotheses deciding on their first snapshot, against 10.0 and 9.2 before, with the latencies unchanged at a + 2 and a + 5 (``signoff run --only lock,design,bench``). The Size section gives the cells. With the frozen outline the floorplan utilization rises from the 46.02% of run 001 to 46.99%, and to 49.40% after placement (``make place`` at commit 4f4d00a).
 
 The statistics buffer grows from 8 to 16 records with it, because lanes can now decide on first snapshots in a row (section Statistics writes). The outline stays frozen, since the limits hold the die area, so the floorplan figure lies above the 46% for which the outline was sized. The utilization checks hold it between 45.5% and 48%.
+
+Commit 4b5084d queues a whole family as one entry, as the sections Expansion, Dispatch and Memories specify. With one child to an entry, a region that early expansions had filled beyond its seven registers was served through its macro at half a hypothesis a cycle, and at commit 446cf46 the workload with seed 1 measured 9.415 updates per snapshot for hypotheses of two snapshots in step and 9.897 in the whole mix (section Throughput). At commit 4b5084d it measures 10.0 in both with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 before, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload +seed=1``, ``+seed=2`` and ``+test=latency`` in the bench that ``signoff run --only lock,design,bench`` builds). The flat synthesis grows by 876 cells, and the floorplan utilization from 47.41% to 47.52%, and from 49.80% to 50.00% after placement (``make synth`` and ``make place`` at commits 446cf46 and 4b5084d).
 
 Floorplan
 ---------
