@@ -86,64 +86,6 @@ proc rule_trunks {} {
     }
 }
 
-# Take the clock trees out again
-# Every buffer and inverter of the clock networks goes, and each register, macro and clock
-# gate clock pin is joined again to its root, the clock's port or the clock gate above it.
-# With every inverter gone, each sink sees the clock as it did before the tree was built.
-proc tear_down_trees {} {
-    set tree {}
-    set count 0
-    foreach clock [all_clocks] {
-        set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property $clock sources]]]
-        set front [list [list [get_nets -of_objects [get_property $clock sources]] $source_net]]
-        while {[llength $front]} {
-            set next {}
-            foreach entry $front {
-                lassign $entry net root
-                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                    set inst [get_property $pin instance]
-                    set output_net ""
-                    foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-                        set output_net [get_nets -quiet -of_objects $output]
-                    }
-                    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
-                        dict set tree [get_full_name $inst] [sta::sta_to_db_inst $inst]
-                        if {$output_net ne "" && $output_net ne "NULL"} {
-                            lappend next [list $output_net $root]
-                        }
-                        continue
-                    }
-                    set iterm [sta::sta_to_db_pin $pin]
-                    if {[$iterm getNet] ne $root} {
-                        $iterm disconnect
-                        $iterm connect $root
-                    }
-                    if {[get_property $inst is_clock_gate] && $output_net ne "" && $output_net ne "NULL"} {
-                        lappend next [list $output_net [sta::sta_to_db_net $output_net]]
-                    }
-                }
-            }
-            set front $next
-        }
-    }
-    dict for {name inst} $tree {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        foreach net $nets {
-            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-                odb::dbNet_destroy $net
-            }
-        }
-        incr count
-    }
-    puts "trees: $count buffers and inverters taken out"
-}
-
 # Measure the clock arrival at the sinks of a clock
 # Returns the late arrival of the worst sink and the mean arrival, midway between early and late,
 # over the register and macro clock pins that the clock reaches at its rising edge.
@@ -166,6 +108,23 @@ proc clock_arrival {clock corner} {
         error "clock_arrival: $clock reaches no register at $corner"
     }
     list $latest [expr {$total / $count}] $count
+}
+
+# Pad every cell on a trunk net
+# Repair sizes some tree cells to masters outside the clock cell list (buf_16, inv_16), which then
+# lost their padding and were packed too tightly for the via stacks on their trunk pins.
+proc pad_clock_cells {} {
+    set names {}
+    dict for {clock nets} [clock_networks] {
+        foreach net [dict get $nets trunk] {
+            foreach iterm [$net getITerms] {
+                dict set names [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set cells [get_cells [dict keys $names]]
+    set_placement_padding -instances $cells -left $::clock_cell_padding -right $::clock_cell_padding
+    puts "padding: [llength $cells] cells on trunk nets keep $::clock_cell_padding free sites each side"
 }
 
 # Report each clock's insertion delay at each corner

@@ -14,19 +14,18 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding
 
 # Build the trees
-# The builder's insertion delay moves by some tenths of a nanosecond with the leaf cluster size.
-# The trees are built with each size in turn and measured at the slow corner, and the first
-# whose latest sink lies under the aim stays. Routing and the slow corner's maximum RC have
-# added up to 0.45 ns to the placement estimate, so the aim stays that far under the cap. A
-# tree that misses it is taken out again, and if none meets it, the best size is built once
-# more. The rule goes on by net afterwards, because the builder's own choice of levels would
-# also rule some leaf nets and miss the nets between clock gates and leaf buffers.
+# The builder's insertion delay moves by some tenths of a nanosecond with the leaf cluster size,
+# and by as much between two builds of one size. Each size is built in a trial, measured at the
+# slow corner and taken back, and the best size is built again from the same start.
+# The measurement foretells extraction with the kit's maximum RC rules. Routing has still added
+# about 0.3 ns to that figure (the wide trunk wires, their detours and the via stacks), so the aim
+# stays that far under the cap, and the first build that meets it ends the search.
 #
 # The trees below the clock gates are built first, and then the trees from the clock ports. The
 # builder then knows the delay behind each gate and taps the gates early. Built in one pass, it
 # tapped them at the depth of the registers and added the gate and its tree below that, so the
 # gated registers came about 0.4 ns later.
-set insertion_aim 2.95
+set insertion_aim 3.2
 set cluster_sizes {48 32 24 40}
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)]
 set slow_corner [lindex $corners 0]
@@ -38,30 +37,37 @@ foreach inst [get_cells -hierarchical *] {
 }
 set port_nets [get_nets -of_objects [lmap clock [all_clocks] {get_property $clock sources}]]
 puts "tree: [llength $gate_nets] clock gates"
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set best_size ""
 set best_latest 1e9
-foreach size [concat $cluster_sizes retry] {
-    if {$size eq "retry"} {
-        set size $best_size
-    }
+proc build_trees {size} {
+    global tree_options gate_nets port_nets slow_corner
     estimate_parasitics -placement
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $gate_nets
     estimate_parasitics -placement
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $port_nets
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
-    puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s" $size $latest $slow_corner]
-    if {$latest <= $insertion_aim || $size == $best_size} {
-        break
-    }
+    puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s with the maximum RC rules" $size $latest $slow_corner]
+    return $latest
+}
+foreach size $cluster_sizes {
+    begin_trial
+    set latest [build_trees $size]
+    end_trial -undo
     if {$latest < $best_latest} {
         set best_latest $latest
         set best_size $size
     }
-    tear_down_trees
+    if {$latest <= $insertion_aim} {
+        break
+    }
 }
-puts "tree: kept the tree with leaf clusters of $size"
+build_trees $best_size
+set_estimate_model openroad
+puts "tree: kept the tree with leaf clusters of $best_size"
 rule_trunks
+pad_clock_cells
 report_cts -out_file $backend_report_dir/4_cts.tree.txt
 
 # Delay the AXI tree's root
