@@ -439,12 +439,19 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - ``command_out`` reads its 15 storage entries by comparing the read pointer with each entry, and gives zero for the pointer value 15, which never occurs. Synthesis grows by 57 cells to 54,820.
      - The reference of the equivalence check flagged the indexed read ``storage[read_pointer]``, whose 4-bit pointer can name a sixteenth entry that the storage lacks. Simulation gives x there, and the proof let the netlist take any value, so that read was not compared. After the change the reference has no x from it.
      - run 008
+   * - Commit 4f4d00a gives each lane a prefetch register, delays the broadcast by one register stage for each lane pair, fills a lane with up to three hypotheses, and caps hypotheses above level D at 28 with a 32-survivor early-expansion buffer.
+     - Finding R5 of the design review. The old lanes lost a snapshot after every decision on a first snapshot and refilled only about six shadows in time when ten lanes decided together (9.2 updates per snapshot in run 005). The Throughput section derives the gain, and the design review's section on the lane change lists the cases that its reading found.
+     - Bench at b0287d9
+   * - The statistics write buffer grows from 8 to 16 records.
+     - With the prefetch registers a lane can decide on first snapshots in a row, and up to 13 records can wait (section Statistics writes).
+     - Commit 352bf39
+   * - Commit 4b5084d queues a whole family as one entry, as the sections Expansion, Dispatch and Memories specify.
+     - With one child to an entry, a region that early expansions had filled beyond its seven registers was served through its macro at half a hypothesis a cycle. At commit 446cf46 the workload measured 9.415 updates per snapshot for hypotheses of two snapshots in step and 9.897 in the whole mix (seed 1).
+     - Bench at 4b5084d
 
-Commit 4f4d00a gives each lane a prefetch register and delays the broadcast by one register stage for each lane pair, and the scheduler now fills a lane with up to three hypotheses. The old lanes lost a snapshot after every decision on a first snapshot and refilled only about six shadows in time when ten lanes decided together, so some decision mixes stayed below ten updates per snapshot (finding R5 of the design review). The Throughput section derives the gain. At commit b0287d9, whose dispatch-order test fills the 30 lane positions, the bench measured 10.0 updates per snapshot in the sustained mix and 10.0 in the mix with a third of the hypotheses deciding on their first snapshot, against 10.0 and 9.2 before, with the latencies unchanged at a + 2 and a + 5 (``signoff run --only lock,design,bench``). The Size section gives the cells. With the frozen outline the floorplan utilization rises from the 46.02% of run 001 to 46.99%, and to 49.40% after placement (``make place`` at commit 4f4d00a).
+At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
-The statistics buffer grows from 8 to 16 records with it, because lanes can now decide on first snapshots in a row (section Statistics writes). The outline stays frozen, since the limits hold the die area, so the floorplan figure lies above the 46% for which the outline was sized. The utilization checks hold it between 45.5% and 48%.
-
-Commit 4b5084d queues a whole family as one entry, as the sections Expansion, Dispatch and Memories specify. With one child to an entry, a region that early expansions had filled beyond its seven registers was served through its macro at half a hypothesis a cycle, and at commit 446cf46 the workload with seed 1 measured 9.415 updates per snapshot for hypotheses of two snapshots in step and 9.897 in the whole mix (section Throughput). At commit 4b5084d it measures 10.0 in both with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 before, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload +seed=1``, ``+seed=2`` and ``+test=latency`` in the bench that ``signoff run --only lock,design,bench`` builds). The flat synthesis grows by 876 cells, and the floorplan utilization from 47.41% to 47.52%, and from 49.80% to 50.00% after placement (``make synth`` and ``make place`` at commits 446cf46 and 4b5084d).
+The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%.
 
 Floorplan
 ---------
