@@ -126,8 +126,8 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 
 # Ranker order in every bench run that makes survivors
 # The scoreboard is bound into the scheduler, which the sign-off bench may not look into, so it runs here.
-# RANKER_RUNS lists the plusargs of each run, with a colon between them. The order run must also fill
-# region 1 past its seven registers.
+# RANKER_RUNS lists the plusargs of each run, with a colon between them. In the order run region 2 or 3
+# must also hold eight entries or more, so that at least one goes through its queue memory.
 RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
 RANKER_BENCH := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv tb/ranker_scoreboard.sv
 RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
@@ -142,8 +142,8 @@ check-ranker: $(RTL_FILES) $(RANKER_BENCH)
 	    ( $(call simulate_pass,check-ranker,$$log,$(RTL_FILES) $(RANKER_BENCH) --top bsp_tb +test=$${run//:/ +} +period_ns=13.02,^ranker: [1-9][0-9]* releases) ) || status=1; \
 	    grep -q "^BENCH PASS" $$log || { echo "check-ranker: FAIL, the bench did not pass in $$log"; status=1; }; \
 	done; \
-	grep -q -E "regions held at most [0-9]+ ([89]|[1-9][0-9]+) " $(SIMCHECKS)/ranker_order.log || \
-	    { echo "check-ranker: FAIL, region 1 stayed inside its register buffer in the order run"; status=1; }; \
+	grep -q -E "hypotheses in [0-9]+ [0-9]+ ([0-9]+ ([89]|[1-9][0-9]+)|([89]|[1-9][0-9]+) [0-9]+) entries" $(SIMCHECKS)/ranker_order.log || \
+	    { echo "check-ranker: FAIL, regions 2 and 3 stayed inside their register buffers in the order run"; status=1; }; \
 	exit $$status
 
 # Ranker scoreboard on a ranker with ties to the later arrival, which must fail

@@ -1982,7 +1982,7 @@ module bsp_tb;
 
   // ---------------------------------------------------------------
   // Test order: the ranker's release order seen at the ports, accept to
-  // child from lane 1, big scores passing each other, region 1 beyond its
+  // child from lane 1, big scores passing each other, region 3 beyond its
   // register buffer, a full command queue and entries freed two at a time
 
   // Find phasors whose beam sample under the quadrant snapshot has exactly this energy
@@ -2021,11 +2021,15 @@ module bsp_tb;
   endtask
 
   // Six roots accept on one snapshot, with gaps long enough that every
-  // dispatch ends before the next snapshot. Roots 0 and 1 arrive first, and
-  // the better of them is released at once. The other four follow while all
-  // of them wait, best first and ties to the earlier arrival. Each release
-  // fills the next four lane slots in lane order, so the children's
-  // commands leave in release order.
+  // dispatch ends before the next snapshot. Roots 0 and 1 reach the ranker
+  // one edge before roots 2 and 3, and two before roots 4 and 5. Their two
+  // families go first and leave region 1 with at least four hypotheses
+  // until five of the eight children are dispatched, one an edge at most,
+  // so roots 2 to 5 all wait in the ranker at least four edges before the
+  // third release. Which of them a release straight after the second could
+  // see is left open, so roots 0 and 1 must hold the two best scores.
+  // Each release fills the next four lane slots in lane order, so the
+  // children's commands leave in release order.
   task automatic order_wave(string name, int snapshots, bit [31:0] accept, int energy[6]);
     int score[6];
     int release_order[$];
@@ -2044,14 +2048,18 @@ module bsp_tb;
       taken[r] = 0;
     end
     for (int b = 6; b < 30; b++) load_vector(b, drawn_vector(40, 240, 0, 240));
+    for (int r = 2; r < 6; r++)
+      if (score[r] >= score[0] || score[r] >= score[1]) fail($sformatf("root %0d scores %0d, not below roots 0 and 1", r, score[r]));
 
-    // Predict the release order
+    // Predict the release order, ties to the lower lane, which arrives first
     release_order.push_back((score[1] > score[0]) ? 1 : 0);
-    taken[release_order[0]] = 1;
-    repeat (5) begin
+    release_order.push_back((score[1] > score[0]) ? 0 : 1);
+    taken[0] = 1;
+    taken[1] = 1;
+    repeat (4) begin
       int best;
       best = -1;
-      for (int r = 0; r < 6; r++)
+      for (int r = 2; r < 6; r++)
         if (!taken[r] && (best < 0 || score[r] > score[best])) best = r;
       release_order.push_back(best);
       taken[best] = 1;
@@ -2108,13 +2116,15 @@ module bsp_tb;
     search_check();
   endtask
 
-  // Region 1 past its seven registers. Roots 2 to 5 accept on their eighth
-  // snapshot with the lowest scores, so the full ranker expands them early
-  // one by one while the deeper regions keep the lanes, and their children
-  // pile up in region 1.
+  // Region 3 past its seven registers. Every beam accepts on its first
+  // snapshot, with gaps that let dispatch fill the lanes between snapshots.
+  // Level-2 survivors then arrive faster than region 3 takes releases, and
+  // the full ranker expands them early, whatever the region holds. Roots 2
+  // to 5 accept on their eighth snapshot with the lowest scores and meet the
+  // full ranker too.
   task automatic order_region_memory();
     bit [31:0] early;
-    progress("region 1 beyond its register buffer, read back from its queue memory");
+    progress("region 3 beyond its register buffer, read back from its queue memory");
     program_setup(6, 3);
     program_steered_levels(8);
     random_phases();
@@ -2124,10 +2134,12 @@ module bsp_tb;
       plan_count[b] = 8;
       plan_mode[b] = MODE_LOW;
     end
+    stream_gap = 40;
     run_planned(40000);
+    stream_gap = 0;
     raw_read(ADDR_EARLY_COUNT, early);
     progress($sformatf("EARLY_COUNT %0d", early));
-    if (early < 4) fail("too few early expansions to fill region 1");
+    if (early < 8) fail("too few early expansions to fill region 3");
   endtask
 
   // Fifteen accepts and the end word fill all sixteen entries while cmd_ready
@@ -2271,13 +2283,17 @@ module bsp_tb;
   task automatic test_order();
     int wave[6];
 
-    // Near scores within 32 of each other, and a tie between lanes 3 and 4
-    wave = '{60025, 40016, 40000, 45000, 45000, 50000};
-    order_wave("release order of five waiting roots with a tie", 1, 1, wave);
+    // Near scores, root 5 18 below root 1, and a tie between roots 3 and 4 one edge apart
+    wave = '{60025, 50018, 40000, 45000, 45000, 50000};
+    order_wave("release order of four waiting roots with a tie between edges", 1, 1, wave);
+
+    // Ties between roots that arrive at one edge, 0 and 1 at the first release, 4 and 5 later
+    wave = '{70002, 70002, 50000, 55001, 65000, 65000};
+    order_wave("release order of four waiting roots with ties within an edge", 1, 1, wave);
 
     // Scores above 2^17, where a root moved down one place keeps its score
-    wave = '{120050, 90000, 99989, 80000, 85000, 94994};
-    order_wave("release order of five waiting roots with scores above 2^17", 2, 140000, wave);
+    wave = '{120050, 99989, 80000, 94994, 85000, 90000};
+    order_wave("release order of four waiting roots with scores above 2^17", 2, 140000, wave);
 
     order_odd_lane_latency();
     order_deep_scores();

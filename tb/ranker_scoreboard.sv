@@ -24,11 +24,12 @@ module ranker_scoreboard #(
     input logic              early_take,
     input logic [8:0]        early_child,
     input logic [1:0]        early_level,
+    input logic              root_take,
+    input logic [2:0]        roots,
     input logic              expander_busy,
-    input logic              region_write,
-    input logic [1:0]        region_write_level,
     input logic              region_pop,
     input logic [1:0]        region_pop_level,
+    input logic [8:0]        region_pop_beam,
     input logic [3:0]        region_open,
     input logic [31:0]       early_count
 );
@@ -46,11 +47,17 @@ module ranker_scoreboard #(
     longint decided;
   } victim_t;
 
+  typedef struct {
+    int first;
+    int count;
+  } entry_t;
+
   // Model state
   survivor_t held[$];
   survivor_t arriving[$];
   victim_t victims[$];
   int occupancy[4];
+  entry_t entries[4][$];
   bit open_before[4];
   longint edge_index = 0;
   longint arrival_order = 0;
@@ -66,6 +73,7 @@ module ranker_scoreboard #(
   int errors = 0;
   int most_held = 0;
   int region_most[4];
+  int entries_most[4];
 
   function automatic string describe(survivor_t s);
     return $sformatf("child %0d (level %0d, score %0d, arrival %0d)", s.child, s.level, s.score, s.order);
@@ -92,6 +100,7 @@ module ranker_scoreboard #(
     victims.delete();
     for (int l = 0; l < 4; l++) begin
       occupancy[l] = 0;
+      entries[l].delete();
       open_before[l] = 1;
     end
     idle_edges = 0;
@@ -201,8 +210,36 @@ module ranker_scoreboard #(
     end
   endfunction
 
+  // Queue a whole family as one entry
+  function automatic void queue_family(int level, int first, int count);
+    entries[level].push_back('{first, count});
+    occupancy[level] += count;
+  endfunction
+
+  // Take the next hypothesis of the region's oldest entry, which must be the deepest waiting
+  function automatic void dispatch_from(int level, int beam);
+    for (int l = level + 1; l < 4; l++)
+      if (entries[l].size() != 0) begin
+        fail($sformatf("dispatch of beam %0d from region %0d while region %0d holds %0d", beam, level, l, occupancy[l]));
+        break;
+      end
+    if (entries[level].size() == 0) begin
+      fail($sformatf("dispatch of beam %0d from empty region %0d", beam, level));
+      return;
+    end
+    if (beam != entries[level][0].first)
+      fail($sformatf("dispatch of beam %0d from region %0d, expected %0d", beam, level, entries[level][0].first));
+    entries[level][0].first++;
+    entries[level][0].count--;
+    occupancy[level]--;
+    if (entries[level][0].count == 0) void'(entries[level].pop_front());
+  endfunction
+
   initial begin
-    for (int l = 0; l < 4; l++) region_most[l] = 0;
+    for (int l = 0; l < 4; l++) begin
+      region_most[l] = 0;
+      entries_most[l] = 0;
+    end
     clear();
   end
 
@@ -247,14 +284,16 @@ module ranker_scoreboard #(
         end
       end
 
-      // Count the region entries
-      if (region_write === 1'b1) occupancy[region_write_level]++;
-      if (region_pop === 1'b1) begin
-        if (occupancy[region_pop_level] == 0) fail($sformatf("dispatch from empty region %0d", region_pop_level));
-        else occupancy[region_pop_level]--;
-      end
+      // Count each family whole from the edge at which the expander takes it
+      if (root_take === 1'b1) queue_family(0, 0, int'(roots));
+      if (early_take === 1'b1) queue_family(int'(early_level), int'(early_child), 4);
+      if (release_take === 1'b1) queue_family(int'(release_level), int'(release_child), 4);
+
+      // Count every dispatch, a bypassed child included
+      if (region_pop === 1'b1) dispatch_from(int'(region_pop_level), int'(region_pop_beam));
       for (int l = 0; l < 4; l++) begin
         if (occupancy[l] > region_most[l]) region_most[l] = occupancy[l];
+        if (entries[l].size() > entries_most[l]) entries_most[l] = entries[l].size();
         open_before[l] = open_now[l];
       end
 
@@ -272,8 +311,9 @@ module ranker_scoreboard #(
 
   final begin
     if (errors == 0)
-      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, regions held at most %0d %0d %0d %0d",
-               releases, early_expansions, searches, most_held, region_most[0], region_most[1], region_most[2], region_most[3]);
+      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, regions held at most %0d %0d %0d %0d hypotheses in %0d %0d %0d %0d entries",
+               releases, early_expansions, searches, most_held, region_most[0], region_most[1], region_most[2], region_most[3],
+               entries_most[0], entries_most[1], entries_most[2], entries_most[3]);
     else $display("ranker: FAIL, %0d errors", errors);
   end
 
@@ -300,11 +340,12 @@ bind scheduler ranker_scoreboard u_ranker_scoreboard (
     .early_take         (take_early),
     .early_child        (early_child),
     .early_level        (early_level),
-    .expander_busy      (expanding || start_pending || emit_valid),
-    .region_write       (emit_valid && !(dispatch && bypass) && write_ready),
-    .region_write_level (emit_level),
-    .region_pop         (dispatch && !bypass),
-    .region_pop_level   (deepest_region),
+    .root_take          (take_root),
+    .roots              (roots),
+    .expander_busy      (start_pending || emit_valid),
+    .region_pop         (dispatch),
+    .region_pop_level   (fetch_level),
+    .region_pop_beam    (fetch_beam),
     .region_open        (region_open),
     .early_count        (early_count)
 );
