@@ -242,6 +242,8 @@ Memories
 
 Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
 
+Regions 0 and 1 never reach their macro, because region 0 holds one entry (the roots) and region 1 at most six (one family for each root), which their seven registers always take.
+
 Every macro input comes from a register without asynchronous reset. The chip select is held inactive by a synchronous reset, so a reset never writes a word.
 
 Half-cycle budget

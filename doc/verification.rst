@@ -33,7 +33,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=random`` (seeds 1 to 3)
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
    * - ``+test=order``
-     - Release order at the ports. Six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. The commands must match the specification's order exactly, in one search with scores 16 apart and a tie and in one with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 1 filled past its seven registers by early expansions of four late roots, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
+     - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
 
@@ -91,12 +91,13 @@ The whole mix misses the specification's ten updates per snapshot. The losses fa
 Ranker scoreboard
 -----------------
 
-At the ports the ranker's order shows only in the order and timing of hypotheses, which the specification fixes in a few arrangements only. A scoreboard (``tb/ranker_scoreboard.sv``) is therefore bound into ``scheduler``, where it watches the survivors reaching the ranker, the releases, the early expansions, the region writes and dispatches and ``EARLY_COUNT``. It keeps its own model of the 16-entry ranker from the arrivals and checks every event against the specification's rules:
+At the ports the ranker's order shows only in the order and timing of hypotheses, which the specification fixes in a few arrangements only. A scoreboard (``tb/ranker_scoreboard.sv``) is therefore bound into ``scheduler``, where it watches the survivors reaching the ranker, the releases, the early expansions, the families that the expander takes, the dispatches and ``EARLY_COUNT``. It keeps its own model of the 16-entry ranker from the arrivals and checks every event against the specification's rules:
 
 * A release takes the survivor that is ahead of every other settled survivor whose region was open at this edge and the one before. A survivor is ahead of another when its level is deeper, or at one level when its score is higher, or with equal scores when it arrived first. The released survivor's region must hold fewer than four entries, and no early expansion may be waiting.
 * An early expansion takes the survivor that met a full ranker, the lower-scored of the newcomer and the worst survivor held. Ties go against the newcomer, and the worst of several equal scores is the latest arrival.
 * The expander may not stay free for two edges while a settled survivor could go or an early expansion waits.
-* Each region reads as open exactly when it holds fewer than four entries, counting entries written and not yet dispatched.
+* Each region reads as open exactly when it holds fewer than four hypotheses. A family counts whole from the edge at which the expander takes it, and each dispatch, a bypassed child included, counts one less.
+* Every dispatch takes the next beam of the oldest entry of the deepest region that holds one, so entries leave in the order in which they were queued, also through the queue memory.
 * At the end of every search ``EARLY_COUNT`` equals the model's count, and the ranker is empty.
 
 The specification leaves some timing and order open, and the scoreboard assumes the following:
@@ -106,72 +107,76 @@ The specification leaves some timing and order open, and the scoreboard assumes 
 * Two survivors expanded early at one edge may leave in either order. The design expands the higher-scored one first.
 * A survivor takes its place one edge after it reaches the ranker's inputs, and a release at that edge makes room for it first. Whether it met a full ranker is judged then.
 
-``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and the order run must also fill region 1 past its seven registers. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
+``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and in the order run region 2 or 3 must also hold eight entries or more. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
 
-.. list-table:: Scoreboard results, ``make check-ranker`` on commit 6c18a4d
+Since commit 4b5084d, region 1 overflowing its register buffer into its queue memory cannot happen any more, and neither can region 0. By the specification's section Expansion, the R roots are queued as one entry, and every other entry holds the children of one parent. Region 0 so holds one entry. Region 1 takes only the families of the at most six roots, one entry each, because a family whose first child takes the bypass is queued as one entry with the rest of its count. Region 1 so holds at most six entries (24 hypotheses, the bound of that section), and its seven registers take every one. A region needs eight entries to reach its memory, and only regions 2 and 3 get there, filled by early expansions while the ranker is full. The order run's part "region 3 beyond its register buffer" now exercises a region read back from its memory: every beam accepts on its first snapshot with gaps of 40 cycles between snapshots, and region 3 holds up to 12 entries (47 hypotheses), whose dispatch order the scoreboard checks. The workload run gets region 2 to 14 entries and region 3 to 11.
+
+.. list-table:: Scoreboard results, ``make check-ranker NUM_THREADS=4`` on commit dfc80d8
    :header-rows: 1
-   :widths: 28 14 16 14 12 16
+   :widths: 24 12 14 12 10 28
 
    * - Run
      - Releases
      - Early expansions
      - Searches
      - Most held
-     - Region maxima
+     - Region maxima, hypotheses (entries)
    * - ``workload``
-     - 212
-     - 40
-     - 2
+     - 442
+     - 190
+     - 6
      - 16
-     - 0 6 40 22
+     - 6 5 56 41 (1 2 14 11)
    * - ``latency``
      - 16
      - 0
      - 16
      - 0
-     - 0 0 0 0
+     - 1 3 0 0 (1 1 0 0)
    * - ``registers``
      - 1
      - 0
      - 41
      - 0
-     - 0 0 0 0
+     - 2 3 0 0 (1 1 0 0)
    * - ``snapshots``
      - 10
      - 0
      - 2
      - 0
-     - 0 0 0 0
+     - 4 3 3 0 (1 1 1 0)
    * - ``backpressure``
-     - 298
-     - 122
+     - 331
+     - 89
      - 6
      - 16
-     - 6 7 37 48
+     - 6 7 51 45 (1 2 13 12)
    * - ``resets``
-     - 159
-     - 68
+     - 146
+     - 94
      - 3
      - 16
-     - 0 4 41 19
+     - 6 5 56 34 (1 2 14 9)
    * - ``review``
      - 48
      - 0
      - 10
-     - 9
-     - 0 0 7 0
+     - 6
+     - 6 5 7 0 (1 2 2 0)
    * - ``order``
-     - 184
-     - 46
-     - 32
+     - 213
+     - 23
+     - 33
      - 16
-     - 0 13 16 7
+     - 6 6 7 47 (1 2 2 12)
    * - ``random`` seeds 1, 2, 3
-     - 26, 16, 31
+     - 11, 15, 40
      - 0
      - 9 each
-     - 2, 2, 5
-     - at most 7
+     - 1, 1, 2
+     - at most 6 5 5 5 (1 2 2 2)
+
+The scoreboard found no fault in any run. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 
 Coverage and mutants
 --------------------
@@ -264,7 +269,7 @@ The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad
      - Cannot change an output. The next search's end word then takes its entry at the end of the previous search instead of at its start. No hypothesis can take an entry between searches, and a search whose end word holds its entry activates hypotheses from its first edge either way, so every search runs with the same free entries
    * - 3, 110
      - Region 1 never writes a word read from its memory into its buffer
-     - Caught by ``+test=order`` ("region 1 beyond its register buffer"), which leaves up to 13 entries in region 1
+     - Caught by ``+test=order`` ("region 1 beyond its register buffer"), which left up to 13 entries in region 1. Since commit 4b5084d region 1 never reaches its memory (section Ranker scoreboard), so this mutant can no longer change an output. No mutant draw was rerun for this
    * - 4, 18
      - An entry that moves from place 1 to place 2 loses bit 17 of its score
      - Caught by ``+test=order`` ("level-1 survivors with scores above 2^17 arriving in pairs")
@@ -285,7 +290,8 @@ Not covered
 
 * Counter wrap-around, the search number's wrap, and the end word's saturation at 1023, which a search of at most 510 beams cannot reach.
 * At the ports, ``EARLY_COUNT`` is predicted only where it must be 0, and checked to be above zero after an overflow. The scoreboard checks it exactly in every search of its runs.
-* At the ports, the release order is compared exactly only for six roots released on one snapshot. Longer queues of waiting survivors, mixed levels and early expansions are checked by the scoreboard alone, under the assumptions stated above. Its timing allowances (a survivor settles in three edges, the expander may stay free for one edge) are the scoreboard's, not the specification's.
+* At the ports, the release order is compared exactly only for six roots accepted on one snapshot, and the first two releases there are fixed by the scores alone. The specification gives the release latency only for an empty ranker, so the order run assumes that a survivor can be released four edges after it reaches the ranker. Longer queues of waiting survivors, mixed levels and early expansions are checked by the scoreboard alone, under the assumptions stated above. Its timing allowances (a survivor settles in three edges, the expander may stay free for one edge) are the scoreboard's, not the specification's.
+* The memory paths of regions 0 and 1 cannot be reached (section Ranker scoreboard), so a fault in them changes no output.
 * Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw and mutant 28 of the seed-2 draw are not caught.
 * The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
