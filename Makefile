@@ -28,7 +28,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
 FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
-.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case ci versions clean FORCE
+.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case check-review-case ci versions clean FORCE
 
 all: place check-floorplan check-sram-inputs
 
@@ -129,9 +129,12 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 # RANKER_RUNS lists the plusargs of each run, with a colon between them. The order run must also fill
 # region 1 past its seven registers.
 RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
-RANKER_BENCH := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv tb/ranker_scoreboard.sv
+BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv
+RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv
 RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
 RANKER_CASE_RTL := $(SIMCHECKS)/ranker_case
+REVIEW_CASE := tests/cases/simulation/ranker_arrival_order.patch
+REVIEW_CASE_RTL := $(SIMCHECKS)/review_case
 
 check-ranker: $(RTL_FILES) $(RANKER_BENCH)
 	@mkdir -p $(SIMCHECKS)
@@ -153,6 +156,23 @@ check-ranker-case: $(RTL_FILES) $(RANKER_BENCH) $(RANKER_CASE)
 	@patch --quiet -d $(RANKER_CASE_RTL) -p1 < $(RANKER_CASE)
 	@$(call simulate_fail,check-ranker-case,$(SIMCHECKS)/case_ranker.log,$(addprefix $(RANKER_CASE_RTL)/,$(RTL_FILES)) $(RANKER_BENCH) --top bsp_tb +test=backpressure +period_ns=13.02,$(RANKER_CASE))
 
+# Review run on a ranker that releases in arrival order, which the O1 check must fail
+# The bench reports a failure by its verdict line, not by the simulator's exit status, so the
+# verdict and the expected lines of the case decide.
+check-review-case: $(RTL_FILES) $(BENCH_FILES) $(REVIEW_CASE)
+	@echo "check-review-case: $(REVIEW_CASE) must fail"
+	@rm -rf $(REVIEW_CASE_RTL) && mkdir -p $(REVIEW_CASE_RTL) && cp -r rtl $(REVIEW_CASE_RTL)/
+	@patch --quiet -d $(REVIEW_CASE_RTL) -p1 < $(REVIEW_CASE)
+	@log=$(SIMCHECKS)/case_review.log; \
+	$(call timed,$(call simulate,$$log,$(addprefix $(REVIEW_CASE_RTL)/,$(RTL_FILES)) $(BENCH_FILES) --top bsp_tb +test=review +period_ns=13.02)); \
+	if [ $$? -eq 124 ]; then echo "check-review-case: FAIL, no end after $(SIM_TIME_LIMIT) s"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "check-review-case: FAIL, the bench passed $(REVIEW_CASE)"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $$log || { echo "check-review-case: FAIL, no verdict in $$log"; exit 1; }; \
+	sed -n 's/^# expect: //p' $(REVIEW_CASE) | while read -r expected; do \
+	    grep -q -E -- "$$expected" $$log || { echo "check-review-case: FAIL, $(REVIEW_CASE) did not fail with: $$expected"; exit 1; }; \
+	done || exit 1; \
+	echo "check-review-case: $(REVIEW_CASE) failed as expected"
+
 # Sign-off of the sources
 # The lock, the design description, every bench run, coverage and mutants need no layout.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -161,7 +181,7 @@ function:
 	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/bsp.function)
 
 # Continuous integration
-ci: function check-ranker check-ranker-case place check-floorplan check-sram-inputs check-cases early equivalence \
+ci: function check-ranker check-ranker-case check-review-case place check-floorplan check-sram-inputs check-cases early equivalence \
     equivalence-case scan-sim scan-sim-case xcheck xcheck-case
 
 # Whole sign-off

@@ -1725,65 +1725,119 @@ module bsp_tb;
   // Test review: the design-review findings O1, O3, O4 and L3
 
   // O1: a later, better survivor is expanded first while lanes are busy.
-  // R = 2, D = 2, one snapshot at a time. Roots 0 and 1 accept at once, and
-  // six of their children accept at once too, so that 24 level-2 blockers
-  // fill all 20 lane slots and leave 6 in the level-2 region. Survivor A
-  // (beam 8, barely over the threshold) accepts on its third snapshot and
-  // B (beam 9, well over) on its fifth, while the region holds at least four.
-  // B's children must then be dispatched, and decided, before A's.
-  task automatic test_o1();
+  // R = 3, one snapshot at a time. The roots accept at once, with root 2 the
+  // lowest, so that its children 11 to 14 are queued last: A (beam 11) and B
+  // (beam 12) take the active slots of lanes 8 and 9, and the holders 13 and
+  // 14, which truncate after eight, the shadows of lanes 0 and 1. Parents 3
+  // to 10 accept at once and queue 32 blockers of level 2, which truncate
+  // after ten. A (barely over the threshold) accepts on its third snapshot and
+  // B (well over) on its fifth.
+  // With D = 2 the blockers are of the deepest level, so they fill all 30 lane
+  // positions beside A, B and the holders and leave 6 in region 2. With D = 3
+  // they are above D, so they fill the 28 positions that the cap allows, lanes
+  // 8 and 9 keep one position free, and the eighth parent waits in the ranker
+  // until A's decision frees a position. Either way region 2 holds at least
+  // four when A and B arrive, so both wait, and B must be released first. Its
+  // children then take lane positions ahead of A's, and as they accept at
+  // once, all four of B's commands leave before any of A's. Had A been
+  // released at once, its children would lead.
+  task automatic o1_case(int deepest);
     int first_a;
-    int first_b;
+    int last_b;
     int a_score;
     int b_score;
-    progress("O1 dispatch order with a later, better survivor while lanes are busy");
-    program_setup(2, 2);
+    snapshot_t x;
+    bit [31:0] updates;
+    bit [31:0] previous;
+    string text;
+    progress($sformatf("O1 dispatch order with a later, better survivor while lanes are busy, D = %0d, %0d lane positions for the blockers",
+                       deepest, (deepest == 2) ? 30 : 28));
+    program_setup(3, deepest);
     program_level(0, 30000, -30000, 50000, 0, 8);
     program_level(1, 30000, -30000, 50000, 0, 8);
     program_level(2, 30000, -30000, 50000, 0, 10);
+    program_level(3, 30000, -30000, 50000, 0, 1);
     random_phases();
     plan_clear();
-    plan_decision[0] = DECISION_ACCEPT;
+
+    // Roots, root 2 released last
+    for (int b = 0; b <= 2; b++) plan_decision[b] = DECISION_ACCEPT;
     plan_mode[0] = MODE_HIGH;
-    plan_decision[1] = DECISION_ACCEPT;
-    plan_mode[1] = MODE_LOW;
-    for (int b = 2; b <= 7; b++) plan_decision[b] = DECISION_ACCEPT;
-    plan_decision[8] = DECISION_ACCEPT;
-    plan_count[8] = 3;
-    plan_mode[8] = MODE_LOW;
-    plan_decision[9] = DECISION_ACCEPT;
-    plan_count[9] = 5;
-    plan_mode[9] = MODE_HIGH;
-    for (int b = 10; b <= 33; b++) begin
+    plan_mode[1] = MODE_HIGH;
+    plan_mode[2] = MODE_LOW;
+
+    // Parents of the blockers, all above A, then A, B and the holders
+    for (int b = 3; b <= 10; b++) begin
+      plan_decision[b] = DECISION_ACCEPT;
+      plan_mode[b] = MODE_HIGH;
+    end
+    plan_decision[11] = DECISION_ACCEPT;
+    plan_count[11] = 3;
+    plan_mode[11] = MODE_LOW;
+    plan_decision[12] = DECISION_ACCEPT;
+    plan_count[12] = 5;
+    plan_mode[12] = MODE_HIGH;
+    for (int b = 13; b <= 14; b++) begin
+      plan_decision[b] = DECISION_TRUNCATE;
+      plan_count[b] = 8;
+    end
+
+    // Blockers, then the children of A (47 to 50) and B (51 to 54)
+    for (int b = 15; b <= 46; b++) begin
       plan_decision[b] = DECISION_TRUNCATE;
       plan_count[b] = 10;
     end
-    for (int b = 34; b <= 41; b++) plan_decision[b] = DECISION_ACCEPT;
+    for (int b = 47; b <= 54; b++) plan_decision[b] = DECISION_ACCEPT;
     load_plan();
-    stream_gap = 64;
-    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
     check_plan();
-    a_score = model.expected[model.find_expected(8)].score;
-    b_score = model.expected[model.find_expected(9)].score;
+    a_score = model.expected[model.find_expected(11)].score;
+    b_score = model.expected[model.find_expected(12)].score;
     if (b_score <= a_score) fail($sformatf("stimulus gives B score %0d, not above A's %0d", b_score, a_score));
+    for (int b = 3; b <= 10; b++)
+      if (model.expected[model.find_expected(b)].score <= b_score)
+        fail($sformatf("stimulus gives parent %0d score %0d, not above B's %0d", b, model.expected[model.find_expected(b)].score, b_score));
     progress($sformatf("%s, score A %0d, score B %0d", search_summary(), a_score, b_score));
+
+    // Send the snapshots up to the first blocker decisions one at a time, each adding ten updates
+    wait_cycles(40);
+    raw_read(ADDR_UPDATE_COUNT, previous);
+    for (int n = 1; n <= 12; n++) begin
+      send_snapshot(x, 0);
+      wait_cycles(60);
+      raw_read(ADDR_UPDATE_COUNT, updates);
+      if (n >= 2 && updates - previous != LANES)
+        fail($sformatf("snapshot %0d made %0d updates with every lane busy, not %0d", n, updates - previous, LANES));
+      previous = updates;
+    end
+    stream_gap = 64;
     stream_enable = 1;
     search_wait_end(40000);
     stream_stop();
     stream_gap = 0;
+
+    // Compare the order of the children's commands
     first_a = -1;
-    first_b = -1;
+    last_b = -1;
+    text = "";
     foreach (cmd_log[i]) begin
       int beam;
       beam = command_beam(cmd_log[i].word);
-      if (cmd_log[i].word[31:30] != 2'b01) continue;
-      if (beam >= 34 && beam <= 37 && first_a < 0) first_a = i;
-      if (beam >= 38 && beam <= 41 && first_b < 0) first_b = i;
+      if (cmd_log[i].word[31:30] != 2'b01 || beam < 47 || beam > 54) continue;
+      text = {text, $sformatf(" %0d", beam)};
+      if (beam <= 50 && first_a < 0) first_a = i;
+      if (beam >= 51) last_b = i;
     end
-    progress($sformatf("first child command of B at position %0d, of A at %0d", first_b, first_a));
-    if (first_a < 0 || first_b < 0 || first_b > first_a)
-      fail("children of the later, better survivor were not dispatched first");
+    progress($sformatf("children's commands in the order%s", text));
+    if (first_a < 0 || last_b < 0 || last_b > first_a)
+      fail("children of the later, better survivor did not all leave before the first of the earlier one's");
     search_check();
+  endtask
+
+  task automatic test_o1();
+    o1_case(2);
+    o1_case(3);
   endtask
 
   // O3: statistics over two searches, with rejected, accepted and unvisited beams
@@ -1896,11 +1950,215 @@ module bsp_tb;
     end
   endtask
 
+  // N3: a hypothesis parked in a prefetch register waits for both ahead of it
+  // in its lane, even while every other lane is empty. R = 6, D = 1, one
+  // snapshot at a time. Roots 0 to 4 accept at once, best first in root
+  // order, and root 5 truncates after two. Their 20 children find nine empty
+  // lanes and then ten shadow slots, so the last one (beam 25) is dispatched
+  // while every lane holds two and is parked in lane 0 behind beams 6 and 15,
+  // which truncate after eight. Every other child rejects at once. From the
+  // fourth snapshot only lane 0 holds hypotheses, and beam 25 must become
+  // active when beam 15 decides, on snapshot 17, and accept on snapshot 18.
+  task automatic test_parked_prefetch();
+    snapshot_t x;
+    bit [31:0] updates;
+    bit [31:0] previous;
+    int expected_updates[18];
+    int parked_snapshot;
+    progress("N3 parked prefetch waits for both hypotheses ahead of it while other lanes are empty");
+    program_setup(6, 1);
+    program_level(0, 30000, -30000, 50000, 0, 2);
+    program_level(1, 30000, -30000, 50000, 0, 8);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b <= 4; b++) plan_decision[b] = DECISION_ACCEPT;
+    plan_decision[5] = DECISION_TRUNCATE;
+    plan_count[5] = 2;
+    for (int b = 6; b <= 25; b++) plan_decision[b] = DECISION_REJECT;
+    for (int b = 6; b <= 15; b += 9) begin
+      plan_decision[b] = DECISION_TRUNCATE;
+      plan_count[b] = 8;
+    end
+    plan_decision[25] = DECISION_ACCEPT;
+    load_plan();
+
+    // Give the roots falling energies, so that they are released in root order
+    load_energy(0, 120050);
+    load_energy(1, 114865);
+    load_energy(2, 110005);
+    load_energy(3, 105010);
+    load_energy(4, 99989);
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    progress(search_summary());
+
+    // Check the updates of every snapshot and the snapshot of the parked hypothesis's accept
+    foreach (expected_updates[n]) expected_updates[n] = 1;
+    expected_updates[0] = 6;
+    expected_updates[1] = LANES;
+    expected_updates[2] = LANES;
+    parked_snapshot = -1;
+    wait_cycles(40);
+    raw_read(ADDR_UPDATE_COUNT, previous);
+    for (int n = 1; n <= 18; n++) begin
+      send_snapshot(x, 0);
+      wait_cycles(60);
+      raw_read(ADDR_UPDATE_COUNT, updates);
+      if (updates - previous != expected_updates[n - 1])
+        fail($sformatf("snapshot %0d made %0d updates, expected %0d", n, updates - previous, expected_updates[n - 1]));
+      previous = updates;
+      foreach (cmd_log[i])
+        if (cmd_log[i].word[31:30] == 2'b01 && command_beam(cmd_log[i].word) == 25 && parked_snapshot < 0) parked_snapshot = n;
+    end
+    progress($sformatf("parked hypothesis accepted on snapshot %0d", parked_snapshot));
+    if (parked_snapshot != 18) fail($sformatf("parked hypothesis accepted on snapshot %0d, not 18", parked_snapshot));
+    search_wait_end(2000);
+    search_check();
+  endtask
+
+  // F: two survivors that arrive at one edge with equal scores are taken
+  // lower lane first. R = 6, D = 1, roots 0 to 3 truncate after two and roots
+  // 4 and 5 (lanes 4 and 5, one lane pair) accept at once with equal scores.
+  // Root 4 must be released first, so its children 22 to 25 take lanes 4 to 7
+  // and root 5's children 26 to 29 take lanes 8 and 9 and the shadows of
+  // lanes 0 and 1. Every child accepts at once, and the commands must leave
+  // in exactly this order.
+  task automatic test_pair_arrival();
+    int expected[$];
+    int observed[$];
+    string text;
+    progress("F two survivors of one edge with equal scores, lower lane first");
+    program_setup(6, 1);
+    program_level(0, 30000, -30000, 50000, 0, 2);
+    program_level(1, 30000, -30000, 50000, 0, 1);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b <= 3; b++) begin
+      plan_decision[b] = DECISION_TRUNCATE;
+      plan_count[b] = 2;
+    end
+    plan_decision[4] = DECISION_ACCEPT;
+    plan_decision[5] = DECISION_ACCEPT;
+    for (int b = 22; b <= 29; b++) plan_decision[b] = DECISION_ACCEPT;
+    load_plan();
+    load_vector(5, model.phasors(4));
+    stream_gap = 64;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    if (model.expected[model.find_expected(4)].score != model.expected[model.find_expected(5)].score)
+      fail("stimulus gives roots 4 and 5 different scores");
+    progress(search_summary());
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(4000);
+    stream_stop();
+    stream_gap = 0;
+    expected = '{4, 5, 22, 23, 24, 25, 26, 27, 28, 29};
+    text = "";
+    foreach (cmd_log[i])
+      if (cmd_log[i].word[31:30] == 2'b01) begin
+        observed.push_back(command_beam(cmd_log[i].word));
+        text = {text, $sformatf(" %0d", command_beam(cmd_log[i].word))};
+      end
+    progress($sformatf("commands in the order%s", text));
+    if (observed != expected) fail("the survivor of the higher lane was taken first");
+    search_check();
+  endtask
+
+  // N12: a snapshot that starts in the first cycle after the core reset ends.
+  // A search runs, a snapshot is cut after four samples by rst_n, and samples
+  // go on in every cycle of the reset. After the release the input stays idle
+  // for a number of cycles and one snapshot follows. Samples taken while the
+  // core is in reset are ignored, so a snapshot that starts in the reset
+  // leaves its later samples as orphans, each of them malformed. Over the
+  // delays there must be one first cycle from which the snapshot counts whole,
+  // with no malformed sample and no update, since no lane holds a hypothesis
+  // after the reset, and before it exactly the samples past the reset must
+  // count as orphans. A sample from before the reset that reached the counters
+  // or a lane after it would show as a malformed snapshot or an update.
+  task automatic test_first_sample_after_reset();
+    localparam int DELAYS = 10;
+    snapshot_t x;
+    bit [31:0] snapshots[DELAYS];
+    bit [31:0] malformed[DELAYS];
+    bit [31:0] updates[DELAYS];
+    int first;
+    progress("N12 samples into the core reset and a snapshot in the first cycle after it");
+    program_setup(6, 3);
+    program_steered_levels(8);
+    random_phases();
+    plan_full_tree(2, 4, 50);
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      program_setup(6, 3);
+      program_steered_levels(8);
+      search_begin(x);
+      stream_enable = 1;
+      wait_cycles(stimulus::random_range(150, 250));
+      stream_stop();
+
+      // Cut a snapshot by the reset, and keep sending samples through it
+      stream_count_enable = 0;
+      for (int k = 0; k < 4; k++) drive_sample(k == 0, x[k].i, x[k].q);
+      rst_n = 0;
+      model.abort_search();
+      model.reset_core();
+      for (int k = 0; k < 16 || !(s_axi_aclk == 1'b1); k++) drive_sample(k % 8 == 4, stimulus::random_range(-2048, 2047), stimulus::random_range(-2048, 2047));
+      rst_n = 1;
+
+      // Start one snapshot after the delay
+      wait_cycles(delay);
+      send_snapshot(x, 0);
+      stream_count_enable = 1;
+      wait_cycles(40);
+      raw_read(ADDR_SNAPSHOT_COUNT, snapshots[delay]);
+      raw_read(ADDR_MALFORMED_COUNT, malformed[delay]);
+      raw_read(ADDR_UPDATE_COUNT, updates[delay]);
+      progress($sformatf("snapshot started %0d cycles after rst_n rose: SNAPSHOT_COUNT %0d, MALFORMED_COUNT %0d, UPDATE_COUNT %0d",
+                         delay, snapshots[delay], malformed[delay], updates[delay]));
+      cmd_log.delete();
+    end
+
+    // Find the first delay at which the snapshot counts, and check every delay against it
+    first = -1;
+    for (int delay = DELAYS - 1; delay >= 0; delay--)
+      if (snapshots[delay] == 1) first = delay;
+    if (first < 0) fail("no snapshot after the core reset counted");
+    else begin
+      progress($sformatf("first cycle out of reset is %0d cycles after rst_n rose", first));
+      if (first > 7) fail($sformatf("core left reset %0d cycles after rst_n rose, later than three AXI edges", first));
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        int ignored;
+        int orphans;
+        ignored = (delay >= first) ? 0 : first - delay;
+        orphans = (ignored == 0 || ignored >= 8) ? 0 : 8 - ignored;
+        if (snapshots[delay] != ((ignored == 0) ? 1 : 0) || malformed[delay] != orphans || updates[delay] != 0)
+          fail($sformatf("snapshot %0d cycles after rst_n rose: counts %0d, %0d, %0d, expected %0d, %0d, 0",
+                         delay, snapshots[delay], malformed[delay], updates[delay], (ignored == 0) ? 1 : 0, orphans));
+      end
+    end
+    model.snapshot_count = snapshots[DELAYS - 1];
+    model.malformed_count = malformed[DELAYS - 1];
+
+    // Run a search after the last reset
+    progress("search after the core reset");
+    program_setup(3, 1);
+    program_steered_levels(6);
+    random_phases();
+    plan_full_tree(1, 3, 50);
+    run_planned(20000);
+  endtask
+
   task automatic test_review();
     test_o1();
     test_o3();
     test_o4();
     test_l3();
+    test_parked_prefetch();
+    test_pair_arrival();
+    test_first_sample_after_reset();
   endtask
 
   // ---------------------------------------------------------------
