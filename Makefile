@@ -133,7 +133,7 @@ BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bs
 RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv
 RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
 RANKER_CASE_RTL := $(SIMCHECKS)/ranker_case
-REVIEW_CASE := tests/cases/simulation/ranker_arrival_order.patch
+REVIEW_CASES := tests/cases/simulation/ranker_arrival_order.patch tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch
 REVIEW_CASE_RTL := $(SIMCHECKS)/review_case
 
 check-ranker: $(RTL_FILES) $(RANKER_BENCH)
@@ -156,22 +156,25 @@ check-ranker-case: $(RTL_FILES) $(RANKER_BENCH) $(RANKER_CASE)
 	@patch --quiet -d $(RANKER_CASE_RTL) -p1 < $(RANKER_CASE)
 	@$(call simulate_fail,check-ranker-case,$(SIMCHECKS)/case_ranker.log,$(addprefix $(RANKER_CASE_RTL)/,$(RTL_FILES)) $(RANKER_BENCH) --top bsp_tb +test=backpressure +period_ns=13.02,$(RANKER_CASE))
 
-# Review run on a ranker that releases in arrival order, which the O1 check must fail
+# Review run on rankers that break the release rules, each of which the review checks must fail
 # The bench reports a failure by its verdict line, not by the simulator's exit status, so the
-# verdict and the expected lines of the case decide.
-check-review-case: $(RTL_FILES) $(BENCH_FILES) $(REVIEW_CASE)
-	@echo "check-review-case: $(REVIEW_CASE) must fail"
-	@rm -rf $(REVIEW_CASE_RTL) && mkdir -p $(REVIEW_CASE_RTL) && cp -r rtl $(REVIEW_CASE_RTL)/
-	@patch --quiet -d $(REVIEW_CASE_RTL) -p1 < $(REVIEW_CASE)
-	@log=$(SIMCHECKS)/case_review.log; \
-	$(call timed,$(call simulate,$$log,$(addprefix $(REVIEW_CASE_RTL)/,$(RTL_FILES)) $(BENCH_FILES) --top bsp_tb +test=review +period_ns=13.02)); \
-	if [ $$? -eq 124 ]; then echo "check-review-case: FAIL, no end after $(SIM_TIME_LIMIT) s"; exit 1; fi; \
-	if grep -q "^BENCH PASS" $$log; then echo "check-review-case: FAIL, the bench passed $(REVIEW_CASE)"; exit 1; fi; \
-	grep -q "^BENCH FAIL" $$log || { echo "check-review-case: FAIL, no verdict in $$log"; exit 1; }; \
-	sed -n 's/^# expect: //p' $(REVIEW_CASE) | while read -r expected; do \
-	    grep -q -E -- "$$expected" $$log || { echo "check-review-case: FAIL, $(REVIEW_CASE) did not fail with: $$expected"; exit 1; }; \
-	done || exit 1; \
-	echo "check-review-case: $(REVIEW_CASE) failed as expected"
+# verdict and the expected lines of each case decide.
+check-review-case: $(RTL_FILES) $(BENCH_FILES) $(REVIEW_CASES)
+	@for case in $(REVIEW_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    rtl=$(REVIEW_CASE_RTL)/$$name; \
+	    log=$(SIMCHECKS)/case_review_$$name.log; \
+	    echo "check-review-case: $$case must fail"; \
+	    rm -rf $$rtl && mkdir -p $$rtl && cp -r rtl $$rtl/ && patch --quiet -d $$rtl -p1 < $$case || exit 1; \
+	    $(call timed,$(call simulate,$$log,$(addprefix $$rtl/,$(RTL_FILES)) $(BENCH_FILES) --top bsp_tb +test=review +period_ns=13.02)); \
+	    if [ $$? -eq 124 ]; then echo "check-review-case: FAIL, no end after $(SIM_TIME_LIMIT) s"; exit 1; fi; \
+	    if grep -q "^BENCH PASS" $$log; then echo "check-review-case: FAIL, the bench passed $$case"; exit 1; fi; \
+	    grep -q "^BENCH FAIL" $$log || { echo "check-review-case: FAIL, no verdict in $$log"; exit 1; }; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -E -- "$$expected" $$log || { echo "check-review-case: FAIL, $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	    echo "check-review-case: $$case failed as expected"; \
+	done
 
 # Sign-off of the sources
 # The lock, the design description, every bench run, coverage and mutants need no layout.
