@@ -29,7 +29,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=resets +seed=7`` from a random start state
      - The same from a random state of every register. The design's assertions are held off until both resets have acted, since its invariants hold only from then
    * - ``+test=review``
-     - The review findings O1, O3, O4 and L3
+     - The review findings O1, O3, O4 and L3, a prefetch register parked behind two long hypotheses, two equal survivors of one edge, and a snapshot in each of the ten cycles after a core reset (section Review run below)
    * - ``+test=random`` (seeds 1 to 3)
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
    * - ``+test=order``
@@ -87,6 +87,40 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
      - 5.244 to 6.581
 
 The whole mix misses the specification's ten updates per snapshot. The losses fall where the specification's section Lane expects them: in the staggered mix, in which a quarter of the hypotheses decide on their first snapshot, and with hypotheses of exactly two snapshots, whose refills fall together when many lanes decide on one snapshot. Which lanes decide together differs from draw to draw, so that mix spreads from 9.0 to 10.0. Hypotheses of three and four snapshots lose nothing. The workload takes 3.05 ms of simulated time (234,414 core cycles) and 2.1 to 2.8 s of wall time, and the whole bench check 35 to 56 s with its build. The lowest supply that a sample found over seeds 1 to 16 is 31 hypotheses.
+
+Review run
+----------
+
+The review run sends its snapshots one at a time, with gaps long enough that every decision, release and dispatch ends before the next snapshot. The specification then fixes which lane position each hypothesis takes, so the order of the commands follows from the release order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Progress line
+     - What it checks
+   * - "O1 dispatch order with a later, better survivor while lanes are busy"
+     - R = 3. The roots accept at once, root 2 last, so that A (beam 11) and B (beam 12) take the active slots of lanes 8 and 9 and two holders the shadows of lanes 0 and 1. Eight parents accept at once and queue 32 blockers of level 2, which truncate after ten. A accepts barely over its threshold on its third snapshot and B well over it on its fifth. With D = 2 the blockers are of the deepest level and fill all 30 lane positions beside A, B and the holders, with 6 left in region 2. With D = 3 they are above D and fill the 28 positions that the cap allows, lanes 8 and 9 keep a position free, and one parent waits in the ranker. Region 2 holds at least four when A and B arrive in both cases, so both wait. B's four children take lane positions ahead of A's and accept at once, so all of B's commands must leave before any of A's. Snapshots 2 to 12 must each add ten to ``UPDATE_COUNT``
+   * - "N3 parked prefetch ..."
+     - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find nine empty lanes and then ten shadow slots, so beam 25 is dispatched while every lane holds two and is parked in lane 0 behind beams 6 and 15, which truncate after eight. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
+   * - "F two survivors of one edge with equal scores, lower lane first"
+     - R = 6, D = 1. Roots 4 and 5 (one lane pair) accept at once with equal scores and roots 0 to 3 truncate after two. Root 4 must be released first, and the commands must leave exactly in the order 4, 5, 22 to 29
+   * - "N12 samples into the core reset ..."
+     - A search runs, a snapshot is cut after four samples by ``rst_n``, and samples go on in every cycle of the reset. After the release the input is idle for 0 to 9 cycles, then one snapshot follows. There must be one first cycle from which the snapshot counts whole, with ``MALFORMED_COUNT`` and ``UPDATE_COUNT`` at 0. The interface description bounds the delay of the synchronizer only for the assertion (three AXI edges), so the bench allows the same for the release and fails a first cycle more than seven cycles after ``rst_n`` rises. Before it, exactly the samples taken after the reset count, each as a malformed orphan. A search then runs against the model
+
+On commit 80cd488 the children's commands left in the order 51 52 53 54 47 48 49 50 with D = 2 and 53 54 51 52 47 48 49 50 with D = 3, and the first counted snapshot started 5 cycles after ``rst_n`` rose, with 3 to 7 orphans before it (``+test=review`` under the simulator of ``make check-ranker``). In that run the scoreboard saw 232 releases and 312 early expansions in 14 searches, at most 16 survivors held, and regions holding at most 0, 0, 44 and 12 entries.
+
+``make check-review-case`` applies each patch below to a copy of the RTL and runs the review bench without the scoreboard. The bench must fail with the lines that the patch names.
+
+* ``tests/cases/simulation/ranker_arrival_order.patch`` places every arrival behind the survivors already held, so the ranker releases in arrival order. O1 fails in both arrangements, with A's children first (47 48 49 50 51 52 53 54 with D = 2).
+* ``tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch`` offers the second of two equal survivors of one edge first. The pair test fails with the commands 4 5 26 27 28 29 22 23 24 25.
+
+The ranker patch ``ranker_ties_to_later_arrival.patch`` does not fail the pair test, because it changes only how an arrival is placed among held survivors, not which of two arrivals at an empty ranker is offered first. The parked-prefetch and first-sample checks have not been run on a bad input.
+
+Two rules of the specification's sections Expansion and Dispatch have no test, because they are not observable at the ports:
+
+* The roots are queued as one entry of R and never take the bypass. The specification gives no time from ``START`` to the first root in a lane, and a bypassed root would take the same lane. The order run checks that the roots fill lanes 0 to R-1 in root order.
+* A release sees the release of the cycle before, since a region's count includes the family that the expander has taken but not written. A second release in the next cycle would change only the order of two survivors of one level whose children then share the lane positions, and the specification gives no time within which the ranker offers its next survivor, so no port sequence tells the two apart. The scoreboard counts region entries as they are written and cannot see a taken family either.
 
 Ranker scoreboard
 -----------------
@@ -292,6 +326,8 @@ Not covered
 * A drop in sustained throughput fails no bench run unless it takes a whole lane out of the dispatch check. Only the sign-off goal on ``updates_per_snapshot`` judges it, and the other mix figures have no bound.
 * The throughput figures come from one draw of each mix. ``in_step_2`` moves by about 1 update a snapshot between draws.
 * Scan mode, which the scan-shift simulation covers for shifting only.
+* On commit 90f11c8 ``make check-ranker`` passes every run but fails its extra condition, because the order run leaves at most 1 entry in region 1 (regions at most 0, 1, 28 and 0), inside its seven registers. The order run of the bench of commit 446cf46 gives the same figures on the same RTL, so the change of the review run did not cause it. The cause has not been analysed.
+* A stale sample from before a core reset could reach a lane only while the lane holds a hypothesis, and no hypothesis is loaded until a ``START`` after the reset, many cycles later. The first-sample check therefore sees a stale sample only in the counters.
 
 A request cannot reach the core for the first time while the core is in reset, as the specification shows in its section Resets, so that case has no test. A read that is still in the core when the reset begins is tested in the resets run.
 
@@ -322,3 +358,5 @@ Own checks
      - The ranker scoreboard in every bench run that makes survivors, as described above, and region 1 past its register buffer in the order run
    * - ``make check-ranker-case``
      - The scoreboard fails the backpressure run on a ranker whose ties go to the later arrival, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``
+   * - ``make check-review-case``
+     - The review run fails on a ranker that releases in arrival order and on one that takes the higher lane of a tied pair first, as described in section Review run
