@@ -157,8 +157,8 @@ Second reading
    * - R5
      - With back-to-back snapshots, the decision on snapshot 4 arrived during snapshot 5, which the lane still accumulated with the old phasors, so ten lanes made eight useful updates per snapshot at four snapshots a hypothesis.
      - high
-     - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. Two losses remain open. A hypothesis decided on its first snapshot still costs its lane one snapshot (9.2 updates per snapshot when a third of the hypotheses decide on their first, in the workload run of runs 005 and 006). With hypotheses of exactly two snapshots that decide in step, one codebook fetch a cycle refills only about six shadows in time, and no bench run measures that case.
-     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``, ``FIGURE updates_per_snapshot_staggered_mix`` and ``FIGURE updates_per_snapshot_in_step_2``
+     - The shadow slot has its own accumulator and accumulates every snapshot, so the next hypothesis uses the snapshot during which its predecessor decided. ``UPDATE_COUNT`` counts only useful updates. Two losses stayed open at first: a lane lost a snapshot after every decision on a first snapshot, and one codebook fetch a cycle refilled only about six shadows in time when ten lanes decided together (9.2 updates per snapshot in the workload of runs 005 and 006). The prefetch register in each lane, the staggered broadcast and the queue entries of whole families (below) close both for every mix but the one in which every hypothesis decides on its first snapshot, whose bound is 8.
+     - ``workload``: ``FIGURE updates_per_snapshot`` (whole mix) and ``FIGURE updates_per_snapshot_staggered_mix``, ``_in_step_2``, ``_in_step_3``, ``_in_step_4`` and ``_first_snapshot``
    * - R6
      - With the credit taken when a hypothesis enters a lane, ten active and ten shadow hypotheses need 20 entries of a 16-entry queue, so five lanes had no shadow and lost a snapshot at every decision.
      - high
@@ -167,5 +167,125 @@ Second reading
    * - R7
      - Ten decisions in five cycles meet one write port for the statistics.
      - medium
-     - An 8-record write buffer. A lane decides at most once per snapshot and not twice in a row on first snapshots, so at most ten records arrive per eight cycles in a burst and fewer on average. An assertion guards overflow.
-     - Assertion in ``stats_unit``, in every run
+     - A write buffer of 16 records. With the prefetch registers a lane can decide on first snapshots in a row, and the specification's Statistics writes section bounds the backlog at 13 records. An assertion guards overflow.
+     - Assertion in ``stats_unit``, in every run; ``workload``: first-snapshot mix
+
+Lane prefetch change
+--------------------
+
+The prefetch register in each lane, the staggered sample broadcast and the fill of three hypotheses a lane changed the architecture after the RTL freeze, so the changed specification was read against the requirements alone before the RTL was written. The cases below are those that the reading showed, with the specification's answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With three hypotheses a lane, 30 parents can sit in lanes, and early expansions can then fill a region to 4 x (30 + 2) + 7 = 135 hypotheses, above its 128 entries.
+     - high
+     - A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 127.
+     - Region bound assertion in ``queue_regions`` and the cap assertion in ``scheduler``, in every run; ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
+   * - N2
+     - Ten lanes that accept on one snapshot with a full ranker hand over more survivors for early expansion than the buffer before the expander holds, so an arrival would wait or be lost.
+     - high
+     - A 32-survivor early-expansion buffer, and a hypothesis above level D is dispatched only while the ranker and the buffer have room for every such hypothesis in lanes or in the fetch pipeline.
+     - ``make check-ranker`` on every early expansion; ``backpressure`` as for N1
+   * - N3
+     - A hypothesis parked in a prefetch register behind two long hypotheses waits while other lanes are empty.
+     - low
+     - Stated as a property of the dispatch rule: it happens only when every lane held two hypotheses at the dispatch, can lengthen the end of a search, and loses nothing.
+     - ``review``: "N3 parked prefetch waits for both hypotheses ahead of it while other lanes are empty"
+   * - N4
+     - A shadow that becomes active at a final decision while the command queue has no free entry had no defined behaviour.
+     - medium
+     - It takes the active slot and waits for an entry before its first update, while it keeps accumulating. Entries are granted two a cycle, lowest lane first.
+     - ``backpressure``: "O5 cmd_ready held low for 80 snapshots, then released"
+   * - N5
+     - Two dispatches in consecutive cycles to a lane with one free position both saw it free, because the first load was still in the fetch pipeline.
+     - high
+     - The count of a lane includes loads in the fetch pipeline and counts a final decision of the same edge as gone. The lane chooses the position when the load arrives.
+     - Lane assertion against a load with no free position, in every run; ``workload``: the dispatch check at its start
+   * - N6
+     - The edge of the move from the prefetch register was not given, so the first snapshot that the new shadow takes part in was open.
+     - medium
+     - The lane takes a final decision at d + 1, and the move happens at the same edge. The Lane section gives the first snapshot.
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``
+   * - N7
+     - The refill of the region's seven registers from its macro was not described, so a region beyond its registers could starve the lanes.
+     - medium
+     - The Throughput section states the read-ahead, and later found its rate too low (family entries below).
+     - ``workload``: ``FIGURE updates_per_snapshot_in_step_2``
+   * - N8
+     - With ten accepts in step, the end word and ten active hypotheses hold 11 of 16 entries, so later accepts wait for entries.
+     - low
+     - Stated in the Throughput section: lane 9 can miss one update, and the serializer limits accepts to 8 per snapshot in sustained work.
+     - ``workload``: ``FIGURE updates_per_snapshot``
+   * - N9
+     - Every hypothesis deciding on its first snapshot needs ten refills per snapshot against one fetch a cycle.
+     - high
+     - Bound stated as 8 updates per snapshot, below the requirement's ten. Ten would need the codebook macros' second port.
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``, listed against the bound of 8
+   * - N10
+     - ``OCCUPANCY_COUNT`` counted a lane whose active hypothesis waited for a command-queue entry as occupied.
+     - low
+     - The interface counts a lane only while its active hypothesis holds an entry, at the lane's own sample edge.
+     - ``registers`` and ``workload`` (occupancy against ``UPDATE_COUNT``)
+   * - N11
+     - The interface's full-queue row said that lanes take no new hypothesis, which the shadow rule contradicts.
+     - low
+     - The row now says that a dispatch to an empty lane waits and a new active hypothesis waits for an entry.
+     - ``backpressure`` as for N4
+   * - N12
+     - A sample held in a lane pair's register stage at a core reset could reach a lane after the reset.
+     - medium
+     - The stages' valid bits are cleared by the core reset, like the broadcast register.
+     - ``review``: "N12 samples into the core reset and a snapshot in the first cycle after it"
+   * - N13
+     - Two snapshots of first-snapshot decisions in step were claimed to lose nothing, but from the third on lane 9's refill comes late.
+     - low
+     - The Throughput section gives the edges and the loss from the third such snapshot on.
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``
+
+Family queue entries
+--------------------
+
+Queue entries of whole families changed the queue and the expander, and the changed specification was read the same way before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The release rule counted only written entries, so a survivor released in the cycle after another of the same level, whose four children were taken but not yet written, found the region open and the region's bound no longer held.
+     - high
+     - The rule counts a region's hypotheses, including the rest of a partly dispatched entry and a family that the expander has taken but not written.
+     - Region bound assertion in ``queue_regions``; ``make check-ranker``, whose scoreboard counts a family when it is taken. Not observable at the ports (doc/verification.rst, Review run)
+   * - F2
+     - A bypassed family of one left an entry with a count of zero, which dispatch would read as a family.
+     - medium
+     - The rest of a bypassed entry is queued only if one is left. The entry format never holds a count of zero.
+     - Count assertions in ``queue_regions``, in every run
+   * - F3
+     - The specification did not say whether the roots, written as one entry of R when a search starts, take the bypass, so the edge at which the first root reaches a lane was open.
+     - low
+     - The roots never take the bypass.
+     - No test. The scoreboard of ``make check-ranker`` queues the roots as one entry, but a bypassed root would take the same lane, and the rule is not observable at the ports (doc/verification.rst, Review run)
+   * - F4
+     - A bypass needed only an empty region and a waiting lane, so it could pass the cap, a full ranker or a lane without a command-queue entry.
+     - high
+     - The bypass is a dispatch and needs the cap, room in the ranker and its buffer, and a free entry for an empty lane.
+     - Cap assertion in ``scheduler``, in every run; ``backpressure`` as for N1
+   * - F5
+     - Two survivors that arrive at one edge had no order, so the scoreboard could not predict which family is queued first.
+     - low
+     - They arrive in lane order, the lower lane first.
+     - ``review``: "F two survivors of one edge with equal scores, lower lane first"; ``make check-ranker``
