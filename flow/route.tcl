@@ -8,7 +8,21 @@ set ::clock_tree_built 1
 read_constraints
 
 # Trunk rule and layers
+# The router kept the trunk spacing along its tracks but left 0.55 to 0.598 um at corners and
+# between trunk ends, so the trunks are routed under a rule with 0.1 um more spacing and take the
+# long-life rule again before the checks.
 source $flow_dir/longlife_trunk_rule.tcl
+set longlife_rule $trunk_rule
+set trunk_rule longlife_clock_trunk_routed
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set widths {}
+set spacings {}
+foreach layer $trunk_layers {
+    set layer_rule [[[ord::get_db_block] findNonDefaultRule $longlife_rule] getLayerRule [[ord::get_db_tech] findLayer $layer]]
+    lappend widths $layer [expr {double([$layer_rule getWidth]) / $units}]
+    lappend spacings $layer [expr {double([$layer_rule getSpacing]) / $units + 0.1}]
+}
+create_ndr -name $trunk_rule -width $widths -spacing $spacings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding
@@ -86,8 +100,12 @@ index_obstacles [pin_tiles $trunk_nets] 0 {}
 lift_pins $trunk_nets
 
 # Route in detail on the signal layers
+# The trunks go first and keep to their guides' layers. Vias stay inside the pins up to met3, so
+# the router enters a pin by a stack rather than by a met2 piece beside it.
 set drc_report $backend_report_dir/5_route.drc.rpt
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1
+set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1 \
+    -first_nets [lmap net $trunk_nets {$net getName}] -no_timing -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met3]
+detailed_route {*}$route_options
 
 # Mend the trunks
 # The router narrows a trunk where it leaves a pin or a port, cuts corners at the trunk spacing,
@@ -178,8 +196,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set stacks {}
     index_obstacles [pin_tiles $lifted] 1 $lifted
     lift_pins $lifted
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1
+    detailed_route {*}$route_options
 }
+set trunk_rule $longlife_rule
+rule_trunks
 
 # Check the routes
 check_placement -verbose

@@ -1,5 +1,8 @@
 # Clock trunk routing steps
 
+# Wire decoding and box cutting, shared with the trunk report
+source scripts/trunk_shapes.tcl
+
 # Prepare the via stacks from li1 to met3
 # Finds the default vias by their layers and works out each layer's pad size, the clearance
 # that a pad keeps (minimum spacing on met1 and met2, the trunk spacing on met3), the reach
@@ -355,12 +358,12 @@ proc clear_trunk_cells {nets sites} {
     return $moved
 }
 
-# Find the trunk nets that the router joined to a pin by met1 or met2 pieces, or tapered
-# Returns a dict of each such net to the places of its faults: pieces on li1, met1 or met2 longer
-# than the limit, and narrow pieces on met3 or met4 longer than a via pad.
+# Find the faults left on trunk nets
+# A met1 or met2 piece longer than the limit is a fault, and so is a narrow piece on a trunk layer
+# that does not lie wholly within the net's own via pads and full-width segments, the same rule as
+# the trunk report's. Returns a dict of net to the places of its faults.
 proc trunk_faults {nets limit} {
     set faults {}
-    set pad [expr {2 * [lindex [dict get $::pad_half met3] 0]}]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -368,31 +371,31 @@ proc trunk_faults {nets limit} {
             continue
         }
         set rule [$net getNonDefaultRule]
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set point {}
-        set width 0
-        while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$code == $odb::dbWireDecoder_PATH || $code == $odb::dbWireDecoder_JUNCTION || $code == $odb::dbWireDecoder_SHORT} {
-                set layer [$decoder getLayer]
-                set width [$layer getWidth]
-                set point {}
-            } elseif {$code == $odb::dbWireDecoder_RULE} {
-                set width [[$decoder getRule] getWidth]
-            } elseif {$code == $odb::dbWireDecoder_TECH_VIA || $code == $odb::dbWireDecoder_VIA} {
-                set layer [$decoder getLayer]
-                set width [$layer getWidth]
-            } elseif {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
-                set here [lrange [$decoder getPoint_ext] 0 1]
-                if {[llength $point]} {
-                    set length [expr {abs([lindex $here 0] - [lindex $point 0]) + abs([lindex $here 1] - [lindex $point 1])}]
-                    set name [$layer getName]
-                    if {($name in {li1 met1 met2} && $length > $limit) ||
-                        ($name in {met3 met4} && $width < [[$rule getLayerRule $layer] getWidth] && $length > $pad)} {
-                        dict lappend faults $net $point
-                    }
+        lassign [decode $wire] segments vias
+        set covers {}
+        foreach via $vias {
+            foreach entry [lindex $via 3] {
+                dict lappend covers {*}$entry
+            }
+        }
+        set narrow {}
+        foreach segment $segments {
+            lassign $segment layer_name width x1 y1 x2 y2 box
+            if {$layer_name in {met3 met4}} {
+                set full [[$rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]] getWidth]
+                if {$width >= $full} {
+                    dict lappend covers $layer_name $box
+                } else {
+                    lappend narrow $segment
                 }
-                set point $here
+            } elseif {$layer_name in {li1 met1 met2} && abs($x2 - $x1) + abs($y2 - $y1) > $limit} {
+                dict lappend faults $net [list $x1 $y1]
+            }
+        }
+        foreach segment $narrow {
+            lassign $segment layer_name width x1 y1 x2 y2 box
+            if {![dict exists $covers $layer_name] || ![covered $box [dict get $covers $layer_name]]} {
+                dict lappend faults $net [list $x1 $y1]
             }
         }
     }
