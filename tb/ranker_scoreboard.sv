@@ -31,7 +31,8 @@ module ranker_scoreboard #(
     input logic [1:0]        region_pop_level,
     input logic [8:0]        region_pop_beam,
     input logic [3:0]        region_open,
-    input logic [31:0]       early_count
+    input logic [31:0]       early_count,
+    input logic [1:0]        queue_select_n
 );
 
   typedef struct {
@@ -63,6 +64,7 @@ module ranker_scoreboard #(
   longint arrival_order = 0;
   bit started = 0;
   bit busy_before = 0;
+  bit reset_before = 0;
   int idle_edges = 0;
 
   // Results
@@ -72,6 +74,7 @@ module ranker_scoreboard #(
   int searches = 0;
   int errors = 0;
   int most_held = 0;
+  int reset_edges = 0;
   int region_most[4];
   int entries_most[4];
 
@@ -246,6 +249,14 @@ module ranker_scoreboard #(
   always @(posedge clk) begin
     bit open_now[4];
     edge_index++;
+
+    // Check that a reset keeps both queue macros deselected
+    if (reset_before) begin
+      reset_edges++;
+      if (queue_select_n !== 2'b11) fail($sformatf("queue macro chip selects %b in reset", queue_select_n));
+    end
+    reset_before = (reset === 1'b1);
+
     if (reset !== 1'b0) begin
       started = (reset === 1'b1);
       clear();
@@ -311,9 +322,9 @@ module ranker_scoreboard #(
 
   final begin
     if (errors == 0)
-      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, regions held at most %0d %0d %0d %0d hypotheses in %0d %0d %0d %0d entries",
+      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, regions held at most %0d %0d %0d %0d hypotheses in %0d %0d %0d %0d entries, queue macros deselected at %0d edges in reset",
                releases, early_expansions, searches, most_held, region_most[0], region_most[1], region_most[2], region_most[3],
-               entries_most[0], entries_most[1], entries_most[2], entries_most[3]);
+               entries_most[0], entries_most[1], entries_most[2], entries_most[3], reset_edges);
     else $display("ranker: FAIL, %0d errors", errors);
   end
 
@@ -347,5 +358,6 @@ bind scheduler ranker_scoreboard u_ranker_scoreboard (
     .region_pop_level   (fetch_level),
     .region_pop_beam    (fetch_beam),
     .region_open        (region_open),
-    .early_count        (early_count)
+    .early_count        (early_count),
+    .queue_select_n     (queue_select_n)
 );
