@@ -133,6 +133,7 @@ At the ports the ranker's order shows only in the order and timing of hypotheses
 * Each region reads as open exactly when it holds fewer than four hypotheses. A family counts whole from the edge at which the expander takes it, and each dispatch, a bypassed child included, counts one less.
 * Every dispatch takes the next beam of the oldest entry of the deepest region that holds one, so entries leave in the order in which they were queued, also through the queue memory.
 * At the end of every search ``EARLY_COUNT`` equals the model's count, and the ranker is empty.
+* Both queue macros are deselected at every edge of a core reset, as the specification's section Memories requires of every chip select. The summary line gives the number of such edges.
 
 The specification leaves some timing and order open, and the scoreboard assumes the following:
 
@@ -210,7 +211,7 @@ Since commit 4b5084d, region 1 overflowing its register buffer into its queue me
      - 1, 1, 2
      - at most 6 5 5 5 (1 2 2 2)
 
-The scoreboard found no fault in any run. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
+The scoreboard found no fault in any run. At commit c0fc352, with the chip-select check added, every run passes again with the figures of the table, and the queue macros are deselected at each of the 16 edges of the power-up reset in every run, and at 1,584 and 176 edges in reset in the resets and review runs. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 
 Coverage and mutants
 --------------------
@@ -230,9 +231,9 @@ The mutant check passes its bars in the default draw, which is the one that sign
      - Control, this bench
    * - default
      - passed, count not recorded
-     - 29 of 30 (51bd62a)
+     - 28 of 30, 1 proved equivalent (c0fc352)
      - passed, count not recorded
-     - 19 of 20 (51bd62a)
+     - 18 of 20 (c0fc352)
    * - seed 2
      - not recorded
      - 28 of 30, 2 set aside (51bd62a)
@@ -249,10 +250,29 @@ The mutant check passes its bars in the default draw, which is the one that sign
      - 18 of 20
      - 18 of 20 (b71cd92)
 
-In the default draw two mutants survive, and no test can catch either, because neither changes an output:
+The queue entries of whole families (commit 4b5084d) moved the default draw. At commit c0fc352 it leaves four survivors, two in each part, and the bars are met with 28 of 30 and 18 of 20 (``make function NUM_THREADS=4``, and ``signoff run signoff/bsp.toml --only mutants -j 4`` at commit ad10988 with the same bench). None of the four changes an output, so no bench run can catch it. Mutant 103 breaks a rule of the specification that the ranker scoreboard checks, and the other three cannot change any state that the design reaches. Sign-off's analysis decided none of them within its time.
 
-* Survivor 16 holds off region 0's write to its queue memory. Region 0 holds at most six roots, which its seven-entry register buffer always takes, so the memory path of region 0 is never used.
-* Survivor 103 holds the chip select of ``u_queue1`` active. It adds reads of the idle memory whose data nothing uses.
+.. list-table:: Survivors of the default draw, commit c0fc352
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 17
+     - Region 0 never writes its queue memory (``!port_busy[r % 2]`` stuck at 0 in ``memory_write``, in the instance of region 0 only). The same change was survivor 16 of the earlier runs
+     - Not caught, and no test can catch it. Region 0 holds one entry, the R roots, so its write always goes to its register buffer and ``memory_write`` of region 0 is never high. The same input of regions 2 and 3 holds back a family that meets a prefetch read of its macro, and that case is reached in region 3 only (below)
+   * - 21
+     - A load into place 6 of region 0's register buffer writes its count into place 6 of region 2 (bit 1 of the region index inverted at that write). ``mutants.csv`` names it only as the address of a memory write (``memwr_v2``). In the flattened netlist the places of a region run backwards through its 21-bit word, and the write whose index is inverted stores bits 2:0, which is place 6
+     - Not caught, and no test can catch it. Region 0 takes one entry a search, a ``START`` during a search is refused, and the search ends only after every root has been dispatched, so its buffer holds at most one entry and every load goes to place 0
+   * - 103
+     - The chip select of ``u_queue1`` held active
+     - Not caught by the bench, and caught by ``make check-ranker``. At the ports it changes nothing: the idle cycles become reads whose data nothing takes, because a read is captured only when it was issued, and the one write that it can add is a family registered at the first edge of a core reset, into a word that is written again before it is read, because the reset clears the pointers. The specification holds every chip select inactive during a reset, and the scoreboard checks this for both queue macros. On a copy of the RTL with the select of ``u_queue1`` tied active, the latency run of ``make check-ranker`` failed at every edge of the power-up reset with "queue macro chip selects 01 in reset" (16 errors), while the bench itself passed
+   * - 109
+     - An offer counted as taken while the queue regions cannot take the family (``emit_done`` stuck at 1 in ``wants_offer && emit_done``)
+     - Not caught, and no test can catch it. The ranker offers a survivor only to a region that holds fewer than four hypotheses. Every entry in a queue memory, or read from it and not yet in the buffer, holds four hypotheses: a shorter entry comes only from a bypass, which needs an empty region and so goes to the buffer, and the roots stay in region 0. A region that is open so has nothing in its memory or on its way back and fewer than seven buffered entries, and takes the family into its buffer at once. ``write_ready`` is therefore high whenever an offer is made, and the stuck input changes nothing
+
+A probe bound into the queue regions and the scheduler, run once with sign-off's bench simulator on commit ad10988 and not kept, confirmed these bounds in the workload, latency, backpressure, resets, review, order and random (seeds 1 to 3) runs. Region 0 never offered a write to its memory and never loaded past place 0, and of 7 to 442 edges with an offer per run none met ``write_ready`` low. A family did meet a prefetch read of its macro in region 3 (early expansions, 5 times in the workload, 2 in the order and backpressure runs and 7 in the review run), but never in region 2.
 
 When the workload stopped failing on a rate below ten, mutant 25 of the default draw survived. It hides lane 8 from the dispatch rule, so that lane 8 never runs a hypothesis and every mix reaches only 0.9 of its occupancy. The dispatch check at the start of the workload catches it with nine updates a snapshot. On commit d9782cd the coverage and mutant checks pass again, with survivors 16 and 103 only.
 
@@ -325,7 +345,9 @@ Not covered
 * Counter wrap-around, the search number's wrap, and the end word's saturation at 1023, which a search of at most 510 beams cannot reach.
 * At the ports, ``EARLY_COUNT`` is predicted only where it must be 0, and checked to be above zero after an overflow. The scoreboard checks it exactly in every search of its runs.
 * At the ports, the release order is compared exactly only for six roots accepted on one snapshot, and the first two releases there are fixed by the scores alone. The specification gives the release latency only for an empty ranker, so the order run assumes that a survivor can be released four edges after it reaches the ranker. Longer queues of waiting survivors, mixed levels and early expansions are checked by the scoreboard alone, under the assumptions stated above. Its timing allowances (a survivor settles in three edges, the expander may stay free for one edge) are the scoreboard's, not the specification's.
-* The memory paths of regions 0 and 1 cannot be reached (section Ranker scoreboard), so a fault in them changes no output.
+* The memory paths of regions 0 and 1 cannot be reached (section Ranker scoreboard), nor can places 1 to 6 of region 0's buffer, so a fault in them changes no output. Survivors 17 and 21 of the default draw are such faults.
+* A family that arrives while its region's macro issues a prefetch read, and so waits a cycle, is reached in region 3 only, never in region 2.
+* Survivor 103 of the default draw (``u_queue1`` always selected) is caught by the scoreboard only, and survivor 109 cannot be caught (section Coverage and mutants).
 * Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw and mutant 28 of the seed-2 draw are not caught.
 * The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
@@ -361,7 +383,7 @@ Own checks
    * - ``make check-views``
      - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``
    * - ``make check-ranker``
-     - The ranker scoreboard in every bench run that makes survivors, as described above, and region 1 past its register buffer in the order run
+     - The ranker scoreboard in every bench run that makes survivors, as described above, with the queue macros deselected in reset, and region 2 or 3 past its register buffer in the order run
    * - ``make check-ranker-case``
      - The scoreboard fails the backpressure run on a ranker whose ties go to the later arrival, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``
    * - ``make check-review-case``
