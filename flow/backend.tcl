@@ -110,6 +110,32 @@ proc clock_arrival {clock corner} {
     list $latest [expr {$total / $count}] $count
 }
 
+# Rule for routing the trunks
+# The router kept the trunk spacing along its tracks but left 0.55 to 0.598 um at corners and
+# between trunk ends, so the trunks are routed under a copy of the long-life rule with 0.1 um
+# more spacing. The via stacks on trunk pins keep the same spacing in the clock tree stage, which
+# clears room for them, and in the routing stage, which places them.
+proc routing_trunk_rule {rule_name} {
+    if {[string match *_routed $rule_name]} {
+        return $rule_name
+    }
+    set routed ${rule_name}_routed
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $routed] ne "NULL"} {
+        return $routed
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set widths {}
+    set spacings {}
+    foreach layer $::trunk_layers {
+        set layer_rule [[$block findNonDefaultRule $rule_name] getLayerRule [[ord::get_db_tech] findLayer $layer]]
+        lappend widths $layer [expr {double([$layer_rule getWidth]) / $units}]
+        lappend spacings $layer [expr {double([$layer_rule getSpacing]) / $units + 0.1}]
+    }
+    create_ndr -name $routed -width $widths -spacing $spacings
+    return $routed
+}
+
 # Pad every cell on a trunk net
 # Repair sizes some tree cells to masters outside the clock cell list (buf_16, inv_16), which then
 # lost their padding and were packed too tightly for the via stacks on their trunk pins.

@@ -8,21 +8,11 @@ set ::clock_tree_built 1
 read_constraints
 
 # Trunk rule and layers
-# The router kept the trunk spacing along its tracks but left 0.55 to 0.598 um at corners and
-# between trunk ends, so the trunks are routed under a rule with 0.1 um more spacing and take the
-# long-life rule again before the checks.
+# The trunks are routed under a rule with more spacing and take the long-life rule again before
+# the checks (routing_trunk_rule).
 source $flow_dir/longlife_trunk_rule.tcl
 set longlife_rule $trunk_rule
-set trunk_rule longlife_clock_trunk_routed
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set widths {}
-set spacings {}
-foreach layer $trunk_layers {
-    set layer_rule [[[ord::get_db_block] findNonDefaultRule $longlife_rule] getLayerRule [[ord::get_db_tech] findLayer $layer]]
-    lappend widths $layer [expr {double([$layer_rule getWidth]) / $units}]
-    lappend spacings $layer [expr {double([$layer_rule getSpacing]) / $units + 0.1}]
-}
-create_ndr -name $trunk_rule -width $widths -spacing $spacings
+set trunk_rule [routing_trunk_rule $longlife_rule]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding

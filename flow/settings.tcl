@@ -74,9 +74,9 @@ set place_density 0.62
 set conb_padding 1
 
 # Clock tree cells
-# Two free sites each side of a clock cell leave the router room for the wide trunk wires and the
+# Four free sites each side of a clock cell leave the router room for the wide trunk wires and the
 # via stacks on its pins.
-set clock_cell_padding 2
+set clock_cell_padding 4
 set clock_cell_masters {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1

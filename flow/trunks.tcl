@@ -39,7 +39,7 @@ proc prepare_stacks {} {
             dict set pad_half $layer $half
         }
     }
-    set trunk_layer_rule [[$block findNonDefaultRule $::trunk_rule] getLayerRule [$tech findLayer met3]]
+    set trunk_layer_rule [[$block findNonDefaultRule [routing_trunk_rule $::trunk_rule]] getLayerRule [$tech findLayer met3]]
     set trunk_spacing [$trunk_layer_rule getSpacing]
     set stack_gap [expr {2 * [lindex [dict get $pad_half met3] 0] + $trunk_spacing}]
 
