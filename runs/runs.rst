@@ -97,6 +97,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - not run (router 0)
      - 48.86%
+   * - 009
+     - bfa5d10 (layout D of the record)
+     - GDS and own checks, trunk report failed
+     - 76,287
+     - +0.039
+     - 0
+     - +0.100
+     - none
+     - 0
+     - 50.54%
 
 Records
 -------
@@ -109,5 +119,6 @@ Records
 * 006-signoff-with-eco-stage.rst: the same with the ECO stage, held to the record, and a trial of the ECO's repair.
 * 007-handoff-views.rst: the functional and shift constraint views, the committed views held to the build, and the check of the abstract and the timing models against the routed block.
 * 008-queue-read-and-sram-input-slew.rst: the command queue read that the equivalence reference flagged, the 0.2 ns limit on the SRAM address and mask pins, and the trunk repair that failed to converge after the RTL change.
+* 009-clock-insertion-and-trunk-repair.rst: the clock tree judged by the maximum RC rules, the routing stage's trunk repair reworked three times, and the three trunk exceptions left.
 
 runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. The testbench figures were renewed from the bench check of commit d9782cd (``signoff run signoff/bsp.toml --only bench --record``), when the workload came to measure every decision mix, and the two rows of the figures that it dropped were removed.
