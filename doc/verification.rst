@@ -46,7 +46,7 @@ Inside the window the testbench keeps reading ``DECISION_COUNT`` and compares it
 
 Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update, and one codebook fetch and one expanded child a cycle start at most eight hypotheses a snapshot, so it cannot reach ten.
 
-.. list-table:: Updates per snapshot by decision mix, ``signoff run signoff/bsp.toml --only bench`` on commit d9782cd (seed 1), and the same run with ``+seed=2`` to ``+seed=16``
+.. list-table:: Updates per snapshot by decision mix, ``+test=workload`` with ``+seed=1`` to ``+seed=16`` under the simulator of ``make check-ranker``, on commit 3ebf877
    :header-rows: 1
    :widths: 18 34 12 12 24
 
@@ -57,14 +57,14 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
      - Seeds 1 to 16
    * - ``staggered_mix``
      - 1, 2, 3 or 4 snapshots in equal shares, at random
-     - 9.263
+     - 10.000
      - 1.000
-     - 9.132 to 9.400
+     - 10.000
    * - ``in_step_2``
      - Exactly 2 snapshots
-     - 9.951
+     - 10.000
      - 1.000
-     - 8.953 to 10.000
+     - 10.000
    * - ``in_step_3``
      - Exactly 3 snapshots
      - 10.000
@@ -77,16 +77,18 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
      - 10.000
    * - Whole mix (no suffix)
      - The four mixes above
-     - 9.815
+     - 10.000
      - 1.000
-     - 9.640 to 9.843
+     - 10.000
    * - ``first_snapshot``
      - Exactly 1 snapshot
-     - 6.303
-     - 0.997
-     - 5.244 to 6.581
+     - 8.080
+     - 1.000
+     - 8.080
 
-The whole mix misses the specification's ten updates per snapshot. The losses fall where the specification's section Lane expects them: in the staggered mix, in which a quarter of the hypotheses decide on their first snapshot, and with hypotheses of exactly two snapshots, whose refills fall together when many lanes decide on one snapshot. Which lanes decide together differs from draw to draw, so that mix spreads from 9.0 to 10.0. Hypotheses of three and four snapshots lose nothing. The workload takes 3.05 ms of simulated time (234,414 core cycles) and 2.1 to 2.8 s of wall time, and the whole bench check 35 to 56 s with its build. The lowest supply that a sample found over seeds 1 to 16 is 31 hypotheses.
+With the prefetch registers and the queue entries of whole families, every mix but the first-snapshot mix reaches ten updates per snapshot for every seed. The first-snapshot mix stays at the specification's bound of 8, and is listed in signoff/pending against the requirement's ten. Its 8.080 lies just above the bound because its window of 25 snapshots opens with hypotheses already waiting in the lanes' prefetch registers. ``signoff run --only bench`` on the same commit gives the same figures for its one seed.
+
+Before these changes, the bench check of commit d9782cd gave 9.815 for the whole mix (9.640 to 9.843 over seeds 1 to 16), 9.263 for the staggered mix, 9.951 for two snapshots in step and 6.303 for the first-snapshot mix, and at commit 446cf46, with the prefetch registers alone, 9.897, 10.0, 9.415 and 7.061 (seed 1).
 
 Review run
 ----------
