@@ -1,8 +1,34 @@
-# Router hooks
+# Layout tool hooks
 
 # Hold nets to a layer range in detailed routing
 # The global router keeps the clock trunks on their layers, but the detailed router takes met1
 # and met2 near the pins unless each net is held to its own range.
 proc keep_to_layers {nets layers} {
     set_net_routing -layers $layers $nets
+}
+
+# Open a trial and take it back
+# The clock tree stage measures each build of the trees and takes it back, wires and all.
+proc begin_layout_trial {} {
+    begin_trial
+}
+
+proc undo_layout_trial {} {
+    end_trial -undo
+}
+
+# Let the estimates foretell extraction with a rules file, and go back to plain estimates
+proc estimate_with_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+proc estimate_without_rules {} {
+    set_estimate_model openroad
+}
+
+# Route some nets first
+# The nets are routed first, give way last, and keep to their guides' layers. Without timing the
+# router also keeps them apart from their neighbours.
+proc first_nets_options {nets} {
+    list -first_nets [lmap net $nets {$net getName}] -no_timing
 }
