@@ -16,7 +16,8 @@ set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -ri
 # Build the trees
 # The builder's insertion delay moves by some tenths of a nanosecond with the leaf cluster size,
 # and by as much between two builds of one size. Each size is built in a trial, measured at the
-# slow corner and taken back, and the best size is built again from the same start.
+# slow corner and taken back, and the best size is built again from the same start. A layout tool
+# without trials builds the first size alone.
 # The measurement foretells extraction with the kit's maximum RC rules. Routing has still added
 # about 0.3 ns to that figure (the wide trunk wires, their detours and the via stacks), so the aim
 # stays that far under the cap, and the first build that meets it ends the search.
@@ -37,7 +38,13 @@ foreach inst [get_cells -hierarchical *] {
 }
 set port_nets [get_nets -of_objects [lmap clock [all_clocks] {get_property $clock sources}]]
 puts "tree: [llength $gate_nets] clock gates"
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+}
+set trials [expr {[info procs begin_layout_trial] ne ""}]
+if {[info procs estimate_with_rules] ne ""} {
+    estimate_with_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+}
 set best_size ""
 set best_latest 1e9
 proc build_trees {size} {
@@ -52,9 +59,13 @@ proc build_trees {size} {
     return $latest
 }
 foreach size $cluster_sizes {
-    begin_trial
+    if {!$trials} {
+        set best_size $size
+        break
+    }
+    begin_layout_trial
     set latest [build_trees $size]
-    end_trial -undo
+    undo_layout_trial
     if {$latest < $best_latest} {
         set best_latest $latest
         set best_size $size
@@ -64,7 +75,9 @@ foreach size $cluster_sizes {
     }
 }
 build_trees $best_size
-set_estimate_model openroad
+if {[info procs estimate_without_rules] ne ""} {
+    estimate_without_rules
+}
 puts "tree: kept the tree with leaf clusters of $best_size"
 rule_trunks
 pad_clock_cells

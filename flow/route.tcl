@@ -94,7 +94,10 @@ lift_pins $trunk_nets
 # the router enters a pin by a stack rather than by a met2 piece beside it.
 set drc_report $backend_report_dir/5_route.drc.rpt
 set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1 \
-    -first_nets [lmap net $trunk_nets {$net getName}] -no_timing -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met3]
+    -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met3]
+if {[info procs first_nets_options] ne ""} {
+    lappend route_options {*}[first_nets_options $trunk_nets]
+}
 detailed_route {*}$route_options
 
 # Mend the trunks
