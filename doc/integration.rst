@@ -102,9 +102,9 @@ Checking the views
 * for each output, its latest and earliest delay from the clock at its pin;
 * for each clock, its earliest and latest insertion to the register clock pins, its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
 
-Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 11 ps. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 15 ps in run 010. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
-In run 007, on the layout of run 006, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
+In run 010, the release run, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
 
 .. list-table::
    :header-rows: 1
@@ -115,34 +115,34 @@ In run 007, on the layout of run 006, ``make check-views`` compared 360 arcs at 
      - ff_n40C_1v95
    * - Input setup
      - 102
-     - 1.3 ps (``snap_q[0]``)
-     - 0.5 ps
+     - 1.4 ps (``snap_q[1]``)
+     - 0.6 ps
    * - Input hold
      - 100
-     - 1.6 ps (``snap_valid``)
+     - 1.7 ps (``snap_start``)
      - 0.7 ps
    * - Output delay, latest
      - 74
-     - +10.8 ps (``cmd_data[3]``)
-     - +5.5 ps
+     - +14.8 ps (``cmd_data[10]``)
+     - +7.3 ps
    * - Output delay, earliest
      - 74
-     - 4.1 ps
-     - 0.5 ps
+     - 3.1 ps
+     - 0.6 ps
    * - Clock insertion
      - 4
-     - +7.1 ps (``clk``, latest)
-     - +4.2 ps
+     - +8.0 ps (``clk``, latest)
+     - +4.8 ps
    * - Period limit
      - 2
-     - 0.0 ps
-     - 0.1 ps
+     - 1.3 ps
+     - 1.2 ps
    * - Pulse width
      - 4
-     - 43.8 ps (``clk``, high)
+     - 43.6 ps (``clk``, high)
      - 19.8 ps
 
-.. list-table:: Clock figures of run 007, model and block, in ns
+.. list-table:: Clock figures of run 010, model and block, in ns
    :header-rows: 1
 
    * - Clock
@@ -151,22 +151,22 @@ In run 007, on the layout of run 006, ``make check-views`` compared 360 arcs at 
      - ff_n40C_1v95
    * - ``clk``
      - insertion, earliest and latest
-     - 2.097 / 2.951 and 2.095 / 2.944
-     - 0.785 / 1.110 and 0.784 / 1.105
+     - 2.223 / 3.147 and 2.221 / 3.139
+     - 0.820 / 1.186 and 0.820 / 1.181
    * - ``clk``
      - period limit
-     - 12.213 and 12.213
-     - 4.332 and 4.332
+     - 12.982 and 12.981
+     - 4.271 and 4.270
    * - ``s_axi_aclk``
      - insertion, earliest and latest
-     - 2.383 / 2.827 and 2.382 / 2.825
-     - 0.925 / 1.099 and 0.925 / 1.097
+     - 2.702 / 3.204 and 2.701 / 3.202
+     - 1.032 / 1.225 and 1.031 / 1.223
    * - ``s_axi_aclk``
      - period limit
-     - 5.621 and 5.621
-     - 1.926 and 1.926
+     - 5.875 and 5.875
+     - 2.053 and 2.053
 
-The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
+The period limit of ``clk`` at the slow corner lies 38 ps under the period, which is the setup slack of the release run's worst path. The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
 
 Not checked: the models at any corner but the two, the scan-shift mode, input edges other than the buf_4's, and loads other than 20 fF.
 
