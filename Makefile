@@ -195,7 +195,7 @@ SIGNOFF_OPTIONS ?=
 signoff: finish views
 	@status=0; \
 	$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) $(SIGNOFF_OPTIONS)) || status=1; \
-	$(MAKE) --no-print-directory check-backend || status=1; \
+	$(MAKE) --no-print-directory -k check-backend || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BUILD)/backend/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
