@@ -268,7 +268,7 @@ Queue entries of whole families changed the queue and the expander, and the chan
      - The release rule counted only written entries, so a survivor released in the cycle after another of the same level, whose four children were taken but not yet written, found the region open and the region's bound no longer held.
      - high
      - The rule counts a region's hypotheses, including the rest of a partly dispatched entry and a family that the expander has taken but not written.
-     - Region bound assertion in ``queue_regions``; ``make check-ranker``, whose scoreboard counts a family when it is taken. Not observable at the ports (doc/verification.rst, Review run)
+     - Region bound assertion in ``queue_regions``; ``make check-ranker``, whose scoreboard counts a family when it is taken. Not observable at the ports (Verification, section Review run)
    * - F2
      - A bypassed family of one left an entry with a count of zero, which dispatch would read as a family.
      - medium
@@ -278,7 +278,7 @@ Queue entries of whole families changed the queue and the expander, and the chan
      - The specification did not say whether the roots, written as one entry of R when a search starts, take the bypass, so the edge at which the first root reaches a lane was open.
      - low
      - The roots never take the bypass.
-     - No test. The scoreboard of ``make check-ranker`` queues the roots as one entry, but a bypassed root would take the same lane, and the rule is not observable at the ports (doc/verification.rst, Review run)
+     - No test. The scoreboard of ``make check-ranker`` queues the roots as one entry, but a bypassed root would take the same lane, and the rule is not observable at the ports (Verification, section Review run)
    * - F4
      - A bypass needed only an empty region and a waiting lane, so it could pass the cap, a full ranker or a lane without a command-queue entry.
      - high

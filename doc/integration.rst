@@ -166,7 +166,7 @@ In run 010, the release run, ``make check-views`` compared 360 arcs at each corn
      - 5.875 and 5.875
      - 2.053 and 2.053
 
-The period limit of ``clk`` at the slow corner lies 38 ps under the period, which is the setup slack of the release run's worst path. The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
+The period limit of ``clk`` at the slow corner lies 38 ps under the period in the flow's own timing of the block. The sign-off command's timing of the same layout gives 0.388 ns of setup slack (the sign-off record, section Worst paths). The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
 
 Not checked: the models at any corner but the two, the scan-shift mode, input edges other than the buf_4's, and loads other than 20 fF.
 
