@@ -82,7 +82,7 @@ Own checks
      - 3 exceptions on 261 trunk nets: one met2 piece of 1.36 um beside a pin of ``clknet_3_3_0__000453_``, and ``clknet_leaf_0_clk`` and ``_000454_`` 0.556 um apart at a corner on met3. runs/009 gives the cause
    * - Insertion (``make check-insertion``)
      - pass
-     - Latest sink 3.296 ns at ss_100C_1v60 and 1.248 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.178 ns after the core tree's at the slow corner
+     - Latest sink 3.296 ns at ss_100C_1v60 and 1.248 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.179 ns after the core tree's at the slow corner
    * - Utilization (``make check-utilization``)
      - pass
      - 47.53% at the floorplan, 50.54% at the end

@@ -107,6 +107,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.54%
+   * - 010
+     - 2e2833b
+     - SIGNOFF PASS from a clean checkout, trunk report failed
+     - 76,287
+     - +0.388 by sign-off, +0.039 by the flow
+     - 0
+     - +0.088 by sign-off, +0.100 by the flow
+     - none
+     - 0
+     - 50.54%
 
 Records
 -------
@@ -120,5 +130,6 @@ Records
 * 007-handoff-views.rst: the functional and shift constraint views, the committed views held to the build, and the check of the abstract and the timing models against the routed block.
 * 008-queue-read-and-sram-input-slew.rst: the command queue read that the equivalence reference flagged, the 0.2 ns limit on the SRAM address and mask pins, and the trunk repair that failed to converge after the RTL change.
 * 009-clock-insertion-and-trunk-repair.rst: the clock tree judged by the maximum RC rules, the routing stage's trunk repair reworked three times, and the three trunk exceptions left.
+* 010-release-signoff.rst: ``make signoff`` from a clean checkout for release 1.0, SIGNOFF PASS with the trunk report failed, the worst paths of each mode and the figures against run 006.
 
-runs/signoff.csv holds the figures of run 005, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. The testbench figures were renewed from the bench check of commit d9782cd (``signoff run signoff/bsp.toml --only bench --record``), when the workload came to measure every decision mix, and the two rows of the figures that it dropped were removed.
+runs/signoff.csv holds the figures of run 010, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.

@@ -2,27 +2,27 @@ name,figure,value
 bsp,bench_accept_to_child_cycles,5
 bsp,bench_accept_to_command_cycles,2
 bsp,bench_lane_occupancy,1
-bsp,bench_lane_occupancy_first_snapshot,0.997
+bsp,bench_lane_occupancy_first_snapshot,1
 bsp,bench_lane_occupancy_in_step_2,1
 bsp,bench_lane_occupancy_in_step_3,1
 bsp,bench_lane_occupancy_in_step_4,1
 bsp,bench_lane_occupancy_staggered_mix,1
-bsp,bench_updates_per_snapshot,9.815
-bsp,bench_updates_per_snapshot_first_snapshot,6.303
-bsp,bench_updates_per_snapshot_in_step_2,9.951
+bsp,bench_updates_per_snapshot,10
+bsp,bench_updates_per_snapshot_first_snapshot,8.08
+bsp,bench_updates_per_snapshot_in_step_2,10
 bsp,bench_updates_per_snapshot_in_step_3,10
 bsp,bench_updates_per_snapshot_in_step_4,10
-bsp,bench_updates_per_snapshot_staggered_mix,9.263
-bsp,cell_area_um2,686171
+bsp,bench_updates_per_snapshot_staggered_mix,10
+bsp,cell_area_um2,773028
 bsp,core_area_um2,5.21014e+06
 bsp,die_area_um2,5.30914e+06
 bsp,excepted_endpoints,124
 bsp,exceptions,8
-bsp,hold_slack_ns,0.073448
+bsp,hold_slack_ns,0.087799
 bsp,max_delays_ns,6.51
 bsp,period_ns,13.02
-bsp,power_mw,60.8449
-bsp,setup_slack_ns,0.98858
-bsp,synth_cells,54763
-bsp,timed_endpoints,39100
-bsp,wire_length_um,2.9135e+06
+bsp,power_mw,64.5429
+bsp,setup_slack_ns,0.387703
+bsp,synth_cells,61586
+bsp,timed_endpoints,46236
+bsp,wire_length_um,3.39431e+06
