@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -31,11 +31,13 @@ endef
 $(eval $(call backend_stage,4_cts,flow/cts.tcl,$(FLOW)/3_place.odb,"CLOCK_TREE_OPTIONS=$(CLOCK_TREE_OPTIONS)"))
 $(eval $(call backend_stage,5_route,flow/route.tcl,$(BACKEND)/4_cts.odb))
 $(eval $(call backend_stage,5_eco,flow/eco.tcl,$(BACKEND)/5_route.odb))
-$(eval $(call backend_stage,6_final,flow/finish.tcl,$(BACKEND)/5_eco.odb))
+$(eval $(call backend_stage,5_trunks,flow/trunk_eco.tcl,$(BACKEND)/5_eco.odb))
+$(eval $(call backend_stage,6_final,flow/finish.tcl,$(BACKEND)/5_trunks.odb))
 
 cts: $(BACKEND)/4_cts.odb
 route: $(BACKEND)/5_route.odb
 eco: $(BACKEND)/5_eco.odb
+trunk-eco: $(BACKEND)/5_trunks.odb
 finish: $(FINAL)/bsp.gds $(FINAL)/bsp.png
 
 # Merge the GDS

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/backend.tcl
-load_design $backend_dir/5_eco.odb
+load_design $backend_dir/5_trunks.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -1,0 +1,462 @@
+# Trunk ECO
+#
+# Mends the trunk faults that the routing stage leaves, by editing the trunk wires of the routed
+# database in place. Two edits are made, each only where every changed shape keeps its layer's
+# spacing to the other nets and the router's rule check finds nothing new around it:
+# - a full-width trunk end on met3 or met4 that lies closer than the long-life spacing to another
+#   net is cut back to its via pad (the routing stage judges these ends at the wider routing
+#   spacing and leaves some that the long-life spacing allows);
+# - a met1 or met2 piece longer than the trunk report allows, from a pin's via stack to the via up
+#   to met3, is shortened by pulling that via and the met3 and met4 wires joined to it toward the
+#   pin.
+# No net is routed again and no cell moves. What is left is printed, and the trunk report after the
+# final stage judges the result.
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/backend.tcl
+load_design $backend_dir/5_eco.odb
+set ::clock_tree_built 1
+read_constraints
+source flow/trunks.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+set trunk_nets {}
+dict for {clock nets} [clock_networks] {
+    lappend trunk_nets {*}[dict get $nets trunk]
+}
+
+# Tiles of the shape index, as the routing stage uses them
+set tile [expr {10 * $units}]
+
+# The trunk report's limit on a met1 or met2 piece beside a pin
+set piece_limit [expr {1 * $units}]
+set grid [expr {round([$tech getManufacturingGrid])}]
+if {$grid <= 0} {
+    set grid 5
+}
+
+# Layers whose shapes an edit is judged against
+set edit_layers {met1 via met2 via2 met3 via3 met4}
+
+# Count the rule violations that the router's check finds in a box
+proc drc_count {box name} {
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set report $::backend_report_dir/5_trunks.$name.drc.rpt
+    drt::check_drc -output_file $report -box $box
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Box around a net's wire, grown by some margin
+proc wire_box {net margin} {
+    set box [[$net getWire] getBBox]
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# Split a wire's operations into items
+# A segment is {seg layer rule {x y ext} {x y ext}} and a via {via layer rule {x y} techvia}, with
+# the path's layer and rule object (or NULL). Returns nothing where the wire holds other forms.
+proc wire_items {ops} {
+    set items {}
+    set count [llength $ops]
+    set index 0
+    while {$index < $count} {
+        set op [lindex $ops $index]
+        if {[lindex $op 0] ne "path"} {
+            return {}
+        }
+        set layer [lindex $op 1]
+        set type [lindex $op 2]
+        set rule NULL
+        set body {}
+        incr index
+        while {$index < $count && [lindex $ops $index 0] ne "path"} {
+            lappend body [lindex $ops $index]
+            incr index
+        }
+        if {[lindex $body 0 0] eq "rule"} {
+            set rule [lindex $body 0 1]
+            set body [lrange $body 1 end]
+        }
+        set kinds [lmap entry $body {lindex $entry 0}]
+        if {$kinds eq {point point}} {
+            lassign $body first second
+            set ext1 [expr {[llength $first] > 3 ? [lindex $first 3] : ""}]
+            set ext2 [expr {[llength $second] > 3 ? [lindex $second 3] : ""}]
+            lappend items [list seg $layer $type $rule [list [lindex $first 1] [lindex $first 2] $ext1] \
+                [list [lindex $second 1] [lindex $second 2] $ext2]]
+        } elseif {$kinds eq {point tech_via}} {
+            lassign $body point via
+            lappend items [list via $layer $type $rule [list [lindex $point 1] [lindex $point 2]] [lindex $via 1]]
+        } else {
+            return {}
+        }
+    }
+    return $items
+}
+
+# Write items back as wire operations
+proc item_ops {items} {
+    set ops {}
+    foreach item $items {
+        lassign $item kind layer type rule
+        lappend ops [list path $layer $type]
+        if {$rule ne "NULL"} {
+            lappend ops [list rule $rule]
+        }
+        if {$kind eq "seg"} {
+            foreach end [lrange $item 4 5] {
+                lassign $end x y ext
+                if {$ext eq ""} {
+                    lappend ops [list point $x $y]
+                } else {
+                    lappend ops [list point $x $y $ext]
+                }
+            }
+        } else {
+            lappend ops [list point {*}[lindex $item 4]] [list tech_via [lindex $item 5]]
+        }
+    }
+    return $ops
+}
+
+# Boxes of an item as {layer x1 y1 x2 y2}
+proc item_boxes {item} {
+    lassign $item kind layer type rule
+    if {$kind eq "via"} {
+        lassign [lindex $item 4] x y
+        return [lmap box [[lindex $item 5] getBoxes] {
+            list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }]
+    }
+    set width [expr {$rule ne "NULL" ? [$rule getWidth] : [$layer getWidth]}]
+    set half [expr {$width / 2}]
+    lassign [lindex $item 4] x1 y1 e1
+    lassign [lindex $item 5] x2 y2 e2
+    if {$e1 eq ""} {
+        set e1 $half
+    }
+    if {$e2 eq ""} {
+        set e2 $half
+    }
+    list [list [$layer getName] {*}[segment_box $x1 $y1 $e1 $x2 $y2 $e2 $half]]
+}
+
+# Spacing that a changed box of a net keeps to the other nets
+# Trunk layers keep the net's rule spacing, the others their minimum.
+proc edit_spacing {net layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $layer_name in {met3 met4}} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getSpacing]
+        }
+    }
+    return [$layer getSpacing]
+}
+
+# Find the wire ends and vias of some layers at a point
+# Returns {index end} entries, end being 4 or 5 for a segment and via for a via.
+proc ends_at {items x y layer_names} {
+    set found {}
+    set index 0
+    foreach item $items {
+        if {[[lindex $item 1] getName] in $layer_names} {
+            if {[lindex $item 0] eq "via"} {
+                if {[lrange [lindex $item 4] 0 1] eq [list $x $y]} {
+                    lappend found [list $index via]
+                }
+            } else {
+                foreach end {4 5} {
+                    if {[lrange [lindex $item $end] 0 1] eq [list $x $y]} {
+                        lappend found [list $index $end]
+                    }
+                }
+            }
+        }
+        incr index
+    }
+    return $found
+}
+
+# Pull the upper via of a long pin piece toward the pin
+# The piece is a met1 or met2 segment from A to B, where B carries the via up to the next layer.
+# The via moves to a point P between A and B, and with it every wire end of the net at B above
+# the piece's layer. A wire on the next layer that leaves B across the pull moves as a whole, and
+# so do the via at its far end C and the ends at C above it; a wire that runs along the pull only
+# changes its length. Any other join at B or C leaves the piece as it is. Each point P from the
+# limit back to A is tried, those on the next layer's tracks first, and the first whose changed
+# boxes keep their spacing and whose surroundings pass the rule check is kept. Returns 1 when the
+# piece was shortened.
+proc shorten_piece {net piece_index limit} {
+    global grid edit_layers
+    set ops [read_wire_ops [$net getWire]]
+    set items [wire_items $ops]
+    if {![llength $items]} {
+        puts "trunk eco: [$net getName] has a wire form that this stage does not edit"
+        return 0
+    }
+    set piece [lindex $items $piece_index]
+    set low [[lindex $piece 1] getName]
+    set high [expr {$low eq "met1" ? "met2" : "met3"}]
+    set next [expr {$low eq "met1" ? "met3" : "met4"}]
+    lassign [lindex $piece 4] ax ay
+    lassign [lindex $piece 5] bx by
+
+    # Find which end carries the via up
+    set up_at {}
+    foreach index [lsearch -all -index 0 $items via] {
+        set item [lindex $items $index]
+        set via [lindex $item 5]
+        if {[[$via getBottomLayer] getName] eq $low && [[$via getTopLayer] getName] eq $high} {
+            lappend up_at [lindex $item 4]
+        }
+    }
+    set b_end 5
+    if {[list $ax $ay] in $up_at && [list $bx $by] ni $up_at} {
+        lassign [list $bx $by $ax $ay] ax ay bx by
+        set b_end 4
+    } elseif {[list $bx $by] ni $up_at} {
+        puts "trunk eco: [$net getName] piece ($ax $ay)-($bx $by) has no via up at one end"
+        return 0
+    }
+    set vertical [expr {$ax == $bx}]
+
+    # Gather the items that move, and check the joins
+    # Each entry is an item index with the end (or via point) that moves.
+    set moves {}
+    set far {}
+    foreach entry [ends_at $items $bx $by [list $low $high $next]] {
+        lassign $entry index end
+        if {$index == $piece_index} {
+            continue
+        }
+        set item [lindex $items $index]
+        set layer_name [[lindex $item 1] getName]
+        if {$end eq "via"} {
+            if {$layer_name eq $low && [[[lindex $item 5] getBottomLayer] getName] ne $low} {
+                return 0
+            }
+            lappend moves [list $index via]
+            continue
+        }
+        if {$layer_name eq $low} {
+            puts "trunk eco: [$net getName] has another $low wire at ($bx $by)"
+            return 0
+        }
+        set other [expr {$end == 4 ? 5 : 4}]
+        lassign [lindex $item $other] cx cy
+        set along [expr {$vertical ? $cx == $bx : $cy == $by}]
+        if {$along} {
+            lappend moves [list $index $end]
+        } elseif {$layer_name eq $high} {
+            lappend moves [list $index $end] [list $index $other]
+            lappend far [list $cx $cy]
+        } else {
+            puts "trunk eco: [$net getName] has a $layer_name wire across the pull at ($bx $by)"
+            return 0
+        }
+    }
+    if {[llength $far] > 1} {
+        puts "trunk eco: [$net getName] has more than one $high wire across the pull at ($bx $by)"
+        return 0
+    }
+    foreach point $far {
+        lassign $point cx cy
+        foreach entry [ends_at $items $cx $cy [list $high $next]] {
+            lassign $entry index end
+            if {[lsearch -exact $moves $entry] >= 0} {
+                continue
+            }
+            set item [lindex $items $index]
+            set layer_name [[lindex $item 1] getName]
+            if {$end eq "via"} {
+                lappend moves [list $index via]
+                continue
+            }
+            set other [expr {$end == 4 ? 5 : 4}]
+            lassign [lindex $item $other] dx dy
+            if {$layer_name eq $next && ($vertical ? $dx == $cx : $dy == $cy)} {
+                lappend moves [list $index $end]
+            } else {
+                puts "trunk eco: [$net getName] has another join at ($cx $cy)"
+                return 0
+            }
+        }
+    }
+
+    # Candidate points, on the next layer's tracks first, the nearest to B first
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set step [expr {$vertical ? ($by > $ay ? 1 : -1) : ($bx > $ax ? 1 : -1)}]
+    set grid_layer [[ord::get_db_tech] findLayer $high]
+    set tracks [[ord::get_db_block] findTrackGrid $grid_layer]
+    if {$vertical} {
+        lassign [$tracks getGridPatternY 0] track0 - track_step
+    } else {
+        lassign [$tracks getGridPatternX 0] track0 - track_step
+    }
+    set on_track {}
+    set off_track {}
+    for {set s [expr {$limit / $grid * $grid}]} {$s >= 0} {incr s -$grid} {
+        if {$s >= $length} {
+            continue
+        }
+        set coordinate [expr {($vertical ? $ay : $ax) + $step * $s}]
+        if {($coordinate - $track0) % $track_step == 0} {
+            lappend on_track $s
+        } else {
+            lappend off_track $s
+        }
+    }
+
+    # Try each point
+    set old_ops $ops
+    set tried 0
+    foreach s [concat $on_track $off_track] {
+        set shift [expr {$step * $s - $step * $length}]
+        set new_items $items
+        set changed {}
+        foreach entry $moves {
+            lassign $entry index end
+            set item [lindex $new_items $index]
+            set key [expr {$end eq "via" ? 4 : $end}]
+            set point [lindex $item $key]
+            if {$vertical} {
+                lset point 1 [expr {[lindex $point 1] + $shift}]
+            } else {
+                lset point 0 [expr {[lindex $point 0] + $shift}]
+            }
+            lset item $key $point
+            lset new_items $index $item
+            dict set changed $index 1
+        }
+        lset new_items $piece_index $b_end [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] \
+            [lindex $items $piece_index $b_end 2]]
+        dict set changed $piece_index 1
+
+        # Judge the changed boxes
+        set clear 1
+        foreach index [dict keys $changed] {
+            set item [lindex $new_items $index]
+            if {[lindex $item 0] eq "seg"} {
+                lassign [lindex $item 4] x1 y1
+                lassign [lindex $item 5] x2 y2
+                if {$x1 != $x2 && $y1 != $y2 || ($x1 == $x2 && $y1 == $y2 && $index != $piece_index)} {
+                    set clear 0
+                    break
+                }
+            }
+            foreach box [item_boxes $item] {
+                set layer_name [lindex $box 0]
+                if {$layer_name in $edit_layers && ![box_clear $layer_name [lrange $box 1 4] [edit_spacing $net $layer_name] [$net getName]]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                break
+            }
+        }
+        if {!$clear} {
+            continue
+        }
+
+        # Write the wire and check the rules around it
+        # A zero-length piece leaves the via stack whole, so it is dropped.
+        if {$s == 0} {
+            set new_items [lreplace $new_items $piece_index $piece_index]
+        }
+        write_wire_ops $net [item_ops $new_items]
+        set box [wire_box $net [expr {2 * $::units}]]
+        set around [list [expr {min($ax, $bx) - 3 * $::units}] [expr {min($ay, $by) - 3 * $::units}] \
+            [expr {max($ax, $bx) + 3 * $::units}] [expr {max($ay, $by) + 3 * $::units}]]
+        incr tried
+        set found [drc_count $around [$net getName]]
+        if {$found == 0} {
+            puts [format "trunk eco: %s piece (%.3f %.3f)-(%.3f %.3f) shortened from %.3f to %.3f um" [$net getName] \
+                [expr {$ax / 1000.0}] [expr {$ay / 1000.0}] [expr {$bx / 1000.0}] [expr {$by / 1000.0}] \
+                [expr {$length / 1000.0}] [expr {$s / 1000.0}]]
+            return 1
+        }
+        puts "trunk eco: [$net getName] pulled by [expr {$s / 1000.0}] um leaves $found rule violations, tried again"
+        write_wire_ops $net $old_ops
+        if {$tried >= 5} {
+            break
+        }
+    }
+    puts "trunk eco: no clear point for the piece of [$net getName] at ([expr {$bx / 1000.0}] [expr {$by / 1000.0}])"
+    return 0
+}
+
+# Index the other nets' shapes around the trunks
+index_obstacles [wire_tiles $trunk_nets] 1 {} $edit_layers
+
+# Keep the wires as routed, to undo an edit that the rule check rejects
+set routed {}
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+        dict set routed [$net getName] [read_wire_ops [$net getWire]]
+    }
+}
+
+# Cut back the trunk ends at the long-life spacing
+set mended [mend_trunk_paths $trunk_nets]
+set kept 0
+foreach net $trunk_nets {
+    set name [$net getName]
+    if {![dict exists $routed $name] || [read_wire_ops [$net getWire]] eq [dict get $routed $name]} {
+        continue
+    }
+    set found [drc_count [wire_box $net [expr {2 * $units}]] $name]
+    if {$found} {
+        puts "trunk eco: the mended ends of $name leave $found rule violations, so its routed wire stays"
+        write_wire_ops $net [dict get $routed $name]
+    } else {
+        incr kept
+    }
+}
+puts "trunk eco: $mended trunk paths mended, on $kept nets kept"
+
+# Shorten the long pin pieces
+set shortened 0
+set left 0
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set items [wire_items [read_wire_ops [$net getWire]]]
+    set index 0
+    set pieces {}
+    foreach item $items {
+        if {[lindex $item 0] eq "seg" && [[lindex $item 1] getName] in {met1 met2}} {
+            lassign [lindex $item 4] x1 y1
+            lassign [lindex $item 5] x2 y2
+            if {abs($x2 - $x1) + abs($y2 - $y1) > $piece_limit} {
+                lappend pieces $index
+            }
+        }
+        incr index
+    }
+    # Edit from the last piece, so that a dropped item leaves the earlier indices as they are
+    foreach index [lsort -integer -decreasing $pieces] {
+        if {[shorten_piece $net $index $piece_limit]} {
+            incr shortened
+        } else {
+            incr left
+        }
+    }
+}
+puts "trunk eco: $shortened pin pieces shortened, $left left"
+
+# Report
+set faults [trunk_faults $trunk_nets $piece_limit]
+puts "trunk eco: [dict size $faults] trunk nets with pieces over [expr {$piece_limit / double($units)}] um or tapers left"
+report_stage_area 5_trunks
+save_backend_stage 5_trunks
