@@ -133,7 +133,8 @@ BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bs
 RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv
 RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
 RANKER_CASE_RTL := $(SIMCHECKS)/ranker_case
-REVIEW_CASES := tests/cases/simulation/ranker_arrival_order.patch tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch
+REVIEW_CASES := tests/cases/simulation/ranker_arrival_order.patch tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch \
+    tests/cases/simulation/lane_prefetch_jumps_shadow.patch tests/cases/simulation/stage_valid_kept_in_reset.patch
 REVIEW_CASE_RTL := $(SIMCHECKS)/review_case
 
 check-ranker: $(RTL_FILES) $(RANKER_BENCH)

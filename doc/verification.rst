@@ -108,7 +108,7 @@ The review run sends its snapshots one at a time, with gaps long enough that eve
    * - "F two survivors of one edge with equal scores, lower lane first"
      - R = 6, D = 1. Roots 4 and 5 (one lane pair) accept at once with equal scores and roots 0 to 3 truncate after two. Root 4 must be released first, and the commands must leave exactly in the order 4, 5, 22 to 29
    * - "N12 samples into the core reset ..."
-     - A search runs, a snapshot is cut after four samples by ``rst_n``, and samples go on in every cycle of the reset. After the release the input is idle for 0 to 9 cycles, then one snapshot follows. There must be one first cycle from which the snapshot counts whole, with ``MALFORMED_COUNT`` and ``UPDATE_COUNT`` at 0. The interface description bounds the delay of the synchronizer only for the assertion (three AXI edges), so the bench allows the same for the release and fails a first cycle more than seven cycles after ``rst_n`` rises. Before it, exactly the samples taken after the reset count, each as a malformed orphan. A search then runs against the model
+     - A search runs, a snapshot is cut after four samples by ``rst_n``, and samples go on in every cycle of the reset. After the release the input is idle for 0 to 9 cycles, then one snapshot follows. There must be one first cycle from which the snapshot counts whole, with ``MALFORMED_COUNT`` and ``UPDATE_COUNT`` at 0. The interface description bounds the delay of the synchronizer only for the assertion (three AXI edges), so the bench allows the same for the release and fails a first cycle more than seven cycles after ``rst_n`` rises. Before it, exactly the samples taken after the reset count, each as a malformed orphan. A search then runs against the model. In every run, the bench also reads the block's core reset and the valid bits of the lane pairs' register stages, and fails if any stage holds a sample in the cycle after an edge in core reset. This is the one check of the bench that looks inside the block: a sample kept through the reset reaches a lane only while every lane is empty and its clock stopped, so no port shows it
 
 On commit 80cd488 the children's commands left in the order 51 52 53 54 47 48 49 50 with D = 2 and 53 54 51 52 47 48 49 50 with D = 3, and the first counted snapshot started 5 cycles after ``rst_n`` rose, with 3 to 7 orphans before it (``+test=review`` under the simulator of ``make check-ranker``). In that run the scoreboard saw 232 releases and 312 early expansions in 14 searches, at most 16 survivors held, and regions holding at most 0, 0, 44 and 12 entries.
 
@@ -117,7 +117,10 @@ On commit 80cd488 the children's commands left in the order 51 52 53 54 47 48 49
 * ``tests/cases/simulation/ranker_arrival_order.patch`` places every arrival behind the survivors already held, so the ranker releases in arrival order. O1 fails in both arrangements, with A's children first (47 48 49 50 51 52 53 54 with D = 2).
 * ``tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch`` offers the second of two equal survivors of one edge first. The pair test fails with the commands 4 5 26 27 28 29 22 23 24 25.
 
-The ranker patch ``ranker_ties_to_later_arrival.patch`` does not fail the pair test, because it changes only how an arrival is placed among held survivors, not which of two arrivals at an empty ranker is offered first. The parked-prefetch and first-sample checks have not been run on a bad input.
+* ``tests/cases/simulation/lane_prefetch_jumps_shadow.patch`` makes a prefetched hypothesis active at the first final decision in its lane, ahead of the waiting shadow. The N3 test fails with beam 25 accepted on snapshot 10.
+* ``tests/cases/simulation/stage_valid_kept_in_reset.patch`` keeps the stages' valid bits through the core reset. The ports do not show it (the N12 test's counters stay as on the design), and the bench's check of the stage valid bits fails.
+
+The ranker patch ``ranker_ties_to_later_arrival.patch`` does not fail the pair test, because it changes only how an arrival is placed among held survivors, not which of two arrivals at an empty ranker is offered first.
 
 Two rules of the specification's sections Expansion and Dispatch have no test, because they are not observable at the ports:
 
@@ -389,4 +392,4 @@ Own checks
    * - ``make check-ranker-case``
      - The scoreboard fails the backpressure run on a ranker whose ties go to the later arrival, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``
    * - ``make check-review-case``
-     - The review run fails on a ranker that releases in arrival order and on one that takes the higher lane of a tied pair first, as described in section Review run
+     - The review run fails on a ranker that releases in arrival order, on one that takes the higher lane of a tied pair first, on a lane whose prefetched hypothesis jumps the shadow and on stages that keep their valid bits through a core reset, as described in section Review run
