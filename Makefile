@@ -130,7 +130,8 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 # must also hold eight entries or more, so that at least one goes through its queue memory.
 RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
 BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv
-RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv
+RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv tb/stage_reset_check.sv
+REVIEW_BENCH := $(BENCH_FILES) tb/stage_reset_check.sv
 RANKER_CASE := tests/cases/simulation/ranker_ties_to_later_arrival.patch
 RANKER_CASE_RTL := $(SIMCHECKS)/ranker_case
 REVIEW_CASES := tests/cases/simulation/ranker_arrival_order.patch tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch \
@@ -145,6 +146,8 @@ check-ranker: $(RTL_FILES) $(RANKER_BENCH)
 	    echo "check-ranker: +test=$${run//:/ +}"; \
 	    ( $(call simulate_pass,check-ranker,$$log,$(RTL_FILES) $(RANKER_BENCH) --top bsp_tb +test=$${run//:/ +} +period_ns=13.02,^ranker: [1-9][0-9]* releases) ) || status=1; \
 	    grep -q "^BENCH PASS" $$log || { echo "check-ranker: FAIL, the bench did not pass in $$log"; status=1; }; \
+	    grep -q -E "^stages: [1-9][0-9]* edges after an edge in core reset checked" $$log || \
+	        { echo "check-ranker: FAIL, no verdict of the stage check in $$log"; status=1; }; \
 	done; \
 	grep -q -E "hypotheses in [0-9]+ [0-9]+ ([0-9]+ ([89]|[1-9][0-9]+)|([89]|[1-9][0-9]+) [0-9]+) entries" $(SIMCHECKS)/ranker_order.log || \
 	    { echo "check-ranker: FAIL, regions 2 and 3 stayed inside their register buffers in the order run"; status=1; }; \
@@ -157,17 +160,18 @@ check-ranker-case: $(RTL_FILES) $(RANKER_BENCH) $(RANKER_CASE)
 	@patch --quiet -d $(RANKER_CASE_RTL) -p1 < $(RANKER_CASE)
 	@$(call simulate_fail,check-ranker-case,$(SIMCHECKS)/case_ranker.log,$(addprefix $(RANKER_CASE_RTL)/,$(RTL_FILES)) $(RANKER_BENCH) --top bsp_tb +test=backpressure +period_ns=13.02,$(RANKER_CASE))
 
-# Review run on rankers that break the release rules, each of which the review checks must fail
+# Review run on bad designs, each of which the review checks must fail
 # The bench reports a failure by its verdict line, not by the simulator's exit status, so the
-# verdict and the expected lines of each case decide.
-check-review-case: $(RTL_FILES) $(BENCH_FILES) $(REVIEW_CASES)
+# verdict and the expected lines of each case decide. The stage check bound into the snapshot
+# input runs beside the bench.
+check-review-case: $(RTL_FILES) $(REVIEW_BENCH) $(REVIEW_CASES)
 	@for case in $(REVIEW_CASES); do \
 	    name=$$(basename $$case .patch); \
 	    rtl=$(REVIEW_CASE_RTL)/$$name; \
 	    log=$(SIMCHECKS)/case_review_$$name.log; \
 	    echo "check-review-case: $$case must fail"; \
 	    rm -rf $$rtl && mkdir -p $$rtl && cp -r rtl $$rtl/ && patch --quiet -d $$rtl -p1 < $$case || exit 1; \
-	    $(call timed,$(call simulate,$$log,$(addprefix $$rtl/,$(RTL_FILES)) $(BENCH_FILES) --top bsp_tb +test=review +period_ns=13.02)); \
+	    $(call timed,$(call simulate,$$log,$(addprefix $$rtl/,$(RTL_FILES)) $(REVIEW_BENCH) --top bsp_tb +test=review +period_ns=13.02)); \
 	    if [ $$? -eq 124 ]; then echo "check-review-case: FAIL, no end after $(SIM_TIME_LIMIT) s"; exit 1; fi; \
 	    if grep -q "^BENCH PASS" $$log; then echo "check-review-case: FAIL, the bench passed $$case"; exit 1; fi; \
 	    grep -q "^BENCH FAIL" $$log || { echo "check-review-case: FAIL, no verdict in $$log"; exit 1; }; \

@@ -243,7 +243,7 @@ The prefetch register in each lane, the staggered sample broadcast and the fill 
      - A sample held in a lane pair's register stage at a core reset could reach a lane after the reset.
      - medium
      - The stages' valid bits are cleared by the core reset, like the broadcast register.
-     - ``review``: "N12 samples into the core reset and a snapshot in the first cycle after it", and the bench's check of the stage valid bits in the cycle after a core reset edge, in every run
+     - ``review``: "N12 samples into the core reset and a snapshot in the first cycle after it", and the stage check of ``make check-ranker`` (Verification, section Review run)
    * - N13
      - Two snapshots of first-snapshot decisions in step were claimed to lose nothing, but from the third on lane 9's refill comes late.
      - low

@@ -108,17 +108,17 @@ The review run sends its snapshots one at a time, with gaps long enough that eve
    * - "F two survivors of one edge with equal scores, lower lane first"
      - R = 6, D = 1. Roots 4 and 5 (one lane pair) accept at once with equal scores and roots 0 to 3 truncate after two. Root 4 must be released first, and the commands must leave exactly in the order 4, 5, 22 to 29
    * - "N12 samples into the core reset ..."
-     - A search runs, a snapshot is cut after four samples by ``rst_n``, and samples go on in every cycle of the reset. After the release the input is idle for 0 to 9 cycles, then one snapshot follows. There must be one first cycle from which the snapshot counts whole, with ``MALFORMED_COUNT`` and ``UPDATE_COUNT`` at 0. The interface description bounds the delay of the synchronizer only for the assertion (three AXI edges), so the bench allows the same for the release and fails a first cycle more than seven cycles after ``rst_n`` rises. Before it, exactly the samples taken after the reset count, each as a malformed orphan. A search then runs against the model. In every run, the bench also reads the block's core reset and the valid bits of the lane pairs' register stages, and fails if any stage holds a sample in the cycle after an edge in core reset. This is the one check of the bench that looks inside the block: a sample kept through the reset reaches a lane only while every lane is empty and its clock stopped, so no port shows it
+     - A search runs, a snapshot is cut after four samples by ``rst_n``, and samples go on in every cycle of the reset. After the release the input is idle for 0 to 9 cycles, then one snapshot follows. There must be one first cycle from which the snapshot counts whole, with ``MALFORMED_COUNT`` and ``UPDATE_COUNT`` at 0. The interface description bounds the delay of the synchronizer only for the assertion (three AXI edges), so the bench allows the same for the release and fails a first cycle more than seven cycles after ``rst_n`` rises. Before it, exactly the samples taken after the reset count, each as a malformed orphan. A search then runs against the model. A sample kept through the reset in a lane pair's register stage would reach a lane only while every lane is empty and its clock stopped, so no port shows it. The stage check (``tb/stage_reset_check.sv``), bound into the snapshot input in the runs of ``make check-ranker`` and ``make check-review-case`` but not in the bench that sign-off runs, fails if any stage holds a sample in the cycle after an edge in core reset
 
 On commit 80cd488 the children's commands left in the order 51 52 53 54 47 48 49 50 with D = 2 and 53 54 51 52 47 48 49 50 with D = 3, and the first counted snapshot started 5 cycles after ``rst_n`` rose, with 3 to 7 orphans before it (``+test=review`` under the simulator of ``make check-ranker``). In that run the scoreboard saw 232 releases and 312 early expansions in 14 searches, at most 16 survivors held, and regions holding at most 0, 0, 44 and 12 entries.
 
-``make check-review-case`` applies each patch below to a copy of the RTL and runs the review bench without the scoreboard. The bench must fail with the lines that the patch names.
+``make check-review-case`` applies each patch below to a copy of the RTL and runs the review bench with the stage check and without the scoreboard. The bench must fail with the lines that the patch names.
 
 * ``tests/cases/simulation/ranker_arrival_order.patch`` places every arrival behind the survivors already held, so the ranker releases in arrival order. O1 fails in both arrangements, with A's children first (47 48 49 50 51 52 53 54 with D = 2).
 * ``tests/cases/simulation/ranker_pair_tie_to_odd_lane.patch`` offers the second of two equal survivors of one edge first. The pair test fails with the commands 4 5 26 27 28 29 22 23 24 25.
 
 * ``tests/cases/simulation/lane_prefetch_jumps_shadow.patch`` makes a prefetched hypothesis active at the first final decision in its lane, ahead of the waiting shadow. The N3 test fails with beam 25 accepted on snapshot 10.
-* ``tests/cases/simulation/stage_valid_kept_in_reset.patch`` keeps the stages' valid bits through the core reset. The ports do not show it (the N12 test's counters stay as on the design), and the bench's check of the stage valid bits fails.
+* ``tests/cases/simulation/stage_valid_kept_in_reset.patch`` keeps the stages' valid bits through the core reset. The ports do not show it (the N12 test's counters stay as on the design), and the stage check fails.
 
 The ranker patch ``ranker_ties_to_later_arrival.patch`` does not fail the pair test, because it changes only how an arrival is placed among held survivors, not which of two arrivals at an empty ranker is offered first.
 
@@ -388,7 +388,7 @@ Own checks
    * - ``make check-views``
      - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``
    * - ``make check-ranker``
-     - The ranker scoreboard in every bench run that makes survivors, as described above, with the queue macros deselected in reset, and region 2 or 3 past its register buffer in the order run
+     - The ranker scoreboard in every bench run that makes survivors, as described above, with the queue macros deselected in reset, and region 2 or 3 past its register buffer in the order run; the stage check of section Review run in every run
    * - ``make check-ranker-case``
      - The scoreboard fails the backpressure run on a ranker whose ties go to the later arrival, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``
    * - ``make check-review-case``

@@ -2066,19 +2066,6 @@ module bsp_tb;
     search_check();
   endtask
 
-  // N12, inside the block: the core reset clears the valid bits of the lane
-  // pairs' register stages (specification, section Lane), so in the cycle
-  // after an edge in core reset no stage holds a sample. A stage that kept
-  // its sample through the reset would hand it to a lane after the release,
-  // where every lane is empty and its clock stopped, so the ports cannot show
-  // it: this check reads the block's own reset and stage valid bits.
-  logic core_reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (core_reset_seen && dut.sample_valid != '0)
-      fail($sformatf("a lane pair stage holds a sample (valid bits %b) in the cycle after an edge in core reset", dut.sample_valid));
-    core_reset_seen <= dut.reset;
-  end
-
   // N12: a snapshot that starts in the first cycle after the core reset ends.
   // A search runs, a snapshot is cut after four samples by rst_n, and samples
   // go on in every cycle of the reset. After the release the input stays idle
