@@ -153,7 +153,8 @@ check-utilization: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 
 check-backend: check-trunks check-insertion check-utilization
 
-# Bad inputs of the post-route checks, each of which must fail for the reasons that it names
+# Bad inputs of the post-route checks and of the trunk ECO's rule check, each of which must fail
+# for the reasons that it names
 check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	@mkdir -p $(BACKEND)/reports
 	@for case in tests/cases/routed/*.tcl; do \
@@ -164,6 +165,7 @@ check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	        trunks_*) script=scripts/check_trunks.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
 	        insertion_*) script=scripts/check_insertion.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
 	        utilization_*) script=scripts/check_utilization.tcl; design=$(FLOW)/1_1_floorplan.odb; stage=floorplan ;; \
+	        trunk_eco_*) script=flow/trunk_eco.tcl; design= ; stage= ;; \
 	        *) echo "check-backend-cases: no check for $$case"; exit 1 ;; \
 	    esac; \
 	    if CHECK_CASE=$$case CHECK_DESIGN=$$design CHECK_STAGE=$$stage CHECK_REPORT=$(BACKEND)/reports/case_$$name.txt \

@@ -385,8 +385,9 @@ proc shorten_piece {net piece_index limit} {
                 [expr {$length / 1000.0}] [expr {$s / 1000.0}]]
             return 1
         }
-        puts "trunk eco: [$net getName] pulled by [expr {$s / 1000.0}] um leaves $found rule violations, tried again"
+        puts "trunk eco: [$net getName] piece shortened to [expr {$s / 1000.0}] um leaves $found rule violations, tried again"
         write_wire_ops $net $old_ops
+        incr ::undone
         if {$tried >= 5} {
             break
         }
@@ -406,6 +407,16 @@ foreach net $trunk_nets {
     }
 }
 
+# Apply a bad case
+# A case run saves nothing and ends in an error, so that only its expected lines can pass it.
+set case ""
+set undone 0
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    set case $::env(CHECK_CASE)
+    puts "trunk eco: applying $case"
+    source $case
+}
+
 # Cut back the trunk ends at the long-life spacing
 set mended [mend_trunk_paths $trunk_nets]
 set kept 0
@@ -418,6 +429,7 @@ foreach net $trunk_nets {
     if {$found} {
         puts "trunk eco: the mended ends of $name leave $found rule violations, so its routed wire stays"
         write_wire_ops $net [dict get $routed $name]
+        incr undone
     } else {
         incr kept
     }
@@ -458,5 +470,8 @@ puts "trunk eco: $shortened pin pieces shortened, $left left"
 # Report
 set faults [trunk_faults $trunk_nets $piece_limit]
 puts "trunk eco: [dict size $faults] trunk nets with pieces over [expr {$piece_limit / double($units)}] um or tapers left"
+if {$case ne ""} {
+    error "trunk eco: case run, $undone edits undone after the rule check, nothing saved"
+}
 report_stage_area 5_trunks
 save_backend_stage 5_trunks
