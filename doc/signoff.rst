@@ -1,12 +1,12 @@
 Sign-off record
 ===============
 
-This page records the sign-off of release 1.0. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran in a clean clone of commit 2e2833b with an empty home folder (run 010). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS. The trunk report failed with three exceptions, so the block is not signed off, and signoff/pending lists that item and the throughput of the first-snapshot mix. A run of the same command on commit 9aae3c7, whose sources differ only in how the flow calls the layout tool, built the same layout and gave the same figures.
+This page records the sign-off of release 1.0. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran in a clean clone of commit 48f1119 with an empty home folder (run 011). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, and every own check passed. signoff/pending lists one open item, the throughput of the first-snapshot mix, so the release bars (``--release``) were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
 
 Sign-off command
 ----------------
 
-The command takes its limits from the specification's limits (signoff/bsp.limits.toml). Times are those of run 010.
+The command takes its limits from the specification's limits (signoff/bsp.limits.toml). Times are those of run 011.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - 61,586 cells from synthesis, of which 11,386 registers, and 7 items of the netlist's structure
    * - bench, coverage, mutants
      - pass
-     - 16 bench runs. 100% of lines and 99.76% of branches. 28 of 30 mutants caught, 18 of 20 in control logic, survivors 17, 21, 103 and 109 (Verification, section Coverage and mutants)
+     - 16 bench runs. 100% of lines (937) and 99.76% of branches (408 of 409). 28 of 30 mutants caught, 18 of 20 in control logic, survivors 17, 21, 103 and 109 (Verification, section Coverage and mutants)
    * - gatesim
      - pass
      - 24 items of the bench on the netlists
@@ -50,7 +50,7 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - Setup +0.388 ns at ss_100C_1v60, hold +0.088 ns at ff_n40C_1v95 (functional and shift modes)
    * - clocks
      - pass
-     - Clock-pin slew 117.0 ps at tt_025C_1v80, skew 0.464 ns, port skew 0.060 ns
+     - Clock-pin slew 117.0 ps at tt_025C_1v80. Port skew 0.060 ns for ``clk`` and 0.004 ns for ``s_axi_aclk`` at ss_100C_1v60
    * - electrical, sdc, constrained, exceptions
      - pass
      - 46,236 timed endpoints, 8 exceptions over 124 endpoints. 150 listed macro pins held to the constraints' limits
@@ -78,8 +78,8 @@ Own checks
      - Verdict
      - Figures
    * - Trunk report (``make check-trunks``)
-     - fail
-     - 3 exceptions on 261 trunk nets: one met2 piece of 1.36 um beside a pin of ``clknet_3_3_0__000453_``, and ``clknet_leaf_0_clk`` and ``_000454_`` 0.556 um apart at a corner on met3. runs/009 gives the cause
+     - pass
+     - No exception on 261 trunk nets and 7,226 trunk shapes, compared with 413,053 shapes of other nets, supplies and obstructions on met3 and met4. The trunk ECO mended 55 paths on 31 nets and shortened one met2 piece at a pin from 1.36 to 0.68 um (runs/011)
    * - Insertion (``make check-insertion``)
      - pass
      - Latest sink 3.296 ns at ss_100C_1v60 and 1.248 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.179 ns after the core tree's at the slow corner

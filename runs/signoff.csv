@@ -18,11 +18,11 @@ bsp,core_area_um2,5.21014e+06
 bsp,die_area_um2,5.30914e+06
 bsp,excepted_endpoints,124
 bsp,exceptions,8
-bsp,hold_slack_ns,0.087799
+bsp,hold_slack_ns,0.087765
 bsp,max_delays_ns,6.51
 bsp,period_ns,13.02
-bsp,power_mw,64.5429
-bsp,setup_slack_ns,0.387703
+bsp,power_mw,64.5431
+bsp,setup_slack_ns,0.387587
 bsp,synth_cells,61586
 bsp,timed_endpoints,46236
 bsp,wire_length_um,3.39431e+06
