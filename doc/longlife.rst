@@ -62,4 +62,4 @@ The report finds the trunk nets by the same walk as ``rule_trunks``, and takes t
 * A segment on met1 or met2 passes only as a piece of the via stack of at most 1 um, lying within 1 um of one of the net's cell pins.
 * A segment on any other layer fails.
 
-No shape of another net's wires or vias, of a supply wire, a port, a cell or macro pin or obstruction, or of a routing blockage on met3 or met4 may come closer to a trunk shape than the doubled spacing. The report lists every trunk net with its clock and rule, its vias and its segments with their layers, widths, lengths and places, and marks each fault ``EXCEPTION``. It ends with ``trunks: N trunk nets, no exception``, or stops with an error that gives the count of exceptions. On the final layout of run 005 it found 189 trunk nets and no exception.
+No shape of another net's wires or vias, of a supply wire, a port, a cell or macro pin or obstruction, or of a routing blockage on met3 or met4 may come closer to a trunk shape than the doubled spacing. The report lists every trunk net with its clock and rule, its vias and its segments with their layers, widths, lengths and places, and marks each fault ``EXCEPTION``. It ends with ``trunks: N trunk nets, no exception``, or stops with an error that gives the count of exceptions. On the final layout of run 011 it found 261 trunk nets and no exception.
