@@ -128,7 +128,7 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 # The scoreboard is bound into the scheduler, which the sign-off bench may not look into, so it runs here.
 # RANKER_RUNS lists the plusargs of each run, with a colon between them. In the order run region 2 or 3
 # must also hold eight entries or more, so that at least one goes through its queue memory.
-RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
+RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3 places
 BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv
 RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv tb/stage_reset_check.sv
 REVIEW_BENCH := $(BENCH_FILES) tb/stage_reset_check.sv

@@ -2685,6 +2685,75 @@ module bsp_tb;
     if (answered == 0 || refused == 0) fail("the resets did not fall on both sides of the reads");
   endtask
   // ---------------------------------------------------------------
+  // Test places: ties and mixed levels at every place of the ranker, added for
+  // the survivors of the mutant draw with --seed 3
+
+  // Twenty-four level-1 survivors with one score, whose bit 5 is clear, fill the
+  // ranker. Every arrival ties with the places ahead of it and goes behind them.
+  task automatic places_equal_scores(int gap);
+    progress($sformatf("twenty-four level-1 survivors with equal scores, %0d cycles between snapshots", gap));
+    program_setup(6, 2);
+    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(1, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(2, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    random_phases();
+    load_energy(0, 120050);
+    load_energy(1, 114865);
+    load_energy(2, 110005);
+    load_energy(3, 105010);
+    load_energy(4, 99989);
+    load_energy(5, 94994);
+    for (int b = 6; b < 30; b++) load_energy(b, 90000);
+    for (int b = 30; b < 126; b++) load_vector(b, drawn_vector(40, 240, 0, 240));
+    stream_gap = gap;
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    wait_cycles(40);
+    stream_enable = 1;
+    search_wait_end(40000);
+    stream_stop();
+    stream_gap = 0;
+    search_check();
+  endtask
+
+  // Level-1 survivors with high scores and level-2 survivors with low ones, so
+  // that a lone survivor of the deepest level sits at a low place while the
+  // regions of the others are full. The bench checks the search as a set, and
+  // the release order is judged by the ranker scoreboard of make check-ranker.
+  task automatic places_mixed_levels(int accept_percent, int gap);
+    progress($sformatf("level-2 survivors below level-1 ones, %0d%% of level 2 accepted, %0d cycles between snapshots", accept_percent, gap));
+    program_setup(6, 3);
+    program_steered_levels(4);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < BEAMS; b++) begin
+      int level;
+      level = beam_level(b);
+      plan_count[b] = stimulus::random_range(1, 3);
+      plan_mode[b] = MODE_HIGH;
+      if (level <= 1) plan_decision[b] = DECISION_ACCEPT;
+      else if (level == 2 && stimulus::random_chance(accept_percent)) begin
+        plan_decision[b] = DECISION_ACCEPT;
+        plan_mode[b] = MODE_LOW;
+      end
+      else if (level == 2) begin
+        plan_decision[b] = DECISION_TRUNCATE;
+        plan_count[b] = 4;
+      end
+      else plan_count[b] = 1;
+    end
+    stream_gap = gap;
+    run_planned(60000);
+    stream_gap = 0;
+  endtask
+
+  task automatic test_places();
+    places_equal_scores(0);
+    places_equal_scores(40);
+    for (int round = 0; round < 4; round++) places_mixed_levels(25 * (round + 1), 0);
+    for (int round = 0; round < 4; round++) places_mixed_levels(25 * (round + 1), 20);
+  endtask
+  // ---------------------------------------------------------------
   // Run
 
   initial begin
@@ -2715,6 +2784,7 @@ module bsp_tb;
       "review": test_review();
       "random": test_random();
       "order": test_order();
+      "places": test_places();
       default: fail("unknown test");
     endcase
     wait_cycles(20);
