@@ -34,6 +34,8 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
    * - ``+test=order``
      - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
+   * - ``+test=places``
+     - Ranker places under ties and mixed levels. Twenty-four level-1 survivors of one score fill the ranker, back to back and with gaps of 40 cycles, so that every arrival ties with the places ahead of it. Then eight searches (R = 6, D = 3) in which every level-1 beam accepts with a high score and a quarter to all of the level-2 beams accept with a low one, so that a lone survivor of the deepest level sits at a low place while the regions above it are full. The bench checks these searches as sets, and the scoreboard of ``make check-ranker`` checks their release order (section Draw with seed 3)
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
 
@@ -216,6 +218,8 @@ Since commit 4b5084d, region 1 overflowing its register buffer into its queue me
      - 1, 1, 2
      - at most 6 5 5 5 (1 2 2 2)
 
+On commit f89e67e the same command gives the figures of the table for every run above, and for the places run 707 releases, 70 early expansions in 10 searches, at most 16 held and regions of at most 6 7 7 44 hypotheses (1 2 2 11 entries).
+
 The scoreboard found no fault in any run. At commit c0fc352, with the chip-select check added, every run passes again with the figures of the table, and the queue macros are deselected at each of the 16 edges of the power-up reset in every run, and at 1,584 and 176 edges in reset in the resets and review runs. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 
 Coverage and mutants
@@ -246,9 +250,9 @@ The mutant check passes its bars in the default draw, which is the one that sign
      - 16 of 20, 1 proved equivalent (51bd62a)
    * - seed 3
      - 20 of 30, fails
-     - 22 of 30, fails (b71cd92)
+     - 23 of 30, fails (f89e67e)
      - 17 of 20
-     - 18 of 20 (b71cd92)
+     - 18 of 20 (f89e67e)
    * - seed 4
      - 28 of 30
      - 29 of 30 (b71cd92)
@@ -281,7 +285,7 @@ A probe bound into the queue regions and the scheduler, run once with sign-off's
 
 When the workload stopped failing on a rate below ten, mutant 25 of the default draw survived. It hides lane 8 from the dispatch rule, so that lane 8 never runs a hypothesis and every mix reaches only 0.9 of its occupancy. The dispatch check at the start of the workload catches it with nine updates a snapshot. On commit d9782cd the coverage and mutant checks pass again, with survivors 16 and 103 only.
 
-The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad73 and again after the tests below were added. With ``--seed 4`` the check passes its bars. With ``--seed 3`` it still fails the bar of the whole-design draw, because five of its eight survivors cannot change an output and three are caught only by the ranker scoreboard. Sign-off's proof replaces a mutant that changes no output, but it did not decide these within its time. The table gives each survivor of the first runs and its answer. Numbers are those of sign-off's ``mutants.csv``, where a mutant of a two-entry array sometimes names the other entry.
+The draw with ``--seed 4`` was run for review on commit 84cad73 and again on commit b71cd92, where it passes both bars. The table gives each survivor of the first run and its answer. Numbers are those of sign-off's ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -290,45 +294,6 @@ The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad
    * - Draw, number
      - Mutant
      - Answer
-   * - 3, 2
-     - Bit 0 of the lane index of E pipeline 1 stuck at 1 (sign-off names it ``decision_lane[0]``, and it is compared with the odd lanes only)
-     - Cannot change an output. Pipeline 1 serves the odd lanes alone, and its lane index is an OR of odd numbers, so bit 0 is 1 whenever a decision of that pipeline is valid
-   * - 3, 3
-     - Bit 5 of region 0's write pointer stuck at 0 at ``u_queue0``'s address
-     - Cannot change an output. Region 0 never writes its memory, as for survivor 16 of the default draw
-   * - 3, 8
-     - Clock gate of lane 7 always enabled
-     - Cannot change an output. While a lane holds no hypothesis its registers only take samples and flags that a load clears or overwrites: the load clears the slot's snapshot flags, the accumulator restarts at every first sample and the held sample is written at every last one. The gate only saves power
-   * - 3, 10
-     - Command queue storage entry 12 written at every edge
-     - Caught by ``+test=order`` ("command queue holding sixteen words ... fifteen times"), which holds the full queue at every place of its storage
-   * - 3, 16
-     - Ranker sees the level of place 9 as that of place 8
-     - Caught by ``make check-ranker`` (workload run). At the ports it changes only which of two survivors is released first
-   * - 3, 18
-     - Arrival compared with place 11 as if bit 5 of its score were set
-     - Caught by ``make check-ranker`` (backpressure run), not at the ports
-   * - 3, 19
-     - Ranker clock gate enabled at every edge
-     - Cannot change an output. Without an arrival, release or early expansion, the merge writes every entry back in its place and keeps the fill and the early queue, and places beyond the count only ever take 0. The gate only saves power
-   * - 3, 22
-     - Bit 2 of region 0's prefetch room inverted
-     - Cannot change an output. Region 0 stores nothing in memory, so it never prefetches
-   * - 3, 23
-     - Ranker ignores place 13 when it looks for the levels present
-     - Caught by ``make check-ranker`` (backpressure and resets runs), not at the ports
-   * - 3, 27
-     - The second grant of a free entry also takes lane 6
-     - Caught by ``+test=order`` ("two entries freed at once with ten lanes waiting"): the search stops at 16 accepts instead of 15
-   * - 3, 104
-     - The pair offer takes the second input's region as open
-     - Not caught. It delays a release by two edges when two survivors reach an empty ranker together and the second is deeper with its region full. The specification gives no latency for a release after two arrivals, so no test written from it can tell, and the scoreboard does not either
-   * - 3, 106
-     - The end word's entry is taken also in the edge in which the search ends
-     - Cannot change an output. The next search's end word then takes its entry at the end of the previous search instead of at its start. No hypothesis can take an entry between searches, and a search whose end word holds its entry activates hypotheses from its first edge either way, so every search runs with the same free entries
-   * - 3, 110
-     - Region 1 never writes a word read from its memory into its buffer
-     - Caught by ``+test=order`` ("region 1 beyond its register buffer"), which left up to 13 entries in region 1. Since commit 4b5084d region 1 never reaches its memory (section Ranker scoreboard), so this mutant can no longer change an output. No mutant draw was rerun for this
    * - 4, 18
      - An entry that moves from place 1 to place 2 loses bit 17 of its score
      - Caught by ``+test=order`` ("level-1 survivors with scores above 2^17 arriving in pairs")
@@ -344,6 +309,53 @@ The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad
 
 The rerun of ``--seed 2`` on commit b71cd92 left mutants 28 and 29 of the whole draw and 91, 92, 93, 105 and 106 of the control draw. Mutant 106 (the pair offer ignores the second input) is now caught by the order run's accept to child from lane 1 (run of commit 51bd62a), and mutant 29 (``EARLY_COUNT`` counts two early expansions at one edge as three) by the scoreboard. Mutant 93 holds the ranker's clock enabled and cannot change an output, as mutant 19 of seed 3. Mutant 28 (place 14 takes its own score when place 15 moves up) is caught neither by the bench nor by the scoreboard, and 91, 92 and 105 have not been analysed.
 
+Draw with seed 3
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bsp.toml --only mutants --seed 3 -j 3`` at commit 2f2623c caught 22 of the 30 mutants of the whole design, against the bar of 26, and 18 of the 20 in the control logic, against 14. The places run (commit f89e67e) catches survivor 19 at the ports, and the same command on that commit gives 23 of 30 and 18 of 20. The whole-design bar still fails, and no test can make it pass: five of the seven remaining survivors cannot change an output or any state that the bench or the scoreboard can see, so at most 25 of 30 can be caught. Survivors 16 and 24 change only the release order, and are caught by the ranker scoreboard in the places run, which sign-off's bench does not contain. Sign-off's proof did not decide any of them within its time.
+
+The table gives every survivor of the run at commit 2f2623c. Numbers are those of sign-off's ``mutants.csv`` for this draw, which differ from the numbers of the earlier runs of the same seed. Where the answer rests on a probe, the probe was a module bound into the unit, run once in all 13 bench runs with the simulator of ``make check-ranker`` on commit f89e67e and not kept. The probes for survivors 2, 3, 20 and 23 were seen to fail on copies of the RTL with the faults that they look for. The probe for survivor 107 was not.
+
+.. list-table:: Survivors of ``--seed 3``, commit 2f2623c
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 2
+     - Bit 0 of the lane index of E pipeline 1 stuck at 1 at its register. Sign-off names it ``decision_lane[0]``, but its netlist compares it with lanes 1, 3, 5, 7 and 9 only
+     - Not caught, and no test can catch it. Pipeline 1 serves the odd lanes alone, and its lane index is an OR of odd numbers, so bit 0 is 1 whenever a decision of that pipeline is valid. The probe found bit 0 set in every one of 5,718 decisions of pipeline 1. The same fault on pipeline 0 fails the backpressure, review and order runs
+   * - 3
+     - Bit 5 of region 0's write pointer stuck at 0 at the address of ``u_queue0``
+     - Not caught, and no test can catch it. Region 0 takes one entry a search, the roots, which always goes to its register buffer, so it never writes its memory and its write pointer stays 0. The probe saw no memory write of region 0 and a write pointer of 0 at every edge out of reset
+   * - 9
+     - Clock gate of lane 7 always enabled
+     - Not caught, and no test can catch it. While a lane holds no hypothesis its registers only take samples and flags that a load clears or overwrites: the load clears the slot's snapshot flags, the accumulator restarts at every first sample and the held sample is written at every last one. A copy of the RTL with every lane's gate always enabled passed all 13 bench runs. The gate only saves power
+   * - 16
+     - The levels present in the ranker take the level of place 8 for place 9
+     - Caught by ``make check-ranker`` in the places run, not at the ports. When place 9 holds the only survivor of the deepest eligible level, the ranker misses that level and releases a survivor of a shallower level first, or none. The scoreboard reports "release of child 70 (level 2, score 73008, arrival 569), but child 362 (level 3, score 30000, arrival 574) is ahead of it". No earlier run reaches this state at commit 2f2623c, and the scoreboard passed all of them with the fault
+   * - 19
+     - Place 11 compared with an arrival as if bit 5 of the arrival's score were set (``ahead_of_a``)
+     - Caught by ``+test=places``. Twenty-four level-1 survivors of one score, with bit 5 clear, fill the ranker, so that each arrival ties with the places ahead of it. With the fault, place 11 no longer counts as ahead, two entries merge into one place and survivors are lost: "search 1 does not end within 40000 cycles". The bench fails in the same way with the fault on the second arrival's comparator
+   * - 20
+     - Ranker clock gate enabled at every edge
+     - Not caught, and no test can catch it. At an edge that the gate blocks there is no arrival, release or early expansion, so the merge writes every entry back into its place, and places beyond the count hold 0 from the first reset on. The probe checked at every blocked edge (291,326 in the places run alone) that the merge would leave every place and the valid bits unchanged. The gate only saves power
+   * - 23
+     - Bit 2 of region 0's prefetch room inverted
+     - Not caught, and no test can catch it. Region 0 stores nothing in its memory, as for survivor 3, so it never prefetches. The probe saw region 0's memory count at 0 and no prefetch of region 0 at every edge
+   * - 24
+     - The levels present in the ranker take place 13 as empty when it holds a survivor, and as full when it is empty (``valid[13]`` inverted)
+     - Caught by ``make check-ranker`` in the places run, not at the ports. An empty place holds level 0, which the search for the levels present skips, so only a survivor at place 13 is missed, as for survivor 16. The scoreboard reports "release of child 66 (level 2, score 73008, arrival 677), but child 382 (level 3, score 30000, arrival 678) is ahead of it". No earlier run catches it at commit 2f2623c
+   * - 105 (control)
+     - The pair offer takes the second arrival's region as open
+     - Not caught. It delays a release by two edges when two survivors reach an empty ranker together and the second is deeper with its region full. The specification gives no latency for a release after two arrivals, so no test written from it can tell. ``make check-ranker`` passes all its runs with this fault, because the scoreboard allows a release to wait for a survivor to settle
+   * - 107 (control)
+     - The end word's entry is also taken in the edge in which the search ends (``!ending`` stuck at 1 in ``reserve_end``)
+     - Not caught, and no test can catch it. The next search's end word then holds its entry from the end of the previous search instead of from its first busy edge, where the correct design takes it with at least as many free entries. The probe saw no lane waiting for an entry and no dispatch at any edge while a search ended or none ran, so every search runs with the same free entries either way
+
+A port test for survivors 16 and 24 was not built. The fault changes only the edge at which the lone deep survivor's children are queued, and deepest-first dispatch hides that unless every lane position is held, the cap holds back the shallower region, and the ranker holds exactly 9 or 13 survivors at the arrival. A search that reaches such a state one snapshot at a time, as the review run does for finding O1, is possible in principle, but it was not worked out.
+
 Not covered
 -----------
 
@@ -353,7 +365,8 @@ Not covered
 * The memory paths of regions 0 and 1 cannot be reached (section Ranker scoreboard), nor can places 1 to 6 of region 0's buffer, so a fault in them changes no output. Survivors 17 and 21 of the default draw are such faults.
 * A family that arrives while its region's macro issues a prefetch read, and so waits a cycle, is reached in region 3 only, never in region 2.
 * Survivor 103 of the default draw (``u_queue1`` always selected) is caught by the scoreboard only, and survivor 109 cannot be caught (section Coverage and mutants).
-* Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw and mutant 28 of the seed-2 draw are not caught.
+* Survivors 16 and 24 of the seed-3 draw are caught by the scoreboard only, and its control survivor 105 is not caught (section Draw with seed 3).
+* Mutant 28 of the seed-2 draw is not caught.
 * The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
 * A drop in sustained throughput fails no bench run unless it takes a whole lane out of the dispatch check. Only the sign-off goal on ``updates_per_snapshot`` judges it, and the other mix figures have no bound.
