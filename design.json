@@ -67,7 +67,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=order"
+      "+test=order",
+      "+test=crowding"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2684,6 +2684,91 @@ module bsp_tb;
     progress($sformatf("%0d reads answered OKAY and %0d refused", answered, refused));
     if (answered == 0 || refused == 0) fail("the resets did not fall on both sides of the reads");
   endtask
+
+  // ---------------------------------------------------------------
+  // Survivors of the mutant draw with seed 2
+
+  // A shadow loaded long before a snapshot takes part in it, even when the
+  // hypothesis ahead of it decides only during that snapshot. Roots 2, 4 and
+  // 5 run four snapshots in lanes 2, 4 and 5, and the children of roots 0, 1
+  // and 3 fill the other lanes and the shadows of lanes 0 to 4. After the
+  // first snapshot the rest arrive back to back, and the shadows behind roots
+  // 2 and 4 must decide on the fifth, the last one sent. The core reset first
+  // puts every lane's first load into the same slot.
+  task automatic shadow_behind_long_root();
+    snapshot_t x;
+    progress("shadows behind roots of four snapshots decide on the fifth, sent back to back");
+    reset_both();
+    axi_cycles(4);
+    program_setup(6, 1);
+    program_steered_levels(4);
+    random_phases();
+    plan_clear();
+    for (int r = 0; r < 6; r++) begin
+      plan_decision[r] = (r == 2 || r >= 4) ? DECISION_TRUNCATE : DECISION_ACCEPT;
+      plan_count[r] = (r == 2 || r >= 4) ? 4 : 1;
+    end
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    progress(search_summary());
+
+    // Let the roots reach their lanes, and the children theirs after the first snapshot
+    wait_cycles(40);
+    send_snapshot(x, 0);
+    wait_cycles(120);
+    repeat (4) send_snapshot(x, 0);
+    wait_cycles(300);
+    if (!end_word_seen()) begin
+      fail("search not ended 300 cycles after its fifth snapshot");
+      stream_sample = x;
+      stream_enable = 1;
+    end
+    search_wait_end(4000);
+    stream_stop();
+    search_check();
+  endtask
+
+  // Early expansions of two levels queued six deep. Root 0 accepts on its
+  // first snapshot and roots 1 to 5 on their sixth, the lowest scores of the
+  // search. Every beam of levels 1 and 2 accepts on its first snapshot, with
+  // scores drawn over the whole accepting range, and every leaf truncates
+  // after two. Snapshots arrive back to back. Root 0's tree keeps the ranker
+  // full, and when all ten lanes accept on one snapshot their survivors meet
+  // it in pairs, one edge after the other, faster than the expander takes
+  // them. The families then wait with both child levels mixed.
+  task automatic early_queue_mixed_levels(int late);
+    bit [31:0] early;
+    progress($sformatf("early expansions of levels 1 and 2 queued six deep, roots 1 to 5 accepting on snapshot %0d", late));
+    program_setup(6, 3);
+    program_steered_levels(late);
+    program_level(3, 30000, -30000, 50000, 0, 2);
+    random_phases();
+    plan_full_tree(1, 1, 0);
+    for (int b = 0; b < BEAMS; b++) begin
+      plan_mode[b] = (beam_level(b) == 0) ? MODE_HIGH : MODE_ANY;
+      if (beam_level(b) == 3) begin
+        plan_decision[b] = DECISION_TRUNCATE;
+        plan_count[b] = 2;
+      end
+    end
+    for (int r = 1; r < 6; r++) begin
+      plan_count[r] = late;
+      plan_mode[r] = MODE_LOW;
+    end
+    run_planned(40000);
+    raw_read(ADDR_EARLY_COUNT, early);
+    progress($sformatf("EARLY_COUNT %0d", early));
+    if (early == 0) fail("no early expansion");
+  endtask
+
+  task automatic test_crowding();
+    shadow_behind_long_root();
+    early_queue_mixed_levels(6);
+    early_queue_mixed_levels(8);
+  endtask
+
   // ---------------------------------------------------------------
   // Run
 
@@ -2715,6 +2800,7 @@ module bsp_tb;
       "review": test_review();
       "random": test_random();
       "order": test_order();
+      "crowding": test_crowding();
       default: fail("unknown test");
     endcase
     wait_cycles(20);

@@ -74,6 +74,8 @@ module ranker_scoreboard #(
   int searches = 0;
   int errors = 0;
   int most_held = 0;
+  int most_waiting = 0;
+  int most_waiting_mixed = 0;
   int reset_edges = 0;
   int region_most[4];
   int entries_most[4];
@@ -129,6 +131,17 @@ module ranker_scoreboard #(
     end
     early_expansions++;
     search_early++;
+    note_waiting();
+  endfunction
+
+  // Keep the deepest early-expansion queue, and the deepest that held two child levels
+  function automatic void note_waiting();
+    bit mixed;
+    mixed = 0;
+    foreach (victims[i])
+      if (victims[i].survivor.level != victims[0].survivor.level) mixed = 1;
+    if (victims.size() > most_waiting) most_waiting = victims.size();
+    if (mixed && victims.size() > most_waiting_mixed) most_waiting_mixed = victims.size();
   endfunction
 
   // Check an early expansion against the victims in the order they met a full ranker
@@ -322,8 +335,8 @@ module ranker_scoreboard #(
 
   final begin
     if (errors == 0)
-      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, regions held at most %0d %0d %0d %0d hypotheses in %0d %0d %0d %0d entries, queue macros deselected at %0d edges in reset",
-               releases, early_expansions, searches, most_held, region_most[0], region_most[1], region_most[2], region_most[3],
+      $display("ranker: %0d releases and %0d early expansions as predicted, EARLY_COUNT exact in %0d searches, at most %0d held, at most %0d waiting for early expansion, %0d of two levels, regions held at most %0d %0d %0d %0d hypotheses in %0d %0d %0d %0d entries, queue macros deselected at %0d edges in reset",
+               releases, early_expansions, searches, most_held, most_waiting, most_waiting_mixed, region_most[0], region_most[1], region_most[2], region_most[3],
                entries_most[0], entries_most[1], entries_most[2], entries_most[3], reset_edges);
     else $display("ranker: FAIL, %0d errors", errors);
   end
