@@ -34,6 +34,8 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
    * - ``+test=order``
      - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
+   * - ``+test=crowding``
+     - Two cases for survivors of the mutant draw with seed 2 (section Coverage and mutants). After a core reset, roots 2, 4 and 5 run four snapshots while the children of roots 0, 1 and 3 fill the other lanes and the shadows of lanes 0 to 4. The last four snapshots arrive back to back, and the search must end after the fifth, which needs every shadow to take part in the snapshot that began before the hypothesis ahead of it decided. Then two searches of 510 beams (R = 6, D = 3) in which root 0 accepts at once and roots 1 to 5 on their sixth or eighth snapshot with the lowest scores, every beam of levels 1 and 2 accepts on its first snapshot and every leaf truncates after two, with snapshots back to back. The full ranker meets survivors in pairs, and early expansions of two levels wait six deep
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
 
@@ -147,7 +149,7 @@ The specification leaves some timing and order open, and the scoreboard assumes 
 * Two survivors expanded early at one edge may leave in either order. The design expands the higher-scored one first.
 * A survivor takes its place one edge after it reaches the ranker's inputs, and a release at that edge makes room for it first. Whether it met a full ranker is judged then.
 
-``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, and in the order run region 2 or 3 must also hold eight entries or more. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
+``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, in the order run region 2 or 3 must also hold eight entries or more, and in the crowding run six survivors of two child levels must wait for early expansion at once. The summary line gives the most that waited, and the most of two levels. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
 
 Since commit 4b5084d, region 1 overflowing its register buffer into its queue memory cannot happen any more, and neither can region 0. By the specification's section Expansion, the R roots are queued as one entry, and every other entry holds the children of one parent. Region 0 so holds one entry. Region 1 takes only the families of the at most six roots, one entry each, because a family whose first child takes the bypass is queued as one entry with the rest of its count. Region 1 so holds at most six entries (24 hypotheses, the bound of that section), and its seven registers take every one. A region needs eight entries to reach its memory, and only regions 2 and 3 get there, filled by early expansions while the ranker is full. The order run's part "region 3 beyond its register buffer" now exercises a region read back from its memory: every beam accepts on its first snapshot with gaps of 40 cycles between snapshots, and region 3 holds up to 12 entries (47 hypotheses), whose dispatch order the scoreboard checks. The workload run gets region 2 to 14 entries and region 3 to 11.
 
@@ -216,6 +218,8 @@ Since commit 4b5084d, region 1 overflowing its register buffer into its queue me
      - 1, 1, 2
      - at most 6 5 5 5 (1 2 2 2)
 
+On commit c61a8e1 the crowding run gives 193 releases and 62 early expansions in 3 searches, at most 16 survivors held and 6 waiting for early expansion, all 6 of two levels, and region maxima of 6 7 42 32 hypotheses in 1 2 11 8 entries. The other runs keep the figures of the table, and no earlier run had more than 5 waiting. The requirement on the crowding run fails when its log lacks the line or holds fewer than six (tried on the order run's log, with 0 of two levels, and with no crowding log at all).
+
 The scoreboard found no fault in any run. At commit c0fc352, with the chip-select check added, every run passes again with the figures of the table, and the queue macros are deselected at each of the 16 edges of the power-up reset in every run, and at 1,584 and 176 edges in reset in the resets and review runs. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 
 Coverage and mutants
@@ -241,9 +245,9 @@ The mutant check passes its bars in the default draw, which is the one that sign
      - 18 of 20 (c0fc352)
    * - seed 2
      - not recorded
-     - 28 of 30, 2 set aside (51bd62a)
+     - 27 of 30, 2 set aside (c61a8e1)
      - not recorded
-     - 16 of 20, 1 proved equivalent (51bd62a)
+     - 15 of 20 (c61a8e1)
    * - seed 3
      - 20 of 30, fails
      - 22 of 30, fails (b71cd92)
@@ -342,7 +346,50 @@ The draws with ``--seed 3`` and ``--seed 4`` were run for review on commit 84cad
      - Region 0's buffer written at every edge without an arrival
      - Cannot change an output. The write goes to the first free place of the buffer, so it changes only places that hold no entry, and every entry written later is written by its own arrival
 
-The rerun of ``--seed 2`` on commit b71cd92 left mutants 28 and 29 of the whole draw and 91, 92, 93, 105 and 106 of the control draw. Mutant 106 (the pair offer ignores the second input) is now caught by the order run's accept to child from lane 1 (run of commit 51bd62a), and mutant 29 (``EARLY_COUNT`` counts two early expansions at one edge as three) by the scoreboard. Mutant 93 holds the ranker's clock enabled and cannot change an output, as mutant 19 of seed 3. Mutant 28 (place 14 takes its own score when place 15 moves up) is caught neither by the bench nor by the scoreboard, and 91, 92 and 105 have not been analysed.
+Draw with seed 2
+~~~~~~~~~~~~~~~~
+
+At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3`` caught 26 of 30 mutants of the whole design and 14 of 20 in the control logic, which meets both bars with nothing to spare in the control part. It left survivors 19, 28, 30 and 31 of the whole-design draw and 91, 92, 94, 96, 103 and 104 of the control draw. The crowding run (``+test=crowding``, commit c61a8e1) catches 19 and 104. With it, the same command on commit c61a8e1 catches 27 of 30 and 15 of 20, both mutants 19 and 104 in the crowding run, and leaves survivors 28, 30, 31, 91, 92, 94, 96 and 103. The numbers below are those of this draw at commit 2f2623c. Earlier runs of the same seed drew other mutants under the same numbers, and their mutant 28 is mutant 30 here.
+
+.. list-table:: Survivors of the draw with seed 2, commit 2f2623c
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 19
+     - When the early-expansion queue moves up, place 4 keeps its own child level instead of taking the level of place 5
+     - Caught by ``+test=crowding``. The fault shows only when six or more early expansions wait and places 4 and 5 hold families of different levels, and no earlier run had more than five waiting. The wrong level sends the children of one family to another level, so the commands and records differ from the model. The crowding run's two deep searches queue six of two child levels (scoreboard: at most 6 waiting for early expansion, 6 of two levels). On a copy of the RTL with the change, the run failed with "unexpected or repeated command 0x618b0302"
+   * - 28
+     - When region 1 retires its head entry, place 3 of its buffer takes the count of place 4 but keeps its own first beam
+     - Not caught. The fault shows only when region 1 holds five entries or more at a retire. A release into region 1 needs fewer than four hypotheses there, which leaves only a partly dispatched head entry, so releases give region 1 at most two entries. The others must be roots expanded early, which needs a full ranker while at least three roots wait and region 1 cannot drain, because a deeper region holds hypotheses. No bench run held more than two entries in region 1, and about 1,000 searches drawn once with a probe around late roots with low scores (root, level and leaf lengths, snapshot gaps and ``cmd_ready`` varied) held at most four. No stimulus was found
+   * - 30
+     - When place 15 moves up, place 14 takes its own score instead of the score of place 15
+     - Caught by ``make check-ranker`` in the workload and crowding runs ("early expansion of child 122, expected child 62"), not at the ports. The wrong score only changes which survivor is expanded early or released first. Every survivor is still expanded, so the commands, records and counters of a search stay the same, and the specification fixes the release order at the ports only for an empty ranker
+   * - 31
+     - Two early expansions at one edge count three in ``EARLY_COUNT``
+     - Caught by ``make check-ranker`` in the workload, backpressure, resets, order and crowding runs ("EARLY_COUNT 21 at the end of the search, expected 17"), not at the ports. The bench predicts ``EARLY_COUNT`` only where it must be 0, because how many survivors meet a full ranker depends on when releases happen. A search whose count follows from the specification alone would need 16 survivors held while every region they need is closed, and then one lane pair accepting alone. Worked through snapshot by snapshot for one family of searches (R = 6, D = 3, leaves longer than the window, 1 to 4 snapshots for the level-1 beams in shadow places, alike in each lane pair, and 1 to 5 for those in prefetch places), none was found: each burst of decisions frees lane positions, dispatch opens a region, and a release follows
+   * - 91
+     - The ranker reads as idle while survivors wait in its list
+     - Cannot change an output. While the live count is zero every region is empty and open, so a survivor in the list is offered and taken at once, which raises the count by four. The only survivor that meets a zero count is that of the search's last decision, in the one edge after it enters the list and before the expander takes it. In that edge the statistics unit is still writing the decision's record, and the end of the search waits for that as well
+   * - 92
+     - When the early-expansion queue moves up, place 29 keeps its own child index
+     - Not caught. The fault shows only when 31 or more early expansions wait. The expander takes one a cycle unless a prefetch read of the same queue macro holds it back, survivors arrive at most ten every eight cycles, and the room rule stops dispatch of hypotheses above the deepest level as the queue fills. No bench run had more than six waiting and no experimental search more than seven. No stimulus was found
+   * - 94
+     - The ranker's clock gate enabled at every edge
+     - Cannot change an output, as mutant 19 of the seed-3 draw. At an edge without an arrival, a release or an early expansion, every valid entry stays in its place with its score, the count and the early queue stay as they are, and only the places beyond the count take 0. Those are read only under their valid bits. The gate only saves power
+   * - 96
+     - Region 1 prefetches from its memory even while region 3 would (``stored[3] != 0`` taken as true in region 1's read request)
+     - Cannot change an output. Region 1 never writes its memory (section Ranker scoreboard), so it never requests a read
+   * - 103
+     - The expander takes early expansions also while the roots of a new search wait
+     - Cannot change an output. The roots wait only from a ``START`` until the expander takes them. A ``START`` is taken only between searches, a search ends only with the early-expansion queue empty, and a core reset empties it, so no early expansion is waiting then
+   * - 104
+     - Lane 2 clears the snapshot flags of slot 1 at every edge while slot 1 holds the shadow
+     - Caught by ``+test=crowding``. The shadow loses the snapshot that began before the hypothesis ahead of it decided, so it can show only with snapshots back to back, and there the workload saw only a lower rate, which fails no run (9.854 updates a snapshot for the whole mix on a copy of the RTL with the change, against 10.000). In the crowding run the shadows behind roots 2 and 4 must decide on the fifth snapshot, the last one sent. On a copy of the RTL with the change, the run failed with "search not ended 300 cycles after its fifth snapshot"
+
+A probe bound into the design, run once under the simulator of ``make check-ranker`` on commit c61a8e1 in all thirteen bench runs (1,374,880 edges out of reset) and not kept, confirmed the answers for 91, 94, 96 and 103. The end condition of mutant 91 never held without the design's own, no edge with the ranker's clock gate closed would have changed a valid entry, the count or the early queue, region 1 never stored an entry and its read request never differed under mutant 96, and no early expansion waited while roots did. The same probe counted the edges at which the other faults act: mutant 19's in the crowding run only (2 edges), mutant 30's in six runs, mutant 31's in seven, and none for 28 and 92.
 
 Not covered
 -----------
@@ -353,7 +400,7 @@ Not covered
 * The memory paths of regions 0 and 1 cannot be reached (section Ranker scoreboard), nor can places 1 to 6 of region 0's buffer, so a fault in them changes no output. Survivors 17 and 21 of the default draw are such faults.
 * A family that arrives while its region's macro issues a prefetch read, and so waits a cycle, is reached in region 3 only, never in region 2.
 * Survivor 103 of the default draw (``u_queue1`` always selected) is caught by the scoreboard only, and survivor 109 cannot be caught (section Coverage and mutants).
-* Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw and mutant 28 of the seed-2 draw are not caught.
+* Mutants 16, 18 and 23 of the seed-3 draw are caught by the scoreboard only, and mutant 104 of the same draw is not caught.
 * The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
 * A drop in sustained throughput fails no bench run unless it takes a whole lane out of the dispatch check. Only the sign-off goal on ``updates_per_snapshot`` judges it, and the other mix figures have no bound.
@@ -361,6 +408,7 @@ Not covered
 * Scan mode, which the scan-shift simulation covers for shifting only.
 * In the equivalence proof, the defaults of multiplexers behind register enables, which the reference gives as x and the netlist may fill with any value. The command queue's read gave x beyond its last entry as well until run 008.
 * A stale sample from before a core reset could reach a lane only while the lane holds a hypothesis, and no hypothesis is loaded until a ``START`` after the reset, many cycles later. The first-sample check therefore sees a stale sample only in the counters.
+* Mutants 30 and 31 of the seed-2 draw are caught by the scoreboard only. Mutants 28 and 92 of that draw are not caught, because no stimulus was found that puts five entries into region 1 or 31 survivors into the early-expansion queue (section Draw with seed 2).
 
 A request cannot reach the core for the first time while the core is in reset, as the specification shows in its section Resets, so that case has no test. A read that is still in the core when the reset begins is tested in the resets run.
 
