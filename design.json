@@ -68,7 +68,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=order",
-      "+test=places"
+      "+test=places",
+      "+test=crowding"
     ],
     "timescale": "1ns/1ps"
   },
