@@ -229,9 +229,9 @@ The scoreboard found no fault in any run. At commit c0fc352, with the chip-selec
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check passes with all twelve runs on commit 6c18a4d: 100% of lines (912 of 912) and 99.8% of branches (404 of 405). The one branch not reached is the scan-mode bypass in ``reset_sync``.
+Sign-off's coverage check passes with all fourteen runs on commit ce58a58 (``signoff run signoff/bsp.toml --only bench,coverage,mutants``): 100% of lines (937 of 937) and 99.76% of branches (408 of 409). The one branch not reached is the scan-mode bypass in ``reset_sync``.
 
-The mutant check passes its bars in the default draw, which is the one that sign-off judges. The table gives the mutants caught in each draw that was run, against bars of 26 of 30 for the whole design and 14 of 20 for the control logic.
+The mutant check passes its bars in the default draw, which is the one that sign-off judges. On commit ce58a58 the default draw catches 28 of 30 and 18 of 20, with survivors 17, 21, 103 and 109 as below, in the same run. The table gives the mutants caught in each draw that was run, against bars of 26 of 30 for the whole design and 14 of 20 for the control logic.
 
 .. list-table:: Mutants caught, ``signoff run --only mutants`` with ``--seed`` as given
    :header-rows: 1
