@@ -328,7 +328,7 @@ At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3``
      - Caught by ``+test=crowding``. The fault shows only when six or more early expansions wait and places 4 and 5 hold families of different levels, and no earlier run had more than five waiting. The wrong level sends the children of one family to another level, so the commands and records differ from the model. The crowding run's two deep searches queue six of two child levels (scoreboard: at most 6 waiting for early expansion, 6 of two levels). On a copy of the RTL with the change, the run failed with "unexpected or repeated command 0x618b0302"
    * - 28
      - When region 1 retires its head entry, place 3 of its buffer takes the count of place 4 but keeps its own first beam
-     - Not caught. The fault shows only when region 1 holds five entries or more at a retire. A release into region 1 needs fewer than four hypotheses there, which leaves only a partly dispatched head entry, so releases give region 1 at most two entries. The others must be roots expanded early, which needs a full ranker while at least three roots wait and region 1 cannot drain, because a deeper region holds hypotheses. No bench run held more than two entries in region 1, and about 1,000 searches drawn once with a probe around late roots with low scores (root, level and leaf lengths, snapshot gaps and ``cmd_ready`` varied) held at most four. No stimulus was found
+     - Not caught. No stimulus reaches the state and no bound excludes it. The fault shows only when region 1 retires its head entry while it holds five entries or more. The ranker offers a family to region 1 only while the region holds fewer than four hypotheses, that is one entry at most, so a release leaves two entries at most. Every further entry must be a root expanded early at a full ranker before region 1 is dispatched again, and region 1 can be dispatched whenever regions 2 and 3 are empty. Five entries are five root families, so only one other root's family, and the dispatched part of the head entry, can have reached the lanes, and only their subtrees can fill the ranker while the other roots wait. Directed searches built on this route, run once on commit 8158bc6 with the simulator of ``make check-ranker`` and a probe bound into the queue regions (not kept), did not get past four entries. The 890 searches were set up for this route: root 0 accepts on the first snapshot and its tree fills the ranker, root 1 accepts on snapshot 2 to 8, and roots 2 to 5 accept on snapshot 3 to 13 with the lowest scores, the first of them meant to be released behind the deeper regions. Leaves ran 1 to 15 snapshots, snapshot gaps were 0 to 8 cycles, and in 230 of the searches ``cmd_ready`` was high only 5 to 44% of the time. The 13 runs of ``make check-ranker`` on the same commit held at most two entries in region 1
    * - 30
      - When place 15 moves up, place 14 takes its own score instead of the score of place 15
      - Caught by ``make check-ranker`` in the workload and crowding runs ("early expansion of child 122, expected child 62"), not at the ports. The wrong score only changes which survivor is expanded early or released first. Every survivor is still expanded, so the commands, records and counters of a search stay the same, and the specification fixes the release order at the ports only for an empty ranker
@@ -340,7 +340,7 @@ At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3``
      - Cannot change an output. While the live count is zero every region is empty and open, so a survivor in the list is offered and taken at once, which raises the count by four. The only survivor that meets a zero count is that of the search's last decision, in the one edge after it enters the list and before the expander takes it. In that edge the statistics unit is still writing the decision's record, and the end of the search waits for that as well
    * - 92
      - When the early-expansion queue moves up, place 29 keeps its own child index
-     - Not caught. The fault shows only when 31 or more early expansions wait. The expander takes one a cycle unless a prefetch read of the same queue macro holds it back, survivors arrive at most ten every eight cycles, and the room rule stops dispatch of hypotheses above the deepest level as the queue fills. No bench run had more than six waiting and no experimental search more than seven. No stimulus was found
+     - Not caught. No stimulus reaches the state and no bound excludes it. The fault needs an early expansion waiting in place 29, so 30 or more must wait. The expander takes one at every edge while any wait, unless a prefetch read of region 2 or 3 holds the queue macro of the family's region. Survivors arrive at most two an edge and ten in eight edges, and the room rule holds back hypotheses above the deepest level once the waiting expansions, the held arrivals and those hypotheses reach 32 beside a full ranker. The bound that was attempted counts the edges that a prefetch read can hold. Apart from its first seven entries, a region reads its memory only as fast as it retires entries from its registers, and an entry in memory holds four hypotheses, so with one dispatch an edge about one edge in four can be held. That still lets the queue grow by four in every snapshot in which ten survivors meet a full ranker, and the fetch lets eight new hypotheses start in each snapshot, so the estimate does not exclude 30. A tighter bound would have to follow how long survivors can go on arriving faster than the expander takes them, and it was not derived. A probe bound into the ranker on commit 8158bc6 saw at most six waiting in the 13 runs of ``make check-ranker`` and at most four in 80 of the directed searches of survivor 28
    * - 94
      - The ranker's clock gate enabled at every edge
      - Cannot change an output, as mutant 19 of the seed-3 draw. At an edge without an arrival, a release or an early expansion, every valid entry stays in its place with its score, the count and the early queue stay as they are, and only the places beyond the count take 0. Those are read only under their valid bits. The gate only saves power
@@ -413,6 +413,7 @@ Not covered
 * A family that arrives while its region's macro issues a prefetch read, and so waits a cycle, is reached in region 3 only, never in region 2.
 * Survivor 103 of the default draw (``u_queue1`` always selected) is caught by the scoreboard only, and survivor 109 cannot be caught (section Coverage and mutants).
 * Survivors 16 and 24 of the seed-3 draw are caught by the scoreboard only, and its control survivor 105 is not caught (section Draw with seed 3).
+* Survivors 28 and 92 of the seed-2 draw are not caught. Five entries in region 1 and 30 early expansions waiting were neither reached nor shown unreachable (section Draw with seed 2).
 * The runs of ``make check-ranker`` take their stimulus from the bench's own generator, but some older bench calls draw two values among one call's arguments, which the simulator of ``make check-ranker`` evaluates in another order than sign-off's simulator. Those runs therefore see other vectors and levels than sign-off's runs of the same name, and pass with both.
 * ``OCCUPANCY_COUNT`` is checked only to lie between ``UPDATE_COUNT`` and ten times the snapshots.
 * A drop in sustained throughput fails no bench run unless it takes a whole lane out of the dispatch check. Only the sign-off goal on ``updates_per_snapshot`` judges it, and the other mix figures have no bound.
