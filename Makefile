@@ -128,8 +128,9 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 # The scoreboard is bound into the scheduler, which the sign-off bench may not look into, so it runs here.
 # RANKER_RUNS lists the plusargs of each run, with a colon between them. In the order run region 2 or 3
 # must also hold eight entries or more, so that at least one goes through its queue memory, and in the
-# crowding run six or more survivors of two levels must wait for early expansion at once.
-RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3 places crowding
+# backpressure run, which ends with the crowding searches, six or more survivors of two levels must
+# wait for early expansion at once.
+RANKER_RUNS := workload latency registers snapshots backpressure resets review order random:seed=1 random:seed=2 random:seed=3
 BENCH_FILES := tb/bsp_model.sv tb/bsp_protocol_check.sv tb/bsp_stimulus.sv tb/bsp_tb.sv
 RANKER_BENCH := $(BENCH_FILES) tb/ranker_scoreboard.sv tb/stage_reset_check.sv
 REVIEW_BENCH := $(BENCH_FILES) tb/stage_reset_check.sv
@@ -152,8 +153,8 @@ check-ranker: $(RTL_FILES) $(RANKER_BENCH)
 	done; \
 	grep -q -E "hypotheses in [0-9]+ [0-9]+ ([0-9]+ ([89]|[1-9][0-9]+)|([89]|[1-9][0-9]+) [0-9]+) entries" $(SIMCHECKS)/ranker_order.log || \
 	    { echo "check-ranker: FAIL, regions 2 and 3 stayed inside their register buffers in the order run"; status=1; }; \
-	grep -q -E "waiting for early expansion, ([6-9]|[1-9][0-9]+) of two levels" $(SIMCHECKS)/ranker_crowding.log || \
-	    { echo "check-ranker: FAIL, fewer than six survivors of two levels waited for early expansion in the crowding run"; status=1; }; \
+	grep -q -E "waiting for early expansion, ([6-9]|[1-9][0-9]+) of two levels" $(SIMCHECKS)/ranker_backpressure.log || \
+	    { echo "check-ranker: FAIL, fewer than six survivors of two levels waited for early expansion in the backpressure run"; status=1; }; \
 	exit $$status
 
 # Ranker scoreboard on a ranker with ties to the later arrival, which must fail

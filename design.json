@@ -67,9 +67,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=order",
-      "+test=places",
-      "+test=crowding"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -139,7 +139,7 @@ module bsp_tb;
   // Watchdog
   initial begin
     longint limit;
-    limit = 400000;
+    limit = 1000000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
     #1;
     #(period_ns * limit);
@@ -2861,14 +2861,20 @@ module bsp_tb;
       "snapshots": test_snapshots();
       "workload": test_workload();
       "latency": test_latency();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_crowding();
+      end
       "resets": begin
         test_resets();
         test_request_in_reset();
       end
       "review": test_review();
       "random": test_random();
-      "order": test_order();
+      "order": begin
+        test_order();
+        test_places();
+      end
       "places": test_places();
       "crowding": test_crowding();
       default: fail("unknown test");
