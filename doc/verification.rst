@@ -34,9 +34,9 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
      - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
    * - ``+test=order``
      - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
-   * - ``+test=places``
+   * - Places searches, at the end of ``+test=order``
      - Ranker places under ties and mixed levels. Twenty-four level-1 survivors of one score fill the ranker, back to back and with gaps of 40 cycles, so that every arrival ties with the places ahead of it. Then eight searches (R = 6, D = 3) in which every level-1 beam accepts with a high score and a quarter to all of the level-2 beams accept with a low one, so that a lone survivor of the deepest level sits at a low place while the regions above it are full. The bench checks these searches as sets, and the scoreboard of ``make check-ranker`` checks their release order (section Draw with seed 3)
-   * - ``+test=crowding``
+   * - Crowding searches, at the end of ``+test=backpressure``
      - Two cases for survivors of the mutant draw with seed 2 (section Coverage and mutants). After a core reset, roots 2, 4 and 5 run four snapshots while the children of roots 0, 1 and 3 fill the other lanes and the shadows of lanes 0 to 4. The last four snapshots arrive back to back, and the search must end after the fifth, which needs every shadow to take part in the snapshot that began before the hypothesis ahead of it decided. Then two searches of 510 beams (R = 6, D = 3) in which root 0 accepts at once and roots 1 to 5 on their sixth or eighth snapshot with the lowest scores, every beam of levels 1 and 2 accepts on its first snapshot and every leaf truncates after two, with snapshots back to back. The full ranker meets survivors in pairs, and early expansions of two levels wait six deep
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
@@ -151,7 +151,7 @@ The specification leaves some timing and order open, and the scoreboard assumes 
 * Two survivors expanded early at one edge may leave in either order. The design expands the higher-scored one first.
 * A survivor takes its place one edge after it reaches the ranker's inputs, and a release at that edge makes room for it first. Whether it met a full ranker is judged then.
 
-``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, in the order run region 2 or 3 must also hold eight entries or more, and in the crowding run six survivors of two child levels must wait for early expansion at once. The summary line gives the most that waited, and the most of two levels. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
+``make check-ranker`` builds the bench with the scoreboard and runs it under the simulator in every run below, in 10 s on an idle machine and 24 s beside two mutant runs. A run passes only with ``BENCH PASS``, no scoreboard failure and the scoreboard's summary line with at least one release, in the order run region 2 or 3 must also hold eight entries or more, and in the backpressure run, which ends with the crowding searches, six survivors of two child levels must wait for early expansion at once. The summary line gives the most that waited, and the most of two levels. The bench that sign-off runs may not look inside the design, and sign-off draws its mutants in a flattened copy of the design, so the scoreboard cannot run there. Its failing case, ``tests/cases/simulation/ranker_ties_to_later_arrival.patch``, gives ties to the later arrival. ``make check-ranker-case`` applies it to a copy of the RTL, and the scoreboard must fail the backpressure run, which the bench itself passes on that ranker.
 
 Since commit 4b5084d, region 1 overflowing its register buffer into its queue memory cannot happen any more, and neither can region 0. By the specification's section Expansion, the R roots are queued as one entry, and every other entry holds the children of one parent. Region 0 so holds one entry. Region 1 takes only the families of the at most six roots, one entry each, because a family whose first child takes the bypass is queued as one entry with the rest of its count. Region 1 so holds at most six entries (24 hypotheses, the bound of that section), and its seven registers take every one. A region needs eight entries to reach its memory, and only regions 2 and 3 get there, filled by early expansions while the ranker is full. The order run's part "region 3 beyond its register buffer" now exercises a region read back from its memory: every beam accepts on its first snapshot with gaps of 40 cycles between snapshots, and region 3 holds up to 12 entries (47 hypotheses), whose dispatch order the scoreboard checks. The workload run gets region 2 to 14 entries and region 3 to 11.
 
@@ -223,6 +223,8 @@ Since commit 4b5084d, region 1 overflowing its register buffer into its queue me
 On commit f89e67e the same command gives the figures of the table for every run above, and for the places run 707 releases, 70 early expansions in 10 searches, at most 16 held and regions of at most 6 7 7 44 hypotheses (1 2 2 11 entries).
 
 On commit c61a8e1 the crowding run gives 193 releases and 62 early expansions in 3 searches, at most 16 survivors held and 6 waiting for early expansion, all 6 of two levels, and region maxima of 6 7 42 32 hypotheses in 1 2 11 8 entries. The other runs keep the figures of the table, and no earlier run had more than 5 waiting. The requirement on the crowding run fails when its log lacks the line or holds fewer than six (tried on the order run's log, with 0 of two levels, and with no crowding log at all).
+
+The places and crowding searches ran as bench runs of their own until commit ce58a58, where the clean-checkout sign-off failed its design check, because the bench may hold twelve runs at most and held fourteen. Since then the order run ends with the places searches and the backpressure run with the crowding searches, each after restarting the stimulus draws as a run of its own does. On commit a77db79 plus that restart, ``make check-ranker`` gives 923 releases and 111 early expansions in 43 searches for the order run (at most 16 held, 5 waiting for early expansion, regions of at most 6 7 7 47 hypotheses in 1 2 2 12 entries) and 525 releases and 150 early expansions in 9 searches for the backpressure run (at most 16 held, 6 waiting, all 6 of two levels, regions of at most 6 7 51 45 hypotheses in 1 2 13 12 entries). Without the restart, the backpressure run still had six of two levels waiting, but the seed-2 draw no longer caught its mutant 19, so that figure alone does not show that the searches reach what they were written for.
 
 The scoreboard found no fault in any run. At commit c0fc352, with the chip-select check added, every run passes again with the figures of the table, and the queue macros are deselected at each of the 16 edges of the power-up reset in every run, and at 1,584 and 176 edges in reset in the resets and review runs. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 

@@ -2861,9 +2861,14 @@ module bsp_tb;
       "snapshots": test_snapshots();
       "workload": test_workload();
       "latency": test_latency();
+      // Run the crowding searches first, from the power-up reset, and restart the
+      // stimulus draws before the backpressure and places searches. The states
+      // that the crowding and places searches reach depend on their draws and on
+      // where the design starts.
       "backpressure": begin
-        test_backpressure();
         test_crowding();
+        stimulus::random_seed(seed);
+        test_backpressure();
       end
       "resets": begin
         test_resets();
@@ -2873,6 +2878,7 @@ module bsp_tb;
       "random": test_random();
       "order": begin
         test_order();
+        stimulus::random_seed(seed);
         test_places();
       end
       "places": test_places();
