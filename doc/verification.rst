@@ -224,7 +224,7 @@ On commit f89e67e the same command gives the figures of the table for every run 
 
 On commit c61a8e1 the crowding run gives 193 releases and 62 early expansions in 3 searches, at most 16 survivors held and 6 waiting for early expansion, all 6 of two levels, and region maxima of 6 7 42 32 hypotheses in 1 2 11 8 entries. The other runs keep the figures of the table, and no earlier run had more than 5 waiting. The requirement on the crowding run fails when its log lacks the line or holds fewer than six (tried on the order run's log, with 0 of two levels, and with no crowding log at all).
 
-The places and crowding searches ran as bench runs of their own until commit ce58a58, where the clean-checkout sign-off failed its design check, because the bench may hold twelve runs at most and held fourteen. Since then the order run ends with the places searches and the backpressure run with the crowding searches, each after restarting the stimulus draws as a run of its own does. On commit a77db79 plus that restart, ``make check-ranker`` gives 923 releases and 111 early expansions in 43 searches for the order run (at most 16 held, 5 waiting for early expansion, regions of at most 6 7 7 47 hypotheses in 1 2 2 12 entries) and 525 releases and 150 early expansions in 9 searches for the backpressure run (at most 16 held, 6 waiting, all 6 of two levels, regions of at most 6 7 51 45 hypotheses in 1 2 13 12 entries). Without the restart, the backpressure run still had six of two levels waiting, but the seed-2 draw no longer caught its mutant 19, so that figure alone does not show that the searches reach what they were written for.
+The places and crowding searches ran as bench runs of their own until commit ce58a58, where the clean-checkout sign-off failed its design check, because the bench may hold twelve runs at most and held fourteen. Since commit fa72a2d the backpressure run begins with the crowding searches, from the power-up reset as in a run of their own, and the order run ends with the places searches. The stimulus draws restart after the crowding searches and before the places searches. Placed at the end of the backpressure run, with or without that restart, the crowding searches still had six survivors of two levels waiting, but the seed-2 draw no longer caught its mutant 19, so that figure alone does not show that they reach what they were written for. On commit fa72a2d, ``make check-ranker`` gives 523 releases and 152 early expansions in 9 searches for the backpressure run (at most 16 held, 6 waiting for early expansion, all 6 of two levels, regions of at most 6 7 48 45 hypotheses in 1 2 12 12 entries), and the seed-2 draw catches mutants 19 and 104 again, in the backpressure run.
 
 The scoreboard found no fault in any run. At commit c0fc352, with the chip-select check added, every run passes again with the figures of the table, and the queue macros are deselected at each of the 16 edges of the power-up reset in every run, and at 1,584 and 176 edges in reset in the resets and review runs. The bench failed its review run at finding O1, whose test expects the children of the later, better survivor to be dispatched first.
 
@@ -316,7 +316,7 @@ The draw with ``--seed 4`` was run for review on commit 84cad73 and again on com
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
 
-At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3`` caught 26 of 30 mutants of the whole design and 14 of 20 in the control logic, which meets both bars with nothing to spare in the control part. It left survivors 19, 28, 30 and 31 of the whole-design draw and 91, 92, 94, 96, 103 and 104 of the control draw. The crowding run (``+test=crowding``, commit c61a8e1) catches 19 and 104. With it, the same command on commit c61a8e1 catches 27 of 30 and 15 of 20, both mutants 19 and 104 in the crowding run, and leaves survivors 28, 30, 31, 91, 92, 94, 96 and 103. The numbers below are those of this draw at commit 2f2623c. Earlier runs of the same seed drew other mutants under the same numbers, and their mutant 28 is mutant 30 here.
+At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3`` caught 26 of 30 mutants of the whole design and 14 of 20 in the control logic, which meets both bars with nothing to spare in the control part. It left survivors 19, 28, 30 and 31 of the whole-design draw and 91, 92, 94, 96, 103 and 104 of the control draw. The crowding run (``+test=crowding``, commit c61a8e1) catches 19 and 104. With it, the same command on commit c61a8e1 catches 27 of 30 and 15 of 20, both mutants 19 and 104 in the crowding run, and leaves survivors 28, 30, 31, 91, 92, 94, 96 and 103. On commit fa72a2d, with the crowding searches at the start of the backpressure run, it gives the same, 27 of 30 and 15 of 20 with the same survivors (section Ranker scoreboard gives why they moved there). The numbers below are those of this draw at commit 2f2623c. Earlier runs of the same seed drew other mutants under the same numbers, and their mutant 28 is mutant 30 here.
 
 .. list-table:: Survivors of the draw with seed 2, commit 2f2623c
    :header-rows: 1
@@ -327,16 +327,16 @@ At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3``
      - Answer
    * - 19
      - When the early-expansion queue moves up, place 4 keeps its own child level instead of taking the level of place 5
-     - Caught by ``+test=crowding``. The fault shows only when six or more early expansions wait and places 4 and 5 hold families of different levels, and no earlier run had more than five waiting. The wrong level sends the children of one family to another level, so the commands and records differ from the model. The crowding run's two deep searches queue six of two child levels (scoreboard: at most 6 waiting for early expansion, 6 of two levels). On a copy of the RTL with the change, the run failed with "unexpected or repeated command 0x618b0302"
+     - Caught by the crowding searches of ``+test=backpressure``. The fault shows only when six or more early expansions wait and places 4 and 5 hold families of different levels, and no earlier run had more than five waiting. The wrong level sends the children of one family to another level, so the commands and records differ from the model. The crowding run's two deep searches queue six of two child levels (scoreboard: at most 6 waiting for early expansion, 6 of two levels). On a copy of the RTL with the change, the run failed with "unexpected or repeated command 0x618b0302"
    * - 28
      - When region 1 retires its head entry, place 3 of its buffer takes the count of place 4 but keeps its own first beam
      - Not caught. No stimulus reaches the state and no bound excludes it. The fault shows only when region 1 retires its head entry while it holds five entries or more. The ranker offers a family to region 1 only while the region holds fewer than four hypotheses, that is one entry at most, so a release leaves two entries at most. Every further entry must be a root expanded early at a full ranker before region 1 is dispatched again, and region 1 can be dispatched whenever regions 2 and 3 are empty. Five entries are five root families, so only one other root's family, and the dispatched part of the head entry, can have reached the lanes, and only their subtrees can fill the ranker while the other roots wait. Directed searches built on this route, run once on commit 8158bc6 with the simulator of ``make check-ranker`` and a probe bound into the queue regions (not kept), did not get past four entries. The 890 searches were set up for this route: root 0 accepts on the first snapshot and its tree fills the ranker, root 1 accepts on snapshot 2 to 8, and roots 2 to 5 accept on snapshot 3 to 13 with the lowest scores, the first of them meant to be released behind the deeper regions. Leaves ran 1 to 15 snapshots, snapshot gaps were 0 to 8 cycles, and in 230 of the searches ``cmd_ready`` was high only 5 to 44% of the time. The 13 runs of ``make check-ranker`` on the same commit held at most two entries in region 1
    * - 30
      - When place 15 moves up, place 14 takes its own score instead of the score of place 15
-     - Caught by ``make check-ranker`` in the workload and crowding runs ("early expansion of child 122, expected child 62"), not at the ports. The wrong score only changes which survivor is expanded early or released first. Every survivor is still expanded, so the commands, records and counters of a search stay the same, and the specification fixes the release order at the ports only for an empty ranker
+     - Caught by ``make check-ranker`` in the workload run and the crowding searches ("early expansion of child 122, expected child 62"), not at the ports. The wrong score only changes which survivor is expanded early or released first. Every survivor is still expanded, so the commands, records and counters of a search stay the same, and the specification fixes the release order at the ports only for an empty ranker
    * - 31
      - Two early expansions at one edge count three in ``EARLY_COUNT``
-     - Caught by ``make check-ranker`` in the workload, backpressure, resets, order and crowding runs ("EARLY_COUNT 21 at the end of the search, expected 17"), not at the ports. The bench predicts ``EARLY_COUNT`` only where it must be 0, because how many survivors meet a full ranker depends on when releases happen. A search whose count follows from the specification alone would need 16 survivors held while every region they need is closed, and then one lane pair accepting alone. Worked through snapshot by snapshot for one family of searches (R = 6, D = 3, leaves longer than the window, 1 to 4 snapshots for the level-1 beams in shadow places, alike in each lane pair, and 1 to 5 for those in prefetch places), none was found: each burst of decisions frees lane positions, dispatch opens a region, and a release follows
+     - Caught by ``make check-ranker`` in the workload, backpressure, resets and order runs and the crowding searches ("EARLY_COUNT 21 at the end of the search, expected 17"), not at the ports. The bench predicts ``EARLY_COUNT`` only where it must be 0, because how many survivors meet a full ranker depends on when releases happen. A search whose count follows from the specification alone would need 16 survivors held while every region they need is closed, and then one lane pair accepting alone. Worked through snapshot by snapshot for one family of searches (R = 6, D = 3, leaves longer than the window, 1 to 4 snapshots for the level-1 beams in shadow places, alike in each lane pair, and 1 to 5 for those in prefetch places), none was found: each burst of decisions frees lane positions, dispatch opens a region, and a release follows
    * - 91
      - The ranker reads as idle while survivors wait in its list
      - Cannot change an output. While the live count is zero every region is empty and open, so a survivor in the list is offered and taken at once, which raises the count by four. The only survivor that meets a zero count is that of the search's last decision, in the one edge after it enters the list and before the expander takes it. In that edge the statistics unit is still writing the decision's record, and the end of the search waits for that as well
@@ -354,14 +354,14 @@ At commit 2f2623c, ``signoff run signoff/bsp.toml --only mutants --seed 2 -j 3``
      - Cannot change an output. The roots wait only from a ``START`` until the expander takes them. A ``START`` is taken only between searches, a search ends only with the early-expansion queue empty, and a core reset empties it, so no early expansion is waiting then
    * - 104
      - Lane 2 clears the snapshot flags of slot 1 at every edge while slot 1 holds the shadow
-     - Caught by ``+test=crowding``. The shadow loses the snapshot that began before the hypothesis ahead of it decided, so it can show only with snapshots back to back, and there the workload saw only a lower rate, which fails no run (9.854 updates a snapshot for the whole mix on a copy of the RTL with the change, against 10.000). In the crowding run the shadows behind roots 2 and 4 must decide on the fifth snapshot, the last one sent. On a copy of the RTL with the change, the run failed with "search not ended 300 cycles after its fifth snapshot"
+     - Caught by the crowding searches of ``+test=backpressure``. The shadow loses the snapshot that began before the hypothesis ahead of it decided, so it can show only with snapshots back to back, and there the workload saw only a lower rate, which fails no run (9.854 updates a snapshot for the whole mix on a copy of the RTL with the change, against 10.000). In the crowding run the shadows behind roots 2 and 4 must decide on the fifth snapshot, the last one sent. On a copy of the RTL with the change, the run failed with "search not ended 300 cycles after its fifth snapshot"
 
 A probe bound into the design, run once under the simulator of ``make check-ranker`` on commit c61a8e1 in all thirteen bench runs (1,374,880 edges out of reset) and not kept, confirmed the answers for 91, 94, 96 and 103. The end condition of mutant 91 never held without the design's own, no edge with the ranker's clock gate closed would have changed a valid entry, the count or the early queue, region 1 never stored an entry and its read request never differed under mutant 96, and no early expansion waited while roots did. The same probe counted the edges at which the other faults act: mutant 19's in the crowding run only (2 edges), mutant 30's in six runs, mutant 31's in seven, and none for 28 and 92.
 
 Draw with seed 3
 ~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bsp.toml --only mutants --seed 3 -j 3`` at commit 2f2623c caught 22 of the 30 mutants of the whole design, against the bar of 26, and 18 of the 20 in the control logic, against 14. The places run (commit f89e67e) catches survivor 19 at the ports, and the same command on that commit gives 23 of 30 and 18 of 20. The whole-design bar still fails, and no test can make it pass: five of the seven remaining survivors cannot change an output or any state that the bench or the scoreboard can see, so at most 25 of 30 can be caught. Survivors 16 and 24 change only the release order, and are caught by the ranker scoreboard in the places run, which sign-off's bench does not contain. Sign-off's proof did not decide any of them within its time.
+``signoff run signoff/bsp.toml --only mutants --seed 3 -j 3`` at commit 2f2623c caught 22 of the 30 mutants of the whole design, against the bar of 26, and 18 of the 20 in the control logic, against 14. The places run (commit f89e67e) catches survivor 19 at the ports, and the same command on that commit gives 23 of 30 and 18 of 20. With the places searches at the end of the order run, the command gives the same 23 of 30 and 18 of 20 with the same survivors, on commit a77db79 and with the restarted draws that commit fa72a2d keeps. The whole-design bar still fails, and no test can make it pass: five of the seven remaining survivors cannot change an output or any state that the bench or the scoreboard can see, so at most 25 of 30 can be caught. Survivors 16 and 24 change only the release order, and are caught by the ranker scoreboard in the places run, which sign-off's bench does not contain. Sign-off's proof did not decide any of them within its time.
 
 The table gives every survivor of the run at commit 2f2623c. Numbers are those of sign-off's ``mutants.csv`` for this draw, which differ from the numbers of the earlier runs of the same seed. Where the answer rests on a probe, the probe was a module bound into the unit, run once in all 13 bench runs with the simulator of ``make check-ranker`` on commit f89e67e and not kept. The probes for survivors 2, 3, 20 and 23 were seen to fail on copies of the RTL with the faults that they look for. The probe for survivor 107 was not.
 
@@ -383,10 +383,10 @@ The table gives every survivor of the run at commit 2f2623c. Numbers are those o
      - Not caught, and no test can catch it. While a lane holds no hypothesis its registers only take samples and flags that a load clears or overwrites: the load clears the slot's snapshot flags, the accumulator restarts at every first sample and the held sample is written at every last one. A copy of the RTL with every lane's gate always enabled passed all 13 bench runs. The gate only saves power
    * - 16
      - The levels present in the ranker take the level of place 8 for place 9
-     - Caught by ``make check-ranker`` in the places run, not at the ports. When place 9 holds the only survivor of the deepest eligible level, the ranker misses that level and releases a survivor of a shallower level first, or none. The scoreboard reports "release of child 70 (level 2, score 73008, arrival 569), but child 362 (level 3, score 30000, arrival 574) is ahead of it". No earlier run reaches this state at commit 2f2623c, and the scoreboard passed all of them with the fault
+     - Caught by ``make check-ranker`` in the places searches, not at the ports. When place 9 holds the only survivor of the deepest eligible level, the ranker misses that level and releases a survivor of a shallower level first, or none. The scoreboard reports "release of child 70 (level 2, score 73008, arrival 569), but child 362 (level 3, score 30000, arrival 574) is ahead of it". No earlier run reaches this state at commit 2f2623c, and the scoreboard passed all of them with the fault
    * - 19
      - Place 11 compared with an arrival as if bit 5 of the arrival's score were set (``ahead_of_a``)
-     - Caught by ``+test=places``. Twenty-four level-1 survivors of one score, with bit 5 clear, fill the ranker, so that each arrival ties with the places ahead of it. With the fault, place 11 no longer counts as ahead, two entries merge into one place and survivors are lost: "search 1 does not end within 40000 cycles". The bench fails in the same way with the fault on the second arrival's comparator
+     - Caught by the places searches of ``+test=order``. Twenty-four level-1 survivors of one score, with bit 5 clear, fill the ranker, so that each arrival ties with the places ahead of it. With the fault, place 11 no longer counts as ahead, two entries merge into one place and survivors are lost: "search 1 does not end within 40000 cycles". The bench fails in the same way with the fault on the second arrival's comparator
    * - 20
      - Ranker clock gate enabled at every edge
      - Not caught, and no test can catch it. At an edge that the gate blocks there is no arrival, release or early expansion, so the merge writes every entry back into its place, and places beyond the count hold 0 from the first reset on. The probe checked at every blocked edge (291,326 in the places run alone) that the merge would leave every place and the valid bits unchanged. The gate only saves power
@@ -395,7 +395,7 @@ The table gives every survivor of the run at commit 2f2623c. Numbers are those o
      - Not caught, and no test can catch it. Region 0 stores nothing in its memory, as for survivor 3, so it never prefetches. The probe saw region 0's memory count at 0 and no prefetch of region 0 at every edge
    * - 24
      - The levels present in the ranker take place 13 as empty when it holds a survivor, and as full when it is empty (``valid[13]`` inverted)
-     - Caught by ``make check-ranker`` in the places run, not at the ports. An empty place holds level 0, which the search for the levels present skips, so only a survivor at place 13 is missed, as for survivor 16. The scoreboard reports "release of child 66 (level 2, score 73008, arrival 677), but child 382 (level 3, score 30000, arrival 678) is ahead of it". No earlier run catches it at commit 2f2623c
+     - Caught by ``make check-ranker`` in the places searches, not at the ports. An empty place holds level 0, which the search for the levels present skips, so only a survivor at place 13 is missed, as for survivor 16. The scoreboard reports "release of child 66 (level 2, score 73008, arrival 677), but child 382 (level 3, score 30000, arrival 678) is ahead of it". No earlier run catches it at commit 2f2623c
    * - 105 (control)
      - The pair offer takes the second arrival's region as open
      - Not caught. It delays a release by two edges when two survivors reach an empty ranker together and the second is deeper with its region full. The specification gives no latency for a release after two arrivals, so no test written from it can tell. ``make check-ranker`` passes all its runs with this fault, because the scoreboard allows a release to wait for a survivor to settle
