@@ -361,7 +361,7 @@ A probe bound into the design, run once under the simulator of ``make check-rank
 Draw with seed 3
 ~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bsp.toml --only mutants --seed 3 -j 3`` at commit 2f2623c caught 22 of the 30 mutants of the whole design, against the bar of 26, and 18 of the 20 in the control logic, against 14. The places run (commit f89e67e) catches survivor 19 at the ports, and the same command on that commit gives 23 of 30 and 18 of 20. With the places searches at the end of the order run, the command gives the same 23 of 30 and 18 of 20 with the same survivors, on commit a77db79 and with the restarted draws that commit fa72a2d keeps. The whole-design bar still fails, and no test can make it pass: five of the seven remaining survivors cannot change an output or any state that the bench or the scoreboard can see, so at most 25 of 30 can be caught. Survivors 16 and 24 change only the release order, and are caught by the ranker scoreboard in the places run, which sign-off's bench does not contain. Sign-off's proof did not decide any of them within its time.
+``signoff run signoff/bsp.toml --only mutants --seed 3 -j 3`` at commit 2f2623c caught 22 of the 30 mutants of the whole design, against the bar of 26, and 18 of the 20 in the control logic, against 14. The places run (commit f89e67e) catches survivor 19 at the ports, and the same command on that commit gives 23 of 30 and 18 of 20. With the places searches at the end of the order run, the command gives the same 23 of 30 and 18 of 20 with the same survivors on commit fa72a2d. The whole-design bar still fails, and no test can make it pass: five of the seven remaining survivors cannot change an output or any state that the bench or the scoreboard can see, so at most 25 of 30 can be caught. Survivors 16 and 24 change only the release order, and are caught by the ranker scoreboard in the places run, which sign-off's bench does not contain. Sign-off's proof did not decide any of them within its time.
 
 The table gives every survivor of the run at commit 2f2623c. Numbers are those of sign-off's ``mutants.csv`` for this draw, which differ from the numbers of the earlier runs of the same seed. Where the answer rests on a probe, the probe was a module bound into the unit, run once in all 13 bench runs with the simulator of ``make check-ranker`` on commit f89e67e and not kept. The probes for survivors 2, 3, 20 and 23 were seen to fail on copies of the RTL with the faults that they look for. The probe for survivor 107 was not.
 
