@@ -102,9 +102,9 @@ Checking the views
 * for each output, its latest and earliest delay from the clock at its pin;
 * for each clock, its earliest and latest insertion to the register clock pins, its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
 
-Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 15 ps in run 011. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 15 ps in run 012. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
-In run 011, the release run, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
+In run 012, the release run, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ In run 011, the release run, ``make check-views`` compared 360 arcs at each corn
      - 43.6 ps (``clk``, high)
      - 19.8 ps
 
-.. list-table:: Clock figures of run 011, model and block, in ns
+.. list-table:: Clock figures of run 012, model and block, in ns
    :header-rows: 1
 
    * - Clock

@@ -1,12 +1,12 @@
 Sign-off record
 ===============
 
-This page records the sign-off of release 1.0. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran in a clean clone of commit 48f1119 with an empty home folder (run 011). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, and every own check passed. signoff/pending lists one open item, the throughput of the first-snapshot mix, so the release bars (``--release``) were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
+This page records the sign-off of release 1.0. ``make signoff NUM_THREADS=8`` ran in a clean clone of commit fa72a2d with an empty home folder (run 012). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, with every figure held to the record of run 011, and every own check passed. signoff/pending lists one open item, the throughput of the first-snapshot mix, so the release bars (``--release``) were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
 
 Sign-off command
 ----------------
 
-The command takes its limits from the specification's limits (signoff/bsp.limits.toml). Times are those of run 011.
+The command takes its limits from the specification's limits (signoff/bsp.limits.toml). Times are those of run 012.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - 61,586 cells from synthesis, of which 11,386 registers, and 7 items of the netlist's structure
    * - bench, coverage, mutants
      - pass
-     - 16 bench runs. 100% of lines (937) and 99.76% of branches (408 of 409). 28 of 30 mutants caught, 18 of 20 in control logic, survivors 17, 21, 103 and 109 (Verification, section Coverage and mutants)
+     - 12 bench runs, 16 items. 100% of lines (937) and 99.76% of branches (408 of 409). 28 of 30 mutants caught, 18 of 20 in control logic, survivors 17, 21, 103 and 109 (Verification, section Coverage and mutants)
    * - gatesim
      - pass
      - 24 items of the bench on the netlists
@@ -63,9 +63,12 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
    * - faults
      - pass
      - The planted fault ``dropped_arc`` fails the view check
-   * - frozen, levels, record
+   * - record
+     - pass
+     - 29 figures held to runs/signoff.csv, written by run 011
+   * - frozen, levels
      - not applicable
-     - No frozen design and no hardened partition. The record was written to runs/signoff.csv, not compared
+     - No frozen design and no hardened partition
 
 Own checks
 ----------

@@ -127,6 +127,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.54%
+   * - 012
+     - fa72a2d
+     - SIGNOFF PASS from a clean checkout, record compared, trunk report clean
+     - 76,287
+     - +0.388 by sign-off, +0.040 by the flow
+     - 0
+     - +0.088 by sign-off, +0.100 by the flow
+     - none
+     - 0
+     - 50.54%
 
 Records
 -------
@@ -143,5 +153,6 @@ Records
 * 010-release-signoff.rst: ``make signoff`` from a clean checkout for release 1.0, SIGNOFF PASS with the trunk report failed, the worst paths of each mode and the figures against run 006.
 
 * 011-trunk-eco-signoff.rst: the trunk ECO stage on the routed database, and ``make signoff`` from a clean checkout with SIGNOFF PASS and no trunk exception.
+* 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
 
 runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
