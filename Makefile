@@ -7,12 +7,33 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 8
 BUILD := build
-FLOW := $(BUILD)/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# Outline frozen at RTL freeze, from the derivation of run 001
-CORE_SIZE ?= 2796.34 1863.20
-export NUM_THREADS CORE_SIZE
+
+# Outlines
+# The base outline is the release's, frozen at RTL freeze from the derivation of run 001. The
+# compact one is its derivative at 65%, from the same netlist. Each lays out in its own folder,
+# and both share the kit views, the long-life set-up and the synthesis in $(SETUP).
+OUTLINE ?= base
+BASE_CORE_SIZE ?= 2796.34 1863.20
+COMPACT_CORE_SIZE ?=
+ifeq ($(OUTLINE),base)
+CORE_SIZE := $(BASE_CORE_SIZE)
+LAYOUT := $(BUILD)
+SIGNOFF_NAME := bsp
+SIGNOFF_VARS :=
+else ifeq ($(OUTLINE),compact)
+CORE_SIZE := $(COMPACT_CORE_SIZE)
+LAYOUT := $(BUILD)/compact
+SIGNOFF_NAME := bsp-compact
+SIGNOFF_VARS := -D outline=-compact -D layout=$(LAYOUT)
+else
+$(error no outline named $(OUTLINE): use base or compact)
+endif
+SETUP := $(BUILD)/flow
+FLOW := $(LAYOUT)/flow
+export NUM_THREADS CORE_SIZE OUTLINE
 export FLOW_DIR := $(FLOW)
+export SETUP_DIR := $(SETUP)
 export FLOW_SDC := constraints/flow.sdc
 
 include tools/tools.mk
@@ -22,13 +43,13 @@ include tools/tools.mk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SOURCES := $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(macro).lef)
-KIT_VIEWS := $(foreach macro,$(MACROS),$(FLOW)/kit/$(macro)_TT_1p8V_25C.lib $(FLOW)/kit/$(macro).lef)
+KIT_VIEWS := $(foreach macro,$(MACROS),$(SETUP)/kit/$(macro)_TT_1p8V_25C.lib $(SETUP)/kit/$(macro).lef)
 LONGLIFE_SOURCES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(filter %.lib,$(KIT_SOURCES))
-CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc) $(SETUP)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
 FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
-.PHONY: all synth floorplan pdn place early function signoff check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case check-review-case ci versions clean FORCE
+.PHONY: all synth floorplan pdn place early function signoff ci-compact check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case check-review-case ci versions clean FORCE
 
 all: place check-floorplan check-sram-inputs
 
@@ -45,31 +66,31 @@ endef
 timed = TIMEFORMAT="$(@F): %R s"; time { $(1); }
 
 # Run-time views of the SRAM macros
-$(FLOW)/kit.stamp: scripts/kit_views.tcl $(KIT_SOURCES) FORCE
+$(SETUP)/kit.stamp: scripts/kit_views.tcl $(KIT_SOURCES) FORCE
 	$(call stamp,scripts/kit_views.tcl $(KIT_SOURCES))
 
-$(KIT_VIEWS) &: $(FLOW)/kit.stamp
-	tclsh scripts/kit_views.tcl $(FLOW)/kit
+$(KIT_VIEWS) &: $(SETUP)/kit.stamp
+	tclsh scripts/kit_views.tcl $(SETUP)/kit
 
 # Long-life set-up
-$(FLOW)/longlife.stamp: scripts/longlife_setup.tcl $(LONGLIFE_SOURCES) FORCE
+$(SETUP)/longlife.stamp: scripts/longlife_setup.tcl $(LONGLIFE_SOURCES) FORCE
 	$(call stamp,scripts/longlife_setup.tcl $(LONGLIFE_SOURCES))
 
-$(FLOW)/longlife.sdc $(FLOW)/longlife_trunk_rule.tcl &: $(FLOW)/longlife.stamp
-	tclsh scripts/longlife_setup.tcl $(FLOW)
+$(SETUP)/longlife.sdc $(SETUP)/longlife_trunk_rule.tcl &: $(SETUP)/longlife.stamp
+	tclsh scripts/longlife_setup.tcl $(SETUP)
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(FLOW)/longlife.sdc $(KIT_VIEWS)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SETUP)/longlife.sdc $(KIT_VIEWS)
 
-$(FLOW)/synth.stamp: $(SYNTH_INPUTS) FORCE
+$(SETUP)/synth.stamp: $(SYNTH_INPUTS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS))
 
-$(FLOW)/synth/bsp.v: $(FLOW)/synth.stamp
+$(SETUP)/synth/bsp.v: $(SETUP)/synth.stamp
 	@mkdir -p $(@D)
 	@$(call timed,$(call run_synthesis,$(@D),constraints/func.sdc,$(RTL_FILES)))
 
-synth: $(FLOW)/synth/bsp.v
+synth: $(SETUP)/synth/bsp.v
 
 # Layout stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define layout_stage
@@ -81,11 +102,11 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
 	@$$(call timed,$$(call run_layout,$(2),$(FLOW)/$(1).log))
 endef
 
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(FLOW)/synth/bsp.v,"CORE_SIZE=$(CORE_SIZE)"))
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SETUP)/synth/bsp.v,"OUTLINE=$(OUTLINE) CORE_SIZE=$(CORE_SIZE)"))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(FLOW)/1_floorplan.odb))
 $(eval $(call layout_stage,3_place,flow/place.tcl,$(FLOW)/2_pdn.odb))
 
-$(FLOW)/1_floorplan.odb: export NETLIST := $(FLOW)/synth/bsp.v
+$(FLOW)/1_floorplan.odb: export NETLIST := $(SETUP)/synth/bsp.v
 
 floorplan: $(FLOW)/1_floorplan.odb
 pdn: $(FLOW)/2_pdn.odb
@@ -93,7 +114,7 @@ place: $(FLOW)/3_place.odb
 
 # Early sign-off on the placed design
 early: $(FLOW)/3_place.odb
-	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/bsp.early)
+	@$(call timed,signoff run signoff/bsp.toml $(SIGNOFF_VARS) -j $(NUM_THREADS) --early $(FLOW)/3_place.def --out $(LAYOUT)/signoff/$(SIGNOFF_NAME).early)
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW)/3_place.odb
@@ -101,11 +122,11 @@ check-floorplan: $(FLOW)/3_place.odb
 	@$(call timed,CHECK_STAGE=place $(call run_layout,scripts/check_floorplan.tcl,$(FLOW)/check_placed.log))
 
 # SRAM inputs free of asynchronous resets
-check-sram-inputs: $(FLOW)/synth/bsp.v $(KIT_VIEWS)
-	@$(call timed,NETLIST=$(FLOW)/synth/bsp.v $(call run_layout,scripts/check_sram_inputs.tcl,$(FLOW)/check_sram_inputs.log))
+check-sram-inputs: $(SETUP)/synth/bsp.v $(KIT_VIEWS)
+	@$(call timed,NETLIST=$(SETUP)/synth/bsp.v $(call run_layout,scripts/check_sram_inputs.tcl,$(FLOW)/check_sram_inputs.log))
 
 # Bad inputs, each of which must fail its check for the reasons that it names
-check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
+check-cases: $(FLOW)/3_place.odb $(SETUP)/synth/bsp.v $(KIT_VIEWS)
 	@for case in tests/cases/*.tcl; do \
 	    log=$(FLOW)/case_$$(basename $$case .tcl).log; \
 	    echo "check-cases: $$case must fail"; \
@@ -115,7 +136,7 @@ check-cases: $(FLOW)/3_place.odb $(FLOW)/synth/bsp.v $(KIT_VIEWS)
 	        */stage_*) script=$$case ;; \
 	        *) echo "check-cases: no check for $$case"; exit 1 ;; \
 	    esac; \
-	    if CHECK_CASE=$$case CHECK_STAGE=place NETLIST=$(FLOW)/synth/bsp.v $(call run_layout,$$script,$$log); then \
+	    if CHECK_CASE=$$case CHECK_STAGE=place NETLIST=$(SETUP)/synth/bsp.v $(call run_layout,$$script,$$log); then \
 	        echo "check-cases: $$case passed its check"; exit 1; \
 	    fi; \
 	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
@@ -193,8 +214,12 @@ function:
 	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/bsp.function)
 
 # Continuous integration
+# The compact outline shares the synthesis and goes through placement and the early sign-off.
 ci: function check-ranker check-ranker-case check-review-case place check-floorplan check-sram-inputs check-cases early equivalence \
-    equivalence-case scan-sim scan-sim-case xcheck xcheck-case
+    equivalence-case scan-sim scan-sim-case xcheck xcheck-case ci-compact
+
+ci-compact: $(SETUP)/synth/bsp.v
+	@$(MAKE) --no-print-directory OUTLINE=compact place check-floorplan early
 
 # Whole sign-off
 # Every stage is built from the sources, then the sign-off command and the own checks judge the
@@ -203,10 +228,10 @@ ci: function check-ranker check-ranker-case check-review-case place check-floorp
 SIGNOFF_OPTIONS ?=
 signoff: finish views
 	@status=0; \
-	$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) $(SIGNOFF_OPTIONS)) || status=1; \
+	$(call timed,signoff run signoff/bsp.toml $(SIGNOFF_VARS) -j $(NUM_THREADS) $(SIGNOFF_OPTIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-backend || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BUILD)/backend/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BACKEND)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
 	echo "signoff: every check ran to its verdict"
 
@@ -214,6 +239,6 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf $(FLOW)
+	rm -rf $(BUILD)/flow $(BUILD)/backend $(BUILD)/compact
 
 FORCE:

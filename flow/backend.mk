@@ -2,12 +2,12 @@
 
 # Every rule here is read before the flow's own lists, so prerequisites name files directly
 # and the recipes use the flow's stamp, timed and run_layout, which expand when they run.
-BACKEND := $(BUILD)/backend
+BACKEND := $(LAYOUT)/backend
 FINAL := $(BACKEND)/final
 export BACKEND_DIR := $(BACKEND)
 export CLOCK_TREE_OPTIONS := $(call clock_tree_skew,0.3)
 BACKEND_SCRIPTS := flow/settings.tcl flow/common.tcl flow/backend.tcl flow/trunks.tcl scripts/trunk_shapes.tcl
-BACKEND_INPUTS := $(BACKEND_SCRIPTS) $(wildcard constraints/*.sdc) $(FLOW)/longlife.sdc $(FLOW)/longlife_trunk_rule.tcl \
+BACKEND_INPUTS := $(BACKEND_SCRIPTS) $(wildcard constraints/*.sdc) $(SETUP)/longlife.sdc $(SETUP)/longlife_trunk_rule.tcl \
     $(ROUTER_HOOKS)
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -75,8 +75,8 @@ FINAL_FILES := $(FINAL)/bsp.v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/bsp.$(co
 $(FINAL_FILES): $(BACKEND)/6_final.odb
 	@test -s $@ || { echo "views: the final stage left no $@"; exit 1; }
 
-$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc FORCE
-	$(call stamp,$(FINAL)/bsp.def $(FINAL_FILES) flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/longlife.sdc \
+$(BACKEND)/views.stamp: $(BACKEND)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)/longlife.sdc FORCE
+	$(call stamp,$(FINAL)/bsp.def $(FINAL_FILES) flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)/longlife.sdc \
 	    $(KIT_VIEWS) $(BACKEND_SCRIPTS))
 
 $(VIEW_FILES) &: $(BACKEND)/views.stamp
@@ -99,7 +99,8 @@ COMMITTED_VIEWS := bsp.lef $(foreach corner,$(VIEW_CORNERS),bsp.$(corner).lib)
 refresh-views: views
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do \
-	    cp $(FINAL)/$$view views/$$view && echo "refresh-views: views/$$view"; \
+	    committed=views/$(SIGNOFF_NAME)$${view#bsp}; \
+	    cp $(FINAL)/$$view $$committed && echo "refresh-views: $$committed"; \
 	done
 
 # Check the views as the chip's top uses them

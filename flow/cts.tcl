@@ -8,7 +8,7 @@ read_constraints
 
 # Trunk rule and layers
 # Nets above the leaf buffers route on met3 and met4 only, at twice the minimum width and spacing.
-source $flow_dir/longlife_trunk_rule.tcl
+source $setup_dir/longlife_trunk_rule.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding

@@ -11,7 +11,7 @@ foreach corner $corners {
 }
 
 # Trunk rule and layers
-source $flow_dir/longlife_trunk_rule.tcl
+source $setup_dir/longlife_trunk_rule.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding

@@ -59,9 +59,11 @@ proc snap_up {value step} {
 }
 
 # Place the macros relative to the core
-# Codebooks form the north row and statistics the south-west row, both from the west channel.
-# The queue column stands at the east edge below the codebook row. u_queue0 is mirrored so that
-# its port faces the free area east of the codebook row.
+# Codebooks form the north row from the west channel and the queue column stands at the east
+# edge below it. The statistics macros form the south-west row in the base outline, where
+# u_queue0 is mirrored so that its port faces the free area east of the codebook row. In the
+# compact outline they stand in a west column below the codebook row instead, turned so that
+# their control pins face the cells.
 proc place_macros {core_x core_y core_width core_height} {
     global codebooks stats queues macro_edge macro_gap macro_row_start site_width row_height units
     set placed {}
@@ -75,17 +77,23 @@ proc place_macros {core_x core_y core_width core_height} {
         set codebook_bottom $y
     }
     set x $macro_row_start
-    foreach inst $stats {
+    set y $macro_edge
+    foreach inst $stats orientation $::stats_orientations {
         set width [expr {double([[$inst getMaster] getWidth]) / $units}]
-        lappend placed [list $inst [snap $x $site_width] [snap $macro_edge $row_height] MX]
-        set x [expr {$x + $width + $macro_gap}]
+        set height [expr {double([[$inst getMaster] getHeight]) / $units}]
+        lappend placed [list $inst [snap $x $site_width] [snap $y $row_height] $orientation]
+        if {$::stats_layout eq "row"} {
+            set x [expr {$x + $width + $macro_gap}]
+        } else {
+            set y [expr {$y + $height + $macro_gap}]
+        }
     }
-    set y $codebook_bottom
-    foreach inst $queues orientation {MX R0} {
+    set y [expr {$codebook_bottom + $::queue_gap - $::queue_top_gap}]
+    foreach inst $queues orientation $::queue_orientations {
         set width [expr {double([[$inst getMaster] getWidth]) / $units}]
         set height [expr {double([[$inst getMaster] getHeight]) / $units}]
         set x [expr {$core_width - $macro_edge - $width}]
-        set y [expr {$y - $macro_gap - $height}]
+        set y [expr {$y - $::queue_gap - $height}]
         lappend placed [list $inst [snap $x $site_width] [snap $y $row_height] $orientation]
     }
     foreach entry $placed {
@@ -191,27 +199,55 @@ proc block_channel {x1 y1 x2 y2} {
     }
 }
 lassign $core_box core_x1 core_y1 core_x2 core_y2
-foreach row [list $codebooks $stats] side {north south} {
-    set boxes [lmap inst $row {macro_box $inst}]
-    lassign [lindex $boxes 0] x1 y1 x2 y2
-    lassign [lindex $boxes end] - - last_x2 -
-    if {$side eq "north"} {
-        block_channel $core_x1 $y2 $last_x2 $core_y2
-        block_channel $core_x1 $y1 $x1 $core_y2
-    } else {
-        block_channel $core_x1 $core_y1 $last_x2 $y1
-        block_channel $core_x1 $core_y1 $x1 $y2
-    }
+set boxes [lmap inst $codebooks {macro_box $inst}]
+lassign [lindex $boxes 0] x1 y1 x2 y2
+lassign [lindex $boxes end] - - codebook_x2 -
+block_channel $core_x1 $y2 $codebook_x2 $core_y2
+block_channel $core_x1 $y1 $x1 $core_y2
+foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    lassign $left - y1 x1 y2
+    lassign $right x2
+    block_channel $x1 $y1 $x2 $y2
+}
+set boxes [lmap inst $stats {macro_box $inst}]
+lassign [lindex $boxes 0] x1 y1 x2 y2
+lassign [lindex $boxes end] last_x1 last_y1 last_x2 last_y2
+if {$stats_layout eq "row"} {
+    block_channel $core_x1 $core_y1 $last_x2 $y1
+    block_channel $core_x1 $core_y1 $x1 $y2
     foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
         lassign $left - y1 x1 y2
         lassign $right x2
         block_channel $x1 $y1 $x2 $y2
     }
+} else {
+    block_channel $core_x1 $core_y1 $x2 $y1
+    block_channel $core_x1 $core_y1 $x1 $last_y2
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        lassign $lower x1 - x2 y1
+        lassign $upper - y2
+        block_channel $x1 $y1 $x2 $y2
+    }
+
+    # Keep placement out of the strip between the column and the codebook row
+    # The strip carries the snapshot bus and the codebook wires east, and cells placed in it
+    # overflowed its horizontal tracks.
+    lassign [macro_box [lindex $codebooks 0]] - codebook_y1
+    block_channel $core_x1 $last_y2 $last_x2 $codebook_y1
 }
 lassign [macro_box [lindex $queues 0]] x1 upper_y1 x2 upper_y2
 lassign [macro_box [lindex $queues 1]] - lower_y1 - lower_y2
 block_channel $x2 $lower_y1 $core_x2 $upper_y2
 block_channel $x1 $lower_y2 $x2 $upper_y1
+
+# Keep placement off the queue column's top where it stands under the codebook row
+# Cells there would draw their nets through the narrow channel between the codebook row and the
+# column, which also carries the codebook pins above the column.
+lassign [macro_box [lindex $codebooks end]] - codebook_y1 -
+if {$x1 < $codebook_x2} {
+    block_channel $x1 $upper_y2 $core_x2 $codebook_y1
+    block_channel $codebook_x2 $codebook_y1 $core_x2 $core_y2
+}
 
 # Tracks and routing layers
 source $platform/make_tracks.tcl
@@ -224,8 +260,8 @@ proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
 }
 lassign [macro_box [lindex $codebooks 0]] - codebook_y1
-lassign [macro_box [lindex $stats 0]] - - - stats_y2
-lassign [macro_box [lindex $stats end]] - - stats_x2
+set stats_x2 [tcl::mathfunc::max {*}[lmap inst $stats {lindex [macro_box $inst] 2}]]
+set stats_y2 [tcl::mathfunc::max {*}[lmap inst $stats {lindex [macro_box $inst] 3}]]
 lassign [macro_box [lindex $queues end]] - queue_y1
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[expr {round($stats_y2)}]-[expr {round($codebook_y1)}]
 set_io_pin_constraint -pin_names [port_names $east_ports] -region right:[expr {round($core_y1)}]-[expr {round($queue_y1)}]
@@ -234,9 +270,11 @@ set south_end [expr {round($core_x2 - $macro_edge)}]
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$south_start-$south_end
 
 # Place the clock pins on met4
-# clk enters just east of the statistics macros, the free point nearest the die centre. The AXI
-# clock sits in the middle of the south span, by the AXI logic.
-set clock_x [snap [expr {$stats_x2 + $clock_pin_gap}] $site_width]
+# clk enters at the free point of the south edge nearest the die centre, which in the base outline
+# lies just east of the statistics macros. The AXI clock sits in the middle of the south span, by
+# the AXI logic.
+set die_centre [expr {double([[$block getDieArea] xMax] + [[$block getDieArea] xMin]) / 2 / $units}]
+set clock_x [snap [expr {max($stats_x2 + $clock_pin_gap, $die_centre)}] $site_width]
 set axi_clock_x [snap [expr {($south_start + $south_end) / 2.0}] $site_width]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name s_axi_aclk -layer $clock_pin_layer -location [list $axi_clock_x 0] -force_to_die_boundary

@@ -10,7 +10,7 @@ read_constraints
 # Trunk rule and layers
 # The trunks are routed under a rule with more spacing and take the long-life rule again before
 # the checks (routing_trunk_rule).
-source $flow_dir/longlife_trunk_rule.tcl
+source $setup_dir/longlife_trunk_rule.tcl
 set longlife_rule $trunk_rule
 set trunk_rule [routing_trunk_rule $longlife_rule]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -2,6 +2,7 @@
 
 # Build folders
 set flow_dir $::env(FLOW_DIR)
+set setup_dir [expr {[info exists ::env(SETUP_DIR)] ? $::env(SETUP_DIR) : $flow_dir}]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
@@ -9,7 +10,7 @@ file mkdir $report_dir
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-set macro_views $flow_dir/kit
+set macro_views $setup_dir/kit
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set site unithd
@@ -29,8 +30,10 @@ set dont_use {
 set sdc_file $::env(FLOW_SDC)
 set asynchronous_inputs {rst_n s_axi_aresetn}
 
+# Outline
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+
 # Floorplan
-set target_utilization 0.46
 set core_aspect {3 2}
 set core_margin 10
 set macro_edge 50
@@ -40,6 +43,26 @@ set macro_halo 5
 set codebook_master sky130_sram_2kbyte_1rw1r_32x512_8
 set stats_master sky130_sram_2kbyte_1rw1r_32x512_8
 set queue_master sky130_sram_1kbyte_1rw1r_32x256_8
+set queue_gap 60
+set queue_top_gap 60
+set queue_orientations {MX R0}
+set stats_layout row
+set stats_orientations {MX MX}
+set target_utilization 0.46
+
+# Compact outline
+# The queue column no longer clears the codebook row, so both queues turn their port 0 into a
+# wider channel between them instead of towards the codebook row. The statistics macros stand in
+# a west column, which leaves the cells a square between the columns instead of a long band.
+if {$outline eq "compact"} {
+    set target_utilization 0.65
+    set queue_gap 120
+    set queue_orientations {R0 MX}
+    set stats_layout column
+    set stats_orientations {MY MY}
+} elseif {$outline ne "base"} {
+    error "settings: no outline named $outline"
+}
 
 # Pins
 set horizontal_pin_layer met3

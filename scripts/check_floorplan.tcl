@@ -25,6 +25,19 @@ set target_clock_layers {met3 met4}
 set target_clock_pin_layer met4
 set target_chains 8
 set target_orientations {codebook R0 queue0 MX queue1 R0 stats MX}
+set target_queue_gap_um 60
+set target_clock_gap_um 34
+set target_stats_layout row
+set target_stats_orientations {MX MX}
+if {$outline eq "compact"} {
+    set target_utilization_pct 65.0
+    set utilization_tolerance_pct 0.5
+    set utilization_ceiling_pct 65.5
+    set target_orientations {codebook R0 queue0 R0 queue1 MX}
+    set target_queue_gap_um 120
+    set target_stats_layout column
+    set target_stats_orientations {MY MY}
+}
 
 proc check {condition text} {
     if {[uplevel 1 [list expr $condition]]} {
@@ -52,8 +65,8 @@ check {$signal_layers eq [join $target_signal_layers -]} "settings: signal layer
 check {$clock_layers eq [join $target_clock_layers -]} "settings: clock layers $clock_layers"
 check {$clock_pin_layer eq $target_clock_pin_layer} "settings: clock pins on $clock_pin_layer"
 check {$scan_chains == $target_chains} "settings: $scan_chains scan chains"
-check {$macro_edge == $target_edge_um && $macro_gap == $target_gap_um && $macro_row_start == $target_row_start_um} \
-    "settings: macros $macro_edge um from the edges, $macro_gap um apart, rows from $macro_row_start um"
+check {$macro_edge == $target_edge_um && $macro_gap == $target_gap_um && $macro_row_start == $target_row_start_um && $queue_gap == $target_queue_gap_um} \
+    "settings: macros $macro_edge um from the edges, $macro_gap um apart, queues $queue_gap um apart, rows from $macro_row_start um"
 check {$pin_counts eq [dict remove $target_pins north]} "settings: pin counts $pin_counts"
 
 # Measure the outline
@@ -114,14 +127,20 @@ foreach inst $codebooks {
     set codebook_y1 $y1
 }
 
-# Check the statistics row
+# Check the statistics row or column
 set x [expr {$core_x1 + $target_row_start_um}]
-foreach inst $stats {
+set y [expr {$core_y1 + $target_edge_um}]
+set stats_x2 0
+foreach inst $stats orientation $target_stats_orientations {
     lassign [box $inst] x1 y1 x2 y2
-    check {[near $x1 $x] && [near $y1 [expr {$core_y1 + $target_edge_um}]] && [$inst getOrient] eq [dict get $target_orientations stats]} \
-        [format "macros: %s at (%.1f, %.1f) %s, south-west row" [$inst getName] $x1 $y1 [$inst getOrient]]
-    set x [expr {$x2 + $target_gap_um}]
-    set stats_x2 $x2
+    check {[near $x1 $x] && [near $y1 $y] && [$inst getOrient] eq $orientation} \
+        [format "macros: %s at (%.1f, %.1f) %s, south-west %s" [$inst getName] $x1 $y1 [$inst getOrient] $target_stats_layout]
+    if {$target_stats_layout eq "row"} {
+        set x [expr {$x2 + $target_gap_um}]
+    } else {
+        set y [expr {$y2 + $target_gap_um}]
+    }
+    set stats_x2 [expr {max($stats_x2, $x2)}]
 }
 
 # Check the queue column
@@ -130,7 +149,7 @@ foreach inst $queues role {queue0 queue1} {
     lassign [box $inst] x1 y1 x2 y2
     check {[near $x2 [expr {$core_x2 - $target_edge_um}]] && [near $y2 $y] && [$inst getOrient] eq [dict get $target_orientations $role]} \
         [format "macros: %s at (%.1f, %.1f) %s, east column" [$inst getName] $x1 $y1 [$inst getOrient]]
-    set y [expr {$y1 - $target_gap_um}]
+    set y [expr {$y1 - $target_queue_gap_um}]
 }
 
 # Check the keep-outs
@@ -178,10 +197,15 @@ proc soft_blocked {x y} {
 }
 set channels 0
 set blocked 0
-foreach row [list $codebooks $stats] {
+foreach row [list $codebooks $stats] layout [list row $target_stats_layout] {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        lassign [box $left] - y1 x1 y2
-        lassign [box $right] x2
+        if {$layout eq "row"} {
+            lassign [box $left] - y1 x1 y2
+            lassign [box $right] x2
+        } else {
+            lassign [box $left] x1 - x2 y1
+            lassign [box $right] - y2
+        }
         incr channels
         incr blocked [soft_blocked [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
     }
@@ -235,10 +259,14 @@ foreach port {clk s_axi_aclk} {
     set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
     check {$layer eq $target_clock_pin_layer} "pins: $port on $layer"
 }
+# clk stands at the free point of the south edge nearest the die centre, east of the statistics
+# macros.
 set clock_box [[lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0] getBox]
 set clock_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
-check {$clock_x > $stats_x2 && $clock_x < $stats_x2 + $target_gap_um} \
-    [format "pins: clk at x = %.1f um, just east of the statistics macros" $clock_x]
+set die_centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set clock_target [expr {max($die_centre, $stats_x2 + $target_clock_gap_um)}]
+check {$clock_x > $stats_x2 && abs($clock_x - $clock_target) < 3.0} \
+    [format "pins: clk at x = %.1f um, target %.1f um, east of the statistics macros" $clock_x $clock_target]
 
 # Check the routing layers
 set tech [$block getTech]

@@ -57,10 +57,15 @@ if {[dict get $counts cells] == 0 || [dict get $counts taps] == 0 || [dict get $
 # The outline was sized for 46% with the synthesized netlist and its taps at the RTL freeze and is
 # held since, so a later RTL change may raise the floorplan figure up to the ceiling. At the end the
 # figure stays below 70%, the density above which blocks routed on met1 to met4 alone stopped routing clean.
+# The compact outline is derived from the present netlist, so it has no room for later growth.
 set target 46.0
 set tolerance 0.5
 set ceiling 48.0
 set final_limit 70.0
+if {$outline eq "compact"} {
+    set target 65.0
+    set ceiling 65.5
+}
 switch $stage {
     floorplan {
         if {$utilization < $target - $tolerance || $utilization > $ceiling} {

@@ -185,12 +185,12 @@ proc clock_limits {pins} {
 # Read the long-life cell derates
 # The model holds its delays without them, and the top's long-life set-up applies them.
 proc cell_derates {} {
-    set channel [open $::flow_dir/longlife.sdc]
+    set channel [open $::setup_dir/longlife.sdc]
     set text [read $channel]
     close $channel
     if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)$} $text -> late] ||
         ![regexp -line {^set_timing_derate -early -cell_delay ([0-9.]+)$} $text -> early]} {
-        error "views: no cell derates in $::flow_dir/longlife.sdc"
+        error "views: no cell derates in $::setup_dir/longlife.sdc"
     }
     list $early $late
 }
@@ -426,7 +426,7 @@ if {$side eq "abstract"} {
     set_propagated_clock [all_clocks]
     set_clock_uncertainty -setup 0.4 [all_clocks]
     set_clock_uncertainty -hold 0.05 [all_clocks]
-    source $flow_dir/longlife.sdc
+    source $setup_dir/longlife.sdc
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set_driving_cell -lib_cell $port_buffer -pin X [all_inputs]
     set_load 0.020 [all_outputs]

@@ -1,13 +1,21 @@
 # Beam-search processor sign-off
 
 include = "signoff/bsp.limits.toml"
+name = "bsp$outline"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# Outline
+# The base outline is the default. The compact derivative runs with -D outline=-compact
+# -D layout=build/compact, as make signoff OUTLINE=compact gives them.
+[vars]
+outline = ""
+layout = "build"
+
 [files]
 synth = "build/flow/synth/bsp.v"
-def = "build/backend/final/bsp.def"
-gds = "build/backend/final/bsp.gds"
+def = "$layout/backend/final/bsp.def"
+gds = "$layout/backend/final/bsp.gds"
 
 [[mode]]
 name = "func"
@@ -36,20 +44,20 @@ workload = "test=workload"
 
 # Committed hand-off views, refreshed by make refresh-views
 [[rebuilt]]
-committed = "views/bsp.lef"
-built = "build/backend/final/bsp.lef"
+committed = "views/bsp$outline.lef"
+built = "$layout/backend/final/bsp.lef"
 
 [[rebuilt]]
-committed = "views/bsp.*.lib"
-built = "build/backend/final/bsp.*.lib"
+committed = "views/bsp$outline.*.lib"
+built = "$layout/backend/final/bsp.*.lib"
 
 # The view check must miss no arc of the model
 [[fault]]
 name = "dropped_arc"
-build = "tclsh tests/cases/views/model_arc_dropped.tcl"
-command = "make check-views"
+build = "tclsh tests/cases/views/model_arc_dropped.tcl $layout/backend/final"
+command = "make check-views LAYOUT=$layout"
 says = "arc missing from the model"
-needs = ["build/backend/final/bsp.v", "build/backend/final/bsp.ss_100C_1v60.spef", "build/backend/final/bsp.ff_n40C_1v95.spef"]
+needs = ["$layout/backend/final/bsp.v", "$layout/backend/final/bsp.ss_100C_1v60.spef", "$layout/backend/final/bsp.ff_n40C_1v95.spef"]
 
 # Scan added after synthesis
 [[inserted]]
