@@ -10,7 +10,7 @@ DROPPED_PORTS := scan_out
 
 # Inputs of the proof besides the netlist and the RTL
 equivalence_environment = CELL_LIBERTY=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    MACRO_LIBERTY="$(filter %.lib,$(KIT_VIEWS))" SYNTHESIS_STAGES=$(FLOW)/synth/stages \
+    MACRO_LIBERTY="$(filter %.lib,$(KIT_VIEWS))" SYNTHESIS_STAGES=$(SETUP)/synth/stages \
     DROPPED_PORTS="$(DROPPED_PORTS)"
 
 # Write the placed netlist and its compared copy: FOLDER CASE
