@@ -227,7 +227,7 @@ The prefetch register in each lane, the staggered sample broadcast and the fill 
    * - N9
      - Every hypothesis deciding on its first snapshot needs ten refills per snapshot against one fetch a cycle.
      - high
-     - Bound stated as 8 updates per snapshot, below the requirement's ten. Ten would need the codebook macros' second port.
+     - Bound stated as 8 updates per snapshot, below the requirement's ten. Ten would need the codebook macros' second port and a second statistics record written a cycle, which the two statistics macros cannot take (specification, section Statistics writes).
      - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot``, listed against the bound of 8
    * - N10
      - ``OCCUPANCY_COUNT`` counted a lane whose active hypothesis waited for a command-queue entry as occupied.

@@ -175,6 +175,8 @@ Statistics writes
 
 ``stats_unit`` writes one record a cycle into ``u_stats0`` and ``u_stats1`` from a write buffer of 16 records, and an AXI read of the records waits while the buffer holds one. Records arrive one edge after their decisions, at most two a cycle. Each lane decides at most once in any 8 cycles, so at most ten records arrive in any 8 consecutive cycles. Every record in a window of T cycles that starts with an empty buffer belongs to a hypothesis that was in a lane or the fetch pipeline at its start, at most 30, or to one dispatched in the window at least 19 cycles before its decision (load 4 edges after dispatch, a whole snapshot of 8, decision 7 after it). The buffer writes one record in every cycle of such a window, so it holds at most min(2T, 10 ceil(T/8), 30 + max(0, T - 19)) - T records, which peaks at 13 for T = 17, below the 16. The lanes of the frozen RTL could not decide on first snapshots twice in a row, and 8 records were enough for them. An assertion in ``stats_unit`` checks the depth in every run.
 
+Two limits hold the first-snapshot mix, in which every update is a final decision, at 8 updates per snapshot. ``codebook_fetch`` sends one beam address a cycle to all three codebook macros, since each holds a third of every phasor vector, so at most one hypothesis is fetched a cycle, 8 in an 8-cycle snapshot, and a hypothesis of this mix makes one update. A record is two 32-bit words, and each statistics macro writes one word a cycle through port 0, its only write port, because port 1 reads only. ``stats_unit`` writes both words of the record at the head of the buffer in one cycle, one to each macro, so the block writes at most one record a cycle, again 8 per snapshot. Every final decision writes a record, so over many snapshots the decisions cannot outrun the writes. This holds for any design that keeps the two-word record in the two 512x32 macros, and a second fetch a cycle alone would not lift it. The buffer does not hold back decisions, and its bound above rests on the single fetch. With two fetches a cycle, ten records a snapshot would arrive against eight written, and the buffer would gain two every snapshot.
+
 Pipeline and latency
 --------------------
 
@@ -210,7 +212,7 @@ Every active hypothesis is updated by every complete snapshot, so ``LANES`` lane
 
 A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
 
-The refills share one codebook fetch a cycle, and the expander writes a parent's four children as one entry in a cycle. The fetch is therefore the limit, and the block starts at most 8 hypotheses per 8-cycle snapshot. In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot, which the fetch and expander supply for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and its bound is 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off.
+The refills share one codebook fetch a cycle, and the expander writes a parent's four children as one entry in a cycle. The fetch is therefore the limit of supply, and the block starts at most one hypothesis a cycle (section Statistics writes). In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot and make as many final decisions, each with its record, which the fetch, the expander and the statistics writes serve for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and both the fetch and the statistics writes bound it at 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off, and also a second record written a cycle, which the two statistics macros cannot take, because each has one write port.
 
 In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
 
