@@ -1,7 +1,9 @@
 Sign-off record
 ===============
 
-This page records the sign-off of release 1.0. ``make signoff NUM_THREADS=8`` ran in a clean clone of commit fa72a2d with an empty home folder (run 012). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, with every figure held to the record of run 011, and every own check passed. signoff/pending lists one open item, the throughput of the first-snapshot mix, so the release bars (``--release``) were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
+Release 1.0 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
+
+This page records the release's sign-off run. ``make signoff NUM_THREADS=8`` ran in a clean clone of commit fa72a2d with an empty home folder (run 012). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, with 32 checks passed and every figure held to the record of run 011, and every own check passed. The command did not judge the open item. Its goals hold only the whole mix's throughput, and the item's key has no colon, which makes it a row of the project's own. The release bars (``--release``), which fail while an item is open, were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
 
 Sign-off command
 ----------------
