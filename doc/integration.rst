@@ -31,7 +31,7 @@ Views
      - Abstract: outline, pins, and every used layer blocked over the die
      - ``flow/views.tcl`` (``write_abstract_lef``)
    * - ``bsp.ss_100C_1v60.lib``, ``bsp.ff_n40C_1v95.lib``
-     - Timing model of the block at each corner, with the long-life derates and the clocks' insertion delays
+     - Timing model of the block at each corner, with the clocks' insertion delays. Delays and insertion are held without the long-life derates, and the setup, hold, period and pulse-width limits carry them
      - ``flow/views.tcl`` (``write_timing_model``), one session for each corner
    * - ``bsp.func.sdc``, ``bsp.shift.sdc``
      - The functional and scan-shift constraints, written out flat
@@ -77,7 +77,7 @@ Pins
 Using the timing models
 -----------------------
 
-Time the top with propagated clocks and with the long-life set-up, as every block of this grade does (see the long-life set-up notes). The models hold their output delays and clock tree delays without the cell derates, and the top's derates then apply to them as to any cell. Their setup, hold, period and pulse-width limits already carry the derates, which the top does not scale again. Timed without the derates, the output delays read about a tenth short. With ideal clocks the timer takes the block's registers as clocked ideally and moves the block's clock pins earlier by the insertion that the model carries.
+Time the top with propagated clocks and with the long-life set-up, as every block of this grade does (see the long-life set-up notes). The models hold their output delays and the clocks' insertion delays without the long-life derates, and the top's derates then apply to the output delays as to any cell. Their setup, hold, period and pulse-width limits already carry the derates, and the top's cell and net derates leave them as they are. Timed without the derates, the output delays read about a tenth short. The timer reports the insertion that a model gives for ``clk`` and ``s_axi_aclk`` (its clock tree path arcs) unscaled even with the derates set, so multiply it by the late derate of 1.1235 and the early derate of 0.95 before you balance the top's tree against it. The view check scales it in the same way. With ideal clocks the timer takes the block's registers as clocked ideally and moves the block's clock pins earlier by the insertion that the model carries.
 
 The models are of the functional mode. They carry setup and hold arcs on ``scan_in``, because the scan flops check their scan data in every mode, but no arc on ``scan_en``, ``scan_mode`` or ``scan_out``, which the mode holds constant, and none on the AXI address bits 1:0 and protection bits, which drive nothing. The scan-shift constraints give the block's shift budgets, and no shift-mode model is delivered, so a top cannot time scan paths through the block from these views.
 
@@ -102,7 +102,7 @@ Checking the views
 * for each output, its latest and earliest delay from the clock at its pin;
 * for each clock, its earliest and latest insertion to the register clock pins, its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
 
-Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the cell derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 15 ps in run 012. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. It interpolates its tables between their points of load and input edge. Both together moved no figure by more than 15 ps in run 012. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
 In run 012, the release run, ``make check-views`` compared 360 arcs at each corner, with these largest differences (model less block):
 

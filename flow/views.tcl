@@ -48,12 +48,13 @@ if {$view eq "abstract"} {
 
     # Write the timing model of the corner
     # The model's constraints leave out the board's driving cell, which would otherwise be
-    # counted into every input arc, and keep the derates and the clocks.
+    # counted into every input arc, and keep the derates and the clocks. The written delays
+    # and clock insertion still come out without the derates, and only the check limits carry them.
     set sdc_file $::env(VIEW_SDC)
     read_constraints
     read_spef $final_dir/bsp.$view.spef
     write_timing_model -corner $view -library_name bsp_$view $final_dir/bsp.$view.lib
-    label_view $final_dir/bsp.$view.lib "/* bsp timing model at $view with the long-life derates, $generator */"
+    label_view $final_dir/bsp.$view.lib "/* bsp timing model at $view, delays and clock insertion without the long-life derates, setup, hold, period and pulse-width limits with them, $generator */"
 } else {
     error "views: no corner or view named $view"
 }

@@ -460,8 +460,9 @@ if {$side eq "abstract"} {
     }
 
     # Read the insertion that the model carries
-    # Its clock tree arcs are delays, held without the cell derates like its output delays, so the
-    # top's derates scale them. Their difference from the latency at the pin is the block's own.
+    # Its clock tree arcs are held without the derates like its output delays, and the timer
+    # reports them unscaled, so the derates are applied here. Their difference from the latency
+    # at the pin is the block's own.
     lassign [cell_derates] early_derate late_derate
     set at_pins [latencies 0]
     set with_block [latencies 1]
