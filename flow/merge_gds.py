@@ -16,6 +16,7 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.instance_property_name = 1
 layout = db.Layout()
 layout.read(design, options)
 top = layout.top_cell()
@@ -43,8 +44,9 @@ if missing:
 
 # Put the mirrored macros back in their places
 # The DEF reader mirrors an FS macro about its own origin without shifting it up by its height,
-# so a macro turned MX lands below its place. Each macro is moved until the centre of its layout
-# meets the centre that the DEF gives it, and the merge fails if any is still off.
+# so a macro turned MX lands below its place, and one turned MY lands left of it. Each macro is
+# found by its instance name and moved until the centre of its layout meets the centre that the
+# DEF gives it, and the merge fails if any is still off.
 import re
 macro_sizes = {}
 for path in lef_files:
@@ -66,19 +68,31 @@ for line in open(design):
         x = int(found.group(3)) / 1000.0
         y = int(found.group(4)) / 1000.0
         places.append((found.group(1), found.group(2), x + width / 2, y + height / 2))
+macros = {inst.property(1): inst for inst in top.each_inst() if inst.cell.name.startswith("sky130_sram")}
 moved = 0
 for name, master, centre_x, centre_y in places:
-    candidates = [inst for inst in top.each_inst() if inst.cell.name == master]
-    nearest = min(candidates, key=lambda inst: abs(inst.dbbox().center().x - centre_x) + abs(inst.dbbox().center().y - centre_y) if abs(inst.dbbox().center().x - centre_x) < 1.0 else 1e9)
-    centre = nearest.dbbox().center()
+    if name not in macros or macros[name].cell.name != master:
+        print(f"merge: no {master} named {name} in the layout")
+        sys.exit(1)
+    centre = macros[name].dbbox().center()
     shift = db.DTrans(centre_x - centre.x, centre_y - centre.y)
     if abs(shift.disp.x) > 0.001 or abs(shift.disp.y) > 0.001:
-        nearest.transform(shift)
+        macros[name].transform(shift)
         moved += 1
+macros = {inst.property(1): inst for inst in top.each_inst() if inst.cell.name.startswith("sky130_sram")}
 for name, master, centre_x, centre_y in places:
-    if not any(inst.cell.name == master and abs(inst.dbbox().center().x - centre_x) < 0.001 and abs(inst.dbbox().center().y - centre_y) < 0.001 for inst in top.each_inst()):
+    centre = macros[name].dbbox().center()
+    if abs(centre.x - centre_x) >= 0.001 or abs(centre.y - centre_y) >= 0.001:
         print(f"merge: {name} is not at its place ({centre_x:.3f}, {centre_y:.3f})")
         sys.exit(1)
+if len(places) != len(macros):
+    print(f"merge: {len(macros)} macros in the layout, {len(places)} in the design")
+    sys.exit(1)
+
+# Drop the instance names
+# They served only to find the macros, and the GDS keeps no property of an instance.
+for inst in top.each_inst():
+    inst.delete_property(1)
 print(f"merge: {len(places)} macros at their places, {moved} moved")
 
 # Copy the pin shapes to the drawing layers
