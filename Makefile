@@ -11,11 +11,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # Outlines
 # The base outline is the release's, frozen at RTL freeze from the derivation of run 001. The
-# compact one is its derivative at 65%, from the same netlist. Each lays out in its own folder,
+# compact one is its derivative at 65%, from the same netlist, frozen at its first derivation. Each lays out in its own folder,
 # and both share the kit views, the long-life set-up and the synthesis in $(SETUP).
 OUTLINE ?= base
 BASE_CORE_SIZE ?= 2796.34 1863.20
-COMPACT_CORE_SIZE ?=
+COMPACT_CORE_SIZE ?= 2379.12 1585.76
 ifeq ($(OUTLINE),base)
 CORE_SIZE := $(BASE_CORE_SIZE)
 LAYOUT := $(BUILD)
