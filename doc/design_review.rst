@@ -289,3 +289,48 @@ Queue entries of whole families changed the queue and the expander, and the chan
      - low
      - They arrive in lane order, the lower lane first.
      - ``review``: "F two survivors of one edge with equal scores, lower lane first"; ``make check-ranker``
+
+Compact outline
+---------------
+
+The compact outline changed the floorplan and the power grid, and the changed specification was read with only the requirements beside it, after the trial layouts of runs/014 and before the layout of the release. Each case below was worked from the macros' and the kit's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The section said that the outline keeps every limit of the base outline, while it starts at 65% against the requirements' 46%, turns four macros differently and has a smaller die.
+     - high
+     - The section says that the outline departs from the requirements' 46% on purpose, that it meets the limits file's die area goal with room, and that its own checks hold 65% and its orientations.
+     - ``make OUTLINE=compact check-floorplan`` and ``check-utilization`` (65.01% at the floorplan, 69.52% at the end in runs/014)
+   * - C2
+     - A ``dout0`` pin may drive 27.56 fF, about 300 um of met3, but the capture registers stand at the mouths of cell-free channels up to 550 um away, against the Memories section's register at the data pins.
+     - high
+     - The section says where the capture registers stand and that repair buffers each data pin beside it inside the soft blockage. The longest ``dout0`` net is 67 um.
+     - Sign-off's electrical check (capacitance) and setup check on the compact layout, run 015
+   * - C3
+     - The section gave no insertion budget, and the route to the clock pin of ``u_codebook0`` at the Insertion budget section's rate of 2 ns for 1.5 mm would take 3.1 ns.
+     - medium
+     - The section gives the measured insertion, 3.411 ns after routing, and names the lane registers as the latest sinks.
+     - ``make OUTLINE=compact check-insertion``, run 015
+   * - C4
+     - The clock pin of ``u_codebook0`` faces the west channel, not a channel between codebook macros, so its trunk runs along the cell-free strip above the statistics column.
+     - low
+     - The section states the route. Turning ``u_codebook0`` to MY, as suggested, was not tried.
+     - ``make OUTLINE=compact check-trunks`` (no exception on 261 trunk nets in runs/014) and check-insertion
+   * - C5
+     - The strip below the queue column is 144 um tall, not 104 um, with about 410 horizontal tracks.
+     - low
+     - Corrected in the table.
+     - No test. Arithmetic of the specification
+   * - C6
+     - The free area that the placer can use is at most 1.24 mm2, not about 1.4 mm2, so the minimum density is at least 0.56.
+     - low
+     - The section gives the placer's 1.202 mm2 and a minimum density of 0.572, and justifies the target of 0.62 by the routed layout.
+     - Placement log of runs/014 (GPL utilization 57.21%)

@@ -495,6 +495,77 @@ The global placer spreads the cells until no bin holds more than the target dens
 
 Routing bounds the target from above, because signals have only met1 to met4, and met4 loses 18% of its tracks to the grid. At 0.62 the placer's routing estimate put its worst 5% of tiles 1% over capacity horizontally and its worst 1% 11% over (run 006). The global router then left 249 tile edges over the adjusted capacity, each with free tracks, and detailed routing ended with no violation. The density has held at 0.62 since the first layout (run 001), and no other value was tried in a recorded run.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline is a derivative of the block in a smaller die, built from the same netlist with ``make OUTLINE=compact``. It keeps the pin edges, layers, grid layers, trunk rule, clocks, modes and every limit of the specification's limits file, whose die area goal it meets with room. It departs from the requirements' outline on purpose, because it starts at 65% utilization instead of 46%, counted as above. Its own floorplan and utilization checks hold 65% with a tolerance of 0.5 points and the orientations of its table below. The derivation gives a core of 2,379.12 x 1,585.76 um (3.77 mm2, aspect 1.500) at 65.01%, with the synthesized cells at 616,468 um2, the macros at 1,804,118 um2 and the taps at 32,048 um2, and a die of 2,399.36 x 1,607.52 um (3,857,018 um2). The outline is frozen at that size.
+
+The macros take 47.8% of the smaller core, so their arrangement decides the rest. The codebook row needs 60 + 3 x 683.1 + 2 x 60 = 2,229 um of the 2,379 um width, so it stays as in the base outline, and the queue column at the east edge then stands under u_codebook2 rather than beside it. A south-west row of statistics macros under the codebook row would leave the cells a band 653 um tall and 1,850 um wide. Each lane's registers then spread along the band, because every lane loads phasors from all three codebook macros above and hands its samples to the energy unit below, and the arrangement was dropped (runs/014 gives the figures of each arrangement that was tried). The statistics macros stand in a west column instead, and the cells take the square between the columns, 1,107 x 1,120 um below the codebook row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Macros
+     - Place
+     - Orientation
+   * - ``u_codebook0..2``
+     - North row, as in the base outline
+     - R0, port 0 faces the cells
+   * - ``u_stats0``
+     - West column, 60 um from the west edge and 50 um above the south edge
+     - MY, data pins on the south edge, control pins on the east edge facing the cells
+   * - ``u_stats1``
+     - West column, 60 um above ``u_stats0``
+     - MY, port 0 faces the gap between the two statistics macros
+   * - ``u_queue0``
+     - East column, 50 um from the east edge and 60 um below the codebook row
+     - R0, port 0 faces the gap between the two queue macros
+   * - ``u_queue1``
+     - East column, 120 um below ``u_queue0``
+     - MX, port 0 faces the same gap
+
+Every channel between macros and every strip along the core edge carries a soft blockage, as in the base outline. Three more strips are kept free of cells, because cells placed in them overflowed the horizontal tracks in the trial layouts: the 60 um channel between the codebook row and ``u_queue0``, with the corner east of the codebook row above it, the 176 um strip between the statistics column and ``u_codebook0``, and the strip below the queue column. Signals then cross each of them without cells, and the horizontal tracks of met1 and met3 that the global router leaves after its adjustments (0.55 and 0.85 of 2.94 and 1.47 tracks per um) are enough:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - Strip or channel
+     - Height
+     - Horizontal tracks
+     - Wires that cross it
+   * - Codebook row to ``u_queue0``
+     - 60 um
+     - about 170
+     - 19 data pins of ``u_codebook2`` above the column
+   * - Between the queue macros
+     - 120 um
+     - about 340
+     - port 0 of both queue macros, about 150
+   * - Statistics column to ``u_codebook0``
+     - 176 um
+     - about 500
+     - port 0 of ``u_codebook0`` (80) and the snapshot bus (26)
+   * - Between the statistics macros
+     - 60 um
+     - about 170
+     - port 0 of ``u_stats1``, about 80
+   * - Below ``u_stats0``
+     - 50 um
+     - about 140
+     - port 0 of ``u_stats0``, about 80
+   * - Below the queue column
+     - 144 um
+     - about 410
+     - the command port (34)
+
+The snapshot pins enter the west edge in the strip above the statistics column, the command pins leave the east edge below the queue column, and the other pins stand on the south edge east of the statistics column. ``clk`` enters on met4 at the middle of the die's south edge (x = 1,200.1 um), which lies under the middle of the cells, so the trunk rises into the cells without threading a macro channel. The trunk reaches the clock pins of ``u_codebook1`` and ``u_codebook2`` through the channels west of them, that of ``u_codebook0`` along the strip above the statistics column and up the west channel, the statistics macros' clock pins on their east edges, which face the cells, and the queue macros' clock pins through the west mouth of the gap between them. The farthest clock pin, that of ``u_codebook0``, lies about 2.4 mm from ``clk`` along the routes, against about 2.9 mm in the base outline, but the latest sinks are lane registers in both outlines, because the trees below the lane clock gates are the deepest branches. The insertion measured 3.411 ns at ss_100C_1v60 after routing in runs/014 (3.296 ns in the base outline), inside the 3.5 ns limit with less margin. Turning ``u_codebook0`` to MY would put its clock and control pins on the channel east of it, which opens onto the cells, and was not tried.
+
+The read data paths keep their half period, but their capture registers no longer sit at the data pins. The channels and strips that the data pins face are kept free of cells, so each capture register stands at the mouth, up to about 550 um from the farthest data pin (``u_stats0``, whose data leave along the south edge). A data pin drives at most 27.56 fF, about 300 um of met3 with the register, so repair puts a buffer beside each pin that drives further, inside the soft blockage, and the longest net from a ``dout0`` pin was 67 um in runs/014. The buffer and the wire to the mouth fit the half-cycle budget of about 5.4 ns many times over, and sign-off's setup check covers these paths.
+
+The placer counts 1.202 mm2 of free area in this outline for 0.688 mm2 of cells after scan, a minimum feasible density of 0.572 against 0.204 in the base outline. The target density stays at 0.62, only 1.08 times the minimum, so the cells fill nearly all of the free area. A higher target would pack them closer in an area that they already fill, and at 0.62 the arrangement that was kept routed in detail with no violation (runs/014).
+
 Power grid
 ----------
 
@@ -577,6 +648,11 @@ Current and drop would allow a far sparser grid, so the widths follow the layers
 * met4 is also the top signal layer and carries the clock trunks at twice minimum width and spacing. A 1.6 um strap with its spacing blocks about 2.7 of the met4 tracks (0.92 um pitch), so the VDD and VSS straps at 27.14 um take about 18% of the met4 tracks over the cells. Run 006 routed with that share, with no overflow left after global routing (249 tile edges over the adjusted capacity, each with free tracks) and no violation after detailed routing, and met4 carried 371 mm of signal wire, the least of the four signal layers. A doubled pitch would return about 9% of met4, which routing did not need. A halved one would take 36%.
 
 These widths and pitches have held since the first layout (run 001), and no other grid was tried in a recorded run.
+
+Compact outline grid
+~~~~~~~~~~~~~~~~~~~~
+
+The compact outline keeps the widths and pitches of the grid. The pitches follow the rows and the met4 tracks, which are the same in both outlines, and the current of the block does not change with the outline. Over the smaller core the same 38 mA per rail spread over fewer straps, 58 met5 straps of each net instead of 68, which raises the current of a met5 strap from 0.56 to about 0.66 mA, 4% of its limit, and leaves the cell area's drop in microvolts. The worst drop lies at a macro, as in the base outline, where the assumed 4 mW enters through the ring's via4 cuts, and the number of straps over each macro ring is the same.
 
 Long-life set-up
 ----------------

@@ -30,9 +30,27 @@ proc worst_slacks {} {
     }
     list $setup $hold
 }
+# Count the slew violations on data nets
+# Clock pins are held to the tree's own aim, which the clock tree stage judges, so pins on the
+# clock networks are left out. A pin that the database cannot find counts.
+proc slew_violations {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -violators}
+    set block [ord::get_db_block]
+    set count 0
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            incr count
+        }
+    }
+    return $count
+}
 lassign [worst_slacks] setup hold
-puts [format "eco: routed setup %.3f ns, hold %.3f ns over %s" $setup $hold $corners]
-if {$setup >= 0 && $hold >= 0} {
+set slews [slew_violations]
+puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s" $setup $hold $slews $corners]
+if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     puts "eco: no violation, the routed design goes on unchanged"
     foreach corner $corners {
         file copy -force $backend_dir/5_route.$corner.spef $backend_dir/5_eco.$corner.spef
@@ -48,7 +66,10 @@ if {$setup >= 0 && $hold >= 0} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    # Long nets that routing laid round a crowded strip can pass the slew limit after extraction,
+    # so the repair of slews comes first.
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin 0.02
     set locked {}
@@ -96,7 +117,7 @@ if {$setup >= 0 && $hold >= 0} {
     # Report
     extract_corners $backend_dir/5_eco
     lassign [worst_slacks] setup hold
-    puts [format "eco: repaired setup %.3f ns, hold %.3f ns" $setup $hold]
+    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold [slew_violations]]
     report_insertion 5_eco
     report_corner_timing 5_eco
     report_stage_area 5_eco

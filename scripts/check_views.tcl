@@ -25,6 +25,9 @@ proc verdict {what} {
 
 # Outline and pin edges
 set die_um {2816.58 1884.96}
+if {$outline eq "compact"} {
+    set die_um {2399.36 1607.52}
+}
 set edge_ports {
     west {snap_valid snap_start snap_i* snap_q*}
     east {cmd_valid cmd_data* cmd_ready}
