@@ -137,6 +137,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.54%
+   * - 013
+     - b2c0690 (clean rebuild), timed again with the extraction of 4fe43c9
+     - timing of the routed database only, against its sign-off
+     - 76,287 (layout of b2c0690)
+     - +0.388 by sign-off, +0.040 by the flow, +0.387 by the changed flow
+     - 0
+     - +0.088 by sign-off, +0.100 by the flow, +0.088 by the changed flow
+     - as run 012 (the rebuild's routing)
+     - 0 (the rebuild's sign-off)
+     - 50.54% (layout of b2c0690)
 
 Records
 -------
@@ -154,5 +164,6 @@ Records
 
 * 011-trunk-eco-signoff.rst: the trunk ECO stage on the routed database, and ``make signoff`` from a clean checkout with SIGNOFF PASS and no trunk exception.
 * 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
+* 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
 
 runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
