@@ -654,6 +654,13 @@ Compact outline grid
 
 The compact outline keeps the widths and pitches of the grid. The pitches follow the rows and the met4 tracks, which are the same in both outlines, and the current of the block does not change with the outline. Over the smaller core the same 38 mA per rail spread over fewer straps, 58 met5 straps of each net instead of 68, which raises the current of a met5 strap from 0.56 to about 0.66 mA, 4% of its limit, and leaves the cell area's drop in microvolts. The worst drop lies at a macro, as in the base outline, where the assumed 4 mW enters through the ring's via4 cuts, and the number of straps over each macro ring is the same.
 
+Timing in the flow
+------------------
+
+The flow judges and repairs every layout with its own timing. It reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off, but it extracts the routed wires with the router's extractor, and sign-off with its own. On the release layout the router's extractor put about 0.29 fF more on every pin of a net, from the same rules files, so the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better (runs/013). The constraints, the corners loaded in one session and the SRAM views moved neither worst slack.
+
+The difference stays as a guard band. A layout that the flow closes with zero setup slack has about 0.35 ns at sign-off, which at 2.7% of the period leaves room for the routes that the next layout will change. Hold is the other way round, so the flow's hold figure must keep 32 ps more than the margin wanted at sign-off. Hold repair at global routing keeps 0.1 ns, which covers it, but the timing ECO repairs hold to 0.02 ns only, so after an ECO that repairs hold, the hold at sign-off rests on sign-off's own check. Extracting every routed stage as sign-off does made both timers agree within 1 ps on the release layout, but it would rebuild both layouts, and it is not part of this release.
+
 Long-life set-up
 ----------------
 

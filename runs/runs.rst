@@ -164,6 +164,6 @@ Records
 
 * 011-trunk-eco-signoff.rst: the trunk ECO stage on the routed database, and ``make signoff`` from a clean checkout with SIGNOFF PASS and no trunk exception.
 * 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
-* 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
+* 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and a change that extracts as sign-off does, tried on the database and not adopted.
 
 runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
