@@ -138,7 +138,7 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0
      - 50.54%
    * - 013
-     - b2c0690 (clean rebuild), timed again with the extraction of 4fe43c9
+     - b2c0690 (clean rebuild), timed again with an extraction as sign-off's (not adopted)
      - timing of the routed database only, against its sign-off
      - 76,287 (layout of b2c0690)
      - +0.388 by sign-off, +0.040 by the flow, +0.387 by the changed flow
