@@ -32,3 +32,11 @@ proc estimate_without_rules {} {
 proc first_nets_options {nets} {
     list -first_nets [lmap net $nets {$net getName}] -no_timing
 }
+
+# Time the inputs of a gate one at a time
+# The router's timer otherwise switches the inputs of a gate that share one net together, which
+# slowed the edge of an a222oi_1 on the AXI read path by 32 ps and its path by 11 ps against
+# sign-off.
+proc time_gate_inputs_apart {} {
+    set_joint_inputs 0
+}

@@ -25,5 +25,8 @@ tool_versions = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) 
 # Tree builder's skew bound: SKEW_NS
 clock_tree_skew = -max_skew $(1)
 
-# Hooks of the router, sourced by the routing stage
+# Hooks of the router, sourced by the layout stages
 export ROUTER_HOOKS := tools/router_hooks.tcl
+
+# Parasitic extraction: OpenROAD on a stage's DEF, one corner a session, as sign-off extracts
+export EXTRACTOR := openroad -exit -no_init -no_splash -threads 1
