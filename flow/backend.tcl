@@ -185,12 +185,25 @@ proc report_corner_timing {stage} {
 }
 
 # Extract the routed wires for each corner
-# The slow corner takes the kit's maximum RC rules and the fast corner its minimum ones. Each
-# corner's SPEF file is written beside the stem and read for that corner alone.
+# Each corner is extracted from the stage's DEF by OpenROAD's own extractor in a session of its
+# own, as sign-off extracts it. The router's extractor put about 0.3 fF more on every pin, which
+# made the slow corner's setup 0.35 ns worse and the fast corner's hold 12 ps better than
+# sign-off's. The slow corner takes the kit's maximum RC rules and the fast corner its minimum
+# ones. Each corner's SPEF file is written beside the stem and read for that corner alone.
 proc extract_corners {stem} {
+    write_def $stem.def
+    set ::env(EXTRACT_DEF) $stem.def
+    set ::env(EXTRACT_LEFS) [concat $::tech_lef $::cell_lef [lsort [glob $::macro_views/*.lef]]]
     foreach corner $::corners rc {max min} {
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-        write_spef $stem.$corner.spef
+        set ::env(EXTRACT_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+        set ::env(EXTRACT_SPEF) $stem.$corner.spef
+        file delete $stem.$corner.spef
+        if {[catch {exec {*}$::env(EXTRACTOR) flow/extract.tcl > $stem.$corner.extract.log 2>@1} message]} {
+            error "extraction: $corner failed, see $stem.$corner.extract.log: $message"
+        }
+        if {![file exists $stem.$corner.spef] || [file size $stem.$corner.spef] == 0} {
+            error "extraction: $corner left no $stem.$corner.spef, see $stem.$corner.extract.log"
+        }
     }
     foreach corner $::corners {
         read_spef -corner $corner $stem.$corner.spef
