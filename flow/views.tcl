@@ -27,6 +27,7 @@ set generator "written by make views (flow/views.tcl) from the routed database"
 # Load one corner only
 # With several corners loaded, a written timing model takes the slow corner's clock-to-output
 # delays at the fast corner as well, which hides hold misses at the next level.
+set slow_corner [lindex $corners 0]
 if {$view in $corners} {
     set corners [list $view]
 }
@@ -52,9 +53,51 @@ if {$view eq "abstract"} {
     # and clock insertion still come out without the derates, and only the check limits carry them.
     set sdc_file $::env(VIEW_SDC)
     read_constraints
-    read_spef $final_dir/bsp.$view.spef
+    set spef $final_dir/bsp.$view.spef
+    set held "delays and clock insertion without the long-life derates"
+    if {$view eq $slow_corner} {
+
+        # Scale the wire resistance of the slow model
+        # The top derates the whole of a model arc by the late cell derate, while the block derates
+        # its wires by the smaller net derate, so the slow model was late by up to 20 ps on arcs with
+        # long clock or output wires. Its resistances are scaled by the ratio of the two, and the
+        # top's cell derate then gives the wires the block's net derate. The early derates of cells
+        # and nets are equal, and the fast model is written from the parasitics as they are.
+        set channel [open $setup_dir/longlife.sdc]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)$} $text - cell_late] ||
+            ![regexp -line {^set_timing_derate -late -net_delay ([0-9.]+)$} $text - net_late]} {
+            error "views: no late cell and net derates in $setup_dir/longlife.sdc"
+        }
+        set ratio [expr {$net_late / $cell_late}]
+        set source [open $spef]
+        set scaled [open $final_dir/bsp.$view.model.spef w]
+        set in_res 0
+        set count 0
+        while {[gets $source line] >= 0} {
+            if {[string match {\*RES*} $line]} {
+                set in_res 1
+            } elseif {[string match {\**} $line]} {
+                set in_res 0
+            } elseif {$in_res && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line - head value] && [string is double -strict $value]} {
+                set line $head[format %.6g [expr {$value * $ratio}]]
+                incr count
+            }
+            puts $scaled $line
+        }
+        close $source
+        close $scaled
+        if {$count == 0} {
+            error "views: no resistance scaled in $spef"
+        }
+        puts [format "views: %d resistances scaled by %.4f for the slow model" $count $ratio]
+        set spef $final_dir/bsp.$view.model.spef
+        set held "delays and clock insertion without the long-life derates, wire resistance scaled by [format %.4f $ratio] so that the cell derate gives the wires the net derate"
+    }
+    read_spef $spef
     write_timing_model -corner $view -library_name bsp_$view $final_dir/bsp.$view.lib
-    label_view $final_dir/bsp.$view.lib "/* bsp timing model at $view, delays and clock insertion without the long-life derates, setup, hold, period and pulse-width limits with them, $generator */"
+    label_view $final_dir/bsp.$view.lib "/* bsp timing model at $view, $held, setup, hold, period and pulse-width limits with them, $generator */"
 } else {
     error "views: no corner or view named $view"
 }
