@@ -8,7 +8,9 @@
 #   spacing and leaves some that the long-life spacing allows);
 # - a met1 or met2 piece longer than the trunk report allows, from a pin's via stack to the via up
 #   to met3, is shortened by pulling that via and the met3 and met4 wires joined to it toward the
-#   pin.
+#   pin;
+# - a narrow jog between two parallel full-width trunk wires, which the router lays round a
+#   neighbour too close for the full width, is laid again at full width where it keeps clear.
 # No net is routed again and no cell moves. What is left is printed, and the trunk report after the
 # final stage judges the result.
 
@@ -93,6 +95,9 @@ proc wire_items {ops} {
         } elseif {$kinds eq {point tech_via}} {
             lassign $body point via
             lappend items [list via $layer $type $rule [list [lindex $point 1] [lindex $point 2]] [lindex $via 1]]
+        } elseif {$kinds eq {point rect}} {
+            lassign $body point patch
+            lappend items [list patch $layer $type $rule [list [lindex $point 1] [lindex $point 2]] [lrange $patch 1 end]]
         } else {
             return {}
         }
@@ -118,6 +123,8 @@ proc item_ops {items} {
                     lappend ops [list point $x $y $ext]
                 }
             }
+        } elseif {$kind eq "patch"} {
+            lappend ops [list point {*}[lindex $item 4]] [list rect {*}[lindex $item 5]]
         } else {
             lappend ops [list point {*}[lindex $item 4]] [list tech_via [lindex $item 5]]
         }
@@ -128,6 +135,11 @@ proc item_ops {items} {
 # Boxes of an item as {layer x1 y1 x2 y2}
 proc item_boxes {item} {
     lassign $item kind layer type rule
+    if {$kind eq "patch"} {
+        lassign [lindex $item 4] x y
+        lassign [lindex $item 5] x1 y1 x2 y2
+        return [list [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]]
+    }
     if {$kind eq "via"} {
         lassign [lindex $item 4] x y
         return [lmap box [[lindex $item 5] getBoxes] {
@@ -169,7 +181,7 @@ proc ends_at {items x y layer_names} {
     set index 0
     foreach item $items {
         if {[[lindex $item 1] getName] in $layer_names} {
-            if {[lindex $item 0] eq "via"} {
+            if {[lindex $item 0] in {via patch}} {
                 if {[lrange [lindex $item 4] 0 1] eq [list $x $y]} {
                     lappend found [list $index via]
                 }
@@ -396,6 +408,256 @@ proc shorten_piece {net piece_index limit} {
     return 0
 }
 
+# Lay a narrow jog again at full width
+# The router joins two parallel full-width trunk wires on one layer by a narrow jog where a
+# neighbour stands too close for the full width, sometimes with a short full-width piece across.
+# The jog, that piece and the router's patches on them are dropped, and the two wires are joined
+# by one full-width piece across, which slides along them from the jog to the first place where
+# every changed box keeps the rule's spacing. The wires lengthen or shorten to meet it, but never
+# past another join. The first place whose surroundings pass the rule check is kept. Returns the
+# count of jogs laid again.
+proc on_segment {point item} {
+    lassign $point x y
+    lassign [lindex $item 4] x1 y1
+    lassign [lindex $item 5] x2 y2
+    expr {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)}
+}
+proc slide_jogs {net points} {
+    global edit_layers units
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    set old_ops [read_wire_ops [$net getWire]]
+    set items [wire_items $old_ops]
+    if {![llength $items]} {
+        return 0
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set laid 0
+    foreach layer_name {met3 met4} {
+
+        # Find the narrow segments that the trunk report faults and their free ends
+        set narrow {}
+        set index 0
+        foreach item $items {
+            if {[lindex $item 0] eq "seg" && [lindex $item 3] eq "NULL" && [[lindex $item 1] getName] eq $layer_name &&
+                ([lrange [lindex $item 4] 0 1] in $points || [lrange [lindex $item 5] 0 1] in $points)} {
+                lappend narrow $index
+            }
+            incr index
+        }
+        if {![llength $narrow]} {
+            continue
+        }
+        set degree {}
+        foreach index $narrow {
+            foreach end {4 5} {
+                dict incr degree [lrange [lindex $items $index $end] 0 1]
+            }
+        }
+        set ends [dict keys [dict filter $degree value 1]]
+        if {[llength $ends] != 2} {
+            puts "trunk eco: [$net getName] has narrow $layer_name pieces that are not one jog"
+            continue
+        }
+
+        # Find the full-width wire at each end, and follow a short piece across to its wire
+        set drop $narrow
+        set joins {}
+        set broken 0
+        foreach point $ends {
+            set wide {}
+            foreach entry [ends_at $items {*}$point [list $layer_name]] {
+                lassign $entry index end
+                set item [lindex $items $index]
+                if {$index in $narrow} {
+                    continue
+                }
+                if {[lindex $item 0] eq "patch"} {
+                    lappend drop $index
+                } elseif {[lindex $item 0] eq "seg" && [lindex $item 3] ne "NULL"} {
+                    lappend wide [list $index $end]
+                } else {
+                    set broken 1
+                }
+            }
+            if {[llength $wide] != 1} {
+                set broken 1
+                break
+            }
+            lappend joins [lindex $wide 0]
+        }
+        if {$broken} {
+            puts "trunk eco: [$net getName] jog on $layer_name has other joins at its ends"
+            continue
+        }
+        proc horizontal {item} {expr {[lindex $item 4 1] == [lindex $item 5 1]}}
+        lassign [lindex $joins 0] first_index first_end
+        lassign [lindex $joins 1] second_index second_end
+        if {[horizontal [lindex $items $first_index]] != [horizontal [lindex $items $second_index]]} {
+
+            # The shorter wire runs across: it is dropped, and the wire at its far end is the other one
+            proc seg_length {item} {
+                expr {abs([lindex $item 4 0] - [lindex $item 5 0]) + abs([lindex $item 4 1] - [lindex $item 5 1])}
+            }
+            if {[seg_length [lindex $items $first_index]] < [seg_length [lindex $items $second_index]]} {
+                lassign [list $first_index $first_end $second_index $second_end] second_index second_end first_index first_end
+            }
+            set across $second_index
+            set across_end $second_end
+            set far [lrange [lindex $items $across [expr {9 - $across_end}]] 0 1]
+            set wide {}
+            foreach entry [ends_at $items {*}$far [list $layer_name]] {
+                lassign $entry index end
+                if {$index == $across} {
+                    continue
+                }
+                set item [lindex $items $index]
+                if {[lindex $item 0] eq "patch"} {
+                    lappend drop $index
+                } elseif {[lindex $item 0] eq "seg" && [lindex $item 3] ne "NULL" &&
+                    [horizontal $item] == [horizontal [lindex $items $first_index]]} {
+                    lappend wide [list $index $end]
+                } else {
+                    set broken 1
+                }
+            }
+            if {$broken || [llength $wide] != 1} {
+                puts "trunk eco: [$net getName] jog on $layer_name has other joins at its ends"
+                continue
+            }
+            lappend drop $across
+            lassign [lindex $wide 0] second_index second_end
+        }
+
+        # The two wires, their far ends and the joins on them that must stay
+        set along [expr {[horizontal [lindex $items $first_index]] ? 0 : 1}]
+        set across_axis [expr {1 - $along}]
+        set wires [list [list $first_index $first_end] [list $second_index $second_end]]
+        set bounds {}
+        foreach wire $wires {
+            lassign $wire index end
+            set item [lindex $items $index]
+            set far [lindex $item [expr {9 - $end}]]
+            set low [lindex $far $along]
+            set high $low
+            set other 0
+            foreach entry $items {
+                if {$other == $index || $other in $drop} {
+                    incr other
+                    continue
+                }
+                set ends_of [list [lrange [lindex $entry 4] 0 1]]
+                if {[lindex $entry 0] eq "seg"} {
+                    lappend ends_of [lrange [lindex $entry 5] 0 1]
+                }
+                foreach point $ends_of {
+                    if {[on_segment $point $item] && $point ne [lrange [lindex $item $end] 0 1]} {
+                        set low [expr {min($low, [lindex $point $along])}]
+                        set high [expr {max($high, [lindex $point $along])}]
+                    }
+                }
+                incr other
+            }
+            lappend bounds [list $far $low $high]
+        }
+
+        # Try places across both wires, nearest the jog first
+        set start [expr {([lindex [lindex $ends 0] $along] + [lindex [lindex $ends 1] $along]) / 2}]
+        set step [expr {round(0.17 * $units)}]
+        set places {}
+        for {set k 0} {$k <= 30} {incr k} {
+            lappend places [expr {$start + $k * $step}]
+            if {$k} {
+                lappend places [expr {$start - $k * $step}]
+            }
+        }
+        foreach end_point $ends {
+            set places [linsert $places 0 [lindex $end_point $along]]
+        }
+        set half [expr {[[$rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]] getWidth] / 2}]
+        set spacing [edit_spacing $net $layer_name]
+        set tried 0
+        set done 0
+        foreach place $places {
+            set new_items {}
+            set boxes {}
+            set fits 1
+            foreach wire $wires bound $bounds {
+                lassign $wire index end
+                lassign $bound far low high
+                set item [lindex $items $index]
+                set far_along [lindex $far $along]
+                # The wire must still reach every join on it
+                set reach_low [expr {min($far_along, $place)}]
+                set reach_high [expr {max($far_along, $place)}]
+                if {$low < $reach_low || $high > $reach_high || $place == $far_along} {
+                    set fits 0
+                    break
+                }
+                set near [lindex $item $end]
+                lset near $along $place
+                lset near 2 ""
+                lset item $end $near
+                lappend new_items $item
+            }
+            if {!$fits} {
+                continue
+            }
+            set a [lrange [lindex $new_items 0 $first_end] 0 1]
+            set b [lrange [lindex $new_items 1 $second_end] 0 1]
+            set item [lindex $items $first_index]
+            lappend new_items [list seg [lindex $item 1] [lindex $item 2] [lindex $item 3] [list {*}$a ""] [list {*}$b ""]]
+            foreach new $new_items {
+                foreach box [item_boxes $new] {
+                    lassign $box name x1 y1 x2 y2
+                    if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax] ||
+                        ![box_clear $name [list $x1 $y1 $x2 $y2] $spacing [$net getName]]} {
+                        set fits 0
+                    }
+                }
+            }
+            if {!$fits} {
+                continue
+            }
+
+            # Write the wire and check the rules around the jog
+            set kept {}
+            set index 0
+            foreach item $items {
+                if {$index ni $drop && $index != $first_index && $index != $second_index} {
+                    lappend kept $item
+                }
+                incr index
+            }
+            write_wire_ops $net [item_ops [concat $kept $new_items]]
+            set around [list [expr {min([lindex $a 0], [lindex $b 0]) - 3 * $units}] [expr {min([lindex $a 1], [lindex $b 1]) - 3 * $units}] \
+                [expr {max([lindex $a 0], [lindex $b 0]) + 3 * $units}] [expr {max([lindex $a 1], [lindex $b 1]) + 3 * $units}]]
+            incr tried
+            set found [drc_count $around [$net getName]]
+            if {$found == 0} {
+                puts [format "trunk eco: %s jog on %s laid again at full width from (%.3f %.3f) to (%.3f %.3f)" [$net getName] $layer_name \
+                    [expr {[lindex $a 0] / 1000.0}] [expr {[lindex $a 1] / 1000.0}] [expr {[lindex $b 0] / 1000.0}] [expr {[lindex $b 1] / 1000.0}]]
+                set items [wire_items [read_wire_ops [$net getWire]]]
+                incr laid
+                set done 1
+                break
+            }
+            puts "trunk eco: [$net getName] jog laid again leaves $found rule violations, tried again"
+            write_wire_ops $net $old_ops
+            incr ::undone
+            if {$tried >= 5} {
+                break
+            }
+        }
+        if {!$done} {
+            puts "trunk eco: no clear place for the jog of [$net getName] on $layer_name"
+        }
+    }
+    return $laid
+}
+
 # Index the other nets' shapes around the trunks
 index_obstacles [wire_tiles $trunk_nets] 1 {} $edit_layers
 
@@ -466,6 +728,13 @@ foreach net $trunk_nets {
     }
 }
 puts "trunk eco: $shortened pin pieces shortened, $left left"
+
+# Lay the narrow jogs again
+set jogs 0
+dict for {net points} [trunk_faults $trunk_nets $piece_limit] {
+    incr jogs [slide_jogs $net $points]
+}
+puts "trunk eco: $jogs narrow jogs laid again at full width"
 
 # Report
 set faults [trunk_faults $trunk_nets $piece_limit]

@@ -680,8 +680,34 @@ proc mend_trunk_paths {nets} {
             set half [expr {[$layer_rule getWidth] / 2}]
             set ruled [expr {[lindex $ops [expr {$index + 1}] 0] eq "rule"}]
             set first [expr {$index + 1 + $ruled}]
-            if {[lindex $ops $first 0] ne "point" || [lindex $ops [expr {$first + 1}] 0] ne "point" ||
-                [lindex $ops [expr {$first + 2}] 0] eq "point"} {
+            if {[lindex $ops $first 0] ne "point" || [lindex $ops [expr {$first + 1}] 0] ne "point"} {
+                continue
+            }
+
+            # Widen a tapered path that turns corners
+            # The router also narrows a short jog round a neighbour into one path of several
+            # points. It takes the rule's width only where every segment of it keeps clear.
+            if {[lindex $ops [expr {$first + 2}] 0] eq "point"} {
+                if {$ruled} {
+                    continue
+                }
+                set clear 1
+                set last $first
+                while {[lindex $ops [expr {$last + 1}] 0] eq "point"} {
+                    lassign [lindex $ops $last] - x1 y1
+                    lassign [lindex $ops [expr {$last + 1}]] - x2 y2
+                    set box [segment_box $x1 $y1 $half $x2 $y2 $half $half]
+                    if {[lindex $box 0] < [$die xMin] || [lindex $box 1] < [$die yMin] ||
+                        [lindex $box 2] > [$die xMax] || [lindex $box 3] > [$die yMax] ||
+                        ![box_clear $layer_name $box $spacing [$net getName]]} {
+                        set clear 0
+                    }
+                    incr last
+                }
+                if {$clear} {
+                    lset ops $index [list path $layer $type $layer_rule]
+                    incr edits
+                }
                 continue
             }
             lassign [lindex $ops $first] - x1 y1
