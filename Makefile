@@ -47,7 +47,7 @@ KIT_VIEWS := $(foreach macro,$(MACROS),$(SETUP)/kit/$(macro)_TT_1p8V_25C.lib $(S
 LONGLIFE_SOURCES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(filter %.lib,$(KIT_SOURCES))
 CONSTRAINTS := $(wildcard constraints/*.sdc) $(SETUP)/longlife.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl flow/scan.tcl
-FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS) $(ROUTER_HOOKS)
+FLOW_INPUTS := $(FLOW_SCRIPTS) $(CONSTRAINTS) $(KIT_VIEWS)
 
 .PHONY: all synth floorplan pdn place early function signoff ci-compact check-floorplan check-sram-inputs check-cases check-ranker check-ranker-case check-review-case ci versions clean FORCE
 

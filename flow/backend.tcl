@@ -205,6 +205,10 @@ proc extract_corners {stem} {
             error "extraction: $corner left no $stem.$corner.spef, see $stem.$corner.extract.log"
         }
     }
+    if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+        source $::env(ROUTER_HOOKS)
+        time_gate_inputs_apart
+    }
     foreach corner $::corners {
         read_spef -corner $corner $stem.$corner.spef
     }

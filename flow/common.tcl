@@ -23,12 +23,6 @@ proc load_design {source} {
     }
     set_dont_use $dont_use
     source $platform/setRC.tcl
-
-    # Time gate inputs as sign-off does
-    if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
-        source $::env(ROUTER_HOOKS)
-        time_gate_inputs_apart
-    }
 }
 
 # Read the constraints

@@ -113,6 +113,14 @@ for {set added 0} {1} {} {
     if {$smallest >= -$balance_aim && $largest <= $balance_aim} {
         break
     }
+
+    # Stop where the slow corner meets the aim and every corner the limit
+    # The delay cells slow the slow corner more than the fast one, so an aim at both corners can
+    # lie between two steps, and the next cell would overshoot the limit at the slow corner.
+    set slow_gap [expr {[dict get $gaps $slow_corner] + $balance_offset}]
+    if {abs($slow_gap) <= $balance_aim && $smallest - $balance_offset >= -$balance_limit && $largest - $balance_offset <= $balance_limit} {
+        break
+    }
     if {$smallest < -$balance_aim} {
         set faster ""
         if {$delay_inst ne ""} {

@@ -6,6 +6,10 @@ source flow/backend.tcl
 load_design $backend_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+    time_gate_inputs_apart
+}
 foreach corner $corners {
     read_spef -corner $corner $backend_dir/5_route.$corner.spef
 }
@@ -70,8 +74,11 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     # so the repair of slews comes first.
     global_route -start_incremental
     repair_design
+    # Port budgets count from a register near the mean clock arrival, which the flow, with both
+    # corners loaded, picks differently from sign-off, and the flow read hold on the snapshot
+    # inputs up to 35 ps better than sign-off. Hold is repaired past that.
     repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.02
+    repair_timing -hold -hold_margin 0.05
     set locked {}
     set changed {}
     foreach inst [$block getInsts] {
