@@ -657,9 +657,9 @@ The compact outline keeps the widths and pitches of the grid. The pitches follow
 Timing in the flow
 ------------------
 
-The flow judges and repairs every layout with its own timing. It reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off, but it extracts the routed wires with the router's extractor, and sign-off with its own. On the release layout the router's extractor put about 0.29 fF more on every pin of a net, from the same rules files, so the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better (runs/013). The constraints, the corners loaded in one session and the SRAM views moved neither worst slack.
+The flow judges and repairs every layout with its own timing, which reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off. Each routed stage is extracted as sign-off extracts it, by OpenROAD's extractor with the kit's rules files and cut resistances, one corner in a session of its own, and timed with the inputs of a gate that share a net switching apart, as sign-off times them. Up to release 1.0 the flow took the router's own extractor, which put about 0.29 fF more on every pin of a net, so that the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better. With the extraction changed, the five worst setup and hold endpoints of both timers agreed within 1 ps on that layout (runs/013), and the flow's figures stand for sign-off's on register paths.
 
-The difference stays as a guard band. A layout that the flow closes with zero setup slack has about 0.35 ns at sign-off, which at 2.7% of the period leaves room for the routes that the next layout will change. Hold is the other way round, so the flow's hold figure must keep 32 ps more than the margin wanted at sign-off. Hold repair at global routing keeps 0.1 ns, which covers it, but the timing ECO repairs hold to 0.02 ns only, so after an ECO that repairs hold, the hold at sign-off rests on sign-off's own check. Extracting every routed stage as sign-off does made both timers agree within 1 ps on the release layout, but it would rebuild both layouts, and it is not part of this release.
+Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.1 ns at global routing and 0.05 ns in the timing ECO. The estimates before routing and the insertion check still use the router's extraction and stay about 0.3 fF a pin pessimistic.
 
 Long-life set-up
 ----------------

@@ -170,10 +170,10 @@ On the worst path the extra load made the data 0.347 ns later (11.740 ns from th
 
 One endpoint differed in the timer as well. With sign-off's parasitics, func.sdc and one corner, ``u_config_regs.request_rdata[21]`` read 0.398 ns in the router and 0.408 ns in sign-off. Its path passes an a222oi_1 (``_058275_``) whose inputs A2 and C1 share a net, as do B2 and C2. The router times such inputs as switching together unless told otherwise, which slowed that gate's output edge from 0.412 to 0.444 ns and the next stage by 11 ps.
 
-Change tried
-------------
+Change
+------
 
-A change on a branch, not adopted in this release, extracts every routed stage as sign-off does. ``extract_corners`` writes the stage's DEF, runs ``flow/extract.tcl`` in an OpenROAD session for each corner, with the cut resistances and the rules that sign-off uses, and reads the SPEF files back. ``load_design`` turns the joint timing of gate inputs off through a hook in tools/. The stage stops if the extraction fails or leaves no SPEF file, which was seen on an empty DEF and on an extractor that exits with an error.
+Commits d1628e9 (tools) and 9349045 (flow) extract every routed stage as sign-off does. ``extract_corners`` writes the stage's DEF, runs ``flow/extract.tcl`` in an OpenROAD session for each corner, with the cut resistances and the rules that sign-off uses, and reads the SPEF files back. The routed stages, once extracted, also turn the joint timing of gate inputs off through a hook in tools/. Turned off in every stage, as first committed, it changed the timing-driven placement and the clock tree of both outlines (the base tree's latest sink went from 3.359 to 3.499 ns before routing), so it now applies only where the routed parasitics are timed, and the stages before routing build the layouts of runs 011 and 014. The stage stops if the extraction fails or leaves no SPEF file, which was seen on an empty DEF and on an extractor that exits with an error.
 
 Run on the release database with flow.sdc and both corners loaded, the changed extraction wrote SPEF files whose totals and per-net ratios of capacitance and resistance equal sign-off's at both corners. The five worst setup and hold endpoints of both timers then agreed within 1 ps.
 
@@ -195,9 +195,9 @@ After the change, every endpoint that differs from sign-off by more than 5 ps is
 Effect on a rebuild
 -------------------
 
-The routed database of the rebuild (5_route.odb), extracted the new way, reads setup +0.261 ns and hold +0.061 ns, where the flow read -0.100 ns and +0.062 ns and the timing ECO added 52 cells. With the change the ECO finds no violation and passes the routed design on unchanged. A clean rebuild would therefore give a different layout of both outlines, whose sign-off slack should lie near +0.26 ns and +0.06 ns for the base outline, and the committed timing models would have to be refreshed. The flow keeps its own extraction in this release, and the specification's section Timing in the flow states the difference as a guard band.
+The routed database of the rebuild (5_route.odb), extracted the new way, reads setup +0.261 ns and hold +0.061 ns, where the flow read -0.100 ns and +0.062 ns and the timing ECO added 52 cells. With the change the ECO finds no violation and passes the routed design on unchanged. A clean rebuild therefore gives a different layout of both outlines, whose sign-off slack should lie near +0.26 ns and +0.06 ns for the base outline, and the committed timing models are refreshed with it. Run 015 gives the rebuilt figures.
 
 Not run
 -------
 
-No rebuild or sign-off with the change was run, and the layout of run 012 stands. The comparison covers the functional mode at ss_100C_1v60 and ff_n40C_1v95. The shift mode and tt_025C_1v80 were not compared. Estimates before routing still foretell the router's extractor, and the insertion check (``make check-insertion``) still extracts with it, so both stay about 0.3 fF a pin pessimistic. The hand-off views were not written from the new SPEF files.
+No rebuild or sign-off with the change was run here; run 015 is the rebuild. The comparison covers the functional mode at ss_100C_1v60 and ff_n40C_1v95. The shift mode and tt_025C_1v80 were not compared. Estimates before routing still foretell the router's extractor, and the insertion check (``make check-insertion``) still extracts with it, so both stay about 0.3 fF a pin pessimistic. The hand-off views were not written from the new SPEF files.

@@ -138,7 +138,7 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0
      - 50.54%
    * - 013
-     - b2c0690 (clean rebuild), timed again with an extraction as sign-off's (not adopted)
+     - b2c0690 (clean rebuild), timed again with the extraction of 9349045
      - timing of the routed database only, against its sign-off
      - 76,287 (layout of b2c0690)
      - +0.388 by sign-off, +0.040 by the flow, +0.387 by the changed flow
@@ -164,6 +164,6 @@ Records
 
 * 011-trunk-eco-signoff.rst: the trunk ECO stage on the routed database, and ``make signoff`` from a clean checkout with SIGNOFF PASS and no trunk exception.
 * 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
-* 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and a change that extracts as sign-off does, tried on the database and not adopted.
+* 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
 
 runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
