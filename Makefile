@@ -19,13 +19,15 @@ COMPACT_CORE_SIZE ?= 2379.12 1585.76
 ifeq ($(OUTLINE),base)
 CORE_SIZE := $(BASE_CORE_SIZE)
 LAYOUT := $(BUILD)
+VIEWS := views
 SIGNOFF_NAME := bsp
 SIGNOFF_VARS :=
 else ifeq ($(OUTLINE),compact)
 CORE_SIZE := $(COMPACT_CORE_SIZE)
 LAYOUT := $(BUILD)/compact
+VIEWS := views/compact
 SIGNOFF_NAME := bsp-compact
-SIGNOFF_VARS := -D outline=-compact -D layout=$(LAYOUT)
+SIGNOFF_VARS := -D outline=-compact -D layout=$(LAYOUT) -D views=$(VIEWS)
 else
 $(error no outline named $(OUTLINE): use base or compact)
 endif

@@ -97,10 +97,9 @@ views: $(VIEW_FILES) $(FINAL_FILES) $(FINAL)/bsp.gds
 COMMITTED_VIEWS := bsp.lef $(foreach corner,$(VIEW_CORNERS),bsp.$(corner).lib)
 
 refresh-views: views
-	@mkdir -p views
+	@mkdir -p $(VIEWS)
 	@for view in $(COMMITTED_VIEWS); do \
-	    committed=views/$(SIGNOFF_NAME)$${view#bsp}; \
-	    cp $(FINAL)/$$view $$committed && echo "refresh-views: $$committed"; \
+	    cp $(FINAL)/$$view $(VIEWS)/$$view && echo "refresh-views: $(VIEWS)/$$view"; \
 	done
 
 # Check the views as the chip's top uses them

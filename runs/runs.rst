@@ -147,6 +147,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - as run 012 (the rebuild's routing)
      - 0 (the rebuild's sign-off)
      - 50.54% (layout of b2c0690)
+   * - 014
+     - ca56b62 and its working versions, compact outline
+     - three arrangements to global routing, the third routed with no violation
+     - 75,447 (third arrangement, routed)
+     - +0.542, +0.425, +0.249 placed; +1.000 routed (third) by the flow
+     - 0
+     - +0.089 routed (third) by the flow
+     - 1,071, 2,511 and 1,333 gcell edges over capacity at global routing
+     - 0 (third)
+     - 65.01% at the floorplan, 69.52% at the end (third)
 
 Records
 -------
@@ -165,5 +175,6 @@ Records
 * 011-trunk-eco-signoff.rst: the trunk ECO stage on the routed database, and ``make signoff`` from a clean checkout with SIGNOFF PASS and no trunk exception.
 * 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
 * 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
+* 014-compact-arrangements.rst: three arrangements of the compact outline, the strips kept free of cells, and the GDS merge of macros turned MY.
 
 runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.

@@ -7,10 +7,11 @@ related_clocks = [["clk", "axi_clk"]]
 
 # Outline
 # The base outline is the default. The compact derivative runs with -D outline=-compact
-# -D layout=build/compact, as make signoff OUTLINE=compact gives them.
+# -D layout=build/compact -D views=views/compact, as make signoff OUTLINE=compact gives them.
 [vars]
 outline = ""
 layout = "build"
+views = "views"
 
 [files]
 synth = "build/flow/synth/bsp.v"
@@ -44,11 +45,11 @@ workload = "test=workload"
 
 # Committed hand-off views, refreshed by make refresh-views
 [[rebuilt]]
-committed = "views/bsp$outline.lef"
+committed = "$views/bsp.lef"
 built = "$layout/backend/final/bsp.lef"
 
 [[rebuilt]]
-committed = "views/bsp$outline.*.lib"
+committed = "$views/bsp.*.lib"
 built = "$layout/backend/final/bsp.*.lib"
 
 # The view check must miss no arc of the model
