@@ -216,12 +216,13 @@ function:
 	@$(call timed,signoff run signoff/bsp.toml -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/bsp.function)
 
 # Continuous integration
-# The compact outline shares the synthesis and goes through placement and the early sign-off.
+# The compact outline shares the synthesis and goes through placement, its floorplan check with
+# its failing cases, and the early sign-off.
 ci: function check-ranker check-ranker-case check-review-case place check-floorplan check-sram-inputs check-cases early equivalence \
     equivalence-case scan-sim scan-sim-case xcheck xcheck-case ci-compact
 
 ci-compact: $(SETUP)/synth/bsp.v
-	@$(MAKE) --no-print-directory OUTLINE=compact place check-floorplan early
+	@$(MAKE) --no-print-directory OUTLINE=compact place check-floorplan check-cases early
 
 # Whole sign-off
 # Every stage is built from the sources, then the sign-off command and the own checks judge the

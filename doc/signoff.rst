@@ -1,14 +1,14 @@
 Sign-off record
 ===============
 
-Release 1.0 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
+Release 1.1 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
 
-This page records the release's sign-off run. ``make signoff NUM_THREADS=8`` ran in a clean clone of commit fa72a2d with an empty home folder (run 012). It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. The sign-off command gave SIGNOFF PASS, with 32 checks passed and every figure held to the record of run 011, and every own check passed. The command did not judge the open item. Its goals hold only the whole mix's throughput, and the item's key has no colon, which makes it a row of the project's own. The release bars (``--release``), which fail while an item is open, were not asked for. The layout is that of run 010 (commit 2e2833b) with the trunk ECO stage's edits, which took the trunk report from three exceptions to none and left every other figure of run 010 unchanged to the precision given here.
+This page records the release's sign-off runs (run 015). ``make signoff NUM_THREADS=8`` ran for each outline in clean clones with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For the base outline the sign-off command gave SIGNOFF PASS with 31 checks at commit 15e9993, whose figures it wrote to runs/signoff.csv, and with 32 checks at commit 3c7973c, held to that record. For the compact outline it gave SIGNOFF PASS with 31 checks at commit 3c7973c, whose figures it wrote to the record. Every own check of both layouts passed. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for.
 
 Sign-off command
 ----------------
 
-The command takes its limits from the specification's limits (signoff/bsp.limits.toml). Times are those of run 012.
+The command takes its limits from the specification's limits (signoff/bsp.limits.toml), the same for both outlines. Figures are those of run 015, for the base outline first and the compact outline second where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - The limits equal the locked ones. 14 items of the design description
    * - rebuilt
      - pass
-     - The committed abstract and timing models in ``views/`` equal the ones just built
+     - The committed abstract and timing models in ``views/`` (base) and ``views/compact/`` equal the ones just built
    * - size, structure, rtl
      - pass
      - 61,586 cells from synthesis, of which 11,386 registers, and 7 items of the netlist's structure
@@ -40,7 +40,7 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - 2 crossings, the two reset synchronizers. The shift mode was not searched
    * - placement, macros, grid
      - pass
-     - 76,287 cells placed, 50.54% utilization. Seven macros on the grid
+     - 76,252 and 76,095 cells placed, 50.54% and 69.58% utilization. Seven macros on the grid
    * - routing, antenna, drc, lvs
      - pass
      - No router or DRC violation, no antenna violation, LVS clean. The macros are black boxes in DRC and LVS, density was not checked, and nets with a non-default rule were held to the LEF's spacing
@@ -49,25 +49,25 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - Extraction at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - slack
      - pass
-     - Setup +0.388 ns at ss_100C_1v60, hold +0.088 ns at ff_n40C_1v95 (functional and shift modes)
+     - Setup +0.261 and +1.255 ns at ss_100C_1v60, hold +0.062 and +0.090 ns at ff_n40C_1v95 (functional and shift modes)
    * - clocks
      - pass
-     - Clock-pin slew 117.0 ps at tt_025C_1v80. Port skew 0.060 ns for ``clk`` and 0.004 ns for ``s_axi_aclk`` at ss_100C_1v60
+     - Clock-pin slew 117.0 and 118.9 ps at tt_025C_1v80. Port skew 0.060 and 0.140 ns at ss_100C_1v60
    * - electrical, sdc, constrained, exceptions
      - pass
      - 46,236 timed endpoints, 8 exceptions over 124 endpoints. 150 listed macro pins held to the constraints' limits
    * - power, ir
      - pass
-     - 64.5 mW in the workload, of which 41.7 mW in the macros. Static IR drop 0.031% (0.55 mV), fed at the met5 pin shapes
+     - 64.5 and 64.8 mW in the workload, of which 41.7 mW in the macros. Static IR drop 0.031% (0.55 mV) in both, fed at the met5 pin shapes (68 and 69, and 58 of each net)
    * - goals
      - pass
-     - Four goals, among them the die area of 5,309,141 um2 (the frozen outline) and 10.0 updates per snapshot over the whole mix
+     - Four goals, among them the die area of at most 5,309,141 um2 (5,309,141 and 3,857,019 um2) and 10.0 updates per snapshot over the whole mix
    * - faults
      - pass
      - The planted fault ``dropped_arc`` fails the view check
    * - record
-     - pass
-     - 29 figures held to runs/signoff.csv, written by run 011
+     - pass (base at 3c7973c), not applicable in the runs that wrote it
+     - Written with ``--record`` in the base outline's run at 15e9993 and in the compact outline's run, and the base outline held to it at 3c7973c
    * - frozen, levels
      - not applicable
      - No frozen design and no hardened partition
@@ -84,16 +84,16 @@ Own checks
      - Figures
    * - Trunk report (``make check-trunks``)
      - pass
-     - No exception on 261 trunk nets and 7,226 trunk shapes, compared with 413,053 shapes of other nets, supplies and obstructions on met3 and met4. The trunk ECO mended 55 paths on 31 nets and shortened one met2 piece at a pin from 1.36 to 0.68 um (runs/011)
+     - No exception on 261 trunk nets in either outline. In the base outline the trunk ECO mended 70 paths on 37 nets, shortened one met2 piece at a pin from 1.36 to 0.68 um and laid one narrow met3 jog again at full width, and in the compact outline it mended 19 paths on 11 nets (runs/015)
    * - Insertion (``make check-insertion``)
      - pass
-     - Latest sink 3.296 ns at ss_100C_1v60 and 1.248 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.179 ns after the core tree's at the slow corner
+     - Latest sink 3.296 and 3.411 ns at ss_100C_1v60, 1.248 and 1.273 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.178 and 0.143 ns after the core tree's at the slow corner
    * - Utilization (``make check-utilization``)
      - pass
-     - 47.53% at the floorplan, 50.54% at the end
+     - 47.53% and 65.01% at the floorplan, 50.54% and 69.58% at the end
    * - View check (``make check-views``)
      - pass
-     - 360 arcs at each corner within the tolerances of the integration notes
+     - 360 arcs at each corner within the tolerances of the integration notes, in both outlines
    * - Scan shift simulation (``make scan-sim``)
      - pass
      - All 8 chains of the final netlist shift
@@ -104,7 +104,7 @@ Own checks
 Worst paths
 -----------
 
-The five worst setup paths of each mode at the slow corner and the five worst hold paths at the fast corner, from the sign-off command's timing (slack in ns). The shift mode's hold paths at the fast corner are those of the functional mode.
+The five worst setup paths of each mode at the slow corner and the five worst hold paths at the fast corner of the base outline, from the sign-off command's timing (slack in ns). The shift mode's hold paths at the fast corner are those of the functional mode. Those of the compact outline are in runs/015.
 
 .. list-table:: Functional mode, setup at ss_100C_1v60
    :header-rows: 1
@@ -113,21 +113,21 @@ The five worst setup paths of each mode at the slow corner and the five worst ho
    * - Start
      - End
      - Slack
-   * - ``u_energy_unit.stage1_magnitude_i[0][1]``
-     - ``u_energy_unit.stage2_cross_i[0][14]``
-     - 0.388
+   * - ``u_energy_unit.stage2_level[1][0]``
+     - ``u_energy_unit.stage3_accept_gap[1][32]``
+     - 0.262
    * - ``u_energy_unit.stage3_energy[1][20]``
      - ``u_energy_unit.decision_final[1]``
+     - 0.387
+   * - ``u_energy_unit.stage1_magnitude_i[0][1]``
+     - ``u_energy_unit.stage2_cross_i[0][14]``
      - 0.388
    * - ``g_lane[5].u_lane.g_slot[0].phasor[0]``
      - ``g_lane[5].u_lane.held_i[0][13]``
      - 0.401
    * - ``u_axi_slave.request_write``
      - ``u_config_regs.request_rdata[21]``
-     - 0.408
-   * - ``g_lane[5].u_lane.g_slot[0].phasor[0]``
-     - ``g_lane[5].u_lane.g_slot[0].accumulator_i[19]``
-     - 0.420
+     - 0.409
 
 .. list-table:: Functional mode, hold at ff_n40C_1v95
    :header-rows: 1
@@ -136,21 +136,21 @@ The five worst setup paths of each mode at the slow corner and the five worst ho
    * - Start
      - End
      - Slack
+   * - ``s_axi_wdata[18]`` (input port)
+     - ``u_axi_slave.wdata_in[18]``
+     - 0.062
+   * - ``s_axi_wdata[10]`` (input port)
+     - ``u_axi_slave.wdata_in[10]``
+     - 0.071
+   * - ``s_axi_bready`` (input port)
+     - ``u_axi_slave.s_axi_bvalid``
+     - 0.086
    * - ``g_lane[0].u_lane.g_slot[1].accumulator_q[19]``
      - ``g_lane[0].u_lane.held_q[1][11]`` (scan input)
      - 0.088
-   * - ``u_snapshot_in.sample_q[52]``
-     - ``g_lane[0].u_lane.x_q[4]``
-     - 0.092
-   * - ``u_snapshot_in.sample_i[55]``
-     - ``g_lane[0].u_lane.x_i[7]``
-     - 0.094
-   * - ``u_snapshot_in.sample_i[58]``
-     - ``g_lane[0].u_lane.x_i[10]``
-     - 0.096
-   * - ``u_snapshot_in.sample_q[44]``
-     - ``g_lane[1].u_lane.x_q[8]`` (scan input)
-     - 0.097
+   * - ``u_snapshot_in.sample_i[39]``
+     - ``g_lane[1].u_lane.x_i[4]``
+     - 0.088
 
 .. list-table:: Scan shift mode, setup at ss_100C_1v60
    :header-rows: 1
@@ -160,22 +160,22 @@ The five worst setup paths of each mode at the slow corner and the five worst ho
      - End
      - Slack
    * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[3]``
-     - 2.934
-   * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[6]``
-     - 2.955
-   * - ``s_axi_aresetn``
      - ``u_axi_slave.s_axi_rdata[7]``
-     - 2.999
+     - 2.998
    * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[31]``
-     - 3.016
+     - ``u_axi_slave.s_axi_rdata[5]``
+     - 3.041
    * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[28]``
-     - 3.038
+     - ``u_axi_slave.s_axi_rvalid``
+     - 3.151
+   * - ``s_axi_aresetn``
+     - ``u_axi_slave.s_axi_rdata[3]``
+     - 3.165
+   * - ``s_axi_aresetn``
+     - ``u_axi_slave.s_axi_rdata[10]``
+     - 3.174
 
-At the slow corner the worst hold slack is +0.393 ns in both modes (``s_axi_wvalid`` into ``u_axi_slave.wvalid_in``), and at the fast corner the worst setup slack is +4.852 ns in the functional mode and +5.428 ns in the shift mode.
+At the slow corner the worst hold slack is +0.393 ns in both modes, and at the fast corner the worst setup slack is +4.852 ns in the functional mode and +5.442 ns in the shift mode.
 
 Timing exceptions and macro pins
 --------------------------------

@@ -48,7 +48,7 @@ The workload first checks dispatch in a small search (R = 6, D = 1) in which roo
 
 Inside the window the testbench keeps reading ``DECISION_COUNT`` and compares it with the hypotheses that the commands seen so far have released (the roots, and four for every accept above the deepest level). The difference is a lower bound on the hypotheses queued, waiting in the ranker or in lanes. The run fails if a sample finds fewer than two per lane, if the search ends inside the window, if no decision falls in it, if ``SNAPSHOT_COUNT`` does not rise by exactly the snapshots sent, or if the search disagrees with the model. A rate below ten fails no run, because the sign-off goal judges it. Moved to 85% of the decisions, the window end fails this check in four of the five mixes.
 
-Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update, and one codebook fetch and one expanded child a cycle start at most eight hypotheses a snapshot, so it cannot reach ten.
+Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update and makes one decision, one codebook fetch a cycle starts at most eight hypotheses a snapshot, and the statistics macros take at most one decision's record a cycle, so it cannot reach ten.
 
 .. list-table:: Updates per snapshot by decision mix, ``+test=workload`` with ``+seed=1`` to ``+seed=16`` under the simulator of ``make check-ranker``, on commit 3ebf877
    :header-rows: 1
@@ -437,7 +437,7 @@ Own checks
    * - Target
      - What it checks, and its failing case
    * - ``make check-floorplan``
-     - Utilization with taps, outline, keep-outs, pin sides and counts, macro places and orientations, clock pins on met4, scan chains, routing layers. Fails on ``tests/cases/floorplan_queue_turned.tcl``
+     - Utilization with taps, outline, keep-outs, pin sides and counts, macro places and orientations, clock pins on met4, scan chains, routing layers, with the targets of each outline (``OUTLINE=compact`` for the compact one). Fails on ``tests/cases/floorplan_queue_turned.tcl`` in both outlines, which CI runs
    * - ``make check-sram-inputs``
      - No SRAM input is driven through a register with an asynchronous reset (finding L2). Fails on ``tests/cases/sram_inputs_async_select.tcl``
    * - ``make check-cases``
@@ -449,7 +449,7 @@ Own checks
    * - ``make equivalence``
      - The placed netlist is proved equal to the RTL with the scan controls at 0. Fails on a netlist with one gate swapped
    * - ``make check-views``
-     - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``
+     - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``, planted in each outline's views by its sign-off run
    * - ``make check-backend-cases``
      - The trunk report, the insertion check and the utilization check each fail on their bad inputs in ``tests/cases/routed/``, and the trunk ECO undoes every edit that meets a met3 wire laid after its shapes were indexed (``trunk_eco_blocked_piece.tcl``). The late-leaf case of the insertion check passed once the clock tree's insertion fell to 3.296 ns, and now slows its leaf twenty times instead of six
    * - ``make check-ranker``

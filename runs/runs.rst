@@ -157,6 +157,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 1,071, 2,511 and 1,333 gcell edges over capacity at global routing
      - 0 (third)
      - 65.01% at the floorplan, 69.52% at the end (third)
+   * - 015
+     - 15e9993 and 3c7973c, base and compact
+     - SIGNOFF PASS for both from clean checkouts, record written and compared, trunk reports clean
+     - 76,252 and 76,095
+     - +0.261 and +1.255 by sign-off, +0.261 and +1.235 by the flow
+     - 0
+     - +0.062 and +0.090 by sign-off, +0.061 and +0.088 by the flow
+     - none
+     - 0
+     - 50.54% and 69.58%
 
 Records
 -------
@@ -176,5 +186,6 @@ Records
 * 012-final-signoff.rst: ``make signoff`` from a clean checkout with the bench's places and crowding searches, a design-check failure on fourteen bench runs, and SIGNOFF PASS at twelve.
 * 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
 * 014-compact-arrangements.rst: three arrangements of the compact outline, the strips kept free of cells, and the GDS merge of macros turned MY.
+* 015-release-1.1-signoff.rst: ``make signoff`` of release 1.1 for both outlines from clean checkouts, the rebuilt check on the compact views' names, and the figures against release 1.0.
 
-runs/signoff.csv holds the figures of run 011, written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
+runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
