@@ -12,6 +12,18 @@ The first clone, of commit 15e9993, built both outlines. The base outline gave S
          fail views/bsp-compact.*.lib: 2 files are committed and 2 built: bsp-compact.ff_n40C_1v95.lib, bsp-compact.ss_100C_1v60.lib, bsp.ff_n40C_1v95.lib, bsp.ss_100C_1v60.lib
    SIGNOFF FAIL bsp-compact (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, record
 
+The second clone, of 3c7973c, built the same layouts, and both outlines passed, the base outline held to the record in all 29 of its figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS bsp-compact: 31 passed; not applicable: frozen, levels, record
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS bsp: 32 passed; not applicable: frozen, levels
+   trunks: 261 trunk nets, no exception
+   signoff: every check ran to its verdict
+
+The compact outline's sign-off command took 22 minutes and the base outline's 32, with the flows of both built in 33 minutes before them.
+
 The base outline's layout is that of release 1.0 up to routing. The routed stage, extracted as sign-off extracts it, read setup +0.261 ns and hold +0.061 ns, so the timing ECO passed it on unchanged, where in release 1.0 the router's extraction had read -0.100 ns and the ECO had added 52 cells. Without that ECO one trunk net kept a 0.3 um met3 jog beside a supply via, which the trunk ECO now lays again at full width 0.41 um to the west. The compact outline's timing ECO found 15 slew violations on data nets and repaired them with 771 new or changed cells.
 
 .. list-table:: Release 1.0 (run 012) against release 1.1 (this run)
