@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/backend.tcl
 set design $::env(CHECK_DESIGN)
 set report [open $::env(CHECK_REPORT) w]
 load_design $design
@@ -15,19 +16,13 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }
 
-# Extract the routed wires at each corner's RC
-# The slow corner takes the kit's maximum RC rules and the fast one its minimum rules.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach corner $corners rc {max min} {
-    set spef [file rootname $::env(CHECK_REPORT)].$corner.spef
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $spef
-    dict set spefs $corner $spef
-    puts "insertion: $corner parasitics extracted with the $rc rules into $spef"
-}
-dict for {corner spef} $spefs {
-    read_spef -corner $corner $spef
-}
+# Extract the routed wires at each corner
+# The router's own extractor puts about 0.3 fF more on every pin than sign-off, so the layout is
+# extracted from its DEF in a session per corner, as the routed stages extract it. The DEF, the
+# SPEF files and their logs are written beside the report.
+set stem [file rootname $::env(CHECK_REPORT)]
+puts "insertion: extracting each corner from $stem.def"
+extract_corners $stem
 
 # Limits
 set insertion_limit 3.5
