@@ -16,7 +16,8 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases
+.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases \
+    breakdown check-breakdown-case
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
 define backend_stage
@@ -177,3 +178,39 @@ check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	    done || exit 1; \
 	done
 	@echo "check-backend-cases: every bad input failed as expected"
+
+# Cells of the final layout by origin, and power by group at the sign-off workload
+# It builds nothing: it reads the checkpoints, the stage logs and the sign-off output as they were
+# last built, and fails on any of them that is missing or that it cannot read. BREAKDOWN_SIGNOFF
+# names the sign-off output and BREAKDOWN_REPORT the report, beside which a CSV file is written.
+BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+BREAKDOWN_REPORT ?= $(BACKEND)/reports/breakdown.txt
+BREAKDOWN_LEFS = $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_VIEWS))
+breakdown_run = python3 scripts/breakdown.py --setup $(1) --flow $(2) --backend $(3) --signoff $(4) --lef $(BREAKDOWN_LEFS) --report $(5)
+
+breakdown:
+	@$(call timed,$(call breakdown_run,$(SETUP),$(FLOW),$(BACKEND),$(BREAKDOWN_SIGNOFF),$(BREAKDOWN_REPORT)))
+
+# Bad inputs of the breakdown, each of which must stop it with the message that it names
+# Each case gets a tree of links to the built inputs and the log message table in BREAKDOWN_CASES,
+# and its script replaces one link there by a broken copy, so the build itself is never written.
+BREAKDOWN_CASES ?= $(BACKEND)/cases
+
+check-breakdown-case:
+	@for case in tests/cases/breakdown/*.py; do \
+	    out=$(BREAKDOWN_CASES)/breakdown_$$(basename $$case .py); \
+	    echo "check-breakdown-case: $$case must fail"; \
+	    rm -rf $$out && mkdir -p $$out || exit 1; \
+	    for part in setup:$(SETUP) flow:$(FLOW) backend:$(BACKEND) signoff:$(BREAKDOWN_SIGNOFF) messages.json:tools/layout_messages.json; do \
+	        source=$$(realpath -e $${part#*:}) && cp -rs $$source $$out/$${part%%:*} || exit 1; \
+	    done; \
+	    python3 $$case $$out || exit 1; \
+	    if $(call breakdown_run,$$out/setup,$$out/flow,$$out/backend,$$out/signoff,$$out/breakdown.txt) --messages $$out/messages.json > $$out/check.log 2>&1; then \
+	        echo "check-breakdown-case: $$case passed the breakdown"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+	        grep -q -E -- "$$expected" $$out/check.log || { echo "check-breakdown-case: $$case did not fail with: $$expected"; exit 1; }; \
+	    done || exit 1; \
+	    echo "check-breakdown-case: $$(grep -m1 'ERROR' $$out/check.log)"; \
+	done
+	@echo "check-breakdown-case: every bad input failed as expected"
