@@ -178,7 +178,7 @@ Long-life set-up
 Clocks
 ------
 
-Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 015, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
+Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 015, extracted as sign-off extracts (runs/016), from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +189,20 @@ Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` f
      - Latest sink, base and compact
    * - ss_100C_1v60
      - ``clk``
-     - 2.799 and 2.869 ns
-     - 3.296 and 3.411 ns
+     - 2.741 and 2.806 ns
+     - 3.241 and 3.318 ns
    * - ss_100C_1v60
      - ``s_axi_aclk``
-     - 2.977 and 3.012 ns
-     - 3.229 and 3.268 ns
+     - 2.926 and 2.957 ns
+     - 3.172 and 3.207 ns
    * - ff_n40C_1v95
      - ``clk``
-     - 1.062 and 1.083 ns
-     - 1.248 and 1.273 ns
+     - 1.070 and 1.081 ns
+     - 1.283 and 1.266 ns
    * - ff_n40C_1v95
      - ``s_axi_aclk``
-     - 1.137 and 1.180 ns
-     - 1.233 and 1.280 ns
+     - 1.126 and 1.167 ns
+     - 1.221 and 1.267 ns
 
 Port budgets
 ------------

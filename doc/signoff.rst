@@ -87,7 +87,7 @@ Own checks
      - No exception on 261 trunk nets in either outline. In the base outline the trunk ECO mended 70 paths on 37 nets, shortened one met2 piece at a pin from 1.36 to 0.68 um and laid one narrow met3 jog again at full width, and in the compact outline it mended 19 paths on 11 nets (runs/015)
    * - Insertion (``make check-insertion``)
      - pass
-     - Latest sink 3.296 and 3.411 ns at ss_100C_1v60, 1.248 and 1.273 ns at ff_n40C_1v95. The AXI tree's mean arrival is 0.178 and 0.143 ns after the core tree's at the slow corner
+     - Latest sink 3.241 and 3.318 ns at ss_100C_1v60, 1.283 and 1.266 ns at ff_n40C_1v95, extracted as sign-off extracts (runs/016). The AXI tree's mean arrival is 0.185 and 0.150 ns after the core tree's at the slow corner. The check of run 015 read the router's own extraction and gave 3.296 and 3.411 ns
    * - Utilization (``make check-utilization``)
      - pass
      - 47.53% and 65.01% at the floorplan, 50.54% and 69.58% at the end

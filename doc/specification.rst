@@ -560,7 +560,7 @@ Every channel between macros and every strip along the core edge carries a soft 
      - about 410
      - the command port (34)
 
-The snapshot pins enter the west edge in the strip above the statistics column, the command pins leave the east edge below the queue column, and the other pins stand on the south edge east of the statistics column. ``clk`` enters on met4 at the middle of the die's south edge (x = 1,200.1 um), which lies under the middle of the cells, so the trunk rises into the cells without threading a macro channel. The trunk reaches the clock pins of ``u_codebook1`` and ``u_codebook2`` through the channels west of them, that of ``u_codebook0`` along the strip above the statistics column and up the west channel, the statistics macros' clock pins on their east edges, which face the cells, and the queue macros' clock pins through the west mouth of the gap between them. The farthest clock pin, that of ``u_codebook0``, lies about 2.4 mm from ``clk`` along the routes, against about 2.9 mm in the base outline, but the latest sinks are lane registers in both outlines, because the trees below the lane clock gates are the deepest branches. The insertion measured 3.411 ns at ss_100C_1v60 after routing in runs/014 (3.296 ns in the base outline), inside the 3.5 ns limit with less margin. Turning ``u_codebook0`` to MY would put its clock and control pins on the channel east of it, which opens onto the cells, and was not tried.
+The snapshot pins enter the west edge in the strip above the statistics column, the command pins leave the east edge below the queue column, and the other pins stand on the south edge east of the statistics column. ``clk`` enters on met4 at the middle of the die's south edge (x = 1,200.1 um), which lies under the middle of the cells, so the trunk rises into the cells without threading a macro channel. The trunk reaches the clock pins of ``u_codebook1`` and ``u_codebook2`` through the channels west of them, that of ``u_codebook0`` along the strip above the statistics column and up the west channel, the statistics macros' clock pins on their east edges, which face the cells, and the queue macros' clock pins through the west mouth of the gap between them. The farthest clock pin, that of ``u_codebook0``, lies about 2.4 mm from ``clk`` along the routes, against about 2.9 mm in the base outline, but the latest sinks are lane registers in both outlines, because the trees below the lane clock gates are the deepest branches. The insertion measured 3.318 ns at ss_100C_1v60 after routing in runs/015 (3.241 ns in the base outline), extracted as sign-off extracts (runs/016), inside the 3.5 ns limit with less margin. Turning ``u_codebook0`` to MY would put its clock and control pins on the channel east of it, which opens onto the cells, and was not tried.
 
 The read data paths keep their half period, but their capture registers no longer sit at the data pins. The channels and strips that the data pins face are kept free of cells, so each capture register stands at the mouth, up to about 550 um from the farthest data pin (``u_stats0``, whose data leave along the south edge). A data pin drives at most 27.56 fF, about 300 um of met3 with the register, so repair puts a buffer beside each pin that drives further, inside the soft blockage, and the longest net from a ``dout0`` pin was 67 um in runs/014. The buffer and the wire to the mouth fit the half-cycle budget of about 5.4 ns many times over, and sign-off's setup check covers these paths.
 
@@ -659,7 +659,7 @@ Timing in the flow
 
 The flow judges and repairs every layout with its own timing, which reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off. Each routed stage is extracted as sign-off extracts it, by OpenROAD's extractor with the kit's rules files and cut resistances, one corner in a session of its own, and timed with the inputs of a gate that share a net switching apart, as sign-off times them. Up to release 1.0 the flow took the router's own extractor, which put about 0.29 fF more on every pin of a net, so that the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better. With the extraction changed, the five worst setup and hold endpoints of both timers agreed within 1 ps on that layout (runs/013), and the flow's figures stand for sign-off's on register paths.
 
-Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.1 ns at global routing and 0.05 ns in the timing ECO. The estimates before routing and the insertion check still use the router's extraction and stay about 0.3 fF a pin pessimistic.
+Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.1 ns at global routing and 0.05 ns in the timing ECO. The insertion check extracts the routed layout as the routed stages do (runs/016). The estimates before routing still use the router's own models.
 
 Long-life set-up
 ----------------

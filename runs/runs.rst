@@ -187,5 +187,7 @@ Records
 * 013-timing-correlation.rst: the flow's timing against sign-off's on the release database, the router's extraction as the cause, and the flow extracting as sign-off does.
 * 014-compact-arrangements.rst: three arrangements of the compact outline, the strips kept free of cells, and the GDS merge of macros turned MY.
 * 015-release-1.1-signoff.rst: ``make signoff`` of release 1.1 for both outlines from clean checkouts, the rebuilt check on the compact views' names, and the figures against release 1.0.
+* 016-cells-and-power-baseline.rst: release 1.1's cells by origin and power by group in both outlines, their causes, and the insertion check extracted as sign-off extracts.
+* 017-recovery-attempts.rst: placement without the placer's buffering, scan chains stitched by clock leaf, setup repair by sizing, RTL and inferred clock gates, and the clock insertion that ruled each out.
 
 runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
