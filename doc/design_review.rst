@@ -317,7 +317,7 @@ The compact outline changed the floorplan and the power grid, and the changed sp
    * - C3
      - The section gave no insertion budget, and the route to the clock pin of ``u_codebook0`` at the Insertion budget section's rate of 2 ns for 1.5 mm would take 3.1 ns.
      - medium
-     - The section gives the measured insertion, 3.411 ns after routing, and names the lane registers as the latest sinks.
+     - The section gives the measured insertion, 3.318 ns after routing with sign-off's extraction (3.411 ns with the router's, run 015), and names the lane registers as the latest sinks.
      - ``make OUTLINE=compact check-insertion``, run 015
    * - C4
      - The clock pin of ``u_codebook0`` faces the west channel, not a channel between codebook macros, so its trunk runs along the cell-free strip above the statistics column.
