@@ -167,6 +167,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.54% and 69.58%
+   * - 016
+     - 3c7973c, base and compact
+     - breakdown of run 015's final layouts
+     - 76,252 and 76,095, of which 14,666 and 14,509 added by the layout
+     - as run 015
+     - 0
+     - as run 015
+     - none
+     - 0
+     - 50.54% and 69.58%
+   * - 017
+     - de754f4 (attempt 3) and 9542f33 (attempt 4), base
+     - final stage, sign-off not run
+     - 67,332 and 70,778
+     - +0.458 and +0.314 by the flow
+     - 0
+     - +0.089 and +0.075 by the flow
+     - none
+     - 0 and 0
+     - 51.00% and 50.78%
 
 Records
 -------
