@@ -88,7 +88,7 @@ Results
 
 Attempt 1 met the cell aim with room (6,007 against 7,000) and gained setup, and the hold buffers fell from 996 to 106 after the tree. Its tree came 0.145 ns later than 1.1's. The trees of attempt 1's placement were built with leaf clusters of 20 to 64 (twelve sizes): the best gave 3.269 ns, the others 3.32 to 3.90 ns. Attempt 1 also left two slew violations after the ECO (16 before it) and three trunk nets whose pieces the trunk ECO could not shorten, so its layout would have failed transition and the trunk report as well.
 
-Attempt 2 kept the placer's buffering, so that the registers land as in 1.1, and took the placer's buffers out after the tree. On 1.1's own placement this kept 1.1's tree exactly (3.086 ns trial, 3.362 ns after it), but only buffers go: 6,393 of the placer's 12,473 cells are inverters, which stay, and ``repair_design`` then added 2,062 buffers, so the tree stage ended at 70,064 cells. With the RTL gates the netlist and thus the placement change, and the base tree came 0.33 ns later than 1.1's. The base run was stopped after the tree.
+Attempt 2 kept the placer's buffering, so that the registers land as in 1.1, and took the placer's buffers out after the tree. On 1.1's own placement this kept 1.1's tree exactly (3.086 ns trial, 3.362 ns after it), but only buffers go: 6,393 of the placer's 12,473 cells are inverters, which stay, and ``repair_design`` then added 2,062 buffers, so the tree stage ended at 70,064 cells. With the RTL gates the netlist and thus the placement change, and the base tree came 0.24 ns later than 1.1's in trial and 0.26 ns later after it was built (3.616 against 3.359 ns). The base run was stopped after the tree.
 
 Attempt 3 met the cell aim in the base outline (+6,090) with setup +0.458 ns and hold +0.089 ns after its ECO, and its latest sinks were again lane registers, 0.059 ns later than 1.1's. Its trunk ECO left one trunk net with a piece over 1.0 um. In the compact outline the core tree came out 0.068 ns earlier than 1.1's after routing, but the AXI tree, balanced to the core tree before routing, ended 0.056 ns past 1.1's latest sink, and the router left three rule violations, so the stage stopped.
 
@@ -146,7 +146,7 @@ In the base outline the latest sink is the same lane register as in 1.1 (``g_lan
 What limits
 -----------
 
-The clock tree. Its latest sink moves by 0.2 to 0.8 ns between builds with the leaf cluster size and with small changes of placement, and release 1.1's base tree (3.086 ns in trial) lies at the low end of that spread. Every change of netlist or placement tried here gave a tree 0.15 to 0.33 ns later, which the requirement that the latest sink come no later than 1.1's rules out, although each stays under the 3.5 ns limit. A tree whose trunk is planned rather than left to the builder's clustering would take that spread away, and was not tried.
+The clock tree. Its latest sink moves by 0.2 to 0.8 ns between builds with the leaf cluster size and with small changes of placement, and release 1.1's base tree (3.086 ns in trial) lies at the low end of that spread. Every change of netlist or placement tried here gave a tree whose best trial lay 0.07 to 0.24 ns above 1.1's, and the routed latest sinks came 0.06 to 0.15 ns later, which the requirement that the latest sink come no later than 1.1's rules out, although each stays under the 3.5 ns limit. Trials on the same placements with other settings did not find an earlier tree: leaf clusters of 20 to 64, a skew bound of 0.15 or 0.2 ns instead of 0.3 ns, only the strongest clock cells, the clock gates moved to the middle of their registers, a longest tree wire of 300 or 450 um, and a clock-path transition limit of 0.30 ns instead of 0.26 ns each gave best trials of 3.16 to 3.66 ns. On 1.1's own placement the gates moved to the middle gave 3.38 ns and the 0.30 ns limit 3.37 ns, against its 3.086 ns. The builder's latest sink also moves by about 20 ps with the data nets routed around an unchanged tree (attempt 4). A tree whose trunk is planned rather than left to the builder's clustering would take that spread away, and was not tried.
 
 The cell aim was met by attempts 1 and 3 (+6,007 and +6,090) and the power aim by the RTL gates (34% in attempt 2's compact layout), but each of these changes the netlist or the placement, and with it the tree. Even release 1.1's own tree, kept in attempt 4, comes out some 20 ps later when the data nets around it are routed otherwise, so the latest sink of release 1.1 is a bound that routing noise alone can break.
 
