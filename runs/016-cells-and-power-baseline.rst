@@ -115,7 +115,8 @@ The causes were read from the base outline's checkpoints, with the router's time
 * Placement buffering (12,473 cells). The timing-driven placer buffers and sizes as it spreads the cells. Every one of its buffers sits on a net whose driver has 0.5 ns or more of setup slack, and 5,765 on nets with 4 ns or more. 1,032 build the scan enable's tree (11,398 pins), 619 the phasor broadcast from the codebook fetch into the ten lanes, and 4,049 sit at fanout 1 inside the lanes' multiply-accumulate, behind weak gates that drive full-adder inputs.
 * Setup repair (5,598 cells). The repair after the tree rebuilt logic and buffered nets on the lanes' multiply-accumulate (2,725), the ranker (934) and the energy unit's decision compare (540). Before it ran, setup stood at +0.257 ns, and sizing alone meets the margin there: on the same placed tree, a repair by sizing and pin swaps reached +0.615 ns with no new cell, where the full repair added 3,688 buffers.
 * Hold repair (996 cells). 870 pad scan shift links, a flop's output straight into the next flop's scan input across two leaf nets of the tree. Of the rest, 93 are functional (41 into the energy unit from the lanes, 28 in the AXI slave across the two trees, 21 on the lanes' snapshot capture) and 24 on ports. The chains were stitched after the first placement, before the tree existed, so a link joins flops of different leaves as often as not.
-* Power. The clock network and the registers on the free clock take 21.3 of the standard cells' 22.9 mW. Logic, at the workload's low activity, takes under 1 mW, so the layout's buffers cost area and leakage but little power. The largest groups of free-clocked registers that load only on a write are the statistics unit's record buffer (848 bits), the command queue's storage (480 bits) and the queue regions' entry registers (336 bits).
+* Slew and load repair placed only 219 buffers at placement and 4 at routing (179 of them in the final layout), because the placer's own buffers had already split the long and high-fanout nets. Its nets were not read one by one.
+* Power. The clock network and the registers on the free clock take 21.3 of the standard cells' 22.9 mW. Logic, at the workload's low activity, takes under 1 mW, so the layout's buffers cost area and leakage but little power. The macros' Liberty figure (13.66 mW, 13.55 mW of it internal) follows their input activity, and whether the SRAM inputs toggle while a macro is deselected was not read. The largest groups of free-clocked registers that load only on a write are the statistics unit's record buffer (848 bits), the command queue's storage (480 bits) and the queue regions' entry registers (336 bits).
 
 Insertion check
 ---------------
