@@ -187,6 +187,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0 and 0
      - 51.00% and 50.78%
+   * - 018
+     - a7fe481, base and compact
+     - SIGNOFF PASS for both from clean checkouts, held to the record, trunk reports clean
+     - 76,252 and 76,095
+     - +0.261 and +1.255 by sign-off
+     - 0
+     - +0.062 and +0.090 by sign-off
+     - none
+     - 0
+     - 50.54% and 69.58%
 
 Records
 -------
@@ -209,5 +219,6 @@ Records
 * 015-release-1.1-signoff.rst: ``make signoff`` of release 1.1 for both outlines from clean checkouts, the rebuilt check on the compact views' names, and the figures against release 1.0.
 * 016-cells-and-power-baseline.rst: release 1.1's cells by origin and power by group in both outlines, their causes, and the insertion check extracted as sign-off extracts.
 * 017-recovery-attempts.rst: placement without the placer's buffering, scan chains stitched by clock leaf, setup repair by sizing, RTL and inferred clock gates, and the clock insertion that ruled each out.
+* 018-signoff-with-sign-off-extraction.rst: ``make signoff`` of both outlines from a clean checkout with the insertion check extracting as sign-off does, and the breakdown in the clean build.
 
 runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
