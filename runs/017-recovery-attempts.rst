@@ -1,7 +1,7 @@
 Run 017: recovery of cells and power, attempts
 ================================================
 
-Release 1.2 aims, in each outline, at a layout that adds at most 7,000 cells to the synthesized netlist and at standard cells that take at least 15% less power in the workload than release 1.1 (run 016: 22.88 mW base, 23.16 mW compact), with every margin of 1.1 kept: setup +0.2 ns at ss_100C_1v60, hold +0.05 ns at ff_n40C_1v95, the latest clock sink no later than 1.1's (3.241 ns base and 3.318 ns compact, extracted as sign-off extracts), trunks without exception, and transition, IR drop and clock-pin slew as before. The changes below were judged at the tree and, where they got that far, after routing. The three attempts that changed the netlist or the placement gave a later clock tree. A fourth took only the changes that act once the tree is built, which keeps release 1.1's tree, and still came out 21 ps later after routing in the base outline and left five slew violations in the compact one. None of them is part of the flow on main. They stand on the branches ``recovery`` (attempts 1 to 3, flow at 2222425, 622638e and de754f4), ``rtl-gates`` (the RTL clock gates at c568aef) and ``r12`` (attempt 4 at 9542f33).
+Release 1.2 aims, in each outline, at a layout that adds at most 7,000 cells to the synthesized netlist and at standard cells that take at least 15% less power in the workload than release 1.1 (run 016: 22.88 mW base, 23.16 mW compact), with every margin of 1.1 kept: setup +0.2 ns at ss_100C_1v60, hold +0.05 ns at ff_n40C_1v95, the latest clock sink no later than 1.1's (3.241 ns base and 3.318 ns compact, extracted as sign-off extracts), trunks without exception, and transition, IR drop and clock-pin slew as before. The changes below were judged at the tree and, where they got that far, after routing. The three attempts that changed the netlist or the placement gave a later clock tree. A fourth took only the changes that act once the tree is built, which keeps release 1.1's tree, and still came out 21 ps later after routing in the base outline and left five slew violations in the compact one. None of them is part of the flow on main. They stand on the branches ``recovery`` (attempts 1 to 3, flow at 807b548, d733838 and 97e1a79), ``rtl-gates`` (the RTL clock gates at c568aef) and ``r12`` (attempt 4 at 467323d).
 
 Every figure below comes from the flow's own reports (``make finish`` with 8 threads, routed stages extracted as sign-off extracts). The sign-off command was not run on any of these layouts.
 

@@ -178,7 +178,7 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0
      - 50.54% and 69.58%
    * - 017
-     - de754f4 (attempt 3) and 9542f33 (attempt 4), base
+     - 97e1a79 (attempt 3) and 467323d (attempt 4), base
      - final stage, sign-off not run
      - 67,332 and 70,778
      - +0.458 and +0.314 by the flow
