@@ -197,6 +197,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.54% and 69.58%
+   * - 019
+     - 1579869 (base) and f52b64c (compact), branch r13
+     - base: routing, stopped on one rule violation; compact: final stage, sign-off not run but for its power check
+     - 66,605 after the tree and 70,344
+     - +0.429 and +0.342 by the flow
+     - 0
+     - +0.084 and +0.074 by the flow
+     - none
+     - 1 and 0, with 7 slew violations in the compact outline
+     - 50.64% after the tree and 69.75%
 
 Records
 -------
@@ -220,5 +230,6 @@ Records
 * 016-cells-and-power-baseline.rst: release 1.1's cells by origin and power by group in both outlines, their causes, and the insertion check extracted as sign-off extracts.
 * 017-recovery-attempts.rst: placement without the placer's buffering, scan chains stitched by clock leaf, setup repair by sizing, RTL and inferred clock gates, and the clock insertion that ruled each out.
 * 018-signoff-with-sign-off-extraction.rst: ``make signoff`` of both outlines from a clean checkout with the insertion check extracting as sign-off does, and the breakdown in the clean build.
+* 019-recovery-attempt-5.rst: where the latest clock sink comes from, gates split by span and a trunk of their own, the tree's late branches trimmed after it is built, and the margins at global routing and in the ECO.
 
 runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
