@@ -65,7 +65,7 @@ First route (1579869, the route and ECO stages of run 017):
 Second route (f52b64c): the repair at global routing keeps a fifth of each slew and load limit in hand and repairs setup to 0.3 ns, and the ECO repairs setup by sizing first.
 
 * Compact: setup reached only +0.079 ns at global routing, -0.243 ns on the same port path after routing, with 63 slew violations. The ECO mended it by sizing, with 179 new or changed cells: setup +0.342 ns and hold +0.074 ns, but 7 slew violations stayed. The latest sink came at 3.230 ns, 88 ps before release 1.1's, and the final layout holds 70,344 cells, 9,102 more than synthesis (61,242), against the aim of 7,000: the margins added about 3,700 cells in routing.
-* Base: the detailed placement after the repair at global routing stopped (DPL-0033): the copy ``u_scheduler.u_ranker.u_clock_gate.gate_cell_part3`` of the ranker's gate overlapped a tap cell and failed its padding check.
+* Base: the routing stage stopped at its placement check before the rule check: the copy ``u_scheduler.u_ranker.u_clock_gate.gate_cell_part3`` of the ranker's gate overlapped a tap cell and failed its padding check. A late round of the stage's trunk repair, which shifts clock cells along their rows to clear room for the via stacks on their pins, had moved it by four sites onto the tap.
 
 Results
 -------
@@ -110,6 +110,6 @@ What limits
 
 * The latest clock sink. Trimming moves it by tens of picoseconds, where routing alone moves it by about as much (0.12 to 0.23 ns between the trimmed estimate and the routed figure), so the base outline's 7 ps is no margin. The tree builder holds every branch to its slowest one and taps the gates at its leaf depth, and neither splitting the gates by span nor a trunk of their own brought the taps earlier.
 * The compact outline's port paths and slews without the placer's buffering. The margins that mend them at global routing cost the cell aim there, and the ECO still left seven slew violations.
-* The base outline's second route stopped in detailed placement on a gate copy beside a tap cell, which was not mended.
+* The base outline's second route stopped on a gate copy that the trunk repair had shifted onto a tap cell, which was not mended.
 
 Not run: the sign-off command on either layout, but for the power check named above; the own checks, the views, and the GDS merge's DRC and LVS. The breakdown ran on the compact layout only and stopped as told above. The base outline was not finished with the second route, its placement stop was not mended, and its power was not measured.
