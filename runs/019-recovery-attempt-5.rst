@@ -10,12 +10,12 @@ Where the latest sink comes from
 
 In release 1.1's base layout (run 018's clean build) the latest sink is a lane register 3.241 ns after the clock edge: 0.155 ns to the port, four tree inverters to the lane gate's input at 1.304 ns, 0.527 ns through the gate, and six levels behind it. Behind lane 0's gate the sinks spread from 2.775 to 3.241 ns, so one branch of one lane's tree sets the figure. The free-running registers lie at 2.893 to 3.005 ns, held back by the builder to balance them against the gated ones.
 
-In attempt 3's base layout the lane gates are split, and the trees behind the copies take 0.5 to 1.2 ns with a spread of some 10 to 20 ps each. The gates' inputs, though, lie at 1.45 to 2.01 ns: the builder taps every gate at the depth of its leaf clusters and holds the gates with short trees back to the slowest, so that gated and free registers all end at 2.95 to 3.30 ns. The latest sink is then set by the slowest tree behind a gate plus the earliest tap, and the rest of the tree is delayed to meet it.
+In attempt 3's base layout the lane gates are split, and the trees behind the copies take 0.5 to 1.2 ns, most of them with a spread of 10 to 20 ps. The gates' inputs, though, lie at 1.45 to 2.01 ns: the builder taps every gate at the depth of its leaf clusters and holds the gates with short trees back to the slowest, so that gated and free registers all end at 2.95 to 3.30 ns. The latest sink is then set by the slowest tree behind a gate plus the earliest tap, and the rest of the tree is delayed to meet it.
 
 Two probes on attempt 3's placement tried to take that delay away at its source, and neither did:
 
-* Gates split by span instead of by count (each copy's registers within 250, 400 or 600 um, giving 119, 77 and 44 gates). The trees behind the copies fell to 0.44 to 0.86 ns, but the builder tapped the gates at 1.75 to 2.22 ns and held the free registers at 2.88 to 3.08 ns. The best trial of four cluster sizes gave 3.301, 3.218 and 3.335 ns with the maximum RC rules, against 3.174 ns for attempt 3; the other sizes gave up to 3.864 ns.
-* A trunk of its own from the clock port to the gates, and another to the rest, each built by the tree builder as a separate net (77 gates, spans of 400 um). The gates' inputs came at 2.03 to 2.57 ns, and the latest sinks at 3.415 and 3.617 ns for clusters of 40 and 32.
+* Gates split by span instead of by count (each copy's registers within 250, 400 or 600 um, giving 119, 77 and 44 gates). At 400 um the trees behind the copies fell to 0.44 to 0.86 ns, but the builder tapped the gates at 1.45 to 2.22 ns and held the free registers at 2.88 to 3.08 ns. The best trial of four cluster sizes gave 3.301, 3.218 and 3.335 ns with the maximum RC rules, against 3.174 ns for attempt 3; the other sizes gave up to 3.864 ns.
+* A trunk of its own from the clock port to the gates, and another to the rest, each built by the tree builder as a separate net (77 gates, spans of 400 um). The gates' inputs came at 1.72 to 2.57 ns (clusters of 40) and 1.97 to 2.75 ns (32), and the latest sinks at 3.415 and 3.617 ns.
 
 The trim
 --------
@@ -64,7 +64,7 @@ First route (1579869, the route and ECO stages of run 017):
 
 Second route (f52b64c): the repair at global routing keeps a fifth of each slew and load limit in hand and repairs setup to 0.3 ns, and the ECO repairs setup by sizing first.
 
-* Compact: setup reached only +0.079 ns at global routing, -0.243 ns on the same port path after routing, with 63 slew violations. The ECO mended it by sizing, with 179 new or changed cells: setup +0.342 ns and hold +0.074 ns, but 7 slew violations stayed. The latest sink came at 3.230 ns, 88 ps before release 1.1's, and the final layout holds 70,344 cells, 9,102 more than synthesis (61,242), against the aim of 7,000: the margins added about 3,700 cells in routing.
+* Compact: setup reached only +0.079 ns at global routing, -0.243 ns on the same port path after routing, with 63 slew violations. The ECO mended it by sizing, with 179 new or changed cells: setup +0.342 ns and hold +0.074 ns, but 7 slew violations stayed. The latest sink came at 3.230 ns, 88 ps before release 1.1's, and the final layout holds 70,344 cells, 9,102 more than synthesis (61,242), against the aim of 7,000. The routing stage, with these margins, added 3,742 cells.
 * Base: the routing stage stopped at its placement check before the rule check: the copy ``u_scheduler.u_ranker.u_clock_gate.gate_cell_part3`` of the ranker's gate overlapped a tap cell and failed its padding check. A late round of the stage's trunk repair, which shifts clock cells along their rows to clear room for the via stacks on their pins, had moved it by four sites onto the tap.
 
 Results
@@ -108,7 +108,7 @@ The sign-off command's power check alone (``signoff run signoff/bsp.toml --only 
 What limits
 -----------
 
-* The latest clock sink. Trimming moves it by tens of picoseconds, where routing alone moves it by about as much (0.12 to 0.23 ns between the trimmed estimate and the routed figure), so the base outline's 7 ps is no margin. The tree builder holds every branch to its slowest one and taps the gates at its leaf depth, and neither splitting the gates by span nor a trunk of their own brought the taps earlier.
+* The latest clock sink. Trimming moves it by tens of picoseconds, but what routing adds to the estimate with the maximum RC rules ranged from 0.12 to 0.23 ns over the layouts of runs 017 and 019 and release 1.1, a spread larger than the trim's gain, so the base outline's 7 ps is no margin. The tree builder holds every branch to its slowest one and taps the gates at its leaf depth, and neither splitting the gates by span nor a trunk of their own brought the taps earlier.
 * The compact outline's port paths and slews without the placer's buffering. The margins that mend them at global routing cost the cell aim there, and the ECO still left seven slew violations.
 * The base outline's second route stopped on a gate copy that the trunk repair had shifted onto a tap cell, which was not mended.
 
