@@ -207,6 +207,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 1 and 0, with 7 slew violations in the compact outline
      - 50.64% after the tree and 69.75%
+   * - 020
+     - b17d8d2 (base), branch r14
+     - base: final stage, trunk check with 3 exceptions; compact: routing stopped at its placement check
+     - 70,790 (base)
+     - +0.304 by the flow
+     - 0
+     - +0.082 by the flow
+     - none
+     - 0
+     - 50.73%
 
 Records
 -------
@@ -231,5 +241,6 @@ Records
 * 017-recovery-attempts.rst: placement without the placer's buffering, scan chains stitched by clock leaf, setup repair by sizing, RTL and inferred clock gates, and the clock insertion that ruled each out.
 * 018-signoff-with-sign-off-extraction.rst: ``make signoff`` of both outlines from a clean checkout with the insertion check extracting as sign-off does, and the breakdown in the clean build.
 * 019-recovery-attempt-5.rst: where the latest clock sink comes from, gates split by span and a trunk of their own, the tree's late branches trimmed after it is built, and the margins at global routing and in the ECO.
+* 020-recovery-attempt-6.rst: release 1.1's placement and tree, trimmed in each tree trial, with the ECO in rounds: the base outline's latest sink 47 ps earlier than 1.1's, three trunk exceptions, and the compact outline's routing stop.
 
 runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
