@@ -52,7 +52,7 @@ The layout was built at b17d8d2, the first of the three mends.
      - 64.54 mW, standard cells 22.88 mW
      - 64.59 mW, standard cells 22.92 mW
 
-Without the placer's buffers, which go once the tree stands, the tree stage ended at 70,063 cells, with setup at -0.664 ns before its repair, which sizing first took to +0.371 ns. Routing added 561 cells and the ECO 166 in one round, which mended the six slew violations that routing left. The scan chains, stitched again by clock leaf, cross between leaf nets at 712 links.
+Without the placer's buffers, which go once the tree stands, the tree stage ended at 70,063 cells, with setup at -0.664 ns before its repair, which sizing first took to +0.371 ns. Routing added 561 cells and the ECO 166 in one round, which mended the eight slew violations that routing left. The scan chains, stitched again by clock leaf, cross between leaf nets at 712 links.
 
 The latest sink came 47 ps before release 1.1's, where attempt 4, with the same tree untrimmed, came 21 ps after it. The trunk check found three exceptions: met1 and met2 pieces of 0.17 to 1.36 um that are no via stack piece beside a pin, on the nets ``clknet_0__000449_`` and ``clknet_2_1_0__000449_``, below the lane gates' trees. The trunk ECO, which counts only pieces over 1.0 um and tapers, had reported none left. The power is release 1.1's, since the clock network and the registers are unchanged.
 
