@@ -67,6 +67,8 @@ Second route (f52b64c): the repair at global routing keeps a fifth of each slew 
 * Compact: setup reached only +0.079 ns at global routing, -0.243 ns on the same port path after routing, with 63 slew violations. The ECO mended it by sizing, with 179 new or changed cells: setup +0.342 ns and hold +0.074 ns, but 7 slew violations stayed. The latest sink came at 3.230 ns, 88 ps before release 1.1's, and the final layout holds 70,344 cells, 9,102 more than synthesis (61,242), against the aim of 7,000. The routing stage, with these margins, added 3,742 cells.
 * Base: the routing stage stopped at its placement check before the rule check: the copy ``u_scheduler.u_ranker.u_clock_gate.gate_cell_part3`` of the ranker's gate overlapped a tap cell and failed its padding check. A late round of the stage's trunk repair, which shifts clock cells along their rows to clear room for the via stacks on their pins, had moved it by four sites onto the tap.
 
+A third compact run, with the content of 79a5cff on the same branch, trimmed in each tree trial (which kept the same tree) and repaired in the ECO in rounds, with a fifth of each slew and load limit in hand. The rounds took setup from -0.243 to +0.198, +0.012 and +0.043 ns and the slew violations from 63 to 10, 5 and 2, and the trunk ECO then left six trunk nets with pieces over 1.0 um or tapers. The layout ended at 70,777 cells.
+
 Results
 -------
 
