@@ -40,3 +40,10 @@ proc first_nets_options {nets} {
 proc time_gate_inputs_apart {} {
     set_joint_inputs 0
 }
+
+# Repair setup by sizing and pin swaps alone
+# The full setup repair also rebuffers and rebuilds logic on nets that already meet the margin:
+# on the placed tree of release 1.1 it added 3,688 buffers after sizing alone had met it.
+proc repair_setup_by_sizing {margin} {
+    repair_timing -setup -setup_margin $margin -sequence {size swap}
+}
