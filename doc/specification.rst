@@ -353,7 +353,7 @@ Modes
      - 1, 1
      - Both 50 ns (20 MHz)
 
-Every register is a scan register, in eight chains stitched by location. The ``axi_clk`` registers form chain 7 alone. No chain ends on the first stage of a synchronizer. The clock gates are sdlclkp cells with their test enable on ``scan_en``.
+Every register is a scan register, in eight chains stitched by location. The ``axi_clk`` registers form chain 7 alone. The chains are stitched after the first placement and again once the clock tree is built, when each chain keeps its registers and takes those of one leaf net of the tree one after another. A shift link from one leaf net to another needs hold buffers where the leaves' clocks differ, and such links took 870 of release 1.1's 996 hold buffers. No chain ends on the first stage of a synchronizer. The clock gates are sdlclkp cells with their test enable on ``scan_en``.
 
 Resets
 ------
@@ -659,7 +659,7 @@ Timing in the flow
 
 The flow judges and repairs every layout with its own timing, which reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off. Each routed stage is extracted as sign-off extracts it, by OpenROAD's extractor with the kit's rules files and cut resistances, one corner in a session of its own, and timed with the inputs of a gate that share a net switching apart, as sign-off times them. Up to release 1.0 the flow took the router's own extractor, which put about 0.29 fF more on every pin of a net, so that the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better. With the extraction changed, the five worst setup and hold endpoints of both timers agreed within 1 ps on that layout (runs/013), and the flow's figures stand for sign-off's on register paths.
 
-Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.1 ns at global routing and 0.05 ns in the timing ECO. The insertion check extracts the routed layout as the routed stages do (runs/016). The estimates before routing still use the router's own models.
+Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.085 ns at global routing, the 0.05 ns aim and those 35 ps, and 0.05 ns in the timing ECO. Setup repair sizes cells and swaps pins first, and rebuffers or rebuilds logic only where that leaves setup short of its margin. On release 1.1's placed tree sizing alone reached +0.615 ns with no new cell, where the full repair added 3,688 buffers (runs/016). The timing-driven placer's own buffers, 12,473 in release 1.1 and all on nets with 0.5 ns or more of setup slack, stay until the clock tree is built, because the registers land differently without them and the tree came 0.15 ns later then (runs/017). Once the tree stands, the buffers among them are taken out and the nets that then break a slew or load limit are buffered again. The insertion check extracts the routed layout as the routed stages do (runs/016). The estimates before routing still use the router's own models.
 
 Long-life set-up
 ----------------

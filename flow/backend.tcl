@@ -221,3 +221,15 @@ proc save_backend_stage {name} {
     write_def $::backend_dir/$name.def
     puts "checkpoint: $::backend_dir/$name.odb"
 }
+
+# Repair setup, sizing first
+# A layout tool without a sizing repair of its own goes straight to the full repair.
+proc repair_setup {margin} {
+    if {[info procs repair_setup_by_sizing] ne ""} {
+        repair_setup_by_sizing $margin
+        if {[worst_slack -max] >= $margin} {
+            return
+        }
+    }
+    repair_timing -setup -setup_margin $margin
+}

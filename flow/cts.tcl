@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/backend.tcl
+source flow/scan.tcl
 load_design $flow_dir/3_place.odb
 read_constraints
 
@@ -157,9 +158,36 @@ estimate_parasitics -placement
 report_insertion 4_cts_tree
 report_corner_timing 4_cts_tree
 
+# Take out the placer's buffers
+# The timing-driven placer put 12,473 buffers and inverters on nets with 0.5 ns or more of setup
+# slack in release 1.1. Placed without them, the registers landed so that the tree came 0.15 ns
+# later, so they stay until the tree is built and the buffers go here. Their inverters stay, and
+# repair_design buffers the nets that then break a slew or load limit.
+set placer_buffers {}
+foreach inst [get_cells -quiet rebuffer*] {
+    if {[regexp {__(clk)?buf_[0-9]+$} [get_property $inst ref_name]]} {
+        lappend placer_buffers [get_full_name $inst]
+    }
+}
+if {[llength $placer_buffers]} {
+    remove_buffers {*}$placer_buffers
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+report_corner_timing 4_cts_unbuffered
+
+# Stitch the scan chains again by clock leaf
+# Shift links between flops of different leaf nets took 870 of release 1.1's 996 hold buffers.
+# Each chain keeps its flops and now runs through one leaf net's flops before the next.
+stitch_scan_chains order_by_leaf
+estimate_parasitics -placement
+
 # Repair setup and hold
-# Setup binds at the slow corner and hold at the fast one; repair_timing sees both.
-repair_timing -setup -setup_margin 0.05
+# Setup binds at the slow corner and hold at the fast one; repair_timing sees both. Sizing comes
+# first, and the full repair only runs where sizing leaves setup short of the margin.
+set setup_margin 0.05
+repair_setup $setup_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 rule_trunks

@@ -49,14 +49,17 @@ estimate_parasitics -global_routing
 report_corner_timing 5_1_global
 
 # Repair on global routes
-# Moved and new cells are routed again before the next step reads the routes.
+# Moved and new cells are routed again before the next step reads the routes. The flow's routed
+# hold equals sign-off's within 20 ps, but on the snapshot inputs it reads up to 35 ps better
+# (specification, Timing in the flow), so hold is repaired 35 ps past the 0.05 ns aim.
+set route_hold_margin 0.085
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_setup 0.05
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -197,13 +197,33 @@ proc order_u {flops} {
     return $order
 }
 
-# Stitch the scan chains by location
-# The AXI clock's flops form the last chain alone, and the core's flops are shared out over the
-# others in stripes of equal count from west to east. No chain ends on a synchronizer's first
-# stage, whose output must reach its second stage only.
-proc stitch_scan_chains {} {
+# Order flops as order_u does, then keep the flops of each clock leaf net together
+# The groups follow the mean position of their flops in that order, so a chain still runs along
+# its stripe, and a shift link crosses from one leaf to another only between groups.
+proc order_by_leaf {flops} {
+    set position 0
+    set groups {}
+    set sums {}
+    foreach inst [order_u $flops] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict lappend groups $leaf $inst
+        dict incr sums $leaf $position
+        incr position
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        lappend keyed [list [expr {double([dict get $sums $leaf]) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend order {*}[lindex $entry 1]
+    }
+    return $order
+}
+
+# Find the clock domain of every register
+proc scan_domains {} {
     set block [ord::get_db_block]
-    set units [[$block getTech] getDbUnitsPerMicron]
     set domain_of {}
     foreach clock {clk axi_clk} {
         foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -223,6 +243,17 @@ proc stitch_scan_chains {} {
             }
         }
     }
+    return $domain_of
+}
+
+# Stitch the scan chains by location
+# The AXI clock's flops form the last chain alone, and the core's flops are shared out over the
+# others in stripes of equal count from west to east. No chain ends on a synchronizer's first
+# stage, whose output must reach its second stage only. Each stripe is ordered by order_proc.
+proc stitch_scan_chains {{order_proc order_u}} {
+    set block [ord::get_db_block]
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set domain_of [scan_domains]
     set core_flops {}
     set axi_flops {}
     foreach inst [$block getInsts] {
@@ -246,9 +277,9 @@ proc stitch_scan_chains {} {
     for {set stripe 0} {$stripe < $stripes} {incr stripe} {
         set first [expr {$stripe * [llength $by_x] / $stripes}]
         set last [expr {($stripe + 1) * [llength $by_x] / $stripes - 1}]
-        lappend chains [order_u [lrange $by_x $first $last]]
+        lappend chains [$order_proc [lrange $by_x $first $last]]
     }
-    lappend chains [order_u $axi_flops]
+    lappend chains [$order_proc $axi_flops]
 
     # Keep synchronizer first stages off the chain ends
     set ordered {}
@@ -264,9 +295,26 @@ proc stitch_scan_chains {} {
         lappend ordered [concat [lreplace $chain $end $end] [list $tail]]
     }
 
+    # Free the scan data pins of an earlier stitch
+    # Repeaters that repair put on the old links and that now drive nothing are removed.
+    set restitched 0
+    foreach chain $ordered {
+        foreach inst $chain {
+            set scan_data [$inst findITerm SCD]
+            set old [$scan_data getNet]
+            if {$old eq "NULL"} {
+                continue
+            }
+            $scan_data disconnect
+            remove_dead_repeaters $old
+            set restitched 1
+        }
+    }
+
     # Connect the chains
     set report [open $::report_dir/scan_chains.txt w]
     set index 0
+    set crossings 0
     foreach chain $ordered {
         set input [$block findBTerm "scan_in\[$index\]"]
         set net [$input getNet]
@@ -276,51 +324,103 @@ proc stitch_scan_chains {} {
         }
         set length 0
         set previous ""
+        set chain_crossings 0
         foreach inst $chain {
             set scan_data [$inst findITerm SCD]
-            $scan_data disconnect
             $scan_data connect $net
             if {$previous ne ""} {
                 lassign [$previous getLocation] x1 y1
                 lassign [$inst getLocation] x2 y2
                 incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+                if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+                    incr chain_crossings
+                }
             }
             set net [pin_net [$inst findITerm Q] "scan_chain${index}_[$inst getName]"]
             set previous $inst
         }
+        incr crossings $chain_crossings
 
         # Gate the scan output with scan_mode
         # The RTL ties the scan outputs low, so in function mode the port must stay 0 rather than
         # show the last flop of the chain, which may hold no reset value. A port buffer that
-        # synthesis put there is kept behind the gate, and a bare tie is removed.
-        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$index"]
-        [$gate findITerm A] connect $net
-        [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-        set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
-        [$gate findITerm X] connect $gated_net
-        set output [$block findBTerm "scan_out\[$index\]"]
-        set port_net [$output getNet]
-        set driver [expr {$port_net eq "NULL" ? "" : [net_driver_pin $port_net]}]
-        if {$driver ne "" && [regexp {__buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-            set input [[$driver getInst] findITerm A]
-            $input disconnect
-            $input connect $gated_net
+        # synthesis put there is kept behind the gate, and a bare tie is removed. A second stitch
+        # moves the gate's chain input to the new last flop.
+        set gate [$block findInst "scan_out_gate_$index"]
+        if {$gate ne "NULL"} {
+            set chain_input [$gate findITerm A]
+            set old [$chain_input getNet]
+            $gate setDoNotTouch 0
+            $chain_input disconnect
+            $chain_input connect $net
+            $gate setDoNotTouch 1
+            remove_dead_repeaters $old
         } else {
-            if {$port_net ne "NULL"} {
-                $output disconnect
-                remove_dead_tie $port_net
+            set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$index"]
+            [$gate findITerm A] connect $net
+            [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+            set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+            [$gate findITerm X] connect $gated_net
+            set output [$block findBTerm "scan_out\[$index\]"]
+            set port_net [$output getNet]
+            set driver [expr {$port_net eq "NULL" ? "" : [net_driver_pin $port_net]}]
+            if {$driver ne "" && [regexp {__buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+                set input [[$driver getInst] findITerm A]
+                $input disconnect
+                $input connect $gated_net
+            } else {
+                if {$port_net ne "NULL"} {
+                    $output disconnect
+                    remove_dead_tie $port_net
+                }
+                $output connect $gated_net
             }
-            $output connect $gated_net
-        }
 
-        # Keep the gate from repair, which may otherwise remap it into a gate with an inverted input
-        # that the chain tracer of the shift simulation does not follow.
-        $gate setDoNotTouch 1
-        puts $report [format "chain %d clock %s flops %d length_um %.0f first %s last %s" $index \
+            # Keep the gate from repair, which may otherwise remap it into a gate with an inverted
+            # input that the chain tracer of the shift simulation does not follow.
+            $gate setDoNotTouch 1
+        }
+        puts $report [format "chain %d clock %s flops %d length_um %.0f leaf_crossings %d first %s last %s" $index \
             [dict get $domain_of [[lindex $chain 0] getName]] [llength $chain] [expr {double($length) / $units}] \
-            [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+            $chain_crossings [[lindex $chain 0] getName] [[lindex $chain end] getName]]
         incr index
     }
     close $report
-    puts "scan: stitched $index chains"
+    puts "scan: stitched $index chains, $crossings shift links between clock nets"
+}
+
+# Remove repeaters that drive nothing, back from a net that lost its loads
+proc remove_dead_repeaters {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            return
+        }
+        set driver [net_driver_pin $net]
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        if {![is_repeater [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            if {[string match scan_chain* [$net getName]]} {
+                odb::dbNet_destroy $net
+            }
+            return
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
 }
