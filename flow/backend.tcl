@@ -233,3 +233,196 @@ proc repair_setup {margin} {
     }
     repair_timing -setup -setup_margin $margin
 }
+
+# Trim the late branches of a clock tree
+# The tree builder balances every branch against its slowest one, and its latest sinks vary by
+# some tenths of a nanosecond between builds. Once the tree is built, the cell that heads the
+# branch of the latest sink (a leaf buffer, a tree cell above it, or a clock gate) is moved to an
+# earlier net of the same polarity, behind the same clock gate or delay cell (which keeps the
+# balance of the AXI tree) and within max_distance microns,
+# and the move is kept if the latest sink comes earlier, or as early with fewer sinks within 3 ps
+# of it. Candidate nets are tried from the one that just meets the gain wanted. It stops when no
+# move helps the latest sink, or after max_moves moves. Branch cells that then drive nothing are
+# removed.
+proc clock_branches {clock} {
+    set block [ord::get_db_block]
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set queue [list [list [[$block findBTerm $port] getNet] 0 "" ""]]
+    set ::branch_nets [dict create]
+    set ::branch_cells [dict create]
+    set ::branch_sinks {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity domain driver
+        set name [$net getName]
+        if {[dict exists $::branch_nets $name]} {
+            continue
+        }
+        dict set ::branch_nets $name [list $net $parity $domain $driver]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[get_property [get_cells [$inst getName]] is_clock_gate]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set output [[$inst findITerm GCLK] getNet]
+                dict set ::branch_cells [$inst getName] [list $inst $name [$output getName]]
+                lappend queue [list $output $parity [$inst getName] $inst]
+            } elseif {[is_repeater $master]} {
+                set output [[net_driver_pin_of $inst] getNet]
+                dict set ::branch_cells [$inst getName] [list $inst $name [$output getName]]
+                set output_domain $domain
+                if {[string match *dlybuf* $master]} {
+                    set output_domain [$inst getName]
+                }
+                lappend queue [list $output [expr {$parity ^ [string match *inv* $master]}] $output_domain $inst]
+            } else {
+                lappend ::branch_sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $name]
+            }
+        }
+    }
+}
+
+proc net_driver_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "trim: [$inst getName] has no output"
+}
+
+# Late arrival of the clock edge on a branch net, at its driver's output
+proc branch_arrival {name} {
+    lassign [dict get $::branch_nets $name] net parity domain driver
+    set pin [get_pins [$driver getName]/[[[net_driver_pin_of $driver] getMTerm] getName]]
+    get_property $pin [expr {$parity ? "arrival_max_fall" : "arrival_max_rise"}]
+}
+
+# Latest sink, and the count of sinks within 3 ps of it
+proc branch_latest {} {
+    set latest -1e9
+    set latest_sink ""
+    set arrivals {}
+    foreach sink $::branch_sinks {
+        set arrival [get_property [lindex $sink 0] arrival_max_rise]
+        lappend arrivals $arrival
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_sink $sink
+        }
+    }
+    set near 0
+    foreach arrival $arrivals {
+        if {$arrival > $latest - 0.003} {
+            incr near
+        }
+    }
+    list $latest $latest_sink $near
+}
+
+proc branch_path {name} {
+    set cells {}
+    while {[set driver [lindex [dict get $::branch_nets $name] 3]] ne ""} {
+        lappend cells [$driver getName]
+        set name [lindex [dict get $::branch_cells [$driver getName]] 1]
+    }
+    return $cells
+}
+
+proc move_branch {inst from to} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $from} {
+            $iterm disconnect
+            $iterm connect [lindex [dict get $::branch_nets $to] 0]
+            return
+        }
+    }
+    error "trim: [$inst getName] is not on $from"
+}
+
+proc trim_late_branches {clock max_distance max_moves} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set limit [expr {$max_distance * $units}]
+    set step 0.05
+    clock_branches $clock
+    estimate_parasitics -placement
+    lassign [branch_latest] latest sink near
+    set start $latest
+    set tried {}
+    set moves 0
+    set removed 0
+    while {$moves < $max_moves} {
+        set moved 0
+        foreach cell [branch_path [lindex $sink 1]] {
+            lassign [dict get $::branch_cells $cell] inst from output
+            lassign [dict get $::branch_nets $from] - parity domain driver
+            if {$driver eq ""} {
+                break
+            }
+            set from_arrival [branch_arrival $from]
+            lassign [$inst getLocation] x y
+            set below {}
+            set above {}
+            dict for {name entry} $::branch_nets {
+                lassign $entry net net_parity net_domain net_driver
+                if {$net_driver eq "" || $name eq $from || $name eq $output || $net_parity != $parity
+                    || $net_domain ne $domain || [dict exists $tried "$cell $name"]} {
+                    continue
+                }
+                set arrival [branch_arrival $name]
+                if {$arrival > $from_arrival - 0.02} {
+                    continue
+                }
+                set distance 1e18
+                foreach iterm [$net getITerms] {
+                    lassign [$iterm getAvgXY] - px py
+                    set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+                }
+                if {$distance > $limit} {
+                    continue
+                }
+                if {$arrival <= $from_arrival - $step} {
+                    lappend below [list $name $arrival]
+                } else {
+                    lappend above [list $name $arrival]
+                }
+            }
+            set candidates [concat [lsort -real -decreasing -index 1 $below] [lsort -real -index 1 $above]]
+            foreach candidate [lrange $candidates 0 15] {
+                lassign $candidate to to_arrival
+                dict set tried "$cell $to" 1
+                move_branch $inst $from $to
+                estimate_parasitics -placement
+                lassign [branch_latest] new_latest new_sink new_near
+                if {$new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near)} {
+                    puts [format "trim: %s from %s (%.3f) to %s (%.3f), latest sink %.3f to %.3f" \
+                        $cell $from $from_arrival $to $to_arrival $latest $new_latest]
+                    set old_net [lindex [dict get $::branch_nets $from] 0]
+                    set cells_before [llength [[ord::get_db_block] getInsts]]
+                    remove_dead_repeaters $old_net
+                    incr removed [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}]
+                    clock_branches $clock
+                    estimate_parasitics -placement
+                    lassign [branch_latest] latest sink near
+                    incr moves
+                    set moved 1
+                    break
+                }
+                move_branch $inst $to $from
+            }
+            if {$moved} {
+                break
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "trim: %s latest sink %.3f to %.3f ns by %d moves, %d cells removed" $clock $start $latest $moves $removed]
+}

@@ -19,18 +19,20 @@ set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -ri
 # and by as much between two builds of one size. Each size is built in a trial, measured at the
 # slow corner and taken back, and the best size is built again from the same start. A layout tool
 # without trials builds the first size alone.
-# The measurement foretells extraction with the kit's maximum RC rules. Routing has still added
-# about 0.3 ns to that figure (the wide trunk wires, their detours and the via stacks), so the aim
-# stays that far under the cap, and the first build that meets it ends the search.
+# The measurement foretells extraction with the kit's maximum RC rules. Routing has added 0.12 to
+# 0.23 ns to that figure (the wide trunk wires, their detours and the via stacks), and the aim is
+# 0.29 ns under release 1.1's latest sink (3.241 ns), so that most builds are tried.
 #
 # The trees below the clock gates are built first, and then the trees from the clock ports. The
 # builder then knows the delay behind each gate and taps the gates early. Built in one pass, it
 # tapped them at the depth of the registers and added the gate and its tree below that, so the
 # gated registers came about 0.4 ns later.
-set insertion_aim 3.2
+set insertion_aim 2.95
 set cluster_sizes {48 32 24 40}
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)]
 set slow_corner [lindex $corners 0]
+set trim_distance 400
+set trim_moves 300
 set gate_nets {}
 foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst is_clock_gate]} {
@@ -49,7 +51,7 @@ if {[info procs estimate_with_rules] ne ""} {
 set best_size ""
 set best_latest 1e9
 proc build_trees {size} {
-    global tree_options gate_nets port_nets slow_corner
+    global tree_options gate_nets port_nets slow_corner trim_distance trim_moves
     estimate_parasitics -placement
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $gate_nets
     estimate_parasitics -placement
@@ -57,6 +59,14 @@ proc build_trees {size} {
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
     puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s with the maximum RC rules" $size $latest $slow_corner]
+
+    # Trim the late branches
+    # The latest sinks lie on a few branches that the builder left later than the rest. Each is
+    # moved to an earlier net of the tree, measured with the same rules (trim_late_branches). The
+    # gain differs between builds, so each trial is judged after its trim.
+    trim_late_branches clk $trim_distance $trim_moves
+    set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
+    puts [format "tree: trimmed the tree with leaf clusters of %d to a latest sink of %.3f ns" $size $latest]
     return $latest
 }
 foreach size $cluster_sizes {
@@ -149,6 +159,12 @@ for {set added 0} {1} {} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Trim the AXI tree's late branches
+# The AXI registers spread along the south edge. Its delay cells bound the trim, so the balance
+# of the two trees stays.
+trim_late_branches axi_clk $trim_distance $trim_moves
+detailed_placement
 rule_trunks
 
 # Time the built tree
