@@ -62,74 +62,91 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     save_backend_stage 5_eco
 } else {
 
-    # Repair on the routed parasitics
-    # New and resized cells are placed while every other cell stays locked, and only the nets on
-    # changed cells lose their wires before the router lays them again.
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    # Long nets that routing laid round a crowded strip can pass the slew limit after extraction,
-    # so the repair of slews comes first.
-    global_route -start_incremental
-    repair_design
-    # Port budgets count from a register near the mean clock arrival, which the flow, with both
-    # corners loaded, picks differently from sign-off, and the flow read hold on the snapshot
-    # inputs up to 35 ps better than sign-off. Hold is repaired past that.
-    repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.05
-    set locked {}
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            lappend changed $inst
+    # Repair on the routed parasitics, in rounds
+    # A round repairs, places the new and resized cells, routes their nets again and extracts. The
+    # new routes can break a limit again, so rounds go on while a violation remains, up to three.
+    proc eco_round {} {
+        global backend_dir backend_report_dir corners
+
+        # Repair on the routed parasitics
+        # New and resized cells are placed while every other cell stays locked, and only the nets on
+        # changed cells lose their wires before the router lays them again.
+        set block [ord::get_db_block]
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set cleared 0
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+        # Long nets that routing laid round a crowded strip can pass the slew limit after extraction,
+        # so the repair of slews comes first.
+        global_route -start_incremental
+        repair_design
+        # Port budgets count from a register near the mean clock arrival, which the flow, with both
+        # corners loaded, picks differently from sign-off, and the flow read hold on the snapshot
+        # inputs up to 35 ps better than sign-off. Hold is repaired past that. Setup is repaired by
+        # sizing first: in recovery attempt 5 the full repair put 1,410 buffers on 19 endpoints of the
+        # compact outline, and the 8,666 nets that it routed again then lost 1.1 ns (runs/019).
+        repair_setup 0.02
+        repair_timing -hold -hold_margin 0.05
+        set locked {}
+        set changed {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            } else {
+                lappend changed $inst
             }
         }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set cleared 0
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        global_route -end_incremental
+        puts "eco: [llength $changed] new or changed cells, $cleared nets to route again"
+        check_placement -verbose
+        global_connect
+
+        # Route the changed nets
+        set drc_report $backend_report_dir/5_eco.drc.rpt
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1
+        set antenna_count [check_antennas -report_file $backend_report_dir/5_eco.antenna.rpt]
+        drt::check_drc -output_file $drc_report
+        set channel [open $drc_report]
+        set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
+        puts "eco: $drc_count rule violations, $antenna_count antenna violations"
+
+        # Report
+        extract_corners $backend_dir/5_eco
+        if {$drc_count != 0 || $antenna_count != 0} {
+            error "eco: $drc_count rule violations and $antenna_count antenna violations remain"
+        }
     }
-    global_route -end_incremental
-    puts "eco: [llength $changed] new or changed cells, $cleared nets to route again"
-    check_placement -verbose
-    global_connect
-
-    # Route the changed nets
-    set drc_report $backend_report_dir/5_eco.drc.rpt
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report -verbose 1
-    set antenna_count [check_antennas -report_file $backend_report_dir/5_eco.antenna.rpt]
-    drt::check_drc -output_file $drc_report
-    set channel [open $drc_report]
-    set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-    puts "eco: $drc_count rule violations, $antenna_count antenna violations"
-
-    # Report
-    extract_corners $backend_dir/5_eco
-    lassign [worst_slacks] setup hold
-    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold [slew_violations]]
+    for {set round 1} {$round <= 3} {incr round} {
+        eco_round
+        lassign [worst_slacks] setup hold
+        set slews [slew_violations]
+        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations" $round $setup $hold $slews]
+        if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+            break
+        }
+    }
+    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold $slews]
     report_insertion 5_eco
     report_corner_timing 5_eco
     report_stage_area 5_eco
     save_backend_stage 5_eco
-    if {$drc_count != 0 || $antenna_count != 0} {
-        error "eco: $drc_count rule violations and $antenna_count antenna violations remain"
-    }
 }
