@@ -41,6 +41,7 @@ ORIGINS = {
     "design": "slew and capacitance repair",
     "clock_tree": "clock tree buffers and inverters",
     "clock_delay": "AXI clock delay cells",
+    "gate_copy": "clock gate copies",
     "setup": "setup repair",
     "hold": "hold repair",
     "antenna_diode": "antenna repair, diodes",
@@ -65,9 +66,10 @@ NAME_RULES = [
     (r"antload\d+", "antenna_load"),
     (r"(input|output)\d+", "port"),
     (r"scan_out_gate_\d+", "scan_gate"),
-    (r"(load_slew|max_cap|max_length|max_fanout)\d+", "design"),
+    (r"(load_slew|max_cap|max_length|max_fanout|wire)\d+", "design"),
     (r"clk(buf|inv|load)_\S+", "clock_tree"),
     (r"axi_clock_delay\d*", "clock_delay"),
+    (r"\S+gate_cell_part\d+", "gate_copy"),
     (r"hold\d+", "hold"),
     (r"(remap|split|clone|gate_clone|sizeup|rebuffer)\d+", "setup"),
 ]
@@ -626,7 +628,14 @@ def main():
 
     path, lines = logs["4_cts"]
     tree = kept_tree_lines(path, lines)
-    log_check("4_cts", "clock tree buffers and inverters", added["4_cts", "clock_tree"], total(counts(path, tree, "clock_buffers")), label("clock_buffers"))
+    # The trim of the kept tree, and of the AXI tree after it, removes branch cells that drive nothing
+    last_build = max(index for index, line in enumerate(lines) if line.startswith("tree: leaf clusters of"))
+    trimmed = figures(path, lines[last_build:], r"^trim: \S+ latest sink .* moves,", r"moves, (\d+) cells removed")
+    built = total(counts(path, tree, "clock_buffers"))
+    log_check("4_cts", "clock tree buffers and inverters, less those that the trim removed", added["4_cts", "clock_tree"],
+              None if built is None else built - sum(trimmed), label("clock_buffers") + " less 'trim: ... N cells removed'")
+    copies = figures(path, lines, r"^gates: \d+ copies", r"^gates: (\d+) copies")
+    log_check("4_cts", "clock gate copies", added["4_cts", "gate_copy"], copies[-1] if copies else None, "gates: N copies of clock gates")
     delays = figures(path, lines, r"^balance: .*delay cells,", r"^balance: (\d+) delay cells")
     log_check("4_cts", "AXI clock delay cells", added["4_cts", "clock_delay"], delays[-1] if delays else None, "last 'balance: N delay cells'")
     stage_cells["4_cts"] = area_line(path, lines, "4_cts")
@@ -737,7 +746,7 @@ def main():
         if instance in clock_cells:
             if is_clock_gate(master):
                 return "clock: clock gates (sdlclkp)"
-            if kind in ("clock_tree", "clock_delay"):
+            if kind in ("clock_tree", "clock_delay", "gate_copy"):
                 return f"clock: {ORIGINS[kind]}"
             return f"clock: other cells on clock nets ({ORIGINS[kind]})"
         if is_register(master):
