@@ -438,7 +438,8 @@ proc shift_cell {inst first sites trunk_names} {
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set height [expr {[$box yMax] - [$box yMin]}]
-    set reach [expr {($sites + 1) * $site_width}]
+    # Cells that a place keeps its clearance from lie up to that clearance beyond the farthest place.
+    set reach [expr {($sites + max(1, $::clock_cell_padding) + 1) * $site_width}]
     set rows {}
     foreach row [$block getRows] {
         set row_box [$row getBBox]
