@@ -426,7 +426,7 @@ proc nearest_pin {net point} {
 # Tries places in its own row and the two rows on each side, taking each row's orientation, a
 # site at a time from the first count of sites up to the last each way, inside the row and a
 # site clear of every other cell, since some cells' pins come too close to a neighbour's when
-# they abut out of the legalizer's order. Fixed cells stay the clock cells' padding away. The cell's nets lose their wires at the new place.
+# they abut out of the legalizer's order. Fixed cells and tap cells, which the legalizer does not move, stay the clock cells' padding away. The cell's nets lose their wires at the new place.
 # Returns the cell's trunk nets if it moved. The obstacle index must hold the routed wires
 # around the cell.
 proc shift_cell {inst first sites trunk_names} {
@@ -455,7 +455,8 @@ proc shift_cell {inst first sites trunk_names} {
         set other_box [$other getBBox]
         if {[$other_box yMax] > [$box yMin] - 2 * $height && [$other_box yMin] < [$box yMax] + 2 * $height &&
             [$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
-            set clearance [expr {[$other getPlacementStatus] in {FIRM FIXED LOCKED COVER} ? max(1, $::clock_cell_padding) : 1}]
+            set fixed [expr {[$other getPlacementStatus] in {FIRM FIXED LOCKED COVER} || [[$other getMaster] getType] eq "CORE_WELLTAP"}]
+            set clearance [expr {$fixed ? max(1, $::clock_cell_padding) : 1}]
             lappend others [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax] [expr {$clearance * $site_width}]]
         }
     }
