@@ -119,6 +119,7 @@ foreach net $trunk_nets {
 set rounds 12
 set last_pins {}
 set shifts {}
+set ever_shifted {}
 for {set round 1} {$round <= $rounds} {incr round} {
     index_obstacles [wire_tiles $trunk_nets] 1 {} {met3 met4}
     mend_trunk_paths $trunk_nets
@@ -150,6 +151,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {[llength $moved_nets]} {
                 lappend faulty_nets {*}$moved_nets
                 lappend shifted $inst
+                dict set ever_shifted $name $inst
             }
         }
     }
@@ -162,11 +164,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         foreach inst [[ord::get_db_block] getInsts] {
             dict set places [$inst getName] [$inst getLocation]
         }
-        foreach inst $shifted {
+        # Cells shifted in earlier rounds are held too: the legalizer, moving them, kept no padding
+        # from a tap cell.
+        foreach inst [dict values $ever_shifted] {
             $inst setPlacementStatus FIRM
         }
         detailed_placement
-        foreach inst $shifted {
+        foreach inst [dict values $ever_shifted] {
             $inst setPlacementStatus PLACED
         }
         foreach inst [[ord::get_db_block] getInsts] {
