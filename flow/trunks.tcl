@@ -435,16 +435,21 @@ proc shift_cell {inst first sites trunk_names} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     lassign [$inst getLocation] x0 y0
     set orient0 [$inst getOrient]
+    # The cell's box is read once: the database's box follows the cell as each place is tried.
     set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
+    set bx1 [$box xMin]
+    set by1 [$box yMin]
+    set bx2 [$box xMax]
+    set by2 [$box yMax]
+    set width [expr {$bx2 - $bx1}]
+    set height [expr {$by2 - $by1}]
     # Cells that a place keeps its clearance from lie up to that clearance beyond the farthest place.
     set reach [expr {($sites + max(1, $::clock_cell_padding) + 1) * $site_width}]
     set rows {}
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {abs([$row_box yMin] - [$box yMin]) <= 2 * $height && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
-            lappend rows [list [expr {abs([$row_box yMin] - [$box yMin])}] [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax]]
+        if {abs([$row_box yMin] - $by1) <= 2 * $height && [$row_box xMin] <= $bx1 && [$row_box xMax] >= $bx2} {
+            lappend rows [list [expr {abs([$row_box yMin] - $by1)}] [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax]]
         }
     }
     set others {}
@@ -453,8 +458,8 @@ proc shift_cell {inst first sites trunk_names} {
             continue
         }
         set other_box [$other getBBox]
-        if {[$other_box yMax] > [$box yMin] - 2 * $height && [$other_box yMin] < [$box yMax] + 2 * $height &&
-            [$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
+        if {[$other_box yMax] > $by1 - 2 * $height && [$other_box yMin] < $by2 + 2 * $height &&
+            [$other_box xMax] > $bx1 - $reach && [$other_box xMin] < $bx2 + $reach} {
             set fixed [expr {[$other getPlacementStatus] in {FIRM FIXED LOCKED COVER} || [[$other getMaster] getType] eq "CORE_WELLTAP"}]
             set clearance [expr {$fixed ? max(1, $::clock_cell_padding) : 1}]
             lappend others [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax] [expr {$clearance * $site_width}]]
@@ -470,7 +475,7 @@ proc shift_cell {inst first sites trunk_names} {
         lassign $row - row_y orient row_x1 row_x2
         for {set k $first} {$k <= $sites} {incr k} {
             foreach step [list $k -$k] {
-                set x1 [expr {[$box xMin] + $step * $site_width}]
+                set x1 [expr {$bx1 + $step * $site_width}]
                 set x2 [expr {$x1 + $width}]
                 if {$x1 < $row_x1 || $x2 > $row_x2} {
                     continue
