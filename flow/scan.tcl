@@ -295,6 +295,28 @@ proc stitch_scan_chains {{order_proc order_u}} {
         lappend ordered [concat [lreplace $chain $end $end] [list $tail]]
     }
 
+    # Keep the port buffers of the scan inputs
+    # A chain's scan input port drives the chain through the port buffer that the placement stage
+    # put there. The chain's new first flop takes the buffer's output, which is kept although it
+    # drives nothing for a moment. Without the buffer the port drove a long wire to the new first
+    # flop, and the timing model's hold arc of that port came 94 ps off the block's.
+    set heads {}
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+        set input [$block findBTerm "scan_in\[$index\]"]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] == 1 && [is_repeater [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set heads $index [$iterm getNet]
+                }
+            }
+        }
+    }
+    set head_names [lmap net [dict values $heads] {$net getName}]
+
     # Free the scan data pins of an earlier stitch
     # Repeaters that repair put on the old links and that now drive nothing are removed.
     set restitched 0
@@ -306,7 +328,9 @@ proc stitch_scan_chains {{order_proc order_u}} {
                 continue
             }
             $scan_data disconnect
-            remove_dead_repeaters $old
+            if {[$old getName] ni $head_names} {
+                remove_dead_repeaters $old
+            }
             set restitched 1
         }
     }
@@ -317,7 +341,7 @@ proc stitch_scan_chains {{order_proc order_u}} {
     set crossings 0
     foreach chain $ordered {
         set input [$block findBTerm "scan_in\[$index\]"]
-        set net [$input getNet]
+        set net [expr {[dict exists $heads $index] ? [dict get $heads $index] : [$input getNet]}]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "scan_in\[$index\]"]
             $input connect $net
