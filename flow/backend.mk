@@ -6,7 +6,7 @@ BACKEND := $(LAYOUT)/backend
 FINAL := $(BACKEND)/final
 export BACKEND_DIR := $(BACKEND)
 export CLOCK_TREE_OPTIONS := $(call clock_tree_skew,0.3)
-BACKEND_SCRIPTS := flow/settings.tcl flow/common.tcl flow/backend.tcl flow/extract.tcl flow/trunks.tcl scripts/trunk_shapes.tcl
+BACKEND_SCRIPTS := flow/settings.tcl flow/common.tcl flow/backend.tcl flow/scan.tcl flow/extract.tcl flow/trunks.tcl scripts/trunk_shapes.tcl
 BACKEND_INPUTS := $(BACKEND_SCRIPTS) $(wildcard constraints/*.sdc) $(SETUP)/longlife.sdc $(SETUP)/longlife_trunk_rule.tcl \
     $(ROUTER_HOOKS)
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
