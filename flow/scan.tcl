@@ -297,20 +297,28 @@ proc stitch_scan_chains {{order_proc order_u}} {
 
     # Keep the port buffers of the scan inputs
     # A chain's scan input port drives the chain through the port buffer that the placement stage
-    # put there. The chain's new first flop takes the buffer's output, which is kept although it
-    # drives nothing for a moment. Without the buffer the port drove a long wire to the new first
-    # flop, and the timing model's hold arc of that port came 94 ps off the block's.
+    # put there. The chain's new first flop takes the buffer's output. The buffer is held while the
+    # old links are freed, so that the removal of dead repeaters stops at it. Without the buffer
+    # the port drove a long wire to the new first flop, and the timing model's hold arc of that
+    # port came 94 ps off the block's.
     set heads {}
+    set head_buffers {}
     for {set index 0} {$index < [llength $ordered]} {incr index} {
         set input [$block findBTerm "scan_in\[$index\]"]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             continue
         }
         set loads [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] == 1 && [is_repeater [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {[is_repeater [[$buffer getMaster] getName]]} {
+            foreach iterm [$buffer getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                     dict set heads $index [$iterm getNet]
+                    dict set head_buffers [$buffer getName] [list $buffer [$buffer isDoNotTouch]]
+                    $buffer setDoNotTouch 1
                 }
             }
         }
@@ -333,6 +341,10 @@ proc stitch_scan_chains {{order_proc order_u}} {
             }
             set restitched 1
         }
+    }
+    dict for {name entry} $head_buffers {
+        lassign $entry buffer held
+        $buffer setDoNotTouch $held
     }
 
     # Connect the chains
