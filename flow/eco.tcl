@@ -51,10 +51,33 @@ proc slew_violations {} {
     }
     return $count
 }
+
+# Find the clock leaf nets whose pins break the clock-path transition limit
+# The tree stage judges the tree by its estimate, but a leaf net that the routing stage's trunk
+# rounds lay again can take a detour: in the compact outline one leaf net of 23 pins ran 755 um
+# against 290 um before, and its pins reached 207 ps at tt_025C_1v80 against sign-off's 150 ps.
+# Such a net loses its wires in the next round and is routed again from a fresh global route.
+# Nets under a non-default rule are trunks, which the routing stage lays, and are only counted.
+proc clock_slew_nets {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -violators}
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    return $nets
+}
 lassign [worst_slacks] setup hold
 set slews [slew_violations]
-puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s" $setup $hold $slews $corners]
-if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+set ::clock_nets [clock_slew_nets]
+puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s, %d clock nets over the clock-path limit" \
+    $setup $hold $slews $corners [dict size $::clock_nets]]
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
     puts "eco: no violation, the routed design goes on unchanged"
     foreach corner $corners {
         file copy -force $backend_dir/5_route.$corner.spef $backend_dir/5_eco.$corner.spef
@@ -114,8 +137,23 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
                 }
             }
         }
+        set detoured 0
+        dict for {name net} $::clock_nets {
+            if {[$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL"} {
+                # The driver is joined again, so that the global router lays the net afresh too.
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $net
+                        break
+                    }
+                }
+                odb::dbWire_destroy [$net getWire]
+                incr detoured
+            }
+        }
         global_route -end_incremental
-        puts "eco: [llength $changed] new or changed cells, $cleared nets to route again"
+        puts "eco: [llength $changed] new or changed cells, $cleared nets and $detoured clock leaf nets to route again"
         check_placement -verbose
         global_connect
 
@@ -139,12 +177,15 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
         eco_round
         lassign [worst_slacks] setup hold
         set slews [slew_violations]
-        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations" $round $setup $hold $slews]
-        if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+        set ::clock_nets [clock_slew_nets]
+        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations, %d clock nets over the clock-path limit" \
+            $round $setup $hold $slews [dict size $::clock_nets]]
+        if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
             break
         }
     }
-    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold $slews]
+    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations, %d clock nets over the clock-path limit" \
+        $setup $hold $slews [dict size $::clock_nets]]
     report_insertion 5_eco
     report_corner_timing 5_eco
     report_stage_area 5_eco
