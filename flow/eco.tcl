@@ -57,7 +57,8 @@ proc slew_violations {} {
 # rounds lay again can take a detour: in the compact outline one leaf net of 23 pins ran 755 um
 # against 290 um before, and its pins reached 207 ps at tt_025C_1v80 against sign-off's 150 ps.
 # Such a net loses its wires in the next round and is routed again from a fresh global route.
-# Nets under a non-default rule are trunks, which the routing stage lays, and are only counted.
+# Nets under a non-default rule are trunks, which the routing stage lays and whose pins are tree
+# cells, not registers; they are left out (18 of them passed the limit at ss_100C_1v60 there).
 proc clock_slew_nets {} {
     sta::with_output_to_variable text {report_check_types -max_slew -violators}
     set block [ord::get_db_block]
@@ -66,7 +67,8 @@ proc clock_slew_nets {} {
         set cut [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" &&
+            [[$iterm getNet] getNonDefaultRule] eq "NULL"} {
             dict set nets [[$iterm getNet] getName] [$iterm getNet]
         }
     }
@@ -75,7 +77,7 @@ proc clock_slew_nets {} {
 lassign [worst_slacks] setup hold
 set slews [slew_violations]
 set ::clock_nets [clock_slew_nets]
-puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s, %d clock nets over the clock-path limit" \
+puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s, %d clock leaf nets over the clock-path limit" \
     $setup $hold $slews $corners [dict size $::clock_nets]]
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
     puts "eco: no violation, the routed design goes on unchanged"
@@ -139,7 +141,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} 
         }
         set detoured 0
         dict for {name net} $::clock_nets {
-            if {[$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL"} {
+            if {[$net getWire] ne "NULL"} {
                 # The driver is joined again, so that the global router lays the net afresh too.
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
@@ -178,13 +180,13 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} 
         lassign [worst_slacks] setup hold
         set slews [slew_violations]
         set ::clock_nets [clock_slew_nets]
-        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations, %d clock nets over the clock-path limit" \
+        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations, %d clock leaf nets over the clock-path limit" \
             $round $setup $hold $slews [dict size $::clock_nets]]
         if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
             break
         }
     }
-    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations, %d clock nets over the clock-path limit" \
+    puts [format "eco: repaired setup %.3f ns, hold %.3f ns, %d slew violations, %d clock leaf nets over the clock-path limit" \
         $setup $hold $slews [dict size $::clock_nets]]
     report_insertion 5_eco
     report_corner_timing 5_eco
