@@ -53,8 +53,8 @@ proc slew_violations {} {
 }
 
 # Find the clock leaf nets whose pins break the clock-path transition limit
-# The tree stage judges the tree by its estimate, but a leaf net that the routing stage's trunk
-# rounds lay again can take a detour: in the compact outline one leaf net of 23 pins ran 755 um
+# The tree stage judges the tree by its estimate, but the routing stage can lay a leaf net along a
+# detour: in the compact outline one leaf net of 23 pins ran 755 um
 # against 290 um before, and its pins reached 207 ps at tt_025C_1v80 against sign-off's 150 ps.
 # Such a net loses its wires in the next round and is routed again from a fresh global route.
 # Nets under a non-default rule are trunks, which the routing stage lays and whose pins are tree
