@@ -194,7 +194,7 @@ breakdown:
 # Bad inputs of the breakdown, each of which must stop it with the message that it names
 # Each case gets a tree of links to the built inputs and the log message table in BREAKDOWN_CASES,
 # and its script replaces one link there by a broken copy, so the build itself is never written.
-BREAKDOWN_CASES ?= $(BACKEND)/cases
+BREAKDOWN_CASES ?= $(LAYOUT)/breakdown_cases
 
 check-breakdown-case:
 	@for case in tests/cases/breakdown/*.py; do \
