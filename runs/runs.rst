@@ -217,6 +217,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.73%
+   * - 021
+     - edb6338 and 1c7d243, branch r15
+     - final stage in both outlines, twice; insertion later than release 1.1's in both
+     - 70,778 and 71,242 (first run)
+     - +0.102 and +0.246 by the flow (first run)
+     - 0
+     - +0.081 and +0.082 by the flow
+     - none
+     - 0
+     - 50.77% and 69.62%
+   * - 022
+     - 27e03e1
+     - sign-off from a clean checkout, both outlines
+     - 70,823 and 71,301
+     - +0.364 and +0.272 by sign-off
+     - 0
+     - +0.081 and +0.083 by sign-off
+     - none
+     - 0
+     - 50.72% and 69.67%
 
 Records
 -------
@@ -242,5 +262,7 @@ Records
 * 018-signoff-with-sign-off-extraction.rst: ``make signoff`` of both outlines from a clean checkout with the insertion check extracting as sign-off does, and the breakdown in the clean build.
 * 019-recovery-attempt-5.rst: where the latest clock sink comes from, gates split by span and a trunk of their own, the tree's late branches trimmed after it is built, and the margins at global routing and in the ECO.
 * 020-recovery-attempt-6.rst: release 1.1's placement and tree, trimmed in each tree trial, with the ECO in rounds: the base outline's latest sink 47 ps earlier than 1.1's, three trunk exceptions, and the compact outline's routing stop.
+* 021-recovery-attempt-7.rst: the RTL clock gates on the flow of attempt 6, the gates tapped early and the tree trimmed again, and the later tree that ruled them out.
+* 022-release-1.2-signoff.rst: attempt 6 taken into the flow, the compact routing stop, the scan inputs' port buffers and a detoured clock leaf net mended, ``make signoff`` of release 1.2 for both outlines from clean checkouts, and the figures against release 1.1.
 
-runs/signoff.csv holds the figures of run 015 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
+runs/signoff.csv holds the figures of run 022 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.

@@ -13,19 +13,19 @@ bsp,bench_updates_per_snapshot_in_step_2,10
 bsp,bench_updates_per_snapshot_in_step_3,10
 bsp,bench_updates_per_snapshot_in_step_4,10
 bsp,bench_updates_per_snapshot_staggered_mix,10
-bsp,cell_area_um2,772874
+bsp,cell_area_um2,782503
 bsp,core_area_um2,5.21014e+06
 bsp,die_area_um2,5.30914e+06
 bsp,excepted_endpoints,124
 bsp,exceptions,8
-bsp,hold_slack_ns,0.061793
+bsp,hold_slack_ns,0.081497
 bsp,max_delays_ns,6.51
 bsp,period_ns,13.02
-bsp,power_mw,64.5426
-bsp,setup_slack_ns,0.261477
+bsp,power_mw,64.5917
+bsp,setup_slack_ns,0.363595
 bsp,synth_cells,61586
 bsp,timed_endpoints,46236
-bsp,wire_length_um,3.39409e+06
+bsp,wire_length_um,3.4947e+06
 bsp-compact,bench_accept_to_child_cycles,5
 bsp-compact,bench_accept_to_command_cycles,2
 bsp-compact,bench_lane_occupancy,1
@@ -40,16 +40,16 @@ bsp-compact,bench_updates_per_snapshot_in_step_2,10
 bsp-compact,bench_updates_per_snapshot_in_step_3,10
 bsp-compact,bench_updates_per_snapshot_in_step_4,10
 bsp-compact,bench_updates_per_snapshot_staggered_mix,10
-bsp-compact,cell_area_um2,789068
+bsp-compact,cell_area_um2,792113
 bsp-compact,core_area_um2,3.77271e+06
 bsp-compact,die_area_um2,3.85702e+06
 bsp-compact,excepted_endpoints,124
 bsp-compact,exceptions,8
-bsp-compact,hold_slack_ns,0.08984
+bsp-compact,hold_slack_ns,0.082995
 bsp-compact,max_delays_ns,6.51
 bsp-compact,period_ns,13.02
-bsp-compact,power_mw,64.8211
-bsp-compact,setup_slack_ns,1.25531
+bsp-compact,power_mw,64.5065
+bsp-compact,setup_slack_ns,0.272101
 bsp-compact,synth_cells,61586
 bsp-compact,timed_endpoints,46236
-bsp-compact,wire_length_um,3.36907e+06
+bsp-compact,wire_length_um,3.57503e+06
