@@ -104,7 +104,7 @@ Checking the views
 
 Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics whose resistances are scaled by 1.05/1.1235, and the top's cell derate then gives the wires the net derate. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
-In run 015, the release run, ``make check-views`` compared 360 arcs at each corner of the base outline, with these largest differences (model less block):
+In run 022, the release run of release 1.2, ``make check-views`` compared 360 arcs at each corner of the base outline, with these largest differences (model less block):
 
 .. list-table::
    :header-rows: 1
@@ -115,34 +115,34 @@ In run 015, the release run, ``make check-views`` compared 360 arcs at each corn
      - ff_n40C_1v95
    * - Input setup
      - 102
-     - 4.1 ps (``snap_q[11]``)
-     - 0.6 ps
+     - -7.1 ps (``scan_in[1]``)
+     - -0.6 ps
    * - Input hold
      - 100
-     - 4.0 ps (``snap_i[11]``)
-     - 0.8 ps
+     - +11.3 ps (``scan_in[1]``)
+     - +0.8 ps
    * - Output delay, latest
      - 74
-     - +9.9 ps (``cmd_data[13]``)
-     - +10.6 ps (``cmd_data[10]``)
+     - +10.9 ps (``cmd_data[11]``)
+     - +9.6 ps (``cmd_data[19]``)
    * - Output delay, earliest
      - 74
-     - -11.7 ps (``cmd_data[10]``)
-     - 0.6 ps
+     - -10.4 ps (``cmd_data[19]``)
+     - +0.6 ps
    * - Clock insertion
      - 4
-     - +7.0 ps (``clk``, latest)
-     - +9.9 ps (``clk``, latest)
+     - +6.8 ps (``clk``, latest)
+     - +8.8 ps (``clk``, latest)
    * - Period limit
      - 2
-     - 0.2 ps
-     - 0.3 ps
+     - -0.4 ps
+     - 0.0 ps
    * - Pulse width
      - 4
-     - 43.8 ps (``clk``, high)
-     - 19.7 ps
+     - -44.1 ps (``clk``, high)
+     - -19.8 ps
 
-.. list-table:: Clock figures of the base outline in run 015, model and block, in ns
+.. list-table:: Clock figures of the base outline in run 022, model and block, in ns
    :header-rows: 1
 
    * - Clock
@@ -151,22 +151,22 @@ In run 015, the release run, ``make check-views`` compared 360 arcs at each corn
      - ff_n40C_1v95
    * - ``clk``
      - insertion, earliest and latest
-     - 2.191 / 3.093 and 2.192 / 3.086
-     - 0.835 / 1.227 and 0.834 / 1.217
+     - 2.197 / 3.042 and 2.198 / 3.035
+     - 0.834 / 1.189 and 0.833 / 1.180
    * - ``clk``
      - period limit
-     - 12.759 and 12.759
-     - 4.239 and 4.239
+     - 12.657 and 12.658
+     - 4.244 and 4.244
    * - ``s_axi_aclk``
      - insertion, earliest and latest
-     - 2.656 / 3.149 and 2.657 / 3.148
-     - 1.022 / 1.214 and 1.022 / 1.211
+     - 2.661 / 3.153 and 2.662 / 3.152
+     - 1.025 / 1.216 and 1.024 / 1.213
    * - ``s_axi_aclk``
      - period limit
-     - 5.708 and 5.708
-     - 2.023 and 2.023
+     - 5.970 and 5.970
+     - 2.129 and 2.129
 
-The period limit of ``clk`` at the slow corner lies 0.261 ns under the period, which is the setup slack that sign-off gives the same layout (the sign-off record, section Worst paths). The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. The compact outline's views passed the same check in the same run. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
+The period limit of ``clk`` at the slow corner lies 0.363 ns under the period, the setup slack that sign-off gives the same layout (+0.364 ns, the sign-off record, section Worst paths). The insertion here counts from the clock pin, without the board driver's own delay, so it lies below the figures of the clock section. The compact outline's views passed the same check in the same run. Twenty ports have no arc on either side: ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, and the AXI address bits 1:0 and protection bits of both channels. ``make check-views-cases`` runs the check on two bad views from ``tests/cases/views/``, and each failed as expected: a slow model without the setup arc of ``cmd_ready`` (``views: FAIL ss_100C_1v60 cmd_ready setup clk: arc missing from the model``), and an abstract with ``cmd_valid`` moved to the west edge (``views: FAIL cmd_valid does not reach the east edge``). The first is also the sign-off's fault ``dropped_arc``, which ``signoff run --only faults`` passed: the check passed on a clean copy and failed on the planted one.
 
 Not checked: the models at any corner but the two, the scan-shift mode, input edges other than the buf_4's, and loads other than 20 fF.
 
@@ -178,7 +178,7 @@ Long-life set-up
 Clocks
 ------
 
-Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 015, extracted as sign-off extracts (runs/016), from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
+Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 022, extracted as sign-off extracts, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +189,20 @@ Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` f
      - Latest sink, base and compact
    * - ss_100C_1v60
      - ``clk``
-     - 2.741 and 2.806 ns
-     - 3.241 and 3.318 ns
+     - 2.753 and 2.780 ns
+     - 3.191 and 3.225 ns
    * - ss_100C_1v60
      - ``s_axi_aclk``
-     - 2.926 and 2.957 ns
-     - 3.172 and 3.207 ns
+     - 2.930 and 2.883 ns
+     - 3.176 and 3.127 ns
    * - ff_n40C_1v95
      - ``clk``
-     - 1.070 and 1.081 ns
-     - 1.283 and 1.266 ns
+     - 1.072 and 1.055 ns
+     - 1.247 and 1.220 ns
    * - ff_n40C_1v95
      - ``s_axi_aclk``
-     - 1.126 and 1.167 ns
-     - 1.221 and 1.267 ns
+     - 1.128 and 1.101 ns
+     - 1.223 and 1.196 ns
 
 Port budgets
 ------------

@@ -1,14 +1,14 @@
 Sign-off record
 ===============
 
-Release 1.1 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
+Release 1.2 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
 
-This page records the release's sign-off runs (run 015). ``make signoff NUM_THREADS=8`` ran for each outline in clean clones with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For the base outline the sign-off command gave SIGNOFF PASS with 31 checks at commit 15e9993, whose figures it wrote to runs/signoff.csv, and with 32 checks at commit 3c7973c, held to that record. For the compact outline it gave SIGNOFF PASS with 31 checks at commit 3c7973c, whose figures it wrote to the record. Every own check of both layouts passed. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for.
+This page records the release's sign-off runs (run 022). ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 27e03e1 with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For both outlines the sign-off command gave SIGNOFF PASS with 31 checks and wrote their figures to runs/signoff.csv, and every own check of both layouts passed. Two earlier pairs of runs, at 23cca9e and 0a88bb8, failed on the view check's scan inputs and on one clock leaf net's slew; run 022 gives both and their mends. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for.
 
 Sign-off command
 ----------------
 
-The command takes its limits from the specification's limits (signoff/bsp.limits.toml), the same for both outlines. Figures are those of run 015, for the base outline first and the compact outline second where they differ.
+The command takes its limits from the specification's limits (signoff/bsp.limits.toml), the same for both outlines. Figures are those of run 022, for the base outline first and the compact outline second where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +34,13 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - 24 items of the bench on the netlists
    * - equiv
      - pass
-     - Compared with ``scan_en`` and ``scan_mode`` at 0, without the scan outputs. 2,257 of 34,641 compare points rest on 20,000 random cycles rather than a proof
+     - Compared with ``scan_en`` and ``scan_mode`` at 0, without the scan outputs. 2,259 and 2,251 of 34,641 compare points rest on 20,000 random cycles rather than a proof
    * - crossings
      - pass
      - 2 crossings, the two reset synchronizers. The shift mode was not searched
    * - placement, macros, grid
      - pass
-     - 76,252 and 76,095 cells placed, 50.54% and 69.58% utilization. Seven macros on the grid
+     - 70,823 and 71,301 cells placed, 50.72% and 69.67% utilization. Seven macros on the grid
    * - routing, antenna, drc, lvs
      - pass
      - No router or DRC violation, no antenna violation, LVS clean. The macros are black boxes in DRC and LVS, density was not checked, and nets with a non-default rule were held to the LEF's spacing
@@ -49,16 +49,16 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - Extraction at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - slack
      - pass
-     - Setup +0.261 and +1.255 ns at ss_100C_1v60, hold +0.062 and +0.090 ns at ff_n40C_1v95 (functional and shift modes)
+     - Setup +0.364 and +0.272 ns at ss_100C_1v60, hold +0.081 and +0.083 ns at ff_n40C_1v95 (functional and shift modes)
    * - clocks
      - pass
-     - Clock-pin slew 117.0 and 118.9 ps at tt_025C_1v80. Port skew 0.060 and 0.140 ns at ss_100C_1v60
+     - Clock-pin slew 116.2 and 127.8 ps at tt_025C_1v80. Port skew 0.142 and 0.189 ns at ss_100C_1v60
    * - electrical, sdc, constrained, exceptions
      - pass
      - 46,236 timed endpoints, 8 exceptions over 124 endpoints. 150 listed macro pins held to the constraints' limits
    * - power, ir
      - pass
-     - 64.5 and 64.8 mW in the workload, of which 41.7 mW in the macros. Static IR drop 0.031% (0.55 mV) in both, fed at the met5 pin shapes (68 and 69, and 58 of each net)
+     - 64.6 and 64.5 mW in the workload, of which 41.7 mW in the macros. Static IR drop 0.031% (0.55 mV) in both, fed at the met5 pin shapes (68 and 69, and 58 of each net)
    * - goals
      - pass
      - Four goals, among them the die area of at most 5,309,141 um2 (5,309,141 and 3,857,019 um2) and 10.0 updates per snapshot over the whole mix
@@ -66,8 +66,8 @@ The command takes its limits from the specification's limits (signoff/bsp.limits
      - pass
      - The planted fault ``dropped_arc`` fails the view check
    * - record
-     - pass (base at 3c7973c), not applicable in the runs that wrote it
-     - Written with ``--record`` in the base outline's run at 15e9993 and in the compact outline's run, and the base outline held to it at 3c7973c
+     - not applicable in the runs that wrote it
+     - Written with ``--record`` in both outlines' runs at 27e03e1
    * - frozen, levels
      - not applicable
      - No frozen design and no hardened partition
@@ -84,16 +84,16 @@ Own checks
      - Figures
    * - Trunk report (``make check-trunks``)
      - pass
-     - No exception on 261 trunk nets in either outline. In the base outline the trunk ECO mended 70 paths on 37 nets, shortened one met2 piece at a pin from 1.36 to 0.68 um and laid one narrow met3 jog again at full width, and in the compact outline it mended 19 paths on 11 nets (runs/015)
+     - No exception on 261 trunk nets (base) and 249 (compact). In the base outline the trunk ECO mended 37 paths on 22 nets and laid one narrow met3 jog again at full width, and in the compact outline it mended 18 paths on 12 nets (runs/022)
    * - Insertion (``make check-insertion``)
      - pass
-     - Latest sink 3.241 and 3.318 ns at ss_100C_1v60, 1.283 and 1.266 ns at ff_n40C_1v95, extracted as sign-off extracts (runs/016). The AXI tree's mean arrival is 0.185 and 0.150 ns after the core tree's at the slow corner. The check of run 015 read the router's own extraction and gave 3.296 and 3.411 ns
+     - Latest sink 3.191 and 3.225 ns at ss_100C_1v60, 1.247 and 1.220 ns at ff_n40C_1v95, extracted as sign-off extracts, against release 1.1's 3.241 and 3.318 ns. The AXI tree's mean arrival is 0.177 and 0.103 ns after the core tree's at the slow corner
    * - Utilization (``make check-utilization``)
      - pass
-     - 47.53% and 65.01% at the floorplan, 50.54% and 69.58% at the end
+     - 47.53% and 65.01% at the floorplan, 50.72% and 69.67% at the end
    * - View check (``make check-views``)
      - pass
-     - 360 arcs at each corner within the tolerances of the integration notes, in both outlines
+     - 360 arcs at each corner within the tolerances of the integration notes, in both outlines (runs/022)
    * - Scan shift simulation (``make scan-sim``)
      - pass
      - All 8 chains of the final netlist shift
@@ -104,78 +104,101 @@ Own checks
 Worst paths
 -----------
 
-The five worst setup paths of each mode at the slow corner and the five worst hold paths at the fast corner of the base outline, from the sign-off command's timing (slack in ns). The shift mode's hold paths at the fast corner are those of the functional mode. Those of the compact outline are in runs/015.
+The five worst setup paths of each mode at the slow corner and the five worst hold paths at the fast corner of the base outline, from the sign-off command's timing (slack in ns). Those of the compact outline are in runs/022.
 
-.. list-table:: Functional mode, setup at ss_100C_1v60
+.. list-table:: Functional mode, setup at ss_100C_1v60, base outline
    :header-rows: 1
-   :widths: 40 48 12
+   :widths: 44 44 12
 
    * - Start
      - End
      - Slack
-   * - ``u_energy_unit.stage2_level[1][0]``
-     - ``u_energy_unit.stage3_accept_gap[1][32]``
-     - 0.262
-   * - ``u_energy_unit.stage3_energy[1][20]``
-     - ``u_energy_unit.decision_final[1]``
-     - 0.387
-   * - ``u_energy_unit.stage1_magnitude_i[0][1]``
-     - ``u_energy_unit.stage2_cross_i[0][14]``
-     - 0.388
-   * - ``g_lane[5].u_lane.g_slot[0].phasor[0]``
-     - ``g_lane[5].u_lane.held_i[0][13]``
-     - 0.401
-   * - ``u_axi_slave.request_write``
-     - ``u_config_regs.request_rdata[21]``
-     - 0.409
+   * - ``u_energy_unit.stage1_magnitude_q[1][0]``
+     - ``u_energy_unit.stage2_cross_q[1][13]``
+     - 0.364
+   * - ``g_lane[5].u_lane.x_i[1]``
+     - ``g_lane[5].u_lane.held_q[0][14]``
+     - 0.374
+   * - ``g_lane[0].u_lane.g_slot[0].phasor[6]``
+     - ``g_lane[0].u_lane.held_q[0][15]``
+     - 0.386
+   * - ``cmd_ready`` (input port)
+     - ``u_scheduler.free[3]``
+     - 0.393
+   * - ``g_lane[0].u_lane.g_slot[0].phasor[6]``
+     - ``g_lane[0].u_lane.held_q[0][6]``
+     - 0.407
 
-.. list-table:: Functional mode, hold at ff_n40C_1v95
+.. list-table:: Functional mode, hold at ff_n40C_1v95, base outline
    :header-rows: 1
-   :widths: 40 48 12
+   :widths: 44 44 12
 
    * - Start
      - End
      - Slack
-   * - ``s_axi_wdata[18]`` (input port)
-     - ``u_axi_slave.wdata_in[18]``
-     - 0.062
-   * - ``s_axi_wdata[10]`` (input port)
-     - ``u_axi_slave.wdata_in[10]``
-     - 0.071
+   * - ``s_axi_rready`` (input port)
+     - ``u_axi_slave.s_axi_rvalid``
+     - 0.082
    * - ``s_axi_bready`` (input port)
      - ``u_axi_slave.s_axi_bvalid``
+     - 0.083
+   * - ``s_axi_wstrb[3]`` (input port)
+     - ``u_axi_slave.wstrb_in[3]``
+     - 0.085
+   * - ``s_axi_wdata[15]`` (input port)
+     - ``u_axi_slave.wdata_in[15]``
      - 0.086
-   * - ``g_lane[0].u_lane.g_slot[1].accumulator_q[19]``
-     - ``g_lane[0].u_lane.held_q[1][11]`` (scan input)
-     - 0.088
-   * - ``u_snapshot_in.sample_i[39]``
-     - ``g_lane[1].u_lane.x_i[4]``
-     - 0.088
+   * - ``s_axi_wdata[11]`` (input port)
+     - ``u_axi_slave.wdata_in[11]``
+     - 0.087
 
-.. list-table:: Scan shift mode, setup at ss_100C_1v60
+.. list-table:: Scan shift mode, setup at ss_100C_1v60, base outline
    :header-rows: 1
-   :widths: 40 48 12
+   :widths: 44 44 12
 
    * - Start
      - End
      - Slack
-   * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[7]``
-     - 2.998
-   * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[5]``
-     - 3.041
-   * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rvalid``
-     - 3.151
-   * - ``s_axi_aresetn``
-     - ``u_axi_slave.s_axi_rdata[3]``
-     - 3.165
-   * - ``s_axi_aresetn``
+   * - ``s_axi_aresetn`` (input port)
+     - ``u_axi_slave.s_axi_rdata[30]``
+     - 2.844
+   * - ``s_axi_aresetn`` (input port)
+     - ``u_axi_slave.s_axi_rdata[27]``
+     - 2.849
+   * - ``s_axi_aresetn`` (input port)
      - ``u_axi_slave.s_axi_rdata[10]``
-     - 3.174
+     - 2.859
+   * - ``s_axi_aresetn`` (input port)
+     - ``u_axi_slave.read_phase[0]``
+     - 2.876
+   * - ``s_axi_aresetn`` (input port)
+     - ``u_axi_slave.s_axi_rdata[16]``
+     - 2.885
 
-At the slow corner the worst hold slack is +0.393 ns in both modes, and at the fast corner the worst setup slack is +4.852 ns in the functional mode and +5.442 ns in the shift mode.
+.. list-table:: Scan shift mode, hold at ff_n40C_1v95, base outline
+   :header-rows: 1
+   :widths: 44 44 12
+
+   * - Start
+     - End
+     - Slack
+   * - ``s_axi_rready`` (input port)
+     - ``u_axi_slave.s_axi_rvalid``
+     - 0.082
+   * - ``s_axi_bready`` (input port)
+     - ``u_axi_slave.s_axi_bvalid``
+     - 0.083
+   * - ``s_axi_wstrb[3]`` (input port)
+     - ``u_axi_slave.wstrb_in[3]``
+     - 0.085
+   * - ``s_axi_wdata[15]`` (input port)
+     - ``u_axi_slave.wdata_in[15]``
+     - 0.086
+   * - ``s_axi_wdata[11]`` (input port)
+     - ``u_axi_slave.wdata_in[11]``
+     - 0.087
+
+At the slow corner the worst hold slack is +0.407 ns in both modes, and at the fast corner the worst setup slack is +4.831 ns in the functional mode and +5.381 ns in the shift mode.
 
 Timing exceptions and macro pins
 --------------------------------
@@ -207,5 +230,5 @@ Not checked
 * Metal density.
 * The trunk rule's doubled spacing in the sign-off command's DRC, which held nets with a non-default rule to the LEF's spacing. The trunk report checks it.
 * Clock-domain crossings in the shift mode.
-* Equivalence with the scan controls at 1, and of the scan outputs. 2,257 compare points rest on random simulation.
+* Equivalence with the scan controls at 1, and of the scan outputs. 2,259 (base) and 2,251 (compact) compare points rest on random simulation.
 * Glitch power, since the activity comes from a simulation without cell delays.

@@ -334,7 +334,7 @@ The requirement caps the insertion delay at 3.5 ns to every register and macro c
 
 The twelve clock gates (one for each lane, the ranker and the configuration registers) each drive 400 to 1,000 registers. The trees below the gates are built before the trees from the clock ports, so that the tree builder knows the delay behind each gate and taps the gates early, at about 1.1 ns at the slow corner. Built in one pass, the gates were tapped at the depth of the registers, and the gated registers came about 0.4 ns later than the others.
 
-The tree builder holds every branch to its slowest one, and its latest sink moves by some tenths of a nanosecond between builds of one placement. Once each trial tree is built, its late branches are trimmed: the cell that heads the branch of the latest sink (a leaf buffer, a tree cell above it or a clock gate) is moved to an earlier net of the tree of the same polarity, behind the same clock gate or AXI delay cell and within 400 um, and the move is kept only if the latest sink comes earlier, or as early with fewer sinks within 3 ps of it. The trial with the earliest latest sink after its trim is built again. In recovery attempt 5 the trim took 90 ps off the base tree's latest sink and 25 ps off the compact one's (runs/019).
+The tree builder holds every branch to its slowest one, and its latest sink moves by some tenths of a nanosecond between builds of one placement. Once each trial tree is built, its late branches are trimmed: the cell that heads the branch of the latest sink (a leaf buffer, a tree cell above it or a clock gate) is moved to an earlier net of the tree of the same polarity, behind the same clock gate or AXI delay cell and within 400 um, and the move is kept only if the latest sink comes earlier, or as early with fewer sinks within 3 ps of it. The trial with the earliest latest sink after its trim is built again. In release 1.2 the trim took the kept base tree (leaf clusters of 48) from 3.086 to 3.011 ns and the kept compact tree (clusters of 32) from 3.379 to 3.032 ns with the maximum RC rules (runs/022).
 
 Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps two free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
 
@@ -355,7 +355,7 @@ Modes
      - 1, 1
      - Both 50 ns (20 MHz)
 
-Every register is a scan register, in eight chains stitched by location. The ``axi_clk`` registers form chain 7 alone. The chains are stitched after the first placement and again once the clock tree is built, when each chain keeps its registers and takes those of one leaf net of the tree one after another. A shift link from one leaf net to another needs hold buffers where the leaves' clocks differ, and such links took 870 of release 1.1's 996 hold buffers. No chain ends on the first stage of a synchronizer. The clock gates are sdlclkp cells with their test enable on ``scan_en``.
+Every register is a scan register, in eight chains stitched by location. The ``axi_clk`` registers form chain 7 alone. The chains are stitched after the first placement and again once the clock tree is built, when each chain keeps its registers and takes those of one leaf net of the tree one after another. Each chain's new first register takes the output of the port buffer that the placement stage put on its ``scan_in`` port, so that the port still drives one buffer beside it. A shift link from one leaf net to another needs hold buffers where the leaves' clocks differ, and such links took 870 of release 1.1's 996 hold buffers. No chain ends on the first stage of a synchronizer. The clock gates are sdlclkp cells with their test enable on ``scan_en``.
 
 Resets
 ------
@@ -661,7 +661,7 @@ Timing in the flow
 
 The flow judges and repairs every layout with its own timing, which reads the same derates, uncertainty, propagated clocks and pessimism removal as sign-off. Each routed stage is extracted as sign-off extracts it, by OpenROAD's extractor with the kit's rules files and cut resistances, one corner in a session of its own, and timed with the inputs of a gate that share a net switching apart, as sign-off times them. Up to release 1.0 the flow took the router's own extractor, which put about 0.29 fF more on every pin of a net, so that the flow read setup 0.35 ns worse than sign-off (+0.040 against +0.388 ns) and hold 12 to 32 ps better. With the extraction changed, the five worst setup and hold endpoints of both timers agreed within 1 ps on that layout (runs/013), and the flow's figures stand for sign-off's on register paths.
 
-Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.085 ns at global routing, the 0.05 ns aim and those 35 ps, and 0.05 ns in the timing ECO. The ECO repairs in rounds, up to three, while the extracted routes show a setup, hold or slew violation, since the nets that a round routes again can break a limit anew. Setup repair sizes cells and swaps pins first, and rebuffers or rebuilds logic only where that leaves setup short of its margin. On release 1.1's placed tree sizing alone reached +0.615 ns with no new cell, where the full repair added 3,688 buffers (runs/016). The timing-driven placer's own buffers, 12,473 in release 1.1 and all on nets with 0.5 ns or more of setup slack, stay until the clock tree is built, because the registers land differently without them and the tree came 0.15 ns later then (runs/017). Once the tree stands, the buffers among them are taken out and the nets that then break a slew or load limit are buffered again. The insertion check extracts the routed layout as the routed stages do (runs/016). The estimates before routing still use the router's own models.
+Port paths still differ, because their budgets count from the register nearest the mean clock arrival, and with both corners loaded the flow picks another register than sign-off's sessions of one corner. The flow reads hold on the snapshot inputs up to 35 ps better than sign-off at ff_n40C_1v95, and the command outputs up to 167 ps worse. Hold repair therefore keeps 0.085 ns at global routing, the 0.05 ns aim and those 35 ps, and 0.05 ns in the timing ECO. The ECO repairs in rounds, up to three, while the extracted routes show a setup, hold or slew violation, or a clock leaf net whose pins break the layout's 0.26 ns clock-path transition limit, since the nets that a round routes again can break a limit anew. Such a leaf net, which the routing stage laid along a detour, loses its wires and its global route and is laid again (runs/022). Setup repair sizes cells and swaps pins first, and rebuffers or rebuilds logic only where that leaves setup short of its margin. On release 1.1's placed tree sizing alone reached +0.615 ns with no new cell, where the full repair added 3,688 buffers (runs/016). The timing-driven placer's own buffers, 12,473 in release 1.1 and all on nets with 0.5 ns or more of setup slack, stay until the clock tree is built, because the registers land differently without them and the tree came 0.15 ns later then (runs/017). Once the tree stands, the buffers among them are taken out and the nets that then break a slew or load limit are buffered again. The insertion check extracts the routed layout as the routed stages do (runs/016). The estimates before routing still use the router's own models.
 
 Long-life set-up
 ----------------
