@@ -9,7 +9,7 @@ Mends
 Four faults stopped or failed the layouts of attempt 6 or its sign-off runs, and each was mended:
 
 * The compact outline's routing stop (runs/020). The trunk repair's ``shift_cell`` read the cell's box from the database once at its start and then again at each place it tried; the database's box follows the cell, so each try started from the last one, while the cells that a place keeps clear of were gathered around the first. A probe that printed the gate's place after each step of the routing stage showed lane 8's gate moved by the shift itself, 97 sites west of where it stood, onto the row of a tap cell and 3 sites from it. The box is now read once (c1d2488 on the branch, f15c406 on main). The compact outline then routed, and the base outline's three trunk exceptions of runs/020 went with the changed routes: its trunk check and the compact one's passed.
-* The view check (commit da5cdea). A first pair of clean-checkout sign-offs at 23cca9e (below) failed the sign-off command's planted-fault check, because the view check failed without the fault: the hold and setup arcs of ``scan_in[4]``, ``scan_in[6]`` and ``scan_in[7]`` came 40 to 94 ps off the block's. The second stitch of the scan chains freed each old first flop's scan input and removed the port buffer with it, so each ``scan_in`` port drove a long wire to its chain's new first flop (615 um for ``scan_in[6]`` in the compact outline). The new first flop now takes the port buffer's output, and the buffer is held while the old links are freed.
+* The view check (commits 4d847ac and da5cdea). A first pair of clean-checkout sign-offs at 23cca9e (below) failed the sign-off command's planted-fault check, because the view check failed without the fault: the hold and setup arcs of ``scan_in[4]``, ``scan_in[6]`` and ``scan_in[7]`` came 40 to 94 ps off the block's in the two outlines, beyond the check's 20 ps. The second stitch of the scan chains freed each old first flop's scan input and removed the port buffer with it, so each ``scan_in`` port drove a long wire to its chain's new first flop (615 um for ``scan_in[6]`` in the compact outline). The new first flop now takes the port buffer's output, and the buffer is held while the old links are freed.
 * The back-end stages' inputs (commit 4cab1ae). The tree stage runs the second stitch, but the scan script was missing from the back-end stages' stamp inputs, so the first build with the stitch mended reused the old tree stage. It is listed now.
 * A detoured clock leaf net (commits 8110f19 and 4ee24df). The second pair of sign-offs, at 0a88bb8, failed the compact outline's clock-pin slew: 207.12 ps at tt_025C_1v80 against 150 ps, on 22 pins of one leaf net. The routing stage had laid that net of 23 pins along a detour by the south edge (which of its passes laid it so was not read), 755 um of wire where the same net took 290 um in the first pair's layout, and the ECO counted slews on data nets only. The ECO now also starts a round for a clock leaf net whose pins break the layout's 0.26 ns clock-path limit at ss_100C_1v60, and lays such a net again from a fresh global route: the net came back at 312 um. Trunk nets stay out of that count; 18 of them pass 0.26 ns on tree cell pins, which sign-off does not judge. The base layout did not change.
 
@@ -18,7 +18,7 @@ Sign-off runs
 
 ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines side by side in clean clones, with the lock beside them and an empty home folder.
 
-The first clone, of 23cca9e (attempt 6 with the two trunk-repair mends and its views), gave SIGNOFF FAIL for both outlines on the planted-fault check alone, with 30 checks passed, as above:
+The first clone, of 23cca9e (attempt 6 with the mend of the shift and its views), gave SIGNOFF FAIL for both outlines on the planted-fault check alone, with 30 checks passed, as above:
 
 .. code-block:: text
 
