@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases \
+.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases report-paths \
     breakdown check-breakdown-case
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
@@ -154,11 +154,25 @@ check-utilization: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 
 check-backend: check-trunks check-insertion check-utilization
 
+# Worst setup paths from a start point on the final layout, with the functional constraints
+# It builds nothing: PATHS_DESIGN and PATHS_SPEF may name another build's final layout.
+PATHS_FROM ?= cmd_ready
+PATHS_CORNER ?= ss_100C_1v60
+PATHS_DESIGN ?= $(BACKEND)/6_final.odb
+PATHS_SPEF ?= $(FINAL)/bsp.$(PATHS_CORNER).spef
+PATHS_REPORT ?= $(BACKEND)/reports/paths.txt
+report-paths:
+	@mkdir -p $(dir $(PATHS_REPORT))
+	@PATHS_FROM='$(PATHS_FROM)' PATHS_CORNER=$(PATHS_CORNER) PATHS_DESIGN=$(PATHS_DESIGN) PATHS_SPEF=$(PATHS_SPEF) \
+	    PATHS_REPORT=$(PATHS_REPORT) $(call run_layout,scripts/report_paths.tcl,$(basename $(PATHS_REPORT)).log)
+
 # Bad inputs of the post-route checks and of the trunk ECO's rule check, each of which must fail
-# for the reasons that it names
+# for the reasons that it names. Every case runs, and the target fails at the end, naming each case
+# that passed its check or failed for another reason.
 check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	@mkdir -p $(BACKEND)/reports
-	@for case in tests/cases/routed/*.tcl; do \
+	@missed=; \
+	for case in tests/cases/routed/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
 	    log=$(BACKEND)/case_$$name.log; \
 	    echo "check-backend-cases: $$case must fail"; \
@@ -171,12 +185,13 @@ check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	    esac; \
 	    if CHECK_CASE=$$case CHECK_DESIGN=$$design CHECK_STAGE=$$stage CHECK_REPORT=$(BACKEND)/reports/case_$$name.txt \
 	        $(call run_layout,$$script,$$log); then \
-	        echo "check-backend-cases: $$case passed its check"; exit 1; \
+	        echo "check-backend-cases: $$case passed its check"; missed="$$missed $$name"; continue; \
 	    fi; \
-	    sed -n 's/^# expect: //p' $$case | while read -r expected; do \
-	        grep -q -E "$$expected" $$log || { echo "check-backend-cases: $$case did not fail with: $$expected"; exit 1; }; \
-	    done || exit 1; \
-	done
+	    sed -n 's/^# expect: //p' $$case | { status=0; while read -r expected; do \
+	        grep -q -E "$$expected" $$log || { echo "check-backend-cases: $$case did not fail with: $$expected"; status=1; }; \
+	    done; exit $$status; } || missed="$$missed $$name"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-backend-cases: missed:$$missed"; exit 1; fi
 	@echo "check-backend-cases: every bad input failed as expected"
 
 # Cells of the final layout by origin, and power by group at the sign-off workload

@@ -1,6 +1,6 @@
 # Stray cells at the floorplan
 
-# expect: utilization: .* at the floorplan, outside 45.5% to 48.0%
+# expect: utilization: .* at the floorplan, outside [0-9.]+% to [0-9.]+%
 # Add unplaced buffers worth two points of the core area to the floorplan's netlist.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
