@@ -197,7 +197,7 @@ Release 1.1's figures are those of runs 015, 016 and 018, release 1.2's those of
 
 In release 1.2 the tree stage's own repair of slews and loads takes the place of the placer's buffers that it takes out (2,047 and 1,989 cells), and setup repair adds no cell, since sizing meets the margin. Hold repair falls by 580 and 1,125 cells, as the scan chains now run through one leaf net's flops before the next (712 and 790 shift links between leaf nets, against 1,955 and 2,087 after placement). The clock network and the registers are those of release 1.1, so the power is too: the standard cells take 0.2% more in the base outline and 1.4% less in the compact one.
 
-The compact outline's setup slack fell from +1.255 to +0.272 ns, inside the +0.2 ns margin. Its worst path in both releases runs from the ``cmd_ready`` input port to ``u_scheduler.free``, a port path whose budget counts from the clock's mean arrival; why it lost a nanosecond was not read. The flow read +0.461 ns there, as port paths differ between the flow and sign-off (specification, section Timing in the flow), and it read the base outline's +0.327 ns where sign-off read +0.364 ns.
+The compact outline's setup slack fell from +1.255 to +0.272 ns, inside the +0.2 ns margin. Its worst path in both releases runs from the ``cmd_ready`` input port to ``u_scheduler.free``, a port path whose budget counts from the clock's mean arrival. Why it lost a nanosecond was read afterwards (runs/023): sizing first left a ripple of full adders that release 1.1's full setup repair had rebuilt. The flow read +0.461 ns there, as port paths differ between the flow and sign-off (specification, section Timing in the flow), and it read the base outline's +0.327 ns where sign-off read +0.364 ns.
 
 The views
 ---------
@@ -449,5 +449,5 @@ Not run
 -------
 
 * The release bars (``--release``), which fail while an item is open in signoff/pending.
-* The trunk ECO's bad case ``trunk_eco_blocked_piece.tcl``: it lays a met3 wire along a met1 or met2 pin piece longer than 1 um, and neither 1.2 layout has one, so ``make check-backend-cases`` stops on it ("did not fail with: trunk eco: laid a met3 blocker along the piece"). It failed as expected on release 1.1's base layout. The other five routed cases failed as expected on the 1.2 base layout built at da5cdea, whose final layout the release keeps; they were not run on the compact layout. ``make check-breakdown-case`` failed as expected on all its cases in the third clone.
+* The trunk ECO's bad case ``trunk_eco_blocked_piece.tcl``: it lays a met3 wire along a met1 or met2 pin piece longer than 1 um, and neither 1.2 layout has one, so ``make check-backend-cases`` stops on it ("did not fail with: trunk eco: laid a met3 blocker along the piece"). It failed as expected on release 1.1's base layout. The other five routed cases failed as expected on the 1.2 base layout built at da5cdea, whose final layout the release keeps. Run 023 ran all six on both layouts of this run's clean clone. ``make check-breakdown-case`` failed as expected on all its cases in the third clone.
 * The breakdown's own cases and the routed cases did not run in CI, which stops after placement.

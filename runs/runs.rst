@@ -237,6 +237,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.72% and 69.67%
+   * - 023
+     - 27e03e1, run 022's layouts read again
+     - no new layout: the ``cmd_ready`` path and the routed cases
+     - as run 022
+     - +0.417 (compact, ``cmd_ready`` path) by the flow
+     - 0
+     - not judged
+     - none
+     - 0
+     - as run 022
 
 Records
 -------
@@ -264,5 +274,6 @@ Records
 * 020-recovery-attempt-6.rst: release 1.1's placement and tree, trimmed in each tree trial, with the ECO in rounds: the base outline's latest sink 47 ps earlier than 1.1's, three trunk exceptions, and the compact outline's routing stop.
 * 021-recovery-attempt-7.rst: the RTL clock gates on the flow of attempt 6, the gates tapped early and the tree trimmed again, and the later tree that ruled them out.
 * 022-release-1.2-signoff.rst: attempt 6 taken into the flow, the compact routing stop, the scan inputs' port buffers and a detoured clock leaf net mended, ``make signoff`` of release 1.2 for both outlines from clean checkouts, and the figures against release 1.1.
+* 023-port-path-and-routed-cases.rst: why the compact outline's ``cmd_ready`` port path lost a nanosecond against release 1.1, and the routed bad inputs on both layouts of release 1.2.
 
 runs/signoff.csv holds the figures of run 022 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
