@@ -449,5 +449,5 @@ Not run
 -------
 
 * The release bars (``--release``), which fail while an item is open in signoff/pending.
-* The trunk ECO's bad case ``trunk_eco_blocked_piece.tcl``: it lays a met3 wire along a met1 or met2 pin piece longer than 1 um, and neither 1.2 layout has one, so ``make check-backend-cases`` stops on it ("did not fail with: trunk eco: laid a met3 blocker along the piece"). It failed as expected on release 1.1's base layout. The other five routed cases failed as expected on the 1.2 base layout built at da5cdea, whose final layout the release keeps. Run 023 ran all six on both layouts of this run's clean clone. ``make check-breakdown-case`` failed as expected on all its cases in the third clone.
+* The trunk ECO's bad case ``trunk_eco_blocked_piece.tcl``: it lays a met3 wire along a met1 or met2 pin piece longer than 1 um, and neither 1.2 layout has one, so ``make check-backend-cases`` stops on it ("did not fail with: trunk eco: laid a met3 blocker along the piece"). It failed as expected on release 1.1's base layout. The other five routed cases failed as expected on the 1.2 base layout built at da5cdea, whose final layout the release keeps. Run 023 ran all six on both layouts of this run's clean clone, and has the blocked-piece case make its own piece. ``make check-breakdown-case`` failed as expected on all its cases in the third clone.
 * The breakdown's own cases and the routed cases did not run in CI, which stops after placement.

@@ -3,10 +3,11 @@ Run 023: the compact outline's port path, and the routed cases on both outlines 
 
 Run 022 left two things unread on release 1.2: why the compact outline's setup slack fell from +1.255 to +0.272 ns on the ``cmd_ready`` port path, and the routed cases of ``make check-backend-cases`` on the compact layout. Both were read on the final layouts of run 022's clean clone (commit 27e03e1, built with 8 threads), with the flow's timer and its own checks. Nothing was built again, and the sign-off command was not run.
 
-Two changes came of it:
+Three changes came of it:
 
 * ``make report-paths`` (``scripts/report_paths.tcl``) writes the worst setup paths from a port or pin on a final layout, with the functional constraints and one corner's parasitics. ``PATHS_DESIGN`` and ``PATHS_SPEF`` may name another build's final layout. It stops on a missing input and on a start point that matches nothing: run once with ``PATHS_FROM=no_such_port``, it stopped with "paths: nothing matches no_such_port".
 * ``make check-backend-cases`` now runs every routed case and fails at the end with the list of those that missed, where it stopped at the first miss before. The utilization case's expected message now takes the outline's own window (it named the base window, 45.5% to 48.0%, so on the compact floorplan it failed, outside 64.5% to 65.5%, without matching).
+* The trunk ECO's blocked-piece case makes its own long piece where a layout has none (below).
 
 The ``cmd_ready`` port path
 ---------------------------
@@ -70,9 +71,12 @@ The routed cases
    * - ``trunk_eco_blocked_jog.tcl``
      - failed as expected (5 edits undone after the rule check)
      - missed: the layout has no narrow met3 jog to block ("trunk eco: no narrow met3 jog to block")
-   * - ``trunk_eco_blocked_piece.tcl``
+   * - ``trunk_eco_blocked_piece.tcl``, as it stood
      - missed: no met1 or met2 pin piece over 1 um to block
      - missed: no met1 or met2 pin piece over 1 um to block
+   * - ``trunk_eco_blocked_piece.tcl``, making its own piece
+     - failed as expected (limit 0.675 um, 5 tries on ``clknet_3_3_0__000458_`` undone)
+     - failed as expected (limit 0.845 um, 5 tries on ``clknet_leaf_2_clk`` undone)
    * - ``trunks_met2_detour.tcl``
      - failed as expected (1 exception)
      - failed as expected (1 exception)
@@ -83,7 +87,7 @@ The routed cases
      - failed as expected (49.53%, outside 45.5% to 48.0%)
      - failed as expected (67.01%, outside 64.5% to 65.5%)
 
-The two trunk ECO cases need a fault in the layout that they block, and release 1.2's routing leaves fewer: the blocked-piece case has none in either outline, the blocked-jog case none in the compact one. Both stay in as listed misses until they make their own fault. The trunk check itself passed on both layouts in run 022.
+The two trunk ECO cases need a fault in the layout that they block, and release 1.2's routing leaves fewer: the blocked-piece case found none in either outline, the blocked-jog case none in the compact one. The blocked-piece case now makes its own: where no met1 or met2 piece of a trunk net is over the report's 1 um, it lowers the stage's limit to one grid step (5 nm) below the longest such piece, so that this piece counts as long, and lays its met3 wire along it. Run alone on both layouts after the change, it failed as expected on each (the table's second blocked-piece row). The blocked-jog case stays a listed miss on the compact layout until it makes its own jog. The trunk check itself passed on both layouts in run 022.
 
 Not run
 -------
