@@ -3,7 +3,7 @@ Sign-off record
 
 Release 1.2 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
 
-This page records the release's sign-off runs (run 022). ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 27e03e1 with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For both outlines the sign-off command gave SIGNOFF PASS with 31 checks and wrote their figures to runs/signoff.csv, and every own check of both layouts passed. Two earlier pairs of runs, at 23cca9e and 0a88bb8, failed on the view check's scan inputs and on one clock leaf net's slew; run 022 gives both and their mends. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for.
+This page records the release's sign-off runs (run 022). ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 27e03e1 with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For both outlines the sign-off command gave SIGNOFF PASS with 31 checks and wrote their figures to runs/signoff.csv, and every own check of both layouts passed. Two earlier pairs of runs, at 23cca9e and 0a88bb8, failed on the view check's scan inputs and on one clock leaf net's slew; run 022 gives both and their mends. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for. A later clean clone of commit 62e9e11 (runs/024), without ``--record``, gave SIGNOFF PASS for both outlines with 32 checks, the record check among them, and the same figures.
 
 Sign-off command
 ----------------

@@ -247,6 +247,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - as run 022
+   * - 024
+     - 62e9e11
+     - sign-off from a clean checkout, both outlines, held to run 022's record
+     - 70,823 and 71,301
+     - +0.364 and +0.272 by sign-off
+     - 0
+     - +0.081 and +0.083 by sign-off
+     - none
+     - 0
+     - 50.72% and 69.67%
 
 Records
 -------
@@ -275,5 +285,6 @@ Records
 * 021-recovery-attempt-7.rst: the RTL clock gates on the flow of attempt 6, the gates tapped early and the tree trimmed again, and the later tree that ruled them out.
 * 022-release-1.2-signoff.rst: attempt 6 taken into the flow, the compact routing stop, the scan inputs' port buffers and a detoured clock leaf net mended, ``make signoff`` of release 1.2 for both outlines from clean checkouts, and the figures against release 1.1.
 * 023-port-path-and-routed-cases.rst: why the compact outline's ``cmd_ready`` port path lost a nanosecond against release 1.1, and the routed bad inputs on both layouts of release 1.2.
+* 024-signoff-after-run-023.rst: ``make signoff`` of both outlines from a clean checkout after run 023's changes, held to run 022's record, and the routed bad inputs on its layouts.
 
 runs/signoff.csv holds the figures of run 022 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
