@@ -72,6 +72,11 @@ load_ff = 20
 figure = "bench_updates_per_snapshot"
 min = 10.0
 
+# The same when every hypothesis decides on its first snapshot
+[[goal]]
+figure = "bench_updates_per_snapshot_first_snapshot"
+min = 10.0
+
 # Latency without contention
 [[goal]]
 figure = "bench_accept_to_command_cycles"
