@@ -216,6 +216,26 @@ incr channels
 incr blocked [soft_blocked [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 check {$blocked == $channels} "keep-outs: $blocked of $channels channels between macros carry a soft blockage"
 
+# Check the port 1 strip
+# The strip between the codebook row and the north core edge holds port 1's registers, so it must
+# keep its rows and carry no blockage.
+set strip_rows 0
+set strip_blocked 0
+lassign [box [lindex $codebooks 0]] strip_x1 - - strip_y1
+lassign [box [lindex $codebooks end]] - - strip_x2 -
+set core [$block getCoreArea]
+set strip_y2 [microns [$core yMax]]
+foreach row [$block getRows] {
+    set other [$row getBBox]
+    if {[microns [$other yMin]] >= $strip_y1 && [microns [$other yMax]] <= $strip_y2 && [microns [$other xMin]] < $strip_x2 && $strip_x1 < [microns [$other xMax]]} {
+        incr strip_rows
+    }
+}
+for {set x $strip_x1} {$x < $strip_x2} {set x [expr {$x + 50.0}]} {
+    incr strip_blocked [soft_blocked $x [expr {($strip_y1 + $strip_y2) / 2}]]
+}
+check {$strip_rows > 0 && $strip_blocked == 0} "keep-outs: the port 1 strip above the codebook row holds $strip_rows rows and $strip_blocked blocked points"
+
 # Check the pins by edge
 set die [$block getDieArea]
 set counts {west 0 east 0 south 0 north 0}
