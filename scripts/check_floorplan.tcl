@@ -231,7 +231,7 @@ foreach row [$block getRows] {
         incr strip_rows
     }
 }
-for {set x $strip_x1} {$x < $strip_x2} {set x [expr {$x + 50.0}]} {
+for {set x [expr {$strip_x1 + 25.0}]} {$x < $strip_x2} {set x [expr {$x + 50.0}]} {
     incr strip_blocked [soft_blocked $x [expr {($strip_y1 + $strip_y2) / 2}]]
 }
 check {$strip_rows > 0 && $strip_blocked == 0} "keep-outs: the port 1 strip above the codebook row holds $strip_rows rows and $strip_blocked blocked points"
