@@ -120,15 +120,15 @@ module bsp #(
     logic [7:0]            decision_snapshots [0:1];
     logic [LANES-1:0]      decision_strobe;
 
-    // Hypothesis loads
-    logic                  fetch_valid;
-    logic [8:0]            fetch_beam;
-    logic [1:0]            fetch_level;
-    logic [LANES-1:0]      fetch_lane;
-    logic [LANES-1:0]      load_enable;
-    logic [8:0]            load_beam;
-    logic [1:0]            load_level;
-    logic [95:0]           load_phasors;
+    // Hypothesis loads, stream A to the even lanes and stream B to the odd ones
+    logic [1:0]            fetch_valid;
+    logic [8:0]            fetch_beam [0:1];
+    logic [1:0]            fetch_level [0:1];
+    logic [ROUNDS-1:0]     fetch_pair [0:1];
+    logic [ROUNDS-1:0]     load_enable [0:1];
+    logic [8:0]            load_beam [0:1];
+    logic [1:0]            load_level [0:1];
+    logic [95:0]           load_phasors [0:1];
 
     // Commands and records
     logic                  push0_valid;
@@ -261,10 +261,10 @@ module bsp #(
             .sample_index       (sample_index[j / 2]),
             .sample_i           (sample_i[j / 2]),
             .sample_q           (sample_q[j / 2]),
-            .load_enable        (load_enable[j]),
-            .load_beam          (load_beam),
-            .load_level         (load_level),
-            .load_phasors       (load_phasors),
+            .load_enable        (load_enable[j % 2][j / 2]),
+            .load_beam          (load_beam[j % 2]),
+            .load_level         (load_level[j % 2]),
+            .load_phasors       (load_phasors[j % 2]),
             .decision_valid     (decision_strobe[j]),
             .decision_final     (decision_final[j % 2]),
             .decision_statistic (decision_statistic[j % 2]),
@@ -352,21 +352,21 @@ module bsp #(
         .fetch_valid        (fetch_valid),
         .fetch_beam         (fetch_beam),
         .fetch_level        (fetch_level),
-        .fetch_lane         (fetch_lane),
+        .fetch_pair         (fetch_pair),
         .accept_count       (accept_count),
         .decision_count     (decision_count),
         .early_count        (early_count)
     );
 
     codebook_fetch #(
-        .LANES (LANES)
+        .ROUNDS (ROUNDS)
     ) u_codebook_fetch (
         .clk              (clk),
         .reset            (reset),
         .fetch_valid      (fetch_valid),
         .fetch_beam       (fetch_beam),
         .fetch_level      (fetch_level),
-        .fetch_lane       (fetch_lane),
+        .fetch_pair       (fetch_pair),
         .codebook_request (codebook_request),
         .codebook_write   (codebook_write),
         .codebook_beam    (codebook_beam),

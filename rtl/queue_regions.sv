@@ -8,12 +8,14 @@ module queue_regions (
     input  logic [8:0]  write_first,
     input  logic [2:0]  write_count,
     output logic        write_ready,
-    input  logic        pop_valid,
-    input  logic [1:0]  pop_level,
+    input  logic [1:0]  pop [0:3],
     output logic [3:0]  region_empty,
+    output logic [3:0]  region_single,
     output logic [3:0]  region_open,
     output logic [3:0]  head_valid,
     output logic [8:0]  head_beam [0:3],
+    output logic [3:0]  second_valid,
+    output logic [8:0]  second_beam [0:3],
     output logic [1:0]  select_n,
     output logic [1:0]  write_n,
     output logic [7:0]  address [0:1],
@@ -39,8 +41,6 @@ module queue_regions (
     logic [3:0]  memory_write;
     logic [3:0]  issue;
     logic [3:0]  arrive;
-    logic [3:0]  pop;
-    logic [3:0]  retire;
     logic [1:0]  port_busy;
     logic [3:0]  direct_possible;
 
@@ -57,6 +57,8 @@ module queue_regions (
 
         logic       room;
         logic       load;
+        logic [1:0] retire;
+        logic [1:0] step;
         logic [2:0] buffered_after_pop;
         logic [8:0] load_first;
         logic [2:0] load_count;
@@ -68,15 +70,27 @@ module queue_regions (
         assign memory_write[r]    = write_valid && write_level == 2'(r) && !direct[r] && !port_busy[r % 2];
         assign arrive[r]          = captured[r % 2] && captured_upper[r % 2] == (r >= 2);
 
-        // Take one hypothesis from the head entry, and retire the entry with its last one
-        assign pop[r]    = pop_valid && pop_level == 2'(r);
-        assign retire[r] = pop[r] && buffer_count[r][0] == 3'd1;
+        // Take up to two hypotheses from the head, retiring each entry with its last one
+        always_comb begin
+            retire = 2'd0;
+            step   = pop[r];
+            if (pop[r] == 2'd1 && buffer_count[r][0] == 3'd1) begin
+                retire = 2'd1;
+                step   = 2'd0;
+            end else if (pop[r] == 2'd2 && buffer_count[r][0] == 3'd2) begin
+                retire = 2'd1;
+                step   = 2'd0;
+            end else if (pop[r] == 2'd2 && buffer_count[r][0] == 3'd1) begin
+                retire = buffer_count[r][1] == 3'd1 ? 2'd2 : 2'd1;
+                step   = buffer_count[r][1] == 3'd1 ? 2'd0 : 2'd1;
+            end
+        end
 
         // Prefetch while the buffer and the reads in flight leave room, the deeper region first
         assign room     = 4'(buffered[r]) + 4'(flight[r]) < 4'(BUFFER);
         assign issue[r] = stored[r] != 7'd0 && room && (r >= 2 || !(stored[r + 2] != 7'd0 && 4'(buffered[(r + 2) % 4]) + 4'(flight[(r + 2) % 4]) < 4'(BUFFER)));
 
-        assign buffered_after_pop = buffered[r] - 3'(retire[r]);
+        assign buffered_after_pop = buffered[r] - 3'(retire);
         assign load               = direct[r] || arrive[r];
         assign load_first         = direct[r] ? write_first : capture[r % 2][8:0];
         assign load_count         = direct[r] ? write_count : capture[r % 2][11:9];
@@ -109,25 +123,35 @@ module queue_regions (
                 if (load && buffered_after_pop == 3'(b)) begin
                     buffer_first[r][b] <= load_first;
                     buffer_count[r][b] <= load_count;
-                end else if (retire[r] && b + 1 < BUFFER) begin
+                end else if (b == 0 && step != 2'd0) begin
+                    buffer_first[r][b] <= buffer_first[r][retire] + 9'(step);
+                    buffer_count[r][b] <= buffer_count[r][retire] - 3'(step);
+                end else if (retire == 2'd1 && b + 1 < BUFFER) begin
                     buffer_first[r][b] <= buffer_first[r][(b + 1) % BUFFER];
                     buffer_count[r][b] <= buffer_count[r][(b + 1) % BUFFER];
-                end else if (pop[r] && b == 0) begin
-                    buffer_first[r][b] <= buffer_first[r][b] + 9'd1;
-                    buffer_count[r][b] <= buffer_count[r][b] - 3'd1;
+                end else if (retire == 2'd2 && b + 2 < BUFFER) begin
+                    buffer_first[r][b] <= buffer_first[r][(b + 2) % BUFFER];
+                    buffer_count[r][b] <= buffer_count[r][(b + 2) % BUFFER];
                 end
             end
         end
 
-        assign region_empty[r] = hypotheses[r] == 7'd0;
-        assign region_open[r]  = hypotheses[r] < 7'd4;
-        assign head_valid[r]   = buffered[r] != 3'd0;
-        assign head_beam[r]    = buffer_first[r][0];
+        assign region_empty[r]  = hypotheses[r] == 7'd0;
+        assign region_single[r] = hypotheses[r] == 7'd1;
+        assign region_open[r]   = hypotheses[r] < 7'd4;
+        assign head_valid[r]    = buffered[r] != 3'd0;
+        assign head_beam[r]     = buffer_first[r][0];
+
+        // Offer the hypothesis after the head, from the head entry or the next buffered one
+        assign second_valid[r] = buffered[r] != 3'd0 && (buffer_count[r][0] != 3'd1 || buffered[r] >= 3'd2);
+        assign second_beam[r]  = buffer_count[r][0] != 3'd1 ? buffer_first[r][0] + 9'd1 : buffer_first[r][1];
 
         // Check the region bounds of the specification and the entry format
         always_ff @(posedge clk) begin
             assert (reset !== 1'b0 || hypotheses_next <= 8'(LIMIT));
-            assert (reset !== 1'b0 || !pop[r] || buffered[r] != 3'd0);
+            assert (reset !== 1'b0 || pop[r] == 2'd0 || buffered[r] != 3'd0);
+            assert (reset !== 1'b0 || pop[r] != 2'd2 || second_valid[r]);
+            assert (reset !== 1'b0 || pop[r] != 2'd3);
             assert (reset !== 1'b0 || !(direct[r] || memory_write[r]) || write_count != 3'd0);
             assert (reset !== 1'b0 || !arrive[r] || capture[r % 2][11:9] != 3'd0);
             assert (reset !== 1'b0 || buffered[r] == 3'd0 || buffer_count[r][0] != 3'd0);

@@ -1,7 +1,8 @@
 // Scheduler
 
 module scheduler #(
-    parameter int LANES = 10
+    parameter int LANES  = 10,
+    parameter int ROUNDS = (LANES + 1) / 2
 ) (
     input  logic                     clk,
     input  logic                     reset,
@@ -37,10 +38,10 @@ module scheduler #(
     output logic [7:0]               record1_snapshots,
     input  logic                     stats_busy,
     output logic [LANES-1:0]         lane_credited,
-    output logic                     fetch_valid,
-    output logic [8:0]               fetch_beam,
-    output logic [1:0]               fetch_level,
-    output logic [LANES-1:0]         fetch_lane,
+    output logic [1:0]               fetch_valid,
+    output logic [8:0]               fetch_beam [0:1],
+    output logic [1:0]               fetch_level [0:1],
+    output logic [ROUNDS-1:0]        fetch_pair [0:1],
     output logic [31:0]              accept_count,
     output logic [31:0]              decision_count,
     output logic [31:0]              early_count
@@ -101,9 +102,13 @@ module scheduler #(
 
     // Queue regions
     logic [3:0]             region_empty;
+    logic [3:0]             region_single;
     logic [3:0]             region_open;
     logic [3:0]             head_valid;
     logic [8:0]             head_beam [0:3];
+    logic [3:0]             second_valid;
+    logic [8:0]             second_beam [0:3];
+    logic [1:0]             pop_count [0:3];
     logic [1:0]             queue_select_n;
     logic [1:0]             queue_write_n;
     logic [7:0]             queue_address [0:1];
@@ -111,23 +116,33 @@ module scheduler #(
     logic [31:0]            queue_rdata [0:1];
     logic [11:0]            queue_entry [0:1];
 
-    // Dispatch
+    // Dispatch, the first and second hypotheses in order
     logic                   bypass;
-    logic                   bypassed;
+    logic [1:0]             bypassed;
     logic [1:0]             deepest_region;
+    logic [1:0]             next_region;
+    logic                   next_present;
     logic                   queued;
+    logic                   second_same;
+    logic                   second_next;
+    logic [1:0]             offered;
+    logic [8:0]             offer_beam [0:1];
+    logic [1:0]             offer_region [0:1];
+    logic [1:0]             offer_class;
+    logic [1:0]             above;
+    logic [1:0]             into_empty;
+    logic [1:0]             go;
+    logic [6:0]             held_above;
+    logic [6:0]             credits_left;
+    logic [1:0]             activate;
+
+    // Lane classes, lane 2i + c in class c at place i
     logic [LANES-1:0]       empty_lanes;
     logic [LANES-1:0]       shadow_lanes;
     logic [LANES-1:0]       prefetch_lanes;
-    logic [LANES-1:0]       empty_pick;
-    logic [LANES-1:0]       shadow_pick;
-    logic [LANES-1:0]       prefetch_pick;
-    logic                   use_empty;
-    logic                   use_shadow;
-    logic [LANES-1:0]       target;
-    logic                   throttle;
-    logic                   dispatch;
-    logic                   activate;
+    logic [ROUNDS-1:0]      class_target [0:1];
+    logic [1:0]             class_open;
+    logic [1:0]             class_empty;
 
     // Lanes and credits
     logic [1:0]             lane_count [0:LANES-1];
@@ -144,7 +159,6 @@ module scheduler #(
     logic                   grant_one;
     logic                   grant_two;
     logic [1:0]             grant_count;
-    logic                   credit_for_dispatch;
     logic [5:0]             free_next;
 
     // Classify the two decisions of this edge
@@ -275,10 +289,10 @@ module scheduler #(
     assign take_early = wants_early && emit_done;
     assign take_offer = wants_offer && emit_done;
 
-    // Queue the family, less its first child when that child bypasses the regions
-    assign bypassed    = dispatch && bypass;
-    assign queue_first = bypassed ? emit_child + 9'd1 : emit_child;
-    assign queue_count = bypassed ? emit_count - 3'd1 : emit_count;
+    // Queue the family, less the children that bypass the regions
+    assign bypassed    = bypass ? go : 2'b00;
+    assign queue_first = emit_child + 9'(bypassed[0]) + 9'(bypassed[1]);
+    assign queue_count = emit_count - 3'(bypassed[0]) - 3'(bypassed[1]);
 
     // Hold the queue regions
     queue_regions u_regions (
@@ -289,12 +303,14 @@ module scheduler #(
         .write_first  (queue_first),
         .write_count  (queue_count),
         .write_ready  (write_ready),
-        .pop_valid    (dispatch && !bypass),
-        .pop_level    (deepest_region),
+        .pop          (pop_count),
         .region_empty (region_empty),
+        .region_single (region_single),
         .region_open  (region_open),
         .head_valid   (head_valid),
         .head_beam    (head_beam),
+        .second_valid (second_valid),
+        .second_beam  (second_beam),
         .select_n     (queue_select_n),
         .write_n      (queue_write_n),
         .address      (queue_address),
@@ -325,13 +341,37 @@ module scheduler #(
     assign queue_entry[0] = queue_rdata[0][11:0];
     assign queue_entry[1] = queue_rdata[1][11:0];
 
-    // Dispatch the deepest waiting hypothesis, straight from the expander when its region and every deeper one are empty
+    // Dispatch the deepest waiting hypotheses, straight from the expander when its region and every deeper one are empty
     // The bypass also waits for write_ready, which an empty region always gives, so that no child leaves before its family is taken.
     assign bypass         = emit_valid && write_ready && !start_pending && region_empty[emit_level] && (~region_empty >> (3'(emit_level) + 3'd1)) == 4'd0;
     assign deepest_region = !region_empty[3] ? 2'd3 : !region_empty[2] ? 2'd2 : !region_empty[1] ? 2'd1 : 2'd0;
     assign queued         = !bypass && region_empty != 4'hF && head_valid[deepest_region];
 
-    // Choose the lowest lane with the fewest hypotheses, at most two, counting loads in flight and this edge's decisions as gone
+    // Find the next non-empty region above the deepest one
+    always_comb begin
+        next_region  = 2'd0;
+        next_present = 1'b0;
+        for (int r = 0; r < 3; r++) begin
+            if (2'(r) < deepest_region && !region_empty[r]) begin
+                next_region  = 2'(r);
+                next_present = 1'b1;
+            end
+        end
+    end
+
+    // Take the second hypothesis from the deepest region, or from the next one when the deepest holds one
+    // A family written in this cycle comes before the next region when it is deeper, so it keeps the next region waiting.
+    assign second_same = !region_single[deepest_region] && second_valid[deepest_region];
+    assign second_next = region_single[deepest_region] && next_present && head_valid[next_region] && !(emit_done && emit_level > next_region);
+
+    assign offered[0]      = bypass || queued;
+    assign offer_beam[0]   = bypass ? emit_child : head_beam[deepest_region];
+    assign offer_region[0] = bypass ? emit_level : deepest_region;
+    assign offered[1]      = bypass ? emit_count > 3'd1 : queued && (second_same || second_next);
+    assign offer_beam[1]   = bypass ? emit_child + 9'd1 : second_same ? second_beam[deepest_region] : head_beam[next_region];
+    assign offer_region[1] = bypass ? emit_level : second_same ? deepest_region : next_region;
+
+    // Choose the lowest lane of each class with the fewest hypotheses, at most two, counting loads in flight and this edge's decisions as gone
     for (genvar j = 0; j < LANES; j++) begin : g_lane_state
         assign lane_now[j]       = lane_count[j] - 2'(decided[j]);
         assign empty_lanes[j]    = lane_now[j] == 2'd0;
@@ -340,12 +380,25 @@ module scheduler #(
         assign waiting[j]        = lane_count[j] != 2'd0 && !lane_credited[j];
     end
 
-    assign empty_pick    = empty_lanes & (~empty_lanes + LANES'(1));
-    assign shadow_pick   = shadow_lanes & (~shadow_lanes + LANES'(1));
-    assign prefetch_pick = prefetch_lanes & (~prefetch_lanes + LANES'(1));
-    assign use_empty     = empty_lanes != '0;
-    assign use_shadow    = shadow_lanes != '0;
-    assign target        = use_empty ? empty_pick : use_shadow ? shadow_pick : prefetch_pick;
+    for (genvar c = 0; c < 2; c++) begin : g_class
+
+        logic [ROUNDS-1:0] empty_places;
+        logic [ROUNDS-1:0] shadow_places;
+        logic [ROUNDS-1:0] prefetch_places;
+
+        for (genvar i = 0; i < ROUNDS; i++) begin : g_place
+            assign empty_places[i]    = 2 * i + c < LANES && empty_lanes[(2 * i + c) % LANES];
+            assign shadow_places[i]   = 2 * i + c < LANES && shadow_lanes[(2 * i + c) % LANES];
+            assign prefetch_places[i] = 2 * i + c < LANES && prefetch_lanes[(2 * i + c) % LANES];
+        end
+
+        assign class_empty[c]  = empty_places != '0;
+        assign class_open[c]   = empty_places != '0 || shadow_places != '0 || prefetch_places != '0;
+        assign class_target[c] = class_empty[c] ? empty_places & (~empty_places + ROUNDS'(1))
+                               : shadow_places != '0 ? shadow_places & (~shadow_places + ROUNDS'(1))
+                               : prefetch_places & (~prefetch_places + ROUNDS'(1));
+
+    end
 
     // Activate waiting hypotheses, two at most, once the end word has its entry
     assign reserve_end        = busy && !ending && !end_reserved && free != 5'd0;
@@ -357,18 +410,40 @@ module scheduler #(
     assign grant_two          = activation_allowed && available >= 5'd2 && grant_second != '0;
     assign grant              = (grant_one ? grant_first : '0) | (grant_two ? grant_second : '0);
     assign grant_count        = 2'(grant_one) + 2'(grant_two);
-    assign credit_for_dispatch = activation_allowed && 6'(available) > 6'(grant_count);
 
-    // Hold back a hypothesis that could become a survivor while the ranker has no room for it or the cap is reached
-    assign throttle = fetch_level < deepest && (candidates >= room || candidates >= 6'(CANDIDATES));
+    // Check both hypotheses together, the second only behind the first and in the other class
+    // A hypothesis that could become a survivor needs room for it in the ranker and below the cap, and one
+    // that goes to an empty lane needs a free command queue entry.
+    for (genvar k = 0; k < 2; k++) begin : g_offer
+        assign offer_class[k] = offer_beam[k][0];
+        assign above[k]       = offer_region[k] < deepest;
+        assign into_empty[k]  = class_empty[offer_class[k]];
+    end
 
-    assign dispatch = busy && (bypass || queued) && (use_empty || use_shadow || prefetch_lanes != '0) && (!use_empty || credit_for_dispatch) && !throttle;
-    assign activate = dispatch && use_empty;
+    assign held_above   = 7'(candidates) + 7'(go[0] && above[0]);
+    assign credits_left = 7'(available) - 7'(grant_count) - 7'(go[0] && into_empty[0]);
 
-    assign fetch_valid = dispatch;
-    assign fetch_beam  = bypass ? emit_child : head_beam[deepest_region];
-    assign fetch_level = bypass ? emit_level : deepest_region;
-    assign fetch_lane  = target;
+    assign go[0] = busy && offered[0] && class_open[offer_class[0]]
+                && (!into_empty[0] || (activation_allowed && 7'(available) > 7'(grant_count)))
+                && (!above[0] || (candidates < room && candidates < 6'(CANDIDATES)));
+    assign go[1] = go[0] && offered[1] && offer_class[1] != offer_class[0] && class_open[offer_class[1]]
+                && (!into_empty[1] || (activation_allowed && credits_left != 7'd0 && !credits_left[6]))
+                && (!above[1] || (held_above < 7'(room) && held_above < 7'(CANDIDATES)));
+
+    // Pop what the queue gave
+    for (genvar r = 0; r < 4; r++) begin : g_pop
+        assign pop_count[r] = 2'(queued && go[0] && deepest_region == 2'(r))
+                            + 2'(queued && go[1] && offer_region[1] == 2'(r));
+    end
+
+    // Send each hypothesis to the stream of its class
+    for (genvar c = 0; c < 2; c++) begin : g_stream
+        assign fetch_valid[c] = (go[0] && offer_class[0] == 1'(c)) || (go[1] && offer_class[1] == 1'(c));
+        assign fetch_beam[c]  = offer_class[0] == 1'(c) ? offer_beam[0] : offer_beam[1];
+        assign fetch_level[c] = offer_class[0] == 1'(c) ? offer_region[0] : offer_region[1];
+        assign fetch_pair[c]  = class_target[c];
+        assign activate[c]    = fetch_valid[c] && class_empty[c];
+    end
 
     // Keep the hypotheses and credit of every lane
     always_ff @(posedge clk) begin
@@ -380,19 +455,19 @@ module scheduler #(
             candidates    <= 6'd0;
         end else begin
             for (int j = 0; j < LANES; j++) begin
-                lane_count[j] <= lane_count[j] + 2'(dispatch && target[j]) - 2'(decided[j]);
-                if (grant[j] || (activate && target[j])) begin
+                lane_count[j] <= lane_count[j] + 2'(fetch_valid[j % 2] && fetch_pair[j % 2][j / 2]) - 2'(decided[j]);
+                if (grant[j] || (activate[j % 2] && fetch_pair[j % 2][j / 2])) begin
                     lane_credited[j] <= 1'b1;
                 end else if (decided[j]) begin
                     lane_credited[j] <= 1'b0;
                 end
             end
-            candidates <= candidates + 6'(dispatch && fetch_level < deepest) - 6'(final_candidates);
+            candidates <= candidates + 6'(go[0] && above[0]) + 6'(go[1] && above[1]) - 6'(final_candidates);
         end
     end
 
     // Count the free command queue entries
-    assign free_next = 6'(free) - 6'(reserve_end) - 6'(grant_count) - 6'(activate) + 6'(returned[0]) + 6'(returned[1]) + 6'(pop);
+    assign free_next = 6'(free) - 6'(reserve_end) - 6'(grant_count) - 6'(activate[0]) - 6'(activate[1]) + 6'(returned[0]) + 6'(returned[1]) + 6'(pop);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -438,11 +513,32 @@ module scheduler #(
     // Check the credit and lane bookkeeping
     always_ff @(posedge clk) begin
         assert (reset !== 1'b0 || free_next <= 6'(CREDITS));
-        assert (reset !== 1'b0 || !dispatch || target != '0);
+        assert (reset !== 1'b0 || !free_next[5]);
         assert (reset !== 1'b0 || candidates <= 6'(CANDIDATES));
         assert (reset !== 1'b0 || search_start || live >= 10'(final_count));
-        assert (reset !== 1'b0 || !bypassed || (emit_done && emit_count > 3'd1));
+        assert (reset !== 1'b0 || bypassed == 2'b00 || (emit_done && emit_count > 3'(bypassed[0]) + 3'(bypassed[1])));
         assert (reset !== 1'b0 || !take_root || roots != 3'd0);
+    end
+
+    // Check the two dispatches of a cycle
+    always_ff @(posedge clk) begin
+        assert (reset !== 1'b0 || !go[1] || go[0]);
+        assert (reset !== 1'b0 || !go[1] || offer_class[1] != offer_class[0]);
+        assert (reset !== 1'b0 || !go[1] || bypass || !second_same || offer_region[1] == offer_region[0]);
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_dispatch_check
+        always_ff @(posedge clk) begin
+            assert (reset !== 1'b0 || !fetch_valid[c] || fetch_beam[c][0] == 1'(c));
+            assert (reset !== 1'b0 || !fetch_valid[c] || class_target[c] != '0);
+        end
+    end
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane_check
+        always_ff @(posedge clk) begin
+            assert (reset !== 1'b0 || !(fetch_valid[j % 2] && fetch_pair[j % 2][j / 2]) || lane_now[j] != 2'd3);
+            assert (reset !== 1'b0 || !decided[j] || lane_count[j] != 2'd0);
+        end
     end
 
 endmodule

@@ -1,4 +1,4 @@
-// Single-port SRAM, 512 x 32
+// SRAM, 512 x 32, one read-write and one read port
 
 module sram_512x32 (
     input  logic        clk,
@@ -7,12 +7,12 @@ module sram_512x32 (
     input  logic [3:0]  mask,
     input  logic [8:0]  address,
     input  logic [31:0] wdata,
-    output logic [31:0] rdata
+    output logic [31:0] rdata,
+    input  logic        select1_n,
+    input  logic [8:0]  address1,
+    output logic [31:0] rdata1
 );
 
-    logic [31:0] unused_rdata;
-
-    // Tie off the read-only port
     sky130_sram_2kbyte_1rw1r_32x512_8 macro (
         .clk0   (clk),
         .csb0   (select_n),
@@ -21,10 +21,10 @@ module sram_512x32 (
         .addr0  (address),
         .din0   (wdata),
         .dout0  (rdata),
-        .clk1   (1'b0),
-        .csb1   (1'b1),
-        .addr1  (9'd0),
-        .dout1  (unused_rdata)
+        .clk1   (clk),
+        .csb1   (select1_n),
+        .addr1  (address1),
+        .dout1  (rdata1)
     );
 
 endmodule

@@ -125,7 +125,10 @@ module stats_unit (
         .mask     (4'hF),
         .address  (address),
         .wdata    (wdata0),
-        .rdata    (rdata0)
+        .rdata    (rdata0),
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .rdata1    ()
     );
 
     sram_512x32 u_stats1 (
@@ -135,7 +138,10 @@ module stats_unit (
         .mask     (4'hF),
         .address  (address),
         .wdata    (wdata1),
-        .rdata    (rdata1)
+        .rdata    (rdata1),
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .rdata1    ()
     );
 
     // Capture the read data at the macros
