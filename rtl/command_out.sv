@@ -13,33 +13,33 @@ module command_out (
     output logic        pop
 );
 
-    // The output register is the sixteenth entry
-    localparam int DEPTH = 15;
+    // The output register is the twenty-fourth entry
+    localparam int DEPTH = 23;
 
     logic [31:0] storage [0:DEPTH-1];
-    logic [3:0]  read_pointer;
-    logic [3:0]  write_pointer;
-    logic [3:0]  count;
+    logic [4:0]  read_pointer;
+    logic [4:0]  write_pointer;
+    logic [4:0]  count;
 
     logic        output_free;
     logic        stored;
     logic        take;
     logic [31:0] stored_word;
-    logic [3:0]  read_next;
-    logic [3:0]  write_plus_one;
-    logic [3:0]  write_plus_two;
-    logic [4:0]  count_pushed;
-    logic [4:0]  count_next;
+    logic [4:0]  read_next;
+    logic [4:0]  write_plus_one;
+    logic [4:0]  write_plus_two;
+    logic [5:0]  count_pushed;
+    logic [5:0]  count_next;
 
     // Store every pushed word, so that cmd_ready only moves the read side
-    assign write_plus_one = (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
-    assign write_plus_two = (write_plus_one == 4'(DEPTH - 1)) ? 4'd0 : write_plus_one + 4'd1;
+    assign write_plus_one = (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+    assign write_plus_two = (write_plus_one == 5'(DEPTH - 1)) ? 5'd0 : write_plus_one + 5'd1;
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-            if (push0_valid && write_pointer == 4'(entry)) begin
+            if (push0_valid && write_pointer == 5'(entry)) begin
                 storage[entry] <= push0_data;
-            end else if (push1_valid && write_plus_one == 4'(entry)) begin
+            end else if (push1_valid && write_plus_one == 5'(entry)) begin
                 storage[entry] <= push1_data;
             end
         end
@@ -47,17 +47,17 @@ module command_out (
 
     // Take the oldest word, bypassing the storage when it is empty
     assign output_free  = !cmd_valid || cmd_ready;
-    assign stored       = count != 4'd0;
+    assign stored       = count != 5'd0;
     assign take         = output_free && (stored || push0_valid);
-    assign read_next    = (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
-    assign count_pushed = {1'b0, count} + {4'b0, push0_valid} + {4'b0, push1_valid};
-    assign count_next   = take ? count_pushed - 5'd1 : count_pushed;
+    assign read_next    = (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+    assign count_pushed = {1'b0, count} + {5'b0, push0_valid} + {5'b0, push1_valid};
+    assign count_next   = take ? count_pushed - 6'd1 : count_pushed;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_pointer  <= 4'd0;
-            write_pointer <= 4'd0;
-            count         <= 4'd0;
+            read_pointer  <= 5'd0;
+            write_pointer <= 5'd0;
+            count         <= 5'd0;
         end else begin
             if (take) begin
                 read_pointer <= read_next;
@@ -67,7 +67,7 @@ module command_out (
             end else if (push0_valid) begin
                 write_pointer <= write_plus_one;
             end
-            count <= count_next[3:0];
+            count <= count_next[4:0];
         end
     end
 
@@ -80,11 +80,11 @@ module command_out (
         end
     end
 
-    // Read the storage by entry, because a 4-bit index could name a sixteenth entry
+    // Read the storage by entry, because a 5-bit index could name an entry beyond the last
     always_comb begin
         stored_word = 32'd0;
         for (int entry = 0; entry < DEPTH; entry++) begin
-            if (read_pointer == 4'(entry)) begin
+            if (read_pointer == 5'(entry)) begin
                 stored_word = storage[entry];
             end
         end
@@ -100,7 +100,7 @@ module command_out (
 
     // Check the credits once reset has acted
     always_ff @(posedge clk) begin
-        assert (reset !== 1'b0 || count_next <= 5'(DEPTH));
+        assert (reset !== 1'b0 || count_next <= 6'(DEPTH));
         assert (reset !== 1'b0 || push0_valid || !push1_valid);
     end
 

@@ -48,7 +48,7 @@ module scheduler #(
 );
 
     localparam int          INDEX_BITS  = $clog2(LANES);
-    localparam int          CREDITS     = 16;
+    localparam int          CREDITS     = 24;
     localparam int          CANDIDATES  = 28;
     localparam logic [1:0]  ACCEPT      = 2'b01;
 
