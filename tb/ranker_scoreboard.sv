@@ -27,9 +27,11 @@ module ranker_scoreboard #(
     input logic              root_take,
     input logic [2:0]        roots,
     input logic              expander_busy,
-    input logic              region_pop,
-    input logic [1:0]        region_pop_level,
-    input logic [8:0]        region_pop_beam,
+    input logic [1:0]        region_pop,
+    input logic [1:0]        region_pop_level0,
+    input logic [1:0]        region_pop_level1,
+    input logic [8:0]        region_pop_beam0,
+    input logic [8:0]        region_pop_beam1,
     input logic [3:0]        region_open,
     input logic [31:0]       early_count,
     input logic [1:0]        queue_select_n
@@ -313,8 +315,9 @@ module ranker_scoreboard #(
       if (early_take === 1'b1) queue_family(int'(early_level), int'(early_child), 4);
       if (release_take === 1'b1) queue_family(int'(release_level), int'(release_child), 4);
 
-      // Count every dispatch, a bypassed child included
-      if (region_pop === 1'b1) dispatch_from(int'(region_pop_level), int'(region_pop_beam));
+      // Count every dispatch, a bypassed child included, the second of an edge after the first
+      if (region_pop[0] === 1'b1) dispatch_from(int'(region_pop_level0), int'(region_pop_beam0));
+      if (region_pop[1] === 1'b1) dispatch_from(int'(region_pop_level1), int'(region_pop_beam1));
       for (int l = 0; l < 4; l++) begin
         if (occupancy[l] > region_most[l]) region_most[l] = occupancy[l];
         if (entries[l].size() > entries_most[l]) entries_most[l] = entries[l].size();
@@ -367,9 +370,11 @@ bind scheduler ranker_scoreboard u_ranker_scoreboard (
     .root_take          (take_root),
     .roots              (roots),
     .expander_busy      (start_pending || emit_valid),
-    .region_pop         (dispatch),
-    .region_pop_level   (fetch_level),
-    .region_pop_beam    (fetch_beam),
+    .region_pop         (go),
+    .region_pop_level0  (offer_region[0]),
+    .region_pop_level1  (offer_region[1]),
+    .region_pop_beam0   (offer_beam[0]),
+    .region_pop_beam1   (offer_beam[1]),
     .region_open        (region_open),
     .early_count        (early_count),
     .queue_select_n     (queue_select_n)
