@@ -50,6 +50,7 @@ module scheduler #(
     localparam int          INDEX_BITS  = $clog2(LANES);
     localparam int          CREDITS     = 24;
     localparam int          CANDIDATES  = 28;
+    localparam int          SKID        = 10;
     localparam logic [1:0]  ACCEPT      = 2'b01;
 
     // Decisions
@@ -130,10 +131,21 @@ module scheduler #(
     logic [1:0]             offer_region [0:1];
     logic [1:0]             offer_class;
     logic [1:0]             above;
-    logic [1:0]             into_empty;
     logic [1:0]             go;
     logic [6:0]             held_above;
-    logic [6:0]             credits_left;
+
+    // Skid registers, hypotheses in search order waiting for a lane of their class
+    logic [8:0]             skid_beam [0:1][0:SKID-1];
+    logic [1:0]             skid_level [0:1][0:SKID-1];
+    logic [3:0]             skid_count [0:1];
+    logic [1:0]             skid_open;
+    logic [1:0]             arrive;
+    logic [8:0]             arrive_beam [0:1];
+    logic [1:0]             arrive_level [0:1];
+    logic [1:0]             send;
+    logic [1:0]             send_ready;
+    logic                   second_taken;
+    logic                   reserve_even;
     logic [1:0]             activate;
 
     // Lane classes, lane 2i + c in class c at place i
@@ -411,24 +423,23 @@ module scheduler #(
     assign grant              = (grant_one ? grant_first : '0) | (grant_two ? grant_second : '0);
     assign grant_count        = 2'(grant_one) + 2'(grant_two);
 
-    // Check both hypotheses together, the second only behind the first and in the other class
-    // A hypothesis that could become a survivor needs room for it in the ranker and below the cap, and one
-    // that goes to an empty lane needs a free command queue entry.
+    // Take the first hypothesis, and the second behind it when it is of the other class
+    // A hypothesis leaves the queue when a lane of its class can take a load, or as the first when the second
+    // leaves, and then waits in its class's skid registers. A class whose lanes are full so never holds back
+    // the other, and the queue is still read only as the lanes need it. The cap and the ranker's room count a
+    // hypothesis from the moment it leaves the queue.
     for (genvar k = 0; k < 2; k++) begin : g_offer
         assign offer_class[k] = offer_beam[k][0];
         assign above[k]       = offer_region[k] < deepest;
-        assign into_empty[k]  = class_empty[offer_class[k]];
     end
 
-    assign held_above   = 7'(candidates) + 7'(go[0] && above[0]);
-    assign credits_left = 7'(available) - 7'(grant_count) - 7'(go[0] && into_empty[0]);
+    assign held_above   = 7'(candidates) + 7'(above[0]);
+    assign second_taken = offered[1] && offer_class[1] != offer_class[0] && send_ready[offer_class[1]] && skid_open[offer_class[1]]
+                       && (!above[1] || (held_above < 7'(room) && held_above < 7'(CANDIDATES)));
 
-    assign go[0] = busy && offered[0] && class_open[offer_class[0]]
-                && (!into_empty[0] || (activation_allowed && 7'(available) > 7'(grant_count)))
+    assign go[0] = busy && offered[0] && skid_open[offer_class[0]] && (send_ready[offer_class[0]] || second_taken)
                 && (!above[0] || (candidates < room && candidates < 6'(CANDIDATES)));
-    assign go[1] = go[0] && offered[1] && offer_class[1] != offer_class[0] && class_open[offer_class[1]]
-                && (!into_empty[1] || (activation_allowed && credits_left != 7'd0 && !credits_left[6]))
-                && (!above[1] || (held_above < 7'(room) && held_above < 7'(CANDIDATES)));
+    assign go[1] = go[0] && second_taken;
 
     // Pop what the queue gave
     for (genvar r = 0; r < 4; r++) begin : g_pop
@@ -436,13 +447,51 @@ module scheduler #(
                             + 2'(queued && go[1] && offer_region[1] == 2'(r));
     end
 
-    // Send each hypothesis to the stream of its class
+    // Hand each hypothesis to its class, whose lanes take them in search order
+    for (genvar c = 0; c < 2; c++) begin : g_arrive
+        assign arrive[c]       = (go[0] && offer_class[0] == 1'(c)) || (go[1] && offer_class[1] == 1'(c));
+        assign arrive_beam[c]  = offer_class[0] == 1'(c) ? offer_beam[0] : offer_beam[1];
+        assign arrive_level[c] = offer_class[0] == 1'(c) ? offer_region[0] : offer_region[1];
+        assign skid_open[c]    = skid_count[c] != 4'(SKID);
+    end
+
+    // Send the oldest hypothesis of each class to a lane, the even class first to a free command entry
+    // The odd class leaves an entry for the even one whenever the even class has a hypothesis at hand for an
+    // empty lane, whether or not it is sent, because the sends decide what leaves the queue.
+    assign reserve_even = class_empty[0] && (skid_count[0] != 4'd0 || (offered[0] && !offer_class[0]) || (offered[1] && !offer_class[1]));
+
+    assign send_ready[0] = class_open[0] && (!class_empty[0] || (activation_allowed && 7'(available) > 7'(grant_count)));
+    assign send_ready[1] = class_open[1] && (!class_empty[1] || (activation_allowed && 7'(available) > 7'(grant_count) + 7'(reserve_even)));
+
     for (genvar c = 0; c < 2; c++) begin : g_stream
-        assign fetch_valid[c] = (go[0] && offer_class[0] == 1'(c)) || (go[1] && offer_class[1] == 1'(c));
-        assign fetch_beam[c]  = offer_class[0] == 1'(c) ? offer_beam[0] : offer_beam[1];
-        assign fetch_level[c] = offer_class[0] == 1'(c) ? offer_region[0] : offer_region[1];
+
+        assign send[c]        = send_ready[c] && (skid_count[c] != 4'd0 || arrive[c]);
+        assign activate[c]    = send[c] && class_empty[c];
+        assign fetch_valid[c] = send[c];
+        assign fetch_beam[c]  = skid_count[c] != 4'd0 ? skid_beam[c][0] : arrive_beam[c];
+        assign fetch_level[c] = skid_count[c] != 4'd0 ? skid_level[c][0] : arrive_level[c];
         assign fetch_pair[c]  = class_target[c];
-        assign activate[c]    = fetch_valid[c] && class_empty[c];
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                skid_count[c] <= 4'd0;
+            end else begin
+                skid_count[c] <= skid_count[c] + 4'(arrive[c]) - 4'(send[c]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            for (int e = 0; e < SKID; e++) begin
+                if (arrive[c] && 4'(e) == skid_count[c] - 4'(send[c])) begin
+                    skid_beam[c][e]  <= arrive_beam[c];
+                    skid_level[c][e] <= arrive_level[c];
+                end else if (send[c] && e + 1 < SKID) begin
+                    skid_beam[c][e]  <= skid_beam[c][(e + 1) % SKID];
+                    skid_level[c][e] <= skid_level[c][(e + 1) % SKID];
+                end
+            end
+        end
+
     end
 
     // Keep the hypotheses and credit of every lane
@@ -531,6 +580,9 @@ module scheduler #(
         always_ff @(posedge clk) begin
             assert (reset !== 1'b0 || !fetch_valid[c] || fetch_beam[c][0] == 1'(c));
             assert (reset !== 1'b0 || !fetch_valid[c] || class_target[c] != '0);
+            assert (reset !== 1'b0 || skid_count[c] <= 4'(SKID));
+            assert (reset !== 1'b0 || !arrive[c] || skid_open[c]);
+            assert (reset !== 1'b0 || busy || (skid_count[c] == 4'd0 && !arrive[c]));
         end
     end
 
