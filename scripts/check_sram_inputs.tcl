@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/common.tcl
 load_design $::env(NETLIST)
 set block [ord::get_db_block]
-set checked_pins {csb0 web0 addr0* din0* wmask0*}
+set checked_pins {csb0 web0 addr0* din0* wmask0* csb1 addr1*}
 
 # Apply a bad case
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -38,7 +38,7 @@ puts "check: [dict size $registers] registers, [dict size $asynchronous] with an
 
 # Trace each SRAM input back to its registers
 # A reset edge must never change an address, a mask or a select while a macro samples them, so
-# no register in the fan-in of a port 0 input may have an asynchronous reset or set.
+# no register in the fan-in of a port 0 or port 1 input may have an asynchronous reset or set.
 set macros 0
 set inputs 0
 set faults {}
