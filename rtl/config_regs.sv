@@ -80,6 +80,8 @@ module config_regs #(
     logic [1:0]  level_register;
     logic [2:0]  new_roots;
     logic        roots_invalid;
+    logic [31:0] new_threshold;
+    logic        threshold_invalid;
     logic        refused;
     logic        write_setup;
     logic        write_level;
@@ -123,6 +125,10 @@ module config_regs #(
     assign roots_invalid  = new_roots == 3'd0 || new_roots > 3'd6;
     assign spare_word     = request_address[3:2] == 2'd3;
 
+    // Refuse a threshold that leaves the signed 19-bit range once the strobes have merged it
+    assign new_threshold     = merge_bytes(level_data, request_wdata, request_wstrb);
+    assign threshold_invalid = target_level && !level_register[1] && new_threshold[31:18] != {14{new_threshold[31]}};
+
     always_comb begin
         if (target_unmapped) begin
             response = DECERR;
@@ -130,7 +136,7 @@ module config_regs #(
             response = SLVERR;
         end else if (running && (request_write || target_codebook) && (target_control || target_setup || target_level || target_codebook)) begin
             response = SLVERR;
-        end else if (request_write && target_setup && roots_invalid) begin
+        end else if (request_write && ((target_setup && roots_invalid) || threshold_invalid)) begin
             response = SLVERR;
         end else begin
             response = OKAY;
@@ -286,15 +292,15 @@ module config_regs #(
     always_ff @(posedge config_clk) begin
         for (int index = 0; index < 4; index++) begin
             if (reset) begin
-                accept_threshold[index] <= 32'h7FFF_FFFF;
-                reject_threshold[index] <= 32'h8000_0000;
+                accept_threshold[index] <= 32'h0003_FFFF;
+                reject_threshold[index] <= 32'hFFFC_0000;
                 bias[index]             <= 24'd0;
                 shift[index]            <= 5'd0;
                 max_snapshots[index]    <= 8'd1;
             end else if (write_level && level == 2'(index)) begin
                 case (level_register)
-                    2'd0: accept_threshold[index] <= merge_bytes(accept_threshold[index], request_wdata, request_wstrb);
-                    2'd1: reject_threshold[index] <= merge_bytes(reject_threshold[index], request_wdata, request_wstrb);
+                    2'd0: accept_threshold[index] <= new_threshold;
+                    2'd1: reject_threshold[index] <= new_threshold;
                     2'd2: bias[index] <= 24'(merge_bytes({8'd0, bias[index]}, request_wdata, request_wstrb));
                     default: begin
                         if (request_wstrb[0]) begin
