@@ -87,10 +87,8 @@ module bsp #(
     logic [31:0]           codebook_rdata;
     logic                  stats_request;
     logic [8:0]            stats_beam;
-    logic                  stats_word;
     logic                  stats_rvalid;
     logic [31:0]           stats_rdata;
-    logic                  stats_busy;
 
     // Snapshot broadcast, one copy for each lane pair
     logic [ROUNDS-1:0]     sample_valid;
@@ -140,13 +138,11 @@ module bsp #(
     logic [8:0]            record0_beam;
     logic [31:0]           record0_statistic;
     logic [1:0]            record0_decision;
-    logic [1:0]            record0_level;
     logic [7:0]            record0_snapshots;
     logic                  record1_valid;
     logic [8:0]            record1_beam;
     logic [31:0]           record1_statistic;
     logic [1:0]            record1_decision;
-    logic [1:0]            record1_level;
     logic [7:0]            record1_snapshots;
 
     // The chains are connected when the scan registers are stitched
@@ -229,7 +225,6 @@ module bsp #(
         .codebook_rdata   (codebook_rdata),
         .stats_request    (stats_request),
         .stats_beam       (stats_beam),
-        .stats_word       (stats_word),
         .stats_rvalid     (stats_rvalid),
         .stats_rdata      (stats_rdata)
     );
@@ -339,15 +334,12 @@ module bsp #(
         .record0_beam       (record0_beam),
         .record0_statistic  (record0_statistic),
         .record0_decision   (record0_decision),
-        .record0_level      (record0_level),
         .record0_snapshots  (record0_snapshots),
         .record1_valid      (record1_valid),
         .record1_beam       (record1_beam),
         .record1_statistic  (record1_statistic),
         .record1_decision   (record1_decision),
-        .record1_level      (record1_level),
         .record1_snapshots  (record1_snapshots),
-        .stats_busy         (stats_busy),
         .lane_credited      (lane_credited),
         .fetch_valid        (fetch_valid),
         .fetch_beam         (fetch_beam),
@@ -401,21 +393,17 @@ module bsp #(
         .record0_beam      (record0_beam),
         .record0_statistic (record0_statistic),
         .record0_decision  (record0_decision),
-        .record0_level     (record0_level),
         .record0_snapshots (record0_snapshots),
         .record1_valid     (record1_valid),
         .record1_beam      (record1_beam),
         .record1_statistic (record1_statistic),
         .record1_decision  (record1_decision),
-        .record1_level     (record1_level),
         .record1_snapshots (record1_snapshots),
-        .search_number     (search_number),
+        .search_tag        (search_number[2:0]),
         .stats_request     (stats_request),
         .stats_beam        (stats_beam),
-        .stats_word        (stats_word),
         .stats_rvalid      (stats_rvalid),
-        .stats_rdata       (stats_rdata),
-        .busy              (stats_busy)
+        .stats_rdata       (stats_rdata)
     );
 
 endmodule

@@ -43,7 +43,6 @@ module config_regs #(
     input  logic [31:0] codebook_rdata,
     output logic        stats_request,
     output logic [8:0]  stats_beam,
-    output logic        stats_word,
     input  logic        stats_rvalid,
     input  logic [31:0] stats_rdata
 );
@@ -112,9 +111,9 @@ module config_regs #(
         target_setup    <= low_block && request_address[7:2] == 6'd3;
         target_readonly <= low_block && request_address[7:2] <= 6'd10 && request_address[7:2] != 6'd1 && request_address[7:2] != 6'd3;
         target_level    <= level_block;
-        target_stats    <= request_address[13:12] == 2'b01;
+        target_stats    <= request_address[13:11] == 3'b010;
         target_codebook <= request_address[13];
-        target_unmapped <= (low_block && request_address[7:2] > 6'd10) || (!low_block && !level_block && request_address[13:12] == 2'b00);
+        target_unmapped <= (low_block && request_address[7:2] > 6'd10) || (!low_block && !level_block && request_address[13:12] == 2'b00) || request_address[13:11] == 3'b011;
     end
 
     // Judge the request
@@ -255,8 +254,7 @@ module config_regs #(
     assign codebook_word  = request_address[3:2];
     assign codebook_wdata = request_wdata;
     assign codebook_wstrb = request_wstrb;
-    assign stats_beam     = request_address[11:3];
-    assign stats_word     = request_address[2];
+    assign stats_beam     = request_address[10:2];
 
     // Start a search
     always_ff @(posedge clk) begin

@@ -27,15 +27,12 @@ module scheduler #(
     output logic [8:0]               record0_beam,
     output logic [31:0]              record0_statistic,
     output logic [1:0]               record0_decision,
-    output logic [1:0]               record0_level,
     output logic [7:0]               record0_snapshots,
     output logic                     record1_valid,
     output logic [8:0]               record1_beam,
     output logic [31:0]              record1_statistic,
     output logic [1:0]               record1_decision,
-    output logic [1:0]               record1_level,
     output logic [7:0]               record1_snapshots,
-    input  logic                     stats_busy,
     output logic [LANES-1:0]         lane_credited,
     output logic                     fetch_valid,
     output logic [8:0]               fetch_beam,
@@ -189,35 +186,25 @@ module scheduler #(
         push1_data <= command[1];
     end
 
-    // Send every final decision to the statistics
+    // Send each pipeline's final decision to the statistics macro of its beam parity
     always_ff @(posedge clk) begin
         if (reset) begin
             record0_valid <= 1'b0;
             record1_valid <= 1'b0;
         end else begin
-            record0_valid <= decision_final != 2'b00;
-            record1_valid <= decision_final == 2'b11;
+            record0_valid <= decision_final[0];
+            record1_valid <= decision_final[1];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (decision_final[0]) begin
-            record0_beam      <= decision_beam[0];
-            record0_statistic <= decision_statistic[0];
-            record0_decision  <= decision_kind[0];
-            record0_level     <= decision_level[0];
-            record0_snapshots <= decision_snapshots[0];
-        end else begin
-            record0_beam      <= decision_beam[1];
-            record0_statistic <= decision_statistic[1];
-            record0_decision  <= decision_kind[1];
-            record0_level     <= decision_level[1];
-            record0_snapshots <= decision_snapshots[1];
-        end
+        record0_beam      <= decision_beam[0];
+        record0_statistic <= decision_statistic[0];
+        record0_decision  <= decision_kind[0];
+        record0_snapshots <= decision_snapshots[0];
         record1_beam      <= decision_beam[1];
         record1_statistic <= decision_statistic[1];
         record1_decision  <= decision_kind[1];
-        record1_level     <= decision_level[1];
         record1_snapshots <= decision_snapshots[1];
     end
 
@@ -403,7 +390,8 @@ module scheduler #(
     end
 
     // Run the search until nothing is left to decide or expand, and stay busy until the end word is in the queue
-    assign finish = busy && !ending && !start_pending && live == 10'd0 && ranker_idle && end_reserved && !stats_busy && !record0_valid && !record1_valid;
+    // A record in a statistics write register is written at the next edge, before any read that follows it, so only records still on their way from here hold the end.
+    assign finish = busy && !ending && !start_pending && live == 10'd0 && ranker_idle && end_reserved && !record0_valid && !record1_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -7,141 +7,100 @@ module stats_unit (
     input  logic [8:0]  record0_beam,
     input  logic [31:0] record0_statistic,
     input  logic [1:0]  record0_decision,
-    input  logic [1:0]  record0_level,
     input  logic [7:0]  record0_snapshots,
     input  logic        record1_valid,
     input  logic [8:0]  record1_beam,
     input  logic [31:0] record1_statistic,
     input  logic [1:0]  record1_decision,
-    input  logic [1:0]  record1_level,
     input  logic [7:0]  record1_snapshots,
-    input  logic [15:0] search_number,
+    input  logic [2:0]  search_tag,
     input  logic        stats_request,
     input  logic [8:0]  stats_beam,
-    input  logic        stats_word,
     output logic        stats_rvalid,
-    output logic [31:0] stats_rdata,
-    output logic        busy
+    output logic [31:0] stats_rdata
 );
 
-    localparam int DEPTH = 16;
-    localparam int POINTER_BITS = $clog2(DEPTH);
+    // Records of each pipeline
+    logic [1:0]  record_valid;
+    logic [7:0]  record_address [0:1];
+    logic [31:0] record_word [0:1];
 
-    // Write buffer
-    logic [8:0]  buffer_beam       [0:DEPTH-1];
-    logic [31:0] buffer_statistic  [0:DEPTH-1];
-    logic [1:0]  buffer_decision   [0:DEPTH-1];
-    logic [1:0]  buffer_level      [0:DEPTH-1];
-    logic [7:0]  buffer_snapshots  [0:DEPTH-1];
-    logic [POINTER_BITS-1:0] read_pointer;
-    logic [POINTER_BITS-1:0] write_pointer;
-    logic [POINTER_BITS:0]   count;
-    logic [POINTER_BITS+1:0] count_next;
-    logic        write_macro;
+    // Read request
+    logic        read_macro;
     logic        issue_read;
+    logic [1:0]  read_select;
 
-    // Macro inputs
-    logic        select0_n;
-    logic        select1_n;
-    logic        write_n;
-    logic [8:0]  address;
-    logic [31:0] wdata0;
-    logic [31:0] wdata1;
-    logic [31:0] rdata0;
-    logic [31:0] rdata1;
+    // Macro inputs, one write register each
+    logic [1:0]  select_n;
+    logic [1:0]  write_n;
+    logic [7:0]  address [0:1];
+    logic [31:0] wdata [0:1];
+    logic [31:0] rdata [0:1];
 
     // Read pipeline
     logic        read_issued;
     logic        read_sampled;
-    logic [31:0] capture0;
-    logic [31:0] capture1;
+    logic [31:0] capture [0:1];
 
-    // Fill the write buffer
+    // Pack the record word of each pipeline
+    assign record_valid      = {record1_valid, record0_valid};
+    assign record_address[0] = record0_beam[8:1];
+    assign record_address[1] = record1_beam[8:1];
+    assign record_word[0]    = {record0_decision, record0_snapshots, search_tag, clamp(record0_statistic)};
+    assign record_word[1]    = {record1_decision, record1_snapshots, search_tag, clamp(record1_statistic)};
+
+    // Read the macro of the beam's parity in a cycle that brings it no record
+    assign read_macro  = stats_beam[0];
+    assign issue_read  = stats_request && !record_valid[read_macro] && !read_issued && !read_sampled && !stats_rvalid;
+    assign read_select = {issue_read && read_macro, issue_read && !read_macro};
+
+    // Register the macro inputs, a record ahead of the read
     always_ff @(posedge clk) begin
-        if (record0_valid) begin
-            buffer_beam[write_pointer]      <= record0_beam;
-            buffer_statistic[write_pointer] <= record0_statistic;
-            buffer_decision[write_pointer]  <= record0_decision;
-            buffer_level[write_pointer]     <= record0_level;
-            buffer_snapshots[write_pointer] <= record0_snapshots;
-        end
-        if (record1_valid) begin
-            buffer_beam[write_pointer + POINTER_BITS'(1)]      <= record1_beam;
-            buffer_statistic[write_pointer + POINTER_BITS'(1)] <= record1_statistic;
-            buffer_decision[write_pointer + POINTER_BITS'(1)]  <= record1_decision;
-            buffer_level[write_pointer + POINTER_BITS'(1)]     <= record1_level;
-            buffer_snapshots[write_pointer + POINTER_BITS'(1)] <= record1_snapshots;
+        if (reset) begin
+            select_n <= 2'b11;
+        end else begin
+            select_n <= ~(record_valid | read_select);
         end
     end
 
-    // Drain one record a cycle, ahead of any read
-    assign write_macro = count != '0;
-    assign issue_read  = stats_request && !write_macro && !read_issued && !read_sampled && !stats_rvalid;
-    assign count_next  = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(record0_valid) + (POINTER_BITS+2)'(record1_valid) - (POINTER_BITS+2)'(write_macro);
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            read_pointer  <= '0;
-            write_pointer <= '0;
-            count         <= '0;
-        end else begin
-            if (write_macro) begin
-                read_pointer <= read_pointer + POINTER_BITS'(1);
+    for (genvar m = 0; m < 2; m++) begin : g_port
+        always_ff @(posedge clk) begin
+            if (record_valid[m]) begin
+                write_n[m] <= 1'b0;
+                address[m] <= record_address[m];
+                wdata[m]   <= record_word[m];
+            end else if (read_select[m]) begin
+                write_n[m] <= 1'b1;
+                address[m] <= stats_beam[8:1];
             end
-            write_pointer <= write_pointer + POINTER_BITS'(record0_valid) + POINTER_BITS'(record1_valid);
-            count         <= count_next[POINTER_BITS:0];
         end
     end
 
-    assign busy = write_macro || record0_valid;
-
-    // Register the macro inputs
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            select0_n <= 1'b1;
-            select1_n <= 1'b1;
-        end else begin
-            select0_n <= !(write_macro || (issue_read && !stats_word));
-            select1_n <= !(write_macro || (issue_read && stats_word));
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (write_macro) begin
-            write_n <= 1'b0;
-            address <= buffer_beam[read_pointer];
-            wdata0  <= buffer_statistic[read_pointer];
-            wdata1  <= {search_number, buffer_decision[read_pointer], buffer_level[read_pointer], 4'b0, buffer_snapshots[read_pointer]};
-        end else if (issue_read) begin
-            write_n <= 1'b1;
-            address <= stats_beam;
-        end
-    end
-
+    // Keep the records in the lower half of each macro
     sram_512x32 u_stats0 (
         .clk      (clk),
-        .select_n (select0_n),
-        .write_n  (write_n),
+        .select_n (select_n[0]),
+        .write_n  (write_n[0]),
         .mask     (4'hF),
-        .address  (address),
-        .wdata    (wdata0),
-        .rdata    (rdata0)
+        .address  ({1'b0, address[0]}),
+        .wdata    (wdata[0]),
+        .rdata    (rdata[0])
     );
 
     sram_512x32 u_stats1 (
         .clk      (clk),
-        .select_n (select1_n),
-        .write_n  (write_n),
+        .select_n (select_n[1]),
+        .write_n  (write_n[1]),
         .mask     (4'hF),
-        .address  (address),
-        .wdata    (wdata1),
-        .rdata    (rdata1)
+        .address  ({1'b0, address[1]}),
+        .wdata    (wdata[1]),
+        .rdata    (rdata[1])
     );
 
     // Capture the read data at the macros
     always_ff @(posedge clk) begin
-        capture0 <= rdata0;
-        capture1 <= rdata1;
+        capture[0] <= rdata[0];
+        capture[1] <= rdata[1];
     end
 
     always_ff @(posedge clk) begin
@@ -156,13 +115,30 @@ module stats_unit (
         end
     end
 
-    // The requester holds stats_word until stats_rvalid
-    assign stats_rdata = stats_word ? capture1 : capture0;
+    // The requester holds stats_beam until stats_rvalid
+    assign stats_rdata = capture[read_macro];
 
-    // Check the buffer depth once reset has acted
+    // Clamp S to the signed 19-bit field, which holds every threshold that a write can set
+    function automatic logic [18:0] clamp(input logic [31:0] value);
+        if (value[31:18] == {14{value[31]}}) begin
+            clamp = value[18:0];
+        end else begin
+            clamp = {value[31], {18{!value[31]}}};
+        end
+    endfunction
+
+    // Check that each pipeline brings only beams of its macro's parity
     always_ff @(posedge clk) begin
-        assert (reset !== 1'b0 || count_next <= (POINTER_BITS+2)'(DEPTH));
-        assert (reset !== 1'b0 || record0_valid || !record1_valid);
+        assert (reset !== 1'b0 || !record0_valid || !record0_beam[0]);
+        assert (reset !== 1'b0 || !record1_valid || record1_beam[0]);
+    end
+
+    // Check that every record reaches its macro as a write at the next edge, so that one register a macro is enough, and that reset deselects the macros
+    for (genvar m = 0; m < 2; m++) begin : g_check
+        always_ff @(posedge clk) begin
+            assert (reset !== 1'b0 || $past(reset) !== 1'b0 || !$past(record_valid[m]) || (select_n[m] === 1'b0 && write_n[m] === 1'b0 && address[m] === $past(record_address[m])));
+            assert ($past(reset) !== 1'b1 || select_n[m] === 1'b1);
+        end
     end
 
 endmodule
