@@ -377,8 +377,8 @@ module xcheck_tb;
         expect_value("SNAPSHOT_COUNT read", {response, data}, {OKAY, 32'd3});
         axi_read(14'h020, data, response);
         expect_value("ACCEPT_COUNT read", {response, data}, {OKAY, 32'd1});
-        axi_read(14'h1004, data, response);
-        expect_value("record word 1 read", {response, data & 32'hFFFF_F000}, {OKAY, 32'h0001_4000});
+        axi_read(14'h1000, data, response);
+        expect_value("record read", {response, data & 32'hFFF8_0000}, {OKAY, 32'h4048_0000});
         wait_axi_cycles(16);
 
         // Verdict
