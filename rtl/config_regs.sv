@@ -47,7 +47,7 @@ module config_regs #(
     input  logic [31:0] stats_rdata
 );
 
-    localparam logic [31:0] IDENTIFIER = 32'h4253_5001;
+    localparam logic [31:0] IDENTIFIER = 32'h4253_5002;
     localparam logic [1:0]  OKAY       = 2'b00;
     localparam logic [1:0]  SLVERR     = 2'b10;
     localparam logic [1:0]  DECERR     = 2'b11;

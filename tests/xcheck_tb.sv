@@ -338,7 +338,7 @@ module xcheck_tb;
         // Read the identifier and status, and make the two error responses
         $display("xcheck: register accesses");
         axi_read(14'h000, data, response);
-        expect_value("ID read", {response, data}, {OKAY, 32'h4253_5001});
+        expect_value("ID read", {response, data}, {OKAY, 32'h4253_5002});
         axi_read(14'h008, data, response);
         expect_value("STATUS read", {response, data}, {OKAY, 32'h0000_0A00});
         axi_write(14'h000, 32'h1234_5678, response);
