@@ -10,6 +10,79 @@ read_constraints
 # A tie cell that abuts some cells breaks a poly rule (npc.2), so it keeps one site free each side.
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 
+# Fix port 1's capture registers at their pins
+# Port 1 of each codebook macro reads out on its north edge, away from the lanes. Each of its
+# capture registers is fixed in the strip above its data pin, so the half-period read path stays a
+# few microns long, and only the full-period path onward crosses the channels to the lanes.
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $units)}]
+set taken {}
+set fixed 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $codebook_master || ![string match *codebook* [$macro getName]]} {
+        continue
+    }
+    set floor [expr {[[$macro getBBox] yMax] + $halo}]
+    set strip_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+        [lmap row [$block getRows] {expr {[[$row getBBox] yMin] >= $floor ? $row : [continue]}}]]
+    foreach pin [$macro getITerms] {
+        if {![string match {dout1*} [[$pin getMTerm] getName]]} {
+            continue
+        }
+        set sinks [lmap other [[$pin getNet] getITerms] {expr {[$other getInst] ne $macro ? $other : [continue]}}]
+        set register [[lindex $sinks 0] getInst]
+        if {[llength $sinks] != 1 || ![[$register getMaster] isSequential]} {
+            error "place: [$macro getName]/[[$pin getMTerm] getName] drives [llength $sinks] pins, not one capture register"
+        }
+        set width [[$register getMaster] getWidth]
+        set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+
+        # Take the free sites nearest the pin, in the lowest row of the strip that has them
+        set spot {}
+        foreach row $strip_rows {
+            set box [$row getBBox]
+            set step [[$row getSite] getWidth]
+            set blockers [lmap inst [$block getInsts] {
+                set other [$inst getBBox]
+                expr {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] ? [list [$other xMin] [$other xMax]] : [continue]}
+            }]
+            set start [expr {[$box xMin] + round(double($pin_x - $width / 2 - [$box xMin]) / $step) * $step}]
+            for {set reach 0} {$reach < 200 && $spot eq ""} {incr reach} {
+                foreach x [list [expr {$start + $reach * $step}] [expr {$start - $reach * $step}]] {
+                    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+                        continue
+                    }
+                    set clear 1
+                    foreach span $blockers {
+                        lassign $span x1 x2
+                        if {$x < $x2 && $x1 < $x + $width} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        set spot [list $x [$box yMin] [$row getOrient]]
+                        break
+                    }
+                }
+            }
+            if {$spot ne ""} {
+                break
+            }
+        }
+        if {$spot eq ""} {
+            error "place: no free site above [$macro getName]/[[$pin getMTerm] getName]"
+        }
+        lassign $spot x y orientation
+        $register setOrient $orientation
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "place: $fixed port 1 capture registers fixed at their pins"
+
 # Place once for the scan order
 global_placement -density $place_density -random_seed 1
 stitch_scan_chains
