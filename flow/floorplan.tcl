@@ -202,11 +202,8 @@ lassign $core_box core_x1 core_y1 core_x2 core_y2
 set boxes [lmap inst $codebooks {macro_box $inst}]
 lassign [lindex $boxes 0] x1 y1 x2 y2
 lassign [lindex $boxes end] - - codebook_x2 -
+block_channel $core_x1 $y2 $codebook_x2 $core_y2
 block_channel $core_x1 $y1 $x1 $core_y2
-
-# Leave the strip above the codebook row open
-# Port 1 of every codebook macro has its data pins on the north edge and its address, select and
-# clock at the north-east corner, so its capture and address registers are placed in this strip.
 foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
     lassign $left - y1 x1 y2
     lassign $right x2

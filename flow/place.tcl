@@ -13,7 +13,9 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 # Fix port 1's capture registers at their pins
 # Port 1 of each codebook macro reads out on its north edge, away from the lanes. Each of its
 # capture registers is fixed in the strip above its data pin, so the half-period read path stays a
-# few microns long, and only the full-period path onward crosses the channels to the lanes.
+# few microns long, and only the full-period path onward crosses the channels to the lanes. The
+# strip keeps its soft blockage, because the placer otherwise drew the odd lanes' phasor registers
+# into it after the capture registers and stretched the lanes' multiply-accumulate paths.
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $units)}]

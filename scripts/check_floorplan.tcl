@@ -216,25 +216,37 @@ incr channels
 incr blocked [soft_blocked [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 check {$blocked == $channels} "keep-outs: $blocked of $channels channels between macros carry a soft blockage"
 
-# Check the port 1 strip
-# The strip between the codebook row and the north core edge holds port 1's registers, so it must
-# keep its rows and carry no blockage.
-set strip_rows 0
-set strip_blocked 0
-lassign [box [lindex $codebooks 0]] strip_x1 - - strip_y1
-lassign [box [lindex $codebooks end]] - - strip_x2 -
-set core [$block getCoreArea]
-set strip_y2 [microns [$core yMax]]
-foreach row [$block getRows] {
-    set other [$row getBBox]
-    if {[microns [$other yMin]] >= $strip_y1 && [microns [$other yMax]] <= $strip_y2 && [microns [$other xMin]] < $strip_x2 && $strip_x1 < [microns [$other xMax]]} {
-        incr strip_rows
+# Check port 1's capture registers
+# Each dout1 pin of a codebook macro drives one register, which must stand in the strip above the
+# macro and within 20 um of the pin along it. The registers are fixed at the placement stage.
+if {$stage eq "place"} {
+    set far {}
+    set captured 0
+    foreach macro $codebooks {
+        lassign [box $macro] - - - macro_y2
+        foreach pin [$macro getITerms] {
+            if {![string match {dout1*} [[$pin getMTerm] getName]]} {
+                continue
+            }
+            set pin_x [microns [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
+            set sinks [lmap other [[$pin getNet] getITerms] {expr {[$other getInst] ne $macro ? [$other getInst] : [continue]}}]
+            if {[llength $sinks] != 1} {
+                lappend far "[$macro getName]/[[$pin getMTerm] getName] drives [llength $sinks] pins"
+                continue
+            }
+            lassign [box [lindex $sinks 0]] x1 y1 x2
+            if {$y1 < $macro_y2 || abs(($x1 + $x2) / 2 - $pin_x) > 20.0} {
+                lappend far [format "%s/%s captured at (%.1f, %.1f)" [$macro getName] [[$pin getMTerm] getName] $x1 $y1]
+            } else {
+                incr captured
+            }
+        }
     }
+    foreach fault [lrange $far 0 4] {
+        puts "check: $fault"
+    }
+    check {$captured == 96 && [llength $far] == 0} "placement: $captured of 96 port 1 data pins captured in the strip at the pin, [llength $far] elsewhere"
 }
-for {set x [expr {$strip_x1 + 25.0}]} {$x < $strip_x2} {set x [expr {$x + 50.0}]} {
-    incr strip_blocked [soft_blocked $x [expr {($strip_y1 + $strip_y2) / 2}]]
-}
-check {$strip_rows > 0 && $strip_blocked == 0} "keep-outs: the port 1 strip above the codebook row holds $strip_rows rows and $strip_blocked blocked points"
 
 # Check the pins by edge
 set die [$block getDieArea]
