@@ -27,9 +27,18 @@ package bsp_model_pkg;
   localparam int ADDR_EARLY_COUNT = 'h028;
   localparam int ADDR_LEVEL = 'h100;
   localparam int ADDR_STATS = 'h1000;
+  localparam int ADDR_STATS_END = 'h1800;
   localparam int ADDR_CODEBOOK = 'h2000;
 
   localparam bit [31:0] ID_VALUE = 32'h4253_5001;
+
+  // Threshold range, which is also the range of S in the record
+  localparam int THRESHOLD_MAX = 262143;
+  localparam int THRESHOLD_MIN = -262144;
+  localparam bit [31:0] ACCEPT_NEVER = 32'h0003_FFFF;
+  localparam bit [31:0] REJECT_NEVER = 32'hFFFC_0000;
+
+  localparam int COMMAND_ENTRIES = 24;
 
   typedef struct {
     int i;
@@ -97,6 +106,21 @@ package bsp_model_pkg;
     return value;
   endfunction
 
+  function automatic bit [18:0] record_statistic(int score);
+    if (score > THRESHOLD_MAX) return 19'(THRESHOLD_MAX);
+    if (score < THRESHOLD_MIN) return 19'(THRESHOLD_MIN);
+    return 19'(score);
+  endfunction
+
+  // Read S back from a record, sign-extended
+  function automatic int record_score(bit [31:0] word);
+    return int'($signed(word[18:0]));
+  endfunction
+
+  function automatic bit threshold_fits(bit [31:0] value);
+    return int'(value) >= THRESHOLD_MIN && int'(value) <= THRESHOLD_MAX;
+  endfunction
+
   class bsp_model;
 
     // Configuration registers, raw
@@ -109,8 +133,8 @@ package bsp_model_pkg;
     // Memories, with what is known of them
     bit [31:0] codebook[BEAMS][3];
     bit codebook_known[BEAMS][3];
-    bit [31:0] stats[BEAMS][2];
-    bit stats_known[BEAMS][2];
+    bit [31:0] stats[BEAMS];
+    bit stats_known[BEAMS];
 
     // Counters and search state
     bit [31:0] snapshot_count;
@@ -133,7 +157,7 @@ package bsp_model_pkg;
     function new();
       for (int b = 0; b < BEAMS; b++) begin
         for (int m = 0; m < 3; m++) codebook_known[b][m] = 0;
-        for (int w = 0; w < 2; w++) stats_known[b][w] = 0;
+        stats_known[b] = 0;
       end
       reset_core();
     endfunction
@@ -142,8 +166,8 @@ package bsp_model_pkg;
     function void reset_core();
       setup = 32'h0000_0001;
       for (int l = 0; l < 4; l++) begin
-        accept_reg[l] = 32'h7FFF_FFFF;
-        reject_reg[l] = 32'h8000_0000;
+        accept_reg[l] = ACCEPT_NEVER;
+        reject_reg[l] = REJECT_NEVER;
         bias_reg[l] = 32'h0;
         limits_reg[l] = 32'h0000_0100;
       end
@@ -210,7 +234,7 @@ package bsp_model_pkg;
     endfunction
 
     function bit [31:0] record_word(hypothesis_t h);
-      return {search_number, h.decision[1:0], h.level[1:0], 4'b0000, h.snapshots[7:0]};
+      return {h.decision[1:0], h.snapshots[7:0], search_number[2:0], record_statistic(h.score)};
     endfunction
 
     // Predict a search whose snapshots all equal x
@@ -260,10 +284,8 @@ package bsp_model_pkg;
       foreach (expected[i]) begin
         hypothesis_t h;
         h = expected[i];
-        stats[h.beam][0] = h.score;
-        stats[h.beam][1] = record_word(h);
-        stats_known[h.beam][0] = 1;
-        stats_known[h.beam][1] = 1;
+        stats[h.beam] = record_word(h);
+        stats_known[h.beam] = 1;
         updates += h.snapshots;
       end
       accept_count = expected_commands.size();
@@ -275,10 +297,7 @@ package bsp_model_pkg;
 
     // Drop a search that a core reset cuts short, whose records may be written or not
     function void abort_search();
-      foreach (expected[i]) begin
-        stats_known[expected[i].beam][0] = 0;
-        stats_known[expected[i].beam][1] = 0;
-      end
+      foreach (expected[i]) stats_known[expected[i].beam] = 0;
       expected.delete();
       expected_commands.delete();
       busy = 0;
@@ -363,14 +382,20 @@ package bsp_model_pkg;
         l = (a - ADDR_LEVEL) / 16;
         if (busy) return RESP_SLVERR;
         case ((a - ADDR_LEVEL) % 16)
-          0: accept_reg[l] = merge(accept_reg[l], data, strobe);
-          4: reject_reg[l] = merge(reject_reg[l], data, strobe);
+          0: begin
+            if (!threshold_fits(merge(accept_reg[l], data, strobe))) return RESP_SLVERR;
+            accept_reg[l] = merge(accept_reg[l], data, strobe);
+          end
+          4: begin
+            if (!threshold_fits(merge(reject_reg[l], data, strobe))) return RESP_SLVERR;
+            reject_reg[l] = merge(reject_reg[l], data, strobe);
+          end
           8: bias_reg[l] = merge(bias_reg[l], data, strobe) & 32'h00FF_FFFF;
           default: limits_reg[l] = merge(limits_reg[l], data, strobe) & 32'h0000_FF1F;
         endcase
         return RESP_OKAY;
       end
-      if (a >= ADDR_STATS && a < ADDR_CODEBOOK) return RESP_SLVERR;
+      if (a >= ADDR_STATS && a < ADDR_STATS_END) return RESP_SLVERR;
       if (a >= ADDR_CODEBOOK) begin
         int b;
         int m;
@@ -431,13 +456,11 @@ package bsp_model_pkg;
           default: r.data = limits_reg[l];
         endcase
       end
-      else if (a >= ADDR_STATS && a < ADDR_CODEBOOK) begin
+      else if (a >= ADDR_STATS && a < ADDR_STATS_END) begin
         int b;
-        int w;
-        b = (a - ADDR_STATS) / 8;
-        w = ((a - ADDR_STATS) % 8) / 4;
-        r.data = stats[b][w];
-        r.known = stats_known[b][w] && !busy;
+        b = (a - ADDR_STATS) / 4;
+        r.data = stats[b];
+        r.known = stats_known[b] && !busy;
       end
       else if (a >= ADDR_CODEBOOK) begin
         int b;
@@ -460,9 +483,9 @@ package bsp_model_pkg;
       codebook_known[beam][word] = 1;
     endfunction
 
-    function void stats_learn(int beam, int word, bit [31:0] value);
-      stats[beam][word] = value;
-      stats_known[beam][word] = 1;
+    function void stats_learn(int beam, bit [31:0] value);
+      stats[beam] = value;
+      stats_known[beam] = 1;
     endfunction
 
   endclass

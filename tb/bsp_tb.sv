@@ -387,7 +387,7 @@ module bsp_tb;
         else if (expected.known && read_data !== expected.data)
           fail($sformatf("read of 0x%h: 0x%h, expected 0x%h", request.address, read_data, expected.data));
         else if (!expected.known && read_resp == RESP_OKAY && !model.busy) begin
-          if (a >= ADDR_STATS && a < ADDR_CODEBOOK) model.stats_learn((a - ADDR_STATS) / 8, ((a - ADDR_STATS) % 8) / 4, read_data);
+          if (a >= ADDR_STATS && a < ADDR_STATS_END) model.stats_learn((a - ADDR_STATS) / 4, read_data);
           if (a >= ADDR_CODEBOOK && (a % 16) < 12) model.codebook_learn((a - ADDR_CODEBOOK) / 16, (a % 16) / 4, read_data);
         end
       end
@@ -705,10 +705,7 @@ module bsp_tb;
   endtask
 
   task automatic check_records();
-    foreach (model.expected[i]) begin
-      reg_check(ADDR_STATS + 8 * model.expected[i].beam);
-      reg_check(ADDR_STATS + 8 * model.expected[i].beam + 4);
-    end
+    foreach (model.expected[i]) reg_check(ADDR_STATS + 4 * model.expected[i].beam);
   endtask
 
   // Take the end of a search and check it whole
@@ -778,10 +775,7 @@ module bsp_tb;
   endtask
 
   task automatic check_all_records();
-    for (int b = 0; b < BEAMS; b++) begin
-      reg_check(ADDR_STATS + 8 * b);
-      reg_check(ADDR_STATS + 8 * b + 4);
-    end
+    for (int b = 0; b < BEAMS; b++) reg_check(ADDR_STATS + 4 * b);
   endtask
 
   function automatic void random_phases();
@@ -821,6 +815,8 @@ module bsp_tb;
       address = writable[stimulus::random_range(0, writable.size() - 1)];
       data = stimulus::random_word();
       if (address == ADDR_SETUP && stimulus::random_chance(70)) data[2:0] = 3'(stimulus::random_range(1, 6));
+      if (address >= ADDR_LEVEL && (address % 16) < 8 && stimulus::random_chance(60))
+        data = 32'(stimulus::random_range(THRESHOLD_MIN, THRESHOLD_MAX));
       reg_write(address | stimulus::random_range(0, 3), data, 4'(stimulus::random_range(0, 15)));
       reg_check(address | stimulus::random_range(0, 3));
     end
@@ -839,8 +835,9 @@ module bsp_tb;
         if (a != ADDR_OCCUPANCY_COUNT) reg_check(a);
       end
     repeat (16) reg_write(ADDR_STATS + 4 * stimulus::random_range(0, 1023), stimulus::random_word());
-    unmapped = '{'h02C, 'h030, 'h0F8, 'h0FC, 'h140, 'h144, 'h1FC, 'h200, 'h7FC, 'h800, 'hFFC};
+    unmapped = '{'h02C, 'h030, 'h0F8, 'h0FC, 'h140, 'h144, 'h1FC, 'h200, 'h7FC, 'h800, 'hFFC, 'h1800, 'h1804, 'h1FFC};
     repeat (12) unmapped.push_back(stimulus::random_chance(50) ? stimulus::random_range('h02C, 'h0FF) : stimulus::random_range('h140, 'hFFF));
+    repeat (6) unmapped.push_back(stimulus::random_range('h1800, 'h1FFF));
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], stimulus::random_word());
       reg_check(unmapped[i]);
@@ -933,8 +930,8 @@ module bsp_tb;
     end
     plan_decision[0] = DECISION_ACCEPT;
     run_planned(20000);
-    reg_write(ADDR_STATS + 8 * model.expected[0].beam, stimulus::random_word());
-    reg_check(ADDR_STATS + 8 * model.expected[0].beam);
+    reg_write(ADDR_STATS + 4 * model.expected[0].beam, stimulus::random_word());
+    reg_check(ADDR_STATS + 4 * model.expected[0].beam);
     check_register_file();
 
     // Count searches past bit 5 of the search number, one beam each
@@ -952,6 +949,119 @@ module bsp_tb;
       search_check();
     end
     progress(search_summary());
+
+    test_threshold_range();
+    test_accept_at_largest_threshold();
+    test_record_tag_wrap();
+  endtask
+
+  // Threshold writes inside and outside the range of S in the record, with byte strobes
+  task automatic test_threshold_range();
+    bit [31:0] values[$];
+    progress("threshold writes at and beyond the range, whole and by byte");
+    values = '{32'h0003_FFFF, 32'hFFFC_0000, 32'h0004_0000, 32'hFFFB_FFFF, 32'h7FFF_FFFF, 32'h8000_0000,
+               32'h0000_0000, 32'hFFFF_FFFF, 32'h0010_0000, 32'hFFF0_0000};
+    for (int l = 0; l < 4; l++)
+      for (int r = 0; r < 2; r++) begin
+        foreach (values[i]) begin
+          reg_write(ADDR_LEVEL + 16 * l + 4 * r, values[i]);
+          reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+        end
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'h0003_FFFF);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'h0004_0000, 4'b0100);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'h0000_0000, 4'b0100);
+        reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'hFF00_0000, 4'b1000);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'hFFFF_0000, 4'b1100);
+        reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'h00FF_FFFF, 4'b0110);
+        reg_write(ADDR_LEVEL + 16 * l + 4 * r, 32'h0000_0000, 4'b0000);
+        reg_check(ADDR_LEVEL + 16 * l + 4 * r);
+      end
+  endtask
+
+  // Find a bias with which two beams step by exactly these amounts under the quadrant snapshot
+  task automatic load_steps(int beam_a, int step_a, int beam_b, int step_b, output int bias);
+    bit [95:0] vector_a;
+    bit [95:0] vector_b;
+    bias = 0;
+    while (!(energy_vector(step_a + bias, vector_a) && energy_vector(step_b + bias, vector_b))) bias++;
+    load_vector(beam_a, vector_a);
+    load_vector(beam_b, vector_b);
+  endtask
+
+  // D4: an accept at the largest threshold that a write can set. Beam 0 reaches
+  // S' = 262,143 exactly on its third snapshot, and beam 1 passes it on its
+  // fourth with S' = 349,520, which its record clamps.
+  task automatic test_accept_at_largest_threshold();
+    int bias;
+    bit [31:0] record[2];
+    progress("accept at the largest threshold, S' exactly on it and beyond it");
+    program_setup(2, 0);
+    random_phases();
+    load_steps(0, THRESHOLD_MAX / 3, 1, (THRESHOLD_MAX - 3) / 3, bias);
+    program_level(0, ACCEPT_NEVER, REJECT_NEVER, bias, 0, 4);
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    progress(search_summary());
+    stream_enable = 1;
+    search_wait_end(4000);
+    stream_stop();
+    search_check();
+    raw_read(ADDR_STATS, record[0]);
+    raw_read(ADDR_STATS + 4, record[1]);
+    progress($sformatf("records 0x%h and 0x%h with bias %0d", record[0], record[1], bias));
+    if (record[0][31:30] != 2'b01 || record[0][29:22] != 3 || record_score(record[0]) != THRESHOLD_MAX)
+      fail($sformatf("beam 0 at the largest threshold: record 0x%h, expected an accept on snapshot 3 with S' %0d", record[0], THRESHOLD_MAX));
+    if (record[1][31:30] != 2'b01 || record[1][29:22] != 4 || record_score(record[1]) != THRESHOLD_MAX)
+      fail($sformatf("beam 1 beyond the largest threshold: record 0x%h, expected an accept on snapshot 4 with S' clamped to %0d", record[1], THRESHOLD_MAX));
+  endtask
+
+  // D4: the search tag wraps after eight searches. Beam 1's record from search
+  // N must read the same after searches N + 1 to N + 7 of beam 0 alone, and
+  // search N + 8, a repeat of search N, must write the same word.
+  task automatic test_record_tag_wrap();
+    bit [31:0] first;
+    bit [31:0] value;
+    int number;
+    snapshot_t x;
+    progress("statistics record read after the search tag wraps");
+    program_setup(2, 0);
+    program_steered_levels(4);
+    random_phases();
+    plan_clear();
+    plan_decision[0] = DECISION_ACCEPT;
+    plan_decision[1] = DECISION_TRUNCATE;
+    plan_count[1] = 4;
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    stream_enable = 1;
+    search_wait_end(4000);
+    stream_stop();
+    search_check();
+    number = model.search_number;
+    raw_read(ADDR_STATS + 4, first);
+    program_setup(1, 0);
+    repeat (7) begin
+      search_begin(x);
+      stream_enable = 1;
+      search_wait_end(4000);
+      stream_stop();
+      search_check();
+    end
+    raw_read(ADDR_STATS + 4, value);
+    if (value != first) fail($sformatf("record of search %0d read 0x%h after seven searches, first 0x%h", number, value, first));
+    program_setup(2, 0);
+    search_begin(x);
+    stream_enable = 1;
+    search_wait_end(4000);
+    stream_stop();
+    search_check();
+    raw_read(ADDR_STATS + 4, value);
+    progress($sformatf("beam 1 record 0x%h after search %0d and 0x%h after search %0d", first, number, value, model.search_number));
+    if (value != first || value[21:19] != 3'(model.search_number))
+      fail($sformatf("record of search %0d reads 0x%h, not the word 0x%h of search %0d", model.search_number, value, first, number));
   endtask
 
   // ---------------------------------------------------------------
@@ -1040,10 +1150,11 @@ module bsp_tb;
     int last_missed[4];
     int command_latency;
     int child_latency;
-    bit [31:0] score;
+    bit [31:0] record;
+    int score;
     program_setup(1, 1);
-    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
-    program_level(1, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    program_level(0, 1, REJECT_NEVER, 0, 0, 1);
+    program_level(1, ACCEPT_NEVER, REJECT_NEVER, 0, 0, 1);
     random_phases();
     x = stimulus::quadrant_snapshot(plan_phase);
     zero = stimulus::zero_snapshot();
@@ -1086,9 +1197,10 @@ module bsp_tb;
       for (int k = 0; k < 4; k++) begin
         int i;
         i = model.find_expected(1 + k);
-        raw_read(ADDR_STATS + 8 * (1 + k), score);
+        raw_read(ADDR_STATS + 4 * (1 + k), record);
+        score = record_score(record);
         if (i < 0) fail($sformatf("child %0d not predicted", 1 + k));
-        else if (score == 32'(child_energy[k])) begin
+        else if (score == int'(child_energy[k])) begin
           if (first_taken[k] < 0) first_taken[k] = gap;
         end
         else if (score == 0) begin
@@ -1368,13 +1480,12 @@ module bsp_tb;
 
     // A search started while the words of the last one fill the command queue,
     // so that its roots wait in their queue region for entries. The last search
-    // leaves 14 accepts and its end word, and the new end word takes the last entry.
+    // leaves 22 accepts and its end word, and the new end word takes the last entry.
     progress("search started while the last search's words fill the command queue");
     program_setup(6, 1);
     random_phases();
     plan_clear();
-    for (int b = 0; b < 6; b++) plan_decision[b] = DECISION_ACCEPT;
-    for (int b = 6; b < 14; b++) plan_decision[b] = DECISION_ACCEPT;
+    for (int b = 0; b < COMMAND_ENTRIES - 2; b++) plan_decision[b] = DECISION_ACCEPT;
     load_plan();
     cmd_hold = 1;
     search_begin(stimulus::quadrant_snapshot(plan_phase));
@@ -1428,11 +1539,11 @@ module bsp_tb;
     if (cmd_valid !== 1'b1) fail("no command offered while the search is stopped");
     raw_read(ADDR_ACCEPT_COUNT, accepted);
     raw_read(ADDR_DECISION_COUNT, decided);
-    if (accepted != 15 || decided != 15)
-      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 15 of each", accepted, decided));
+    if (accepted != COMMAND_ENTRIES - 1 || decided != COMMAND_ENTRIES - 1)
+      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected %0d of each", accepted, decided, COMMAND_ENTRIES - 1));
     while (stream_sent != start + 80) @(stream_event);
     raw_read(ADDR_ACCEPT_COUNT, accepted);
-    if (accepted != 15) fail($sformatf("search went on to %0d accepts while cmd_ready was low", accepted));
+    if (accepted != COMMAND_ENTRIES - 1) fail($sformatf("search went on to %0d accepts while cmd_ready was low", accepted));
     cmd_ready_percent = 40;
     cmd_hold = 0;
     search_wait_end(40000);
@@ -1473,7 +1584,7 @@ module bsp_tb;
       bit [1:0] resp;
       bit done;
       int address;
-      address = stimulus::random_chance(50) ? ADDR_ID : ADDR_STATS + 4 * stimulus::random_range(0, 1023);
+      address = stimulus::random_chance(50) ? ADDR_ID : ADDR_STATS + 4 * stimulus::random_range(0, BEAMS - 1);
       axi_write_raw(address, stimulus::random_word(), 4'hF, resp, done);
       if (!done) break;
       if (resp != RESP_SLVERR) fail($sformatf("write to read-only 0x%h answered %b", address, resp));
@@ -1929,13 +2040,13 @@ module bsp_tb;
     end
     reg_write(ADDR_CONTROL, 1);
     reg_write(ADDR_CONTROL, 0);
-    reg_write(ADDR_STATS + 8 * tested_beam, stimulus::random_word());
+    reg_write(ADDR_STATS + 4 * tested_beam, stimulus::random_word());
     reg_write('h0FC, stimulus::random_word());
     reg_check('h0FC);
     reg_check(ADDR_ID);
     reg_check(ADDR_SETUP);
     reg_check(ADDR_LEVEL + 4);
-    reg_check(ADDR_STATS + 8 * tested_beam + 4);
+    reg_check(ADDR_STATS + 4 * tested_beam);
     reg_check(ADDR_STATUS);
     stream_enable = 1;
     search_wait_end(60000);
@@ -1953,12 +2064,13 @@ module bsp_tb;
   // N3: a hypothesis parked in a prefetch register waits for both ahead of it
   // in its lane, even while every other lane is empty. R = 6, D = 1, one
   // snapshot at a time. Roots 0 to 4 accept at once, best first in root
-  // order, and root 5 truncates after two. Their 20 children find nine empty
-  // lanes and then ten shadow slots, so the last one (beam 25) is dispatched
-  // while every lane holds two and is parked in lane 0 behind beams 6 and 15,
-  // which truncate after eight. Every other child rejects at once. From the
-  // fourth snapshot only lane 0 holds hypotheses, and beam 25 must become
-  // active when beam 15 decides, on snapshot 17, and accept on snapshot 18.
+  // order, and root 5 truncates after two in lane 5. Their 20 children find
+  // five empty even lanes and four empty odd ones, then the shadow slots of
+  // their class, so the last odd child (beam 25) is dispatched while every odd
+  // lane holds two and is parked in lane 1 behind beams 7 and 15, which
+  // truncate after eight. Every other child rejects at once. From the fourth
+  // snapshot only lane 1 holds hypotheses, and beam 25 must become active
+  // when beam 15 decides, on snapshot 17, and accept on snapshot 18.
   task automatic test_parked_prefetch();
     snapshot_t x;
     bit [31:0] updates;
@@ -1975,7 +2087,7 @@ module bsp_tb;
     plan_decision[5] = DECISION_TRUNCATE;
     plan_count[5] = 2;
     for (int b = 6; b <= 25; b++) plan_decision[b] = DECISION_REJECT;
-    for (int b = 6; b <= 15; b += 9) begin
+    for (int b = 7; b <= 15; b += 8) begin
       plan_decision[b] = DECISION_TRUNCATE;
       plan_count[b] = 8;
     end
@@ -2166,6 +2278,8 @@ module bsp_tb;
   // energies, random ready on every channel, and the saturation limits
 
   // Set each level from the energies of its beams, so that most have a positive drift
+  // The shift keeps every step below 2^17, so that thresholds of up to one and a half
+  // steps stay inside the range that a threshold write accepts.
   task automatic random_levels(snapshot_t x, int roots, int deepest);
     for (int l = 0; l <= deepest; l++) begin
       longint energy[$];
@@ -2180,7 +2294,7 @@ module bsp_tb;
       for (int b = first; b < first + count; b++) energy.push_back(beam_energy(x, model.phasors(b)));
       energy.sort();
       shift = 0;
-      while ((energy[count - 1] >> shift) >= (1 << 22)) shift++;
+      while ((energy[count - 1] >> shift) >= (1 << 17)) shift++;
       shift += stimulus::random_range(0, 2);
       bias = energy[(count * stimulus::random_range(10, 40)) / 100] >> shift;
       high = (energy[(count * 9) / 10] >> shift) - bias + 1;
@@ -2218,10 +2332,12 @@ module bsp_tb;
     stream_gap = 0;
     stream_inner_gap_percent = 0;
 
-    // Saturate S at both ends of the signed range
-    progress("statistic saturation at both ends");
+    // Clamp S' in the record at both ends of its range
+    // S itself cannot saturate any more, because it lies inside the threshold range
+    // before every step and a step is below 2^30.
+    progress("statistic clamped in the record at both ends");
     program_setup(2, 0);
-    program_level(0, 32'h7FFF_FFFF, 32'h8000_0000, 24'hFF_FFFF, 0, 255);
+    program_level(0, ACCEPT_NEVER, REJECT_NEVER, 24'hFF_FFFF, 0, 255);
     for (int k = 0; k < 8; k++) begin
       x[k].i = -2048;
       x[k].q = -2048;
@@ -2234,6 +2350,15 @@ module bsp_tb;
     search_wait_end(20000);
     stream_stop();
     search_check();
+    begin
+      bit [31:0] record[2];
+      raw_read(ADDR_STATS, record[0]);
+      raw_read(ADDR_STATS + 4, record[1]);
+      progress($sformatf("records 0x%h and 0x%h", record[0], record[1]));
+      if (record_score(record[0]) != THRESHOLD_MAX || record_score(record[1]) != THRESHOLD_MIN)
+        fail($sformatf("records hold S %0d and %0d, not clamped to %0d and %0d",
+                       record_score(record[0]), record_score(record[1]), THRESHOLD_MAX, THRESHOLD_MIN));
+    end
     cmd_ready_percent = 100;
     axi_ready_percent = 100;
   endtask
@@ -2297,8 +2422,8 @@ module bsp_tb;
     string text;
     progress(name);
     program_setup(6, 1);
-    program_level(0, accept, 32'h8000_0000, 0, 0, snapshots);
-    program_level(1, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(0, accept, REJECT_NEVER, 0, 0, snapshots);
+    program_level(1, 1, REJECT_NEVER, 0, 0, 1);
     random_phases();
     for (int r = 0; r < 6; r++) begin
       load_energy(r, energy[r]);
@@ -2353,9 +2478,9 @@ module bsp_tb;
   task automatic order_deep_scores();
     progress("level-1 survivors with scores above 2^17 arriving in pairs");
     program_setup(6, 2);
-    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
-    program_level(1, 140000, 32'h8000_0000, 0, 0, 2);
-    program_level(2, 1, 32'h8000_0000, 0, 0, 1);
+    program_level(0, 1, REJECT_NEVER, 0, 0, 1);
+    program_level(1, 140000, REJECT_NEVER, 0, 0, 2);
+    program_level(2, 1, REJECT_NEVER, 0, 0, 1);
     random_phases();
     for (int b = 0; b < 6; b++)
       load_vector(b, drawn_vector(40, 240, 0, 240));
@@ -2400,17 +2525,18 @@ module bsp_tb;
     if (early < 8) fail("too few early expansions to fill region 3");
   endtask
 
-  // Fifteen accepts and the end word fill all sixteen entries while cmd_ready
-  // is low. Sixteen words a search move the queue's wrap point by one, so
-  // fifteen searches leave the full queue at every place in its storage.
+  // Twenty-three accepts and the end word fill all 24 entries while cmd_ready
+  // is low. A search of the end word alone follows each, so that a round moves
+  // the queue's wrap point by 25 words, and 24 rounds leave the full queue at
+  // every place of a storage of 23 or 24 words.
   task automatic order_full_queue();
-    progress("command queue holding sixteen words while cmd_ready is low, fifteen times");
-    program_setup(3, 1);
+    progress($sformatf("command queue holding %0d words while cmd_ready is low, %0d times", COMMAND_ENTRIES, COMMAND_ENTRIES));
     program_steered_levels(4);
-    repeat (15) begin
+    repeat (COMMAND_ENTRIES) begin
+      program_setup(6, 1);
       random_phases();
       plan_clear();
-      for (int b = 0; b < 15; b++) plan_decision[b] = DECISION_ACCEPT;
+      for (int b = 0; b < COMMAND_ENTRIES - 1; b++) plan_decision[b] = DECISION_ACCEPT;
       load_plan();
       cmd_hold = 1;
       search_begin(stimulus::quadrant_snapshot(plan_phase));
@@ -2423,20 +2549,32 @@ module bsp_tb;
       cmd_hold = 0;
       search_wait_end(2000);
       search_check();
+
+      // Send the end word of a search whose one root rejects
+      program_setup(1, 0);
+      plan_clear();
+      load_plan();
+      run_planned(2000);
     end
     progress(search_summary());
   endtask
 
-  // Credits that come back two at a time to many waiting lanes. With
-  // cmd_ready low the roots and the first ten children use every entry.
-  // Lanes 0 to 7 then accept and keep theirs, and lanes 8 and 9 reject on
-  // one edge, which frees two entries for ten waiting shadows.
+  // Credits that come back two at a time to many waiting lanes, with cmd_ready
+  // low. R = 6, D = 2. Roots 0 to 4 accept and root 5 rejects, and their 20
+  // children fill the active and shadow slots of every lane. On the second
+  // snapshot the children in lanes 0 to 7 accept and those of lanes 8 and 9
+  // reject, and the ten shadows that become active take the last ten entries.
+  // Level-2 children of the accepted ones then fill the shadows. On the third
+  // snapshot lanes 0 to 7 accept again and lanes 8 and 9 reject on one edge,
+  // which frees two entries for ten waiting hypotheses. The two that get them
+  // accept on the fourth, and the search must stop there with 23 accepts and
+  // 28 decisions.
   task automatic order_credit_pairs();
     int start;
     bit [31:0] accepted;
     bit [31:0] decided;
     progress("two entries freed at once with ten lanes waiting");
-    program_setup(6, 1);
+    program_setup(6, 2);
     program_steered_levels(4);
     random_phases();
     load_energy(0, 120050);
@@ -2445,7 +2583,8 @@ module bsp_tb;
     load_energy(3, 105010);
     load_energy(4, 99989);
     load_energy(5, 10000);
-    for (int b = 6; b < 26; b++) load_energy(b, (b == 14 || b == 15) ? 10000 : 90000);
+    for (int b = 6; b < 26; b++) load_energy(b, (b == 14 || b == 15 || b == 24 || b == 25) ? 10000 : 90000);
+    for (int b = 30; b < 126; b++) load_energy(b, 90000);
     cmd_hold = 1;
     stream_gap = 80;
     search_begin(stimulus::quadrant_snapshot(plan_phase));
@@ -2455,12 +2594,12 @@ module bsp_tb;
     stream_enable = 1;
     while (stream_sent != start + 6) @(stream_event);
 
-    // Count what the held entries allowed: fifteen accepts, and the three rejects
+    // Count what the held entries allowed
     raw_read(ADDR_ACCEPT_COUNT, accepted);
     raw_read(ADDR_DECISION_COUNT, decided);
     progress($sformatf("stopped at %0d accepts and %0d decisions", accepted, decided));
-    if (accepted != 15 || decided != 18)
-      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 15 and 18", accepted, decided));
+    if (accepted != COMMAND_ENTRIES - 1 || decided != 28)
+      fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected %0d and 28", accepted, decided, COMMAND_ENTRIES - 1));
     if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
     cmd_hold = 0;
     search_wait_end(20000);
@@ -2478,11 +2617,12 @@ module bsp_tb;
     longint child_energy[4];
     int first_taken[4];
     int child_latency;
-    bit [31:0] score;
+    bit [31:0] record;
+    int score;
     progress("accept to child without contention from lane 1");
     program_setup(2, 1);
-    program_level(0, 1, 32'h8000_0000, 20000, 0, 1);
-    program_level(1, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    program_level(0, 1, REJECT_NEVER, 20000, 0, 1);
+    program_level(1, ACCEPT_NEVER, REJECT_NEVER, 0, 0, 1);
     random_phases();
     x = stimulus::quadrant_snapshot(plan_phase);
     zero = stimulus::zero_snapshot();
@@ -2515,9 +2655,10 @@ module bsp_tb;
       for (int k = 0; k < 4; k++) begin
         int i;
         i = model.find_expected(6 + k);
-        raw_read(ADDR_STATS + 8 * (6 + k), score);
+        raw_read(ADDR_STATS + 4 * (6 + k), record);
+        score = record_score(record);
         if (i < 0) fail($sformatf("child %0d not predicted", 6 + k));
-        else if (score == 32'(child_energy[k])) begin
+        else if (score == int'(child_energy[k])) begin
           if (first_taken[k] < 0) first_taken[k] = gap;
         end
         else if (score == 0) begin
@@ -2778,9 +2919,9 @@ module bsp_tb;
   task automatic places_equal_scores(int gap);
     progress($sformatf("twenty-four level-1 survivors with equal scores, %0d cycles between snapshots", gap));
     program_setup(6, 2);
-    program_level(0, 1, 32'h8000_0000, 0, 0, 1);
-    program_level(1, 1, 32'h8000_0000, 0, 0, 1);
-    program_level(2, 32'h7FFF_FFFF, 32'h8000_0000, 0, 0, 1);
+    program_level(0, 1, REJECT_NEVER, 0, 0, 1);
+    program_level(1, 1, REJECT_NEVER, 0, 0, 1);
+    program_level(2, ACCEPT_NEVER, REJECT_NEVER, 0, 0, 1);
     random_phases();
     load_energy(0, 120050);
     load_energy(1, 114865);
