@@ -17,21 +17,21 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=workload``
      - Sustained searches with snapshots back to back, one for each decision mix of the throughput table below. Prints ``updates_per_snapshot`` and ``lane_occupancy`` for each mix and for the whole mix, and is the power workload
    * - ``+test=latency``
-     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them
+     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them. The first two children (lanes 1 and 0) must be loaded at one edge, one through each codebook port
    * - ``+test=registers``
-     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes
+     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes. Threshold writes at and beyond the recorded range, whole and by byte, an accept exactly at the largest threshold and one beyond it, and a record read again after the search tag wraps (finding D4)
    * - ``+test=snapshots``
      - Gaps, restarts in mid-snapshot after one to seven samples, orphan samples, counters, searches under malformed traffic
    * - ``+test=backpressure``
-     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots
+     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots. Runs of 50 accepts in step at full rate (finding D2), with ``cmd_ready`` high (ten updates in each snapshot) and low (the search stops with every entry held, and every command leaves once), with records read while both statistics macros take records. Six searches each started in the cycle after the last one's end word, with snapshots going on
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset
+     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset, and ``rst_n`` while both fetch streams load lanes in the first-snapshot mix
    * - ``+test=resets +seed=7`` from a random start state
      - The same from a random state of every register. The design's assertions are held off until both resets have acted, since its invariants hold only from then
    * - ``+test=review``
      - The review findings O1, O3, O4 and L3, a prefetch register parked behind two long hypotheses, two equal survivors of one edge, and a snapshot in each of the ten cycles after a core reset (section Review run below)
    * - ``+test=random`` (seeds 1 to 3)
-     - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
+     - Full-scale snapshots and phasors, levels set from the data with thresholds inside the recorded range, the statistic clamped in the record at both ends
    * - ``+test=order``
      - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
    * - Places searches, at the end of ``+test=order``
@@ -40,6 +40,38 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
      - Two cases for survivors of the mutant draw with seed 2 (section Coverage and mutants). After a core reset, roots 2, 4 and 5 run four snapshots while the children of roots 0, 1 and 3 fill the other lanes and the shadows of lanes 0 to 4. The last four snapshots arrive back to back, and the search must end after the fifth, which needs every shadow to take part in the snapshot that began before the hypothesis ahead of it decided. Then two searches of 510 beams (R = 6, D = 3) in which root 0 accepts at once and roots 1 to 5 on their sixth or eighth snapshot with the lowest scores, every beam of levels 1 and 2 accepts on its first snapshot and every leaf truncates after two, with snapshots back to back. The full ranker meets survivors in pairs, and early expansions of two levels wait six deep
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
+
+Changes for release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changes the statistics record, the threshold registers, the lane classes and the command queue, so the model and the bench change with them. Every run, test, check and figure of release 1.2 stays, and the new cases join existing runs, since the bench may hold twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The model keeps one record word per beam at 0x1000 + 4b, with the decision, the snapshots, the search tag (bits 2:0 of the search number) and S' clamped to -262,144 to 262,143. Reads and writes of 0x1800 to 0x1FFF expect DECERR. Every read of a record in the bench reads one word, and S is taken from bits 18:0
+     - The interface's section Statistics record and register map
+   * - The model refuses a write of ``ACCEPT_l`` or ``REJECT_l`` whose value after the strobes lies outside that range, with SLVERR and no effect, and resets them to 0x0003_FFFF and 0xFFFC_0000
+     - The interface's access rules and register map
+   * - Tests that set a threshold that is never reached (the latency, order and places searches, the saturation test) write the ends of the range instead of 0x7FFF_FFFF and 0x8000_0000. Their hypotheses decide on one snapshot of at most 123,008, so the ends are never reached either
+     - Writes of the old values are now refused and leave the register as it was
+   * - The random test chooses each level's shift so that every step is below 2^17. Its thresholds, up to one and a half steps, then lie inside the range
+     - Thresholds beyond the range are refused, and the test would have run with the thresholds of the level before
+   * - The saturation test of the random run checks the clamp of S' in the record at both ends (0x3FFFF and -262,144) instead of the 32-bit saturation of S
+     - S lies inside the threshold range before every step, and a step is below 2^30, so S can no longer saturate
+   * - The write cut by ``s_axi_aresetn`` in the resets run writes thresholds inside the range
+     - A random word is almost always refused, and the test then sees neither the old nor the new value
+   * - The full-queue tests count 24 entries: 22 held accepts before a new search, 23 accepts when ``cmd_ready`` is held low (O5), and 23 accepts and the end word, 24 times, each followed by a search of its end word alone so that a round moves the wrap point by 25 words. The full-queue searches let every reject decide while entries are free
+     - The specification's command queue of 24 entries. A reject that meets a full queue waits for ``cmd_ready``, which stops the search as the specification allows, so the search of R = 6 first tried here never cleared ``BUSY``
+   * - Entries freed two at once to ten waiting lanes: R = 6, D = 2, with a second wave of level-1 accepts and level-2 hypotheses waiting, so that the search stops at 23 accepts and 28 decisions
+     - With 24 entries the search of release 1.2 never runs out of entries
+   * - The parked-prefetch test (N3) plans beams 7 and 15 to truncate after eight and expects beam 25 in the prefetch register of lane 1
+     - Odd beams go only to odd lanes, so beam 25 is parked behind the first two odd children
+   * - New cases: threshold range, accept at the largest threshold, tag wrap (registers run), both children of a bypass loaded at one edge (latency run), accept runs with ``cmd_ready`` high and low, record reads during them, searches started straight after an end (backpressure run), a core reset with both streams busy (resets run)
+     - Findings D2 and D4 and the release 2.0 cases of the plan
 
 Throughput
 ~~~~~~~~~~

@@ -1220,6 +1220,9 @@ module bsp_tb;
         if (first_taken[k] - 7 < child_latency) child_latency = first_taken[k] - 7;
       end
     end
+    // Check that children 1 and 2, lanes 1 and 0, were loaded at one edge through both ports
+    if (first_taken[0] != first_taken[1])
+      fail($sformatf("children 1 and 2 loaded at a + %0d and a + %0d, not at one edge", first_taken[0] - 7, first_taken[1] - 7));
     $display("FIGURE accept_to_command_cycles %0d", command_latency);
     $display("FIGURE accept_to_child_cycles %0d", child_latency);
     if (command_latency != 2) fail($sformatf("command at a + %0d, not a + 2", command_latency));
@@ -1425,6 +1428,119 @@ module bsp_tb;
   // ---------------------------------------------------------------
   // Test backpressure: ranker overflow with early expansion, queue regions,
   // O5 (cmd_ready held low for many snapshots, then released) and B2
+  // Read records while both statistics macros take records, each read either
+  // the record before the search or the one that the search writes
+  bit record_reads_stop = 0;
+  int record_reads_done = 0;
+
+  task automatic record_reads(bit [31:0] earlier[BEAMS], bit known[BEAMS]);
+    record_reads_done = 0;
+    while (!record_reads_stop) begin
+      int beam;
+      int i;
+      bit [31:0] value;
+      bit [31:0] after;
+      beam = stimulus::random_range(0, level_base(model.roots(), model.deepest() + 1) - 1);
+      raw_read(ADDR_STATS + 4 * beam, value);
+      i = model.find_expected(beam);
+      if (i < 0) continue;
+      after = model.record_word(model.expected[i]);
+      if (known[beam] && value != after && value != earlier[beam])
+        fail($sformatf("record of beam %0d read 0x%h during the search, neither 0x%h before it nor 0x%h after", beam, value, earlier[beam], after));
+      record_reads_done++;
+    end
+  endtask
+
+  // D2: a run of accepts in step at full rate. R = 6, D = 2, and every beam
+  // accepts on its first snapshot. After the roots' snapshot and a gap that
+  // lets the lanes fill, five snapshots follow back to back, 50 accepts, and
+  // each must make ten updates. A run of 47 accepts from an empty command queue
+  // waits for nothing, and the 48th and later can hold back only hypotheses
+  // that start after the gap that follows. Records are read all the while.
+  task automatic accept_run(bit hold);
+    snapshot_t x;
+    bit [31:0] earlier[BEAMS];
+    bit known[BEAMS];
+    bit [31:0] updates[2];
+    bit [31:0] accepted;
+    bit [31:0] decided;
+    progress($sformatf("D2 accept run of five snapshots in step, cmd_ready %s", hold ? "low through the run" : "high"));
+    program_setup(6, 2);
+    program_steered_levels(1);
+    random_phases();
+    plan_full_tree(1, 1, 100);
+    load_plan();
+    foreach (earlier[b]) begin
+      earlier[b] = model.stats[b];
+      known[b] = model.stats_known[b];
+    end
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    progress(search_summary());
+    wait_cycles(40);
+    send_snapshot(x, 0);
+    wait_cycles(100);
+    cmd_hold = hold;
+    raw_read(ADDR_UPDATE_COUNT, updates[0]);
+
+    // Send the run while records are read, one read at a time through the read channel
+    record_reads_stop = 0;
+    fork
+      record_reads(earlier, known);
+      begin
+        repeat (5) send_snapshot(x, 0);
+        wait_cycles(60);
+        record_reads_stop = 1;
+      end
+    join
+    raw_read(ADDR_UPDATE_COUNT, updates[1]);
+    progress($sformatf("%0d updates over the five snapshots of the run, %0d record reads beside it", updates[1] - updates[0], record_reads_done));
+    if (hold) begin
+      raw_read(ADDR_ACCEPT_COUNT, accepted);
+      raw_read(ADDR_DECISION_COUNT, decided);
+      progress($sformatf("stopped at %0d accepts and %0d decisions", accepted, decided));
+      if (accepted != 6 + COMMAND_ENTRIES - 1 || decided != 6 + COMMAND_ENTRIES - 1)
+        fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected the roots and %0d of each", accepted, decided, COMMAND_ENTRIES - 1));
+      if (cmd_log.size() != 6) fail($sformatf("%0d commands taken, expected the roots' 6 before cmd_ready fell", cmd_log.size()));
+      cmd_hold = 0;
+    end
+    else if (updates[1] - updates[0] != 5 * LANES)
+      fail($sformatf("run of five snapshots of accepts made %0d updates, not %0d", updates[1] - updates[0], 5 * LANES));
+    stream_sample = x;
+    stream_enable = 1;
+    search_wait_end(20000);
+    stream_stop();
+    search_check();
+  endtask
+
+  // A search started in the cycle after the end word is seen, while snapshots go on
+  // and the new roots' fetches start at once, six times in a row
+  task automatic back_to_back_searches();
+    snapshot_t x;
+    progress("searches started straight after the end word, snapshots going on");
+    program_setup(6, 2);
+    program_steered_levels(2);
+    random_phases();
+    plan_full_tree(1, 2, 60);
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    search_begin(x);
+    check_plan();
+    stream_enable = 1;
+    repeat (6) begin
+      search_wait_end(20000);
+      model.finish_search();
+      check_commands();
+      cmd_log.delete();
+      search_begin(x);
+    end
+    progress(search_summary());
+    search_wait_end(20000);
+    stream_stop();
+    search_check();
+  endtask
+
   task automatic test_backpressure();
     bit [31:0] held_words[$];
     bit [31:0] early;
@@ -1521,6 +1637,10 @@ module bsp_tb;
     stream_stop();
     search_check();
     cmd_ready_percent = 100;
+
+    accept_run(0);
+    accept_run(1);
+    back_to_back_searches();
 
     // O5: cmd_ready held low for many snapshots, then released
     progress("O5 cmd_ready held low for 80 snapshots, then released");
@@ -1662,6 +1782,35 @@ module bsp_tb;
     plan_full_tree(1, 3, 50);
     run_planned(20000);
 
+    // Reset the core while both fetch streams load lanes. Every hypothesis decides on
+    // its first snapshot, so refills leave in pairs on both streams in every snapshot.
+    progress("rst_n alone while both fetch streams are busy");
+    repeat (3) begin
+      program_setup(6, 3);
+      program_steered_levels(1);
+      random_phases();
+      plan_full_tree(1, 1, 50);
+      load_plan();
+      search_begin(stimulus::quadrant_snapshot(plan_phase));
+      stream_enable = 1;
+      wait_cycles(stimulus::random_range(100, 400));
+      fork
+        core_reset_now(8);
+        begin
+          wait_cycles(2);
+          stream_stop();
+        end
+      join
+      check_no_commands(300);
+      check_reset_values();
+      repeat (20) reg_check(ADDR_CODEBOOK + 16 * stimulus::random_range(0, 509) + 4 * stimulus::random_range(0, 2));
+    end
+    program_setup(6, 2);
+    program_steered_levels(1);
+    random_phases();
+    plan_full_tree(1, 1, 50);
+    run_planned(20000);
+
     progress("s_axi_aresetn alone at minimum length during a search and AXI traffic");
     start_long_search();
     wait_cycles(300);
@@ -1779,7 +1928,7 @@ module bsp_tb;
       bit [31:0] value;
       bit [1:0] resp;
       bit done;
-      old_value = stimulus::random_word();
+      old_value = 32'(stimulus::random_range(THRESHOLD_MIN, THRESHOLD_MAX));
       new_value = ~old_value;
       reg_write(ADDR_LEVEL + 16, old_value);
       axi_align();
@@ -2526,17 +2675,21 @@ module bsp_tb;
   endtask
 
   // Twenty-three accepts and the end word fill all 24 entries while cmd_ready
-  // is low. A search of the end word alone follows each, so that a round moves
-  // the queue's wrap point by 25 words, and 24 rounds leave the full queue at
-  // every place of a storage of 23 or 24 words.
+  // is low. R = 3, D = 2, the roots and beams 3 to 6 of level 1 accept, and so
+  // do their 16 children. Every reject is of level 1 and decides while entries
+  // are free, since a reject that met the full queue would wait for cmd_ready.
+  // A search of the end word alone follows each, so that a round moves the
+  // queue's wrap point by 25 words, and 24 rounds leave the full queue at every
+  // place of a storage of 23 or 24 words.
   task automatic order_full_queue();
     progress($sformatf("command queue holding %0d words while cmd_ready is low, %0d times", COMMAND_ENTRIES, COMMAND_ENTRIES));
     program_steered_levels(4);
     repeat (COMMAND_ENTRIES) begin
-      program_setup(6, 1);
+      program_setup(3, 2);
       random_phases();
       plan_clear();
-      for (int b = 0; b < COMMAND_ENTRIES - 1; b++) plan_decision[b] = DECISION_ACCEPT;
+      for (int b = 0; b <= 6; b++) plan_decision[b] = DECISION_ACCEPT;
+      for (int b = 15; b <= 30; b++) plan_decision[b] = DECISION_ACCEPT;
       load_plan();
       cmd_hold = 1;
       search_begin(stimulus::quadrant_snapshot(plan_phase));
