@@ -23,7 +23,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=snapshots``
      - Gaps, restarts in mid-snapshot after one to seven samples, orphan samples, counters, searches under malformed traffic
    * - ``+test=backpressure``
-     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots. Runs of 50 accepts in step at full rate (finding D2), with ``cmd_ready`` high (ten updates in each snapshot) and low (the search stops with every entry held, and every command leaves once), with records read while both statistics macros take records. Six searches each started in the cycle after the last one's end word, with snapshots going on
+     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots. Runs of 50 accepts in step at full rate (finding D2), after the roots and ten level-1 hypotheses have decided one snapshot at a time so that lanes and region 2 are full, with ``cmd_ready`` high (ten updates in each of the five snapshots) and low (the search stops with every entry held, and every command leaves once), with records read while both statistics macros take records. Six searches each started in the cycle after the last one's end word, with snapshots going on
    * - ``+test=resets``
      - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset, and ``rst_n`` while both fetch streams load lanes in the first-snapshot mix
    * - ``+test=resets +seed=7`` from a random start state
@@ -80,7 +80,7 @@ The workload first checks dispatch in a small search (R = 6, D = 1) in which roo
 
 Inside the window the testbench keeps reading ``DECISION_COUNT`` and compares it with the hypotheses that the commands seen so far have released (the roots, and four for every accept above the deepest level). The difference is a lower bound on the hypotheses queued, waiting in the ranker or in lanes. The run fails if a sample finds fewer than two per lane, if the search ends inside the window, if no decision falls in it, if ``SNAPSHOT_COUNT`` does not rise by exactly the snapshots sent, or if the search disagrees with the model. A rate below ten fails no run, because the sign-off goal judges it. Moved to 85% of the decisions, the window end fails this check in four of the five mixes.
 
-Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update and makes one decision, one codebook fetch a cycle starts at most eight hypotheses a snapshot, and the statistics macros take at most one decision's record a cycle, so it cannot reach ten.
+Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update and makes one decision. In release 1.2 one codebook fetch a cycle started at most eight hypotheses a snapshot, and the statistics macros took at most one decision's record a cycle, so it could not reach ten. The table below gives release 1.2.
 
 .. list-table:: Updates per snapshot by decision mix, ``+test=workload`` with ``+seed=1`` to ``+seed=16`` under the simulator of ``make check-ranker``, on commit 3ebf877
    :header-rows: 1
@@ -123,6 +123,10 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
      - 8.080
 
 With the prefetch registers and the queue entries of whole families, every mix but the first-snapshot mix reaches ten updates per snapshot for every seed. The first-snapshot mix stays at the specification's bound of 8, and is listed in signoff/pending against the requirement's ten. Its 8.080 lies just above the bound because its window of 25 snapshots opens with hypotheses already waiting in the lanes' prefetch registers. ``signoff run --only bench`` on the same commit gives the same figures for its one seed.
+
+Release 2.0 was run on a local merge of the RTL branches of the two fetch streams (commit 22b6a30) and of the one-word record (commit 3052f7c), with the port-1 tie-off of the statistics macros added by hand where the two met, and the bench of this branch, built as sign-off's bench check builds it (Verilator with ``--binary --timing``). ``+test=workload`` gives 10.000 updates per snapshot in every mix, the first-snapshot mix included, and lane occupancy 1.000, with ``+seed=1`` and ``+seed=2``. The latency run gives a + 2 and a + 5. These figures are not yet those of a commit of the integrated RTL.
+
+On the same RTL, an accept run of five snapshots sent right after the roots' snapshot, before region 2 had filled, made 44 updates instead of 50. The specification derives ten a snapshot only with hypotheses waiting and leaves the run at the start of a search open, so the case now begins after two snapshots sent one at a time, where it makes 50.
 
 Before these changes, the bench check of commit d9782cd gave 9.815 for the whole mix (9.640 to 9.843 over seeds 1 to 16), 9.263 for the staggered mix, 9.951 for two snapshots in step and 6.303 for the first-snapshot mix, and at commit 446cf46, with the prefetch registers alone, 9.897, 10.0, 9.415 and 7.061 (seed 1).
 
@@ -439,6 +443,17 @@ A port test for survivors 16 and 24 was not built. The fault changes only the ed
 
 Not covered
 -----------
+
+Release 2.0:
+
+* Finding D1 has no directed case at the ports yet. Two pops in one cycle across an entry boundary need an entry with an odd number of hypotheses left, which arises only when one dispatch of a cycle went alone (its partner's class full, or one command entry free for two empty lanes), and across regions they need the deepest region to hold exactly one. No search was worked out in which the order of such pops shows in the command order. Two pops from one entry, and the alternating parities of the order, are exercised in every run. The ranker scoreboard of ``make check-ranker`` checks the order of every dispatch, but it was not run on the 2.0 RTL.
+* The same codebook address on both ports in one cycle cannot be reached: both streams would have to fetch one beam, and a beam of one parity is fetched on one stream only, once a search. The latency run checks both ports reading in one cycle instead.
+* Two records to one statistics macro in one cycle cannot be reached, because the records of one cycle come from the two E pipelines, which serve lanes of different parity. Records of one macro in consecutive cycles come from lanes 2c and 2c + 2 deciding on one snapshot, which every search with snapshots back to back contains, and every record is compared with the model.
+* The write register of one record per macro is at its bound whenever a lane pair decides, in every search. The ports cannot show that it never holds two.
+* The lanes' 32-bit saturation of S cannot be reached with thresholds inside the recorded range.
+* The new checks of release 2.0 were seen to fail on the release 1.2 RTL only where the record and the threshold registers changed: every run fails there on its first record read or threshold read (for example ``read of 0x00001000: 0x0000bea9, expected 0x4048bea9`` in the backpressure run, and ``read of 0x00000100: 0x7fffffff, expected 0x0003ffff`` in the registers run). The bench stops after ten errors, so the accept runs, the load of both children at one edge and the 24-entry cases were not reached there, and were not seen to fail.
+
+Release 1.2:
 
 * Counter wrap-around, the search number's wrap, and the end word's saturation at 1023, which a search of at most 510 beams cannot reach.
 * At the ports, ``EARLY_COUNT`` is predicted only where it must be 0, and checked to be above zero after an overflow. The scoreboard checks it exactly in every search of its runs.

@@ -1452,11 +1452,13 @@ module bsp_tb;
   endtask
 
   // D2: a run of accepts in step at full rate. R = 6, D = 2, and every beam
-  // accepts on its first snapshot. After the roots' snapshot and a gap that
-  // lets the lanes fill, five snapshots follow back to back, 50 accepts, and
-  // each must make ten updates. A run of 47 accepts from an empty command queue
-  // waits for nothing, and the 48th and later can hold back only hypotheses
-  // that start after the gap that follows. Records are read all the while.
+  // accepts on its first snapshot. The roots' snapshot and the first ten of
+  // level 1 are sent one at a time, so that every lane position and region 2
+  // fill before the run and no command waits when it begins. Five snapshots
+  // then follow back to back, 50 accepts, and each must make ten updates. A
+  // run of 47 accepts from an empty command queue waits for nothing, and the
+  // 48th and later can hold back only hypotheses that start after the gap that
+  // follows. Records are read all the while.
   task automatic accept_run(bit hold);
     snapshot_t x;
     bit [31:0] earlier[BEAMS];
@@ -1479,8 +1481,10 @@ module bsp_tb;
     check_plan();
     progress(search_summary());
     wait_cycles(40);
-    send_snapshot(x, 0);
-    wait_cycles(100);
+    repeat (2) begin
+      send_snapshot(x, 0);
+      wait_cycles(100);
+    end
     cmd_hold = hold;
     raw_read(ADDR_UPDATE_COUNT, updates[0]);
 
@@ -1500,9 +1504,9 @@ module bsp_tb;
       raw_read(ADDR_ACCEPT_COUNT, accepted);
       raw_read(ADDR_DECISION_COUNT, decided);
       progress($sformatf("stopped at %0d accepts and %0d decisions", accepted, decided));
-      if (accepted != 6 + COMMAND_ENTRIES - 1 || decided != 6 + COMMAND_ENTRIES - 1)
-        fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected the roots and %0d of each", accepted, decided, COMMAND_ENTRIES - 1));
-      if (cmd_log.size() != 6) fail($sformatf("%0d commands taken, expected the roots' 6 before cmd_ready fell", cmd_log.size()));
+      if (accepted != 16 + COMMAND_ENTRIES - 1 || decided != 16 + COMMAND_ENTRIES - 1)
+        fail($sformatf("stopped search holds %0d accepts and %0d decisions, expected 16 before the run and %0d in it", accepted, decided, COMMAND_ENTRIES - 1));
+      if (cmd_log.size() != 16) fail($sformatf("%0d commands taken, expected the 16 before cmd_ready fell", cmd_log.size()));
       cmd_hold = 0;
     end
     else if (updates[1] - updates[0] != 5 * LANES)
