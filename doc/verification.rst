@@ -144,7 +144,7 @@ The review run sends its snapshots one at a time, with gaps long enough that eve
    * - "O1 dispatch order with a later, better survivor while lanes are busy"
      - R = 3. The roots accept at once, root 2 last, so that A (beam 11) and B (beam 12) take the active slots of lanes 8 and 9 and two holders the shadows of lanes 0 and 1. Eight parents accept at once and queue 32 blockers of level 2, which truncate after ten. A accepts barely over its threshold on its third snapshot and B well over it on its fifth. With D = 2 the blockers are of the deepest level and fill all 30 lane positions beside A, B and the holders, with 6 left in region 2. With D = 3 they are above D and fill the 28 positions that the cap allows, lanes 8 and 9 keep a position free, and one parent waits in the ranker. Region 2 holds at least four when A and B arrive in both cases, so both wait. B's four children take lane positions ahead of A's and accept at once, so all of B's commands must leave before any of A's. Snapshots 2 to 12 must each add ten to ``UPDATE_COUNT``
    * - "N3 parked prefetch ..."
-     - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find nine empty lanes and then ten shadow slots, so beam 25 is dispatched while every lane holds two and is parked in lane 0 behind beams 6 and 15, which truncate after eight. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
+     - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find five empty even lanes and four empty odd ones (root 5 holds lane 5), and then the shadow slots of their class, so beam 25 is dispatched while every odd lane holds two and is parked in lane 1 behind beams 7 and 15, which truncate after eight. In release 1.2, with one class of ten lanes, it was parked in lane 0 behind beams 6 and 15. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
    * - "F two survivors of one edge with equal scores, lower lane first"
      - R = 6, D = 1. Roots 4 and 5 (one lane pair) accept at once with equal scores and roots 0 to 3 truncate after two. Root 4 must be released first, and the commands must leave exactly in the order 4, 5, 22 to 29
    * - "N12 samples into the core reset ..."
