@@ -17,21 +17,21 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=workload``
      - Sustained searches with snapshots back to back, one for each decision mix of the throughput table below. Prints ``updates_per_snapshot`` and ``lane_occupancy`` for each mix and for the whole mix, and is the power workload
    * - ``+test=latency``
-     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them
+     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them. The first two children (lanes 1 and 0) must be loaded at one edge, one through each codebook port
    * - ``+test=registers``
-     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes
+     - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes. Threshold writes at and beyond the recorded range, whole and by byte, an accept exactly at the largest threshold and one beyond it, and a record read again after the search tag wraps (finding D4)
    * - ``+test=snapshots``
      - Gaps, restarts in mid-snapshot after one to seven samples, orphan samples, counters, searches under malformed traffic
    * - ``+test=backpressure``
-     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots
+     - Ranker overflow with all 510 beams accepted on their first snapshot, queue regions in deep searches, ``cmd_ready`` held low for 80 snapshots. Runs of 50 accepts in step at full rate (finding D2), after the roots and ten level-1 hypotheses have decided one snapshot at a time so that lanes and region 2 are full, with ``cmd_ready`` high (ten updates in each of the five snapshots) and low (the search stops with every entry held, and every command leaves once), with records read while both statistics macros take records. Six searches each started in the cycle after the last one's end word, with snapshots going on
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset
+     - Each reset alone in mid-traffic, both together at minimum length, ``rst_n`` in each cycle of an AXI read and write, ``s_axi_aresetn`` in each cycle of an executing write, ``rst_n`` during codebook writes with the whole codebook read back, ``rst_n`` in each of 40 cycles of a codebook read, which must be answered once (OKAY with the word or SLVERR with 0, both seen), an access in the first cycle after each reset, and ``rst_n`` while both fetch streams load lanes in the first-snapshot mix
    * - ``+test=resets +seed=7`` from a random start state
      - The same from a random state of every register. The design's assertions are held off until both resets have acted, since its invariants hold only from then
    * - ``+test=review``
      - The review findings O1, O3, O4 and L3, a prefetch register parked behind two long hypotheses, two equal survivors of one edge, and a snapshot in each of the ten cycles after a core reset (section Review run below)
    * - ``+test=random`` (seeds 1 to 3)
-     - Full-scale snapshots and phasors, levels set from the data, saturation of the statistic at both ends
+     - Full-scale snapshots and phasors, levels set from the data with thresholds inside the recorded range, the statistic clamped in the record at both ends
    * - ``+test=order``
      - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
    * - Places searches, at the end of ``+test=order``
@@ -41,6 +41,38 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
 
 The latency run gives 2 cycles from accept to command and 5 from accept to child, on commit 9a23d62 and after, and again on commit d9782cd.
 
+Changes for release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changes the statistics record, the threshold registers, the lane classes and the command queue, so the model and the bench change with them. Every run, test, check and figure of release 1.2 stays, and the new cases join existing runs, since the bench may hold twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The model keeps one record word per beam at 0x1000 + 4b, with the decision, the snapshots, the search tag (bits 2:0 of the search number) and S' clamped to -262,144 to 262,143. Reads and writes of 0x1800 to 0x1FFF expect DECERR. Every read of a record in the bench reads one word, and S is taken from bits 18:0
+     - The interface's section Statistics record and register map
+   * - The model refuses a write of ``ACCEPT_l`` or ``REJECT_l`` whose value after the strobes lies outside that range, with SLVERR and no effect, and resets them to 0x0003_FFFF and 0xFFFC_0000
+     - The interface's access rules and register map
+   * - Tests that set a threshold that is never reached (the latency, order and places searches, the saturation test) write the ends of the range instead of 0x7FFF_FFFF and 0x8000_0000. Their hypotheses decide on one snapshot of at most 123,008, so the ends are never reached either
+     - Writes of the old values are now refused and leave the register as it was
+   * - The random test chooses each level's shift so that every step is below 2^17. Its thresholds, up to one and a half steps, then lie inside the range
+     - Thresholds beyond the range are refused, and the test would have run with the thresholds of the level before
+   * - The saturation test of the random run checks the clamp of S' in the record at both ends (0x3FFFF and -262,144) instead of the 32-bit saturation of S
+     - S lies inside the threshold range before every step, and a step is below 2^30, so S can no longer saturate
+   * - The write cut by ``s_axi_aresetn`` in the resets run writes thresholds inside the range
+     - A random word is almost always refused, and the test then sees neither the old nor the new value
+   * - The full-queue tests count 24 entries: 22 held accepts before a new search, 23 accepts when ``cmd_ready`` is held low (O5), and 23 accepts and the end word, 24 times, each followed by a search of its end word alone so that a round moves the wrap point by 25 words. The full-queue searches let every reject decide while entries are free
+     - The specification's command queue of 24 entries. A reject that meets a full queue waits for ``cmd_ready``, which stops the search as the specification allows, so the search of R = 6 first tried here never cleared ``BUSY``
+   * - Entries freed two at once to ten waiting lanes: R = 6, D = 2, with a second wave of level-1 accepts and level-2 hypotheses waiting, so that the search stops at 23 accepts and 28 decisions
+     - With 24 entries the search of release 1.2 never runs out of entries
+   * - The parked-prefetch test (N3) plans beams 7 and 15 to truncate after eight and expects beam 25 in the prefetch register of lane 1
+     - Odd beams go only to odd lanes, so beam 25 is parked behind the first two odd children
+   * - New cases: threshold range, accept at the largest threshold, tag wrap (registers run), both children of a bypass loaded at one edge (latency run), accept runs with ``cmd_ready`` high and low, record reads during them, searches started straight after an end (backpressure run), a core reset with both streams busy (resets run)
+     - Findings D2 and D4 and the release 2.0 cases of the plan
+
 Throughput
 ~~~~~~~~~~
 
@@ -48,7 +80,7 @@ The workload first checks dispatch in a small search (R = 6, D = 1) in which roo
 
 Inside the window the testbench keeps reading ``DECISION_COUNT`` and compares it with the hypotheses that the commands seen so far have released (the roots, and four for every accept above the deepest level). The difference is a lower bound on the hypotheses queued, waiting in the ranker or in lanes. The run fails if a sample finds fewer than two per lane, if the search ends inside the window, if no decision falls in it, if ``SNAPSHOT_COUNT`` does not rise by exactly the snapshots sent, or if the search disagrees with the model. A rate below ten fails no run, because the sign-off goal judges it. Moved to 85% of the decisions, the window end fails this check in four of the five mixes.
 
-Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update and makes one decision, one codebook fetch a cycle starts at most eight hypotheses a snapshot, and the statistics macros take at most one decision's record a cycle, so it cannot reach ten.
+Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffix in the table below. ``updates_per_snapshot`` and ``lane_occupancy`` total the windows of the first four mixes, the whole mix. The first-snapshot mix is reported alone. Each of its hypotheses takes exactly one update and makes one decision. In release 1.2 one codebook fetch a cycle started at most eight hypotheses a snapshot, and the statistics macros took at most one decision's record a cycle, so it could not reach ten. The table below gives release 1.2.
 
 .. list-table:: Updates per snapshot by decision mix, ``+test=workload`` with ``+seed=1`` to ``+seed=16`` under the simulator of ``make check-ranker``, on commit 3ebf877
    :header-rows: 1
@@ -92,6 +124,10 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
 
 With the prefetch registers and the queue entries of whole families, every mix but the first-snapshot mix reaches ten updates per snapshot for every seed. The first-snapshot mix stays at the specification's bound of 8, and is listed in signoff/pending against the requirement's ten. Its 8.080 lies just above the bound because its window of 25 snapshots opens with hypotheses already waiting in the lanes' prefetch registers. ``signoff run --only bench`` on the same commit gives the same figures for its one seed.
 
+Release 2.0 was run on a local merge of the RTL branches of the two fetch streams (commit 22b6a30) and of the one-word record (commit 3052f7c), with the port-1 tie-off of the statistics macros added by hand where the two met, and the bench of this branch, built as sign-off's bench check builds it (Verilator with ``--binary --timing``). ``+test=workload`` gives 10.000 updates per snapshot in every mix, the first-snapshot mix included, and lane occupancy 1.000, with ``+seed=1`` and ``+seed=2``. The latency run gives a + 2 and a + 5. These figures are not yet those of a commit of the integrated RTL.
+
+On the same RTL, an accept run of five snapshots sent right after the roots' snapshot, before region 2 had filled, made 44 updates instead of 50. The specification derives ten a snapshot only with hypotheses waiting and leaves the run at the start of a search open, so the case now begins after two snapshots sent one at a time, where it makes 50.
+
 Before these changes, the bench check of commit d9782cd gave 9.815 for the whole mix (9.640 to 9.843 over seeds 1 to 16), 9.263 for the staggered mix, 9.951 for two snapshots in step and 6.303 for the first-snapshot mix, and at commit 446cf46, with the prefetch registers alone, 9.897, 10.0, 9.415 and 7.061 (seed 1).
 
 Review run
@@ -108,7 +144,7 @@ The review run sends its snapshots one at a time, with gaps long enough that eve
    * - "O1 dispatch order with a later, better survivor while lanes are busy"
      - R = 3. The roots accept at once, root 2 last, so that A (beam 11) and B (beam 12) take the active slots of lanes 8 and 9 and two holders the shadows of lanes 0 and 1. Eight parents accept at once and queue 32 blockers of level 2, which truncate after ten. A accepts barely over its threshold on its third snapshot and B well over it on its fifth. With D = 2 the blockers are of the deepest level and fill all 30 lane positions beside A, B and the holders, with 6 left in region 2. With D = 3 they are above D and fill the 28 positions that the cap allows, lanes 8 and 9 keep a position free, and one parent waits in the ranker. Region 2 holds at least four when A and B arrive in both cases, so both wait. B's four children take lane positions ahead of A's and accept at once, so all of B's commands must leave before any of A's. Snapshots 2 to 12 must each add ten to ``UPDATE_COUNT``
    * - "N3 parked prefetch ..."
-     - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find nine empty lanes and then ten shadow slots, so beam 25 is dispatched while every lane holds two and is parked in lane 0 behind beams 6 and 15, which truncate after eight. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
+     - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find five empty even lanes and four empty odd ones (root 5 holds lane 5), and then the shadow slots of their class, so beam 25 is dispatched while every odd lane holds two and is parked in lane 1 behind beams 7 and 15, which truncate after eight. In release 1.2, with one class of ten lanes, it was parked in lane 0 behind beams 6 and 15. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
    * - "F two survivors of one edge with equal scores, lower lane first"
      - R = 6, D = 1. Roots 4 and 5 (one lane pair) accept at once with equal scores and roots 0 to 3 truncate after two. Root 4 must be released first, and the commands must leave exactly in the order 4, 5, 22 to 29
    * - "N12 samples into the core reset ..."
@@ -407,6 +443,17 @@ A port test for survivors 16 and 24 was not built. The fault changes only the ed
 
 Not covered
 -----------
+
+Release 2.0:
+
+* Finding D1 has no directed case at the ports yet. Two pops in one cycle across an entry boundary need an entry with an odd number of hypotheses left, which arises only when one dispatch of a cycle went alone (its partner's class full, or one command entry free for two empty lanes), and across regions they need the deepest region to hold exactly one. No search was worked out in which the order of such pops shows in the command order. Two pops from one entry, and the alternating parities of the order, are exercised in every run. The ranker scoreboard of ``make check-ranker`` checks the order of every dispatch, but it was not run on the 2.0 RTL.
+* The same codebook address on both ports in one cycle cannot be reached: both streams would have to fetch one beam, and a beam of one parity is fetched on one stream only, once a search. The latency run checks both ports reading in one cycle instead.
+* Two records to one statistics macro in one cycle cannot be reached, because the records of one cycle come from the two E pipelines, which serve lanes of different parity. Records of one macro in consecutive cycles come from lanes 2c and 2c + 2 deciding on one snapshot, which every search with snapshots back to back contains, and every record is compared with the model.
+* The write register of one record per macro is at its bound whenever a lane pair decides, in every search. The ports cannot show that it never holds two.
+* The lanes' 32-bit saturation of S cannot be reached with thresholds inside the recorded range.
+* The new checks of release 2.0 were seen to fail on the release 1.2 RTL only where the record and the threshold registers changed: every run fails there on its first record read or threshold read (for example ``read of 0x00001000: 0x0000bea9, expected 0x4048bea9`` in the backpressure run, and ``read of 0x00000100: 0x7fffffff, expected 0x0003ffff`` in the registers run). The bench stops after ten errors, so the accept runs, the load of both children at one edge and the 24-entry cases were not reached there, and were not seen to fail.
+
+Release 1.2:
 
 * Counter wrap-around, the search number's wrap, and the end word's saturation at 1023, which a search of at most 510 beams cannot reach.
 * At the ports, ``EARLY_COUNT`` is predicted only where it must be 0, and checked to be above zero after an overflow. The scoreboard checks it exactly in every search of its runs.
