@@ -35,7 +35,7 @@ where sat clamps to the signed 32-bit range and l is the beam's level. The snaps
 3. truncation, when n' reaches ``MAX_SNAPSHOTS_l`` (0 acts as 1);
 4. otherwise it continues with the next snapshot.
 
-Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, the level, n' and the search number.
+Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, n' and the low bits of the search number. The lanes keep S at 32 bits, and only the record clamps S' to its own range (interface description, section Statistics record).
 
 Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and a bias or threshold can still be set in steps of one part in 2^29 of full scale.
 
@@ -53,16 +53,38 @@ Survivors that are to be expanded early wait for the expander in a buffer of 32.
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued, one at a time from the region's oldest entry, whose first index and count then step on. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region and every deeper region are empty, the first child of an entry that the expander writes can go straight to a waiting lane (queue bypass), and the entry is queued with the rest of its count, or not at all if its count was one. The bypass is a dispatch and needs what a dispatch needs, the cap, room in the ranker and its buffer, and a free command-queue entry for an empty lane. Otherwise the whole entry is queued. The roots never take the bypass.
+Hypotheses are dispatched in one order: the deepest non-empty region first, its entries in the order in which they were queued, and within an entry by increasing beam index. A dispatched hypothesis leaves its entry, whose first index and count then step on.
 
-The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
+The lanes form two classes by beam parity. Even beams go only to the even lanes (0, 2, 4, 6 and 8) and are fetched on stream A, and odd beams go only to the odd lanes and are fetched on stream B (section Memories). A lane so takes loads from one stream only. Lane j hands its samples to E pipeline j mod 2, so each pipeline serves one class.
 
-A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane held two hypotheses when it was dispatched. It can lengthen the end of a search, and loses no hypothesis.
+In every cycle the scheduler looks at the first hypothesis in this order (H1) and the one after it (H2). H1 is dispatched when its class has a target lane and the checks below pass. Otherwise nothing is dispatched in that cycle, even if H2 could go, so the order is kept strictly. H2 is dispatched in the same cycle only when H1 is, H2 has the other parity, its class has a target lane, and the checks pass for both dispatches together. The two dispatches of one cycle therefore go to lanes of different classes, and never to one lane.
+
+Within its class, a hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in its fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives.
+
+The checks count both dispatches of the cycle:
+
+* the cap of 28 hypotheses above level D in lanes or in the fetch pipelines;
+* room in the ranker and the early-expansion buffer for every such hypothesis to become a survivor;
+* a free command-queue entry for each dispatch to a lane that holds no hypothesis.
+
+H2 is taken from the queue regions' registers as follows:
+
+* the second hypothesis of the head entry of the deepest non-empty region, when that entry holds two or more;
+* the first hypothesis of the region's next entry, when the head entry holds one;
+* the first hypothesis of the next non-empty region, the next shallower one, when the deepest non-empty region holds only one hypothesis.
+
+An entry that is in the queue memory or on its way back from it is not a candidate, and H2 is then not dispatched. A region so gives up two hypotheses in one cycle, from one entry or across the boundary of two entries, and two regions can give one each.
+
+When the expander writes an entry while its region and every deeper region are empty, its first two children can go straight to lanes as H1 and H2 (queue bypass), each on its own stream. Children have consecutive indices, so these two always have opposite parities. The bypass is a dispatch under the same rules and checks. The entry is queued with the rest of its count, its first index raised and its count lowered by the number of children that took the bypass. The roots never take the bypass.
+
+The command queue has 24 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
+
+A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane of its class held two hypotheses when it was dispatched. It can lengthen the end of a search, and loses no hypothesis.
 
 End of search
 ~~~~~~~~~~~~~
 
-A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in the dispatch and codebook pipeline, or in a lane, because each of those is still counted.
+A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in the dispatch stage or either fetch pipeline, or in a lane, because each of those is still counted.
 
 Units
 -----
@@ -76,17 +98,17 @@ Units
    * - ``snapshot_in``
      - Input registers at the west pins, subarray count, malformed-snapshot detection, and the registered broadcast of each sample and its subarray index to the lanes, delayed by one more register stage for each lane pair
    * - ``lane`` (x ``LANES``)
-     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate, and a prefetch register that holds a third hypothesis's beam, level and phasors. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample
+     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate, and a prefetch register that holds a third hypothesis's beam, level and phasors. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample. Loads come from one fetch stream, stream A for the even lanes and stream B for the odd ones
    * - ``energy_unit``
      - Two E pipelines shared by all lanes in round robin, two lanes a cycle, with the SPRT update and decision
    * - ``scheduler``
-     - Decision collection, survivor ranker, child expander, queue regions with their pointers, live-hypothesis count, dispatch to lanes with queue bypass, command-queue credits, the search sequence and the search counters
+     - Decision collection, survivor ranker, child expander, queue regions with their pointers and two pops a cycle, live-hypothesis count, dispatch of up to two hypotheses a cycle, one to each lane class, with queue bypass, command-queue credits, the search sequence and the search counters
    * - ``codebook_fetch``
-     - Codebook address and capture registers at the three codebook macros, 96-bit phasor broadcast to the lanes, and AXI access to the codebook while no search runs
+     - Two fetch streams through the three codebook macros, stream A on port 0 and stream B on port 1, each with its own address registers and its own capture registers at its port's data pins, and each with a 96-bit phasor broadcast to the five lanes of its class. AXI access to the codebook through port 0 while no search runs
    * - ``stats_unit``
-     - Statistics record writes through a write buffer, AXI reads of the records, and their collisions
+     - Statistics record writes, one record a cycle into each statistics macro through a write register of one record per macro, AXI reads of the records, and their collisions
    * - ``command_out``
-     - 16-entry command queue and the registered output at the east pins
+     - 24-entry command queue and the registered output at the east pins
    * - ``config_regs``
      - Configuration and status registers, AXI request execution in the core clock, and the core reset sequence
    * - ``axi_slave``
@@ -94,11 +116,11 @@ Units
    * - ``clock_gate``, ``reset_sync``, ``sync_bit``
      - Wrappers of sky130_fd_sc_hd__sdlclkp and of the synchronizer flops
    * - ``sram_512x32``, ``sram_256x32``
-     - Wrappers of the SRAM macros, with port 1 tied off
+     - Wrappers of the SRAM macros. The 512x32 wrapper brings out the read port 1, which the codebook macros use and the statistics macros tie off. The 256x32 wrapper ties port 1 off
    * - ``bsp``
      - Top level, wiring only
 
-``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes.
+``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes. With ten lanes each class has five.
 
 Size
 ~~~~
@@ -150,7 +172,7 @@ The ranker is the main excess over the plan. It inserts up to two survivors a cy
 Lane
 ~~~~
 
-A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register.
+A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register. Every lane takes its loads from the fetch stream of its class, so it needs no select between the streams.
 
 When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. On a final decision, registered in the energy unit at edge d, the lane takes the decision at edge d + 1. The shadow hypothesis then becomes active, and its accumulated sample of n+1 is its first update if it was loaded before n+1 began. At the same edge d + 1 the prefetch register moves into the freed slot, which becomes the new shadow and accumulates from snapshot n+2 on. A hypothesis that decides on its first snapshot therefore finds a shadow that has accumulated the next snapshot, and the lane loses no snapshot, as long as the prefetch register was refilled in time.
 
@@ -168,7 +190,7 @@ Lane j hands its beam sample to E pipeline j mod 2 in cycle floor(j/2) after lan
 Scheduler
 ~~~~~~~~~
 
-The scheduler takes up to two decisions a cycle. It queues each accept's command at once and writes accepted survivors into the ranker. It sends every decision's record to ``stats_unit``. The ranker keeps its 16 entries in registers and keeps its best eligible survivor registered for the expander. The queue regions live in ``u_queue0`` (levels 0 and 2) and ``u_queue1`` (levels 1 and 3), so that a parent's region and its children's region are never in one macro. Each region has a read and a write pointer in registers.
+The scheduler takes up to two decisions a cycle, one from each E pipeline. It queues each accept's command at once and writes accepted survivors into the ranker. It sends every decision's record to ``stats_unit`` on the record port of its pipeline, record 0 for pipeline 0 and record 1 for pipeline 1. A lone decision of pipeline 1 stays on record port 1, because the port names the statistics macro that takes the record. The ranker keeps its 16 entries in registers and keeps its best eligible survivor registered for the expander. The queue regions live in ``u_queue0`` (levels 0 and 2) and ``u_queue1`` (levels 1 and 3), so that a parent's region and its children's region are never in one macro. Each region has a read and a write pointer in registers. Up to two hypotheses a cycle leave the regions' registers (section Dispatch).
 
 Statistics writes
 ~~~~~~~~~~~~~~~~~
@@ -234,29 +256,31 @@ Memories
      - Content
    * - ``u_codebook0..2``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - Word m of every beam's phasor vector
+     - Word m of every beam's phasor vector. Port 0 serves stream A and the AXI codebook access, port 1 serves stream B
    * - ``u_stats0..1``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - Words 0 and 1 of every beam's statistics record
+     - The statistics record of beam b, in ``u_stats0`` for even b and in ``u_stats1`` for odd b, at word floor(b/2). Words 256 to 511 are not used
    * - ``u_queue0..1``
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the first beam index and bits 11:9 the count of hypotheses, 1 to 6, never 0
 
-Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
+Every macro is used through port 0 in the core clock. The codebook macros also read through port 1, whose clock ``clk1`` is the core clock, and the statistics and queue macros keep port 1 tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the data pins of its port (``dout0`` or ``dout1``), which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
+
+Each fetch stream has its own pipeline through all three codebook macros, since each macro holds a third of every phasor vector. For a hypothesis dispatched in the cycle after edge e, the stream's address and select registers at the macros take the beam at e + 1, the macros sample it at e + 2, the stream's capture registers take the three words at e + 3, and the lane loads them at e + 4. Both ports can read the same word in one cycle, and both get it. AXI reads and writes of the codebook use port 0 and are refused while a search runs, so they never meet a fetch.
 
 Regions 0 and 1 never reach their macro, because region 0 holds one entry (the roots) and region 1 at most six (one family for each root), which their seven registers always take.
 
-Every macro input comes from a register without asynchronous reset. The chip select is held inactive by a synchronous reset, so a reset never writes a word.
+Every macro input, of either port, comes from a register without asynchronous reset. The chip selects (``csb0``, and ``csb1`` of the codebook macros) are held inactive by a synchronous reset, so a reset never writes a word and never starts a read.
 
 Half-cycle budget
 ~~~~~~~~~~~~~~~~~
 
-The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The read delay is an extrapolated estimate, as the next section explains.
+The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The capture registers of the codebook macros' port 1 sit at the ``dout1`` pins, on the macro's north edge in R0, with the same half-period budget, and the path from them to the odd lanes has a full period. The read delay is an extrapolated estimate, as the next section explains.
 
 Input transitions
 ~~~~~~~~~~~~~~~~~
 
-The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and the tied-off ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
+The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
 The worst transitions at ss_100C_1v60 on the routed layout, with its extracted parasitics and the long-life derates, were:
 
@@ -299,7 +323,7 @@ The worst transitions at ss_100C_1v60 on the routed layout, with its extracted p
 
 In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
-The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0``, ``web0`` and ``csb1`` have no pin limit in the view and are held to 0.75 ns alone. The figures above are those of release 1.2, in which ``addr1`` was tied off. From release 2.0 stream B drives ``addr1`` of the codebook macros, which is held to 0.2 ns like ``addr0``.
 
 Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
