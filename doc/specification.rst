@@ -195,9 +195,11 @@ The scheduler takes up to two decisions a cycle, one from each E pipeline. It qu
 Statistics writes
 ~~~~~~~~~~~~~~~~~
 
-``stats_unit`` writes one record a cycle into ``u_stats0`` and ``u_stats1`` from a write buffer of 16 records, and an AXI read of the records waits while the buffer holds one. Records arrive one edge after their decisions, at most two a cycle. Each lane decides at most once in any 8 cycles, so at most ten records arrive in any 8 consecutive cycles. Every record in a window of T cycles that starts with an empty buffer belongs to a hypothesis that was in a lane or the fetch pipeline at its start, at most 30, or to one dispatched in the window at least 19 cycles before its decision (load 4 edges after dispatch, a whole snapshot of 8, decision 7 after it). The buffer writes one record in every cycle of such a window, so it holds at most min(2T, 10 ceil(T/8), 30 + max(0, T - 19)) - T records, which peaks at 13 for T = 17, below the 16. The lanes of the frozen RTL could not decide on first snapshots twice in a row, and 8 records were enough for them. An assertion in ``stats_unit`` checks the depth in every run.
+A record is one 32-bit word (interface description, section Statistics record), and the record of beam b lies in ``u_stats0`` for even b and in ``u_stats1`` for odd b. E pipeline p decides only for the lanes of parity p, which hold only beams of parity p, so the records of pipeline 0 go to ``u_stats0`` and those of pipeline 1 to ``u_stats1``. Records arrive one edge after their decisions, at most one a cycle from each pipeline, on the record port of that pipeline. Each macro writes one record a cycle through port 0, so a record never waits, and each macro needs a write register of one record and no buffer. The bound of the write buffer is thus one record per macro. An assertion in ``stats_unit`` checks in every run that the beam parity of every record equals the number of its record port, and so of its macro. With that, two records of one cycle always go to different macros, and no macro receives a record while its write register still holds one.
 
-Two limits hold the first-snapshot mix, in which every update is a final decision, at 8 updates per snapshot. ``codebook_fetch`` sends one beam address a cycle to all three codebook macros, since each holds a third of every phasor vector, so at most one hypothesis is fetched a cycle, 8 in an 8-cycle snapshot, and a hypothesis of this mix makes one update. A record is two 32-bit words, and each statistics macro writes one word a cycle through port 0, its only write port, because port 1 reads only. ``stats_unit`` writes both words of the record at the head of the buffer in one cycle, one to each macro, so the block writes at most one record a cycle, again 8 per snapshot. Every final decision writes a record, so over many snapshots the decisions cannot outrun the writes. This holds for any design that keeps the two-word record in the two 512x32 macros, and a second fetch a cycle alone would not lift it. The buffer does not hold back decisions, and its bound above rests on the single fetch. With two fetches a cycle, ten records a snapshot would arrive against eight written, and the buffer would gain two every snapshot.
+An AXI read of a record goes through port 0 of the record's macro, in a cycle in which that macro takes no record. The write goes first and the read waits. A class has five lanes, and each lane decides at most once in any 8 cycles, so a macro takes at most five records in any 8 consecutive cycles, and a read waits at most five cycles.
+
+Release 1.2 kept a record of two words, one in each macro, and wrote one record a cycle from a buffer of 16 records, of which at most 13 could be full while one fetch a cycle fed the lanes. Every final decision writes a record, so the first-snapshot mix was bound at 8 updates per snapshot by the writes alone. Two single-port macros take 16 words per snapshot, so a record of two words could not reach ten at any buffer depth. Two records of one word a cycle, one in each macro, take 16 per snapshot, and the ten lanes make at most 10.
 
 Pipeline and latency
 --------------------
