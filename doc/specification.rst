@@ -227,7 +227,7 @@ All times are in ``clk`` edges. Let t be the edge at which the last sample of a 
    * - Phasors, beam and level loaded into a free lane
      - a + 5 (bound a + 7)
 
-These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded into lane j at edge E takes part in every snapshot whose first sample is taken at the ports at edge E - floor(j/2) or later, because lane j sees the samples floor(j/2) edges late. A hypothesis that moves from the prefetch register into a slot at edge E takes part by the same rule. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
+These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane in the class of each child. The first two children of the accept take the queue bypass together, each on the fetch stream of its class, so both are loaded at a + 5, and the bypass adds no stage to either stream. A hypothesis loaded into lane j at edge E takes part in every snapshot whose first sample is taken at the ports at edge E - floor(j/2) or later, because lane j sees the samples floor(j/2) edges late. A hypothesis that moves from the prefetch register into a slot at edge E takes part by the same rule. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
 
 Throughput
 ~~~~~~~~~~
@@ -236,15 +236,38 @@ Every active hypothesis is updated by every complete snapshot, so ``LANES`` lane
 
 A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
 
-The refills share one codebook fetch a cycle, and the expander writes a parent's four children as one entry in a cycle. The fetch is therefore the limit of supply, and the block starts at most one hypothesis a cycle (section Statistics writes). In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot and make as many final decisions, each with its record, which the fetch, the expander and the statistics writes serve for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and both the fetch and the statistics writes bound it at 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off, and also a second record written a cycle, which the two statistics macros cannot take, because each has one write port.
+In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot and make as many final decisions, each with its record. The worst mix is the first-snapshot mix, in which every hypothesis decides on its first snapshot (k = 1). It needs 10 new hypotheses and 10 records per snapshot, 5 of each in each class, and every stage on the way serves more:
 
-In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
+* Fetch: two fetches a cycle, one on each stream, start up to 16 hypotheses per snapshot, 8 on each stream against the 5 that a class of five lanes needs.
+* Queue regions: two pops a cycle take up to 16 hypotheses per snapshot from the regions' registers.
+* Expander: one entry of four children a cycle, up to 32 hypotheses per snapshot.
+* Statistics: two records a cycle, one in each macro, up to 16 per snapshot, 8 in each macro against the 5 of a class (section Statistics writes).
 
-This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Through the macro an entry takes one write and one read of the macro's single port, so a region served from its macro still supplies up to two hypotheses a cycle, twice the fetch rate. Early expansions fill a region beyond its registers whenever the ranker is full. In the bench's workload at commit 4b5084d, regions 2 and 3 held up to 56 and 41 hypotheses in 14 and 11 entries (``make check-ranker``). Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
+The lanes, at 10, are therefore the limit of this mix as of every other. In release 1.2 one fetch a cycle and one record a cycle each bound it at 8, and the bench measured 8.08 updates per snapshot.
 
-The command queue bounds the accepts. While every lane is active, the end word and the ten active hypotheses hold 11 of the 16 entries. An accept keeps its entry until the serializer takes the command, at most one a cycle, so when more than five lanes accept on one snapshot the later ones wait for entries, and with ten accepts in step lane 9 can miss one update. The serializer also limits accepts to 8 per snapshot in sustained work. Rejects and truncations return their entries at once.
+The order of dispatch alternates in parity within each region. The first child of beam b at level l is base(l+1) + 4(b - base(l)), and base(l+1) = R(4^(l+1) - 1)/3 has the parity of R, so every entry that the expander writes holds four consecutive indices that begin with the parity of R and end with the other. An entry whose first child or first two children took the bypass was the only one of its region when it was written, and it also ends with the other parity. The roots, 0 to R - 1, are one entry. Two hypotheses of one parity therefore follow each other only where the order passes from one region to the next, and there H2 waits for the next cycle.
+
+In the first-snapshot mix every lane decides on every snapshot, lane pair c at d + c, with d the decision of lane pair 0. The two lanes of a pair are of different classes, so their two refills leave together as H1 and H2 in the cycle after d + c and are loaded at d + 4 + c. Each is needed by d + 10 + c (k = 1), so every lane has six edges to spare on every snapshot, however long the run lasts. A refill held back a cycle at a region boundary delays the refills behind it by one cycle, and the three cycles without decisions at the end of the snapshot take the delay back. Release 1.2 dispatched the ten refills one a cycle in lane order, and from the third such snapshot in a row on its single fetch held the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more.
+
+This needs the hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Early expansions fill a region beyond its registers whenever the ranker is full. In the bench's workload at commit 4b5084d, regions 2 and 3 held up to 56 and 41 hypotheses in 14 and 11 entries (``make check-ranker``). Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
 
 The old arrangement, without the prefetch register, lost a snapshot after every first-snapshot decision, and about six shadows were refilled in time when ten lanes decided together. In run 005 the bench measured 9.2 updates per snapshot in a search in which a third of the hypotheses decided on their first snapshot and the rest after two to four.
+
+These bounds remain:
+
+* The command port carries one command a cycle, so sustained accepts stay at 8 per snapshot or fewer. A mix in which more than eight of every ten decisions accept is bound below ten by the requirement's own interface. In the first-snapshot mix a share f of accepts above 0.8 holds the block at 8/f updates per snapshot.
+* The order is strict and each class has five lanes. When the next hypothesis belongs to a class whose lanes all hold three, nothing is dispatched, and the other class can run out of prefetched hypotheses while it waits. In the first-snapshot mix both classes free one position a lane on every snapshot and the order alternates, so this does not arise. In mixes whose hypotheses differ in length, one class can hold long hypotheses while the other empties, and the bench's mixes judge the loss.
+* A region served from its macro spends one write and one read of the macro's single port on each entry, so it gives one entry of four hypotheses every two cycles, two hypotheses a cycle. This matches the two fetches with nothing to spare, and an entry that lost children to the bypass gives fewer.
+* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap of 28 and the room in the ranker and its buffer can hold back the next hypothesis above level D, and with the strict order nothing is then dispatched. Of the 30 lane positions, the cap leaves two to hypotheses of level D.
+
+Command entries
+~~~~~~~~~~~~~~~
+
+The command queue has 24 entries. While every lane is active, the end word and the ten active hypotheses hold 11, and 13 are left for accepts whose commands the serializer has not yet taken. Rejects and truncations return their entries at once. An accept at edge a keeps its entry until its command is taken, at a + 3 at the earliest and one command a cycle. The hypothesis that becomes active in its lane at a + 1 is granted an entry at a + 2 at the earliest, when one is free. No hypothesis waits for an entry as long as, at every grant, the accepts registered up to the decision edge less the commands taken up to the following edge number at most 13.
+
+In a run of accepts in step that begins with no command waiting, lane pair c of the run's snapshot k (counted from 0) accepts at d + 8k + c. After the run's first lane pair, 10k + 2c + 2 accepts are registered by then and 8k + c - 1 commands are taken by the next edge, which leaves 2k + c + 3. The count grows by two per snapshot of the run and peaks at each snapshot's last lane pair, at 2(k + 1) + 5. It stays within 13 through four whole snapshots (13 at k = 3, c = 4) and the first three lane pairs of the fifth. Lane pair 3 of the fifth snapshot is the first that can find too few entries, and only when both of its lanes accept, as the run's 47th and 48th accepts. A run of 47 accepts or fewer, whatever lane pair it begins at, so waits for nothing. A hypothesis that waits takes part from the first snapshot whose sample the energy unit takes after its lane holds an entry (section Dispatch).
+
+In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 28 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 28, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 28 in step takes at most 10 of the 13 entries (k = 2, c = 3, and no more at any other first lane pair). A run of 47 would need 19 leaves accepting beside the 28, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design: a mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
 
 Memories
 --------
