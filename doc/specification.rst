@@ -46,9 +46,9 @@ An accepted beam sends one beam command. If its level is above D it also becomes
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipeline. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipelines. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipelines, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
 
-Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipeline to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
+Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipelines to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
 
 Dispatch
 ~~~~~~~~
@@ -63,7 +63,7 @@ Within its class, a hypothesis goes to the lowest-numbered lane that holds no hy
 
 The checks count both dispatches of the cycle:
 
-* the cap of 28 hypotheses above level D in lanes or in the fetch pipelines;
+* the cap on hypotheses above level D in lanes or in the fetch pipelines (section Expansion);
 * room in the ranker and the early-expansion buffer for every such hypothesis to become a survivor;
 * a free command-queue entry for each dispatch to a lane that holds no hypothesis.
 
@@ -169,6 +169,8 @@ The table gives a synthesis of the whole design at commit 4b5084d with the hiera
 
 The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 32 survivors waiting for early expansion.
 
+The figures above are those of release 1.2. Release 2.0 adds the second fetch stream, the second pop and the second dispatch, deepens the command queue, and replaces the write buffer of 16 two-word records with a write register of one word for each statistics macro. Its synthesis figures follow in the size table once it is synthesized, and the floorplan work of release 2.0 starts from them.
+
 Lane
 ~~~~
 
@@ -258,12 +260,12 @@ These bounds remain:
 * The command port carries one command a cycle, so sustained accepts stay at 8 per snapshot or fewer. A mix in which more than eight of every ten decisions accept is bound below ten by the requirement's own interface. In the first-snapshot mix a share f of accepts above 0.8 holds the block at 8/f updates per snapshot.
 * The order is strict and each class has five lanes. When the next hypothesis belongs to a class whose lanes all hold three, nothing is dispatched, and the other class can run out of prefetched hypotheses while it waits. In the first-snapshot mix both classes free one position a lane on every snapshot and the order alternates, so this does not arise. In mixes whose hypotheses differ in length, one class can hold long hypotheses while the other empties, and the bench's mixes judge the loss.
 * A region served from its macro spends one write and one read of the macro's single port on each entry, so it gives one entry of four hypotheses every two cycles, two hypotheses a cycle. This matches the two fetches with nothing to spare, and an entry that lost children to the bypass gives fewer.
-* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap of 28 and the room in the ranker and its buffer can hold back the next hypothesis above level D, and with the strict order nothing is then dispatched. Of the 30 lane positions, the cap leaves two to hypotheses of level D.
+* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap and the room in the ranker and its buffer can hold back the next hypothesis above level D, and with the strict order nothing is then dispatched, not even a hypothesis of level D behind it.
 
 Command entries
 ~~~~~~~~~~~~~~~
 
-The command queue has 24 entries. While every lane is active, the end word and the ten active hypotheses hold 11, and 13 are left for accepts whose commands the serializer has not yet taken. Rejects and truncations return their entries at once. An accept at edge a keeps its entry until its command is taken, at a + 3 at the earliest and one command a cycle. The hypothesis that becomes active in its lane at a + 1 is granted an entry at a + 2 at the earliest, when one is free. No hypothesis waits for an entry as long as, at every grant, the accepts registered up to the decision edge less the commands taken up to the following edge number at most 13.
+While every lane is active, the end word and the ten active hypotheses hold 11 of the command queue's entries, and 13 are left for accepts whose commands the serializer has not yet taken. Rejects and truncations return their entries at once. An accept at edge a keeps its entry until its command is taken, at a + 3 at the earliest and one command a cycle. The hypothesis that becomes active in its lane at a + 1 is granted an entry at a + 2 at the earliest, when one is free. No hypothesis waits for an entry as long as, at every grant, the accepts registered up to the decision edge less the commands taken up to the following edge number at most 13.
 
 In a run of accepts in step that begins with no command waiting, lane pair c of the run's snapshot k (counted from 0) accepts at d + 8k + c. After the run's first lane pair, 10k + 2c + 2 accepts are registered by then and 8k + c - 1 commands are taken by the next edge, which leaves 2k + c + 3. The count grows by two per snapshot of the run and peaks at each snapshot's last lane pair, at 2(k + 1) + 5. It stays within 13 through four whole snapshots (13 at k = 3, c = 4) and the first three lane pairs of the fifth. Lane pair 3 of the fifth snapshot is the first that can find too few entries, and only when both of its lanes accept, as the run's 47th and 48th accepts. A run of 47 accepts or fewer, whatever lane pair it begins at, so waits for nothing. A hypothesis that waits takes part from the first snapshot whose sample the energy unit takes after its lane holds an entry (section Dispatch).
 
@@ -474,10 +476,10 @@ Unit interfaces
      - Codebook access while no search runs. ``codebook_fetch`` takes it at once
    * - ``codebook_rvalid``, ``codebook_rdata[31:0]`` (in)
      - Read data, a fixed number of cycles later
-   * - ``stats_request``, ``stats_beam[8:0]``, ``stats_word``
-     - Statistics read, held until ``stats_rvalid``
+   * - ``stats_request``, ``stats_beam[8:0]``
+     - Statistics read of one record, held until ``stats_rvalid``
    * - ``stats_rvalid``, ``stats_rdata[31:0]`` (in)
-     - Read data, after any waiting record writes
+     - Read data, after the record writes of the record's macro (section Statistics writes)
 
 RTL freeze
 ----------
@@ -503,10 +505,33 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - Commit 4b5084d queues a whole family as one entry, as the sections Expansion, Dispatch and Memories specify.
      - With one child to an entry, a region that early expansions had filled beyond its seven registers was served through its macro at half a hypothesis a cycle. At commit 446cf46 the workload measured 9.415 updates per snapshot for hypotheses of two snapshots in step and 9.897 in the whole mix (seed 1).
      - Bench at 4b5084d
+   * - ``codebook_fetch`` fetches up to two hypotheses a cycle, stream A through port 0 and stream B through port 1 of the codebook macros, each stream with its own address and capture registers. The 512x32 wrapper brings out port 1.
+     - When every hypothesis decides on its first snapshot, release 1.2 measured 8.08 updates per snapshot against the goal of 10.0, because one fetch a cycle starts at most 8 hypotheses per snapshot (section Throughput).
+     - Release 2.0
+   * - Each lane takes loads from the stream of its class only, the even lanes from stream A and the odd lanes from stream B.
+     - Finding D3 of the design review: a select between the two streams at every lane costs about 1,070 cells, and the frozen base die leaves only about 1,400 to 2,400 cells to the top of its utilization window for the whole change.
+     - Release 2.0
+   * - The scheduler dispatches up to two hypotheses a cycle in strict order, one to each class, and the queue bypass takes the first two children of an entry.
+     - Two fetches a cycle need two dispatches a cycle to reach the figure of 10.0, and the bypass of two children keeps the latency from accept to child at a + 5.
+     - Release 2.0
+   * - ``queue_regions`` gives up a second hypothesis a cycle, from the head entry, the next entry or the next region.
+     - Finding D1 of the design review: with one pop a cycle from the head of the deepest region, refills from the queue stayed at 8 per snapshot and the second stream served only bypass cycles.
+     - Release 2.0
+   * - ``command_out`` holds 24 entries instead of 16.
+     - Finding D2 of the design review: with 16 entries the ten active hypotheses and the end word left five for accepts, which a run of level-2 accepts at ten a snapshot used up in about 20 cycles (section Command entries).
+     - Release 2.0
+   * - The statistics record is one word. ``stats_unit`` writes the records of pipeline 0 into ``u_stats0`` and those of pipeline 1 into ``u_stats1`` through a write register of one record per macro, and the scheduler no longer moves a lone record of pipeline 1 to record port 0.
+     - A two-word record took both statistics macros for each record and held the first-snapshot mix at 8 records per snapshot (section Statistics writes). Finding D4 of the design review sized the fields, and finding D3 counted on the smaller write buffer to offset the growth of the second stream.
+     - Release 2.0
+   * - ``config_regs`` refuses a write of ``ACCEPT_l`` or ``REJECT_l`` outside the range of the recorded statistic, and both reset to values inside it.
+     - Finding D4 of the design review: the record stores a narrower S', and an accept at a threshold beyond its range would record a value below the threshold that it crossed.
+     - Release 2.0
 
 At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
 The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%.
+
+Release 2.0 changes the RTL, the testbench and the layout, so it is a new major release under this rule. Its reason is the first-snapshot figure of 8.08 updates per snapshot against the goal of 10.0, and every other figure must stay as it is (10.0 in the whole mix and in every in-step mix, latencies a + 2 and a + 5). ``LANES`` stays 10, and the seven macros keep their number, size and role. Release 1.2 stays buildable from commit 62e9e11 (run 024). The runs of release 2.0 are recorded in runs/ once its RTL is in place.
 
 Floorplan
 ---------
