@@ -216,13 +216,13 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
    * - 0x100 + 16l
      - ``ACCEPT_l``
      - RW
-     - 0x7FFF_FFFF
-     - Accept threshold of level l, signed
+     - 0x0003_FFFF
+     - Accept threshold of level l, signed, within the range of the recorded statistic (see `Statistics record`_)
    * - 0x104 + 16l
      - ``REJECT_l``
      - RW
-     - 0x8000_0000
-     - Reject threshold of level l, signed
+     - 0xFFFC_0000
+     - Reject threshold of level l, signed, within the same range
    * - 0x108 + 16l
      - ``BIAS_l``
      - RW
@@ -233,8 +233,8 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - RW
      - 0x0000_0100
      - Bits 4:0 ``SHIFT``, the energy shift. Bits 15:8 ``MAX_SNAPSHOTS``, where 0 acts as 1
-   * - 0x1000 + 8b + 4w
-     - Statistics of beam b, word w
+   * - 0x1000 + 4b
+     - Statistics record of beam b
      - RO
      - kept
      - See `Statistics record`_
@@ -244,12 +244,12 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - kept
      - Bits 32m+31 to 32m of the phasor vector for m = 0, 1, 2. Word 3 reads 0 and ignores writes
 
-Level l runs from 0 to 3 and beam b from 0 to 511. ``ACCEPT_COUNT``, ``DECISION_COUNT`` and ``EARLY_COUNT`` are cleared when a search starts. Every other counter is cleared only by the core reset. The memories keep their contents through both resets.
+Level l runs from 0 to 3 and beam b from 0 to 511, so the statistics take 0x1000 to 0x17FC, and 0x1800 to 0x1FFF are not mapped. ``ACCEPT_COUNT``, ``DECISION_COUNT`` and ``EARLY_COUNT`` are cleared when a search starts. Every other counter is cleared only by the core reset. The memories keep their contents through both resets.
 
 Access rules
 ~~~~~~~~~~~~
 
-Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECERR (11). Where several rows below apply, the first one in this order decides: DECERR for an unmapped address, SLVERR for a write to a read-only register or the statistics, SLVERR for a refusal during a search, and SLVERR for an invalid ``ROOTS``.
+Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECERR (11). Where several rows below apply, the first one in this order decides: DECERR for an unmapped address, SLVERR for a write to a read-only register or the statistics, SLVERR for a refusal during a search, SLVERR for an invalid ``ROOTS``, and SLVERR for a threshold out of range.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +265,9 @@ Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECE
      - SLVERR
      - None
    * - Write to ``SETUP`` whose ``ROOTS`` (after the byte strobes) is 0 or above 6
+     - SLVERR
+     - None
+   * - Write to ``ACCEPT_l`` or ``REJECT_l`` whose value (after the byte strobes), read as a signed 32-bit number, lies outside the range of the recorded statistic
      - SLVERR
      - None
    * - Write to a read-only register or to the statistics
@@ -285,33 +288,26 @@ A write to ``CONTROL`` while no search runs and with ``START`` at 0, or with ``w
 Statistics record
 -----------------
 
-Every final decision writes the record of its beam, tagged with the search number. A record that no search has written holds whatever the memory held at power-up.
+Every final decision writes the record of its beam, one 32-bit word at the address that the register map gives. A record that no search has written holds whatever the memory held at power-up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 85
 
-   * - Word
-     - Bits
+   * - Bits
      - Field
-   * - 0
-     - 31:0
-     - Final statistic S, signed
-   * - 1
-     - 31:16
-     - Search number
-   * - 1
-     - 15:14
+   * - 31:30
      - Decision: 01 accept, 10 reject, 11 truncation
-   * - 1
-     - 13:12
-     - Level
-   * - 1
-     - 11:8
-     - 0
-   * - 1
-     - 7:0
-     - Snapshots used
+   * - 29:22
+     - Snapshots used by the hypothesis, 1 to 255, as in the beam command word
+   * - 21:19
+     - Search tag, bits 2:0 of the search number
+   * - 18:0
+     - Final statistic S', signed, clamped to the range -262,144 to 262,143
+
+The statistic inside the block is 32 bits wide, and only the record clamps it. Every threshold lies inside the recorded range, because a write that would put it outside is refused, so a clamped S' lies on the same side of each threshold as S' itself. An accepted beam's record is at or above ``ACCEPT_l``, a rejected one's at or below ``REJECT_l``, and a truncation's S' lies between the two and is never clamped.
+
+The tag repeats every eight searches, so a record of search N reads the same as one of search N + 8. The level is not stored, because it follows from the beam index and ``ROOTS``: beam b is at level l when base(l) <= b < base(l+1), with base(l) as the specification's section Codebook tree gives it.
 
 Phasor vector
 -------------
@@ -334,10 +330,16 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - Codebook write and lane fetch of the same word
+   * - Codebook write and lane fetch, on either port, of the same word
      - Cannot meet. Codebook writes are refused while a search runs, and fetches happen only then
-   * - Statistics write and AXI read of the same record
-     - The write goes first and the read waits. The read returns the record either before or after a write that meets it, and which one is not specified
+   * - Fetches on both codebook ports of the same word in one cycle
+     - Both get the word
+   * - Two loads into lanes in one cycle
+     - Invisible at the ports. They go to lanes of different parity, never to one lane
+   * - Two record writes in one cycle
+     - Invisible at the ports. They are of beams of different parity, so they go to different statistics macros, and both are written in that cycle
+   * - AXI read of a record and one or two record writes in one cycle
+     - The writes go first. The read waits while the record's macro takes records (the specification's section Statistics writes bounds the wait), and it returns the record either before or after a write of the same record. Which one is not specified
    * - Queue write and queue read on one memory
      - Invisible at the ports. Hypotheses of one level are dispatched in the order in which they were queued
    * - Configuration or codebook write during a search
@@ -370,3 +372,39 @@ Both clocks must run during a reset. Neither reset changes the memories' content
 * Minimum length: 4 cycles of ``s_axi_aclk`` low.
 
 Both resets together act as each alone, except that a request in the core is then dropped, because the core executes nothing while it is in reset. A reset shorter than its minimum is not supported. At power-up you must apply both resets, because ``rst_n`` does not clear the AXI interface.
+
+Changes from release 1.2
+------------------------
+
+Release 2.0 raises the throughput when every hypothesis decides on its first snapshot, for which release 1.2 measured 8.08 updates per snapshot against the requirement's ten. For this it changes the statistics record and the threshold registers. Every other port, register and word format is as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Statistics record of beam b
+     - Two words at 0x1000 + 8b + 4w
+     - One word at 0x1000 + 4b
+   * - Addresses 0x1800 to 0x1FFF
+     - Records of beams 256 to 511
+     - Not mapped, DECERR
+   * - Statistic in the record
+     - 32 bits
+     - 19 bits, clamped
+   * - Search number in the record
+     - 16 bits
+     - 3 bits, the tag
+   * - Level in the record
+     - Word 1, bits 13:12
+     - Not stored
+   * - ``ACCEPT_l`` and ``REJECT_l`` at reset
+     - 0x7FFF_FFFF and 0x8000_0000
+     - Inside the recorded range, as the register map gives them
+   * - Threshold writes
+     - Any value taken
+     - Values outside the recorded range refused with SLVERR
+
+Software written for release 1.2 must read one word for each beam, take the level from the beam index, and compare the tag with bits 2:0 of ``STATUS.SEARCH``. A threshold that it set outside the recorded range is now refused and leaves the register unchanged, so such settings must be scaled into the range, for example with a larger ``SHIFT_l`` and a smaller ``BIAS_l``.
