@@ -43,7 +43,7 @@ The abstract and the two timing models are also kept in the repository under ``v
 
 It builds the views where they are out of date and copies ``bsp.lef`` and both models to ``views/``. ``make OUTLINE=compact refresh-views`` copies those of the compact derivative to ``views/compact/``, under the same file names. Both outlines' models name the cell ``bsp``, so a top reads the views of one outline only.
 
-Each timing model is written in a session with its own corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The models are written from the functional constraints without the board's driving cell, which would otherwise be counted into every input arc. The SRAM macros have a typical view only, so every figure that passes through them is an estimate with the wider derate of the long-life set-up. Their views are also characterized only for input transitions up to 0.04 ns, which no edge at the macro pins reaches at the slow corner. The address and mask pins are held to 0.2 ns, and the data, select and clock pins reached 0.10 to 0.55 ns in run 008, so the setup and hold checks at the macros and their read delays are extrapolated estimates as well. The specification's Memories section gives the figures.
+Each timing model is written in a session with its own corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The models are written from the functional constraints without the board's driving cell, which would otherwise be counted into every input arc. The SRAM macros have a typical view only, so every figure that passes through them is an estimate with the wider derate of the long-life set-up. Their views are also characterized only for input transitions up to 0.04 ns, which no edge at the macro pins reaches at the slow corner. The address and mask pins (``addr0`` and ``wmask0``, and from release 2.0 also ``addr1`` of the codebook macros) are held to 0.2 ns, and the data, select and clock pins reached 0.10 to 0.55 ns in run 008, so the setup and hold checks at the macros and their read delays are extrapolated estimates as well. The specification's Memories section gives the figures.
 
 The constraint views resolve each port budget to the register clock pin whose arrival lies nearest the mean (``-reference_pin``). They therefore serve a flat timing run of the block, and tell a top that sees the block as a macro its budgets in each mode.
 
@@ -239,3 +239,13 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the met5 straps over the core, 1.6 um wide at a pitch of 27.2 um, from x = 10.12 um to 2,806.46 um. The kit has no metal above met5, and the abstract blocks met5 over the whole die, straps included, so the top's grid must meet the straps with met5 of its own where they lie. That connection has not been tried at a top. The block's own static drop is budgeted at 3% of each rail, and the sign-off figure for the workload is in the README.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the block's ports, pin edges, clocks and supplies. Two changes concern the chip:
+
+* The statistics record is one word at 0x1000 + 4b on the AXI port, and 0x1800 to 0x1FFF are no longer mapped. Threshold writes outside the recorded range are refused. The interface document's section Changes from release 1.2 lists what software of release 1.2 must change.
+* Inside the block, port 1 of the three codebook macros is in use as a second read port: ``clk1`` on the core clock, ``csb1`` and ``addr1`` from registers without asynchronous reset, and ``dout1`` into capture registers at its pins. The three ``clk1`` pins are new sinks of the core clock tree. The statistics and queue macros keep port 1 tied off.
+
+The views, the insertion delays and the check figures in this note are those of release 1.2 until the layouts of release 2.0 are built and checked.
