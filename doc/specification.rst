@@ -63,15 +63,15 @@ Within its class, a hypothesis goes to the lowest-numbered lane that holds no hy
 
 The checks count both dispatches of the cycle:
 
-* the cap on hypotheses above level D in lanes or in the fetch pipelines (section Expansion);
-* room in the ranker and the early-expansion buffer for every such hypothesis to become a survivor;
-* a free command-queue entry for each dispatch to a lane that holds no hypothesis.
+* the cap on hypotheses above level D in lanes or in the fetch pipelines (section Expansion)
+* room in the ranker and the early-expansion buffer for every such hypothesis to become a survivor
+* a free command-queue entry for each dispatch to a lane that holds no hypothesis
 
 H2 is taken from the queue regions' registers as follows:
 
-* the second hypothesis of the head entry of the deepest non-empty region, when that entry holds two or more;
-* the first hypothesis of the region's next entry, when the head entry holds one;
-* the first hypothesis of the next non-empty region, the next shallower one, when the deepest non-empty region holds only one hypothesis.
+* the second hypothesis of the head entry of the deepest non-empty region, when that entry holds two or more
+* the first hypothesis of the region's next entry, when the head entry holds one
+* the first hypothesis of the next non-empty region, the next shallower one, when the deepest non-empty region holds only one hypothesis
 
 An entry that is in the queue memory or on its way back from it is not a candidate, and H2 is then not dispatched. A region so gives up two hypotheses in one cycle, from one entry or across the boundary of two entries, and two regions can give one each.
 
@@ -269,7 +269,7 @@ While every lane is active, the end word and the ten active hypotheses hold 11 o
 
 In a run of accepts in step that begins with no command waiting, lane pair c of the run's snapshot k (counted from 0) accepts at d + 8k + c. After the run's first lane pair, 10k + 2c + 2 accepts are registered by then and 8k + c - 1 commands are taken by the next edge, which leaves 2k + c + 3. The count grows by two per snapshot of the run and peaks at each snapshot's last lane pair, at 2(k + 1) + 5. It stays within 13 through four whole snapshots (13 at k = 3, c = 4) and the first three lane pairs of the fifth. Lane pair 3 of the fifth snapshot is the first that can find too few entries, and only when both of its lanes accept, as the run's 47th and 48th accepts. A run of 47 accepts or fewer, whatever lane pair it begins at, so waits for nothing. A hypothesis that waits takes part from the first snapshot whose sample the energy unit takes after its lane holds an entry (section Dispatch).
 
-In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 28 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 28, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 28 in step takes at most 10 of the 13 entries (k = 2, c = 3, and no more at any other first lane pair). A run of 47 would need 19 leaves accepting beside the 28, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design: a mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
+In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 28 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 28, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 28 in step takes at most 10 of the 13 entries (k = 2, c = 3, and no more at any other first lane pair). A run of 47 would need 19 leaves accepting beside the 28, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design. A mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
 
 Memories
 --------
