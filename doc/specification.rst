@@ -293,7 +293,7 @@ Memories
 
 Every macro is used through port 0 in the core clock. The codebook macros also read through port 1, whose clock ``clk1`` is the core clock, and the statistics and queue macros keep port 1 tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the data pins of its port (``dout0`` or ``dout1``), which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
 
-Each fetch stream has its own pipeline through all three codebook macros, since each macro holds a third of every phasor vector. For a hypothesis dispatched in the cycle after edge e, the stream's address and select registers at the macros take the beam at e + 1, the macros sample it at e + 2, the stream's capture registers take the three words at e + 3, and the lane loads them at e + 4. Both ports can read the same word in one cycle, and both get it. AXI reads and writes of the codebook use port 0 and are refused while a search runs, so they never meet a fetch.
+Each fetch stream has its own pipeline through all three codebook macros, since each macro holds a third of every phasor vector. For a hypothesis dispatched in the cycle after edge e, the stream's address and select registers at the macros take the beam at e + 1, the macros sample it at e + 2, the stream's capture registers take the three words at e + 3, and the lane loads them at e + 4. AXI reads and writes of the codebook use port 0 and are refused while a search runs, so they never meet a fetch.
 
 Regions 0 and 1 never reach their macro, because region 0 holds one entry (the roots) and region 1 at most six (one family for each root), which their seven registers always take.
 
