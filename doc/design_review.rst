@@ -334,3 +334,85 @@ The compact outline changed the floorplan and the power grid, and the changed sp
      - low
      - The section gives the placer's 1.202 mm2 and a minimum density of 0.572, and justifies the target of 0.62 by the routed layout.
      - Placement log of runs/014 (GPL utilization 57.21%)
+
+Release 2.0
+-----------
+
+Release 2.0 adds a second codebook fetch stream, a second pop and a second dispatch a cycle, a 24-entry command queue and a one-word statistics record, which changes the architecture after the RTL freeze. The changed specification, interface description and integration notes (commit 266d463) were read against the requirements, the plan's section on release 2.0 and the plan review's findings D1 to D4, with the RTL of release 1.2 and the codebook macro's LEF in the installed kit for context. Nothing was run. The figures are arithmetic from these documents, and the entry counts of the Command entries section were also checked with a short script for runs of 28 and of 46 to 49 accepts from every first lane pair. The 2.0 RTL was not read.
+
+The first table holds the plan review's findings with the fix that the specification now gives. The second holds the cases that this reading found in the changed documents. Each gives the fix that the specification should take, and none of them is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In the first-snapshot mix ten decisions a snapshot need 1.25 refills a cycle. The queue regions popped one hypothesis a cycle from the head of the deepest region, so refills from the queue stayed at 8 a snapshot and the second stream served only bypass cycles.
+     - high
+     - Up to two hypotheses a cycle in strict order. H2 is the head entry's second hypothesis, the next entry's first or, when the deepest region holds one, the next region's head. It must have the other parity, since the lanes form two classes by beam parity, one per stream. Each region keeps seven entries in registers, and a region served from its macro gives two hypotheses a cycle (sections Dispatch and Throughput).
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot`` at 10. Directed cases in ``review`` for two pops from one entry, across an entry boundary and across regions, and for an H2 held back by its parity or by an entry in the queue memory, with the order checked against the model and by ``make check-ranker``
+   * - D2
+     - Level-2 hypotheses accept in runs at ten a snapshot against one command a cycle. Ten active hypotheses and the end word held 11 of 16 entries, so new hypotheses waited for entries about 20 cycles into a run.
+     - high
+     - 24 entries. The Command entries section shows that a run of 47 accepts in step from an empty queue waits for nothing, that the 48th can wait at lane pair 3 of the fifth snapshot, and that a run of 28 takes at most 10 of the 13 spare entries. The accept run at the start of a search is not derived there, and the measurement of release 2.0 has to show whether its last lanes wait.
+     - ``workload``: first-snapshot mix at ten with ``cmd_ready`` high. ``backpressure``: ``cmd_ready`` low through a run of level-2 accepts, every command once and in order. A directed run of 48 accepts in step from lane pair 0, where exactly lane pair 3 of the fifth snapshot waits
+   * - D3
+     - The base floorplan reads 47.53% against the window's 48%, and the compact one 65.01% against 65.5%, which leaves about 1,400 to 2,400 cells. A select between the streams at every lane costs about 1,070.
+     - medium
+     - Each lane takes loads from the stream of its class only, and a write register of one record per statistics macro replaces the 16-record buffer. Release 2.0 is synthesized before any floorplan work, and the size table then takes its figures. The fallback if the base outline leaves its window is not stated (T7).
+     - Synthesis of release 2.0 with cells by unit in the size table. ``make check-floorplan`` and ``check-utilization`` on both outlines
+   * - D4
+     - With a 16-bit saturating S an accept at ``ACCEPT_l`` 0x0010_0000 recorded 0x7FFF, below the threshold that it crossed. A 4-bit tag made search N-16's record read as search N's.
+     - medium
+     - The record holds the decision, the snapshots, a 3-bit tag and S' at 19 bits, clamped to -262,144 to 262,143. Threshold writes outside that range are refused with SLVERR, the reset values lie inside it, the level is dropped and the tag's wrap of eight searches is stated (interface description, section Statistics record).
+     - ``registers``: writes of 262,144 and -262,145, also through byte strobes, refused. ``review``: an accept at ``ACCEPT_l`` = 262,143 with S' far above it, a reject at -262,144, and a record read eight searches later. ``random``: saturation at both ends in the record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The Half-cycle budget section places stream B's capture registers at the ``dout1`` pins, but both outlines keep the codebook row 50 um below the core edge with the strip above it and the channels between the codebook macros under soft blockages. In R0, ``dout1[0]`` to ``dout1[31]`` lie 143 to 531 um along the north edge, and ``dout1[15]`` is 330 and 352 um from the two sides of its macro. Stream B's address pins lie on three edges, ``addr1[0:1]`` on the north edge, ``addr1[2:6]`` and ``csb1`` on the east edge and ``addr1[7:8]`` on the south edge, so one address register cannot sit at all of them. For ``u_codebook0`` and ``u_codebook1`` the nearest area open to cells is down a channel, about 750 um from the middle data pins, beyond the 300 um of met3 that the pin's 27.56 fF allows.
+     - medium
+     - The Floorplan and Compact outline sections give port 1's arrangement: the width of an open strip above the codebook row or another orientation, where stream B's address and capture registers stand, the route of the 96 data wires to the odd lanes, and the clock branch to ``clk1`` on the north edge. Until then they say that the arrangement waits for the 2.0 synthesis, as the plan orders.
+     - ``make check-floorplan`` on both outlines, extended to port 1. Sign-off's capacitance and setup checks on the ``dout1`` and ``addr1`` nets. ``make check-insertion`` with the three ``clk1`` sinks
+   * - T2
+     - Region 3 holds one hypothesis X, region 2's head is Y, and in this cycle the expander writes a family F into region 3, taken in the cycle before. Read with the region count that the release rule uses, which includes F, region 3 holds five, F is not yet in the registers, and H2 is not dispatched. Read with the registered entries, H2 is Y, and a level-2 hypothesis leaves ahead of the level-3 family that was queued at the same edge. Read like the bypass, H2 is F's first child. The order run compares commands in sequence, and the Command entries section's count of level-2 hypotheses leaving region 2 depends on the reading.
+     - medium
+     - State which count the third H2 rule uses, and whether an entry that the expander writes in the cycle is a candidate for H2 in that cycle. Also say that "the next non-empty region" can be two levels up when the region between is empty.
+     - Directed case in ``review`` with that sequence, the order checked against the model and by ``make check-ranker``
+   * - T3
+     - The 3-bit tag brings back O3 after eight searches. Search 1 accepts beam 6, a child of root 0. In searches 2 to 9 root 0 rejects, so beam 6 is never written again, and in search 9 its record reads "accepted" with tag 1, which matches ``STATUS.SEARCH`` bits 2:0. A word that no search has written matches the current search with probability 3/32 (a decision other than 00 and a matching tag), against 3/262,144 with the 16-bit number of release 1.2.
+     - medium
+     - Widen the tag at the cost of S', for example to the command word's eight search bits with S' and the threshold range at 14 bits, or state in the interface that a record identifies its search only among the last eight and that a word not yet written cannot be told from a record.
+     - ``review``: O3's case with the two searches eight apart, and a read of an unwritten beam checked against the stated rule
+   * - T4
+     - Release 2.0 changes the statistics map and refuses thresholds that release 1.2 took, but ``ID`` stays 0x4253_5001. A driver cannot tell the releases apart, and on release 1.2 a read of 0x1004 for beam 1's record returns word 1 of beam 0.
+     - low
+     - Raise the version byte of ``ID`` (0x4253_5002) and add it to the interface's table of changes.
+     - ``registers``: reset value of ``ID``
+   * - T5
+     - The interface's row "Fetches on both codebook ports of the same word in one cycle" cannot occur. Codebook word m of beam b lies at address b of macro m, stream A fetches only even beams and stream B only odd ones, so the two ports never read one address during a search, and no test can make them.
+     - low
+     - The row says that the case cannot meet, for that reason. The two ports reading different words of each macro in one cycle is the case to test.
+     - ``workload``: first-snapshot mix, with an assertion that both streams read in one cycle and that the addresses differ
+   * - T6
+     - The Hypothesis test section still says that a threshold can be set in steps of one part in 2^29 of full scale. With thresholds limited to 2^18 - 1, a threshold near full-scale E (2^29 as that section counts it) needs a ``SHIFT`` of at least 11, so its steps are 2^11 of E, one part in 2^18 of full scale.
+     - low
+     - State the steps for the limited range, one part in 2^18 of the reach 2^(18 + ``SHIFT``).
+     - No test. Arithmetic of the specification
+   * - T7
+     - The plan sets a rule for the case in which the base floorplan leaves its window of 46 to 48%: the outline is derived again at 46%, and the die goal is listed as pending with the new die. The compact core is derived again whenever it leaves 64.5 to 65.5%. Neither rule is in the specification, and its RTL freeze section still calls the outline frozen and quotes a window of 45.5 to 48%.
+     - medium
+     - Add both rules to the RTL freeze and Compact outline sections, with the window that the floorplan check holds.
+     - ``make check-floorplan`` and ``check-utilization`` on both outlines after the 2.0 synthesis
