@@ -161,7 +161,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4253_5001
+     - 0x4253_5002
      - Block identifier and version
    * - 0x004
      - ``CONTROL``
@@ -307,7 +307,7 @@ Every final decision writes the record of its beam, one 32-bit word at the addre
 
 The statistic inside the block is 32 bits wide, and only the record clamps it. Every threshold lies inside the recorded range, because a write that would put it outside is refused, so a clamped S' lies on the same side of each threshold as S' itself. An accepted beam's record is at or above ``ACCEPT_l``, a rejected one's at or below ``REJECT_l``, and a truncation's S' lies between the two and is never clamped.
 
-The tag repeats every eight searches, so a record of search N reads the same as one of search N + 8. The level is not stored, because it follows from the beam index and ``ROOTS``: beam b is at level l when base(l) <= b < base(l+1), with base(l) as the specification's section Codebook tree gives it.
+The tag repeats every eight searches, so a record of search N reads the same as one of search N + 8. A record therefore names its search only among the last eight, and a word that no search has written can carry any tag. If you must tell the records of the last search from older ones, read every record after each search, or clear the doubt from the beam commands, which carry bits 7:0 of the search number. The level is not stored, because it follows from the beam index and ``ROOTS``: beam b is at level l when base(l) <= b < base(l+1), with base(l) as the specification's section Codebook tree gives it.
 
 Phasor vector
 -------------
@@ -332,8 +332,8 @@ Requests that meet
      - Outcome
    * - Codebook write and lane fetch, on either port, of the same word
      - Cannot meet. Codebook writes are refused while a search runs, and fetches happen only then
-   * - Fetches on both codebook ports of the same word in one cycle
-     - Both get the word
+   * - Fetches on both codebook ports in one cycle
+     - Invisible at the ports. Port 0 reads only even beams and port 1 only odd ones, so the two ports never read the same word
    * - Two loads into lanes in one cycle
      - Invisible at the ports. They go to lanes of different parity, never to one lane
    * - Two record writes in one cycle
@@ -376,7 +376,7 @@ Both resets together act as each alone, except that a request in the core is the
 Changes from release 1.2
 ------------------------
 
-Release 2.0 raises the throughput when every hypothesis decides on its first snapshot, for which release 1.2 measured 8.08 updates per snapshot against the requirement's ten. For this it changes the statistics record and the threshold registers. Every other port, register and word format is as in release 1.2.
+Release 2.0 raises the throughput when every hypothesis decides on its first snapshot, for which release 1.2 measured 8.08 updates per snapshot against the requirement's ten. For this it changes the statistics record, the threshold registers and the value of ``ID``. Every other port, register and word format is as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -406,5 +406,8 @@ Release 2.0 raises the throughput when every hypothesis decides on its first sna
    * - Threshold writes
      - Any value taken
      - Values outside the recorded range refused with SLVERR
+   * - ``ID``
+     - 0x4253_5001
+     - 0x4253_5002
 
 Software written for release 1.2 must read one word for each beam, take the level from the beam index, and compare the tag with bits 2:0 of ``STATUS.SEARCH``. A threshold that it set outside the recorded range is now refused and leaves the register unchanged, so such settings must be scaled into the range, for example with a larger ``SHIFT_l`` and a smaller ``BIAS_l``.

@@ -37,7 +37,7 @@ where sat clamps to the signed 32-bit range and l is the beam's level. The snaps
 
 Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, n' and the low bits of the search number. The lanes keep S at 32 bits, and only the record clamps S' to its own range (interface description, section Statistics record).
 
-Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and a bias or threshold can still be set in steps of one part in 2^29 of full scale.
+Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and with ``SHIFT_l`` chosen to bring E into the thresholds' range of -2^18 to 2^18 - 1, a threshold is set in steps of one part in 2^18 of that range.
 
 Expansion
 ~~~~~~~~~
