@@ -57,15 +57,13 @@ Hypotheses are dispatched in one order: the deepest non-empty region first, its 
 
 The lanes form two classes by beam parity. Even beams go only to the even lanes (0, 2, 4, 6 and 8) and are fetched on stream A, and odd beams go only to the odd lanes and are fetched on stream B (section Memories). A lane so takes loads from one stream only. Lane j hands its samples to E pipeline j mod 2, so each pipeline serves one class.
 
-In every cycle the scheduler looks at the first hypothesis in this order (H1) and the one after it (H2). H1 is dispatched when its class has a target lane and the checks below pass. Otherwise nothing is dispatched in that cycle, even if H2 could go, so the order is kept strictly. H2 is dispatched in the same cycle only when H1 is, H2 has the other parity, its class has a target lane, and the checks pass for both dispatches together. The two dispatches of one cycle therefore go to lanes of different classes, and never to one lane.
+A hypothesis is dispatched in two steps. It leaves the queue in the order above, and it is then sent to a lane of its class. Each class has ten skid registers, which hold the hypotheses that have left the queue, in that order, until a lane of the class takes them.
 
-Within its class, a hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in its fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives.
+In every cycle the scheduler looks at the first hypothesis in the order (H1) and the one after it (H2). H1 leaves the queue when the skid registers of its class have room and either its class can send in this cycle or H2 leaves with it. H2 leaves only together with H1, and only when it has the other parity, its class can send, and its skid registers have room. A hypothesis above level D leaves only under the cap and with room in the ranker and its buffer (section Expansion), counted for both hypotheses of the cycle, and it counts as in the fetch pipelines from then on. The queue is so read strictly in order, and only as far as a class can take hypotheses. A class whose lanes are all full holds the other class back by at most its ten skid registers.
 
-The checks count both dispatches of the cycle:
+A class can send when it has a target lane and, if that lane holds no hypothesis, a free command-queue entry. It then sends the oldest hypothesis of its skid registers, or the one that leaves the queue in this cycle when they are empty, to the target lane through its own stream. Each class sends at most one hypothesis a cycle, so the two sends of one cycle go to lanes of different classes, and never to one lane. A hypothesis that finds its skid registers empty and its class able to send goes to its lane in the cycle in which it leaves the queue, with no added latency. When both classes need an entry for a lane that holds no hypothesis and only one entry is free, the even class takes it.
 
-* the cap on hypotheses above level D in lanes or in the fetch pipelines (section Expansion)
-* room in the ranker and the early-expansion buffer for every such hypothesis to become a survivor
-* a free command-queue entry for each dispatch to a lane that holds no hypothesis
+Within its class, a hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses sent to it and still in its fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives.
 
 H2 is taken from the queue regions' registers as follows:
 
@@ -73,18 +71,18 @@ H2 is taken from the queue regions' registers as follows:
 * the first hypothesis of the region's next entry, when the head entry holds one
 * the first hypothesis of the next non-empty region, the next shallower one, when the deepest non-empty region holds only one hypothesis
 
-An entry that is in the queue memory or on its way back from it is not a candidate, and H2 is then not dispatched. A region so gives up two hypotheses in one cycle, from one entry or across the boundary of two entries, and two regions can give one each.
+The next non-empty region can lie more than one level above the deepest. An entry that is in the queue memory or on its way back from it is not a candidate, and H2 then does not leave. A family that the expander writes in the same cycle into a region deeper than the next region comes before that region's head in the order, so H2 is then not taken from the next region either. A region so gives up two hypotheses in one cycle, from one entry or across the boundary of two entries, and two regions can give one each.
 
-When the expander writes an entry while its region and every deeper region are empty, its first two children can go straight to lanes as H1 and H2 (queue bypass), each on its own stream. Children have consecutive indices, so these two always have opposite parities. The bypass is a dispatch under the same rules and checks. The entry is queued with the rest of its count, its first index raised and its count lowered by the number of children that took the bypass. The roots never take the bypass.
+When the expander writes an entry while its region and every deeper region are empty, its first two children can leave as H1 and H2 straight from the expander (queue bypass), each toward its own class. Children have consecutive indices, so these two always have opposite parities. The bypass follows the same rules and checks as any other hypothesis that leaves the queue. The entry is queued with the rest of its count, its first index raised and its count lowered by the number of children that took the bypass. The roots never take the bypass.
 
 The command queue has 24 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
 
-A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane of its class held two hypotheses when it was dispatched. It can lengthen the end of a search, and loses no hypothesis.
+A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane of its class held two hypotheses when it was sent. It can lengthen the end of a search, and loses no hypothesis.
 
 End of search
 ~~~~~~~~~~~~~
 
-A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in the dispatch stage or either fetch pipeline, or in a lane, because each of those is still counted.
+A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in a skid register or either fetch pipeline, or in a lane, because each of those is still counted.
 
 Units
 -----
@@ -258,9 +256,9 @@ The old arrangement, without the prefetch register, lost a snapshot after every 
 These bounds remain:
 
 * The command port carries one command a cycle, so sustained accepts stay at 8 per snapshot or fewer. A mix in which more than eight of every ten decisions accept is bound below ten by the requirement's own interface. In the first-snapshot mix a share f of accepts above 0.8 holds the block at 8/f updates per snapshot.
-* The order is strict and each class has five lanes. When the next hypothesis belongs to a class whose lanes all hold three, nothing is dispatched, and the other class can run out of prefetched hypotheses while it waits. In the first-snapshot mix both classes free one position a lane on every snapshot and the order alternates, so this does not arise. In mixes whose hypotheses differ in length, one class can hold long hypotheses while the other empties, and the bench's mixes judge the loss.
+* The queue is read in order and each class has five lanes. When the next hypothesis belongs to a class whose lanes all hold three, it waits in that class's skid registers while hypotheses of the other class behind it go on. Once those ten registers are full, nothing leaves the queue, and the other class can run out of hypotheses. In the first-snapshot mix both classes free one position a lane on every snapshot and the order alternates, so this does not arise. When the hypotheses of one parity are lastingly longer than those of the other, the short class is served at about the long class's rate once the skid registers fill, and no finite number of them removes this. With strict pairs and no skid registers the staggered mix gave 9.849 updates per snapshot, with eight registers 10.0 on seven of eight seeds and with ten on all eight (bench workload, seeds 1 to 8, commit 22b6a30 and trials of it).
 * A region served from its macro spends one write and one read of the macro's single port on each entry, so it gives one entry of four hypotheses every two cycles, two hypotheses a cycle. This matches the two fetches with nothing to spare, and an entry that lost children to the bypass gives fewer.
-* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap and the room in the ranker and its buffer can hold back the next hypothesis above level D, and with the strict order nothing is then dispatched, not even a hypothesis of level D behind it.
+* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap and the room in the ranker and its buffer can hold back the next hypothesis above level D, and since the queue is read in order nothing leaves it then, not even a hypothesis of level D behind it.
 
 Command entries
 ~~~~~~~~~~~~~~~
@@ -511,8 +509,8 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - Each lane takes loads from the stream of its class only, the even lanes from stream A and the odd lanes from stream B.
      - Finding D3 of the design review: a select between the two streams at every lane costs about 1,070 cells, and the frozen base die leaves only about 1,400 to 2,400 cells to the top of its utilization window for the whole change.
      - Release 2.0
-   * - The scheduler dispatches up to two hypotheses a cycle in strict order, one to each class, and the queue bypass takes the first two children of an entry.
-     - Two fetches a cycle need two dispatches a cycle to reach the figure of 10.0, and the bypass of two children keeps the latency from accept to child at a + 5.
+   * - The scheduler dispatches up to two hypotheses a cycle, one to each class, through ten skid registers for each class that keep the order within the class, and the queue bypass takes the first two children of an entry.
+     - Two fetches a cycle need two dispatches a cycle to reach the figure of 10.0, and the bypass of two children keeps the latency from accept to child at a + 5. Without the skid registers a class whose lanes were full held back the other, and the staggered mix fell to 9.849 updates per snapshot (section Throughput).
      - Release 2.0
    * - ``queue_regions`` gives up a second hypothesis a cycle, from the head entry, the next entry or the next region.
      - Finding D1 of the design review: with one pop a cycle from the head of the deepest region, refills from the queue stayed at 8 per snapshot and the second stream served only bypass cycles.
@@ -529,7 +527,7 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
 
 At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
-The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%.
+The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%. A change that takes the floorplan figure above 48% cannot keep the frozen die. The outline is then derived again at 46%, and the die goal is listed as open with the new die and its reason. The compact core is derived again at 65% whenever its floorplan figure leaves 64.5 to 65.5% (section Compact outline).
 
 Release 2.0 changes the RTL, the testbench and the layout, so it is a new major release under this rule. Its reason is the first-snapshot figure of 8.08 updates per snapshot against the goal of 10.0, and every other figure must stay as it is (10.0 in the whole mix and in every in-step mix, latencies a + 2 and a + 5). ``LANES`` stays 10, and the seven macros keep their number, size and role. Release 1.2 stays buildable from commit 62e9e11 (run 024). The runs of release 2.0 are recorded in runs/ once its RTL is in place.
 
