@@ -35,9 +35,9 @@ where sat clamps to the signed 32-bit range and l is the beam's level. The snaps
 3. truncation, when n' reaches ``MAX_SNAPSHOTS_l`` (0 acts as 1);
 4. otherwise it continues with the next snapshot.
 
-Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, the level, n' and the search number.
+Accept, reject and truncation are final decisions. Each writes the beam's statistics record with S', the decision, n' and the low bits of the search number. The lanes keep S at 32 bits, and only the record clamps S' to its own range (interface description, section Statistics record).
 
-Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and a bias or threshold can still be set in steps of one part in 2^29 of full scale.
+Dropping six bits before squaring loses nothing that matters to the test. The squarers shrink from 21 to 15 bits of magnitude, and with ``SHIFT_l`` chosen to bring E into the thresholds' range of -2^18 to 2^18 - 1, a threshold is set in steps of one part in 2^18 of that range.
 
 Expansion
 ~~~~~~~~~
@@ -46,23 +46,43 @@ An accepted beam sends one beam command. If its level is above D it also becomes
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipeline. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipelines. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipelines, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
 
-Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipeline to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
+Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipelines to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
 
 Dispatch
 ~~~~~~~~
 
-Lanes take hypotheses from the deepest non-empty region first, in the order in which they were queued, one at a time from the region's oldest entry, whose first index and count then step on. A hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses dispatched to it and still in the fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives. When a region and every deeper region are empty, the first child of an entry that the expander writes can go straight to a waiting lane (queue bypass), and the entry is queued with the rest of its count, or not at all if its count was one. The bypass is a dispatch and needs what a dispatch needs, the cap, room in the ranker and its buffer, and a free command-queue entry for an empty lane. Otherwise the whole entry is queued. The roots never take the bypass.
+Hypotheses are dispatched in one order: the deepest non-empty region first, its entries in the order in which they were queued, and within an entry by increasing beam index. A dispatched hypothesis leaves its entry, whose first index and count then step on.
 
-The command queue has 16 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
+The lanes form two classes by beam parity. Even beams go only to the even lanes (0, 2, 4, 6 and 8) and are fetched on stream A, and odd beams go only to the odd lanes and are fetched on stream B (section Memories). A lane so takes loads from one stream only. Lane j hands its samples to E pipeline j mod 2, so each pipeline serves one class.
 
-A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane held two hypotheses when it was dispatched. It can lengthen the end of a search, and loses no hypothesis.
+A hypothesis is dispatched in two steps. It leaves the queue in the order above, and it is then sent to a lane of its class. Each class has ten skid registers, which hold the hypotheses that have left the queue, in that order, until a lane of the class takes them.
+
+In every cycle the scheduler looks at the first hypothesis in the order (H1) and the one after it (H2). H1 leaves the queue when the skid registers of its class have room and either its class can send in this cycle or H2 leaves with it. H2 leaves only together with H1, and only when it has the other parity, its class can send, and its skid registers have room. A hypothesis above level D leaves only under the cap and with room in the ranker and its buffer (section Expansion), counted for both hypotheses of the cycle, and it counts as in the fetch pipelines from then on. The queue is so read strictly in order, and only as far as a class can take hypotheses. A class whose lanes are all full holds the other class back by at most its ten skid registers.
+
+A class can send when it has a target lane and, if that lane holds no hypothesis, a free command-queue entry. It then sends the oldest hypothesis of its skid registers, or the one that leaves the queue in this cycle when they are empty, to the target lane through its own stream. Each class sends at most one hypothesis a cycle, so the two sends of one cycle go to lanes of different classes, and never to one lane. A hypothesis that finds its skid registers empty and its class able to send goes to its lane in the cycle in which it leaves the queue, with no added latency. When both classes need an entry for a lane that holds no hypothesis and only one entry is free, the even class takes it.
+
+Within its class, a hypothesis goes to the lowest-numbered lane that holds no hypothesis, or else to the lowest-numbered lane that holds one, or else to the lowest-numbered lane that holds two. The count of a lane includes the hypotheses sent to it and still in its fetch pipeline, and counts a final decision of the same edge as gone. A lane so holds up to three hypotheses, and the position that a load takes is chosen in the lane when it arrives.
+
+H2 is taken from the queue regions' registers as follows:
+
+* the second hypothesis of the head entry of the deepest non-empty region, when that entry holds two or more
+* the first hypothesis of the region's next entry, when the head entry holds one
+* the first hypothesis of the next non-empty region, the next shallower one, when the deepest non-empty region holds only one hypothesis
+
+The next non-empty region can lie more than one level above the deepest. An entry that is in the queue memory or on its way back from it is not a candidate, and H2 then does not leave. A family that the expander writes in the same cycle into a region deeper than the next region comes before that region's head in the order, so H2 is then not taken from the next region either. A region so gives up two hypotheses in one cycle, from one entry or across the boundary of two entries, and two regions can give one each.
+
+When the expander writes an entry while its region and every deeper region are empty, its first two children can leave as H1 and H2 straight from the expander (queue bypass), each toward its own class. Children have consecutive indices, so these two always have opposite parities. The bypass follows the same rules and checks as any other hypothesis that leaves the queue. The entry is queued with the rest of its count, its first index raised and its count lowered by the number of children that took the bypass. The roots never take the bypass.
+
+The command queue has 24 entries. The end word reserves one when the search starts. A hypothesis reserves one when it becomes active in a lane, and a reject or truncation gives it back. An accept keeps it until the serializer takes the command. A dispatch to a lane that holds no hypothesis waits for a free entry. A shadow that becomes active at a final decision while no entry is free takes the active slot but waits for an entry before its first update. It keeps accumulating, and its first update is the first snapshot whose sample the energy unit takes after the lane holds an entry. The prefetch register moves into the freed slot as usual. Entries are granted two a cycle, lowest lane first. A serializer that holds ``cmd_ready`` low so stops the search without loss.
+
+A hypothesis in a prefetch register waits for both hypotheses ahead of it in its lane, at most 2 x ``MAX_SNAPSHOTS`` of their levels, even while other lanes are empty. Dispatch fills empty lanes and shadow slots first, so this happens only when every lane of its class held two hypotheses when it was sent. It can lengthen the end of a search, and loses no hypothesis.
 
 End of search
 ~~~~~~~~~~~~~
 
-A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in the dispatch and codebook pipeline, or in a lane, because each of those is still counted.
+A live-hypothesis count is set to R when the search starts, raised by four for each survivor expanded, and lowered by one for each final decision. The search ends when the count is zero and the ranker and expander are idle. This cannot happen while a hypothesis is in a queue, in a skid register or either fetch pipeline, or in a lane, because each of those is still counted.
 
 Units
 -----
@@ -76,17 +96,17 @@ Units
    * - ``snapshot_in``
      - Input registers at the west pins, subarray count, malformed-snapshot detection, and the registered broadcast of each sample and its subarray index to the lanes, delayed by one more register stage for each lane pair
    * - ``lane`` (x ``LANES``)
-     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate, and a prefetch register that holds a third hypothesis's beam, level and phasors. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample
+     - Two hypothesis slots (active and shadow), each with beam, level and phasor registers and its own complex multiply-accumulate, and a prefetch register that holds a third hypothesis's beam, level and phasors. The statistic S and snapshot count of the active hypothesis. Double-buffered beam sample. Loads come from one fetch stream, stream A for the even lanes and stream B for the odd ones
    * - ``energy_unit``
      - Two E pipelines shared by all lanes in round robin, two lanes a cycle, with the SPRT update and decision
    * - ``scheduler``
-     - Decision collection, survivor ranker, child expander, queue regions with their pointers, live-hypothesis count, dispatch to lanes with queue bypass, command-queue credits, the search sequence and the search counters
+     - Decision collection, survivor ranker, child expander, queue regions with their pointers and two pops a cycle, live-hypothesis count, dispatch of up to two hypotheses a cycle, one to each lane class, with queue bypass, command-queue credits, the search sequence and the search counters
    * - ``codebook_fetch``
-     - Codebook address and capture registers at the three codebook macros, 96-bit phasor broadcast to the lanes, and AXI access to the codebook while no search runs
+     - Two fetch streams through the three codebook macros, stream A on port 0 and stream B on port 1, each with its own address registers and its own capture registers at its port's data pins, and each with a 96-bit phasor broadcast to the five lanes of its class. AXI access to the codebook through port 0 while no search runs
    * - ``stats_unit``
-     - Statistics record writes through a write buffer, AXI reads of the records, and their collisions
+     - Statistics record writes, one record a cycle into each statistics macro through a write register of one record per macro, AXI reads of the records, and their collisions
    * - ``command_out``
-     - 16-entry command queue and the registered output at the east pins
+     - 24-entry command queue and the registered output at the east pins
    * - ``config_regs``
      - Configuration and status registers, AXI request execution in the core clock, and the core reset sequence
    * - ``axi_slave``
@@ -94,11 +114,11 @@ Units
    * - ``clock_gate``, ``reset_sync``, ``sync_bit``
      - Wrappers of sky130_fd_sc_hd__sdlclkp and of the synchronizer flops
    * - ``sram_512x32``, ``sram_256x32``
-     - Wrappers of the SRAM macros, with port 1 tied off
+     - Wrappers of the SRAM macros. The 512x32 wrapper brings out the read port 1, which the codebook macros use and the statistics macros tie off. The 256x32 wrapper ties port 1 off
    * - ``bsp``
      - Top level, wiring only
 
-``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes.
+``LANES`` is a parameter of ``bsp``, 10 by default. Ten updates every eight cycles need at least ten lanes, and two E pipelines serve up to 16 lanes. With ten lanes each class has five.
 
 Size
 ~~~~
@@ -147,10 +167,12 @@ The table gives a synthesis of the whole design at commit 4b5084d with the hiera
 
 The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 32 survivors waiting for early expansion.
 
+The figures above are those of release 1.2. Release 2.0 adds the second fetch stream, the second pop and the second dispatch, deepens the command queue, and replaces the write buffer of 16 two-word records with a write register of one word for each statistics macro. Its synthesis figures follow in the size table once it is synthesized, and the floorplan work of release 2.0 starts from them.
+
 Lane
 ~~~~
 
-A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register.
+A lane's two slots each hold a beam index, a level, 96 bits of phasors and a 22-bit complex accumulator. Both slots accumulate every snapshot with their own phasors. A third hypothesis waits in the lane's prefetch register, which holds only its beam, level and phasors and has no multiplier. A load goes to the active slot of an empty lane, else to the shadow slot, else to the prefetch register. Every lane takes its loads from the fetch stream of its class, so it needs no select between the streams.
 
 When the active hypothesis decides on snapshot n, its decision arrives while the lane accumulates snapshot n+1. On a final decision, registered in the energy unit at edge d, the lane takes the decision at edge d + 1. The shadow hypothesis then becomes active, and its accumulated sample of n+1 is its first update if it was loaded before n+1 began. At the same edge d + 1 the prefetch register moves into the freed slot, which becomes the new shadow and accumulates from snapshot n+2 on. A hypothesis that decides on its first snapshot therefore finds a shadow that has accumulated the next snapshot, and the lane loses no snapshot, as long as the prefetch register was refilled in time.
 
@@ -168,14 +190,16 @@ Lane j hands its beam sample to E pipeline j mod 2 in cycle floor(j/2) after lan
 Scheduler
 ~~~~~~~~~
 
-The scheduler takes up to two decisions a cycle. It queues each accept's command at once and writes accepted survivors into the ranker. It sends every decision's record to ``stats_unit``. The ranker keeps its 16 entries in registers and keeps its best eligible survivor registered for the expander. The queue regions live in ``u_queue0`` (levels 0 and 2) and ``u_queue1`` (levels 1 and 3), so that a parent's region and its children's region are never in one macro. Each region has a read and a write pointer in registers.
+The scheduler takes up to two decisions a cycle, one from each E pipeline. It queues each accept's command at once and writes accepted survivors into the ranker. It sends every decision's record to ``stats_unit`` on the record port of its pipeline, record 0 for pipeline 0 and record 1 for pipeline 1. A lone decision of pipeline 1 stays on record port 1, because the port names the statistics macro that takes the record. The ranker keeps its 16 entries in registers and keeps its best eligible survivor registered for the expander. The queue regions live in ``u_queue0`` (levels 0 and 2) and ``u_queue1`` (levels 1 and 3), so that a parent's region and its children's region are never in one macro. Each region has a read and a write pointer in registers. Up to two hypotheses a cycle leave the regions' registers (section Dispatch).
 
 Statistics writes
 ~~~~~~~~~~~~~~~~~
 
-``stats_unit`` writes one record a cycle into ``u_stats0`` and ``u_stats1`` from a write buffer of 16 records, and an AXI read of the records waits while the buffer holds one. Records arrive one edge after their decisions, at most two a cycle. Each lane decides at most once in any 8 cycles, so at most ten records arrive in any 8 consecutive cycles. Every record in a window of T cycles that starts with an empty buffer belongs to a hypothesis that was in a lane or the fetch pipeline at its start, at most 30, or to one dispatched in the window at least 19 cycles before its decision (load 4 edges after dispatch, a whole snapshot of 8, decision 7 after it). The buffer writes one record in every cycle of such a window, so it holds at most min(2T, 10 ceil(T/8), 30 + max(0, T - 19)) - T records, which peaks at 13 for T = 17, below the 16. The lanes of the frozen RTL could not decide on first snapshots twice in a row, and 8 records were enough for them. An assertion in ``stats_unit`` checks the depth in every run.
+A record is one 32-bit word (interface description, section Statistics record), and the record of beam b lies in ``u_stats0`` for even b and in ``u_stats1`` for odd b. E pipeline p decides only for the lanes of parity p, which hold only beams of parity p, so the records of pipeline 0 go to ``u_stats0`` and those of pipeline 1 to ``u_stats1``. Records arrive one edge after their decisions, at most one a cycle from each pipeline, on the record port of that pipeline. Each macro writes one record a cycle through port 0, so a record never waits, and each macro needs a write register of one record and no buffer. The bound of the write buffer is thus one record per macro. An assertion in ``stats_unit`` checks in every run that the beam parity of every record equals the number of its record port, and so of its macro. With that, two records of one cycle always go to different macros, and no macro receives a record while its write register still holds one.
 
-Two limits hold the first-snapshot mix, in which every update is a final decision, at 8 updates per snapshot. ``codebook_fetch`` sends one beam address a cycle to all three codebook macros, since each holds a third of every phasor vector, so at most one hypothesis is fetched a cycle, 8 in an 8-cycle snapshot, and a hypothesis of this mix makes one update. A record is two 32-bit words, and each statistics macro writes one word a cycle through port 0, its only write port, because port 1 reads only. ``stats_unit`` writes both words of the record at the head of the buffer in one cycle, one to each macro, so the block writes at most one record a cycle, again 8 per snapshot. Every final decision writes a record, so over many snapshots the decisions cannot outrun the writes. This holds for any design that keeps the two-word record in the two 512x32 macros, and a second fetch a cycle alone would not lift it. The buffer does not hold back decisions, and its bound above rests on the single fetch. With two fetches a cycle, ten records a snapshot would arrive against eight written, and the buffer would gain two every snapshot.
+An AXI read of a record goes through port 0 of the record's macro, in a cycle in which that macro takes no record. The write goes first and the read waits. A class has five lanes, and each lane decides at most once in any 8 cycles, so a macro takes at most five records in any 8 consecutive cycles, and a read waits at most five cycles.
+
+Release 1.2 kept a record of two words, one in each macro, and wrote one record a cycle from a buffer of 16 records, of which at most 13 could be full while one fetch a cycle fed the lanes. Every final decision writes a record, so the first-snapshot mix was bound at 8 updates per snapshot by the writes alone. Two single-port macros take 16 words per snapshot, so a record of two words could not reach ten at any buffer depth. Two records of one word a cycle, one in each macro, take 16 per snapshot, and the ten lanes make at most 10.
 
 Pipeline and latency
 --------------------
@@ -203,7 +227,7 @@ All times are in ``clk`` edges. Let t be the edge at which the last sample of a 
    * - Phasors, beam and level loaded into a free lane
      - a + 5 (bound a + 7)
 
-These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane. A hypothesis loaded into lane j at edge E takes part in every snapshot whose first sample is taken at the ports at edge E - floor(j/2) or later, because lane j sees the samples floor(j/2) edges late. A hypothesis that moves from the prefetch register into a slot at edge E takes part by the same rule. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
+These hold without contention, that is with an empty command queue, an empty ranker and child region, and a free lane in the class of each child. The first two children of the accept take the queue bypass together, each on the fetch stream of its class, so both are loaded at a + 5, and the bypass adds no stage to either stream. A hypothesis loaded into lane j at edge E takes part in every snapshot whose first sample is taken at the ports at edge E - floor(j/2) or later, because lane j sees the samples floor(j/2) edges late. A hypothesis that moves from the prefetch register into a slot at edge E takes part by the same rule. Each queue region keeps its next seven entries in registers, so a child behind other entries of its region reaches a lane in the same four edges from its dispatch as a bypassed one, and a child that has to be read back from the macro first takes four edges more.
 
 Throughput
 ~~~~~~~~~~
@@ -212,15 +236,38 @@ Every active hypothesis is updated by every complete snapshot, so ``LANES`` lane
 
 A lane makes its update on snapshot n+2 only if a hypothesis accumulated n+2 from its first sample. That is the active hypothesis if it continues, else the shadow. When the shadow itself decides on its first snapshot, the next hypothesis must have been in the freed slot by the first sample of n+2. The decision on n is registered at edge d, 5 edges after the lane's last sample of n, and by the rule above the freed slot must hold its next hypothesis by edge d + 2 to take part in n+2. A refill that the scheduler dispatches in the cycle after d reaches the lane at d + 4 (fetch registers at d + 1, macros sample at d + 2, capture at d + 3), so it cannot arrive in time. The prefetch register removes that wait. The refill of the prefetch register, requested at d, has until edge d + 8k + 2, with k the snapshots of the next hypothesis, because a load that arrives in the two edges after the next final decision goes straight into the freed slot.
 
-The refills share one codebook fetch a cycle, and the expander writes a parent's four children as one entry in a cycle. The fetch is therefore the limit of supply, and the block starts at most one hypothesis a cycle (section Statistics writes). In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot and make as many final decisions, each with its record, which the fetch, the expander and the statistics writes serve for k of at least 1.25. The worst mix, in which every hypothesis decides on its first snapshot, needs 10, and both the fetch and the statistics writes bound it at 8 updates per snapshot, below the requirement's ten. The prefetch registers carry the lanes through the first two snapshots of such a run (below). Ten in the worst mix would need a second fetch a cycle, through the codebook macros' read port 1, which is tied off, and also a second record written a cycle, which the two statistics macros cannot take, because each has one write port.
+In a mix whose hypotheses average k snapshots, the lanes need 10/k new hypotheses per snapshot and make as many final decisions, each with its record. The worst mix is the first-snapshot mix, in which every hypothesis decides on its first snapshot (k = 1). It needs 10 new hypotheses and 10 records per snapshot, 5 of each in each class, and every stage on the way serves more:
 
-In step, when all ten lanes decide on one snapshot, the ten refills are dispatched one a cycle in lane order. Lane j decides at d + floor(j/2), with d the decision of lane pair 0, its refill is loaded at d + 4 + j at the latest, and it is needed by d + 10 + floor(j/2) for k = 1. Lane 9 is the tightest, at d + 13 against d + 14. The refills of a second such snapshot directly after it are loaded at d + 14 + j and needed by d + 18 + floor(j/2), which only lane 9 misses (d + 23 against d + 22), and only if a third one follows. Two snapshots of first-snapshot decisions in step so lose nothing, and from the third on the fetch limits the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more and lose nothing.
+* Fetch: two fetches a cycle, one on each stream, start up to 16 hypotheses per snapshot, 8 on each stream against the 5 that a class of five lanes needs.
+* Queue regions: two pops a cycle take up to 16 hypotheses per snapshot from the regions' registers.
+* Expander: one entry of four children a cycle, up to 32 hypotheses per snapshot.
+* Statistics: two records a cycle, one in each macro, up to 16 per snapshot, 8 in each macro against the 5 of a class (section Statistics writes).
 
-This needs the ten hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Through the macro an entry takes one write and one read of the macro's single port, so a region served from its macro still supplies up to two hypotheses a cycle, twice the fetch rate. Early expansions fill a region beyond its registers whenever the ranker is full. In the bench's workload at commit 4b5084d, regions 2 and 3 held up to 56 and 41 hypotheses in 14 and 11 entries (``make check-ranker``). Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
+The lanes, at 10, are therefore the limit of this mix as of every other. In release 1.2 one fetch a cycle and one record a cycle each bound it at 8, and the bench measured 8.08 updates per snapshot.
 
-The command queue bounds the accepts. While every lane is active, the end word and the ten active hypotheses hold 11 of the 16 entries. An accept keeps its entry until the serializer takes the command, at most one a cycle, so when more than five lanes accept on one snapshot the later ones wait for entries, and with ten accepts in step lane 9 can miss one update. The serializer also limits accepts to 8 per snapshot in sustained work. Rejects and truncations return their entries at once.
+The order of dispatch alternates in parity within each region. The first child of beam b at level l is base(l+1) + 4(b - base(l)), and base(l+1) = R(4^(l+1) - 1)/3 has the parity of R, so every entry that the expander writes holds four consecutive indices that begin with the parity of R and end with the other. An entry whose first child or first two children took the bypass was the only one of its region when it was written, and it also ends with the other parity. The roots, 0 to R - 1, are one entry. Two hypotheses of one parity therefore follow each other only where the order passes from one region to the next, and there H2 waits for the next cycle.
+
+In the first-snapshot mix every lane decides on every snapshot, lane pair c at d + c, with d the decision of lane pair 0. The two lanes of a pair are of different classes, so their two refills leave together as H1 and H2 in the cycle after d + c and are loaded at d + 4 + c. Each is needed by d + 10 + c (k = 1), so every lane has six edges to spare on every snapshot, however long the run lasts. A refill held back a cycle at a region boundary delays the refills behind it by one cycle, and the three cycles without decisions at the end of the snapshot take the delay back. Release 1.2 dispatched the ten refills one a cycle in lane order, and from the third such snapshot in a row on its single fetch held the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more.
+
+This needs the hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Early expansions fill a region beyond its registers whenever the ranker is full. In the bench's workload at commit 4b5084d, regions 2 and 3 held up to 56 and 41 hypotheses in 14 and 11 entries (``make check-ranker``). Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
 
 The old arrangement, without the prefetch register, lost a snapshot after every first-snapshot decision, and about six shadows were refilled in time when ten lanes decided together. In run 005 the bench measured 9.2 updates per snapshot in a search in which a third of the hypotheses decided on their first snapshot and the rest after two to four.
+
+These bounds remain:
+
+* The command port carries one command a cycle, so sustained accepts stay at 8 per snapshot or fewer. A mix in which more than eight of every ten decisions accept is bound below ten by the requirement's own interface. In the first-snapshot mix a share f of accepts above 0.8 holds the block at 8/f updates per snapshot.
+* The queue is read in order and each class has five lanes. When the next hypothesis belongs to a class whose lanes all hold three, it waits in that class's skid registers while hypotheses of the other class behind it go on. Once those ten registers are full, nothing leaves the queue, and the other class can run out of hypotheses. In the first-snapshot mix both classes free one position a lane on every snapshot and the order alternates, so this does not arise. When the hypotheses of one parity are lastingly longer than those of the other, the short class is served at about the long class's rate once the skid registers fill, and no finite number of them removes this. With strict pairs and no skid registers the staggered mix gave 9.849 updates per snapshot, with eight registers 10.0 on seven of eight seeds and with ten on all eight (bench workload, seeds 1 to 8, commit 22b6a30 and trials of it).
+* A region served from its macro spends one write and one read of the macro's single port on each entry, so it gives one entry of four hypotheses every two cycles, two hypotheses a cycle. This matches the two fetches with nothing to spare, and an entry that lost children to the bypass gives fewer.
+* Early expansion fills regions beyond their registers, so that they are served through their macros as above. The cap and the room in the ranker and its buffer can hold back the next hypothesis above level D, and since the queue is read in order nothing leaves it then, not even a hypothesis of level D behind it.
+
+Command entries
+~~~~~~~~~~~~~~~
+
+While every lane is active, the end word and the ten active hypotheses hold 11 of the command queue's entries, and 13 are left for accepts whose commands the serializer has not yet taken. Rejects and truncations return their entries at once. An accept at edge a keeps its entry until its command is taken, at a + 3 at the earliest and one command a cycle. The hypothesis that becomes active in its lane at a + 1 is granted an entry at a + 2 at the earliest, when one is free. No hypothesis waits for an entry as long as, at every grant, the accepts registered up to the decision edge less the commands taken up to the following edge number at most 13.
+
+In a run of accepts in step that begins with no command waiting, lane pair c of the run's snapshot k (counted from 0) accepts at d + 8k + c. After the run's first lane pair, 10k + 2c + 2 accepts are registered by then and 8k + c - 1 commands are taken by the next edge, which leaves 2k + c + 3. The count grows by two per snapshot of the run and peaks at each snapshot's last lane pair, at 2(k + 1) + 5. It stays within 13 through four whole snapshots (13 at k = 3, c = 4) and the first three lane pairs of the fifth. Lane pair 3 of the fifth snapshot is the first that can find too few entries, and only when both of its lanes accept, as the run's 47th and 48th accepts. A run of 47 accepts or fewer, whatever lane pair it begins at, so waits for nothing. A hypothesis that waits takes part from the first snapshot whose sample the energy unit takes after its lane holds an entry (section Dispatch).
+
+In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 28 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 28, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 28 in step takes at most 10 of the 13 entries (k = 2, c = 3, and no more at any other first lane pair). A run of 47 would need 19 leaves accepting beside the 28, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design. A mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
 
 Memories
 --------
@@ -234,29 +281,31 @@ Memories
      - Content
    * - ``u_codebook0..2``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - Word m of every beam's phasor vector
+     - Word m of every beam's phasor vector. Port 0 serves stream A and the AXI codebook access, port 1 serves stream B
    * - ``u_stats0..1``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - Words 0 and 1 of every beam's statistics record
+     - The statistics record of beam b, in ``u_stats0`` for even b and in ``u_stats1`` for odd b, at word floor(b/2). Words 256 to 511 are not used
    * - ``u_queue0..1``
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - Queue regions of levels 0 and 2, and of levels 1 and 3, 128 entries each. Entry bits 8:0 hold the first beam index and bits 11:9 the count of hypotheses, 1 to 6, never 0
 
-Every macro is used through port 0 in the core clock, and port 1 is tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the macro's data pins, which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
+Every macro is used through port 0 in the core clock. The codebook macros also read through port 1, whose clock ``clk1`` is the core clock, and the statistics and queue macros keep port 1 tied off. A macro samples its inputs at the rising edge and returns read data after the falling edge. Each read is captured by a register placed at the data pins of its port (``dout0`` or ``dout1``), which so gets half a period less the macro's delay. Nothing else uses read data in the cycle in which it appears.
+
+Each fetch stream has its own pipeline through all three codebook macros, since each macro holds a third of every phasor vector. For a hypothesis dispatched in the cycle after edge e, the stream's address and select registers at the macros take the beam at e + 1, the macros sample it at e + 2, the stream's capture registers take the three words at e + 3, and the lane loads them at e + 4. AXI reads and writes of the codebook use port 0 and are refused while a search runs, so they never meet a fetch.
 
 Regions 0 and 1 never reach their macro, because region 0 holds one entry (the roots) and region 1 at most six (one family for each root), which their seven registers always take.
 
-Every macro input comes from a register without asynchronous reset. The chip select is held inactive by a synchronous reset, so a reset never writes a word.
+Every macro input, of either port, comes from a register without asynchronous reset. The chip selects (``csb0``, and ``csb1`` of the codebook macros) are held inactive by a synchronous reset, so a reset never writes a word and never starts a read.
 
 Half-cycle budget
 ~~~~~~~~~~~~~~~~~
 
-The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The read delay is an extrapolated estimate, as the next section explains.
+The read data path starts at the falling edge, 6.51 ns after the rising one. The macro's typical view gives 0.38 to 0.53 ns from the falling edge to data, and 0.62 ns with the 17.7% derate of a typical-only view at the long-life grade. With 0.4 ns of setup uncertainty and 0.1 ns of register setup, about 5.4 ns remain for the wire to the capture register and its clock skew. The capture registers therefore sit at the data pins, and the path from the capture register onward has a full period. The capture registers of the codebook macros' port 1 sit at the ``dout1`` pins, on the macro's north edge in R0, with the same half-period budget, and the path from them to the odd lanes has a full period. The read delay is an extrapolated estimate, as the next section explains.
 
 Input transitions
 ~~~~~~~~~~~~~~~~~
 
-The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and the tied-off ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
+The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
 The worst transitions at ss_100C_1v60 on the routed layout, with its extracted parasitics and the long-life derates, were:
 
@@ -299,7 +348,7 @@ The worst transitions at ss_100C_1v60 on the routed layout, with its extracted p
 
 In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
-The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0`` and ``web0`` have no pin limit in the view and are held to 0.75 ns alone.
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0``, ``web0`` and ``csb1`` have no pin limit in the view and are held to 0.75 ns alone. The figures above are those of release 1.2, in which ``addr1`` was tied off. From release 2.0 stream B drives ``addr1`` of the codebook macros, which is held to 0.2 ns like ``addr0``.
 
 Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
@@ -425,10 +474,10 @@ Unit interfaces
      - Codebook access while no search runs. ``codebook_fetch`` takes it at once
    * - ``codebook_rvalid``, ``codebook_rdata[31:0]`` (in)
      - Read data, a fixed number of cycles later
-   * - ``stats_request``, ``stats_beam[8:0]``, ``stats_word``
-     - Statistics read, held until ``stats_rvalid``
+   * - ``stats_request``, ``stats_beam[8:0]``
+     - Statistics read of one record, held until ``stats_rvalid``
    * - ``stats_rvalid``, ``stats_rdata[31:0]`` (in)
-     - Read data, after any waiting record writes
+     - Read data, after the record writes of the record's macro (section Statistics writes)
 
 RTL freeze
 ----------
@@ -454,10 +503,33 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - Commit 4b5084d queues a whole family as one entry, as the sections Expansion, Dispatch and Memories specify.
      - With one child to an entry, a region that early expansions had filled beyond its seven registers was served through its macro at half a hypothesis a cycle. At commit 446cf46 the workload measured 9.415 updates per snapshot for hypotheses of two snapshots in step and 9.897 in the whole mix (seed 1).
      - Bench at 4b5084d
+   * - ``codebook_fetch`` fetches up to two hypotheses a cycle, stream A through port 0 and stream B through port 1 of the codebook macros, each stream with its own address and capture registers. The 512x32 wrapper brings out port 1.
+     - When every hypothesis decides on its first snapshot, release 1.2 measured 8.08 updates per snapshot against the goal of 10.0, because one fetch a cycle starts at most 8 hypotheses per snapshot (section Throughput).
+     - Release 2.0
+   * - Each lane takes loads from the stream of its class only, the even lanes from stream A and the odd lanes from stream B.
+     - Finding D3 of the design review: a select between the two streams at every lane costs about 1,070 cells, and the frozen base die leaves only about 1,400 to 2,400 cells to the top of its utilization window for the whole change.
+     - Release 2.0
+   * - The scheduler dispatches up to two hypotheses a cycle, one to each class, through ten skid registers for each class that keep the order within the class, and the queue bypass takes the first two children of an entry.
+     - Two fetches a cycle need two dispatches a cycle to reach the figure of 10.0, and the bypass of two children keeps the latency from accept to child at a + 5. Without the skid registers a class whose lanes were full held back the other, and the staggered mix fell to 9.849 updates per snapshot (section Throughput).
+     - Release 2.0
+   * - ``queue_regions`` gives up a second hypothesis a cycle, from the head entry, the next entry or the next region.
+     - Finding D1 of the design review: with one pop a cycle from the head of the deepest region, refills from the queue stayed at 8 per snapshot and the second stream served only bypass cycles.
+     - Release 2.0
+   * - ``command_out`` holds 24 entries instead of 16.
+     - Finding D2 of the design review: with 16 entries the ten active hypotheses and the end word left five for accepts, which a run of level-2 accepts at ten a snapshot used up in about 20 cycles (section Command entries).
+     - Release 2.0
+   * - The statistics record is one word. ``stats_unit`` writes the records of pipeline 0 into ``u_stats0`` and those of pipeline 1 into ``u_stats1`` through a write register of one record per macro, and the scheduler no longer moves a lone record of pipeline 1 to record port 0.
+     - A two-word record took both statistics macros for each record and held the first-snapshot mix at 8 records per snapshot (section Statistics writes). Finding D4 of the design review sized the fields, and finding D3 counted on the smaller write buffer to offset the growth of the second stream.
+     - Release 2.0
+   * - ``config_regs`` refuses a write of ``ACCEPT_l`` or ``REJECT_l`` outside the range of the recorded statistic, and both reset to values inside it.
+     - Finding D4 of the design review: the record stores a narrower S', and an accept at a threshold beyond its range would record a value below the threshold that it crossed.
+     - Release 2.0
 
 At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
-The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%.
+The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%. A change that takes the floorplan figure above 48% cannot keep the frozen die. The outline is then derived again at 46%, and the die goal is listed as open with the new die and its reason. The compact core is derived again at 65% whenever its floorplan figure leaves 64.5 to 65.5% (section Compact outline).
+
+Release 2.0 changes the RTL, the testbench and the layout, so it is a new major release under this rule. Its reason is the first-snapshot figure of 8.08 updates per snapshot against the goal of 10.0, and every other figure must stay as it is (10.0 in the whole mix and in every in-step mix, latencies a + 2 and a + 5). ``LANES`` stays 10, and the seven macros keep their number, size and role. Release 1.2 stays buildable from commit 62e9e11 (run 024). The runs of release 2.0 are recorded in runs/ once its RTL is in place.
 
 Floorplan
 ---------
