@@ -30,7 +30,7 @@ package bsp_model_pkg;
   localparam int ADDR_STATS_END = 'h1800;
   localparam int ADDR_CODEBOOK = 'h2000;
 
-  localparam bit [31:0] ID_VALUE = 32'h4253_5001;
+  localparam bit [31:0] ID_VALUE = 32'h4253_5002;
 
   // Threshold range, which is also the range of S in the record
   localparam int THRESHOLD_MAX = 262143;
