@@ -340,7 +340,7 @@ Release 2.0
 
 Release 2.0 adds a second codebook fetch stream, a second pop and a second dispatch a cycle, a 24-entry command queue and a one-word statistics record, which changes the architecture after the RTL freeze. The changed specification, interface description and integration notes (commit 266d463) were read against the requirements, the plan's section on release 2.0 and the plan review's findings D1 to D4, with the RTL of release 1.2 and the codebook macro's LEF in the installed kit for context. Nothing was run. The figures are arithmetic from these documents, and the entry counts of the Command entries section were also checked with a short script for runs of 28 and of 46 to 49 accepts from every first lane pair. The 2.0 RTL was not read.
 
-The first table holds the plan review's findings with the fix that the specification now gives. The second holds the cases that this reading found in the changed documents. Each gives the fix that the specification should take, and none of them is fixed yet.
+The first table holds the plan review's findings with the fix that the specification now gives. The second holds the cases that this reading found in the changed documents, with the fix that the specification then took.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ The first table holds the plan review's findings with the fix that the specifica
    * - D1
      - In the first-snapshot mix ten decisions a snapshot need 1.25 refills a cycle. The queue regions popped one hypothesis a cycle from the head of the deepest region, so refills from the queue stayed at 8 a snapshot and the second stream served only bypass cycles.
      - high
-     - Up to two hypotheses a cycle in strict order. H2 is the head entry's second hypothesis, the next entry's first or, when the deepest region holds one, the next region's head. It must have the other parity, since the lanes form two classes by beam parity, one per stream. Each region keeps seven entries in registers, and a region served from its macro gives two hypotheses a cycle (sections Dispatch and Throughput).
+     - Up to two hypotheses a cycle leave the queue in order. H2 is the head entry's second hypothesis, the next entry's first or, when the deepest region holds one, the next region's head. It must have the other parity, since the lanes form two classes by beam parity, one per stream, and each class keeps the hypotheses that have left the queue in ten skid registers until one of its lanes takes them. Each region keeps seven entries in registers, and a region served from its macro gives two hypotheses a cycle (sections Dispatch and Throughput).
      - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot`` at 10. Directed cases in ``review`` for two pops from one entry, across an entry boundary and across regions, and for an H2 held back by its parity or by an entry in the queue memory, with the order checked against the model and by ``make check-ranker``
    * - D2
      - Level-2 hypotheses accept in runs at ten a snapshot against one command a cycle. Ten active hypotheses and the end word held 11 of 16 entries, so new hypotheses waited for entries about 20 cycles into a run.
@@ -384,35 +384,35 @@ The first table holds the plan review's findings with the fix that the specifica
    * - T1
      - The Half-cycle budget section places stream B's capture registers at the ``dout1`` pins, but both outlines keep the codebook row 50 um below the core edge with the strip above it and the channels between the codebook macros under soft blockages. In R0, ``dout1[0]`` to ``dout1[31]`` lie 143 to 531 um along the north edge, and ``dout1[15]`` is 330 and 352 um from the two sides of its macro. Stream B's address pins lie on three edges, ``addr1[0:1]`` on the north edge, ``addr1[2:6]`` and ``csb1`` on the east edge and ``addr1[7:8]`` on the south edge, so one address register cannot sit at all of them. For ``u_codebook0`` and ``u_codebook1`` the nearest area open to cells is down a channel, about 750 um from the middle data pins, beyond the 300 um of met3 that the pin's 27.56 fF allows.
      - medium
-     - The Floorplan and Compact outline sections give port 1's arrangement: the width of an open strip above the codebook row or another orientation, where stream B's address and capture registers stand, the route of the 96 data wires to the odd lanes, and the clock branch to ``clk1`` on the north edge. Until then they say that the arrangement waits for the 2.0 synthesis, as the plan orders.
-     - ``make check-floorplan`` on both outlines, extended to port 1. Sign-off's capacitance and setup checks on the ``dout1`` and ``addr1`` nets. ``make check-insertion`` with the three ``clk1`` sinks
+     - The section Port 1 strip gives the arrangement: the 45 um strip above the codebook row, each capture register fixed in it above its ``dout1`` pin before placement, the route of the captured words down the channels to the odd lanes, and the clock trunk into the strip.
+     - ``make check-floorplan`` on both outlines fails unless each ``dout1`` pin drives one register in the strip within 20 um of it (bad input ``floorplan_capture_moved``). Sign-off's capacitance and setup checks on the ``dout1`` and ``addr1`` nets. ``make check-insertion`` with the three ``clk1`` sinks
    * - T2
      - Region 3 holds one hypothesis X, region 2's head is Y, and in this cycle the expander writes a family F into region 3, taken in the cycle before. Read with the region count that the release rule uses, which includes F, region 3 holds five, F is not yet in the registers, and H2 is not dispatched. Read with the registered entries, H2 is Y, and a level-2 hypothesis leaves ahead of the level-3 family that was queued at the same edge. Read like the bypass, H2 is F's first child. The order run compares commands in sequence, and the Command entries section's count of level-2 hypotheses leaving region 2 depends on the reading.
      - medium
-     - State which count the third H2 rule uses, and whether an entry that the expander writes in the cycle is a candidate for H2 in that cycle. Also say that "the next non-empty region" can be two levels up when the region between is empty.
-     - Directed case in ``review`` with that sequence, the order checked against the model and by ``make check-ranker``
+     - The section Dispatch now says that only entries in the regions' registers are candidates, that a family written in the same cycle into a deeper region keeps the next region's head back, and that the next non-empty region can lie more than one level up.
+     - ``make check-ranker``, whose scoreboard checks every hypothesis that leaves the queue against the search order in every bench run. No directed case makes this sequence at the ports
    * - T3
      - The 3-bit tag brings back O3 after eight searches. Search 1 accepts beam 6, a child of root 0. In searches 2 to 9 root 0 rejects, so beam 6 is never written again, and in search 9 its record reads "accepted" with tag 1, which matches ``STATUS.SEARCH`` bits 2:0. A word that no search has written matches the current search with probability 3/32 (a decision other than 00 and a matching tag), against 3/262,144 with the 16-bit number of release 1.2.
      - medium
-     - Widen the tag at the cost of S', for example to the command word's eight search bits with S' and the threshold range at 14 bits, or state in the interface that a record identifies its search only among the last eight and that a word not yet written cannot be told from a record.
-     - ``review``: O3's case with the two searches eight apart, and a read of an unwritten beam checked against the stated rule
+     - The tag stays at 3 bits, since a narrower S' would refuse the thresholds that the workload uses. The interface says that a record names its search only among the last eight, that an unwritten word can carry any tag, and how software tells the last search's records apart.
+     - ``registers``: a record read again after the tag wraps, eight searches later
    * - T4
      - Release 2.0 changes the statistics map and refuses thresholds that release 1.2 took, but ``ID`` stays 0x4253_5001. A driver cannot tell the releases apart, and on release 1.2 a read of 0x1004 for beam 1's record returns word 1 of beam 0.
      - low
-     - Raise the version byte of ``ID`` (0x4253_5002) and add it to the interface's table of changes.
+     - ``ID`` reads 0x4253_5002, and the interface's table of changes lists it.
      - ``registers``: reset value of ``ID``
    * - T5
      - The interface's row "Fetches on both codebook ports of the same word in one cycle" cannot occur. Codebook word m of beam b lies at address b of macro m, stream A fetches only even beams and stream B only odd ones, so the two ports never read one address during a search, and no test can make them.
      - low
-     - The row says that the case cannot meet, for that reason. The two ports reading different words of each macro in one cycle is the case to test.
-     - ``workload``: first-snapshot mix, with an assertion that both streams read in one cycle and that the addresses differ
+     - The row says that the case cannot occur, for that reason. The two ports reading in one cycle is the case that is tested.
+     - ``latency``: the first two children load at one edge, one through each port. An assertion in ``codebook_fetch`` checks the parity of each stream's beam
    * - T6
      - The Hypothesis test section still says that a threshold can be set in steps of one part in 2^29 of full scale. With thresholds limited to 2^18 - 1, a threshold near full-scale E (2^29 as that section counts it) needs a ``SHIFT`` of at least 11, so its steps are 2^11 of E, one part in 2^18 of full scale.
      - low
-     - State the steps for the limited range, one part in 2^18 of the reach 2^(18 + ``SHIFT``).
+     - The Hypothesis test section gives the steps for the limited range, one part in 2^18 of it.
      - No test. Arithmetic of the specification
    * - T7
      - The plan sets a rule for the case in which the base floorplan leaves its window of 46 to 48%: the outline is derived again at 46%, and the die goal is listed as pending with the new die. The compact core is derived again whenever it leaves 64.5 to 65.5%. Neither rule is in the specification, and its RTL freeze section still calls the outline frozen and quotes a window of 45.5 to 48%.
      - medium
-     - Add both rules to the RTL freeze and Compact outline sections, with the window that the floorplan check holds.
+     - The RTL freeze section gives both rules.
      - ``make check-floorplan`` and ``check-utilization`` on both outlines after the 2.0 synthesis
