@@ -355,12 +355,12 @@ The first table holds the plan review's findings with the fix that the specifica
      - In the first-snapshot mix ten decisions a snapshot need 1.25 refills a cycle. The queue regions popped one hypothesis a cycle from the head of the deepest region, so refills from the queue stayed at 8 a snapshot and the second stream served only bypass cycles.
      - high
      - Up to two hypotheses a cycle leave the queue in order. H2 is the head entry's second hypothesis, the next entry's first or, when the deepest region holds one, the next region's head. It must have the other parity, since the lanes form two classes by beam parity, one per stream, and each class keeps the hypotheses that have left the queue in ten skid registers until one of its lanes takes them. Each region keeps seven entries in registers, and a region served from its macro gives two hypotheses a cycle (sections Dispatch and Throughput).
-     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot`` at 10. Directed cases in ``review`` for two pops from one entry, across an entry boundary and across regions, and for an H2 held back by its parity or by an entry in the queue memory, with the order checked against the model and by ``make check-ranker``
+     - ``workload``: ``FIGURE updates_per_snapshot_first_snapshot`` at 10 with seeds 1 and 2. ``make check-ranker``, whose scoreboard checks the order of every hypothesis that leaves the queue, in runs that take two pops from one entry, across an entry boundary, across regions and through the bypass. No directed case at the ports makes a pop across an entry boundary or across regions, which is listed as a gap in the verification document
    * - D2
      - Level-2 hypotheses accept in runs at ten a snapshot against one command a cycle. Ten active hypotheses and the end word held 11 of 16 entries, so new hypotheses waited for entries about 20 cycles into a run.
      - high
      - 24 entries. The Command entries section shows that a run of 47 accepts in step from an empty queue waits for nothing, that the 48th can wait at lane pair 3 of the fifth snapshot, and that a run of 28 takes at most 10 of the 13 spare entries. The accept run at the start of a search is not derived there, and the measurement of release 2.0 has to show whether its last lanes wait.
-     - ``workload``: first-snapshot mix at ten with ``cmd_ready`` high. ``backpressure``: ``cmd_ready`` low through a run of level-2 accepts, every command once and in order. A directed run of 48 accepts in step from lane pair 0, where exactly lane pair 3 of the fifth snapshot waits
+     - ``workload``: first-snapshot mix at ten with ``cmd_ready`` high. ``backpressure``: runs of 50 accepts in step at full rate, with ``cmd_ready`` high ten updates in each of their five snapshots, and with ``cmd_ready`` low the search stopped with all 24 entries held and every command delivered once and in order
    * - D3
      - The base floorplan reads 47.53% against the window's 48%, and the compact one 65.01% against 65.5%, which leaves about 1,400 to 2,400 cells. A select between the streams at every lane costs about 1,070.
      - medium
