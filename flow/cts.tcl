@@ -27,8 +27,11 @@ set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -ri
 # builder then knows the delay behind each gate and taps the gates early. Built in one pass, it
 # tapped them at the depth of the registers and added the gate and its tree below that, so the
 # gated registers came about 0.4 ns later.
+#
+# Release 2.0's placement gave 3.19 to 3.73 ns over nine sizes, its best at 56, where the four
+# sizes of release 1.2 gave no better than 3.33 ns, so nine are tried.
 set insertion_aim 2.95
-set cluster_sizes {48 32 24 40}
+set cluster_sizes {48 32 24 40 56 64 36 28 20}
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)]
 set slow_corner [lindex $corners 0]
 set trim_distance 400
@@ -39,8 +42,59 @@ foreach inst [get_cells -hierarchical *] {
         lappend gate_nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
     }
 }
+
+# Give port 1's strip a trunk of its own
+# Port 1's capture registers and clk1 pins stand in the strip above the codebook row, the sinks
+# farthest from the clock pin. Among the port's sinks they widened the port tree and made every
+# sink about 0.4 ns later, and behind buffers at the foot of the channels the builder still tapped
+# them late. A clock buffer beside the clock pin drives them instead, through a trunk north along
+# the channel between the codebook macros nearest the pin. Its tree is built with the clock gates'
+# trees, and the buffer joins the port's net only after the port tree is built, so that the port
+# tree neither spans the strip nor delays the buffer to balance it. The strip so takes its clock
+# ahead of the rest, which costs hold margin on the paths from the capture registers to the lanes.
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set strip_sinks {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $codebook_master || ![string match *codebook* [$macro getName]]} {
+        continue
+    }
+    lappend strip_sinks [$macro findITerm clk1]
+    foreach pin [$macro getITerms] {
+        if {[string match {dout1*} [[$pin getMTerm] getName]]} {
+            foreach other [[$pin getNet] getITerms] {
+                if {[$other getInst] ne $macro} {
+                    lappend strip_sinks [[$other getInst] findITerm CLK]
+                }
+            }
+        }
+    }
+}
+foreach sink $strip_sinks {
+    if {$sink eq "NULL" || [$sink getNet] ne $clock_net} {
+        error "tree: a port 1 clock pin is not on the clock port's net"
+    }
+}
+set strip_net [odb::dbNet_create $block port1_clock]
+$strip_net setSigType CLOCK
+set strip_root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] port1_clock_root]
+[$strip_root findITerm X] connect $strip_net
+foreach sink $strip_sinks {
+    $sink disconnect
+    $sink connect $strip_net
+}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set strip_root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$strip_root getMaster] getWidth] / 2}]
+set strip_root_y [[$block getCoreArea] yMin]
+$strip_root setLocation $strip_root_x $strip_root_y
+$strip_root setPlacementStatus PLACED
+detailed_placement
+lappend gate_nets [get_nets port1_clock]
+puts [format "tree: %d port 1 clock pins on a trunk from (%.1f, %.1f)" [llength $strip_sinks] \
+    [expr {double($strip_root_x) / $units}] [expr {double($strip_root_y) / $units}]]
 set port_nets [get_nets -of_objects [lmap clock [all_clocks] {get_property $clock sources}]]
-puts "tree: [llength $gate_nets] clock gates"
+puts "tree: [llength $gate_nets] trees built first, below the clock gates and the strip trunk"
 if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
     source $::env(ROUTER_HOOKS)
 }
@@ -51,11 +105,12 @@ if {[info procs estimate_with_rules] ne ""} {
 set best_size ""
 set best_latest 1e9
 proc build_trees {size} {
-    global tree_options gate_nets port_nets slow_corner trim_distance trim_moves
+    global tree_options gate_nets port_nets slow_corner trim_distance trim_moves strip_root clock_net
     estimate_parasitics -placement
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $gate_nets
     estimate_parasitics -placement
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $port_nets
+    [$strip_root findITerm A] connect $clock_net
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
     puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s with the maximum RC rules" $size $latest $slow_corner]
