@@ -385,6 +385,8 @@ The twelve clock gates (one for each lane, the ranker and the configuration regi
 
 The tree builder holds every branch to its slowest one, and its latest sink moves by some tenths of a nanosecond between builds of one placement. Once each trial tree is built, its late branches are trimmed: the cell that heads the branch of the latest sink (a leaf buffer, a tree cell above it or a clock gate) is moved to an earlier net of the tree of the same polarity, behind the same clock gate or AXI delay cell and within 400 um, and the move is kept only if the latest sink comes earlier, or as early with fewer sinks within 3 ps of it. The trial with the earliest latest sink after its trim is built again. In release 1.2 the trim took the kept base tree (leaf clusters of 48) from 3.086 to 3.011 ns and the kept compact tree (clusters of 32) from 3.379 to 3.032 ns with the maximum RC rules (runs/022).
 
+Port 1's strip (section Port 1 strip) lies about 1.85 mm north of the clock pin, beyond every other sink. Among the port tree's sinks, its 96 capture registers and three ``clk1`` pins widened the tree and made every sink about 0.4 ns later (3.665 ns at the tree stage of the first 2.0 layout). They therefore have a trunk of their own. A clock buffer beside the clock pin drives them, the tree builder builds the trunk and its leaves with the trees below the clock gates, and the buffer joins the port's net only once the port tree is built, so that the port tree spans the same sinks as before and does not delay the buffer to balance it. The trunk runs north through the lane band and the channel between ``u_codebook1`` and ``u_codebook2``, whose middle lies within 10 um of the clock pin's x. The strip so takes its clock about 0.5 ns ahead of the registers it feeds, which the paths from the capture registers to the lanes pay in hold margin, and the paths into the macros' ``addr1`` pins in setup. Release 2.0's placement also gave later trees than release 1.2's at the four leaf cluster sizes tried before (3.33 to 3.73 ns with the maximum RC rules after the trim), and the earliest at 56, so nine sizes are tried.
+
 Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps two free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
 
 Modes
