@@ -571,7 +571,7 @@ Port 1 of a codebook macro faces away from port 0. In R0 its data pins ``dout1``
 
 The strip is 45 um tall outside the macros' 5 um halo, 16 rows. A capture register (a scan flop of 9.66 to 11.04 um) is narrower than the pitch of the data pins, so the 32 capture registers of a macro stand side by side in the strip's lowest rows, each above its pin, between the tap cells. The placement stage fixes them there before the first global placement, on the free sites nearest each pin. The half-period read path from ``dout1`` to its capture register so stays a few microns long, and only the full-period path from the capture register to the odd lanes crosses to the cells. The strip keeps its soft blockage for the global placer, because in the first compact trial the placer drew the odd lanes' phasor registers into the open strip beside the capture registers, and lane 1's multiply-accumulate path missed by 2.3 ns at placement. Repair buffers can still stand in the strip.
 
-The captured words run down the channels between the codebook macros and the channel west of ``u_codebook0``, and ``u_codebook2``'s words also along its east side, to the odd lanes. Each channel is 50 um wide between the halos, about 100 met2 tracks and 40 met4 tracks clear of the grid's straps, and carries at most the 64 wires of the two macro halves beside it and the port 1 address and selects. The clock tree builder reaches the 96 capture registers and the three ``clk1`` pins through the same channels, on met3 and met4 under the trunk rule. The floorplan check fails unless every ``dout1`` pin drives one register in the strip within 20 um of the pin.
+The captured words run down the channels between the codebook macros and the channel west of ``u_codebook0``, and ``u_codebook2``'s words also along its east side, to the odd lanes. Each channel is 50 um wide between the halos, about 100 met2 tracks and 40 met4 tracks clear of the grid's straps, and carries at most the 64 wires of the two macro halves beside it and the port 1 address and selects. The 96 capture registers and the three ``clk1`` pins take their clock through a trunk of their own, which enters the strip through the channel between ``u_codebook1`` and ``u_codebook2``, on met3 and met4 under the trunk rule (section Insertion budget). The floorplan check fails unless every ``dout1`` pin drives one register in the strip within 20 um of the pin.
 
 
 Placement density
