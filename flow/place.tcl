@@ -17,17 +17,34 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 # strip keeps its soft blockage, because the placer otherwise drew the odd lanes' phasor registers
 # into it after the capture registers and stretched the lanes' multiply-accumulate paths.
 set block [ord::get_db_block]
-set units [[$block getTech] getDbUnitsPerMicron]
-set halo [expr {round($macro_halo * $units)}]
-set taken {}
-set fixed 0
-foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $codebook_master || ![string match *codebook* [$macro getName]]} {
+set halo [expr {round($macro_halo * [[$block getTech] getDbUnitsPerMicron])}]
+set codebooks [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $codebook_master && [string match *codebook* [$inst getName]] ? $inst : [continue]}
+}]
+set floor [expr {[[[lindex $codebooks 0] getBBox] yMax] + $halo}]
+set strip_rows [lmap row [$block getRows] {expr {[[$row getBBox] yMin] >= $floor ? $row : [continue]}}]
+
+# Note the taps already in each strip row
+set taken [dict create]
+foreach row $strip_rows {
+    dict set taken $row {}
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
         continue
     }
-    set floor [expr {[[$macro getBBox] yMax] + $halo}]
-    set strip_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
-        [lmap row [$block getRows] {expr {[[$row getBBox] yMin] >= $floor ? $row : [continue]}}]]
+    set box [$inst getBBox]
+    foreach row $strip_rows {
+        set row_box [$row getBBox]
+        if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+            dict lappend taken $row [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# Take the free sites nearest each pin, by their distance along the row and up to it
+set fixed 0
+foreach macro $codebooks {
     foreach pin [$macro getITerms] {
         if {![string match {dout1*} [[$pin getMTerm] getName]]} {
             continue
@@ -39,24 +56,23 @@ foreach macro [$block getInsts] {
         }
         set width [[$register getMaster] getWidth]
         set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
-
-        # Take the free sites nearest the pin, in the lowest row of the strip that has them
-        set spot {}
+        set best ""
         foreach row $strip_rows {
             set box [$row getBBox]
+            set rise [expr {[$box yMin] - $floor}]
+            if {$best ne "" && $rise >= [lindex $best 0]} {
+                break
+            }
             set step [[$row getSite] getWidth]
-            set blockers [lmap inst [$block getInsts] {
-                set other [$inst getBBox]
-                expr {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] ? [list [$other xMin] [$other xMax]] : [continue]}
-            }]
             set start [expr {[$box xMin] + round(double($pin_x - $width / 2 - [$box xMin]) / $step) * $step}]
-            for {set reach 0} {$reach < 200 && $spot eq ""} {incr reach} {
+            for {set reach 0} {$reach * $step + $rise < ($best eq "" ? 1e12 : [lindex $best 0])} {incr reach} {
+                set spot ""
                 foreach x [list [expr {$start + $reach * $step}] [expr {$start - $reach * $step}]] {
                     if {$x < [$box xMin] || $x + $width > [$box xMax]} {
                         continue
                     }
                     set clear 1
-                    foreach span $blockers {
+                    foreach span [dict get $taken $row] {
                         lassign $span x1 x2
                         if {$x < $x2 && $x1 < $x + $width} {
                             set clear 0
@@ -64,21 +80,23 @@ foreach macro [$block getInsts] {
                         }
                     }
                     if {$clear} {
-                        set spot [list $x [$box yMin] [$row getOrient]]
+                        set spot $x
                         break
                     }
                 }
-            }
-            if {$spot ne ""} {
-                break
+                if {$spot ne ""} {
+                    set best [list [expr {$reach * $step + $rise}] $row $spot]
+                    break
+                }
             }
         }
-        if {$spot eq ""} {
+        if {$best eq ""} {
             error "place: no free site above [$macro getName]/[[$pin getMTerm] getName]"
         }
-        lassign $spot x y orientation
-        $register setOrient $orientation
-        $register setLocation $x $y
+        lassign $best - row x
+        dict lappend taken $row [list $x [expr {$x + $width}]]
+        $register setOrient [$row getOrient]
+        $register setLocation $x [[$row getBBox] yMin]
         $register setPlacementStatus FIRM
         incr fixed
     }
