@@ -152,11 +152,14 @@ report_cts -out_file $backend_report_dir/4_cts.tree.txt
 # Delay the AXI tree's root
 # The two trees share no buffer, so hold between them gets no pessimism removal. Delay cells at
 # the root of the small AXI tree bring its mean arrival near the core tree's at both corners.
-# Routing adds about 0.2 ns more to the long core trunks than to the small AXI tree at the slow
-# corner, so the AXI tree aims a tenth of a nanosecond past the core tree, within a third of the
-# limit. A cell that overshoots is swapped for the next faster one. The fastest is no smaller
-# than clkbuf_4, whose output pin stands far enough from its input pin for a via stack on each.
-set balance_offset 0.1
+# The AXI tree aims at the core tree's mean, within a third of the limit. It once aimed a tenth of
+# a nanosecond past it, because routing added about 0.2 ns more to the long core trunks, but since
+# the routed stages are extracted as sign-off does, routing moves both means alike (by -0.014 and
+# -0.024 ns in release 2.0's base layout), and a tenth past made the AXI tree's latest sink the
+# block's latest (3.295 ns after the ECO). A cell that overshoots is swapped for the next faster
+# one. The fastest is no smaller than clkbuf_4, whose output pin stands far enough from its input
+# pin for a via stack on each.
+set balance_offset 0.0
 set balance_aim 0.1
 set balance_limit 0.3
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_4}
