@@ -6,9 +6,9 @@
 # - a full-width trunk end on met3 or met4 that lies closer than the long-life spacing to another
 #   net is cut back to its via pad (the routing stage judges these ends at the wider routing
 #   spacing and leaves some that the long-life spacing allows);
-# - a met1 or met2 piece longer than the trunk report allows, from a pin's via stack to the via up
-#   to met3, is shortened by pulling that via and the met3 and met4 wires joined to it toward the
-#   pin;
+# - a met1 or met2 piece longer than the trunk report allows, or one that continues a run from a
+#   pin beyond the report's reach around that pin, from a pin's via stack to the via up to met3, is
+#   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin;
 # - a narrow jog between two parallel full-width trunk wires, which the router lays round a
 #   neighbour too close for the full width, is laid again at full width where it keeps clear.
 # No net is routed again and no cell moves. What is left is printed, and the trunk report after the
@@ -698,7 +698,64 @@ foreach net $trunk_nets {
 }
 puts "trunk eco: $mended trunk paths mended, on $kept nets kept"
 
+# Pin boxes of a net's instance pins
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set transform [[$iterm getInst] getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                $transform apply $rect
+                lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Judge a piece as the trunk report does
+# The report takes a met1 or met2 piece only where the box of its wire, ends included, lies within
+# the limit around one pin's box. Returns how far the piece may run from its end A for that, less
+# one grid step, or the limit where the piece already lies within reach, or 0 where A lies out of
+# reach of every pin.
+proc piece_reach {pins item limit} {
+    global grid
+    lassign [lindex $item 4] ax ay aext
+    lassign [lindex $item 5] bx by bext
+    set half [expr {[[lindex $item 1] getWidth] / 2}]
+    set aext [expr {$aext eq "" ? $half : $aext}]
+    set bext [expr {$bext eq "" ? $half : $bext}]
+    set box [list [expr {min($ax, $bx) - ($ax <= $bx ? $aext : $bext)}] [expr {min($ay, $by) - ($ay <= $by ? $aext : $bext)}] \
+        [expr {max($ax, $bx) + ($ax >= $bx ? $aext : $bext)}] [expr {max($ay, $by) + ($ay >= $by ? $aext : $bext)}]]
+    if {$ax == $bx} {
+        set box [list [expr {$ax - $half}] [lindex $box 1] [expr {$ax + $half}] [lindex $box 3]]
+    } else {
+        set box [list [lindex $box 0] [expr {$ay - $half}] [lindex $box 2] [expr {$ay + $half}]]
+    }
+    lassign $box x1 y1 x2 y2
+    set reach 0
+    foreach pin $pins {
+        lassign $pin px1 py1 px2 py2
+        if {$x1 >= $px1 - $limit && $y1 >= $py1 - $limit && $x2 <= $px2 + $limit && $y2 <= $py2 + $limit} {
+            return $limit
+        }
+        if {$ax - $aext < $px1 - $limit || $ax + $aext > $px2 + $limit || $ay - $aext < $py1 - $limit || $ay + $aext > $py2 + $limit} {
+            continue
+        }
+        if {$ax == $bx} {
+            set edge [expr {$by > $ay ? $py2 + $limit - $ay : $ay - ($py1 - $limit)}]
+        } else {
+            set edge [expr {$bx > $ax ? $px2 + $limit - $ax : $ax - ($px1 - $limit)}]
+        }
+        set reach [expr {max($reach, $edge - $bext - $grid)}]
+    }
+    return $reach
+}
+
 # Shorten the long pin pieces
+# A piece is long when it passes the limit, or when it ends beyond the reach of the pin from
+# which its run of met1 or met2 pieces starts.
 set shortened 0
 set left 0
 foreach net $trunk_nets {
@@ -706,21 +763,27 @@ foreach net $trunk_nets {
         continue
     }
     set items [wire_items [read_wire_ops [$net getWire]]]
+    set pins [pin_boxes $net]
     set index 0
     set pieces {}
     foreach item $items {
         if {[lindex $item 0] eq "seg" && [[lindex $item 1] getName] in {met1 met2}} {
             lassign [lindex $item 4] x1 y1
             lassign [lindex $item 5] x2 y2
-            if {abs($x2 - $x1) + abs($y2 - $y1) > $piece_limit} {
-                lappend pieces $index
+            set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            set reach [expr {max([piece_reach $pins $item $piece_limit], [piece_reach $pins [list {*}[lrange $item 0 3] [lindex $item 5] [lindex $item 4]] $piece_limit])}]
+            if {$length > $piece_limit} {
+                lappend pieces [list $index $piece_limit]
+            } elseif {$reach < $piece_limit} {
+                lappend pieces [list $index $reach]
             }
         }
         incr index
     }
     # Edit from the last piece, so that a dropped item leaves the earlier indices as they are
-    foreach index [lsort -integer -decreasing $pieces] {
-        if {[shorten_piece $net $index $piece_limit]} {
+    foreach entry [lsort -integer -decreasing -index 0 $pieces] {
+        lassign $entry index limit
+        if {[shorten_piece $net $index $limit]} {
             incr shortened
         } else {
             incr left
