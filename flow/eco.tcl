@@ -74,12 +74,16 @@ proc clock_slew_nets {} {
     }
     return $nets
 }
+# Repair setup to the release's margin
+# Routing took the compact layout of release 2.0 from +0.343 ns of setup at the tree stage to
+# +0.081 ns on a ranker path, below the release's +0.2 ns, so the stage repairs to that margin.
+set setup_margin 0.2
 lassign [worst_slacks] setup hold
 set slews [slew_violations]
 set ::clock_nets [clock_slew_nets]
 puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations over %s, %d clock leaf nets over the clock-path limit" \
     $setup $hold $slews $corners [dict size $::clock_nets]]
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
+if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
     puts "eco: no violation, the routed design goes on unchanged"
     foreach corner $corners {
         file copy -force $backend_dir/5_route.$corner.spef $backend_dir/5_eco.$corner.spef
@@ -110,7 +114,8 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} 
         # inputs up to 35 ps better than sign-off. Hold is repaired past that. Setup is repaired by
         # sizing first: in recovery attempt 5 the full repair put 1,410 buffers on 19 endpoints of the
         # compact outline, and the 8,666 nets that it routed again then lost 1.1 ns (runs/019).
-        repair_setup 0.02
+        global setup_margin
+        repair_setup $setup_margin
         repair_timing -hold -hold_margin 0.05
         set locked {}
         set changed {}
@@ -182,7 +187,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} 
         set ::clock_nets [clock_slew_nets]
         puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew violations, %d clock leaf nets over the clock-path limit" \
             $round $setup $hold $slews [dict size $::clock_nets]]
-        if {$setup >= 0 && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
+        if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && [dict size $::clock_nets] == 0} {
             break
         }
     }
