@@ -178,7 +178,7 @@ Release 2.0 synthesizes flat to 61,804 cells, of which 11,155 are registers, and
 
 The ranker is the main excess over the plan. It inserts up to two survivors a cycle into a list of 16 entries kept in score order, which takes 32 comparators of 32 bits, and it holds 32 survivors waiting for early expansion.
 
-Release 2.0's second stream, pop and dispatch and its longer command queue add about 3,500 cells, and the one-word record takes about 3,200 out of ``stats_unit``, so the flat synthesis stays within 300 cells of release 1.2's 61,586. The base floorplan reads 47.38% and the compact one 64.80%, both inside their windows, so neither outline is derived again.
+Release 2.0's second stream, pop and dispatch and its longer command queue add about 3,400 cells, and the one-word record takes about 3,200 out of ``stats_unit``, so the flat synthesis stays within 300 cells of release 1.2's 61,586. The base floorplan reads 47.38% and the compact one 64.80%, both inside their windows, so neither outline is derived again.
 
 Lane
 ~~~~
