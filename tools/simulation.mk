@@ -81,3 +81,48 @@ xcheck-case: $(XCHECK_CASE)
 	@mkdir -p $(SIMCHECKS)
 	@echo "xcheck-case: $(XCHECK_CASE) must fail"
 	@$(call simulate_fail,xcheck-case,$(SIMCHECKS)/case_xcheck.log,--no-assert $(RTL_FILES) $(XCHECK_CASE) tests/xcheck_tb.sv --top xcheck_tb,$(XCHECK_CASE))
+
+# Throughput and latency on the RTL and both netlists
+# The workload runs with two draws of its stimulus on each, and every figure of updates per
+# snapshot must reach ten; the latency run must give accept to command in 2 cycles and accept to
+# child in 5. WORKLOAD_RTL lets a bad case replace the RTL.
+.PHONY: check-workload check-workload-case
+WORKLOAD_SEEDS := 1 2
+WORKLOAD_RTL ?= $(RTL_FILES)
+WORKLOAD_NETLISTS ?= $(SETUP)/synth/bsp.v $(SIM_NETLIST)
+WORKLOAD_CASE := tests/cases/simulation/single_dispatch.patch
+judge_workload = awk -v run="$(1)" ' \
+    /^FIGURE updates_per_snapshot/ { figures++; if ($$3 + 0 < 10.0) { print "workload: FAIL, " run ": " $$2 " " $$3 " below 10.0"; bad = 1 } } \
+    /^FIGURE accept_to_command_cycles/ { figures++; if ($$3 + 0 > 2) { print "workload: FAIL, " run ": " $$2 " " $$3 " above 2"; bad = 1 } } \
+    /^FIGURE accept_to_child_cycles/ { figures++; if ($$3 + 0 > 5) { print "workload: FAIL, " run ": " $$2 " " $$3 " above 5"; bad = 1 } } \
+    /^BENCH PASS/ { passed = 1 } \
+    END { if (!passed) { print "workload: FAIL, " run ": no BENCH PASS"; bad = 1 } \
+          if (!figures) { print "workload: FAIL, " run ": no figure"; bad = 1 } \
+          if (!bad) print "workload: " run ": " figures " figures met"; exit bad }' $(2)
+
+check-workload: $(WORKLOAD_NETLISTS)
+	@mkdir -p $(SIMCHECKS)
+	@status=0; \
+	for source in rtl $(WORKLOAD_NETLISTS); do \
+	    files=$$source; name=$$(basename $$source .v); \
+	    [ $$source = rtl ] && files="$(WORKLOAD_RTL)"; \
+	    for run in $(addprefix workload:seed=,$(WORKLOAD_SEEDS)) latency; do \
+	        log=$(SIMCHECKS)/workload_$${name}_$${run//[:=]/_}.log; \
+	        echo "workload: $$name +test=$${run//:/ +}"; \
+	        $(call simulate,$$log,$$files $(BENCH_FILES) --top bsp_tb +test=$${run//:/ +} +period_ns=13.02) > /dev/null; \
+	        $(call judge_workload,$$name $$run,$$log) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# The same on an RTL that dispatches one hypothesis a cycle, which must fail
+check-workload-case: $(WORKLOAD_CASE)
+	@echo "check-workload-case: $(WORKLOAD_CASE) must fail"
+	@rm -rf $(SIMCHECKS)/workload_case && mkdir -p $(SIMCHECKS)/workload_case && cp -r rtl $(SIMCHECKS)/workload_case/
+	@patch --quiet -d $(SIMCHECKS)/workload_case -p1 < $(WORKLOAD_CASE)
+	@if $(MAKE) --no-print-directory check-workload WORKLOAD_NETLISTS= WORKLOAD_RTL="$(addprefix $(SIMCHECKS)/workload_case/,$(RTL_FILES))" \
+	    > $(SIMCHECKS)/workload_case.log 2>&1; then echo "check-workload-case: FAIL, the single dispatch passed"; exit 1; fi
+	@sed -n 's/^# expect: //p' $(WORKLOAD_CASE) | while read -r expected; do \
+	    grep -q -E -- "$$expected" $(SIMCHECKS)/workload_case.log || { echo "check-workload-case: FAIL, it did not fail with: $$expected"; exit 1; }; \
+	done
+	@echo "check-workload-case: $(WORKLOAD_CASE) failed as expected"
