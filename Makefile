@@ -219,7 +219,7 @@ function:
 # The compact outline shares the synthesis and goes through placement, its floorplan check with
 # its failing cases, and the early sign-off.
 ci: function check-ranker check-ranker-case check-review-case place check-floorplan check-sram-inputs check-cases early equivalence \
-    equivalence-case scan-sim scan-sim-case xcheck xcheck-case ci-compact
+    equivalence-case scan-sim scan-sim-case xcheck xcheck-case check-workload check-workload-case ci-compact
 
 ci-compact: $(SETUP)/synth/bsp.v
 	@$(MAKE) --no-print-directory OUTLINE=compact place check-floorplan check-cases early
@@ -234,7 +234,7 @@ signoff: finish views
 	$(call timed,signoff run signoff/bsp.toml $(SIGNOFF_VARS) -j $(NUM_THREADS) $(SIGNOFF_OPTIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-backend || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory scan-sim xcheck SCAN_NETLIST_FROM=$(BACKEND)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-sim xcheck check-workload SCAN_NETLIST_FROM=$(BACKEND)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
 	echo "signoff: every check ran to its verdict"
 
