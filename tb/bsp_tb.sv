@@ -2765,6 +2765,66 @@ module bsp_tb;
     search_check();
   endtask
 
+  // One free command entry shared by the two classes, with cmd_ready low.
+  // Twenty-two searches whose one root rejects leave their end words in the
+  // queue, so that a search of six roots (D = 0) has one entry besides its own
+  // end word's. Every root rejects and gives the entry back, so the search
+  // must end while cmd_ready is still low. The even class takes the entry
+  // whenever both classes want it, which puts roots 1 and 3 in the odd skid
+  // registers, and the odd roots then take it in turn once no even root is left.
+  task automatic order_last_entry();
+    bit [31:0] ends[$];
+    int waited;
+    progress("one free command entry for both classes while cmd_ready is low");
+    program_steered_levels(4);
+    random_phases();
+    cmd_hold = 1;
+
+    // Fill the queue with end words
+    repeat (COMMAND_ENTRIES - 2) begin
+      program_setup(1, 0);
+      plan_clear();
+      load_plan();
+      search_begin(stimulus::quadrant_snapshot(plan_phase));
+      check_plan();
+      ends.push_back(model.expected_end);
+      stream_enable = 1;
+      wait_busy_clear(2000);
+      stream_stop();
+      model.finish_search();
+      check_records();
+    end
+
+    // Run six roots on the last entry
+    program_setup(6, 0);
+    plan_clear();
+    load_plan();
+    search_begin(stimulus::quadrant_snapshot(plan_phase));
+    check_plan();
+    ends.push_back(model.expected_end);
+    progress(search_summary());
+    stream_enable = 1;
+    wait_busy_clear(4000);
+    stream_stop();
+    if (cmd_log.size() != 0) fail("command taken while cmd_ready was low");
+
+    // Take the end words of all the searches in order
+    cmd_hold = 0;
+    waited = 0;
+    while (cmd_log.size() < ends.size() && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cmd_log.size() != ends.size()) fail($sformatf("%0d words taken after cmd_ready rose, expected %0d end words", cmd_log.size(), ends.size()));
+    else
+      foreach (ends[i])
+        if (cmd_log[i].word != ends[i]) fail($sformatf("word %0d taken is 0x%h, expected end word 0x%h", i, cmd_log[i].word, ends[i]));
+    model.finish_search();
+    check_counters();
+    check_records();
+    cmd_log.delete();
+  endtask
+
   // Accept to child without contention from lane 1, the odd E pipeline. Root 0
   // truncates in lane 0 on the same snapshot, and root 1 accepts. Its first
   // child must take part in a snapshot that starts at a + 5, as from lane 0.
@@ -2856,6 +2916,7 @@ module bsp_tb;
     order_region_memory();
     order_full_queue();
     order_credit_pairs();
+    order_last_entry();
   endtask
   // ---------------------------------------------------------------
   // AXI requests that meet an executing read or a core reset
