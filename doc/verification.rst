@@ -33,7 +33,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=random`` (seeds 1 to 3)
      - Full-scale snapshots and phasors, levels set from the data with thresholds inside the recorded range, the statistic clamped in the record at both ends
    * - ``+test=order``
-     - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions
+     - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions. Last, a search of six roots that all reject, with one command entry free beside its end word and ``cmd_ready`` low, which must end before ``cmd_ready`` rises (section Changes for release 2.0)
    * - Places searches, at the end of ``+test=order``
      - Ranker places under ties and mixed levels. Twenty-four level-1 survivors of one score fill the ranker, back to back and with gaps of 40 cycles, so that every arrival ties with the places ahead of it. Then eight searches (R = 6, D = 3) in which every level-1 beam accepts with a high score and a quarter to all of the level-2 beams accept with a low one, so that a lone survivor of the deepest level sits at a low place while the regions above it are full. The bench checks these searches as sets, and the scoreboard of ``make check-ranker`` checks their release order (section Draw with seed 3)
    * - Crowding searches, at the end of ``+test=backpressure``
@@ -70,6 +70,8 @@ Release 2.0 changes the statistics record, the threshold registers, the lane cla
      - With 24 entries the search of release 1.2 never runs out of entries
    * - The parked-prefetch test (N3) plans beams 7 and 15 to truncate after eight and expects beam 25 in the prefetch register of lane 1
      - Odd beams go only to odd lanes, so beam 25 is parked behind the first two odd children
+   * - One free command entry for both classes, at the end of the order run. With ``cmd_ready`` low, 22 searches whose one root rejects leave their end words in the queue, so a search of six roots (R = 6, D = 0) starts with one entry free beside its own end word's. Every root rejects and gives the entry back, so ``BUSY`` must clear while ``cmd_ready`` is still low. Once it rises, the 23 end words must leave in the order of their searches. The even class takes the entry whenever both classes want it, which puts roots 1 and 3 in the odd skid registers, and the odd roots then take it in turn with no even root left
+     - The specification's sections Dispatch and Command entries: a class sends to an empty lane when an entry is free, the even class takes a single entry that both classes want, and a reject returns its entry at once. No run had the odd class send to an empty lane with fewer than three entries free, so survivor 22 of the default draw at commit e0f6d41 was not caught (section Coverage and mutants)
    * - New cases: threshold range, accept at the largest threshold, tag wrap (registers run), both children of a bypass loaded at one edge (latency run), accept runs with ``cmd_ready`` high and low, record reads during them, searches started straight after an end (backpressure run), a core reset with both streams busy (resets run)
      - Findings D2 and D4 and the release 2.0 cases of the plan
 
@@ -324,6 +326,31 @@ The queue entries of whole families (commit 4b5084d) moved the default draw. At 
      - Not caught, and no test can catch it. The ranker offers a survivor only to a region that holds fewer than four hypotheses. Every entry in a queue memory, or read from it and not yet in the buffer, holds four hypotheses: a shorter entry comes only from a bypass, which needs an empty region and so goes to the buffer, and the roots stay in region 0. A region that is open so has nothing in its memory or on its way back and fewer than seven buffered entries, and takes the family into its buffer at once. ``write_ready`` is therefore high whenever an offer is made, and the stuck input changes nothing
 
 A probe bound into the queue regions and the scheduler, run once with sign-off's bench simulator on commit ad10988 and not kept, confirmed these bounds in the workload, latency, backpressure, resets, review, order and random (seeds 1 to 3) runs. Region 0 never offered a write to its memory and never loaded past place 0, and of 7 to 442 edges with an offer per run none met ``write_ready`` low. A family did meet a prefetch read of its macro in region 3 (early expansions, 5 times in the workload, 2 in the order and backpressure runs and 7 in the review run), but never in region 2.
+
+Release 2.0 moved the default draw again. On the integrated RTL and bench of commit e0f6d41 it caught 27 of 30 and 18 of 20, below the bar of 28 of 30 that the release needs, with survivors 18, 19 and 22 of the whole design and 103 and 108 of the control logic (``signoff run signoff/bsp.toml --only mutants``). The case of one free command entry in the order run catches survivor 22. The other four were answered from the flattened copy of the design that sign-off mutates, which shows the one instance each of 18 and 19 changes, and from simulations of copies of the RTL with each fault applied by hand and the design's assertions removed, as sign-off removes them, under the simulator that sign-off's bench check uses. In each of the twelve runs a module bound into ``bsp`` hashed every output port at every core edge from the end of the power-up reset. With survivors 18, 19 and 103 every run passed and every hash equalled that of the unchanged RTL (bench of commit bb2be7f). A probe bound into the scheduler, run in the twelve runs of the bench of commit e0f6d41, saw the condition of survivor 108 at no edge.
+
+.. list-table:: Survivors of the default draw, commit e0f6d41
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 18
+     - Region 0 never writes its queue memory (``!port_busy[r % 2]`` stuck at 0 in ``memory_write``, in the instance of region 0 only, whose output feeds ``stored`` and ``write_pointer`` of region 0). This is survivor 17 of commit c0fc352
+     - Cannot change an output. Region 0 takes only the entry of the roots, once a search and while it is empty, so its write always goes to its register buffer and ``memory_write`` of region 0 is never high. Regions 2 and 3 reach their macros in the workload and resets runs, and the same fault applied to all four regions fails the order and workload runs
+   * - 19
+     - Every arrival in the odd class also writes place 9 of the odd skid registers (the comparison ``4'h9 == skid_count[1] - send[1]`` stuck at 1, in the instance of class 1 and place 9 only)
+     - Cannot change an output. Place 9 holds a hypothesis only while all ten odd skid registers are full, and no hypothesis leaves the queue toward a class whose skid registers are full. The arrival that fills place 9 writes it in both designs, and the next send from a full set moves it to place 8, after which place 9 is read only once it has been filled again. The same fault on every place of both classes fails the workload, backpressure, order and random runs
+   * - 22
+     - The odd class checks for a free command entry against the grants and the even reserve with bit 1 of their sum inverted
+     - Caught by ``+test=order`` ("one free command entry for both classes"): ``BUSY`` does not clear, because the odd roots never get the one free entry, and only 22 of the 23 end words leave once ``cmd_ready`` rises
+   * - 103
+     - The chip select of ``u_queue1`` held active
+     - Cannot change an output, as for commit c0fc352 above. The idle edges become reads that nothing captures, and the one write that it adds, at the first edge of a core reset, goes to a word that is written again before it is read. ``make check-ranker``, which failed on this fault at commit c0fc352, was not run again here
+   * - 108
+     - The next region above the deepest is taken to be the one just above it, whether or not it is empty (``!region_empty[r]`` stuck at 1 in ``next_region``)
+     - Not caught. The fault acts only when the deepest non-empty region holds one hypothesis, the region just above it is empty, and a region further up has its head in its registers with the other parity. H2 then waits, and leaves as H1 a cycle or more later. The order of dispatch stays the same, so the commands, records and counters do too, and only the edge at which one hypothesis is loaded moves. No run reaches the condition. A port test needs a search in which region 3 or 2 drains to one hypothesis while the region above it is empty and a shallower one still holds hypotheses, with a snapshot started at the edge that separates the two loads, as in the odd-lane latency case of the order run, or with ``cmd_ready`` held low so that the first hypothesis can leave only together with the second. Such a search was not worked out
 
 When the workload stopped failing on a rate below ten, mutant 25 of the default draw survived. It hides lane 8 from the dispatch rule, so that lane 8 never runs a hypothesis and every mix reaches only 0.9 of its occupancy. The dispatch check at the start of the workload catches it with nine updates a snapshot. On commit d9782cd the coverage and mutant checks pass again, with survivors 16 and 103 only.
 
