@@ -327,7 +327,7 @@ The queue entries of whole families (commit 4b5084d) moved the default draw. At 
 
 A probe bound into the queue regions and the scheduler, run once with sign-off's bench simulator on commit ad10988 and not kept, confirmed these bounds in the workload, latency, backpressure, resets, review, order and random (seeds 1 to 3) runs. Region 0 never offered a write to its memory and never loaded past place 0, and of 7 to 442 edges with an offer per run none met ``write_ready`` low. A family did meet a prefetch read of its macro in region 3 (early expansions, 5 times in the workload, 2 in the order and backpressure runs and 7 in the review run), but never in region 2.
 
-Release 2.0 moved the default draw again. On the integrated RTL and bench of commit e0f6d41 it caught 27 of 30 and 18 of 20, below the bar of 28 of 30 that the release needs, with survivors 18, 19 and 22 of the whole design and 103 and 108 of the control logic (``signoff run signoff/bsp.toml --only mutants``). The case of one free command entry in the order run catches survivor 22. The other four were answered from the flattened copy of the design that sign-off mutates, which shows the one instance each of 18 and 19 changes, and from simulations of copies of the RTL with each fault applied by hand and the design's assertions removed, as sign-off removes them, under the simulator that sign-off's bench check uses. In each of the twelve runs a module bound into ``bsp`` hashed every output port at every core edge from the end of the power-up reset. With survivors 18, 19 and 103 every run passed and every hash equalled that of the unchanged RTL (bench of commit bb2be7f). A probe bound into the scheduler, run in the twelve runs of the bench of commit e0f6d41, saw the condition of survivor 108 at no edge.
+Release 2.0 moved the default draw again. On the integrated RTL and bench of commit e0f6d41 it caught 27 of 30 and 18 of 20, below the bar of 28 of 30 that the release needs, with survivors 18, 19 and 22 of the whole design and 103 and 108 of the control logic (``signoff run signoff/bsp.toml --only mutants``). The case of one free command entry in the order run catches survivor 22. The other four were answered from the flattened copy of the design that sign-off mutates, which shows the one instance each of 18 and 19 changes, and from simulations of copies of the RTL with each fault applied by hand and the design's assertions removed, as sign-off removes them, under the simulator that sign-off's bench check uses. In each of the twelve runs a module bound into ``bsp`` hashed every output port at every core edge from the end of the power-up reset. With survivors 18, 19 and 103 every run passed and every hash equalled that of the unchanged RTL (bench of commit bb2be7f). A probe bound into the scheduler, run in the twelve runs of the bench of commit e0f6d41, saw the condition of survivor 108 at no edge. With the case, ``signoff run signoff/bsp.toml -j 4 --only mutants`` on commit 7f700aa (bench of commit bb2be7f) catches 28 of 30 and 18 of 20, which meets the release's bar, with survivor 22 caught in the order run and survivors 18, 19, 103 and 108 as below. The twelve bench runs pass on the same commit, and the order run, the one that changed, took 3.0 s against 3.8 s before the case on a busier machine, with its simulated time still under 5 ms.
 
 .. list-table:: Survivors of the default draw, commit e0f6d41
    :header-rows: 1
