@@ -33,7 +33,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=random`` (seeds 1 to 3)
      - Full-scale snapshots and phasors, levels set from the data with thresholds inside the recorded range, the statistic clamped in the record at both ends
    * - ``+test=order``
-     - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding fifteen accepts and the end word fifteen times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 15 accepts and 18 decisions. Last, a search of six roots that all reject, with one command entry free beside its end word and ``cmd_ready`` low, which must end before ``cmd_ready`` rises (section Changes for release 2.0)
+     - Release order at the ports. In three searches six roots accept on one snapshot, with gaps long enough that every dispatch ends before the next snapshot, so each release fills the next four lane slots in lane order and the children's commands leave in release order. Roots 0 and 1 hold the two best scores and go first. Their eight children keep region 1 at four hypotheses or more until five of them are dispatched, so roots 2 to 5 all wait in the ranker at the third release. The commands must match the specification's order exactly: with near scores and a tie one edge apart, with ties within one edge, and with scores above 2^17. Also 24 level-1 survivors with scores above 2^17, region 3 filled past its seven registers by early expansions and read back from its queue memory, the command queue holding 23 accepts and the end word 24 times (so that the full queue meets every place of its storage), and two entries freed at once to ten waiting lanes with ``cmd_ready`` low, after which the search must stop at exactly 23 accepts and 28 decisions. Last, a search of six roots that all reject, with one command entry free beside its end word and ``cmd_ready`` low, which must end before ``cmd_ready`` rises (section Changes for release 2.0)
    * - Places searches, at the end of ``+test=order``
      - Ranker places under ties and mixed levels. Twenty-four level-1 survivors of one score fill the ranker, back to back and with gaps of 40 cycles, so that every arrival ties with the places ahead of it. Then eight searches (R = 6, D = 3) in which every level-1 beam accepts with a high score and a quarter to all of the level-2 beams accept with a low one, so that a lone survivor of the deepest level sits at a low place while the regions above it are full. The bench checks these searches as sets, and the scoreboard of ``make check-ranker`` checks their release order (section Draw with seed 3)
    * - Crowding searches, at the end of ``+test=backpressure``
