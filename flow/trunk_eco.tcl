@@ -10,7 +10,8 @@
 #   pin beyond the report's reach around that pin, from a pin's via stack to the via up to met3, is
 #   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin;
 # - a narrow jog between two parallel full-width trunk wires, which the router lays round a
-#   neighbour too close for the full width, is laid again at full width where it keeps clear.
+#   neighbour too close for the full width, is laid again at full width where it keeps clear,
+#   each jog of a net on its own.
 # No net is routed again and no cell moves. What is left is printed, and the trunk report after the
 # final stage judges the result.
 
@@ -792,10 +793,44 @@ foreach net $trunk_nets {
 }
 puts "trunk eco: $shortened pin pieces shortened, $left left"
 
+# Group a net's narrow pieces into jogs
+# Pieces that share an end belong to one jog. A trunk that steps across by one track again and
+# again has a narrow jog at each step, and each is laid again on its own. Returns the ends of each
+# jog's pieces.
+proc jog_groups {net points} {
+    set items [wire_items [read_wire_ops [$net getWire]]]
+    set pieces {}
+    foreach item $items {
+        if {[lindex $item 0] eq "seg" && [lindex $item 3] eq "NULL" && [[lindex $item 1] getName] in {met3 met4} &&
+            ([lrange [lindex $item 4] 0 1] in $points || [lrange [lindex $item 5] 0 1] in $points)} {
+            lappend pieces [list [lrange [lindex $item 4] 0 1] [lrange [lindex $item 5] 0 1]]
+        }
+    }
+    set groups {}
+    foreach piece $pieces {
+        set joined [list {*}$piece]
+        set rest {}
+        foreach group $groups {
+            if {[lindex $piece 0] in $group || [lindex $piece 1] in $group} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        set groups [list {*}$rest [lsort -unique $joined]]
+    }
+    if {![llength $groups]} {
+        return [list $points]
+    }
+    return $groups
+}
+
 # Lay the narrow jogs again
 set jogs 0
 dict for {net points} [trunk_faults $trunk_nets $piece_limit] {
-    incr jogs [slide_jogs $net $points]
+    foreach group [jog_groups $net $points] {
+        incr jogs [slide_jogs $net $group]
+    }
 }
 puts "trunk eco: $jogs narrow jogs laid again at full width"
 
