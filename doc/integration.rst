@@ -31,7 +31,7 @@ Views
      - Abstract: outline, pins, and every used layer blocked over the die
      - ``flow/views.tcl`` (``write_abstract_lef``)
    * - ``bsp.ss_100C_1v60.lib``, ``bsp.ff_n40C_1v95.lib``
-     - Timing model of the block at each corner, with the clocks' insertion delays. Delays and insertion are held without the long-life derates, and the setup, hold, period and pulse-width limits carry them. The slow model is written with the wire resistance scaled by 1.05/1.1235
+     - Timing model of the block at each corner, with the clocks' insertion delays. Delays and insertion are held without the long-life derates, and the setup, hold, period and pulse-width limits carry them. The slow model is written with the resistance of every wire but the clock nets' scaled by 1.05/1.1235
      - ``flow/views.tcl`` (``write_timing_model``), one session for each corner
    * - ``bsp.func.sdc``, ``bsp.shift.sdc``
      - The functional and scan-shift constraints, written out flat
@@ -102,7 +102,7 @@ Checking the views
 * for each output, its latest and earliest delay from the clock at its pin;
 * for each clock, its earliest and latest insertion to the register clock pins, its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
 
-Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics whose resistances are scaled by 1.05/1.1235, and the top's cell derate then gives the wires the net derate. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics whose resistances are scaled by 1.05/1.1235, and the top's cell derate then gives the wires the net derate. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The clock nets keep their resistance in the slow model from release 2.0 on. Its strip trunk feeds the block's earliest sinks through long wires, and with them scaled the slow model's earliest insertion came 25 ps early. Unscaled, the slow model's insertion of ``clk`` reads 16 ps early at its least and 17 ps late at its most in the base outline (run 026). The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
 In run 022, the release run of release 1.2, ``make check-views`` compared 360 arcs at each corner of the base outline, with these largest differences (model less block):
 

@@ -70,17 +70,38 @@ if {$view eq "abstract"} {
             ![regexp -line {^set_timing_derate -late -net_delay ([0-9.]+)$} $text - net_late]} {
             error "views: no late cell and net derates in $setup_dir/longlife.sdc"
         }
+        #
+        # The clock nets keep their resistance. The early derates give the wires no scaling, and
+        # release 2.0's strip trunk, whose long wires feed the block's earliest sinks, made the
+        # scaled model's earliest insertion 25 ps early. Left as they are, the clock wires give the
+        # late insertion a few picoseconds of pessimism instead.
         set ratio [expr {$net_late / $cell_late}]
+        set block [ord::get_db_block]
         set source [open $spef]
         set scaled [open $final_dir/bsp.$view.model.spef w]
+        set names [dict create]
+        set in_map 0
         set in_res 0
+        set clock_net 0
         set count 0
+        set kept 0
         while {[gets $source line] >= 0} {
+            if {[string match {\*NAME_MAP*} $line]} {
+                set in_map 1
+            } elseif {$in_map && [regexp {^(\*\d+)\s+(\S+)\s*$} $line - index name]} {
+                dict set names $index [string map {\\ {}} $name]
+            } elseif {[regexp {^\*D_NET\s+(\S+)} $line - index]} {
+                set in_map 0
+                set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+                set net [$block findNet $name]
+                set clock_net [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+                incr kept $clock_net
+            }
             if {[string match {\*RES*} $line]} {
                 set in_res 1
             } elseif {[string match {\**} $line]} {
                 set in_res 0
-            } elseif {$in_res && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line - head value] && [string is double -strict $value]} {
+            } elseif {$in_res && !$clock_net && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line - head value] && [string is double -strict $value]} {
                 set line $head[format %.6g [expr {$value * $ratio}]]
                 incr count
             }
@@ -91,9 +112,12 @@ if {$view eq "abstract"} {
         if {$count == 0} {
             error "views: no resistance scaled in $spef"
         }
-        puts [format "views: %d resistances scaled by %.4f for the slow model" $count $ratio]
+        if {$kept == 0} {
+            error "views: no clock net found in $spef"
+        }
+        puts [format "views: %d resistances scaled by %.4f for the slow model, %d clock nets kept" $count $ratio $kept]
         set spef $final_dir/bsp.$view.model.spef
-        set held "delays and clock insertion without the long-life derates, wire resistance scaled by [format %.4f $ratio] so that the cell derate gives the wires the net derate"
+        set held "delays and clock insertion without the long-life derates, wire resistance of all but the clock nets scaled by [format %.4f $ratio] so that the cell derate gives the wires the net derate"
     }
     read_spef $spef
     write_timing_model -corner $view -library_name bsp_$view $final_dir/bsp.$view.lib
