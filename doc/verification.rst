@@ -124,9 +124,9 @@ Each mix prints ``updates_per_snapshot_`` and ``lane_occupancy_`` with the suffi
      - 1.000
      - 8.080
 
-With the prefetch registers and the queue entries of whole families, every mix but the first-snapshot mix reaches ten updates per snapshot for every seed. The first-snapshot mix stays at the specification's bound of 8, and is listed in signoff/pending against the requirement's ten. Its 8.080 lies just above the bound because its window of 25 snapshots opens with hypotheses already waiting in the lanes' prefetch registers. ``signoff run --only bench`` on the same commit gives the same figures for its one seed.
+With the prefetch registers and the queue entries of whole families, every mix but the first-snapshot mix reaches ten updates per snapshot for every seed. In release 1.2 the first-snapshot mix stayed at that release's bound of 8, listed in signoff/pending against the requirement's ten. Its 8.080 lay just above the bound because its window of 25 snapshots opens with hypotheses already waiting in the lanes' prefetch registers. ``signoff run --only bench`` on the same commit gave the same figures for its one seed.
 
-Release 2.0 was run on a local merge of the RTL branches of the two fetch streams (commit 22b6a30) and of the one-word record (commit 3052f7c), with the port-1 tie-off of the statistics macros added by hand where the two met, and the bench of this branch, built as sign-off's bench check builds it (Verilator with ``--binary --timing``). ``+test=workload`` gives 10.000 updates per snapshot in every mix, the first-snapshot mix included, and lane occupancy 1.000, with ``+seed=1`` and ``+seed=2``. The latency run gives a + 2 and a + 5. These figures are not yet those of a commit of the integrated RTL.
+Release 2.0 was run on a local merge of the RTL branches of the two fetch streams (commit 22b6a30) and of the one-word record (commit 3052f7c), with the port-1 tie-off of the statistics macros added by hand where the two met, and the bench of this branch, built as sign-off's bench check builds it (Verilator with ``--binary --timing``). ``+test=workload`` gives 10.000 updates per snapshot in every mix, the first-snapshot mix included, and lane occupancy 1.000, with ``+seed=1`` and ``+seed=2``. The latency run gives a + 2 and a + 5. On the integrated RTL of commit 57acc44 the same figures came from ``signoff run --only bench`` (every mix 10, latencies 2 and 5) and from the simulator with seeds 1 and 2 (``make check-workload``, which also runs the synthesized and the placed netlists and must see every figure of updates per snapshot at 10.0 or more; its failing case, one dispatch a cycle, gives 8.043 in the first-snapshot mix).
 
 On the same RTL, an accept run of five snapshots sent right after the roots' snapshot, before region 2 had filled, made 44 updates instead of 50. The specification derives ten a snapshot only with hypotheses waiting and leaves the run at the start of a search open, so the case now begins after two snapshots sent one at a time, where it makes 50.
 
@@ -473,7 +473,7 @@ Not covered
 
 Release 2.0:
 
-* Finding D1 has no directed case at the ports yet. Two pops in one cycle across an entry boundary need an entry with an odd number of hypotheses left, which arises only when one dispatch of a cycle went alone (its partner's class full, or one command entry free for two empty lanes), and across regions they need the deepest region to hold exactly one. No search was worked out in which the order of such pops shows in the command order. Two pops from one entry, and the alternating parities of the order, are exercised in every run. The ranker scoreboard of ``make check-ranker`` checks the order of every dispatch, but it was not run on the 2.0 RTL.
+* Finding D1 has no directed case at the ports yet. Two pops in one cycle across an entry boundary need an entry with an odd number of hypotheses left, which arises only when one dispatch of a cycle went alone (its partner's class full, or one command entry free for two empty lanes), and across regions they need the deepest region to hold exactly one. No search was worked out in which the order of such pops shows in the command order. Two pops from one entry, and the alternating parities of the order, are exercised in every run. The ranker scoreboard of ``make check-ranker`` checks the order of every hypothesis that leaves the queue, and its eleven runs passed on the 2.0 RTL in the CI run of commit 87a37f3.
 * The same codebook address on both ports in one cycle cannot be reached: both streams would have to fetch one beam, and a beam of one parity is fetched on one stream only, once a search. The latency run checks both ports reading in one cycle instead.
 * Two records to one statistics macro in one cycle cannot be reached, because the records of one cycle come from the two E pipelines, which serve lanes of different parity. Records of one macro in consecutive cycles come from lanes 2c and 2c + 2 deciding on one snapshot, which every search with snapshots back to back contains, and every record is compared with the model.
 * The write register of one record per macro is at its bound whenever a lane pair decides, in every search. The ports cannot show that it never holds two.
