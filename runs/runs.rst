@@ -286,5 +286,7 @@ Records
 * 022-release-1.2-signoff.rst: attempt 6 taken into the flow, the compact routing stop, the scan inputs' port buffers and a detoured clock leaf net mended, ``make signoff`` of release 1.2 for both outlines from clean checkouts, and the figures against release 1.1.
 * 023-port-path-and-routed-cases.rst: why the compact outline's ``cmd_ready`` port path lost a nanosecond against release 1.1, and the routed bad inputs on both layouts of release 1.2.
 * 024-signoff-after-run-023.rst: ``make signoff`` of both outlines from a clean checkout after run 023's changes, held to run 022's record, and the routed bad inputs on its layouts.
+* 025-release-2.0-layout.rst: release 2.0's port 1 strip, the clock trunk of its own and the leaf cluster sizes, the AXI tree's aim, trunk pieces out of a pin's reach and jogs laid one by one, and the ECO's setup margin.
+* 026-release-2.0-signoff.rst: ``make signoff`` of release 2.0 for both outlines from a clean checkout, the release bars, and the figures against release 1.2.
 
-runs/signoff.csv holds the figures of run 022 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%.
+runs/signoff.csv holds the figures of run 026 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 022's figures, those of release 1.2, are in the record at commit fd5b3ef.
