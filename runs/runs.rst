@@ -257,6 +257,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.72% and 69.67%
+   * - 025
+     - 57acc44 to 87a37f3
+     - release 2.0 trials: placement, tree stage, and routed layouts of both outlines
+     - 73,989 and 73,873 placed
+     - +0.545 and +0.081 by the flow before the last mends
+     - 0
+     - +0.074 and +0.092 by the flow
+     - none
+     - 0
+     - 47.38% and 64.80% at the floorplan
+   * - 026
+     - 87a37f3
+     - sign-off from a clean checkout, both outlines, record written
+     - 71,997 and 71,960
+     - +0.380 and +0.210 by sign-off
+     - 0
+     - +0.085 and +0.084 by sign-off
+     - none
+     - 0
+     - 50.75% and 69.54%
 
 Records
 -------

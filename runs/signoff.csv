@@ -8,24 +8,24 @@ bsp,bench_lane_occupancy_in_step_3,1
 bsp,bench_lane_occupancy_in_step_4,1
 bsp,bench_lane_occupancy_staggered_mix,1
 bsp,bench_updates_per_snapshot,10
-bsp,bench_updates_per_snapshot_first_snapshot,8.08
+bsp,bench_updates_per_snapshot_first_snapshot,10
 bsp,bench_updates_per_snapshot_in_step_2,10
 bsp,bench_updates_per_snapshot_in_step_3,10
 bsp,bench_updates_per_snapshot_in_step_4,10
 bsp,bench_updates_per_snapshot_staggered_mix,10
-bsp,cell_area_um2,782503
+bsp,cell_area_um2,783996
 bsp,core_area_um2,5.21014e+06
 bsp,die_area_um2,5.30914e+06
 bsp,excepted_endpoints,124
 bsp,exceptions,8
-bsp,hold_slack_ns,0.081497
+bsp,hold_slack_ns,0.085354
 bsp,max_delays_ns,6.51
 bsp,period_ns,13.02
-bsp,power_mw,64.5917
-bsp,setup_slack_ns,0.363595
-bsp,synth_cells,61586
-bsp,timed_endpoints,46236
-bsp,wire_length_um,3.4947e+06
+bsp,power_mw,70.3661
+bsp,setup_slack_ns,0.380216
+bsp,synth_cells,61797
+bsp,timed_endpoints,45368
+bsp,wire_length_um,3.69491e+06
 bsp-compact,bench_accept_to_child_cycles,5
 bsp-compact,bench_accept_to_command_cycles,2
 bsp-compact,bench_lane_occupancy,1
@@ -35,21 +35,21 @@ bsp-compact,bench_lane_occupancy_in_step_3,1
 bsp-compact,bench_lane_occupancy_in_step_4,1
 bsp-compact,bench_lane_occupancy_staggered_mix,1
 bsp-compact,bench_updates_per_snapshot,10
-bsp-compact,bench_updates_per_snapshot_first_snapshot,8.08
+bsp-compact,bench_updates_per_snapshot_first_snapshot,10
 bsp-compact,bench_updates_per_snapshot_in_step_2,10
 bsp-compact,bench_updates_per_snapshot_in_step_3,10
 bsp-compact,bench_updates_per_snapshot_in_step_4,10
 bsp-compact,bench_updates_per_snapshot_staggered_mix,10
-bsp-compact,cell_area_um2,792113
+bsp-compact,cell_area_um2,787338
 bsp-compact,core_area_um2,3.77271e+06
 bsp-compact,die_area_um2,3.85702e+06
 bsp-compact,excepted_endpoints,124
 bsp-compact,exceptions,8
-bsp-compact,hold_slack_ns,0.082995
+bsp-compact,hold_slack_ns,0.083675
 bsp-compact,max_delays_ns,6.51
 bsp-compact,period_ns,13.02
-bsp-compact,power_mw,64.5065
-bsp-compact,setup_slack_ns,0.272101
-bsp-compact,synth_cells,61586
-bsp-compact,timed_endpoints,46236
-bsp-compact,wire_length_um,3.57503e+06
+bsp-compact,power_mw,70.7864
+bsp-compact,setup_slack_ns,0.210346
+bsp-compact,synth_cells,61797
+bsp-compact,timed_endpoints,45368
+bsp-compact,wire_length_um,3.60704e+06

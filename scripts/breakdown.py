@@ -68,6 +68,7 @@ NAME_RULES = [
     (r"scan_out_gate_\d+", "scan_gate"),
     (r"(load_slew|max_cap|max_length|max_fanout|wire)\d+", "design"),
     (r"clk(buf|inv|load)_\S+", "clock_tree"),
+    (r"port1_clock_root", "clock_tree"),
     (r"axi_clock_delay\d*", "clock_delay"),
     (r"\S+gate_cell_part\d+", "gate_copy"),
     (r"hold\d+", "hold"),
