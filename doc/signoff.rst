@@ -1,7 +1,15 @@
 Sign-off record
 ===============
 
-Release 1.2 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set (specification, section Statistics writes), stays open in signoff/pending, and the design is signed off only when nothing is open.
+Release 2.0
+-----------
+
+Release 2.0 is not signed off. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 87a37f3 with an empty home folder (run 026). The base outline gave SIGNOFF PASS with 31 checks, and every own check of its final layout passed, the trunk report with no exception on 273 trunk nets and the latest clock sink at 3.265 ns. The compact outline gave SIGNOFF FAIL on the planted-fault check alone, because its view check fails without the fault (the slow model's earliest ``clk`` insertion 32.8 ps early against 20 ps), and its trunk report keeps 6 exceptions on 4 of 267 trunk nets. Both misses stand in signoff/pending. The sign-off command with ``--release`` on the same build gave SIGNOFF PASS with 32 checks for the base outline and SIGNOFF FAIL on the planted-fault check alone for the compact outline. runs/026 gives the figures of both outlines against release 1.2, the worst paths of each mode, port 1's read paths and the cells and power by origin. The throughput of every decision mix, the first-snapshot mix included, is 10.0 updates per snapshot, and the open item of release 1.2 is closed.
+
+Release 1.2
+-----------
+
+Release 1.2 is not signed off. The throughput of the first-snapshot mix, 8.08 updates per snapshot against the requirement's ten, with a bound of 8 that the codebook fetch and the statistics writes each set, stayed open in signoff/pending. The rest of this page is the record of that release, and its figures, checks and worst paths are those of release 1.2.
 
 This page records the release's sign-off runs (run 022). ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 27e03e1 with an empty home folder. It built the design from the RTL to the GDS and the hand-off views, ran the sign-off command and then the project's own checks of the final layout. For both outlines the sign-off command gave SIGNOFF PASS with 31 checks and wrote their figures to runs/signoff.csv, and every own check of both layouts passed. Two earlier pairs of runs, at 23cca9e and 0a88bb8, failed on the view check's scan inputs and on one clock leaf net's slew; run 022 gives both and their mends. The command did not judge the open item, because its goals hold only the whole mix's throughput. The release bars (``--release``), which fail while an item is open, were not asked for. A later clean clone of commit 62e9e11 (runs/024), without ``--record``, gave SIGNOFF PASS for both outlines with 32 checks, the record check among them, and the same figures.
 
