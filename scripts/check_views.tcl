@@ -326,12 +326,21 @@ if {$side eq "abstract"} {
     puts "views: timing the routed block at $corner"
     set figures [port_arcs]
 
-    # Measure each clock's insertion over its register clock pins
+    # Measure each clock's insertion over its register and macro clock pins
+    # The SRAM macros have timing checks but no register definition, so -rise_clock leaves their
+    # clock pins out. The model's insertion counts them: port 1's clock pins on the codebook
+    # macros are the earliest sinks of clk in the compact outline.
     foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         set port [get_full_name [get_property [get_clocks $clock] sources]]
         set least 1e9
         set latest -1e9
-        foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_memory]} {
+                lappend sinks $pin
+            }
+        }
+        foreach pin $sinks {
             set early [clock_arrival_at $pin $clock early]
             set late [clock_arrival_at $pin $clock late]
             if {$early ne "" && $late ne ""} {
