@@ -657,7 +657,7 @@ Every channel between macros and every strip along the core edge carries a soft 
      - about 410
      - the command port (34)
 
-The snapshot pins enter the west edge in the strip above the statistics column, the command pins leave the east edge below the queue column, and the other pins stand on the south edge east of the statistics column. ``clk`` enters on met4 at the middle of the die's south edge (x = 1,200.1 um), which lies under the middle of the cells, so the trunk rises into the cells without threading a macro channel. The trunk reaches the clock pins of ``u_codebook1`` and ``u_codebook2`` through the channels west of them, that of ``u_codebook0`` along the strip above the statistics column and up the west channel, the statistics macros' clock pins on their east edges, which face the cells, and the queue macros' clock pins through the west mouth of the gap between them. The farthest clock pin, that of ``u_codebook0``, lies about 2.4 mm from ``clk`` along the routes, against about 2.9 mm in the base outline, but the latest sinks are lane registers in both outlines, because the trees below the lane clock gates are the deepest branches. The insertion measured 3.318 ns at ss_100C_1v60 after routing in runs/015 (3.241 ns in the base outline), extracted as sign-off extracts (runs/016), inside the 3.5 ns limit with less margin. Turning ``u_codebook0`` to MY would put its clock and control pins on the channel east of it, which opens onto the cells, and was not tried.
+The snapshot pins enter the west edge in the strip above the statistics column, the command pins leave the east edge below the queue column, and the other pins stand on the south edge east of the statistics column. The strip keeps its soft blockage, so the timing-driven placer drew the snapshot inputs' buffers up to 479 um into the cells, and the long, resistive wire from a pin to its buffer made the block depart from its timing model, which gives an input's arcs from an ideal edge at the pin (``snap_q[3]``'s fast hold 22.7 ps over the block's, against the view check's 20 ps). The placement stage therefore moves any input buffer that the legalized placement leaves more than 150 um from its pin to the free site nearest the pin, and fixes it: 13 snapshot inputs in this outline, none in the base outline, whose farthest buffer stands 126 um from its pin. Every other cell keeps its place. ``clk`` enters on met4 at the middle of the die's south edge (x = 1,200.1 um), which lies under the middle of the cells, so the trunk rises into the cells without threading a macro channel. The trunk reaches the clock pins of ``u_codebook1`` and ``u_codebook2`` through the channels west of them, that of ``u_codebook0`` along the strip above the statistics column and up the west channel, the statistics macros' clock pins on their east edges, which face the cells, and the queue macros' clock pins through the west mouth of the gap between them. The farthest clock pin, that of ``u_codebook0``, lies about 2.4 mm from ``clk`` along the routes, against about 2.9 mm in the base outline, but the latest sinks are lane registers in both outlines, because the trees below the lane clock gates are the deepest branches. The insertion measured 3.318 ns at ss_100C_1v60 after routing in runs/015 (3.241 ns in the base outline), extracted as sign-off extracts (runs/016), inside the 3.5 ns limit with less margin. Turning ``u_codebook0`` to MY would put its clock and control pins on the channel east of it, which opens onto the cells, and was not tried.
 
 The read data paths keep their half period, but their capture registers no longer sit at the data pins. The channels and strips that the data pins face are kept free of cells, so each capture register stands at the mouth, up to about 550 um from the farthest data pin (``u_stats0``, whose data leave along the south edge). A data pin drives at most 27.56 fF, about 300 um of met3 with the register, so repair puts a buffer beside each pin that drives further, inside the soft blockage, and the longest net from a ``dout0`` pin was 67 um in runs/014. The buffer and the wire to the mouth fit the half-cycle budget of about 5.4 ns many times over, and sign-off's setup check covers these paths.
 

@@ -511,7 +511,7 @@ Own checks
    * - Target
      - What it checks, and its failing case
    * - ``make check-floorplan``
-     - Utilization with taps, outline, keep-outs, pin sides and counts, macro places and orientations, clock pins on met4, scan chains, routing layers, with the targets of each outline (``OUTLINE=compact`` for the compact one). Fails on ``tests/cases/floorplan_queue_turned.tcl`` in both outlines, which CI runs
+     - Utilization with taps, outline, keep-outs, pin sides and counts, macro places and orientations, clock pins on met4, scan chains, routing layers, with the targets of each outline (``OUTLINE=compact`` for the compact one), and at placement port 1's capture registers at their pins and each buffered input's buffer within 150 um of its pin. Fails on ``tests/cases/floorplan_queue_turned.tcl`` in both outlines, which CI runs, on ``tests/cases/floorplan_capture_moved.tcl`` and on ``tests/cases/floorplan_input_buffer_moved.tcl`` (``102 of 103 inputs feed one cell within 150 um of the pin, 1 farther``)
    * - ``make check-sram-inputs``
      - No SRAM input is driven through a register with an asynchronous reset (finding L2). Fails on ``tests/cases/sram_inputs_async_select.tcl``
    * - ``make check-cases``

@@ -248,6 +248,36 @@ if {$stage eq "place"} {
     check {$captured == 96 && [llength $far] == 0} "placement: $captured of 96 port 1 data pins captured in the strip at the pin, [llength $far] elsewhere"
 }
 
+# Check the input buffers
+# Each input that feeds one cell, its buffer, must have that cell within 150 um of the pin, where
+# the placement stage brings any buffer that the placer left farther, so that the wire from the
+# pin stays short and the timing model's arcs from the pin hold for the top's driver. 103 inputs
+# are buffered: the clocks, scan_mode and the ten unread AXI bits feed several cells or none.
+if {$stage eq "place"} {
+    set buffered 0
+    set far {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set pin_box [$bterm getBBox]
+        set cell_box [[[lindex [$net getITerms] 0] getInst] getBBox]
+        set dx [expr {max(0, max([$cell_box xMin] - [$pin_box xMax], [$pin_box xMin] - [$cell_box xMax]))}]
+        set dy [expr {max(0, max([$cell_box yMin] - [$pin_box yMax], [$pin_box yMin] - [$cell_box yMax]))}]
+        set distance [microns [expr {$dx + $dy}]]
+        if {$distance > 150.0} {
+            lappend far [format "%s feeds %s %.1f um away" [$bterm getName] [[[lindex [$net getITerms] 0] getInst] getName] $distance]
+        } else {
+            incr buffered
+        }
+    }
+    foreach fault [lrange $far 0 4] {
+        puts "check: $fault"
+    }
+    check {$buffered == 103 && [llength $far] == 0} "placement: $buffered of 103 inputs feed one cell within 150 um of the pin, [llength $far] farther"
+}
+
 # Check the pins by edge
 set die [$block getDieArea]
 set counts {west 0 east 0 south 0 north 0}
