@@ -5,7 +5,8 @@
 # spacing to the other nets and the router's rule check finds nothing new around it:
 # - a full-width trunk end on met3 or met4 that lies closer than the long-life spacing to another
 #   net is cut back to its via pad (the routing stage judges these ends at the wider routing
-#   spacing and leaves some that the long-life spacing allows);
+#   spacing and leaves some that the long-life spacing allows), or else trimmed by a few grid
+#   steps;
 # - a met1 or met2 piece longer than the trunk report allows, or one that continues a run from a
 #   pin beyond the report's reach around that pin, from a pin's via stack to the via up to met3, is
 #   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin;
@@ -204,7 +205,9 @@ proc ends_at {items x y layer_names} {
 # The via moves to a point P between A and B, and with it every wire end of the net at B above
 # the piece's layer. A wire on the next layer that leaves B across the pull moves as a whole, and
 # so do the via at its far end C and the ends at C above it; a wire that runs along the pull only
-# changes its length. Any other join at B or C leaves the piece as it is. Each point P from the
+# changes its length. Where C has other joins, the wire across stays, and a full-width riser on its
+# layer under its rule joins B to P instead. Any other join at B leaves the piece as it is. Each
+# point P from the
 # limit back to A is tried, those on the next layer's tracks first, and the first whose changed
 # boxes keep their spacing and whose surroundings pass the rule check is kept. Returns 1 when the
 # piece was shortened.
@@ -245,6 +248,7 @@ proc shorten_piece {net piece_index limit} {
     # Gather the items that move, and check the joins
     # Each entry is an item index with the end (or via point) that moves.
     set moves {}
+    set across {}
     set far {}
     foreach entry [ends_at $items $bx $by [list $low $high $next]] {
         lassign $entry index end
@@ -270,7 +274,8 @@ proc shorten_piece {net piece_index limit} {
         if {$along} {
             lappend moves [list $index $end]
         } elseif {$layer_name eq $high} {
-            lappend moves [list $index $end] [list $index $other]
+            lappend across [list $index $end] [list $index $other]
+            set across_item $item
             lappend far [list $cx $cy]
         } else {
             puts "trunk eco: [$net getName] has a $layer_name wire across the pull at ($bx $by)"
@@ -281,28 +286,38 @@ proc shorten_piece {net piece_index limit} {
         puts "trunk eco: [$net getName] has more than one $high wire across the pull at ($bx $by)"
         return 0
     }
+    set far_moves {}
+    set riser 0
     foreach point $far {
         lassign $point cx cy
         foreach entry [ends_at $items $cx $cy [list $high $next]] {
             lassign $entry index end
-            if {[lsearch -exact $moves $entry] >= 0} {
+            if {[lsearch -exact $across $entry] >= 0} {
                 continue
             }
             set item [lindex $items $index]
             set layer_name [[lindex $item 1] getName]
             if {$end eq "via"} {
-                lappend moves [list $index via]
+                lappend far_moves [list $index via]
                 continue
             }
             set other [expr {$end == 4 ? 5 : 4}]
             lassign [lindex $item $other] dx dy
             if {$layer_name eq $next && ($vertical ? $dx == $cx : $dy == $cy)} {
-                lappend moves [list $index $end]
+                lappend far_moves [list $index $end]
             } else {
-                puts "trunk eco: [$net getName] has another join at ($cx $cy)"
-                return 0
+                set riser 1
             }
         }
+    }
+    if {$riser} {
+        if {[lindex $across_item 3] eq "NULL"} {
+            puts "trunk eco: [$net getName] has another join at ($cx $cy) and a narrow $high wire at ($bx $by)"
+            return 0
+        }
+        puts "trunk eco: [$net getName] has another join at ($cx $cy), so a riser joins ($bx $by) to the pulled via"
+    } else {
+        lappend moves {*}$across {*}$far_moves
     }
 
     # Candidate points, on the next layer's tracks first, the nearest to B first
@@ -353,6 +368,11 @@ proc shorten_piece {net piece_index limit} {
         lset new_items $piece_index $b_end [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] \
             [lindex $items $piece_index $b_end 2]]
         dict set changed $piece_index 1
+        if {$riser} {
+            lappend new_items [list seg [lindex $across_item 1] [lindex $across_item 2] [lindex $across_item 3] [list $bx $by ""] \
+                [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] ""]]
+            dict set changed [expr {[llength $new_items] - 1}] 1
+        }
 
         # Judge the changed boxes
         set clear 1
@@ -681,7 +701,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # Cut back the trunk ends at the long-life spacing
-set mended [mend_trunk_paths $trunk_nets]
+set mended [mend_trunk_paths $trunk_nets 1]
 set kept 0
 foreach net $trunk_nets {
     set name [$net getName]

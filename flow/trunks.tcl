@@ -643,9 +643,10 @@ proc segment_box {x1 y1 e1 x2 y2 e2 half} {
 # The router narrows a trunk to the default width where it leaves a pin or a port. Such a path
 # is written again at the rule's width where the wider metal keeps the rule's spacing to every
 # other shape and stays inside the die. Where a full-width segment ends at a via closer than the
-# rule's spacing to another shape, the end is cut back to the via's pad. The index must hold
-# the other nets' wires on met3 and met4. Returns the count of paths changed.
-proc mend_trunk_paths {nets} {
+# rule's spacing to another shape, the end is cut back to the via's pad, and with trim set, an end
+# that a few nanometres still keep inside the spacing is trimmed by the fewest grid steps. The
+# index must hold the other nets' wires on met3 and met4. Returns the count of paths changed.
+proc mend_trunk_paths {nets {trim 0}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set changed 0
@@ -743,13 +744,38 @@ proc mend_trunk_paths {nets} {
             if {[dict exists $pads $layer_name,$x2,$y2]} {
                 set e2 [lindex [dict get $pads $layer_name,$x2,$y2] $along]
             }
-            if {$e1 == $half && $e2 == $half} {
-                continue
-            }
-            if {[box_clear $layer_name [segment_box $x1 $y1 $e1 $x2 $y2 $e2 $half] $spacing [$net getName]]} {
+            if {($e1 != $half || $e2 != $half) &&
+                [box_clear $layer_name [segment_box $x1 $y1 $e1 $x2 $y2 $e2 $half] $spacing [$net getName]]} {
                 lset ops $first [list point $x1 $y1 $e1]
                 lset ops [expr {$first + 1}] [list point $x2 $y2 $e2]
                 incr edits
+                continue
+            }
+
+            # Trim the ends by a few grid steps
+            # The routing stage judges a full-width end's corner at the routing spacing, and leaves
+            # some a few nanometres inside the long-life spacing of a neighbour's corner, such as
+            # a supply via's pad. Such an end is shortened by the fewest grid steps that clear it,
+            # one end first, then both, by no more than a quarter of the half width, so that the
+            # end still covers the pads and pieces joined to it; the trunk report judges the rest.
+            # A trimmed end can leave a step against the wire it meets, which the router's rule
+            # check may fault, so only a caller that checks the rules around each net trims.
+            if {!$trim} {
+                continue
+            }
+            set grid [expr {max(1, round([[ord::get_db_tech] getManufacturingGrid]))}]
+            set trimmed 0
+            for {set trim $grid} {!$trimmed && $trim <= $half / 4} {incr trim $grid} {
+                foreach {t1 t2} [list 0 $trim $trim 0 $trim $trim] {
+                    set box [segment_box $x1 $y1 [expr {$e1 - $t1}] $x2 $y2 [expr {$e2 - $t2}] $half]
+                    if {[box_clear $layer_name $box $spacing [$net getName]]} {
+                        lset ops $first [list point $x1 $y1 [expr {$e1 - $t1}]]
+                        lset ops [expr {$first + 1}] [list point $x2 $y2 [expr {$e2 - $t2}]]
+                        incr edits
+                        set trimmed 1
+                        break
+                    }
+                }
             }
         }
         if {$edits} {
