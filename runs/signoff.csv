@@ -40,16 +40,16 @@ bsp-compact,bench_updates_per_snapshot_in_step_2,10
 bsp-compact,bench_updates_per_snapshot_in_step_3,10
 bsp-compact,bench_updates_per_snapshot_in_step_4,10
 bsp-compact,bench_updates_per_snapshot_staggered_mix,10
-bsp-compact,cell_area_um2,787338
+bsp-compact,cell_area_um2,787458
 bsp-compact,core_area_um2,3.77271e+06
 bsp-compact,die_area_um2,3.85702e+06
 bsp-compact,excepted_endpoints,124
 bsp-compact,exceptions,8
-bsp-compact,hold_slack_ns,0.083675
+bsp-compact,hold_slack_ns,0.082758
 bsp-compact,max_delays_ns,6.51
 bsp-compact,period_ns,13.02
-bsp-compact,power_mw,70.7864
-bsp-compact,setup_slack_ns,0.210346
+bsp-compact,power_mw,70.2275
+bsp-compact,setup_slack_ns,0.201884
 bsp-compact,synth_cells,61797
 bsp-compact,timed_endpoints,45368
-bsp-compact,wire_length_um,3.60704e+06
+bsp-compact,wire_length_um,3.62843e+06
