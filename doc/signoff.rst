@@ -4,7 +4,7 @@ Sign-off record
 Release 2.0
 -----------
 
-Release 2.0 is not signed off. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 87a37f3 with an empty home folder (run 026). The base outline gave SIGNOFF PASS with 31 checks, and every own check of its final layout passed, the trunk report with no exception on 273 trunk nets and the latest clock sink at 3.265 ns. The compact outline gave SIGNOFF FAIL on the planted-fault check alone, because its view check fails without the fault (the slow model's earliest ``clk`` insertion 32.8 ps early against 20 ps), and its trunk report keeps 6 exceptions on 4 of 267 trunk nets. Both misses stand in signoff/pending. The sign-off command with ``--release`` on the same build gave SIGNOFF PASS with 32 checks for the base outline and SIGNOFF FAIL on the planted-fault check alone for the compact outline. runs/026 gives the figures of both outlines against release 1.2, the worst paths of each mode, port 1's read paths and the cells and power by origin. The throughput of every decision mix, the first-snapshot mix included, is 10.0 updates per snapshot, and the open item of release 1.2 is closed.
+Release 2.0 is signed off in both outlines. ``make signoff NUM_THREADS=8 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 71a9b40 with an empty home folder (run 028). Both gave SIGNOFF PASS with 31 checks, and every own check of both final layouts passed: the trunk report with no exception on 273 (base) and 304 (compact) trunk nets, the latest clock sink at 3.265 and 3.116 ns, the view check at both corners, the scan-shift, reset and workload simulations. The sign-off command with ``--release`` on the same build then gave SIGNOFF PASS with 32 checks for each outline, and nothing is open. Setup slack at ss_100C_1v60 is +0.380 and +0.202 ns, hold slack at ff_n40C_1v95 +0.085 and +0.083 ns. The throughput of every decision mix, the first-snapshot mix included, is 10.0 updates per snapshot. The first sign-off of the release (run 026, commit 87a37f3) had left the compact outline's view check and trunk report failing. runs/027 gives their causes and mends, runs/026 the figures of both outlines against release 1.2 with the worst paths of each mode, and runs/028 the compact outline's figures after the mends, its worst paths and port 1's read paths. The base outline's layout and figures are run 026's.
 
 Release 1.2
 -----------

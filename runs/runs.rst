@@ -277,6 +277,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.75% and 69.54%
+   * - 027
+     - de9dfab to 71a9b40
+     - view check and trunk mends, input buffers at their pins, both outlines routed in a working build
+     - 71,997 and 72,192
+     - +0.379 and +0.200 by the flow, compact +0.2019 by sign-off's timing group
+     - 0
+     - +0.084 and +0.083 by the flow
+     - none
+     - 0
+     - 50.75% and 69.54%
+   * - 028
+     - 71a9b40
+     - sign-off from a clean checkout, both outlines, record written, release bars
+     - 71,997 and 72,192
+     - +0.380 and +0.202 by sign-off
+     - 0
+     - +0.085 and +0.083 by sign-off
+     - none
+     - 0
+     - 50.75% and 69.54%
 
 Records
 -------
@@ -308,5 +328,7 @@ Records
 * 024-signoff-after-run-023.rst: ``make signoff`` of both outlines from a clean checkout after run 023's changes, held to run 022's record, and the routed bad inputs on its layouts.
 * 025-release-2.0-layout.rst: release 2.0's port 1 strip, the clock trunk of its own and the leaf cluster sizes, the AXI tree's aim, trunk pieces out of a pin's reach and jogs laid one by one, and the ECO's setup margin.
 * 026-release-2.0-signoff.rst: ``make signoff`` of release 2.0 for both outlines from a clean checkout, the release bars, and the figures against release 1.2.
+* 027-compact-views-and-trunks.rst: why the compact view check failed (the SRAM clock pins, then a long wire from a snapshot pin), the input buffers brought to their pins, and two more trunk forms mended by the trunk ECO.
+* 028-release-2.0-signoff.rst: ``make signoff`` of release 2.0 for both outlines from a clean checkout after run 027, the release bars, and the compact outline's figures against runs 022 and 026.
 
-runs/signoff.csv holds the figures of run 026 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 022's figures, those of release 1.2, are in the record at commit fd5b3ef.
+runs/signoff.csv holds the figures of run 028 for both outlines (names ``bsp`` and ``bsp-compact``; the base outline's equal run 026's), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 022's figures, those of release 1.2, are in the record at commit fd5b3ef.
