@@ -1,6 +1,8 @@
 // Queue regions
 
-module queue_regions (
+module queue_regions #(
+    parameter int LIMIT = 127
+) (
     input  logic        clk,
     input  logic        reset,
     input  logic        write_valid,
@@ -23,11 +25,12 @@ module queue_regions (
     input  logic [11:0] rdata [0:1]
 );
 
-    localparam int BUFFER = 7;
-    localparam int LIMIT  = 127;
+    localparam int BUFFER     = 7;
+    localparam int COUNT_BITS = $clog2(LIMIT + 1);
+    localparam int NEXT_BITS  = COUNT_BITS + 1;
 
     // Region bookkeeping, hypotheses in total and entries by place
-    logic [6:0]  hypotheses [0:3];
+    logic [COUNT_BITS-1:0] hypotheses [0:3];
     logic [6:0]  stored [0:3];
     logic [6:0]  write_pointer [0:3];
     logic [6:0]  read_pointer [0:3];
@@ -62,7 +65,7 @@ module queue_regions (
         logic [2:0] buffered_after_pop;
         logic [8:0] load_first;
         logic [2:0] load_count;
-        logic [7:0] hypotheses_next;
+        logic [NEXT_BITS-1:0] hypotheses_next;
 
         // Keep an entry out of the memory while nothing of its region is there
         assign direct_possible[r] = stored[r] == 7'd0 && flight[r] == 3'd0 && buffered[r] != 3'(BUFFER);
@@ -94,18 +97,18 @@ module queue_regions (
         assign load               = direct[r] || arrive[r];
         assign load_first         = direct[r] ? write_first : capture[r % 2][8:0];
         assign load_count         = direct[r] ? write_count : capture[r % 2][11:9];
-        assign hypotheses_next    = 8'(hypotheses[r]) + (direct[r] || memory_write[r] ? 8'(write_count) : 8'd0) - 8'(pop[r]);
+        assign hypotheses_next    = NEXT_BITS'(hypotheses[r]) + (direct[r] || memory_write[r] ? NEXT_BITS'(write_count) : '0) - NEXT_BITS'(pop[r]);
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                hypotheses[r]    <= 7'd0;
+                hypotheses[r]    <= '0;
                 stored[r]        <= 7'd0;
                 write_pointer[r] <= 7'd0;
                 read_pointer[r]  <= 7'd0;
                 flight[r]        <= 3'd0;
                 buffered[r]      <= 3'd0;
             end else begin
-                hypotheses[r] <= hypotheses_next[6:0];
+                hypotheses[r] <= hypotheses_next[COUNT_BITS-1:0];
                 stored[r]     <= stored[r] + 7'(memory_write[r]) - 7'(issue[r]);
                 flight[r]     <= flight[r] + 3'(issue[r]) - 3'(arrive[r]);
                 buffered[r]   <= buffered_after_pop + 3'(load);
@@ -136,9 +139,9 @@ module queue_regions (
             end
         end
 
-        assign region_empty[r]  = hypotheses[r] == 7'd0;
-        assign region_single[r] = hypotheses[r] == 7'd1;
-        assign region_open[r]   = hypotheses[r] < 7'd4;
+        assign region_empty[r]  = hypotheses[r] == '0;
+        assign region_single[r] = hypotheses[r] == COUNT_BITS'(1);
+        assign region_open[r]   = hypotheses[r] < COUNT_BITS'(4);
         assign head_valid[r]    = buffered[r] != 3'd0;
         assign head_beam[r]     = buffer_first[r][0];
 
@@ -148,7 +151,8 @@ module queue_regions (
 
         // Check the region bounds of the specification and the entry format
         always_ff @(posedge clk) begin
-            assert (reset !== 1'b0 || hypotheses_next <= 8'(LIMIT));
+            assert (reset !== 1'b0 || hypotheses_next <= NEXT_BITS'(LIMIT));
+            assert (reset !== 1'b0 || !memory_write[r] || stored[r] != 7'd127);
             assert (reset !== 1'b0 || pop[r] == 2'd0 || buffered[r] != 3'd0);
             assert (reset !== 1'b0 || pop[r] != 2'd2 || second_valid[r]);
             assert (reset !== 1'b0 || pop[r] != 2'd3);
@@ -156,7 +160,7 @@ module queue_regions (
             assert (reset !== 1'b0 || !arrive[r] || capture[r % 2][11:9] != 3'd0);
             assert (reset !== 1'b0 || buffered[r] == 3'd0 || buffer_count[r][0] != 3'd0);
             assert (reset !== 1'b0 || region_empty[r] == (buffered[r] == 3'd0 && stored[r] == 7'd0 && flight[r] == 3'd0));
-            assert (reset !== 1'b0 || 8'(stored[r]) + 8'(flight[r]) + 8'(buffered[r]) <= 8'(hypotheses[r]));
+            assert (reset !== 1'b0 || 9'(stored[r]) + 9'(flight[r]) + 9'(buffered[r]) <= 9'(hypotheses[r]));
         end
 
     end

@@ -46,7 +46,7 @@ module scheduler #(
 
     localparam int          INDEX_BITS  = $clog2(LANES);
     localparam int          CREDITS     = 24;
-    localparam int          CANDIDATES  = 28;
+    localparam int          CANDIDATES  = 3 * LANES;
     localparam int          SKID        = 10;
     localparam logic [1:0]  ACCEPT      = 2'b01;
 
@@ -294,7 +294,9 @@ module scheduler #(
     assign queue_count = emit_count - 3'(bypassed[0]) - 3'(bypassed[1]);
 
     // Hold the queue regions
-    queue_regions u_regions (
+    queue_regions #(
+        .LIMIT (4 * (CANDIDATES + 2) + 7)
+    ) u_regions (
         .clk          (clk),
         .reset        (reset),
         .write_valid  (emit_valid),
