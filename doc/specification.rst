@@ -46,9 +46,9 @@ An accepted beam sends one beam command. If its level is above D it also becomes
 
 When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
 
-Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipelines. A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipelines, which with the two decision pipelines bounds a region at 4 x (28 + 2) + 7 = 127 hypotheses. With ten lanes the cap leaves two of the 30 positions to hypotheses of level D.
+Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipelines. A hypothesis above level D is dispatched only while fewer than C = 3 x ``LANES`` such hypotheses are in lanes or in the fetch pipelines (the cap). The cap equals the lanes' positions, since a lane holds up to three hypotheses, so that lanes whose hypotheses all decide on their first snapshot still take ``LANES`` new ones a snapshot above level D (section Throughput). With the two decision pipelines the cap bounds a region at 4 x (C + 2) + 7 hypotheses, which is 111 with eight lanes, 135 with ten and 159 with twelve. Each region's count of hypotheses is as wide as this bound needs, 8 bits with ten lanes. Its entries number at most C + 6, the three hypotheses and the release that the rule allows and one early expansion for each of the C + 2 parents, which is 42 with twelve lanes against the region's 128 entries.
 
-Survivors that are to be expanded early wait for the expander in a buffer of 32. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipelines to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold.
+Survivors that are to be expanded early wait for the expander in a buffer of C + 4, 34 with ten lanes. A hypothesis above level D is also dispatched only while the ranker and this buffer have room for every such hypothesis in lanes or in the fetch pipelines to become a survivor, so an arrival never waits. The buffer is sized to the cap plus the four survivors that the two decision pipelines and the ranker's input can hold. The ranker's room counts its 16 places and the buffer, at most 16 + C + 4 = 56 with twelve lanes, within its 6-bit count.
 
 Dispatch
 ~~~~~~~~
@@ -258,7 +258,7 @@ The lanes, at 10, are therefore the limit of this mix as of every other. In rele
 
 The order of dispatch alternates in parity within each region. The first child of beam b at level l is base(l+1) + 4(b - base(l)), and base(l+1) = R(4^(l+1) - 1)/3 has the parity of R, so every entry that the expander writes holds four consecutive indices that begin with the parity of R and end with the other. An entry whose first child or first two children took the bypass was the only one of its region when it was written, and it also ends with the other parity. The roots, 0 to R - 1, are one entry. Two hypotheses of one parity therefore follow each other only where the order passes from one region to the next, and there H2 waits for the next cycle.
 
-In the first-snapshot mix every lane decides on every snapshot, lane pair c at d + c, with d the decision of lane pair 0. The two lanes of a pair are of different classes, so their two refills leave together as H1 and H2 in the cycle after d + c and are loaded at d + 4 + c. Each is needed by d + 10 + c (k = 1), so every lane has six edges to spare on every snapshot, however long the run lasts. A refill held back a cycle at a region boundary delays the refills behind it by one cycle, and the three cycles without decisions at the end of the snapshot take the delay back. Release 1.2 dispatched the ten refills one a cycle in lane order, and from the third such snapshot in a row on its single fetch held the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more.
+In the first-snapshot mix every lane decides on every snapshot, lane pair c at d + c, with d the decision of lane pair 0. The two lanes of a pair are of different classes, so their two refills leave together as H1 and H2 in the cycle after d + c and are loaded at d + 4 + c. Each is needed by d + 10 + c (k = 1), so every lane has six edges to spare on every snapshot, however long the run lasts. While the run is above level D, each lane holds three hypotheses above it, the active one deciding on snapshot n, the shadow accumulating n+1 and the prefetch register holding the one for n+2. The cap of three a lane (section Expansion) therefore holds back no refill. A refill held back a cycle at a region boundary delays the refills behind it by one cycle, and the three cycles without decisions at the end of the snapshot take the delay back. Release 1.2 dispatched the ten refills one a cycle in lane order, and from the third such snapshot in a row on its single fetch held the lanes to 8 updates per snapshot. Hypotheses of two or more snapshots in step need ten refills in 16 cycles or more.
 
 This needs the hypotheses to be waiting. Each queue region keeps its next seven entries in registers, and refills them from its macro, reads ahead of the expander's writes. The expander writes an entry straight into the registers while none of the region's entries is in the macro or on its way back and the registers have room, and otherwise into the macro, which keeps the order. Early expansions fill a region beyond its registers whenever the ranker is full. In the bench's workload at commit 4b5084d, regions 2 and 3 held up to 56 and 41 hypotheses in 14 and 11 entries (``make check-ranker``). Queued one child to an entry, as the frozen RTL did, the path through the macro gave only half a hypothesis a cycle, 4 per snapshot, below the 5 that hypotheses of two snapshots need, and the bench measured 9.415 updates per snapshot for hypotheses of two snapshots in step at commit 43fec84.
 
@@ -278,7 +278,7 @@ While every lane is active, the end word and the ten active hypotheses hold 11 o
 
 In a run of accepts in step that begins with no command waiting, lane pair c of the run's snapshot k (counted from 0) accepts at d + 8k + c. After the run's first lane pair, 10k + 2c + 2 accepts are registered by then and 8k + c - 1 commands are taken by the next edge, which leaves 2k + c + 3. The count grows by two per snapshot of the run and peaks at each snapshot's last lane pair, at 2(k + 1) + 5. It stays within 13 through four whole snapshots (13 at k = 3, c = 4) and the first three lane pairs of the fifth. Lane pair 3 of the fifth snapshot is the first that can find too few entries, and only when both of its lanes accept, as the run's 47th and 48th accepts. A run of 47 accepts or fewer, whatever lane pair it begins at, so waits for nothing. A hypothesis that waits takes part from the first snapshot whose sample the energy unit takes after its lane holds an entry (section Dispatch).
 
-In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 28 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 28, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 28 in step takes at most 10 of the 13 entries (k = 2, c = 3, and no more at any other first lane pair). A run of 47 would need 19 leaves accepting beside the 28, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design. A mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
+In the bench's first-snapshot mix (R = 6, D = 3) every beam of levels 0 to 2 accepts. Half of the leaves are planned to accept, and a third of all leaves are then made to truncate on their one snapshot, so about one leaf in three accepts and about half of all decisions accept. Between runs the serializer, at 8 a snapshot, therefore empties the queue quickly. Deepest-first dispatch sends level 2 while region 3 is empty, and the cap holds at most 30 hypotheses above level D in lanes and fetch pipelines. Once one of them accepts, its survivor is released into region 3, and every later accept of level 2 adds a survivor of four leaves, against at most two hypotheses dispatched a cycle. Region 3 is then refilled faster than it empties, and level 2 leaves region 2 again only in a cycle in which region 3 holds a single hypothesis, as H2, or none, while the expander serves another region. A run of the mix so holds the hypotheses above level D that were in lanes and fetch pipelines when its first level-2 hypothesis accepted, at most 30, the few that leave region 2 in such cycles, and the accepting leaves among and around them. A run of 30 in step takes at most 11 of the 13 entries (k = 2, c = 4, and no more at any other first lane pair). A run of 47 would need 17 leaves accepting beside the 30, each with a chance of about one in three. The bound therefore rests on the cap and on the share of leaves that accept, and not on a limit of the design. A mix whose leaves all accept makes runs as long as its search, and the command port then bounds it as above. At the start of a search every decision accepts until the first leaf decides, and the hypotheses of level 1, which the cap counts as well, lengthen that run. Its length is not derived here, and the measurement of release 2.0 shows whether its last lanes wait.
 
 Memories
 --------
@@ -537,12 +537,17 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - ``config_regs`` refuses a write of ``ACCEPT_l`` or ``REJECT_l`` outside the range of the recorded statistic, and both reset to values inside it.
      - Finding D4 of the design review: the record stores a narrower S', and an accept at a threshold beyond its range would record a value below the threshold that it crossed.
      - Release 2.0
+   * - The scheduler caps hypotheses above level D at 3 x ``LANES`` instead of 28. The early-expansion buffer follows the cap, 34 survivors with ten lanes, and the queue regions' counts of hypotheses take the width of the bound in section Expansion, 8 bits with ten lanes.
+     - A lane whose hypotheses decide on their first snapshot holds three at once, so the cap of 28 held the lanes to 28/3 hypotheses a snapshot above level D, whatever their number. A search whose levels above D decided on their first snapshot made 8 updates in every third snapshot of its level-2 phase, 9.33 on average, while level-2 hypotheses still waited in the queue.
+     - Release 2.1
 
 At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
 The outline stays frozen, since the limits hold the die area. The floorplan utilization rises from the 46.02% of run 001 to 46.99% at commit 4f4d00a and 47.52% at 4b5084d, and after placement from 49.40% to 50.00% (``make place``). The floorplan figure so lies above the 46% for which the outline was sized, and the utilization checks hold it between 45.5% and 48%. A change that takes the floorplan figure above 48% cannot keep the frozen die. The outline is then derived again at 46%, and the die goal is listed as open with the new die and its reason. The compact core is derived again at 65% whenever its floorplan figure leaves 64.5 to 65.5% (section Compact outline).
 
 Release 2.0 changes the RTL, the testbench and the layout, so it is a new major release under this rule. Its reason is the first-snapshot figure of 8.08 updates per snapshot against the goal of 10.0, and every other figure must stay as it is (10.0 in the whole mix and in every in-step mix, latencies a + 2 and a + 5). ``LANES`` stays 10, and the seven macros keep their number, size and role. Release 1.2 stays buildable from commit 62e9e11 (run 024). The runs of release 2.0 are recorded in runs/ once its RTL is in place.
+
+Release 2.1 changes the cap of section Expansion and lays the block out again. Its reason is a search whose hypotheses above level D decide on their first snapshot, in which the lanes made 9.33 updates per snapshot, and every other figure must stay as it is.
 
 Floorplan
 ---------
