@@ -293,5 +293,3 @@ Release 2.0 keeps the block's ports, pin edges, clocks and supplies. Two changes
 
 * The statistics record is one word for each beam, with a new address map on the AXI port. Threshold writes outside the recorded range are refused. The interface document's section Changes from release 1.2 lists what software of release 1.2 must change.
 * Inside the block, port 1 of the three codebook macros is in use as a second read port: ``clk1`` on the core clock, ``csb1`` and ``addr1`` from registers without asynchronous reset, and ``dout1`` into capture registers at its pins. The three ``clk1`` pins are new sinks of the core clock tree. The statistics and queue macros keep port 1 tied off.
-
-The views, the insertion delays and the check figures in this note are those of release 1.2 until the layouts of release 2.0 are built and checked.

@@ -172,7 +172,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0x0000_0A00
-     - Bit 0 ``BUSY``: a search runs. Bits 15:8 ``LANES``. Bits 31:16 ``SEARCH``, the number of the running or last search
+     - Bit 0 ``BUSY``: a search runs. Bits 15:8 ``LANES``. Bits 31:16 ``SEARCH``, the number of the running or last search, wrapping from 0xFFFF to 0
    * - 0x00C
      - ``SETUP``
      - RW
@@ -227,7 +227,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - ``BIAS_l``
      - RW
      - 0
-     - Bits 23:0, the bias subtracted at every update of level l
+     - Bits 23:0, the unsigned bias subtracted at every update of level l
    * - 0x10C + 16l
      - ``LIMITS_l``
      - RW
@@ -360,15 +360,15 @@ Both clocks must run during a reset. Neither reset changes the memories' content
 
 ``rst_n`` resets the core: the lanes, scheduler, queues, ranker, command queue, counters, search number and configuration registers. It does not reset the AXI interface.
 
-* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is low. A is at most three AXI edges after ``rst_n`` falls. From A on, ``awready``, ``wready`` and ``arready`` are low, so no address or data handshake completes. A read or write that was taken but not yet executed is answered with SLVERR. The core enters reset one AXI cycle after A. ``cmd_valid`` is then low and snapshots are ignored. A response that is waiting at A still completes its handshake normally.
-* Release. Let D be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is high. The core leaves reset at D, and the AXI interface takes new requests from one AXI cycle after D. The first access after the reset therefore sees the reset values.
+* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is low. A is at most three AXI edges after ``rst_n`` falls. A handshake at A still completes, and its request is answered with SLVERR. After A, ``awready``, ``wready`` and ``arready`` are low, so no address or data handshake completes. A read or write that was taken but not yet executed is answered with SLVERR. The core enters reset one AXI cycle after A, and ``cmd_valid`` is low from the second ``clk`` edge after that. Snapshots are ignored while the core is in reset. A response that is waiting at A still completes its handshake normally.
+* Release. Let D be the first ``s_axi_aclk`` edge at which the synchronized ``rst_n`` is high. D is at most three AXI edges after ``rst_n`` rises. The core leaves reset at D, and the AXI interface takes new requests from one AXI cycle after D. The first access after the reset therefore sees the reset values.
 * A write whose address and data handshakes fall on both sides of a core reset is answered with SLVERR and has no effect.
 * Minimum length: 8 cycles of ``s_axi_aclk`` (16 of ``clk``) low.
 
 ``s_axi_aresetn`` resets only the AXI interface.
 
-* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``s_axi_aresetn`` is low. A is at most three AXI edges after the pin falls. From A on, every ready and valid output of the AXI port is low and no handshake completes. A request that the core has already taken is completed inside the block, whole, and its response is dropped. A request that was taken but not handed to the core is dropped. Until a request in the core has completed, the channel that carried it offers no ready, and the other channel works normally.
-* Release. From the first AXI edge at which the synchronized ``s_axi_aresetn`` is high, the interface takes new requests.
+* Assertion. Let A be the first ``s_axi_aclk`` edge at which the synchronized ``s_axi_aresetn`` is low. A is at most three AXI edges after the pin falls. After A, every ready and valid output of the AXI port is low and no handshake completes. A request that the core has already taken is completed inside the block, whole, and its response is dropped. A request that was taken but not handed to the core is dropped. Until a request in the core has completed, the channel that carried it offers no ready, and the other channel works normally.
+* Release. From the first AXI edge at which the synchronized ``s_axi_aresetn`` is high, which is at most three AXI edges after the pin rises, the interface takes new requests.
 * Minimum length: 4 cycles of ``s_axi_aclk`` low.
 
 Both resets together act as each alone, except that a request in the core is then dropped, because the core executes nothing while it is in reset. A reset shorter than its minimum is not supported. At power-up you must apply both resets, because ``rst_n`` does not clear the AXI interface.

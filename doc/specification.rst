@@ -398,7 +398,7 @@ The tree builder holds every branch to its slowest one, and its latest sink move
 
 Port 1's strip (section Port 1 strip) lies about 1.85 mm north of the clock pin, beyond every other sink. Among the port tree's sinks, its 96 capture registers and three ``clk1`` pins widened the tree and made every sink about 0.4 ns later (3.665 ns at the tree stage of the first 2.0 layout). They therefore have a trunk of their own. A clock buffer beside the clock pin drives them, the tree builder builds the trunk and its leaves with the trees below the clock gates, and the buffer joins the port's net only once the port tree is built, so that the port tree spans the same sinks as before and does not delay the buffer to balance it. The trunk runs north through the lane band and the channel between ``u_codebook1`` and ``u_codebook2``, whose middle lies within 10 um of the clock pin's x. The strip so takes its clock about 0.5 ns ahead of the registers it feeds, which the paths from the capture registers to the lanes pay in hold margin, and the paths into the macros' ``addr1`` pins in setup. Release 2.0's placement also gave later trees than release 1.2's at the four leaf cluster sizes tried before (3.33 to 3.73 ns with the maximum RC rules after the trim), and the earliest at 56, so nine sizes are tried.
 
-Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps two free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
+Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps four free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
 
 Modes
 ~~~~~
