@@ -197,7 +197,7 @@ Addresses are byte addresses on ``awaddr`` and ``araddr``. Bits 1:0 are ignored.
      - ``OCCUPANCY_COUNT``
      - RO
      - 0
-     - Sum over complete snapshots of the lanes whose active hypothesis held a command-queue entry when the lane's sample of the snapshot was complete, wrapping. Lane j completes its sample floor(j/2) edges after lane 0. A hypothesis that did not take part in the whole snapshot counts here but not in ``UPDATE_COUNT``
+     - Sum over complete snapshots of the lanes whose active hypothesis held a command-queue entry at edge t + 4 + floor(j/2) for lane j, where t is the edge of the snapshot's last sample, wrapping. A hypothesis that did not take part in the whole snapshot counts here but not in ``UPDATE_COUNT``
    * - 0x020
      - ``ACCEPT_COUNT``
      - RO
@@ -283,7 +283,26 @@ Every access is answered once. The responses are OKAY (00), SLVERR (10) and DECE
      - OKAY
      - As the map says
 
-A write to ``CONTROL`` while no search runs and with ``START`` at 0, or with ``wstrb[0]`` low, is answered OKAY and starts nothing. A write changes only the bytes whose ``wstrb`` bit is set. ``SETUP`` has both its fields in byte 0. In ``LIMITS_l``, byte 0 holds ``SHIFT`` and byte 1 ``MAX_SNAPSHOTS``. A codebook write passes the strobes to the memory's byte mask. The block takes one write (address and data, in either order or together) and one read at a time. It takes no new write address or data until the previous write response has been taken, and no new read address until the previous read data has been taken. When a read and a write are both waiting, the write is executed first. The inputs of the port are registered, so the ready outputs are offered in every second AXI cycle. A register access takes about five AXI cycles from its last address or data handshake to its response.
+A write to ``CONTROL`` while no search runs and with ``START`` at 0, or with ``wstrb[0]`` low, is answered OKAY and starts nothing. A write changes only the bytes whose ``wstrb`` bit is set. ``SETUP`` has both its fields in byte 0. In ``LIMITS_l``, byte 0 holds ``SHIFT`` and byte 1 ``MAX_SNAPSHOTS``. A codebook write passes the strobes to the memory's byte mask. The block takes one write (address and data, in either order or together) and one read at a time. It takes no new write address or data until the previous write response has been taken, and no new read address until the previous read data has been taken. When a read and a write are both waiting, the write is executed first. The inputs of the port are registered, so the ready outputs are offered in every second AXI cycle. The table gives the most AXI cycles from the last address or data handshake to the first AXI edge at which the response is valid. A record read waits while its statistics macro takes records, at most five ``clk`` cycles with ten lanes and six with twelve.
+
+.. list-table:: Response time
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Access
+     - Alone
+     - Behind a request on the other channel
+   * - Register read or write, codebook write
+     - 5
+     - 8 behind a write, and 6, 8 or 10 behind a register, codebook or record read
+   * - Codebook read
+     - 7
+     - 10
+   * - Record read
+     - 9 (10 with twelve lanes)
+     - 12 (13 with twelve lanes)
+
+A request behind one on the other channel waits for it to execute. When a read and a write wait together, the write goes first. A write behind a record read takes 11 cycles with twelve lanes.
 
 Statistics record
 -----------------

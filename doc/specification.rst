@@ -42,9 +42,9 @@ Dropping six bits before squaring loses nothing that matters to the test. The sq
 Expansion
 ~~~~~~~~~
 
-An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region as one entry, which holds the first child's index and the count of four, in one cycle. The roots are queued the same way, as one entry of R. The rule counts the hypotheses of a region, including the rest of a partly dispatched entry and the four children of a survivor that the expander has taken but not yet written, so that a release in one cycle sees the release of the cycle before. Two survivors that arrive at one edge arrive in lane order, the lower lane first. Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first. Ties in score go to the survivor that arrived first.
+An accepted beam sends one beam command. If its level is above D it also becomes a survivor, which the ranker holds with its S' as the score. The ranker holds up to 16 survivors. Whenever the expander is free, the ranker releases the best survivor of the deepest level whose child queue region holds fewer than four hypotheses, and the expander writes its four children into that region as one entry, which holds the first child's index and the count of four, in one cycle. The roots are queued the same way, as one entry of R. The rule counts the hypotheses of a region, including the rest of a partly dispatched entry and the four children of a survivor that the expander has taken but not yet written, so that a release in one cycle sees the release of the cycle before. Of two survivors that arrive at one edge while the ranker holds none, the better is released first, and the lower lane's on a tie. A survivor that finds others in the ranker competes from edge a + 4 on, with a its accept, two edges after one that finds the ranker empty (section Pipeline and latency). Children are so queued only shortly before lanes need them, and a better survivor that arrives later is still expanded first, unless a survivor already held is released in the two edges before the better one competes. Ties in score go to the survivor that arrived first.
 
-When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds, and this is the only departure from best-first order.
+When a survivor arrives at a full ranker, the lower-scored of the newcomer and the ranker's worst survivor is expanded at once (early expansion), and ``EARLY_COUNT`` goes up by one. Ties go against the newcomer. Nothing is dropped, so every accepted beam above level D has its four children tested. The order stays best-first among the 16 best survivors. An early-expanded survivor's children are queued ahead of better survivors that the ranker still holds. This and the two edges before a survivor that finds others in the ranker competes are the only departures from best-first order.
 
 Each level has its own queue region of 128 entries. An entry holds one to four children of one parent, or the one to six roots, as a first beam index and a count of consecutive indices, so a region holds no more entries than hypotheses. Each region keeps a count of its hypotheses, and the bounds below count hypotheses. A region never overflows: region 0 holds at most 6 roots, region 1 at most 24 children, and a region below can gain hypotheses only while their parents are in lanes or the expander. With deepest-first dispatch, as below, a region is filled beyond the three that the release rule leaves, plus the four of the release, only by early expansions of parents that were in lanes or in the fetch pipelines. A hypothesis above level D is dispatched only while fewer than C = 3 x ``LANES`` such hypotheses are in lanes or in the fetch pipelines (the cap). The cap equals the lanes' positions, since a lane holds up to three hypotheses, so that lanes whose hypotheses all decide on their first snapshot still take ``LANES`` new ones a snapshot above level D (section Throughput). With the two decision pipelines the cap bounds a region at 4 x (C + 2) + 7 hypotheses, which is 111 with eight lanes, 135 with ten and 159 with twelve. Each region's count of hypotheses is as wide as this bound needs, 8 bits with ten lanes. Its entries number at most C + 6, the three hypotheses and the release that the rule allows and one early expansion for each of the C + 2 parents, which is 42 with twelve lanes against the region's 128 entries.
 
