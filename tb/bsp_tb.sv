@@ -1426,6 +1426,96 @@ module bsp_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test above_deepest: first-snapshot hypotheses above the deepest level
+
+  // R = 6 and D = 3, one snapshot per decision on every level. Every beam of levels 0 and 1
+  // accepts and every beam of level 2 rejects, so no leaf is queued, and the 96 hypotheses of
+  // level 2 all count against the cap on hypotheses above D. A lane that decides on every
+  // snapshot holds three of them at once (active, shadow and prefetch register). The search's
+  // 30 accepts stay below the 47 of an accept run that can make a lane wait for a command entry.
+  // UPDATE_COUNT cannot be read once every eight cycles, so the search is repeated with its
+  // snapshots back to back from the start, and run k stops after snapshot k for the counters.
+  // The lanes are idle until the first sample, so the snapshots up to k go the same way in
+  // every run. A snapshot is judged when the hypotheses released at least three snapshots
+  // before, less those decided, are two or more for each lane. Both classes then have
+  // hypotheses waiting, since every family holds two of each parity.
+  localparam int ABOVE_DEEPEST_SNAPSHOTS = 24;
+
+  task automatic test_above_deepest();
+    snapshot_t x;
+    bit [31:0] value;
+    int updates[ABOVE_DEEPEST_SNAPSHOTS + 1];
+    int accepts[ABOVE_DEEPEST_SNAPSHOTS + 1];
+    int decisions[ABOVE_DEEPEST_SNAPSHOTS + 1];
+    int last;
+    int judged;
+    int judged_updates;
+    string counts;
+    program_setup(6, 3);
+    program_steered_levels(1);
+    random_phases();
+    plan_clear();
+    for (int b = 0; b < BEAMS; b++)
+      if (beam_level(b) <= 1) plan_decision[b] = DECISION_ACCEPT;
+    load_plan();
+    x = stimulus::quadrant_snapshot(plan_phase);
+    updates[0] = 0;
+    accepts[0] = 0;
+    decisions[0] = 0;
+    last = 0;
+
+    // Run the search once for every snapshot until every hypothesis has decided
+    for (int k = 1; k <= ABOVE_DEEPEST_SNAPSHOTS && last == 0; k++) begin
+      bit [31:0] updates_before;
+      bit [31:0] snapshots_before;
+      raw_read(ADDR_UPDATE_COUNT, updates_before);
+      raw_read(ADDR_SNAPSHOT_COUNT, snapshots_before);
+      search_begin(x);
+      check_plan();
+      if (k == 1) progress(search_summary());
+      wait_cycles(40);
+      repeat (k) send_snapshot(x, 0);
+      wait_cycles(30);
+      raw_read(ADDR_SNAPSHOT_COUNT, value);
+      if (value - snapshots_before != k) fail($sformatf("SNAPSHOT_COUNT rose by %0d over %0d snapshots", value - snapshots_before, k));
+      raw_read(ADDR_UPDATE_COUNT, value);
+      updates[k] = int'(value - updates_before);
+      raw_read(ADDR_ACCEPT_COUNT, value);
+      accepts[k] = int'(value);
+      raw_read(ADDR_DECISION_COUNT, value);
+      decisions[k] = int'(value);
+      if (decisions[k] == model.expected.size()) last = k;
+
+      // Let the search end with the stream
+      if (!end_word_seen()) stream_enable = 1;
+      search_wait_end(4000);
+      stream_stop();
+      search_check();
+    end
+    if (last == 0) fail($sformatf("%0d of %0d hypotheses decided after %0d snapshots", decisions[ABOVE_DEEPEST_SNAPSHOTS], model.expected.size(), ABOVE_DEEPEST_SNAPSHOTS));
+
+    // Judge each snapshot by the hypotheses waiting for it
+    counts = "";
+    judged = 0;
+    judged_updates = 0;
+    for (int n = 1; n <= last; n++) begin
+      int made;
+      int waiting;
+      made = updates[n] - updates[n - 1];
+      waiting = model.roots() + 4 * ((n > 3) ? accepts[n - 3] : 0) - decisions[n - 1];
+      counts = {counts, $sformatf(" %0d", made)};
+      if (waiting >= 2 * LANES) begin
+        judged++;
+        judged_updates += made;
+        if (made != LANES) fail($sformatf("snapshot %0d made %0d updates with %0d hypotheses waiting, not %0d", n, made, waiting, LANES));
+      end
+    end
+    progress($sformatf("updates per snapshot from the start:%s, %0d snapshots judged", counts, judged));
+    if (judged == 0) fail("no snapshot had hypotheses of both classes waiting");
+    else $display("FIGURE updates_per_snapshot_above_deepest %0.3f", real'(judged_updates) / real'(judged));
+  endtask
+
+  // ---------------------------------------------------------------
   // Test backpressure: ranker overflow with early expansion, queue regions,
   // O5 (cmd_ready held low for many snapshots, then released) and B2
   // Read records while both statistics macros take records, each read either
@@ -3220,6 +3310,7 @@ module bsp_tb;
       "snapshots": test_snapshots();
       "workload": test_workload();
       "latency": test_latency();
+      "above_deepest": test_above_deepest();
       // Run the crowding searches first, from the power-up reset, and restart the
       // stimulus draws before the backpressure and places searches. The states
       // that the crowding and places searches reach depend on their draws and on
