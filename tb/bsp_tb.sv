@@ -2086,15 +2086,14 @@ module bsp_tb;
   // to 10 accept at once and queue 32 blockers of level 2, which truncate
   // after ten. A (barely over the threshold) accepts on its third snapshot and
   // B (well over) on its fifth.
-  // With D = 2 the blockers are of the deepest level, so they fill all 30 lane
+  // With D = 2 the blockers are of the deepest level, so they fill the 26 lane
   // positions beside A, B and the holders and leave 6 in region 2. With D = 3
-  // they are above D, so they fill the 28 positions that the cap allows, lanes
-  // 8 and 9 keep one position free, and the eighth parent waits in the ranker
-  // until A's decision frees a position. Either way region 2 holds at least
-  // four when A and B arrive, so both wait, and B must be released first. Its
-  // children then take lane positions ahead of A's, and as they accept at
-  // once, all four of B's commands leave before any of A's. Had A been
-  // released at once, its children would lead.
+  // they are above D, and the cap of three such hypotheses a lane lets them
+  // fill the same 26 positions, so region 2 again keeps 6. Either way region 2
+  // holds at least four when A and B arrive, so both wait, and B must be
+  // released first. Its children then take lane positions ahead of A's, and
+  // as they accept at once, all four of B's commands leave before any of A's.
+  // Had A been released at once, its children would lead.
   task automatic o1_case(int deepest);
     int first_a;
     int last_b;
@@ -2104,8 +2103,8 @@ module bsp_tb;
     bit [31:0] updates;
     bit [31:0] previous;
     string text;
-    progress($sformatf("O1 dispatch order with a later, better survivor while lanes are busy, D = %0d, %0d lane positions for the blockers",
-                       deepest, (deepest == 2) ? 30 : 28));
+    progress($sformatf("O1 dispatch order with a later, better survivor while lanes are busy, D = %0d, all %0d lane positions filled",
+                       deepest, 3 * LANES));
     program_setup(3, deepest);
     program_level(0, 30000, -30000, 50000, 0, 8);
     program_level(1, 30000, -30000, 50000, 0, 8);
