@@ -85,19 +85,33 @@ xcheck-case: $(XCHECK_CASE)
 # Throughput and latency on the RTL and both netlists
 # The workload runs with two draws of its stimulus on each, and every figure of updates per
 # snapshot must reach ten; the latency run must give accept to command in 2 cycles and accept to
-# child in 5. WORKLOAD_RTL lets a bad case replace the RTL.
+# child in 5. The above_deepest run gives the updates per snapshot of first-snapshot hypotheses
+# above the deepest level, which must also reach ten. Each run must print every figure named for
+# it and the bench's verdict, and a failure line of the bench fails the run. WORKLOAD_RTL lets a
+# bad case replace the RTL.
 .PHONY: check-workload check-workload-case
 WORKLOAD_SEEDS := 1 2
+WORKLOAD_RUNS := $(addprefix workload:seed=,$(WORKLOAD_SEEDS)) latency above_deepest
+WORKLOAD_FIGURES := updates_per_snapshot updates_per_snapshot_staggered_mix updates_per_snapshot_in_step_2 \
+    updates_per_snapshot_in_step_3 updates_per_snapshot_in_step_4 updates_per_snapshot_first_snapshot
+LATENCY_FIGURES := accept_to_command_cycles accept_to_child_cycles
+ABOVE_DEEPEST_FIGURES := updates_per_snapshot_above_deepest
 WORKLOAD_RTL ?= $(RTL_FILES)
 WORKLOAD_NETLISTS ?= $(SETUP)/synth/bsp.v $(SIM_NETLIST)
-WORKLOAD_CASE := tests/cases/simulation/single_dispatch.patch
-judge_workload = awk -v run="$(1)" ' \
+WORKLOAD_CASES := tests/cases/simulation/single_dispatch.patch tests/cases/simulation/above_deepest_cap_28.patch
+
+# Judge a run: NAME LOG FIGURES
+judge_workload = awk -v run="$(1)" -v need="$(3)" ' \
+    BEGIN { wanted = split(need, names, " ") } \
+    /^FIGURE / { seen[$$2] = 1 } \
     /^FIGURE updates_per_snapshot/ { figures++; if ($$3 + 0 < 10.0) { print "workload: FAIL, " run ": " $$2 " " $$3 " below 10.0"; bad = 1 } } \
     /^FIGURE accept_to_command_cycles/ { figures++; if ($$3 + 0 > 2) { print "workload: FAIL, " run ": " $$2 " " $$3 " above 2"; bad = 1 } } \
     /^FIGURE accept_to_child_cycles/ { figures++; if ($$3 + 0 > 5) { print "workload: FAIL, " run ": " $$2 " " $$3 " above 5"; bad = 1 } } \
+    /^BENCH FAIL/ { print "workload: FAIL, " run ": " $$0; bad = 1 } \
     /^BENCH PASS/ { passed = 1 } \
     END { if (!passed) { print "workload: FAIL, " run ": no BENCH PASS"; bad = 1 } \
-          if (!figures) { print "workload: FAIL, " run ": no figure"; bad = 1 } \
+          if (!wanted) { print "workload: FAIL, " run ": no figure named for the run"; bad = 1 } \
+          for (i = 1; i <= wanted; i++) if (!(names[i] in seen)) { print "workload: FAIL, " run ": no figure " names[i]; bad = 1 } \
           if (!bad) print "workload: " run ": " figures " figures met"; exit bad }' $(2)
 
 check-workload: $(WORKLOAD_NETLISTS)
@@ -106,23 +120,35 @@ check-workload: $(WORKLOAD_NETLISTS)
 	for source in rtl $(WORKLOAD_NETLISTS); do \
 	    files=$$source; name=$$(basename $$source .v); \
 	    [ $$source = rtl ] && files="$(WORKLOAD_RTL)"; \
-	    for run in $(addprefix workload:seed=,$(WORKLOAD_SEEDS)) latency; do \
+	    for run in $(WORKLOAD_RUNS); do \
 	        log=$(SIMCHECKS)/workload_$${name}_$${run//[:=]/_}.log; \
+	        case $$run in \
+	            workload:*) figures="$(WORKLOAD_FIGURES)" ;; \
+	            latency) figures="$(LATENCY_FIGURES)" ;; \
+	            above_deepest) figures="$(ABOVE_DEEPEST_FIGURES)" ;; \
+	            *) figures="" ;; \
+	        esac; \
 	        echo "workload: $$name +test=$${run//:/ +}"; \
 	        $(call simulate,$$log,$$files $(BENCH_FILES) --top bsp_tb +test=$${run//:/ +} +period_ns=13.02) > /dev/null; \
-	        $(call judge_workload,$$name $$run,$$log) || status=1; \
+	        $(call judge_workload,$$name $$run,$$log,$$figures) || status=1; \
 	    done; \
 	done; \
 	exit $$status
 
-# The same on an RTL that dispatches one hypothesis a cycle, which must fail
-check-workload-case: $(WORKLOAD_CASE)
-	@echo "check-workload-case: $(WORKLOAD_CASE) must fail"
-	@rm -rf $(SIMCHECKS)/workload_case && mkdir -p $(SIMCHECKS)/workload_case && cp -r rtl $(SIMCHECKS)/workload_case/
-	@patch --quiet -d $(SIMCHECKS)/workload_case -p1 < $(WORKLOAD_CASE)
-	@if $(MAKE) --no-print-directory check-workload WORKLOAD_NETLISTS= WORKLOAD_RTL="$(addprefix $(SIMCHECKS)/workload_case/,$(RTL_FILES))" \
-	    > $(SIMCHECKS)/workload_case.log 2>&1; then echo "check-workload-case: FAIL, the single dispatch passed"; exit 1; fi
-	@sed -n 's/^# expect: //p' $(WORKLOAD_CASE) | while read -r expected; do \
-	    grep -q -E -- "$$expected" $(SIMCHECKS)/workload_case.log || { echo "check-workload-case: FAIL, it did not fail with: $$expected"; exit 1; }; \
+# The same on bad RTL, each case of which must fail with the lines that it names
+check-workload-case: $(WORKLOAD_CASES)
+	@for case in $(WORKLOAD_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    rtl=$(SIMCHECKS)/workload_case/$$name; \
+	    log=$(SIMCHECKS)/workload_case_$$name.log; \
+	    echo "check-workload-case: $$case must fail"; \
+	    rm -rf $$rtl && mkdir -p $$rtl && cp -r rtl $$rtl/ && patch --quiet -d $$rtl -p1 < $$case || exit 1; \
+	    if $(MAKE) --no-print-directory check-workload SIMCHECKS=$$rtl WORKLOAD_NETLISTS= WORKLOAD_RTL="$(addprefix $$rtl/,$(RTL_FILES))" \
+	        > $$log 2>&1; then echo "check-workload-case: FAIL, $$case passed"; exit 1; fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    [ -s $$log.expect ] || { echo "check-workload-case: FAIL, $$case names no expected failure"; exit 1; }; \
+	    while read -r expected; do \
+	        grep -q -E -- "$$expected" $$log || { echo "check-workload-case: FAIL, $$case did not fail with: $$expected"; exit 1; }; \
+	    done < $$log.expect || exit 1; \
+	    echo "check-workload-case: $$case failed as expected"; \
 	done
-	@echo "check-workload-case: $(WORKLOAD_CASE) failed as expected"
