@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=above_deepest",
       "+test=registers",
       "+test=snapshots",
       "+test=backpressure",
