@@ -18,6 +18,8 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
      - Sustained searches with snapshots back to back, one for each decision mix of the throughput table below. Prints ``updates_per_snapshot`` and ``lane_occupancy`` for each mix and for the whole mix, and is the power workload
    * - ``+test=latency``
      - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them. The first two children (lanes 1 and 0) must be loaded at one edge, one through each codebook port
+   * - ``+test=above_deepest``
+     - Hypotheses above the deepest level that decide on their first snapshot (R = 6, D = 3). Every beam of levels 0 and 1 accepts and every beam of level 2 rejects, so the 96 hypotheses of level 2 all count against the cap on hypotheses above D. The search is run once for each snapshot k, with snapshots back to back from its start, and stopped after snapshot k to read the counters, which gives the updates of every snapshot. A snapshot must make ``LANES`` updates when at least two hypotheses a lane wait for it, counting the children of accepts three or more snapshots earlier. Prints the counts and ``updates_per_snapshot_above_deepest`` over the snapshots judged
    * - ``+test=registers``
      - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes. Threshold writes at and beyond the recorded range, whole and by byte, an accept exactly at the largest threshold and one beyond it, and a record read again after the search tag wraps (finding D4)
    * - ``+test=snapshots``
@@ -144,7 +146,7 @@ The review run sends its snapshots one at a time, with gaps long enough that eve
    * - Progress line
      - What it checks
    * - "O1 dispatch order with a later, better survivor while lanes are busy"
-     - R = 3. The roots accept at once, root 2 last, so that A (beam 11) and B (beam 12) take the active slots of lanes 8 and 9 and two holders the shadows of lanes 0 and 1. Eight parents accept at once and queue 32 blockers of level 2, which truncate after ten. A accepts barely over its threshold on its third snapshot and B well over it on its fifth. With D = 2 the blockers are of the deepest level and fill all 30 lane positions beside A, B and the holders, with 6 left in region 2. With D = 3 they are above D and fill the 28 positions that the cap allows, lanes 8 and 9 keep a position free, and one parent waits in the ranker. Region 2 holds at least four when A and B arrive in both cases, so both wait. B's four children take lane positions ahead of A's and accept at once, so all of B's commands must leave before any of A's. Snapshots 2 to 12 must each add ten to ``UPDATE_COUNT``
+     - R = 3. The roots accept at once, root 2 last, so that A (beam 11) and B (beam 12) take the active slots of lanes 8 and 9 and two holders the shadows of lanes 0 and 1. Eight parents accept at once and queue 32 blockers of level 2, which truncate after ten. A accepts barely over its threshold on its third snapshot and B well over it on its fifth. With D = 2 the blockers are of the deepest level and fill the 26 lane positions beside A, B and the holders, with 6 left in region 2. With D = 3 they are above D, and the cap of three such hypotheses a lane lets them fill the same 26 positions, so region 2 again keeps 6. Region 2 holds at least four when A and B arrive in both cases, so both wait. B's four children take lane positions ahead of A's and accept at once, so all of B's commands must leave before any of A's. Snapshots 2 to 12 must each add ten to ``UPDATE_COUNT``
    * - "N3 parked prefetch ..."
      - R = 6, D = 1. Roots 0 to 4 accept at once, released in root order, and root 5 truncates after two. Their 20 children find five empty even lanes and four empty odd ones (root 5 holds lane 5), and then the shadow slots of their class, so beam 25 is dispatched while every odd lane holds two and is parked in lane 1 behind beams 7 and 15, which truncate after eight. In release 1.2, with one class of ten lanes, it was parked in lane 0 behind beams 6 and 15. All other children reject at once. ``UPDATE_COUNT`` must rise by 6, 10 and 10 on the first three snapshots and by 1 on each of the next fifteen, and beam 25 must accept on snapshot 18, the first after its 16-snapshot wait
    * - "F two survivors of one edge with equal scores, lower lane first"
