@@ -1504,6 +1504,7 @@ module bsp_tb;
       made = updates[n] - updates[n - 1];
       waiting = model.roots() + 4 * ((n > 3) ? accepts[n - 3] : 0) - decisions[n - 1];
       counts = {counts, $sformatf(" %0d", made)};
+      if (made < 0 || made > LANES) fail($sformatf("snapshot %0d made %0d updates, so the runs up to it went different ways", n, made));
       if (waiting >= 2 * LANES) begin
         judged++;
         judged_updates += made;
