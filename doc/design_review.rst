@@ -187,12 +187,12 @@ The prefetch register in each lane, the staggered sample broadcast and the fill 
    * - N1
      - With three hypotheses a lane, 30 parents can sit in lanes, and early expansions can then fill a region to 4 x (30 + 2) + 7 = 135 hypotheses, above its 128 entries.
      - high
-     - A hypothesis above level D is dispatched only while fewer than 28 such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 127.
-     - Region bound assertion in ``queue_regions`` and the cap assertion in ``scheduler``, in every run; ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
+     - A hypothesis above level D is dispatched only while fewer than C = 3 x ``LANES`` such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (C + 2) + 7 hypotheses, 135 with ten lanes, in at most C + 6 entries, since an entry holds a whole family. The region counts are as wide as the bound needs (section Expansion).
+     - Region bound and entry assertions in ``queue_regions`` and the cap assertion in ``scheduler``, in every run; ``above_deepest``, in which the cap holds back no refill; ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
    * - N2
      - Ten lanes that accept on one snapshot with a full ranker hand over more survivors for early expansion than the buffer before the expander holds, so an arrival would wait or be lost.
      - high
-     - A 32-survivor early-expansion buffer, and a hypothesis above level D is dispatched only while the ranker and the buffer have room for every such hypothesis in lanes or in the fetch pipeline.
+     - An early-expansion buffer of C + 4 survivors, 34 with ten lanes, and a hypothesis above level D is dispatched only while the ranker and the buffer have room for every such hypothesis in lanes or in the fetch pipeline.
      - ``make check-ranker`` on every early expansion; ``backpressure`` as for N1
    * - N3
      - A hypothesis parked in a prefetch register behind two long hypotheses waits while other lanes are empty.
@@ -359,7 +359,7 @@ The first table holds the plan review's findings with the fix that the specifica
    * - D2
      - Level-2 hypotheses accept in runs at ten a snapshot against one command a cycle. Ten active hypotheses and the end word held 11 of 16 entries, so new hypotheses waited for entries about 20 cycles into a run.
      - high
-     - 24 entries. The Command entries section shows that a run of 47 accepts in step from an empty queue waits for nothing, that the 48th can wait at lane pair 3 of the fifth snapshot, and that a run of 28 takes at most 10 of the 13 spare entries. The accept run at the start of a search is not derived there, and the measurement of release 2.0 has to show whether its last lanes wait.
+     - 24 entries. The Command entries section shows that a run of 47 accepts in step from an empty queue waits for nothing, that the 48th can wait at lane pair 3 of the fifth snapshot, and that a run of 30 takes at most 11 of the 13 spare entries. The accept run at the start of a search is not derived there, and the measurement of release 2.0 has to show whether its last lanes wait.
      - ``workload``: first-snapshot mix at ten with ``cmd_ready`` high. ``backpressure``: runs of 50 accepts in step at full rate, with ``cmd_ready`` high ten updates in each of their five snapshots, and with ``cmd_ready`` low the search stopped with all 24 entries held and every command delivered once and in order
    * - D3
      - The base floorplan reads 47.53% against the window's 48%, and the compact one 65.01% against 65.5%, which leaves about 1,400 to 2,400 cells. A select between the streams at every lane costs about 1,070.
