@@ -133,6 +133,9 @@ detailed_placement
 # fixed. Every other cell keeps its place, since the clock tree builder's latest sink moves by
 # tenths of a nanosecond with small changes of placement. The base outline's farthest buffer
 # stands 126 um away, and its model keeps within 13 ps of the block, so none moves there.
+# A buffer that repair sized to a clock-cell master (clkbuf_4) keeps the clock cells' free
+# sites instead, because the tree stage pads those masters and its placement check failed on
+# two such fixed buffers with neighbours one site away.
 set far_input [expr {150 * [[$block getTech] getDbUnitsPerMicron]}]
 set units [[$block getTech] getDbUnitsPerMicron]
 set all_rows [$block getRows]
@@ -177,6 +180,10 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set width [[$buffer getMaster] getWidth]
+    set extra 0
+    if {[[$buffer getMaster] getName] in $clock_cell_masters} {
+        set extra [expr {($clock_cell_padding - 1) * $site_width}]
+    }
     set best ""
     foreach row [lsort -command [list apply {{y a b} {
         set da [expr {abs(([[$a getBBox] yMin] + [[$a getBBox] yMax]) / 2 - $y)}]
@@ -204,7 +211,7 @@ foreach bterm [$block getBTerms] {
                 set clear 1
                 foreach span [dict get $row_spans $row] {
                     lassign $span x1 x2
-                    if {$x < $x2 && $x1 < $x + $width} {
+                    if {$x - $extra < $x2 && $x1 < $x + $width + $extra} {
                         set clear 0
                         break
                     }
@@ -227,7 +234,7 @@ foreach bterm [$block getBTerms] {
         error "place: no free site near input [$bterm getName]"
     }
     lassign $best distance row x
-    dict lappend row_spans $row [list [expr {$x - $site_width}] [expr {$x + $width + $site_width}]]
+    dict lappend row_spans $row [list [expr {$x - $site_width - $extra}] [expr {$x + $width + $site_width + $extra}]]
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [[$row getBBox] yMin]
     $buffer setPlacementStatus FIRM
