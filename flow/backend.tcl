@@ -86,6 +86,25 @@ proc rule_trunks {} {
     }
 }
 
+# Tell whether a pin is on an SRAM macro
+proc is_memory_pin {pin} {
+    get_property [get_cells -of_objects $pin] is_memory
+}
+
+# Find the register and macro clock pins of a clock
+# The SRAM macros have timing checks but no register definition, so -rise_clock leaves their
+# clock pins out. They are taken from the clock's pins on memory cells instead, less the tied-off
+# clk1 pins of the queue and statistics macros, which the clock query returns all the same.
+proc clock_sinks {clock} {
+    set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[is_memory_pin $pin] && ![tied_macro_clock [get_full_name $pin]] && $pin ni $sinks} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
 # Measure the clock arrival at the sinks of a clock
 # Returns the late arrival of the worst sink and the mean arrival, midway between early and late,
 # over the register and macro clock pins that the clock reaches at its rising edge.
@@ -94,7 +113,7 @@ proc clock_arrival {clock corner} {
     set count 0
     set total 0.0
     set latest -1e9
-    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    foreach pin [clock_sinks $clock] {
         sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
         set at [string first $head $text]
         if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -105,7 +124,7 @@ proc clock_arrival {clock corner} {
         set latest [expr {max($latest, $late)}]
     }
     if {$count == 0} {
-        error "clock_arrival: $clock reaches no register at $corner"
+        error "clock_arrival: $clock reaches no register or macro clock pin at $corner"
     }
     list $latest [expr {$total / $count}] $count
 }

@@ -37,13 +37,15 @@ proc failure {text} {
 
 # Measure every register and macro clock pin of each clock at each corner
 # The late arrival carries the slow derates. The mean arrival takes each pin midway between its
-# early and late arrival, as the port budgets count it.
+# early and late arrival, as the port budgets count it. The SRAM clock pins come from
+# clock_sinks, because the macros have no register definition. The latest of them is reported
+# on its own line.
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach corner $corners {
     foreach clock $clocks {
-        set pins [all_registers -rise_clock $clock -clock_pins]
+        set pins [clock_sinks $clock]
         if {[llength $pins] == 0} {
-            failure "$clock reaches no register clock pin at $corner"
+            failure "$clock reaches no register or macro clock pin at $corner"
             continue
         }
         set head "($clock ^) r "
@@ -52,6 +54,9 @@ foreach corner $corners {
         set over 0
         set latest_pin ""
         set latest -1e9
+        set macro_count 0
+        set macro_pin ""
+        set macro_latest -1e9
         foreach pin $pins {
             sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
             set at [string first $head $text]
@@ -64,6 +69,13 @@ foreach corner $corners {
             if {$late > $latest} {
                 set latest $late
                 set latest_pin [get_full_name $pin]
+            }
+            if {[is_memory_pin $pin]} {
+                incr macro_count
+                if {$late > $macro_latest} {
+                    set macro_latest $late
+                    set macro_pin [get_full_name $pin]
+                }
             }
             if {$late > $insertion_limit} {
                 incr over
@@ -78,8 +90,14 @@ foreach corner $corners {
         set line [format "%s %s sinks %d latest %.3f at %s mean %.3f" $corner $clock $count $latest $latest_pin $mean]
         puts $report $line
         puts "insertion: $line"
+        if {$macro_count} {
+            set line [format "%s %s macro sinks %d latest %.3f at %s" $corner $clock $macro_count $macro_latest $macro_pin]
+            puts $report $line
+            puts "insertion: $line"
+        }
         if {$over} {
-            failure [format "%s at %s: %d sinks above %.2f ns, latest %.3f ns" $clock $corner $over $insertion_limit $latest]
+            failure [format "%s at %s: %d sinks above %.2f ns, latest %.3f ns at %s" \
+                $clock $corner $over $insertion_limit $latest $latest_pin]
         }
     }
 

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/backend.tcl
 set side $::env(CHECK_VIEW)
 set views_dir $::env(CHECK_VIEWS_DIR)
 set final_dir $::env(BACKEND_DIR)/final
@@ -327,20 +328,14 @@ if {$side eq "abstract"} {
     set figures [port_arcs]
 
     # Measure each clock's insertion over its register and macro clock pins
-    # The SRAM macros have timing checks but no register definition, so -rise_clock leaves their
-    # clock pins out. The model's insertion counts them: port 1's clock pins on the codebook
-    # macros are the earliest sinks of clk in the compact outline.
+    # The model's insertion counts the SRAM clock pins, which clock_sinks adds because the macros
+    # have no register definition: port 1's clock pins on the codebook macros are the earliest
+    # sinks of clk in the compact outline.
     foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         set port [get_full_name [get_property [get_clocks $clock] sources]]
         set least 1e9
         set latest -1e9
-        set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] is_memory]} {
-                lappend sinks $pin
-            }
-        }
-        foreach pin $sinks {
+        foreach pin [clock_sinks $clock] {
             set early [clock_arrival_at $pin $clock early]
             set late [clock_arrival_at $pin $clock late]
             if {$early ne "" && $late ne ""} {
