@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases report-paths \
+.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases report-paths report-transitions \
     breakdown check-breakdown-case
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
@@ -165,6 +165,18 @@ report-paths:
 	@mkdir -p $(dir $(PATHS_REPORT))
 	@PATHS_FROM='$(PATHS_FROM)' PATHS_CORNER=$(PATHS_CORNER) PATHS_DESIGN=$(PATHS_DESIGN) PATHS_SPEF=$(PATHS_SPEF) \
 	    PATHS_REPORT=$(PATHS_REPORT) $(call run_layout,scripts/report_paths.tcl,$(basename $(PATHS_REPORT)).log)
+
+# Worst transition of each SRAM input pin group on the final layout, with the functional
+# constraints and one corner's parasitics
+# It builds nothing: TRANSITIONS_DESIGN and TRANSITIONS_SPEF may name another build's final layout.
+TRANSITIONS_CORNER ?= ss_100C_1v60
+TRANSITIONS_DESIGN ?= $(BACKEND)/6_final.odb
+TRANSITIONS_SPEF ?= $(FINAL)/bsp.$(TRANSITIONS_CORNER).spef
+TRANSITIONS_REPORT ?= $(BACKEND)/reports/transitions.txt
+report-transitions:
+	@mkdir -p $(dir $(TRANSITIONS_REPORT))
+	@TRANSITIONS_CORNER=$(TRANSITIONS_CORNER) TRANSITIONS_DESIGN=$(TRANSITIONS_DESIGN) TRANSITIONS_SPEF=$(TRANSITIONS_SPEF) \
+	    TRANSITIONS_REPORT=$(TRANSITIONS_REPORT) $(call run_layout,scripts/report_transitions.tcl,$(basename $(TRANSITIONS_REPORT)).log)
 
 # Bad inputs of the post-route checks and of the trunk ECO's rule check, each of which must fail
 # for the reasons that it names. Every case runs, and the target fails at the end, naming each case
