@@ -38,7 +38,7 @@ lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 # SRAM pins with a limit no cell meets
 [[timing.macro_pin]]
 name = ["*macro/addr0*", "*macro/wmask0*", "*macro/addr1*"]
-reason = "The macros' typical view sets a 0.04 ns transition limit on the address and mask pins, the top of its characterized range, which even buf_12 driving only the 6.9 fF pin misses (0.042 ns at the slow corner). The layout holds these pins to 0.2 ns through its run-time macro views, because the timer takes no transition limit on a pin from the constraints, and sign-off holds them to the constraints' 0.75 ns data limit. Timing through them is an extrapolated estimate. The tied-off addr1 pins carry the same limit."
+reason = "The macros' typical view sets a 0.04 ns transition limit on the address and mask pins, the top of its characterized range, which even buf_12 driving only the 6.9 fF pin misses (0.042 ns at the slow corner). The layout holds these pins to 0.2 ns through its run-time macro views, because the timer takes no transition limit on a pin from the constraints, and sign-off holds them to the constraints' 0.75 ns data limit. Timing through them is an extrapolated estimate. Port 1's read stream drives addr1 on the three codebook macros, and the run-time views give addr1 the same 0.2 ns limit as addr0 and wmask0, so the layout holds these live pins to it as well. On the queue and statistics macros addr1 is tied off. make report-transitions lists the worst transition of each pin group."
 
 [power]
 workload = "test=workload"
