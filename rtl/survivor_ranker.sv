@@ -65,11 +65,20 @@ module survivor_ranker #(
     logic [1:0]           merged_level [0:SIZE+1];
     logic [5:0]           total;
 
-    // Early expansion queue, head first
+    // Early expansion queue, head first, its newest two in the staging registers
     logic [8:0]           early_child_queue [0:EARLY_DEPTH-1];
     logic [1:0]           early_level_queue [0:EARLY_DEPTH-1];
     logic [FILL_BITS-1:0] fill;
-    logic [FILL_BITS-1:0] fill_after_pop;
+    logic [1:0]           staged;
+    logic [8:0]           staged_child [0:1];
+    logic [1:0]           staged_level [0:1];
+    logic [FILL_BITS-1:0] queued;
+    logic                 pop_queue;
+    logic                 pop_staged;
+    logic [FILL_BITS-1:0] queued_after_pop;
+    logic [1:0]           moving;
+    logic [8:0]           moving_child [0:1];
+    logic [1:0]           moving_level [0:1];
 
     // Offer
     logic [3:1]           present;
@@ -94,7 +103,7 @@ module survivor_ranker #(
     logic                 pair_pick_b;
 
     // Clock the entries and the early queue only when they change
-    assign clock_enable = reset || held_valid[0] || held_valid[1] || take_offer || take_early;
+    assign clock_enable = reset || held_valid[0] || held_valid[1] || take_offer || take_early || staged != 2'd0;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -257,25 +266,47 @@ module survivor_ranker #(
     end
 
     // Queue the early expansions behind those already waiting
-    assign fill_after_pop = fill - FILL_BITS'(take_early);
-
+    // New early expansions wait an edge in the staging registers, still counted in the fill and
+    // offered from there when the queue is empty, and then join the queue. The merge's late
+    // result so drives two registers instead of every queue place, and the order and the fill
+    // stay those of a single queue.
     always_ff @(posedge gated_clk) begin
         if (reset) begin
-            fill <= '0;
+            fill   <= '0;
+            staged <= 2'd0;
         end else begin
-            fill <= fill_after_pop + FILL_BITS'(merged_valid[SIZE]) + FILL_BITS'(merged_valid[SIZE+1]);
+            fill   <= fill - FILL_BITS'(take_early) + FILL_BITS'(merged_valid[SIZE]) + FILL_BITS'(merged_valid[SIZE+1]);
+            staged <= 2'(merged_valid[SIZE]) + 2'(merged_valid[SIZE+1]);
         end
     end
 
     always_ff @(posedge gated_clk) begin
+        staged_child[0] <= merged_child[SIZE];
+        staged_level[0] <= merged_level[SIZE];
+        staged_child[1] <= merged_child[SIZE+1];
+        staged_level[1] <= merged_level[SIZE+1];
+    end
+
+    // Move the staged survivors into the queue, less one that the expander takes
+    assign queued           = fill - FILL_BITS'(staged);
+    assign pop_queue        = take_early && queued != '0;
+    assign pop_staged       = take_early && queued == '0;
+    assign queued_after_pop = queued - FILL_BITS'(pop_queue);
+    assign moving           = staged - 2'(pop_staged);
+    assign moving_child[0]  = pop_staged ? staged_child[1] : staged_child[0];
+    assign moving_level[0]  = pop_staged ? staged_level[1] : staged_level[0];
+    assign moving_child[1]  = staged_child[1];
+    assign moving_level[1]  = staged_level[1];
+
+    always_ff @(posedge gated_clk) begin
         for (int e = 0; e < EARLY_DEPTH; e++) begin
-            if (merged_valid[SIZE] && fill_after_pop == FILL_BITS'(e)) begin
-                early_child_queue[e] <= merged_child[SIZE];
-                early_level_queue[e] <= merged_level[SIZE];
-            end else if (merged_valid[SIZE+1] && fill_after_pop + FILL_BITS'(1) == FILL_BITS'(e)) begin
-                early_child_queue[e] <= merged_child[SIZE+1];
-                early_level_queue[e] <= merged_level[SIZE+1];
-            end else if (take_early && e + 1 < EARLY_DEPTH) begin
+            if (moving != 2'd0 && queued_after_pop == FILL_BITS'(e)) begin
+                early_child_queue[e] <= moving_child[0];
+                early_level_queue[e] <= moving_level[0];
+            end else if (moving == 2'd2 && queued_after_pop + FILL_BITS'(1) == FILL_BITS'(e)) begin
+                early_child_queue[e] <= moving_child[1];
+                early_level_queue[e] <= moving_level[1];
+            end else if (pop_queue && e + 1 < EARLY_DEPTH) begin
                 early_child_queue[e] <= early_child_queue[(e+1) % EARLY_DEPTH];
                 early_level_queue[e] <= early_level_queue[(e+1) % EARLY_DEPTH];
             end
@@ -283,8 +314,8 @@ module survivor_ranker #(
     end
 
     assign early_valid = fill != '0;
-    assign early_child = early_child_queue[0];
-    assign early_level = early_level_queue[0];
+    assign early_child = queued != '0 ? early_child_queue[0] : staged_child[0];
+    assign early_level = queued != '0 ? early_level_queue[0] : staged_level[0];
 
     // Find the best survivor of the deepest level whose child region has room
     always_comb begin
@@ -362,6 +393,8 @@ module survivor_ranker #(
     // Check the early queue bound
     always_ff @(posedge clk) begin
         assert (reset !== 1'b0 || 32'(fill) <= EARLY_DEPTH);
+        assert (reset !== 1'b0 || fill >= FILL_BITS'(staged));
+        assert (reset !== 1'b0 || !merged_valid[SIZE+1] || merged_valid[SIZE]);
     end
 
 endmodule
