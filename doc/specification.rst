@@ -540,6 +540,9 @@ The RTL is frozen at commit 73dd30e, the first whose testbench passed in full an
    * - The scheduler caps hypotheses above level D at 3 x ``LANES`` instead of 28. The early-expansion buffer follows the cap, 34 survivors with ten lanes, and the queue regions' counts of hypotheses take the width of the bound in section Expansion, 8 bits with ten lanes.
      - A lane whose hypotheses decide on their first snapshot holds three at once, so the cap of 28 held the lanes to 28/3 hypotheses a snapshot above level D, whatever their number. A search whose levels above D decided on their first snapshot made 8 updates in every third snapshot of its level-2 phase, 9.33 on average, while level-2 hypotheses still waited in the queue.
      - Release 2.1
+   * - ``survivor_ranker`` holds new early expansions for an edge in two staging registers, counted in the fill and offered from there while the early queue is empty, before they join the queue.
+     - With 34 places, the merge's overflow drove every place of the early queue, and in the compact outline that path missed the clock by 0.15 ns after the ECO. The order, fill and head of the queue are those of a single queue at every edge.
+     - Release 2.1
 
 At commit 4b5084d the workload measures 10.0 updates per snapshot for two snapshots in step and in the whole mix with seeds 1 and 2. When every hypothesis decides on its first snapshot it measures 8.08 with both seeds, against 7.06 and 7.52 at 446cf46, over a window of 25 snapshots that begins with hypotheses already waiting in the lanes. The latencies stay at a + 2 and a + 5 (``+test=workload`` with ``+seed=1`` and ``+seed=2``, and ``+test=latency``, in the bench that ``signoff run --only lock,design,bench`` builds).
 
