@@ -1,7 +1,7 @@
 # Trunk ECO
 #
 # Mends the trunk faults that the routing stage leaves, by editing the trunk wires of the routed
-# database in place. Two edits are made, each only where every changed shape keeps its layer's
+# database in place. Each edit is made only where every changed shape keeps its layer's
 # spacing to the other nets and the router's rule check finds nothing new around it:
 # - a full-width trunk end on met3 or met4 that lies closer than the long-life spacing to another
 #   net is cut back to its via pad (the routing stage judges these ends at the wider routing
@@ -12,7 +12,9 @@
 #   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin;
 # - a narrow jog between two parallel full-width trunk wires, which the router lays round a
 #   neighbour too close for the full width, is laid again at full width where it keeps clear,
-#   each jog of a net on its own.
+#   each jog of a net on its own;
+# - a full-width jog that stands closer than the long-life spacing to a macro's obstruction or pin,
+#   which neither the router nor the routing stage judges, is laid again in the same way.
 # No net is routed again and no cell moves. What is left is printed, and the trunk report after the
 # final stage judges the result.
 
@@ -853,6 +855,107 @@ dict for {net points} [trunk_faults $trunk_nets $piece_limit] {
     }
 }
 puts "trunk eco: $jogs narrow jogs laid again at full width"
+
+# Lay again the jogs too close to a macro
+# The router keeps only the routing spacing to a macro's obstructions and pins, and the routing
+# stage widens trunk paths judged against other nets alone, so a full-width jog can stand closer
+# than the long-life spacing to a macro's corner. The macros' obstructions and pins join the
+# shapes that an edit must clear, and such a jog, with the short piece across it, is taken as
+# narrow and laid again as above. Where that fails the net keeps its routed wire.
+proc index_macro_obstacles {tiles layers} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set transform [$inst getTransform]
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $layers} {
+                continue
+            }
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $transform apply $rect
+            lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x1 y1 x2 y2
+            for {set i [expr {$x1 / $::tile}]} {$i <= $x2 / $::tile} {incr i} {
+                for {set j [expr {$y1 / $::tile}]} {$j <= $y2 / $::tile} {incr j} {
+                    if {[dict exists $tiles $i,$j]} {
+                        dict lappend ::obstacles [[$box getTechLayer] getName],$i,$j [list $x1 $y1 $x2 $y2 [$inst getName] 0 macro]
+                    }
+                }
+            }
+        }
+    }
+}
+proc macro_clear {layer box distance} {
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {($x1 - $distance) / $::tile}]} {$i <= ($x2 + $distance) / $::tile} {incr i} {
+        for {set j [expr {($y1 - $distance) / $::tile}]} {$j <= ($y2 + $distance) / $::tile} {incr j} {
+            if {![dict exists $::obstacles $layer,$i,$j]} {
+                continue
+            }
+            foreach other [dict get $::obstacles $layer,$i,$j] {
+                lassign $other o1 p1 o2 p2 owner supply kind
+                if {$kind ne "macro"} {
+                    continue
+                }
+                set dx [expr {max(0, max($o1 - $x2, $x1 - $o2))}]
+                set dy [expr {max(0, max($p1 - $y2, $y1 - $p2))}]
+                if {hypot($dx, $dy) < $distance} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+index_obstacles [wire_tiles $trunk_nets] 1 {} $edit_layers
+index_macro_obstacles [wire_tiles $trunk_nets] $edit_layers
+set macro_jogs 0
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set old_ops [read_wire_ops [$net getWire]]
+    set items [wire_items $old_ops]
+    set points {}
+    set index 0
+    foreach item $items {
+        if {[lindex $item 0] eq "seg" && [lindex $item 3] ne "NULL" && [[lindex $item 1] getName] in {met3 met4}} {
+            foreach box [item_boxes $item] {
+                set layer_name [lindex $box 0]
+                if {![macro_clear $layer_name [lrange $box 1 4] [edit_spacing $net $layer_name]]} {
+                    lset items $index 3 NULL
+                    lappend points [lrange [lindex $item 4] 0 1] [lrange [lindex $item 5] 0 1]
+                    break
+                }
+            }
+        }
+        incr index
+    }
+    if {![llength $points]} {
+        continue
+    }
+    puts "trunk eco: [$net getName] has full-width pieces too close to a macro"
+    write_wire_ops $net [item_ops $items]
+    set laid 0
+    foreach group [jog_groups $net [lsort -unique $points]] {
+        incr laid [slide_jogs $net $group]
+    }
+    if {$laid} {
+        incr macro_jogs $laid
+    } else {
+        write_wire_ops $net $old_ops
+        puts "trunk eco: [$net getName] keeps its routed wire beside the macro"
+    }
+}
+puts "trunk eco: $macro_jogs jogs beside a macro laid again at full width"
 
 # Report
 set faults [trunk_faults $trunk_nets $piece_limit]
