@@ -58,7 +58,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=above_deepest",
       "+test=registers",
       "+test=snapshots",
       "+test=backpressure",

@@ -3309,7 +3309,12 @@ module bsp_tb;
       end
       "snapshots": test_snapshots();
       "workload": test_workload();
-      "latency": test_latency();
+      // Run the latencies and the hypotheses above D in one run, since the sign-off bench
+      // takes twelve runs at most
+      "latency": begin
+        test_latency();
+        test_above_deepest();
+      end
       "above_deepest": test_above_deepest();
       // Run the crowding searches first, from the power-up reset, and restart the
       // stimulus draws before the backpressure and places searches. The states
