@@ -85,17 +85,16 @@ xcheck-case: $(XCHECK_CASE)
 # Throughput and latency on the RTL and both netlists
 # The workload runs with two draws of its stimulus on each, and every figure of updates per
 # snapshot must reach ten; the latency run must give accept to command in 2 cycles and accept to
-# child in 5. The above_deepest run gives the updates per snapshot of first-snapshot hypotheses
-# above the deepest level, which must also reach ten. Each run must print every figure named for
+# child in 5, and its search of first-snapshot hypotheses above the deepest level must give ten
+# updates per snapshot. Each run must print every figure named for
 # it and the bench's verdict, and a failure line of the bench fails the run. WORKLOAD_RTL lets a
 # bad case replace the RTL.
 .PHONY: check-workload check-workload-case
 WORKLOAD_SEEDS := 1 2
-WORKLOAD_RUNS := $(addprefix workload:seed=,$(WORKLOAD_SEEDS)) latency above_deepest
+WORKLOAD_RUNS := $(addprefix workload:seed=,$(WORKLOAD_SEEDS)) latency
 WORKLOAD_FIGURES := updates_per_snapshot updates_per_snapshot_staggered_mix updates_per_snapshot_in_step_2 \
     updates_per_snapshot_in_step_3 updates_per_snapshot_in_step_4 updates_per_snapshot_first_snapshot
-LATENCY_FIGURES := accept_to_command_cycles accept_to_child_cycles
-ABOVE_DEEPEST_FIGURES := updates_per_snapshot_above_deepest
+LATENCY_FIGURES := accept_to_command_cycles accept_to_child_cycles updates_per_snapshot_above_deepest
 WORKLOAD_RTL ?= $(RTL_FILES)
 WORKLOAD_NETLISTS ?= $(SETUP)/synth/bsp.v $(SIM_NETLIST)
 WORKLOAD_CASES := tests/cases/simulation/single_dispatch.patch tests/cases/simulation/above_deepest_cap_28.patch
@@ -125,7 +124,6 @@ check-workload: $(WORKLOAD_NETLISTS)
 	        case $$run in \
 	            workload:*) figures="$(WORKLOAD_FIGURES)" ;; \
 	            latency) figures="$(LATENCY_FIGURES)" ;; \
-	            above_deepest) figures="$(ABOVE_DEEPEST_FIGURES)" ;; \
 	            *) figures="" ;; \
 	        esac; \
 	        echo "workload: $$name +test=$${run//:/ +}"; \
