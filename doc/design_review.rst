@@ -188,7 +188,7 @@ The prefetch register in each lane, the staggered sample broadcast and the fill 
      - With three hypotheses a lane, 30 parents can sit in lanes, and early expansions can then fill a region to 4 x (30 + 2) + 7 = 135 hypotheses, above its 128 entries.
      - high
      - A hypothesis above level D is dispatched only while fewer than C = 3 x ``LANES`` such hypotheses are in lanes or in the fetch pipeline, which bounds a region at 4 x (C + 2) + 7 hypotheses, 135 with ten lanes, in at most C + 6 entries, since an entry holds a whole family. The region counts are as wide as the bound needs (section Expansion).
-     - Region bound and entry assertions in ``queue_regions`` and the cap assertion in ``scheduler``, in every run; ``above_deepest``, in which the cap holds back no refill; ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
+     - Region bound and entry assertions in ``queue_regions`` and the cap assertion in ``scheduler``, in every run; ``latency``, whose search of first-snapshot hypotheses above level D shows that the cap holds back no refill; ``backpressure``: "ranker overflow, every one of 510 beams accepted on its first snapshot"
    * - N2
      - Ten lanes that accept on one snapshot with a full ranker hand over more survivors for early expansion than the buffer before the expander holds, so an arrival would wait or be lost.
      - high

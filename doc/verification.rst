@@ -17,9 +17,7 @@ The testbench (``tb/bsp_tb.sv``) drives the ports only. Its reference model (``t
    * - ``+test=workload``
      - Sustained searches with snapshots back to back, one for each decision mix of the throughput table below. Prints ``updates_per_snapshot`` and ``lane_occupancy`` for each mix and for the whole mix, and is the power workload
    * - ``+test=latency``
-     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them. The first two children (lanes 1 and 0) must be loaded at one edge, one through each codebook port
-   * - ``+test=above_deepest``
-     - Hypotheses above the deepest level that decide on their first snapshot (R = 6, D = 3). Every beam of levels 0 and 1 accepts and every beam of level 2 rejects, so the 96 hypotheses of level 2 all count against the cap on hypotheses above D. The search is run once for each snapshot k, with snapshots back to back from its start, and stopped after snapshot k to read the counters, which gives the updates of every snapshot. A snapshot must make ``LANES`` updates when at least two hypotheses a lane wait for it, counting the children of accepts three or more snapshots earlier. Prints the counts and ``updates_per_snapshot_above_deepest`` over the snapshots judged
+     - Accept to command and accept to child without contention, as the specification's section Pipeline and latency defines them. The first two children (lanes 1 and 0) must be loaded at one edge, one through each codebook port. Then hypotheses above the deepest level that decide on their first snapshot (R = 6, D = 3). Every beam of levels 0 and 1 accepts and every beam of level 2 rejects, so the 96 hypotheses of level 2 all count against the cap on hypotheses above D. The search is run once for each snapshot k, with snapshots back to back from its start, and stopped after snapshot k to read the counters, which gives the updates of every snapshot. A snapshot must make ``LANES`` updates when at least two hypotheses a lane wait for it, counting the children of accepts three or more snapshots earlier. Prints the counts and ``updates_per_snapshot_above_deepest`` over the snapshots judged
    * - ``+test=registers``
      - Reset values, byte strobes, refused, read-only and unmapped accesses, codebook and statistics access, write before read, and a write to the codebook word that a read is executing, started 0 to 13 AXI cycles after the read. The read must return the old word, the write must then take effect, and at least one write must be taken while the read executes. Threshold writes at and beyond the recorded range, whole and by byte, an accept exactly at the largest threshold and one beyond it, and a record read again after the search tag wraps (finding D4)
    * - ``+test=snapshots``
