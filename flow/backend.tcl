@@ -260,7 +260,12 @@ proc repair_setup {margin} {
 # earlier net of the same polarity, behind the same clock gate or delay cell (which keeps the
 # balance of the AXI tree) and within max_distance microns,
 # and the move is kept if the latest sink comes earlier, or as early with fewer sinks within 3 ps
-# of it. Candidate nets are tried from the one that just meets the gain wanted. It stops when no
+# of it, and if the edges that the moved cell drives stay within their limit at the slow corner
+# or get no slower. Without that check, three moves in the compact outline of release 2.1 gave
+# one trunk net seven clkinv_16 loads and a 0.59 ns edge, for 13 ps of insertion, and the leaf
+# cell behind it drove its 38 clock pins at 0.221 ns, which sign-off read as 153 ps at the
+# typical corner against its 150 ps. A leaf cell's limit is the clock-pin transition of the
+# settings, any other cell's the clock-path transition. Candidate nets are tried from the one that just meets the gain wanted. It stops when no
 # move helps the latest sink, or after max_moves moves. Branch cells that then drive nothing are
 # removed.
 proc clock_branches {clock} {
@@ -364,6 +369,21 @@ proc move_branch {inst from to} {
     error "trim: [$inst getName] is not on $from"
 }
 
+proc net_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc slew_limit {name} {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::branch_cells [[$iterm getInst] getName]]} {
+            return $::clock_path_transition
+        }
+    }
+    return $::clock_pin_transition
+}
 proc trim_late_branches {clock max_distance max_moves} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set limit [expr {$max_distance * $units}]
@@ -415,10 +435,13 @@ proc trim_late_branches {clock max_distance max_moves} {
             foreach candidate [lrange $candidates 0 15] {
                 lassign $candidate to to_arrival
                 dict set tried "$cell $to" 1
+                set out_slew [net_slew $output]
                 move_branch $inst $from $to
                 estimate_parasitics -placement
                 lassign [branch_latest] new_latest new_sink new_near
-                if {$new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near)} {
+                set new_slew [net_slew $output]
+                if {($new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near))
+                    && ($new_slew <= [slew_limit $output] || $new_slew <= $out_slew)} {
                     puts [format "trim: %s from %s (%.3f) to %s (%.3f), latest sink %.3f to %.3f" \
                         $cell $from $from_arrival $to $to_arrival $latest $new_latest]
                     set old_net [lindex [dict get $::branch_nets $from] 0]

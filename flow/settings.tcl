@@ -100,6 +100,12 @@ set conb_padding 1
 # Four free sites each side of a clock cell leave the router room for the wide trunk wires and the
 # via stacks on its pins.
 set clock_cell_padding 4
+# Transitions that the tree's trim keeps at the slow corner
+# The clock-path limit is that of the layout constraints. Sign-off holds the clock pins to
+# 0.15 ns at the typical corner, and a leaf cell with a slow input edge drove them at 0.221 ns
+# here against 0.153 ns there, so a leaf cell's pins keep to 0.21 ns.
+set clock_path_transition 0.26
+set clock_pin_transition 0.21
 set clock_cell_masters {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
