@@ -318,7 +318,7 @@ Input transitions
 
 The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
-The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 029). The clock pins are held to the long-life clock limit of 0.5 ns.
+The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 030). The clock pins are held to the long-life clock limit of 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +327,13 @@ The worst transitions at ss_100C_1v60 on the routed layouts, with their extracte
    * - Pins
      - Limit
      - Run 006
-     - Run 029, base
-     - Run 029, compact
+     - Run 030, base
+     - Run 030, compact
    * - ``addr0``
      - 0.2 ns
      - 0.535 ns
      - 0.122 ns (``u_stats0``)
-     - 0.175 ns (``u_stats0``)
+     - 0.168 ns (``u_stats0``)
    * - ``wmask0`` (codebook macros)
      - 0.2 ns
      - 0.405 ns
@@ -343,41 +343,41 @@ The worst transitions at ss_100C_1v60 on the routed layouts, with their extracte
      - 0.2 ns
      - tied off
      - 0.164 ns (``u_codebook1``)
-     - 0.131 ns (``u_codebook2``)
+     - 0.145 ns (``u_codebook1``)
    * - ``din0``
      - 0.75 ns
      - 0.569 ns
      - 0.643 ns (``u_codebook2``)
-     - 0.730 ns (``u_codebook2``)
+     - 0.596 ns (``u_codebook2``)
    * - ``csb0``
      - 0.75 ns
      - 0.321 ns
      - 0.425 ns (``u_stats0``)
-     - 0.671 ns (``u_stats1``)
+     - 0.420 ns (``u_stats1``)
    * - ``csb1`` (codebook macros)
      - 0.75 ns
      - tied off
      - 0.428 ns (``u_codebook1``)
-     - 0.351 ns (``u_codebook2``)
+     - 0.345 ns (``u_codebook0``)
    * - ``web0``
      - 0.75 ns
      - 0.429 ns
      - 0.460 ns (``u_codebook1``)
-     - 0.383 ns (``u_codebook2``)
+     - 0.382 ns (``u_codebook1``)
    * - ``clk0``
      - 0.5 ns
      -
      - 0.165 ns (``u_codebook1``)
-     - 0.191 ns (``u_codebook0``)
+     - 0.194 ns (``u_codebook0``)
    * - ``clk1`` (codebook macros)
      - 0.5 ns
      -
      - 0.109 ns (``u_codebook1``)
-     - 0.117 ns (``u_codebook0``)
+     - 0.118 ns (``u_codebook1``)
 
 In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
-The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare, run 029 with at least 0.025 ns. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0``, ``web0`` and ``csb1`` have no pin limit in the view and are held to 0.75 ns alone. Stream B drives ``addr1`` and ``csb1`` of the codebook macros, and ``addr1`` is held to 0.2 ns like ``addr0``.
+The address and mask pins are now limited to 0.2 ns. A transition inside the characterized range cannot be reached, so the limit is set where a driver beside the macro holds it with room to spare. At the slow corner a buf_4 gives 0.06 ns into the pin's 6.9 fF and reaches 0.2 ns only at about 40 fF, so a buffer within some 100 um of the pin meets the limit. A scan register drives a pin directly only from close by, because sdfxtp_1 reaches 0.2 ns at about 12 fF. At 0.2 ns the pins lie five times above the characterized range instead of nineteen times, and run 008 met the limit with at least 0.041 ns (20%) to spare, run 030 with at least 0.032 ns. The timer takes no transition limit on a pin from the constraints, so the layout's run-time macro views carry 0.2 ns in place of the kit's 0.04 ns, and repair holds the pins to it. Sign-off still holds them only to 0.75 ns, so the 0.2 ns rests on the layout's repair and on the measurement above. ``din0``, ``csb0``, ``web0`` and ``csb1`` have no pin limit in the view and are held to 0.75 ns alone. Stream B drives ``addr1`` and ``csb1`` of the codebook macros, and ``addr1`` is held to 0.2 ns like ``addr0``.
 
 Every figure through the macros is therefore an extrapolated estimate, besides resting on a typical-only view. Every switching input edge and every clock edge at the macros lies beyond 40 ps, and the view's tables are flat across their grid: setup is 0.103 ns and hold -0.056 ns at every point, and the read delay depends on the load alone. The timer carries these values unchanged to the slower edges, and nothing in the view says how the macro behaves there.
 
