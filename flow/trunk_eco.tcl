@@ -515,6 +515,21 @@ proc slide_jogs {net points} {
             puts "trunk eco: [$net getName] jog on $layer_name has other joins at its ends"
             continue
         }
+
+        # Drop the router's patches along the jog too
+        # A patch at a bend of the jog is no end of it, and was left alone where the jog moved away.
+        set index 0
+        foreach item $items {
+            if {[lindex $item 0] eq "patch" && [[lindex $item 1] getName] eq $layer_name && $index ni $drop} {
+                foreach piece $narrow {
+                    if {[on_segment [lindex $item 4] [lindex $items $piece]]} {
+                        lappend drop $index
+                        break
+                    }
+                }
+            }
+            incr index
+        }
         proc horizontal {item} {expr {[lindex $item 4 1] == [lindex $item 5 1]}}
         lassign [lindex $joins 0] first_index first_end
         lassign [lindex $joins 1] second_index second_end
