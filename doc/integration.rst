@@ -104,7 +104,7 @@ Checking the views
 
 Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics whose resistances are scaled by 1.05/1.1235, and the top's cell derate then gives the wires the net derate. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The clock nets keep their resistance in the slow model from release 2.0 on, because with them scaled the slow model's earliest insertion read 25 ps early in the first 2.0 layout. That figure, and run 026's (16 ps early in the base outline and 32.8 ps in the compact one), came from a check that measured the block's insertion over the registers alone. The models count the SRAMs' clock pins among the sinks, and port 1's ``clk1`` pins on the strip trunk are the earliest sinks of ``clk``. The check now counts them on the block's side too, and on run 026's layouts the least insertion then reads within 2 ps of the block at both corners (runs/027). The latest reads 17 ps (base) and 9 ps (compact) late at the slow corner, where the top's late cell derate also scales the clock wires' share. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
-.. list-table:: Largest differences of the view check in run 028 (release 2.0), model less block
+.. list-table:: Largest differences of the view check in run 030 (release 2.1), model less block
    :header-rows: 1
 
    * - Arcs
@@ -113,42 +113,42 @@ Because every figure counts from the block's pins, the budgets, the uncertainty 
      - Compact, ss_100C_1v60
      - Compact, ff_n40C_1v95
    * - Input setup
-     - -13.0 ps (``scan_in[1]``)
-     - -0.6 ps
-     - -12.0 ps (``scan_in[2]``)
+     - -11.5 ps (``scan_in[2]``)
      - -0.7 ps
-   * - Input hold
-     - +18.5 ps (``scan_in[0]``)
-     - +0.9 ps
-     - +10.3 ps (``scan_in[2]``)
-     - +0.8 ps
-   * - Output delay, latest
-     - +13.1 ps (``cmd_valid``)
-     - +8.9 ps
-     - +13.2 ps (``cmd_data[25]``)
-     - +9.7 ps
-   * - Output delay, earliest
-     - -5.4 ps
+     - -14.0 ps (``scan_in[1]``)
      - -0.5 ps
-     - -10.3 ps (``cmd_data[15]``)
-     - -1.5 ps
+   * - Input hold
+     - +11.6 ps (``scan_in[2]``)
+     - +0.9 ps
+     - +13.5 ps (``scan_in[1]``)
+     - +0.7 ps
+   * - Output delay, latest
+     - +15.4 ps (``cmd_data[20]``)
+     - +12.6 ps (``cmd_data[25]``)
+     - +11.9 ps (``cmd_data[22]``)
+     - +7.4 ps
+   * - Output delay, earliest
+     - -10.2 ps (``cmd_data[25]``)
+     - -2.9 ps
+     - -7.7 ps
+     - -1.8 ps
    * - Clock insertion
-     - +16.6 ps (``clk``, latest)
-     - +10.6 ps (``clk``, latest)
-     - +11.9 ps (``clk``, latest)
-     - +4.7 ps
+     - +16.8 ps (``clk``, latest)
+     - +10.4 ps (``clk``, latest)
+     - +8.6 ps (``clk``, latest)
+     - +5.6 ps
    * - Period limit
-     - -0.3 ps
-     - +2.1 ps
-     - -3.1 ps
+     - -0.9 ps
      - 0.0 ps
+     - -0.1 ps
+     - +0.2 ps
    * - Pulse width
-     - -53.0 ps (``clk``, high)
-     - -24.3 ps
-     - -56.6 ps (``clk``, high)
-     - -25.7 ps
+     - -53.4 ps (``clk``, high)
+     - -24.6 ps
+     - -54.5 ps (``clk``, high)
+     - -24.7 ps
 
-In run 028 the check passed at both corners of both outlines, over the same 360 arcs at each corner. The slow corner's input hold of ``scan_in[0]`` in the base outline, 18.5 ps of the 20 ps allowed, is the closest; its buffer stood 93 um from the pin at placement, under the 150 um at which the placement stage moves a buffer to its pin.
+In run 030 the check passed at both corners of both outlines, over the same 360 arcs at each corner. The closest arc is the base outline's latest ``clk`` insertion at the slow corner, 16.8 ps of the 20 ps allowed. In run 029 the compact outline's layout, whose tree the trim has since changed, failed the check on the setup of ``scan_in[1]`` by 0.2 ps (20.2 ps).
 
 In run 022, the release run of release 1.2, ``make check-views`` compared 360 arcs at each corner of the base outline, with these largest differences (model less block):
 
@@ -224,7 +224,7 @@ Long-life set-up
 Clocks
 ------
 
-Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 028 (release 2.0), extracted as sign-off extracts, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink.
+Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 030 (release 2.1), extracted as sign-off extracts, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink, the SRAM clock pins (seven ``clk0`` and the codebook macros' three ``clk1``) among them.
 
 .. list-table::
    :header-rows: 1
@@ -233,22 +233,27 @@ Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` f
      - Clock
      - Mean arrival, base and compact
      - Latest sink, base and compact
+     - Latest SRAM clock pin, base and compact
    * - ss_100C_1v60
      - ``clk``
-     - 2.861 and 2.731 ns
-     - 3.265 and 3.116 ns
+     - 2.968 and 2.853 ns
+     - 3.444 and 3.237 ns
+     - 3.351 and 3.142 ns
    * - ss_100C_1v60
      - ``s_axi_aclk``
-     - 2.918 and 2.682 ns
-     - 3.165 and 2.909 ns
+     - 2.925 and 2.918 ns
+     - 3.171 and 3.167 ns
+     -
    * - ff_n40C_1v95
      - ``clk``
-     - 1.112 and 1.035 ns
-     - 1.282 and 1.184 ns
+     - 1.155 and 1.094 ns
+     - 1.347 and 1.243 ns
+     - 1.310 and 1.213 ns
    * - ff_n40C_1v95
      - ``s_axi_aclk``
-     - 1.123 and 1.028 ns
-     - 1.218 and 1.116 ns
+     - 1.125 and 1.118 ns
+     - 1.219 and 1.214 ns
+     -
 
 Port budgets
 ------------
@@ -293,3 +298,8 @@ Release 2.0 keeps the block's ports, pin edges, clocks and supplies. Two changes
 
 * The statistics record is one word for each beam, with a new address map on the AXI port. Threshold writes outside the recorded range are refused. The interface document's section Changes from release 1.2 lists what software of release 1.2 must change.
 * Inside the block, port 1 of the three codebook macros is in use as a second read port: ``clk1`` on the core clock, ``csb1`` and ``addr1`` from registers without asynchronous reset, and ``dout1`` into capture registers at its pins. The three ``clk1`` pins are new sinks of the core clock tree. The statistics and queue macros keep port 1 tied off.
+
+Release 2.1
+-----------
+
+Release 2.1 changes nothing at the block's ports, pins, clocks or supplies. Its views are those of its own layouts (run 030), and the insertion delays above count the SRAM clock pins, which the models have always counted.
