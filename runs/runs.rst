@@ -317,6 +317,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.56% and 69.55%
+   * - 031
+     - 07516f7
+     - sign-off from a clean checkout, both outlines, record written, compact release bars
+     - 73,038 and 71,716
+     - +0.736 and +0.556 by sign-off
+     - 0
+     - +0.072 and +0.095 by sign-off
+     - none
+     - 0
+     - 50.56% and 69.55%
 
 Records
 -------
@@ -351,6 +361,7 @@ Records
 * 027-compact-views-and-trunks.rst: why the compact view check failed (the SRAM clock pins, then a long wire from a snapshot pin), the input buffers brought to their pins, and two more trunk forms mended by the trunk ECO.
 * 028-release-2.0-signoff.rst: ``make signoff`` of release 2.0 for both outlines from a clean checkout after run 027, the release bars, and the compact outline's figures against runs 022 and 026.
 * 029-release-2.1-layout.rst: release 2.1's cap of three hypotheses a lane laid out, the ranker's early-queue path and the clkbuf_4 input buffers, and ``make signoff`` from a clean checkout with its failures.
-* 030-release-2.1-signoff.rst: the tree's trim held to the clock pins' edges, the trunk ECO's jogs beside a macro, ``make signoff`` of release 2.1 for both outlines from a clean checkout, and the release bars.
+* 030-release-2.1-signoff.rst: the tree's trim held to the clock pins' edges, the trunk ECO's jogs beside a macro, ``make signoff`` of release 2.1 for both outlines from a clean checkout, and the base outline's release bars.
+* 031-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout after the trunk ECO's patch mend, with SIGNOFF PASS for both, the trunk exceptions left open, and the compact outline's release bars.
 
-runs/signoff.csv holds the figures of run 028 for both outlines (names ``bsp`` and ``bsp-compact``; the base outline's equal run 026's), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 022's figures, those of release 1.2, are in the record at commit fd5b3ef.
+runs/signoff.csv holds the figures of run 031 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 028's figures, those of release 2.0, are in the record at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
