@@ -9,10 +9,13 @@
 #   steps;
 # - a met1 or met2 piece longer than the trunk report allows, or one that continues a run from a
 #   pin beyond the report's reach around that pin, from a pin's via stack to the via up to met3, is
-#   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin;
+#   shortened by pulling that via and the met3 and met4 wires joined to it toward the pin, or,
+#   where the wire across the piece cannot move (another join at its far end, or another net on
+#   its way, such as the cell's own output stack beside an input pin), by pulling the via alone
+#   and joining it to that wire by a full-width riser;
 # - a narrow jog between two parallel full-width trunk wires, which the router lays round a
 #   neighbour too close for the full width, is laid again at full width where it keeps clear,
-#   each jog of a net on its own;
+#   at places on the manufacturing grid, each jog of a net on its own;
 # - a full-width jog that stands closer than the long-life spacing to a macro's obstruction or pin,
 #   which neither the router nor the routing stage judges, is laid again in the same way.
 # No net is routed again and no cell moves. What is left is printed, and the trunk report after the
@@ -238,6 +241,7 @@ proc shorten_piece {net piece_index limit} {
         }
     }
     set b_end 5
+    set vertical [expr {$ax == $bx}]
     if {[list $ax $ay] in $up_at && [list $bx $by] ni $up_at} {
         lassign [list $bx $by $ax $ay] ax ay bx by
         set b_end 4
@@ -245,7 +249,21 @@ proc shorten_piece {net piece_index limit} {
         puts "trunk eco: [$net getName] piece ($ax $ay)-($bx $by) has no via up at one end"
         return 0
     }
-    set vertical [expr {$ax == $bx}]
+
+    # A riser ends flush with the pad of the via up, on the pull's axis, so that it stands no
+    # nearer the pin's surroundings than the pulled via does
+    set pad_ext ""
+    foreach index [lsearch -all -index 0 $items via] {
+        set item [lindex $items $index]
+        set via [lindex $item 5]
+        if {[lrange [lindex $item 4] 0 1] eq [list $bx $by] && [[$via getBottomLayer] getName] eq $low} {
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $high} {
+                    set pad_ext [expr {$vertical ? max([$box yMax], -[$box yMin]) : max([$box xMax], -[$box xMin])}]
+                }
+            }
+        }
+    }
 
     # Gather the items that move, and check the joins
     # Each entry is an item index with the end (or via point) that moves.
@@ -312,15 +330,23 @@ proc shorten_piece {net piece_index limit} {
             }
         }
     }
+    # The forms of the edit to try, in turn: the wire across moves as a whole, or it stays and a
+    # riser joins it to the pulled via. The riser serves where the wire across cannot move, either
+    # for another join at its far end or because the moved wire would pass too close to another
+    # net, such as the cell's own output stack beside the pin.
     if {$riser} {
         if {[lindex $across_item 3] eq "NULL"} {
             puts "trunk eco: [$net getName] has another join at ($cx $cy) and a narrow $high wire at ($bx $by)"
             return 0
         }
         puts "trunk eco: [$net getName] has another join at ($cx $cy), so a riser joins ($bx $by) to the pulled via"
+        set forms {riser}
+    } elseif {[llength $far] && [lindex $across_item 3] ne "NULL"} {
+        set forms {move riser}
     } else {
-        lappend moves {*}$across {*}$far_moves
+        set forms {move}
     }
+    set fixed_moves $moves
 
     # Candidate points, on the next layer's tracks first, the nearest to B first
     set length [expr {abs($bx - $ax) + abs($by - $ay)}]
@@ -346,85 +372,95 @@ proc shorten_piece {net piece_index limit} {
         }
     }
 
-    # Try each point
+    # Try each point, for each form
     set old_ops $ops
-    set tried 0
-    foreach s [concat $on_track $off_track] {
-        set shift [expr {$step * $s - $step * $length}]
-        set new_items $items
-        set changed {}
-        foreach entry $moves {
-            lassign $entry index end
-            set item [lindex $new_items $index]
-            set key [expr {$end eq "via" ? 4 : $end}]
-            set point [lindex $item $key]
-            if {$vertical} {
-                lset point 1 [expr {[lindex $point 1] + $shift}]
-            } else {
-                lset point 0 [expr {[lindex $point 0] + $shift}]
-            }
-            lset item $key $point
-            lset new_items $index $item
-            dict set changed $index 1
+    foreach form $forms {
+        set riser [expr {$form eq "riser"}]
+        set moves $fixed_moves
+        if {!$riser} {
+            lappend moves {*}$across {*}$far_moves
+        } elseif {[llength $forms] > 1} {
+            puts [format "trunk eco: %s wire across at (%.3f %.3f) cannot move, so a riser joins it to the pulled via" \
+                [$net getName] [expr {$bx / 1000.0}] [expr {$by / 1000.0}]]
         }
-        lset new_items $piece_index $b_end [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] \
-            [lindex $items $piece_index $b_end 2]]
-        dict set changed $piece_index 1
-        if {$riser} {
-            lappend new_items [list seg [lindex $across_item 1] [lindex $across_item 2] [lindex $across_item 3] [list $bx $by ""] \
-                [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] ""]]
-            dict set changed [expr {[llength $new_items] - 1}] 1
-        }
-
-        # Judge the changed boxes
-        set clear 1
-        foreach index [dict keys $changed] {
-            set item [lindex $new_items $index]
-            if {[lindex $item 0] eq "seg"} {
-                lassign [lindex $item 4] x1 y1
-                lassign [lindex $item 5] x2 y2
-                if {$x1 != $x2 && $y1 != $y2 || ($x1 == $x2 && $y1 == $y2 && $index != $piece_index)} {
-                    set clear 0
-                    break
+        set tried 0
+        foreach s [concat $on_track $off_track] {
+            set shift [expr {$step * $s - $step * $length}]
+            set new_items $items
+            set changed {}
+            foreach entry $moves {
+                lassign $entry index end
+                set item [lindex $new_items $index]
+                set key [expr {$end eq "via" ? 4 : $end}]
+                set point [lindex $item $key]
+                if {$vertical} {
+                    lset point 1 [expr {[lindex $point 1] + $shift}]
+                } else {
+                    lset point 0 [expr {[lindex $point 0] + $shift}]
                 }
+                lset item $key $point
+                lset new_items $index $item
+                dict set changed $index 1
             }
-            foreach box [item_boxes $item] {
-                set layer_name [lindex $box 0]
-                if {$layer_name in $edit_layers && ![box_clear $layer_name [lrange $box 1 4] [edit_spacing $net $layer_name] [$net getName]]} {
-                    set clear 0
+            lset new_items $piece_index $b_end [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] \
+                [lindex $items $piece_index $b_end 2]]
+            dict set changed $piece_index 1
+            if {$riser} {
+                lappend new_items [list seg [lindex $across_item 1] [lindex $across_item 2] [lindex $across_item 3] [list $bx $by ""] \
+                    [list [expr {$vertical ? $bx : $bx + $shift}] [expr {$vertical ? $by + $shift : $by}] $pad_ext]]
+                dict set changed [expr {[llength $new_items] - 1}] 1
+            }
+
+            # Judge the changed boxes
+            set clear 1
+            foreach index [dict keys $changed] {
+                set item [lindex $new_items $index]
+                if {[lindex $item 0] eq "seg"} {
+                    lassign [lindex $item 4] x1 y1
+                    lassign [lindex $item 5] x2 y2
+                    if {$x1 != $x2 && $y1 != $y2 || ($x1 == $x2 && $y1 == $y2 && $index != $piece_index)} {
+                        set clear 0
+                        break
+                    }
+                }
+                foreach box [item_boxes $item] {
+                    set layer_name [lindex $box 0]
+                    if {$layer_name in $edit_layers && ![box_clear $layer_name [lrange $box 1 4] [edit_spacing $net $layer_name] [$net getName]]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
                     break
                 }
             }
             if {!$clear} {
+                continue
+            }
+
+            # Write the wire and check the rules around it
+            # A zero-length piece leaves the via stack whole, so it is dropped.
+            if {$s == 0} {
+                set new_items [lreplace $new_items $piece_index $piece_index]
+            }
+            write_wire_ops $net [item_ops $new_items]
+            set box [wire_box $net [expr {2 * $::units}]]
+            set around [list [expr {min($ax, $bx) - 3 * $::units}] [expr {min($ay, $by) - 3 * $::units}] \
+                [expr {max($ax, $bx) + 3 * $::units}] [expr {max($ay, $by) + 3 * $::units}]]
+            incr tried
+            set found [drc_count $around [$net getName]]
+            if {$found == 0} {
+                puts [format "trunk eco: %s piece (%.3f %.3f)-(%.3f %.3f) shortened from %.3f to %.3f um%s" [$net getName] \
+                    [expr {$ax / 1000.0}] [expr {$ay / 1000.0}] [expr {$bx / 1000.0}] [expr {$by / 1000.0}] \
+                    [expr {$length / 1000.0}] [expr {$s / 1000.0}] [expr {$riser ? " under a riser" : ""}]]
+                return 1
+            }
+            puts "trunk eco: [$net getName] piece shortened to [expr {$s / 1000.0}] um leaves $found rule violations, tried again"
+            write_wire_ops $net $old_ops
+            incr ::undone
+            if {$tried >= 5} {
                 break
             }
-        }
-        if {!$clear} {
-            continue
-        }
-
-        # Write the wire and check the rules around it
-        # A zero-length piece leaves the via stack whole, so it is dropped.
-        if {$s == 0} {
-            set new_items [lreplace $new_items $piece_index $piece_index]
-        }
-        write_wire_ops $net [item_ops $new_items]
-        set box [wire_box $net [expr {2 * $::units}]]
-        set around [list [expr {min($ax, $bx) - 3 * $::units}] [expr {min($ay, $by) - 3 * $::units}] \
-            [expr {max($ax, $bx) + 3 * $::units}] [expr {max($ay, $by) + 3 * $::units}]]
-        incr tried
-        set found [drc_count $around [$net getName]]
-        if {$found == 0} {
-            puts [format "trunk eco: %s piece (%.3f %.3f)-(%.3f %.3f) shortened from %.3f to %.3f um" [$net getName] \
-                [expr {$ax / 1000.0}] [expr {$ay / 1000.0}] [expr {$bx / 1000.0}] [expr {$by / 1000.0}] \
-                [expr {$length / 1000.0}] [expr {$s / 1000.0}]]
-            return 1
-        }
-        puts "trunk eco: [$net getName] piece shortened to [expr {$s / 1000.0}] um leaves $found rule violations, tried again"
-        write_wire_ops $net $old_ops
-        incr ::undone
-        if {$tried >= 5} {
-            break
         }
     }
     puts "trunk eco: no clear point for the piece of [$net getName] at ([expr {$bx / 1000.0}] [expr {$by / 1000.0}])"
@@ -602,7 +638,9 @@ proc slide_jogs {net points} {
         }
 
         # Try places across both wires, nearest the jog first
-        set start [expr {([lindex [lindex $ends 0] $along] + [lindex [lindex $ends 1] $along]) / 2}]
+        # The jog's ends may lie an odd count of grid steps apart, so the middle is taken to the
+        # manufacturing grid, as is every place: a wire edge off that grid is a rule violation.
+        set start [expr {([lindex [lindex $ends 0] $along] + [lindex [lindex $ends 1] $along]) / 2 / $::grid * $::grid}]
         set step [expr {round(0.17 * $units)}]
         set places {}
         for {set k 0} {$k <= 30} {incr k} {
@@ -694,6 +732,38 @@ proc slide_jogs {net points} {
         }
     }
     return $laid
+}
+
+# Group a net's narrow pieces into jogs
+# Pieces that share an end belong to one jog. A trunk that steps across by one track again and
+# again has a narrow jog at each step, and each is laid again on its own. Returns the ends of each
+# jog's pieces.
+proc jog_groups {net points} {
+    set items [wire_items [read_wire_ops [$net getWire]]]
+    set pieces {}
+    foreach item $items {
+        if {[lindex $item 0] eq "seg" && [lindex $item 3] eq "NULL" && [[lindex $item 1] getName] in {met3 met4} &&
+            ([lrange [lindex $item 4] 0 1] in $points || [lrange [lindex $item 5] 0 1] in $points)} {
+            lappend pieces [list [lrange [lindex $item 4] 0 1] [lrange [lindex $item 5] 0 1]]
+        }
+    }
+    set groups {}
+    foreach piece $pieces {
+        set joined [list {*}$piece]
+        set rest {}
+        foreach group $groups {
+            if {[lindex $piece 0] in $group || [lindex $piece 1] in $group} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        set groups [list {*}$rest [lsort -unique $joined]]
+    }
+    if {![llength $groups]} {
+        return [list $points]
+    }
+    return $groups
 }
 
 # Index the other nets' shapes around the trunks
@@ -810,8 +880,10 @@ foreach net $trunk_nets {
             lassign [lindex $item 5] x2 y2
             set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
             set reach [expr {max([piece_reach $pins $item $piece_limit], [piece_reach $pins [list {*}[lrange $item 0 3] [lindex $item 5] [lindex $item 4]] $piece_limit])}]
+            # A long piece is pulled to the limit, or nearer where the pin's reach is shorter, since
+            # the report takes the piece only within that reach
             if {$length > $piece_limit} {
-                lappend pieces [list $index $piece_limit]
+                lappend pieces [list $index [expr {$reach > 0 ? min($reach, $piece_limit) : $piece_limit}]]
             } elseif {$reach < $piece_limit} {
                 lappend pieces [list $index $reach]
             }
@@ -829,38 +901,6 @@ foreach net $trunk_nets {
     }
 }
 puts "trunk eco: $shortened pin pieces shortened, $left left"
-
-# Group a net's narrow pieces into jogs
-# Pieces that share an end belong to one jog. A trunk that steps across by one track again and
-# again has a narrow jog at each step, and each is laid again on its own. Returns the ends of each
-# jog's pieces.
-proc jog_groups {net points} {
-    set items [wire_items [read_wire_ops [$net getWire]]]
-    set pieces {}
-    foreach item $items {
-        if {[lindex $item 0] eq "seg" && [lindex $item 3] eq "NULL" && [[lindex $item 1] getName] in {met3 met4} &&
-            ([lrange [lindex $item 4] 0 1] in $points || [lrange [lindex $item 5] 0 1] in $points)} {
-            lappend pieces [list [lrange [lindex $item 4] 0 1] [lrange [lindex $item 5] 0 1]]
-        }
-    }
-    set groups {}
-    foreach piece $pieces {
-        set joined [list {*}$piece]
-        set rest {}
-        foreach group $groups {
-            if {[lindex $piece 0] in $group || [lindex $piece 1] in $group} {
-                lappend joined {*}$group
-            } else {
-                lappend rest $group
-            }
-        }
-        set groups [list {*}$rest [lsort -unique $joined]]
-    }
-    if {![llength $groups]} {
-        return [list $points]
-    }
-    return $groups
-}
 
 # Lay the narrow jogs again
 set jogs 0
