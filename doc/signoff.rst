@@ -4,7 +4,7 @@ Sign-off record
 Release 2.1
 -----------
 
-Release 2.1 is not signed off. ``make signoff NUM_THREADS=7 SIGNOFF_OPTIONS=--record`` ran for both outlines in clean clones with an empty home folder, first at commit 2d33e21 (run 030) and then, after a mend of the trunk ECO, at commit 07516f7 (run 031). In run 031 the sign-off command passed both outlines with 31 checks. Run 030 had failed the compact outline on one 0.15 um met3 patch that the trunk ECO left (routing and DRC checks), which 07516f7 removes. The trunk reports of both outlines find exceptions, 1 on 279 trunk nets in the base outline and 4 on 2 of 279 in the compact one, which stand open in signoff/pending with their causes. Every other own check of both final layouts passed: the latest clock sink at 3.444 and 3.237 ns with the SRAM clock pins at 3.351 and 3.142 ns, the view check at both corners, and the scan-shift, reset and workload simulations. Setup slack at ss_100C_1v60 is +0.736 and +0.556 ns, hold slack at ff_n40C_1v95 +0.072 and +0.095 ns, and the clock-pin slew 141.6 and 127.9 ps. Every decision mix gives 10.0 updates per snapshot, and so does the search of first-snapshot hypotheses above the deepest level. The release bars (``--release``) gave SIGNOFF PASS with 32 checks for the base outline on run 030's build, whose base layout equals run 031's, and runs/031 gives the compact outline's. runs/029 and runs/030 give the first sign-off of the change, its failures and their mends.
+Release 2.1 is signed off in both outlines. ``make signoff NUM_THREADS=7 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit fbb16da with an empty home folder (run 032). Both gave SIGNOFF PASS with 31 checks, and every own check of both final layouts passed: the trunk report with no exception on 279 (base) and 280 (compact) trunk nets, the latest clock sink at 3.444 and 3.237 ns with the SRAM clock pins at 3.351 and 3.142 ns, the view check at both corners, and the scan-shift, reset and workload simulations. The sign-off command with ``--release`` on the same build then gave SIGNOFF PASS with 32 checks for each outline, and nothing is open. Setup slack at ss_100C_1v60 is +0.736 and +0.556 ns, hold slack at ff_n40C_1v95 +0.072 and +0.095 ns, and the clock-pin slew 141.6 and 127.9 ps. Every decision mix gives 10.0 updates per snapshot, and so does the search of first-snapshot hypotheses above the deepest level. runs/029 to runs/032 give the sign-offs of the change, the faults they found and their mends.
 
 Release 2.0
 -----------

@@ -318,7 +318,7 @@ Input transitions
 
 The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
-The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 030). The clock pins are held to the long-life clock limit of 0.5 ns.
+The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 032). The clock pins are held to the long-life clock limit of 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,8 @@ The worst transitions at ss_100C_1v60 on the routed layouts, with their extracte
    * - Pins
      - Limit
      - Run 006
-     - Run 030, base
-     - Run 030, compact
+     - Run 032, base
+     - Run 032, compact
    * - ``addr0``
      - 0.2 ns
      - 0.535 ns

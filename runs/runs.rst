@@ -327,6 +327,16 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.56% and 69.55%
+   * - 032
+     - fbb16da
+     - sign-off from a clean checkout, both outlines, record written, release bars of both
+     - 73,038 and 71,716
+     - +0.736 and +0.556 by sign-off
+     - 0
+     - +0.072 and +0.095 by sign-off
+     - none
+     - 0
+     - 50.56% and 69.55%
 
 Records
 -------
@@ -363,5 +373,6 @@ Records
 * 029-release-2.1-layout.rst: release 2.1's cap of three hypotheses a lane laid out, the ranker's early-queue path and the clkbuf_4 input buffers, and ``make signoff`` from a clean checkout with its failures.
 * 030-release-2.1-signoff.rst: the tree's trim held to the clock pins' edges, the trunk ECO's jogs beside a macro, ``make signoff`` of release 2.1 for both outlines from a clean checkout, and the base outline's release bars.
 * 031-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout after the trunk ECO's patch mend, with SIGNOFF PASS for both, the trunk exceptions left open, and the compact outline's release bars.
+* 032-release-2.1-signoff.rst: the trunk ECO's riser and grid-aligned jog places, and ``make signoff`` of release 2.1 for both outlines from a clean checkout with clean trunk reports and the release bars of both.
 
-runs/signoff.csv holds the figures of run 031 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 028's figures, those of release 2.0, are in the record at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
+runs/signoff.csv holds the figures of run 032 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 028's figures, those of release 2.0, are in the record at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.

@@ -50,7 +50,7 @@ bsp-compact,exceptions,8
 bsp-compact,hold_slack_ns,0.095376
 bsp-compact,max_delays_ns,6.51
 bsp-compact,period_ns,13.02
-bsp-compact,power_mw,70.331
+bsp-compact,power_mw,70.3306
 bsp-compact,setup_slack_ns,0.556414
 bsp-compact,synth_cells,61072
 bsp-compact,timed_endpoints,45568
