@@ -56,6 +56,13 @@ Results
   * The insertion check puts the latest sink at 3.444 and 3.237 ns at ss_100C_1v60, with the SRAM clock pins at 3.351 and 3.142 ns.
   * The view check passed at both corners over 360 arcs. Its largest differences equal run 030's, as the integration notes give them.
   * The scan-shift, reset and workload simulations passed on the RTL and both netlists, with 10.0 updates per snapshot in every mix and in the latency run.
-* Release bars: RELEASE_BASE and RELEASE_COMPACT.
+* Release bars: the sign-off command with ``--release`` on the same build gave SIGNOFF PASS for each outline:
+
+  .. code-block:: text
+
+     SIGNOFF PASS bsp: 32 passed; not applicable: frozen, levels
+     SIGNOFF PASS bsp-compact: 32 passed; not applicable: frozen, levels
+
+CI's test command passed on a clean clone of commit 23651f3, which adds this record's first form to fbb16da, with an empty home folder, in 13.9 minutes beside the two release runs.
 
 Nothing stands open in signoff/pending, so the file is removed.
