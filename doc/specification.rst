@@ -403,7 +403,7 @@ Clocks
 
 The AXI clock is divided from the core clock outside the block and rises with every second rising edge of ``clk``. The constraints declare both clocks with aligned edges, so every path between them is a 13.02 ns setup path, timed as a synchronous path. No asynchronous clock enters the block.
 
-Each clock has its own tree. The two trees share no buffer, so hold between them gets no pessimism removal. The AXI tree is therefore delayed at its root until its mean arrival lies within 0.3 ns of the core tree's at both corners.
+Each clock has its own tree. The two trees share no buffer, so hold between them gets no pessimism removal. The AXI tree is therefore delayed at its root until its mean arrival lies within 0.3 ns of the core tree's at both corners. The tree builder roots it in a large inverter (41 fF at its input at the slow corner), which the delay cells are too weak to drive within the clock-path transition, so a clock buffer drives the root's input and the delay cells stand ahead of it, each driving the next cell's small input. The tree stage stops, and the insertion check fails, where a pin on a clock's chain from its port to its tree's root is slower than the layout constraints' 0.26 ns clock-path transition at the latest corner.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -369,6 +369,54 @@ proc move_branch {inst from to} {
     error "trim: [$inst getName] is not on $from"
 }
 
+# Nets from a clock port to its tree's root
+# The walk follows the port's net through each buffer that is its only load, such as the AXI
+# tree's delay cells and root driver, and ends at the net that fans out or feeds an inverter or a
+# clock gate, the root's input net.
+proc clock_root_chain {port} {
+    set nets {}
+    set net [get_nets -of_objects [get_ports $port]]
+    while {1} {
+        lappend nets $net
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $loads]
+        if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $net] != 1 || [llength $nets] > 24} {
+            error "root chain: the buffers from $port end in no single net"
+        }
+    }
+    return $nets
+}
+# Worst transition on a clock port's root chain, at the latest of the loaded corners
+# It returns the count of nets, the worst transition and its pin.
+proc root_chain_transition {port} {
+    set nets [clock_root_chain $port]
+    set worst -1.0
+    set worst_pin ""
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                error "root chain: no transition at [get_full_name $pin]"
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    if {$worst_pin eq ""} {
+        error "root chain: no pin on the nets from $port"
+    }
+    list [llength $nets] $worst $worst_pin
+}
+
 proc net_slew {name} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {

@@ -151,7 +151,8 @@ report_cts -out_file $backend_report_dir/4_cts.tree.txt
 
 # Delay the AXI tree's root
 # The two trees share no buffer, so hold between them gets no pessimism removal. Delay cells at
-# the root of the small AXI tree bring its mean arrival near the core tree's at both corners.
+# the root of the small AXI tree, ahead of its driver, bring its mean arrival near the core tree's
+# at both corners.
 # The AXI tree aims at the core tree's mean, within a third of the limit. It once aimed a tenth of
 # a nanosecond past it, because routing added about 0.2 ns more to the long core trunks, but since
 # the routed stages are extracted as sign-off does, routing moves both means alike (by -0.014 and
@@ -167,6 +168,18 @@ set axi_port s_axi_aclk
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set port_box [[[ord::get_db_block] findBTerm $axi_port] getBBox]
 set axi_root_location [list [expr {double([$port_box xCenter]) / $units}] [expr {double([$port_box yCenter]) / $units + 5}]]
+
+# Drive the AXI tree's root
+# The tree builder roots the AXI tree in a large inverter, a clkinv_16 with 41 fF at its input at
+# the slow corner, which the port's driving cell drives within the clock-path transition. The delay
+# cells are weak drivers, and a clkdlybuf4s50_1 takes that input to about 0.6 ns, so a clkbuf_16,
+# the cell of the strip trunk's root, drives the root input, and the delay cells go ahead of it,
+# each driving the next cell's input of 8 fF at most.
+set axi_driver [insert_buffer -net [get_nets -of_objects [get_ports $axi_port]] \
+    -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $axi_root_location \
+    -buffer_name axi_clock_driver -net_name axi_clock_driven]
+puts "balance: [get_full_name $axi_driver] drives the AXI tree's root"
+detailed_placement
 set delay_inst ""
 estimate_parasitics -placement
 for {set added 0} {1} {} {
@@ -223,6 +236,18 @@ for {set added 0} {1} {} {
 # of the two trees stays.
 trim_late_branches axi_clk $trim_distance $trim_moves
 detailed_placement
+estimate_parasitics -placement
+
+# Hold the root chain to the clock-path transition
+# The tree builder holds the tree's own nets to it, and the chain from the port to the root is
+# judged here, since repair leaves clock nets alone.
+lassign [root_chain_transition $axi_port] chain_nets chain_worst chain_pin
+puts [format "balance: %d nets from %s to the AXI tree's root, worst transition %.3f ns at %s" \
+    $chain_nets $axi_port $chain_worst $chain_pin]
+if {$chain_worst > $clock_path_transition} {
+    error [format "balance: %s at %.3f ns, above the clock-path transition of %.2f ns" \
+        $chain_pin $chain_worst $clock_path_transition]
+}
 rule_trunks
 
 # Time the built tree

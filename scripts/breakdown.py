@@ -40,7 +40,7 @@ ORIGINS = {
     "placement": "timing-driven placement buffering",
     "design": "slew and capacitance repair",
     "clock_tree": "clock tree buffers and inverters",
-    "clock_delay": "AXI clock delay cells",
+    "clock_delay": "AXI clock delay cells and root driver",
     "gate_copy": "clock gate copies",
     "setup": "setup repair",
     "hold": "hold repair",
@@ -69,7 +69,7 @@ NAME_RULES = [
     (r"(load_slew|max_cap|max_length|max_fanout|wire)\d+", "design"),
     (r"clk(buf|inv|load)_\S+", "clock_tree"),
     (r"port1_clock_root", "clock_tree"),
-    (r"axi_clock_delay\d*", "clock_delay"),
+    (r"axi_clock_(delay|driver)\d*", "clock_delay"),
     (r"\S+gate_cell_part\d+", "gate_copy"),
     (r"hold\d+", "hold"),
     (r"(remap|split|clone|gate_clone|sizeup|rebuffer)\d+", "setup"),
@@ -638,7 +638,9 @@ def main():
     copies = figures(path, lines, r"^gates: \d+ copies", r"^gates: (\d+) copies")
     log_check("4_cts", "clock gate copies", added["4_cts", "gate_copy"], copies[-1] if copies else None, "gates: N copies of clock gates")
     delays = figures(path, lines, r"^balance: .*delay cells,", r"^balance: (\d+) delay cells")
-    log_check("4_cts", "AXI clock delay cells", added["4_cts", "clock_delay"], delays[-1] if delays else None, "last 'balance: N delay cells'")
+    drivers = sum(1 for line in lines if re.match(r"balance: \S+ drives the AXI tree's root$", line))
+    log_check("4_cts", "AXI clock delay cells and root driver", added["4_cts", "clock_delay"], delays[-1] + drivers if delays else None,
+              "last 'balance: N delay cells' and each 'balance: CELL drives the AXI tree's root'")
     stage_cells["4_cts"] = area_line(path, lines, "4_cts")
 
     for stage in ("4_cts", "5_route", "5_eco"):

@@ -115,10 +115,26 @@ foreach corner $corners {
     }
 }
 
+# Hold each clock's root chain to the clock-path transition
+# The chain runs from the clock port through the buffers ahead of its tree's root, such as the AXI
+# tree's delay cells and root driver. The tree builder holds its own nets to the transition, and
+# repair leaves clock nets alone, so the chain is judged here, at the latest of the extracted corners.
+foreach clock $clocks {
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    lassign [root_chain_transition $port] chain_nets chain_worst chain_pin
+    set line [format "%s root chain from %s, %d nets, worst transition %.3f at %s" $clock $port $chain_nets $chain_worst $chain_pin]
+    puts $report $line
+    puts "insertion: $line"
+    if {$chain_worst > $clock_path_transition} {
+        failure [format "%s root chain: %s at %.3f ns, above the clock-path transition of %.2f ns" \
+            $clock $chain_pin $chain_worst $clock_path_transition]
+    }
+}
+
 # Verdict
 close $report
 puts "insertion: report in $::env(CHECK_REPORT)"
 if {$failures} {
     error "insertion: $failures failures"
 }
-puts "insertion: every sink within $insertion_limit ns and the trees within $balance_limit ns at [join $corners { and }]"
+puts "insertion: every sink within $insertion_limit ns, the trees within $balance_limit ns and the root chains within $clock_path_transition ns at [join $corners { and }]"
