@@ -31,7 +31,7 @@ Views
      - Abstract: outline, pins, and every used layer blocked over the die
      - ``flow/views.tcl`` (``write_abstract_lef``)
    * - ``bsp.ss_100C_1v60.lib``, ``bsp.ff_n40C_1v95.lib``
-     - Timing model of the block at each corner, with the clocks' insertion delays. Delays and insertion are held without the long-life derates, and the setup, hold, period and pulse-width limits carry them. The slow model is written with the resistance of every wire but the clock nets' scaled by 1.05/1.1235
+     - Timing model of the block at each corner, with the clocks' insertion delays. Delays and insertion are held without the long-life derates, and the setup, hold, period and pulse-width limits carry them. The slow model is written with the resistance of the wires on its output paths, clock nets aside, scaled by 1.05/1.1235
      - ``flow/views.tcl`` (``write_timing_model``), one session for each corner
    * - ``bsp.func.sdc``, ``bsp.shift.sdc``
      - The functional and scan-shift constraints, written out flat
@@ -102,7 +102,7 @@ Checking the views
 * for each output, its latest and earliest delay from the clock at its pin;
 * for each clock, its earliest and latest insertion to the register and SRAM clock pins (the models count the SRAMs' clock pins, which carry timing checks without a register definition, and port 1's clock pins are the earliest sinks of ``clk`` in the compact outline), its period limit, and the narrowest high and low pulse at the pin that leaves every register and macro its required width, without the common path's credit.
 
-Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics whose resistances are scaled by 1.05/1.1235, and the top's cell derate then gives the wires the net derate. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The clock nets keep their resistance in the slow model from release 2.0 on, because with them scaled the slow model's earliest insertion read 25 ps early in the first 2.0 layout. That figure, and run 026's (16 ps early in the base outline and 32.8 ps in the compact one), came from a check that measured the block's insertion over the registers alone. The models count the SRAMs' clock pins among the sinks, and port 1's ``clk1`` pins on the strip trunk are the earliest sinks of ``clk``. The check now counts them on the block's side too, and on run 026's layouts the least insertion then reads within 2 ps of the block at both corners (runs/027). The latest reads 17 ps (base) and 9 ps (compact) late at the slow corner, where the top's late cell derate also scales the clock wires' share. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
+Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics in which the nets on the output paths have their resistances scaled by 1.05/1.1235, and the top's cell derate then gives those wires the net derate. The nets from the inputs keep their resistance, because the inputs' setup and hold limits carry the block's derates already and the top does not derate them again. With those nets scaled as well, the limits came out early by the scaled share of the wire delay and by the faster edge that a cell at the end of a long wire then saw: ``scan_in[1]``'s setup limit read 23.6 ps early in the compact layout of run 033, where a hold buffer stands at the end of 0.2 pF of wire from the input buffer, and 1.3 ps early with them kept. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The clock nets keep their resistance in the slow model from release 2.0 on, because with them scaled the slow model's earliest insertion read 25 ps early in the first 2.0 layout. That figure, and run 026's (16 ps early in the base outline and 32.8 ps in the compact one), came from a check that measured the block's insertion over the registers alone. The models count the SRAMs' clock pins among the sinks, and port 1's ``clk1`` pins on the strip trunk are the earliest sinks of ``clk``. The check now counts them on the block's side too, and on run 026's layouts the least insertion then reads within 2 ps of the block at both corners (runs/027). The latest reads 17 ps (base) and 9 ps (compact) late at the slow corner, where the top's late cell derate also scales the clock wires' share. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
 .. list-table:: Largest differences of the view check in run 032 (release 2.1), model less block
    :header-rows: 1

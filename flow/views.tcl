@@ -57,12 +57,16 @@ if {$view eq "abstract"} {
     set held "delays and clock insertion without the long-life derates"
     if {$view eq $slow_corner} {
 
-        # Scale the wire resistance of the slow model
-        # The top derates the whole of a model arc by the late cell derate, while the block derates
-        # its wires by the smaller net derate, so the slow model was late by up to 20 ps on arcs with
-        # long clock or output wires. Its resistances are scaled by the ratio of the two, and the
-        # top's cell derate then gives the wires the block's net derate. The early derates of cells
-        # and nets are equal, and the fast model is written from the parasitics as they are.
+        # Scale the wire resistance of the slow model's output paths
+        # The top derates the whole of a model's delay arc by the late cell derate, while the block
+        # derates its wires by the smaller net derate, so the slow model was late by up to 20 ps on
+        # arcs with long clock or output wires. The resistances of the nets on the output paths are
+        # scaled by the ratio of the two, and the top's cell derate then gives those wires the
+        # block's net derate. The setup and hold limits of the inputs carry the block's derates
+        # already, and the top does not derate them again, so the nets from the inputs keep their
+        # resistance: scaled, they made the limits early by the scaled part of the wire delay and by
+        # the faster edge that a cell at the end of a long wire then sees. The early derates of
+        # cells and nets are equal, and the fast model is written from the parasitics as they are.
         set channel [open $setup_dir/longlife.sdc]
         set text [read $channel]
         close $channel
@@ -77,6 +81,16 @@ if {$view eq "abstract"} {
         # late insertion a few picoseconds of pessimism instead.
         set ratio [expr {$net_late / $cell_late}]
         set block [ord::get_db_block]
+        set output_nets [dict create]
+        foreach pin [get_fanin -to [all_outputs] -flat] {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                set db_net [$block findNet [get_full_name $net]]
+                if {$db_net eq "NULL"} {
+                    error "views: no net [get_full_name $net] in the database"
+                }
+                dict set output_nets [$db_net getName] 1
+            }
+        }
         set source [open $spef]
         set scaled [open $final_dir/bsp.$view.model.spef w]
         set names [dict create]
@@ -85,6 +99,8 @@ if {$view eq "abstract"} {
         set clock_net 0
         set count 0
         set kept 0
+        set output_count 0
+        set output_net 0
         while {[gets $source line] >= 0} {
             if {[string match {\*NAME_MAP*} $line]} {
                 set in_map 1
@@ -96,12 +112,14 @@ if {$view eq "abstract"} {
                 set net [$block findNet $name]
                 set clock_net [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
                 incr kept $clock_net
+                set output_net [expr {$net ne "NULL" && !$clock_net && [dict exists $output_nets [$net getName]]}]
+                incr output_count $output_net
             }
             if {[string match {\*RES*} $line]} {
                 set in_res 1
             } elseif {[string match {\**} $line]} {
                 set in_res 0
-            } elseif {$in_res && !$clock_net && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line - head value] && [string is double -strict $value]} {
+            } elseif {$in_res && $output_net && [regexp {^(\d+\s+\S+\s+\S+\s+)(\S+)\s*$} $line - head value] && [string is double -strict $value]} {
                 set line $head[format %.6g [expr {$value * $ratio}]]
                 incr count
             }
@@ -115,9 +133,13 @@ if {$view eq "abstract"} {
         if {$kept == 0} {
             error "views: no clock net found in $spef"
         }
-        puts [format "views: %d resistances scaled by %.4f for the slow model, %d clock nets kept" $count $ratio $kept]
+        if {$output_count == 0} {
+            error "views: no net on an output path found in $spef"
+        }
+        puts [format "views: %d resistances of %d output path nets scaled by %.4f for the slow model, %d clock nets kept" \
+            $count $output_count $ratio $kept]
         set spef $final_dir/bsp.$view.model.spef
-        set held "delays and clock insertion without the long-life derates, wire resistance of all but the clock nets scaled by [format %.4f $ratio] so that the cell derate gives the wires the net derate"
+        set held "delays and clock insertion without the long-life derates, wire resistance of the nets on output paths, clock nets aside, scaled by [format %.4f $ratio] so that the cell derate gives the wires the net derate"
     }
     read_spef $spef
     write_timing_model -corner $view -library_name bsp_$view $final_dir/bsp.$view.lib
