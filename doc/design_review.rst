@@ -100,7 +100,7 @@ Budgets
      - Separate trees with no common buffer left a hold gap of 1.5 to 2.3 ns on every AXI-to-core bit.
      - medium
      - The AXI tree's root is delayed until its mean arrival is within 0.3 ns of the core tree's at both corners.
-     - ``make check-insertion`` at both corners, with its failing case ``tests/cases/routed/insertion_late_leaf.tcl``
+     - ``make check-insertion`` at both corners, with its failing case ``tests/cases/routed/insertion_late_leaf.tcl``, and the edge on the chain of delay cells and the root driver held to the clock-path transition there, with its failing case ``tests/cases/routed/insertion_slow_root_chain.tcl``
    * - B5
      - ``u_queue0``'s port faced the blocked channel between the queues, so its capture registers could not sit at the pins.
      - medium

@@ -318,7 +318,7 @@ Input transitions
 
 The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
-The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 032). The clock pins are held to the long-life clock limit of 0.5 ns.
+The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 034). The clock pins are held to the long-life clock limit of 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -327,53 +327,53 @@ The worst transitions at ss_100C_1v60 on the routed layouts, with their extracte
    * - Pins
      - Limit
      - Run 006
-     - Run 032, base
-     - Run 032, compact
+     - Run 034, base
+     - Run 034, compact
    * - ``addr0``
      - 0.2 ns
      - 0.535 ns
-     - 0.122 ns (``u_stats0``)
-     - 0.168 ns (``u_stats0``)
+     - 0.147 ns (``u_codebook2``)
+     - 0.166 ns (``u_stats0``)
    * - ``wmask0`` (codebook macros)
      - 0.2 ns
      - 0.405 ns
-     - 0.116 ns (``u_codebook0``)
-     - 0.120 ns (``u_codebook2``)
+     - 0.137 ns (``u_codebook1``)
+     - 0.121 ns (``u_codebook2``)
    * - ``addr1`` (codebook macros)
      - 0.2 ns
      - tied off
-     - 0.164 ns (``u_codebook1``)
-     - 0.145 ns (``u_codebook1``)
+     - 0.162 ns (``u_codebook1``)
+     - 0.152 ns (``u_codebook1``)
    * - ``din0``
      - 0.75 ns
      - 0.569 ns
-     - 0.643 ns (``u_codebook2``)
-     - 0.596 ns (``u_codebook2``)
+     - 0.642 ns (``u_codebook2``)
+     - 0.583 ns (``u_codebook1``)
    * - ``csb0``
      - 0.75 ns
      - 0.321 ns
-     - 0.425 ns (``u_stats0``)
-     - 0.420 ns (``u_stats1``)
+     - 0.431 ns (``u_codebook1``)
+     - 0.369 ns (``u_codebook1``)
    * - ``csb1`` (codebook macros)
      - 0.75 ns
      - tied off
-     - 0.428 ns (``u_codebook1``)
-     - 0.345 ns (``u_codebook0``)
+     - 0.423 ns (``u_codebook1``)
+     - 0.333 ns (``u_codebook1``)
    * - ``web0``
      - 0.75 ns
      - 0.429 ns
-     - 0.460 ns (``u_codebook1``)
-     - 0.382 ns (``u_codebook1``)
+     - 0.484 ns (``u_codebook1``)
+     - 0.448 ns (``u_codebook1``)
    * - ``clk0``
      - 0.5 ns
      -
-     - 0.165 ns (``u_codebook1``)
-     - 0.194 ns (``u_codebook0``)
+     - 0.169 ns (``u_codebook1``)
+     - 0.189 ns (``u_codebook0``)
    * - ``clk1`` (codebook macros)
      - 0.5 ns
      -
-     - 0.109 ns (``u_codebook1``)
-     - 0.118 ns (``u_codebook1``)
+     - 0.108 ns (``u_codebook1``)
+     - 0.120 ns (``u_codebook1``)
 
 In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
@@ -403,7 +403,7 @@ Clocks
 
 The AXI clock is divided from the core clock outside the block and rises with every second rising edge of ``clk``. The constraints declare both clocks with aligned edges, so every path between them is a 13.02 ns setup path, timed as a synchronous path. No asynchronous clock enters the block.
 
-Each clock has its own tree. The two trees share no buffer, so hold between them gets no pessimism removal. The AXI tree is therefore delayed at its root until its mean arrival lies within 0.3 ns of the core tree's at both corners. The tree builder roots it in a large inverter (41 fF at its input at the slow corner), which the delay cells are too weak to drive within the clock-path transition, so a clock buffer drives the root's input and the delay cells stand ahead of it, each driving the next cell's small input. The tree stage stops, and the insertion check fails, where a pin on a clock's chain from its port to its tree's root is slower than the layout constraints' 0.26 ns clock-path transition at the latest corner.
+Each clock has its own tree. The two trees share no buffer, so hold between them gets no pessimism removal. The AXI tree is therefore delayed at its root until its mean arrival lies within 0.3 ns of the core tree's at both corners. The tree builder roots it in a large inverter (41 fF at its input at the slow corner), which the delay cells are too weak to drive within the clock-path transition, so a clock buffer drives the root's input and the delay cells stand ahead of it, each driving the next cell's small input. The tree stage stops, and the insertion check fails, where a pin on a clock's chain from its port to its tree's root is slower than the layout constraints' 0.26 ns clock-path transition at either corner.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -337,6 +337,26 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.56% and 69.55%
+   * - 033
+     - 171f614
+     - sign-off from a clean checkout, both outlines; compact failed on the view check
+     - 75,034 and 71,654
+     - +0.960 and +0.556 by sign-off
+     - 0
+     - +0.072 and +0.095 by sign-off
+     - none
+     - 0
+     - 50.66% and 69.57%
+   * - 034
+     - 31c7b07
+     - sign-off from a clean checkout, both outlines, record written, release bars of both
+     - 75,034 and 71,654
+     - +0.960 and +0.556 by sign-off
+     - 0
+     - +0.072 and +0.095 by sign-off
+     - none
+     - 0
+     - 50.66% and 69.57%
 
 Records
 -------
@@ -374,5 +394,7 @@ Records
 * 030-release-2.1-signoff.rst: the tree's trim held to the clock pins' edges, the trunk ECO's jogs beside a macro, ``make signoff`` of release 2.1 for both outlines from a clean checkout, and the base outline's release bars.
 * 031-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout after the trunk ECO's patch mend, with SIGNOFF PASS for both, the trunk exceptions left open, and the compact outline's release bars.
 * 032-release-2.1-signoff.rst: the trunk ECO's riser and grid-aligned jog places, and ``make signoff`` of release 2.1 for both outlines from a clean checkout with clean trunk reports and the release bars of both.
+* 033-axi-root-driver.rst: the clock buffer that drives the AXI tree's root ahead of its delay cells, the root chains held to the clock-path transition, ``make signoff`` of both outlines from a clean checkout with the compact view check failed, the slow model's input arcs, and the backend cases on the new layouts.
+* 034-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout with the AXI root driver and the slow model's output paths scaled alone, and the release bars of both.
 
-runs/signoff.csv holds the figures of run 032 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 028's figures, those of release 2.0, are in the record at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
+runs/signoff.csv holds the figures of run 034 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 032's figures are in the record at commit 86384d7, run 028's, those of release 2.0, at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
