@@ -18,7 +18,10 @@ proc undo_layout_trial {} {
 }
 
 # Let the estimates foretell extraction with a rules file, and go back to plain estimates
+# The rules take effect only under the forecast model, which is the default until plain estimates
+# are chosen, so the model is set again each time.
 proc estimate_with_rules {rules} {
+    set_estimate_model forecast
     set_extraction_rules_file $rules
 }
 
