@@ -17,13 +17,14 @@ set clock_root_buffer sky130_fd_sc_hd__clkinv_16
 # Walks from each clock's source port through buffers, inverters and clock gates. A net that
 # reaches a register or macro clock pin is a leaf net. Every other net of the network lies
 # above the leaf buffers and is a trunk net. Returns a dict of clock name to its trunk and leaf
-# nets in the database, and its trunk nets for the timer.
+# nets in the database, and the same nets for the timer.
 proc clock_networks {} {
     set found {}
     foreach clock [all_clocks] {
         set trunk {}
         set trunk_timer {}
         set leaf {}
+        set leaf_timer {}
         set front [get_nets -of_objects [get_property $clock sources]]
         set seen {}
         while {[llength $front]} {
@@ -52,6 +53,7 @@ proc clock_networks {} {
                 }
                 if {$is_leaf} {
                     lappend leaf [sta::sta_to_db_net $net]
+                    lappend leaf_timer $net
                 } else {
                     lappend trunk [sta::sta_to_db_net $net]
                     lappend trunk_timer $net
@@ -59,7 +61,7 @@ proc clock_networks {} {
             }
             set front $next
         }
-        dict set found [get_name $clock] [dict create trunk $trunk leaf $leaf trunk_timer $trunk_timer]
+        dict set found [get_name $clock] [dict create trunk $trunk leaf $leaf trunk_timer $trunk_timer leaf_timer $leaf_timer]
     }
     return $found
 }
@@ -260,14 +262,16 @@ proc repair_setup {margin} {
 # earlier net of the same polarity, behind the same clock gate or delay cell (which keeps the
 # balance of the AXI tree) and within max_distance microns,
 # and the move is kept if the latest sink comes earlier, or as early with fewer sinks within 3 ps
-# of it, and if the edges that the moved cell drives stay within their limit at the slow corner
-# or get no slower. Without that check, three moves in the compact outline of release 2.1 gave
-# one trunk net seven clkinv_16 loads and a 0.59 ns edge, for 13 ps of insertion, and the leaf
-# cell behind it drove its 38 clock pins at 0.221 ns, which sign-off read as 153 ps at the
-# typical corner against its 150 ps. A leaf cell's limit is the clock-pin transition of the
-# settings, any other cell's the clock-path transition. Candidate nets are tried from the one that just meets the gain wanted. It stops when no
-# move helps the latest sink, or after max_moves moves. Branch cells that then drive nothing are
-# removed.
+# of it, and if, at the slow corner:
+# - the edges that the moved cell drives stay within their limit or get no slower; a leaf cell's
+#   limit is the clock-pin transition of the settings, any other cell's the clock-path transition;
+# - every pin of the net that receives the cell stays within its limit, the clock-pin transition
+#   at a register or macro clock pin and the clock-path transition at any other pin.
+# A moved cell adds its input and the wire to it to the receiving net, and a far cell can add
+# hundreds of microns, so a move that helps the latest sink can leave the receiving net's edges,
+# and those of every cell that it drives, slower than any limit. Candidate nets are tried from the
+# one that just meets the gain wanted. It stops when no move helps the latest sink, or after
+# max_moves moves. Branch cells that then drive nothing are removed.
 proc clock_branches {clock} {
     set block [ord::get_db_block]
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -417,6 +421,57 @@ proc root_chain_transition {port} {
     list [llength $nets] $worst $worst_pin
 }
 
+# Tell whether a pin on a clock net is a sink: an input of a cell that is no buffer, inverter or
+# clock gate, such as a register or macro clock pin
+proc is_clock_sink_pin {pin} {
+    if {[get_property $pin direction] ne "input"} {
+        return 0
+    }
+    set inst [get_cells -of_objects $pin]
+    expr {![get_property $inst is_buffer] && ![get_property $inst is_inverter] && ![get_property $inst is_clock_gate]}
+}
+
+# Worst excess of a branch net's pins over their limits, with its pin
+# A register or macro clock pin keeps to the clock-pin transition, any other pin to the
+# clock-path transition. It returns {excess pin}, where a negative excess is the least margin.
+proc net_excess {name} {
+    timer_net_excess [get_nets -quiet $name]
+}
+proc timer_net_excess {net} {
+    set worst -1e9
+    set worst_pin ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "trim: no transition at [get_full_name $pin]"
+        }
+        set limit $::clock_path_transition
+        if {[is_clock_sink_pin $pin]} {
+            set limit $::clock_pin_transition
+        }
+        if {$slew - $limit > $worst} {
+            set worst [expr {$slew - $limit}]
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$worst_pin eq ""} {
+        error "trim: no pin on [get_full_name $net]"
+    }
+    list $worst $worst_pin
+}
+
+# Excess of every clock net over its limits, as net_excess measures it
+# Returns a dict of net name to {excess pin}, over the networks of every clock.
+proc clock_net_excesses {} {
+    set found {}
+    dict for {clock nets} [clock_networks] {
+        foreach net [concat [dict get $nets trunk_timer] [dict get $nets leaf_timer]] {
+            dict set found [get_full_name $net] [timer_net_excess $net]
+        }
+    }
+    return $found
+}
+
 proc net_slew {name} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
@@ -443,6 +498,7 @@ proc trim_late_branches {clock max_distance max_moves} {
     set tried {}
     set moves 0
     set removed 0
+    set refused 0
     while {$moves < $max_moves} {
         set moved 0
         foreach cell [branch_path [lindex $sink 1]] {
@@ -488,8 +544,17 @@ proc trim_late_branches {clock max_distance max_moves} {
                 estimate_parasitics -placement
                 lassign [branch_latest] new_latest new_sink new_near
                 set new_slew [net_slew $output]
-                if {($new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near))
-                    && ($new_slew <= [slew_limit $output] || $new_slew <= $out_slew)} {
+                set helps [expr {$new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near)}]
+                set output_held [expr {$new_slew <= [slew_limit $output] || $new_slew <= $out_slew}]
+                set receiving_held 1
+                if {$helps && $output_held} {
+                    lassign [net_excess $to] excess excess_pin
+                    if {$excess > 0} {
+                        set receiving_held 0
+                        incr refused
+                    }
+                }
+                if {$helps && $output_held && $receiving_held} {
                     puts [format "trim: %s from %s (%.3f) to %s (%.3f), latest sink %.3f to %.3f" \
                         $cell $from $from_arrival $to $to_arrival $latest $new_latest]
                     set old_net [lindex [dict get $::branch_nets $from] 0]
@@ -514,5 +579,6 @@ proc trim_late_branches {clock max_distance max_moves} {
         }
     }
     estimate_parasitics -placement
-    puts [format "trim: %s latest sink %.3f to %.3f ns by %d moves, %d cells removed" $clock $start $latest $moves $removed]
+    puts [format "trim: %s latest sink %.3f to %.3f ns by %d moves, %d cells removed, %d moves refused for the receiving net's edges" \
+        $clock $start $latest $moves $removed $refused]
 }

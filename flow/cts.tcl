@@ -112,6 +112,7 @@ proc build_trees {size} {
     clock_tree_synthesis {*}$tree_options -sink_clustering_size $size -clk_nets $port_nets
     [$strip_root findITerm A] connect $clock_net
     estimate_parasitics -placement
+    set ::built_excess [clock_net_excesses]
     set latest [tcl::mathfunc::max {*}[lmap clock [all_clocks] {lindex [clock_arrival [get_name $clock] $slow_corner] 0}]]
     puts [format "tree: leaf clusters of %d, latest sink %.3f ns at %s with the maximum RC rules" $size $latest $slow_corner]
 
@@ -314,6 +315,56 @@ check_placement -verbose
 check_macros
 global_connect
 check_supplies
+
+# Hold every clock net to its limits
+# The steps after the tree builder move loads onto clock nets (the trim, the strip trunk's root,
+# the AXI tree's driver and delay cells) or lengthen them (the moves off the supply grid's stacks
+# and each legalization). With the maximum RC rules that the core tree's trim judges by, no clock
+# net may end more than 10 ps past the limits that the trim holds it to (net_excess), or, where
+# the builder left it past them, more than 10 ps beyond the builder's excess. The legalizations
+# move cells by a few sites. Routing adds to every net, so the builder's own nets come some
+# hundredths slower in the final layout, where the clock transition check holds every pin to the
+# constraints' clock-path limit.
+set excess_tolerance 0.01
+if {[info procs estimate_with_rules] ne ""} {
+    estimate_with_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+}
+estimate_parasitics -placement
+set held_nets 0
+set past_limit 0
+set slower {}
+set worst_excess -1e9
+set worst_excess_pin ""
+dict for {name entry} [clock_net_excesses] {
+    lassign $entry excess pin
+    incr held_nets
+    if {$excess > $worst_excess} {
+        set worst_excess $excess
+        set worst_excess_pin $pin
+    }
+    if {$excess <= 0} {
+        continue
+    }
+    incr past_limit
+    set built 0.0
+    if {[dict exists $::built_excess $name]} {
+        set built [expr {max(0.0, [lindex [dict get $::built_excess $name] 0])}]
+    }
+    if {$excess > $built + $excess_tolerance} {
+        lappend slower [format "%s %.3f ns past its limit at %s, built %.3f ns past it" $name $excess $pin $built]
+    }
+}
+puts [format "tree: %d clock nets, %d past their limits, %d more than %.3f ns beyond the builder's excess; worst %+.3f ns at %s" \
+    $held_nets $past_limit [llength $slower] $excess_tolerance $worst_excess $worst_excess_pin]
+foreach line $slower {
+    puts "tree: $line"
+}
+if {[llength $slower]} {
+    error "tree: [llength $slower] clock nets slower than their limits and than the builder left them"
+}
+if {[info procs estimate_without_rules] ne ""} {
+    estimate_without_rules
+}
 
 # Report
 estimate_parasitics -placement
