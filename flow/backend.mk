@@ -16,7 +16,7 @@ GDS_CELLS := $(CELL_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
     $(CELL_KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-utilization check-backend check-backend-cases report-paths report-transitions \
+.PHONY: cts route eco trunk-eco finish gds picture views refresh-views check-views check-views-cases check-trunks check-insertion check-clock-transitions check-utilization check-backend check-backend-cases report-paths report-transitions \
     breakdown check-breakdown-case
 
 # Back-end stages: CHECKPOINT, SCRIPT, INPUT, VARIABLES
@@ -146,13 +146,22 @@ check-insertion: $(BACKEND)/6_final.odb
 	@$(call timed,CHECK_DESIGN=$< CHECK_REPORT=$(BACKEND)/reports/insertion.txt \
 	    $(call run_layout,scripts/check_insertion.tcl,$(BACKEND)/check_insertion.log))
 
+# Every pin on every clock net within the constraints' clock-path transition, at each corner, in
+# the functional mode and then in the shift mode, which reads the functional run's extraction.
+check-clock-transitions: $(BACKEND)/6_final.odb
+	@$(call timed,CHECK_DESIGN=$< CHECK_MODE=func CHECK_REPORT=$(BACKEND)/reports/clock_transitions.func.txt \
+	    $(call run_layout,scripts/check_clock_transitions.tcl,$(BACKEND)/check_clock_transitions_func.log))
+	@$(call timed,CHECK_DESIGN=$< CHECK_MODE=shift CHECK_SPEF_STEM=$(BACKEND)/reports/clock_transitions.func \
+	    CHECK_REPORT=$(BACKEND)/reports/clock_transitions.shift.txt \
+	    $(call run_layout,scripts/check_clock_transitions.tcl,$(BACKEND)/check_clock_transitions_shift.log))
+
 check-utilization: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	@$(call timed,CHECK_DESIGN=$(FLOW)/1_1_floorplan.odb CHECK_STAGE=floorplan \
 	    $(call run_layout,scripts/check_utilization.tcl,$(BACKEND)/check_utilization_floorplan.log))
 	@$(call timed,CHECK_DESIGN=$< CHECK_STAGE=final \
 	    $(call run_layout,scripts/check_utilization.tcl,$(BACKEND)/check_utilization_final.log))
 
-check-backend: check-trunks check-insertion check-utilization
+check-backend: check-trunks check-insertion check-clock-transitions check-utilization
 
 # Worst setup paths from a start point on the final layout, with the functional constraints
 # It builds nothing: PATHS_DESIGN and PATHS_SPEF may name another build's final layout.
@@ -187,15 +196,18 @@ check-backend-cases: $(BACKEND)/6_final.odb $(FLOW)/1_floorplan.odb
 	for case in tests/cases/routed/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
 	    log=$(BACKEND)/case_$$name.log; \
+	    mode=; \
 	    echo "check-backend-cases: $$case must fail"; \
 	    case $$name in \
 	        trunks_*) script=scripts/check_trunks.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
 	        insertion_*) script=scripts/check_insertion.tcl; design=$(BACKEND)/6_final.odb; stage= ;; \
+        clock_transitions_shift_*) script=scripts/check_clock_transitions.tcl; design=$(BACKEND)/6_final.odb; stage=; mode=shift ;; \
+        clock_transitions_*) script=scripts/check_clock_transitions.tcl; design=$(BACKEND)/6_final.odb; stage=; mode=func ;; \
 	        utilization_*) script=scripts/check_utilization.tcl; design=$(FLOW)/1_1_floorplan.odb; stage=floorplan ;; \
 	        trunk_eco_*) script=flow/trunk_eco.tcl; design= ; stage= ;; \
 	        *) echo "check-backend-cases: no check for $$case"; exit 1 ;; \
 	    esac; \
-	    if CHECK_CASE=$$case CHECK_DESIGN=$$design CHECK_STAGE=$$stage CHECK_REPORT=$(BACKEND)/reports/case_$$name.txt \
+	    if CHECK_CASE=$$case CHECK_DESIGN=$$design CHECK_STAGE=$$stage CHECK_MODE=$$mode CHECK_REPORT=$(BACKEND)/reports/case_$$name.txt \
 	        $(call run_layout,$$script,$$log); then \
 	        echo "check-backend-cases: $$case passed its check"; missed="$$missed $$name"; continue; \
 	    fi; \
