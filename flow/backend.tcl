@@ -263,15 +263,18 @@ proc repair_setup {margin} {
 # balance of the AXI tree) and within max_distance microns,
 # and the move is kept if the latest sink comes earlier, or as early with fewer sinks within 3 ps
 # of it, and if, at the slow corner:
+# - no sink comes more than 3 ps later, the window of the latest sink;
 # - the edges that the moved cell drives stay within their limit or get no slower; a leaf cell's
 #   limit is the clock-pin transition of the settings, any other cell's the clock-path transition;
 # - every pin of the net that receives the cell stays within its limit, the clock-pin transition
 #   at a register or macro clock pin and the clock-path transition at any other pin.
 # A moved cell adds its input and the wire to it to the receiving net, and a far cell can add
 # hundreds of microns, so a move that helps the latest sink can leave the receiving net's edges,
-# and those of every cell that it drives, slower than any limit. Candidate nets are tried from the
-# one that just meets the gain wanted. It stops when no move helps the latest sink, or after
-# max_moves moves. Branch cells that then drive nothing are removed.
+# and those of every cell that it drives, slower than any limit. The added load also makes every
+# sink below the receiving net later, and routing adds more to a loaded trunk than the estimate
+# does, so sinks that a move makes later can end as the latest of the routed layout. Candidate
+# nets are tried from the one that just meets the gain wanted. It stops when no move helps the
+# latest sink, or after max_moves moves. Branch cells that then drive nothing are removed.
 proc clock_branches {clock} {
     set block [ord::get_db_block]
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -350,7 +353,16 @@ proc branch_latest {} {
             incr near
         }
     }
-    list $latest $latest_sink $near
+    list $latest $latest_sink $near $arrivals
+}
+
+# Largest rise of any sink's arrival between two lists of branch_latest
+proc largest_rise {before after} {
+    set rise -1e9
+    foreach old $before new $after {
+        set rise [expr {max($rise, $new - $old)}]
+    }
+    return $rise
 }
 
 proc branch_path {name} {
@@ -493,7 +505,7 @@ proc trim_late_branches {clock max_distance max_moves} {
     set step 0.05
     clock_branches $clock
     estimate_parasitics -placement
-    lassign [branch_latest] latest sink near
+    lassign [branch_latest] latest sink near arrivals
     set start $latest
     set tried {}
     set moves 0
@@ -542,9 +554,10 @@ proc trim_late_branches {clock max_distance max_moves} {
                 set out_slew [net_slew $output]
                 move_branch $inst $from $to
                 estimate_parasitics -placement
-                lassign [branch_latest] new_latest new_sink new_near
+                lassign [branch_latest] new_latest new_sink new_near new_arrivals
                 set new_slew [net_slew $output]
-                set helps [expr {$new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near)}]
+                set helps [expr {($new_latest < $latest - 0.0005 || ($new_latest <= $latest + 0.0005 && $new_near < $near))
+                    && [largest_rise $arrivals $new_arrivals] <= 0.003}]
                 set output_held [expr {$new_slew <= [slew_limit $output] || $new_slew <= $out_slew}]
                 set receiving_held 1
                 if {$helps && $output_held} {
@@ -563,7 +576,7 @@ proc trim_late_branches {clock max_distance max_moves} {
                     incr removed [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}]
                     clock_branches $clock
                     estimate_parasitics -placement
-                    lassign [branch_latest] latest sink near
+                    lassign [branch_latest] latest sink near arrivals
                     incr moves
                     set moved 1
                     break
