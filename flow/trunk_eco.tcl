@@ -652,6 +652,15 @@ proc slide_jogs {net points} {
         foreach end_point $ends {
             set places [linsert $places 0 [lindex $end_point $along]]
         }
+        # Then every grid step between the jog's ends that the coarse steps passed over: between two
+        # shapes of other nets the clear places can be a few grid steps wide.
+        set end_low [expr {min([lindex [lindex $ends 0] $along], [lindex [lindex $ends 1] $along])}]
+        set end_high [expr {max([lindex [lindex $ends 0] $along], [lindex [lindex $ends 1] $along])}]
+        for {set place [expr {($end_low + $::grid - 1) / $::grid * $::grid}]} {$place <= $end_high} {incr place $::grid} {
+            if {$place ni $places} {
+                lappend places $place
+            }
+        }
         set half [expr {[[$rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]] getWidth] / 2}]
         set spacing [edit_spacing $net $layer_name]
         set tried 0
