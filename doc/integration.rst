@@ -104,7 +104,7 @@ Checking the views
 
 Because every figure counts from the block's pins, the budgets, the uncertainty and the board's driver drop out, and the block and its model must give the same figure. The check lists every arc with both figures and fails on an arc that one side has and the other lacks, or on a difference of more than 20 ps, or of more than 100 ps for a pulse width. The model stays close to the block in two ways only by construction. It holds its delays without the derates, and the top's late cell derate of 1.1235 then also scales the wire share of a path, which the block derates by 1.05 only. With the routed wires extracted as sign-off extracts them, that made the slow model 20 ps late on ``cmd_data[10]`` and 15 ps late on the insertion of ``clk`` (runs/015), so the slow model is written from parasitics in which the nets on the output paths have their resistances scaled by 1.05/1.1235, and the top's cell derate then gives those wires the net derate. The nets from the inputs keep their resistance, because the inputs' setup and hold limits carry the block's derates already and the top does not derate them again. With those nets scaled as well, the limits came out early by the scaled share of the wire delay and by the faster edge that a cell at the end of a long wire then saw: ``scan_in[1]``'s setup limit read 23.6 ps early in the compact layout of run 033, where a hold buffer stands at the end of 0.2 pF of wire from the input buffer, and 1.3 ps early with them kept. The early derates of cells and nets are equal, so the fast model's parasitics stay as extracted, and the scaling makes the slow model's early arcs up to 12 ps early, where hold is not judged. The clock nets keep their resistance in the slow model from release 2.0 on, because with them scaled the slow model's earliest insertion read 25 ps early in the first 2.0 layout. That figure, and run 026's (16 ps early in the base outline and 32.8 ps in the compact one), came from a check that measured the block's insertion over the registers alone. The models count the SRAMs' clock pins among the sinks, and port 1's ``clk1`` pins on the strip trunk are the earliest sinks of ``clk``. The check now counts them on the block's side too, and on run 026's layouts the least insertion then reads within 2 ps of the block at both corners (runs/027). The latest reads 17 ps (base) and 9 ps (compact) late at the slow corner, where the top's late cell derate also scales the clock wires' share. The models also interpolate their tables between their points of load and input edge. A margin of 20 ps is less than half the hold uncertainty of 50 ps, so that a model error that the check lets pass cannot by itself use up the top's hold margin. A model written at the wrong corner or without a stage of the tree differs by hundreds of picoseconds. The pulse-width tables take one input edge for both edges of the clock, and the buf_4 of the budgets rises and falls unequally, so those limits moved by up to 44 ps. The pulses are 6.51 ns long against limits near 1.5 ns, and 100 ps is far inside that margin.
 
-.. list-table:: Largest differences of the view check in run 034 (release 2.1), model less block
+.. list-table:: Largest differences of the view check in run 037 (release 2.1), model less block
    :header-rows: 1
 
    * - Arcs
@@ -123,32 +123,32 @@ Because every figure counts from the block's pins, the budgets, the uncertainty 
      - +2.1 ps
      - +0.7 ps
    * - Output delay, latest
-     - +15.9 ps (``cmd_data[19]``)
-     - +11.7 ps (``cmd_data[26]``)
-     - +13.8 ps (``cmd_data[24]``)
-     - +8.5 ps
+     - +14.9 ps (``cmd_data[1]``)
+     - +11.7 ps (``cmd_data[28]``)
+     - +13.2 ps (``cmd_data[27]``)
+     - +7.7 ps
    * - Output delay, earliest
-     - -10.3 ps (``cmd_data[28]``)
-     - -2.0 ps
-     - -5.6 ps
-     - -2.5 ps
+     - -7.7 ps (``cmd_data[9]``)
+     - -4.4 ps
+     - -6.1 ps
+     - -1.9 ps
    * - Clock insertion
-     - +18.2 ps (``clk``, latest)
-     - +11.3 ps (``clk``, latest)
-     - +16.2 ps (``clk``, latest)
-     - +10.8 ps (``clk``, latest)
+     - +17.3 ps (``clk``, latest)
+     - +9.7 ps (``clk``, latest)
+     - +9.2 ps (``clk``, latest)
+     - +5.8 ps (``clk``, latest)
    * - Period limit
-     - +0.2 ps
-     - +0.3 ps
      - 0.0 ps
-     - +0.2 ps
+     - 0.0 ps
+     - 0.0 ps
+     - +0.3 ps
    * - Pulse width
-     - -53.4 ps (``clk``, high)
-     - -24.6 ps
-     - -54.2 ps (``clk``, high)
+     - -53.5 ps (``clk``, high)
+     - -24.7 ps
+     - -54.6 ps (``clk``, high)
      - -24.8 ps
 
-In run 034 the check passed at both corners of both outlines, over the same 360 arcs at each corner. The closest arc is the base outline's latest ``clk`` insertion at the slow corner, 18.2 ps of the 20 ps allowed, which the clock wires' unscaled resistance gives.
+In run 037 the check passed at both corners of both outlines, over the same 360 arcs at each corner. The closest arc is the base outline's latest ``clk`` insertion at the slow corner, 17.3 ps of the 20 ps allowed, which the clock wires' unscaled resistance gives.
 
 In run 022, the release run of release 1.2, ``make check-views`` compared 360 arcs at each corner of the base outline, with these largest differences (model less block):
 
@@ -224,7 +224,7 @@ Long-life set-up
 Clocks
 ------
 
-Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 034 (release 2.1), extracted as sign-off extracts, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink, the SRAM clock pins (seven ``clk0`` and the codebook macros' three ``clk1``) among them.
+Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` from the same source as ``clk`` at half its rate, with rising edges aligned at the pins, because every path between the two clocks is timed as a synchronous path. The block's trees add the insertion delays below, measured by the own insertion check on the final layouts of run 037 (release 2.1), extracted as sign-off extracts, from the clock edge at a buf_4 driver. Port budgets count from the mean arrival, and the limit of 3.5 ns holds for every sink, the SRAM clock pins (seven ``clk0`` and the codebook macros' three ``clk1``) among them.
 
 .. list-table::
    :header-rows: 1
@@ -236,23 +236,23 @@ Both clocks enter on met4 at the south edge. The top must drive ``s_axi_aclk`` f
      - Latest SRAM clock pin, base and compact
    * - ss_100C_1v60
      - ``clk``
-     - 2.946 and 2.897 ns
-     - 3.455 and 3.301 ns
-     - 3.324 and 3.209 ns
+     - 2.942 and 2.903 ns
+     - 3.431 and 3.409 ns
+     - 3.330 and 3.146 ns
    * - ss_100C_1v60
      - ``s_axi_aclk``
-     - 3.029 and 2.805 ns
-     - 3.283 and 3.043 ns
+     - 3.030 and 2.776 ns
+     - 3.284 and 3.012 ns
      -
    * - ff_n40C_1v95
      - ``clk``
-     - 1.149 and 1.119 ns
-     - 1.350 and 1.287 ns
-     - 1.301 and 1.246 ns
+     - 1.147 and 1.118 ns
+     - 1.345 and 1.315 ns
+     - 1.304 and 1.213 ns
    * - ff_n40C_1v95
      - ``s_axi_aclk``
-     - 1.198 and 1.123 ns
-     - 1.298 and 1.220 ns
+     - 1.198 and 1.109 ns
+     - 1.299 and 1.203 ns
      -
 
 Port budgets
@@ -302,4 +302,4 @@ Release 2.0 keeps the block's ports, pin edges, clocks and supplies. Two changes
 Release 2.1
 -----------
 
-Release 2.1 changes nothing at the block's ports, pins, clocks or supplies. Its views are those of its own layouts (run 034), and the insertion delays above count the SRAM clock pins, which the models have always counted.
+Release 2.1 changes nothing at the block's ports, pins, clocks or supplies. Its views are those of its own layouts (run 037), and the insertion delays above count the SRAM clock pins, which the models have always counted.

@@ -36,6 +36,8 @@ Source ``longlife.sdc`` in every mode's constraints once the clocks exist, becau
 
 before the case analysis, the drivers and loads and the port budgets. The path counts from the project's root, where every stage and the sign-off read the constraints. The layout constraints (``constraints/flow.sdc``) source the functional constraints, so placement, the clock tree and routing see the same derates and limits, and synthesis reads the functional constraints as well.
 
+The sign-off command holds every pin to the specification's single transition limit (``max_slew_ns``, 0.75 ns), so it does not judge the clock-path limit that the set-up gives ``[all_clocks]``. ``bsp`` holds its clock pins to that limit with its own check, ``make check-clock-transitions`` (``scripts/check_clock_transitions.tcl``). The check records the ``-clock_path`` value of each ``set_max_transition`` as the mode's constraints are read, walks each clock from its port as ``rule_trunks`` does, and measures every pin of the walk at each corner on the extracted layout, once with each mode's constraints.
+
 Applying the trunk rule in the clock tree stage
 -----------------------------------------------
 
@@ -45,7 +47,7 @@ The clock tree stage (``flow/cts.tcl``) sources ``longlife_trunk_rule.tcl`` and 
 #. A net that reaches a register or macro clock pin is a leaf net. Every other net of the walk lies above the leaf buffers and is a trunk net.
 #. Every net of the walk is typed as a clock net, because the global router keeps only clock nets to the clock layers. Each trunk net gets ``longlife_clock_trunk``, and a leaf net loses any rule that it carries.
 
-``rule_trunks`` runs again after the AXI tree's root driver and delay cells are added and after timing repair, so that nets that repair created or moved carry the rule too. The routing stage (``flow/route.tcl``) and the ECO stage (``flow/eco.tcl``) source the rule file and set the same layers again. Routing applies ``rule_trunks`` before global and again before detailed routing, holds the trunk nets to met3 and met4 through the router's hook where the router has one, puts a via stack from each cell pin of a trunk net up to met3, and mends tapered or crowded trunk ends after the detailed route. The trunk ECO stage (``flow/trunk_eco.tcl``) then edits the routed trunk wires in place, without routing again: under the long-life spacing, which the routing stage does not judge by (it routes and mends at the wider routing rule), it widens tapered trunk pieces and cuts back trunk ends to their via pads where that keeps clear, trims by the fewest manufacturing-grid steps (at most a quarter of the half width) an end that lies a few nanometres inside the spacing where no via pad lets it be cut back, such as a corner beside a supply via's pad, and it shortens a met1 or met2 piece that is longer than the report allows, or that runs beyond the report's reach around its pin, by pulling the via up to met3, with the met3 and met4 wires joined to it, toward the pin. Where the met3 wire across the piece cannot move, because another join holds its far end or because it would pass too close to another net (a clock buffer's input pin can stand 0.69 um from the cell's own output stack), the via moves alone and a full-width met3 riser, ending flush with the via's pad, joins it to the wire. It lays a narrow jog between two parallel full-width trunk wires again at full width, trying places from the jog's ends toward its middle, all on the manufacturing grid, and a full-width jog that stands closer than the long-life spacing to a macro's obstruction or pin in the same way. Each edit is kept only where its changed shapes keep their spacing to the other nets and the router's rule check finds no violation around it. With ``CHECK_CASE`` set, the stage applies that script after indexing the shapes, saves nothing and ends in an error, as ``make check-backend-cases`` runs it.
+``rule_trunks`` runs again after the AXI tree's root driver and delay cells are added and after timing repair, so that nets that repair created or moved carry the rule too. The routing stage (``flow/route.tcl``) and the ECO stage (``flow/eco.tcl``) source the rule file and set the same layers again. Routing applies ``rule_trunks`` before global and again before detailed routing, holds the trunk nets to met3 and met4 through the router's hook where the router has one, puts a via stack from each cell pin of a trunk net up to met3, and mends tapered or crowded trunk ends after the detailed route. The trunk ECO stage (``flow/trunk_eco.tcl``) then edits the routed trunk wires in place, without routing again: under the long-life spacing, which the routing stage does not judge by (it routes and mends at the wider routing rule), it widens tapered trunk pieces and cuts back trunk ends to their via pads where that keeps clear, trims by the fewest manufacturing-grid steps (at most a quarter of the half width) an end that lies a few nanometres inside the spacing where no via pad lets it be cut back, such as a corner beside a supply via's pad, and it shortens a met1 or met2 piece that is longer than the report allows, or that runs beyond the report's reach around its pin, by pulling the via up to met3, with the met3 and met4 wires joined to it, toward the pin. Where the met3 wire across the piece cannot move, because another join holds its far end or because it would pass too close to another net (a clock buffer's input pin can stand 0.69 um from the cell's own output stack), the via moves alone and a full-width met3 riser, ending flush with the via's pad, joins it to the wire. It lays a narrow jog between two parallel full-width trunk wires again at full width, trying the jog's ends, then places 0.17 um apart either side of its middle, then every grid step between its ends, all on the manufacturing grid, and a full-width jog that stands closer than the long-life spacing to a macro's obstruction or pin in the same way. Each edit is kept only where its changed shapes keep their spacing to the other nets and the router's rule check finds no violation around it. With ``CHECK_CASE`` set, the stage applies that script after indexing the shapes, saves nothing and ends in an error, as ``make check-backend-cases`` runs it.
 
 Running the trunk report
 ------------------------

@@ -4,7 +4,7 @@ Sign-off record
 Release 2.1
 -----------
 
-Release 2.1 is signed off in both outlines. ``make signoff NUM_THREADS=7 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit 31c7b07 with an empty home folder (run 034). Both gave SIGNOFF PASS with 31 checks, and every own check of both final layouts passed: the trunk report with no exception on 280 trunk nets in each outline, the latest clock sink at 3.455 and 3.301 ns with the SRAM clock pins at 3.324 and 3.209 ns, the slowest pin from ``s_axi_aclk`` to the AXI tree's root at 0.156 and 0.161 ns against the layout's clock-path transition of 0.26 ns, the view check at both corners, and the scan-shift, reset and workload simulations. The sign-off command with ``--release`` on the same build then gave SIGNOFF PASS with 32 checks for each outline, and nothing is open. Setup slack at ss_100C_1v60 is +0.960 and +0.556 ns, hold slack at ff_n40C_1v95 +0.072 and +0.095 ns, and the clock-pin slew 117.9 and 133.1 ps. Every decision mix gives 10.0 updates per snapshot, and so does the search of first-snapshot hypotheses above the deepest level. In run 032 (commit fbb16da) a delay cell drove the AXI tree's root input at 0.638 ns in the base outline, above the functional and shift constraints' clock-path limit of 0.5 ns, which the sign-off command passed; run 033 gives the root driver that replaced it, and the slow model's input arcs that its compact layout brought beyond the view check's 20 ps. runs/029 to runs/034 give the sign-offs of the change, the faults they found and their mends.
+Release 2.1 is signed off in both outlines. ``make signoff NUM_THREADS=7 SIGNOFF_OPTIONS=--record`` ran for both outlines in a clean clone of commit c872579 with an empty home folder (run 037). Both gave SIGNOFF PASS with 31 checks, and every own check of both final layouts passed: the trunk report with no exception on 280 (base) and 283 (compact) trunk nets, the latest clock sink at 3.431 and 3.409 ns with the SRAM clock pins at 3.330 and 3.146 ns, every pin on a clock net within the constraints' clock-path limit of 0.5 ns in both modes at both corners (the slowest at 0.3771 and 0.3685 ns), the view check at both corners, and the scan-shift, reset and workload simulations. The sign-off command with ``--release`` on the same build then gave SIGNOFF PASS with 32 checks for each outline, and nothing is open. Setup slack at ss_100C_1v60 is +1.244 and +0.412 ns, hold slack at ff_n40C_1v95 +0.073 and +0.093 ns, and the clock-pin slew 118.9 and 122.3 ps. Every decision mix gives 10.0 updates per snapshot, and so does the search of first-snapshot hypotheses above the deepest level. The sign-off command holds every pin to the specification's 0.75 ns transition limit only, and ``make check-clock-transitions`` holds the clock pins to the constraints' 0.5 ns clock-path limit in its place. runs/029 to runs/037 give the sign-offs of the release, the faults they found and their mends.
 
 Release 2.0
 -----------

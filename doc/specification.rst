@@ -318,7 +318,7 @@ Input transitions
 
 The macros' view is characterized for transitions of 1.25 to 40 ps at every input and at the clock pin, and it limits the address and mask pins (``addr0``, ``wmask0`` and ``addr1``) to 0.04 ns, the top of that range. No cell of the library reaches it at the slow corner, because even buf_12 driving only the 6.9 fF pin gives 0.042 ns. Sign-off therefore holds these pins to the constraints' data limit of 0.75 ns, and the layout held them to the same limit up to run 006.
 
-The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 034). The clock pins are held to the long-life clock limit of 0.5 ns.
+The worst transitions at ss_100C_1v60 on the routed layouts, with their extracted parasitics and the long-life derates, are given below for run 006, before the 0.2 ns limit, and for release 2.1 (``make report-transitions`` on the final layouts of run 037). The clock pins are held to the long-life clock limit of 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -327,53 +327,53 @@ The worst transitions at ss_100C_1v60 on the routed layouts, with their extracte
    * - Pins
      - Limit
      - Run 006
-     - Run 034, base
-     - Run 034, compact
+     - Run 037, base
+     - Run 037, compact
    * - ``addr0``
      - 0.2 ns
      - 0.535 ns
-     - 0.147 ns (``u_codebook2``)
-     - 0.166 ns (``u_stats0``)
+     - 0.116 ns (``u_codebook2``)
+     - 0.172 ns (``u_stats0``)
    * - ``wmask0`` (codebook macros)
      - 0.2 ns
      - 0.405 ns
-     - 0.137 ns (``u_codebook1``)
-     - 0.121 ns (``u_codebook2``)
+     - 0.138 ns (``u_codebook1``)
+     - 0.120 ns (``u_codebook2``)
    * - ``addr1`` (codebook macros)
      - 0.2 ns
      - tied off
-     - 0.162 ns (``u_codebook1``)
-     - 0.152 ns (``u_codebook1``)
+     - 0.164 ns (``u_codebook1``)
+     - 0.135 ns (``u_codebook1``)
    * - ``din0``
      - 0.75 ns
      - 0.569 ns
-     - 0.642 ns (``u_codebook2``)
-     - 0.583 ns (``u_codebook1``)
+     - 0.616 ns (``u_codebook2``)
+     - 0.619 ns (``u_codebook2``)
    * - ``csb0``
      - 0.75 ns
      - 0.321 ns
-     - 0.431 ns (``u_codebook1``)
-     - 0.369 ns (``u_codebook1``)
+     - 0.412 ns (``u_stats0``)
+     - 0.400 ns (``u_stats1``)
    * - ``csb1`` (codebook macros)
      - 0.75 ns
      - tied off
-     - 0.423 ns (``u_codebook1``)
-     - 0.333 ns (``u_codebook1``)
+     - 0.451 ns (``u_codebook0``)
+     - 0.318 ns (``u_codebook2``)
    * - ``web0``
      - 0.75 ns
      - 0.429 ns
-     - 0.484 ns (``u_codebook1``)
-     - 0.448 ns (``u_codebook1``)
+     - 0.416 ns (``u_codebook1``)
+     - 0.357 ns (``u_codebook2``)
    * - ``clk0``
      - 0.5 ns
      -
      - 0.169 ns (``u_codebook1``)
-     - 0.189 ns (``u_codebook0``)
+     - 0.166 ns (``u_codebook0``)
    * - ``clk1`` (codebook macros)
      - 0.5 ns
      -
      - 0.108 ns (``u_codebook1``)
-     - 0.120 ns (``u_codebook1``)
+     - 0.112 ns (``u_codebook0``)
 
 In run 006 the address and mask nets were driven from up to 700 um away and buffered only to the 0.75 ns limit. Sign-off's own extraction gave 0.565 ns at ``u_stats1`` ``addr0[1]`` in run 006 and 0.158 ns at ``u_stats0`` ``addr0[1]`` in run 008.
 
@@ -412,11 +412,11 @@ The requirement caps the insertion delay at 3.5 ns to every register and macro c
 
 The twelve clock gates (one for each lane, the ranker and the configuration registers) each drive 400 to 1,000 registers. The trees below the gates are built before the trees from the clock ports, so that the tree builder knows the delay behind each gate and taps the gates early, at about 1.1 ns at the slow corner. Built in one pass, the gates were tapped at the depth of the registers, and the gated registers came about 0.4 ns later than the others.
 
-The tree builder holds every branch to its slowest one, and its latest sink moves by some tenths of a nanosecond between builds of one placement. Once each trial tree is built, its late branches are trimmed: the cell that heads the branch of the latest sink (a leaf buffer, a tree cell above it or a clock gate) is moved to an earlier net of the tree of the same polarity, behind the same clock gate or AXI delay cell and within 400 um, and the move is kept only if the latest sink comes earlier, or as early with fewer sinks within 3 ps of it. The trial with the earliest latest sink after its trim is built again. In release 1.2 the trim took the kept base tree (leaf clusters of 48) from 3.086 to 3.011 ns and the kept compact tree (clusters of 32) from 3.379 to 3.032 ns with the maximum RC rules (runs/022).
+The tree builder holds every branch to its slowest one, and its latest sink moves by some tenths of a nanosecond between builds of one placement. Once each trial tree is built, its late branches are trimmed: the cell that heads the branch of the latest sink (a leaf buffer, a tree cell above it or a clock gate) is moved to an earlier net of the tree of the same polarity, behind the same clock gate or AXI delay cell and within 400 um, and the move is kept only if the latest sink comes earlier, or as early with fewer sinks within 3 ps of it, and if, at the slow corner with the maximum RC rules, no sink comes more than 3 ps later, the edges that the moved cell drives keep their limit or get no slower, and every pin of the net that receives the cell keeps its limit: 0.21 ns at a register or macro clock pin and 0.26 ns at any other pin. A moved cell brings its input and the wire to it onto the receiving net, and a far cell can bring hundreds of microns. Its load makes every sink below the receiving net later, and routing adds more to a loaded trunk than the estimate does, so that sinks a move makes later can end as the latest of the routed layout. The trial with the earliest latest sink after its trim is built again. At the end of the tree stage no clock net may stand more than 10 ps past these limits, or, where the builder left it past them, more than 10 ps beyond that, so that the strip trunk's root, the AXI tree's driver and delay cells, the moves off the supply grid's stacks and the legalizations are held as well. Under these rules the trim makes few moves: one in the kept base tree (leaf clusters of 28, 3.239 to 3.238 ns with the maximum RC rules) and none in the kept compact tree (clusters of 48, 3.304 ns) (run 037).
 
 Port 1's strip (section Port 1 strip) lies about 1.85 mm north of the clock pin, beyond every other sink. Among the port tree's sinks, its 96 capture registers and three ``clk1`` pins widened the tree and made every sink about 0.4 ns later (3.665 ns at the tree stage of the first 2.0 layout). They therefore have a trunk of their own. A clock buffer beside the clock pin drives them, the tree builder builds the trunk and its leaves with the trees below the clock gates, and the buffer joins the port's net only once the port tree is built, so that the port tree spans the same sinks as before and does not delay the buffer to balance it. The trunk runs north through the lane band and the channel between ``u_codebook1`` and ``u_codebook2``, whose middle lies within 10 um of the clock pin's x. The strip so takes its clock about 0.5 ns ahead of the registers it feeds, which the paths from the capture registers to the lanes pay in hold margin, and the paths into the macros' ``addr1`` pins in setup. Release 2.0's placement also gave later trees than release 1.2's at the four leaf cluster sizes tried before (3.33 to 3.73 ns with the maximum RC rules after the trim), and the earliest at 56, so nine sizes are tried.
 
-Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. Every clock buffer, inverter and clock gate keeps four free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
+Sign-off also holds the transition at every register clock pin to 150 ps at the typical corner. Clock edges at the slow corner, for which the tree is built, are about 1.7 times as slow, so the layout constraints give the tree a 0.26 ns transition limit in place of the long-life set-up's 0.5 ns. The builder's own estimate leaves some trunk nets past 0.26 ns, and routing adds to every net, so the final layout is held to the set-up's 0.5 ns: ``make check-clock-transitions`` measures every pin on every clock net, from each clock port through the trees and the gated-clock trees, at both corners with the functional and with the shift constraints, on the layout extracted as sign-off extracts it. It stands in for the sign-off command's transition check, which judges every pin against the 0.75 ns data limit only. Every clock buffer, inverter and clock gate keeps four free sites at each side, which leaves the router room for the wide trunk wires and the via stacks on their pins.
 
 Modes
 ~~~~~

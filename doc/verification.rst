@@ -524,8 +524,10 @@ Own checks
      - The placed netlist is proved equal to the RTL with the scan controls at 0. Fails on a netlist with one gate swapped
    * - ``make check-views``
      - The abstract's outline, pin edges, counts and layers, and every arc of both timing models against the routed netlist and its parasitics at the model's corner, within 20 ps (100 ps for pulse widths). Fails on a model without the ``cmd_ready`` setup arc and on an abstract with ``cmd_valid`` on the west edge (``make check-views-cases``). The first is also the sign-off's fault ``dropped_arc``, planted in each outline's views by its sign-off run
+   * - ``make check-clock-transitions``
+     - Every pin on every clock net of the final layout, from each clock port through the trees and the gated-clock trees below the clock gates, at or under the clock-path transition limit that the constraints set (0.5 ns from the long-life set-up), at ss_100C_1v60 and ff_n40C_1v95, with the functional and then the shift constraints, on the layout extracted as sign-off extracts it. The timer's own slew check must agree: a clock pin that it finds past its limit must be one that the walk found past the same limit. Part of ``make check-backend`` and so of ``make signoff``; it stands in for the sign-off command's transition check, which judges every pin against the 0.75 ns data limit only. Fails on 0.3 pF on a clock gate's output net (``clock_transitions_slow_gated_net.tcl``, functional constraints) and on 0.5 pF on an AXI leaf net (``clock_transitions_shift_slow_leaf.tcl``, shift constraints), and failed in both modes on the compact layout of commit f2ea240, whose ``clknet_4_0__f__000460_`` reached 0.5272 ns at ss_100C_1v60 (runs/035)
    * - ``make check-backend-cases``
-     - The trunk report, the insertion check and the utilization check each fail on their bad inputs in ``tests/cases/routed/``. The trunk ECO's cases change the routed database after the stage has indexed its shapes, and the stage must print the lines that each names: it undoes every edit that meets a met3 wire laid along a long pin piece (``trunk_eco_blocked_piece.tcl``, which lowers the stage's limit to one grid step below the longest met1 or met2 piece where every piece keeps the limit) or across a narrow jog (``trunk_eco_blocked_jog.tcl``, which fails with its own message where a layout has no narrow met3 jog); it joins a pin piece's pulled via to the met3 wire across by a full-width riser where a met3 wire of another net beside that wire holds it (``trunk_eco_piece_wire_held.tcl``); and it lays a narrow jog whose ends stand 601 grid steps apart again at full width between its ends, where two indexed shapes block both ends (``trunk_eco_jog_between_ends.tcl``). The last two build their form on any layout, and both missed their lines on both layouts of run 031 with the stage as it was before the riser and the grid-aligned places (with its jog grouping moved ahead of the case hook, which the jog case calls). The insertion check counts the SRAM clock pins (seven ``clk0`` and the three codebook macros' ``clk1``) beside the registers: its late-leaf case slows one leaf buffer twenty times, and its late-macro-clock case slows the buffer that drives one SRAM clock pin alone twenty times. It also holds each clock's chain from its port to its tree's root to the clock-path transition of 0.26 ns, and its slow-root-chain case puts 0.3 pF on the net into the AXI tree's root (``insertion_slow_root_chain.tcl``). The check failed on the chain of the base layout of commit 86384d7, whose delay cell drove the AXI tree's root at 0.638 ns. On the final layouts of commit 20d2d3c, equal to those of runs 033 and 034, the cases of the trunk report, the insertion check and the utilization check failed as expected in both outlines, and four trunk ECO cases missed, which stand as misses (runs/033): in the base outline ``trunk_eco_blocked_jog`` finds no narrow met3 jog to block, and ``trunk_eco_piece_wire_held`` gets the riser it expects but its lowered limit takes a second piece of the net, so the stage counts two pieces shortened where the case expects one; in the compact outline the stage finds no clear place for the jog that ``trunk_eco_jog_between_ends`` builds, and no clear point for the piece that ``trunk_eco_piece_wire_held`` holds, and leaves both unmended. On the final layouts of commit fbb16da, equal to run 032's, every case had failed as expected in both outlines. The target runs every case and fails at the end with the list of those that missed. Two parts of the trunk ECO have no case of their own: the edit that lays again a full-width jog too close to a macro's obstruction or pin, and the stage's own closing count, which judges pieces by length alone and not by the pin's reach, so that only the trunk report after the final stage sees a piece left beyond that reach
+     - The trunk report, the insertion check, the clock transition check and the utilization check each fail on their bad inputs in ``tests/cases/routed/``. The trunk ECO's cases change the routed database after the stage has indexed its shapes, and the stage must print the lines that each names: it undoes every edit that meets a met3 wire laid along a long pin piece (``trunk_eco_blocked_piece.tcl``, which lowers the stage's limit to one grid step below the longest met1 or met2 piece where every piece keeps the limit) or across a narrow jog (``trunk_eco_blocked_jog.tcl``, which fails with its own message where a layout has no narrow met3 jog); it joins a pin piece's pulled via to the met3 wire across by a full-width riser where a met3 wire of another net beside that wire holds it (``trunk_eco_piece_wire_held.tcl``); and it lays a narrow jog whose ends stand 601 grid steps apart again at full width between its ends, where two indexed shapes block both ends (``trunk_eco_jog_between_ends.tcl``). The last two build their form on any layout, and both missed their lines on both layouts of run 031 with the stage as it was before the riser and the grid-aligned places (with its jog grouping moved ahead of the case hook, which the jog case calls). The insertion check counts the SRAM clock pins (seven ``clk0`` and the three codebook macros' ``clk1``) beside the registers: its late-leaf case slows one leaf buffer twenty times, and its late-macro-clock case slows the buffer that drives one SRAM clock pin alone twenty times. It also holds each clock's chain from its port to its tree's root to the clock-path transition of 0.26 ns, and its slow-root-chain case puts 0.3 pF on the net into the AXI tree's root (``insertion_slow_root_chain.tcl``). The check failed on the chain of the base layout of commit 86384d7, whose delay cell drove the AXI tree's root at 0.638 ns. On the final layouts of run 037 (commit c872579), the cases of the trunk report, the insertion check, the clock transition check and the utilization check failed as expected in both outlines, and so did every trunk ECO case but one in each outline, which stand as misses (runs/036 and runs/037): in the base outline the stage finds no clear place for the jog that ``trunk_eco_jog_between_ends`` builds on ``clknet_1_0_0_clk`` and leaves it unmended; in the compact outline the stage stops with a Tcl error (``invalid command name "70 185 130 205"``) once ``trunk_eco_piece_wire_held`` has laid its met3 wire, before it joins the pulled via by a riser, and whether the fault lies in the stage or in the case was not found. The target runs every case and fails at the end with the list of those that missed. Three parts of the trunk ECO have no case of their own: the edit that lays again a full-width jog too close to a macro's obstruction or pin, the places at every grid step between a narrow jog's ends that it tries once its coarse places fail, and the stage's own closing count, which judges pieces by length alone and not by the pin's reach, so that only the trunk report after the final stage sees a piece left beyond that reach
    * - ``make check-breakdown-case``
      - The cell and power breakdown (``make breakdown``) stops on a route checkpoint cut short, a missing or short-rowed power table and a table of log messages without one that it needs (``tests/cases/breakdown/``). It needs a routed layout and the sign-off output, so CI does not run it; it was run on the layouts of run 015 and on the base layout of run 022. The insertion check extracts as sign-off does since run 016, and its late-leaf case still fails (5.050 ns on the base layout of run 015, runs/016)
    * - ``make check-ranker``

@@ -357,6 +357,36 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - none
      - 0
      - 50.66% and 69.57%
+   * - 035
+     - ad81087 to 60f8607
+     - clock transition check on run 034's layouts, tree stage to final layout of both outlines with three forms of the trim; the first form's base routing failed
+     - 74,107 and 71,536
+     - +1.243 and +0.411 by the flow
+     - 0
+     - +0.073 and +0.083 by the flow
+     - none
+     - 0
+     - 50.71% and 69.49%
+   * - 036
+     - 0d64ce1
+     - sign-off from a clean checkout, both outlines, record written; compact failed on the trunk report
+     - 74,107 and 71,536
+     - +1.244 and +0.412 by sign-off
+     - 0
+     - +0.073 and +0.093 by sign-off
+     - none
+     - 0
+     - 50.71% and 69.49%
+   * - 037
+     - c872579
+     - sign-off from a clean checkout, both outlines, record written, release bars of both
+     - 74,107 and 71,536
+     - +1.244 and +0.412 by sign-off
+     - 0
+     - +0.073 and +0.093 by sign-off
+     - none
+     - 0
+     - 50.71% and 69.49%
 
 Records
 -------
@@ -396,5 +426,8 @@ Records
 * 032-release-2.1-signoff.rst: the trunk ECO's riser and grid-aligned jog places, and ``make signoff`` of release 2.1 for both outlines from a clean checkout with clean trunk reports and the release bars of both.
 * 033-axi-root-driver.rst: the clock buffer that drives the AXI tree's root ahead of its delay cells, the root chains held to the clock-path transition, ``make signoff`` of both outlines from a clean checkout with the compact view check failed, the slow model's input arcs, and the backend cases on the new layouts.
 * 034-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout with the AXI root driver and the slow model's output paths scaled alone, and the release bars of both.
+* 035-clock-net-transitions.rst: the clock transition check and its failure on run 034's compact layout, the trim held at the receiving net and at every sink, the tree stage's hold of every clock net, and the forms of the trim tried on both outlines.
+* 036-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout with the clock nets held, with the compact trunk report's narrow jog and its mend.
+* 037-release-2.1-signoff.rst: ``make signoff`` of release 2.1 for both outlines from a clean checkout with the trunk ECO's grid-step places, and the release bars of both.
 
-runs/signoff.csv holds the figures of run 034 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 032's figures are in the record at commit 86384d7, run 028's, those of release 2.0, at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
+runs/signoff.csv holds the figures of run 037 for both outlines (names ``bsp`` and ``bsp-compact``), written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``). Every later whole run is held to them within 2%. Run 034's figures are in the record at commit f2ea240, run 032's at commit 86384d7, run 028's, those of release 2.0, at commit 22efd47, and run 022's, those of release 1.2, at commit fd5b3ef.
